@@ -1,0 +1,259 @@
+Interface of the demapper cluster
+=================================
+
+The cluster ``sdm_cluster`` takes equalized PAM4 samples of two lanes, 100 symbols per lane per cycle of ``clk``,
+and returns hard decisions to the equalizer and 4-bit LLRs to the inner decoder. It is controlled over APB3 on its
+own clock ``apb_clk`` and powered up and down by the chip power manager. This note gives what is seen at the ports
+and registers, fully enough to verify from. The function behind it is in ``plan.rst``.
+
+Cycles of ``clk`` are numbered by rising edge. A value "in cycle k" is stable between edge k and edge k+1 and is
+sampled at edge k+1.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 10 54
+
+   * - port
+     - dir
+     - width
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - west
+     - main clock, 941.18 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - main reset, active low, asserted asynchronously, released synchronously inside
+   * - ``eq_smp_valid``
+     - in
+     - 1
+     - west
+     - the 200 samples on ``eq_smp`` in this cycle form a group
+   * - ``eq_smp``
+     - in
+     - 1400
+     - west
+     - lane l, symbol s (s = 0 earliest) at ``eq_smp[7*(100*l+s) +: 7]``, unsigned code 0 to 127
+   * - ``eq_dec``
+     - out
+     - 400
+     - west
+     - hard decision (level index 0 to 3) of lane l, symbol s at ``eq_dec[2*(100*l+s) +: 2]``
+   * - ``fec_llr_valid``
+     - out
+     - 1
+     - east
+     - ``fec_llr`` carries the LLRs of one group
+   * - ``fec_llr``
+     - out
+     - 1600
+     - east
+     - lane l, symbol s at ``fec_llr[8*(100*l+s) +: 8]``: bits 7:4 the LLR of data bit 1, bits 3:0 of data bit 0
+   * - ``apb_clk``
+     - in
+     - 1
+     - south
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - south
+     - APB reset (PRESETn), active low, asserted asynchronously
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - south
+     - APB3 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - south
+     - byte address; bits 1:0 are ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - south
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - south
+     - read data, valid in the access phase
+   * - ``apb_pready``
+     - out
+     - 1
+     - south
+     - always 1: no wait states
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - south
+     - 1 in the access phase of a transfer to an unmapped address
+   * - ``pm_pdn_req``
+     - in
+     - 1
+     - south
+     - power-down request from the power manager, synchronized to ``apb_clk`` inside
+   * - ``pm_pdn_ack``
+     - out
+     - 1
+     - south
+     - 1 while the tiles are isolated and may lose VDD_SW
+   * - ``pm_pwr_good``
+     - in
+     - 1
+     - south
+     - VDD_SW is within range; asynchronous, a fall is a supply fault
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - south
+     - test mode: isolation off, reset synchronizers bypassed
+   * - ``scan_in``
+     - in
+     - 37
+     - south
+     - chain inputs: bits 4t to 4t+3 for tile t, 32 to 35 the top's ``clk`` chains, 36 the ``apb_clk`` chain
+   * - ``scan_out``
+     - out
+     - 37
+     - south
+     - chain outputs, same order; tied low in the RTL until the chains are stitched
+
+Tile ports
+----------
+
+The tile ``sdm_tile`` has eight copies, ``u_tile_0`` to ``u_tile_7``. Tile t serves lane ``t / 4`` and quarter
+``q = t % 4``, that is symbols 25q to 25q+24 of its lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 64
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - the tile's gated clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low
+   * - ``smp_valid``
+     - in
+     - 1
+     - the group on ``smp`` is valid
+   * - ``smp``
+     - in
+     - 182
+     - 26 samples: ``smp[6:0]`` is symbol 25q-1 (the preceding symbol), ``smp[7*(i+1) +: 7]`` own symbol i
+   * - ``dec``
+     - out
+     - 50
+     - hard decision of own symbol i at ``dec[2*i +: 2]``
+   * - ``llr_valid``
+     - out
+     - 1
+     - ``llr`` carries one group
+   * - ``llr``
+     - out
+     - 200
+     - LLRs of own symbol i at ``llr[8*i +: 8]``
+   * - ``cfg_track_en``
+     - in
+     - 1
+     - tracking enable of the tile's lane
+   * - ``cfg_llr_shift``
+     - in
+     - 2
+     - LLR scale of the tile's lane
+   * - ``sts_word``
+     - out
+     - 32
+     - status word: bits 6:0, 14:8, 22:16 and 30:24 hold levels 0 to 3; bits 7, 15, 23 and 31 are 0
+   * - ``sts_version``
+     - out
+     - 4
+     - table version, counts changeovers modulo 16
+   * - ``sts_toggle``
+     - out
+     - 1
+     - changes once after reset and once at every changeover, when ``sts_word`` and ``sts_version`` change
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - the tile's four chains
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. Reserved bits read 0 and ignore writes. A transfer to an address
+that is not listed completes with ``apb_pslverr`` = 1, writes nothing and reads 0. A write to a read-only
+register is ignored without error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 64
+
+   * - address
+     - name
+     - access
+     - content
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5D40_0001
+   * - 0x004
+     - ``PWR_STATUS``
+     - RO
+     - bits 2:0 the sequencer state (table below); bit 4 power good as seen by the sequencer; bit 5 tiles
+       running (datapath accepts groups); bit 8 ``pm_pdn_ack``
+   * - 0x010
+     - ``LANE0_CFG``
+     - RW
+     - bit 0 ``track_en`` (reset 1); bits 2:1 ``llr_shift`` (reset 1)
+   * - 0x014
+     - ``LANE1_CFG``
+     - RW
+     - as ``LANE0_CFG``, for lane 1
+   * - 0x018
+     - ``LANE0_APPLIED``
+     - RO
+     - the lane 0 settings last applied (the datapath uses these once the apply completes)
+   * - 0x01C
+     - ``LANE1_APPLIED``
+     - RO
+     - as ``LANE0_APPLIED``, for lane 1
+   * - 0x020
+     - ``APPLY``
+     - RW
+     - write bit 0 = 1 to apply both lanes' settings; read: bit 0 busy, bit 1 an apply is pending
+   * - 0x040 + 4t
+     - ``TILE_STS[t]``
+     - RO
+     - the ``sts_word`` of tile t (t = 0 to 7) as last captured; 0 while the tile is off or in reset
+   * - 0x060 + 4t
+     - ``TILE_VER[t]``
+     - RO
+     - bits 3:0 the tile's table version as last captured; bit 31 the tile is running
+
+Sequencer states in ``PWR_STATUS[2:0]``: 0 OFF, 1 WAKE, 2 OPEN, 3 ON, 4 DRAIN, 5 ISOLATE, 6 SHUT.

@@ -1,0 +1,288 @@
+PAM4 soft demapper cluster
+==========================
+
+The cluster turns equalized PAM4 samples of two 200G lanes into hard decisions for the equalizer and 4-bit LLRs for
+the extended Hamming (128,120) inner decoder. Each lane runs at 106.25 GBd and delivers 100 seven-bit samples per
+cycle of the 1.0625 GHz clock ``clk``, so the cluster takes 200 symbols every cycle with no backpressure. The chip
+has four clusters.
+
+The cluster is built as eight identical hardened tiles on the switchable rail VDD_SW under an always-on top on
+VDD_AON. Tile t = 4 x lane + quarter takes symbols 25q to 25q+24 of its lane, plus the symbol before them. The top
+holds the distribution and return pipelines, the clamps, the APB register file, the power sequencer, the reset
+synchronizers and the tile clock gates. Ports and registers are listed in ``interface.rst``.
+
+Symbols and levels
+------------------
+
+A sample x is an unsigned 7-bit code (0 to 127). A tile tracks four levels L0 to L3, 7-bit unsigned, with initial
+values 16, 48, 80 and 112 after a tile reset. The hard decision y is a level index 0 to 3.
+
+The transmitter precodes with 1/(1+D) mod 4, so the data symbol is v[n] = (y[n] + y[n-1]) mod 4. The two data bits
+of v are Gray coded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - v
+     - bit 1
+     - bit 0
+   * - 0
+     - 0
+     - 0
+   * - 1
+     - 0
+     - 1
+   * - 2
+     - 1
+     - 1
+   * - 3
+     - 1
+     - 0
+
+Branch-metric slice
+-------------------
+
+Each tile has 26 slices. Slice 0 takes the preceding symbol (25q-1), slices 1 to 25 the own symbols 0 to 24. For a
+sample x a slice computes:
+
+- the distances d_j = abs(x - L_j) for j = 0 to 3, 7 bits;
+- the bins b_j = min(d_j >> 1, 15), so 16 bins of 2 LSB cover distances 0 to 31 and larger distances fall in bin 15;
+- the K candidate levels, which are consecutive, starting at level p:
+
+  - K = 2: p = 0 if x < L1, else 1 if x < L2, else 2;
+  - K = 3: p = 0 if 2x < L0 + L3, else 1;
+
+- the hard decision: the candidate with the smallest distance, the lower index on a tie;
+- the metrics: M_j = T[j][b_j] for a candidate level j, where T is the live metric table, and M_j = 63 for a level
+  that is not a candidate.
+
+K is a parameter of the tile, fixed at 2 (see Sizing).
+
+Metric table
+------------
+
+The live table T holds a 6-bit metric for each level j (0 to 3) and bin b (0 to 15), 384 bits. A shadow table of the
+same size takes each rewrite from the tracker and is copied into the live table at a changeover. For a level with
+mean absolute error A (in quarter LSB, 4 to 127), the table entry is
+
+- G = floor(333772 / (A x A))
+- T[j][b] = min(63, floor((4b + 1)^2 x G / 65536))
+
+This is the Gaussian metric d^2 / (2 sigma^2) in units of 1/4, taken at the bin center d = 2b + 0.5, with
+sigma^2 = (pi / 2) x (A / 4)^2 for Gaussian noise. After a tile reset every level has A = 16, which gives the row
+0, 0, 1, 3, 5, 8, 12, 16, 21, 27, 33, 40, 47, 55, 63, 63 for all four levels.
+
+Pair combiner
+-------------
+
+For own symbol i (slice i+1) and its predecessor (slice i), the combiner forms the sums
+S(a, c) = M_prev[a] + M_cur[c] over the K x K candidate pairs (a of the predecessor, c of the symbol). The cost of
+data hypothesis v is the smallest S(a, c) with (a + c) mod 4 = v, or 127 when no candidate pair gives v. The two LLRs
+of the symbol are
+
+- D_k = min(cost of v with bit k = 1) - min(cost of v with bit k = 0), for k = 0 and 1, a signed value from -127 to
+  127, so a positive LLR favors a 0;
+- LLR_k = D_k shifted right arithmetically by the lane's ``llr_shift`` (0 to 3), then saturated to -7 to +7, as a
+  4-bit two's complement number.
+
+Slicer
+------
+
+The decision of own symbol i is the hard decision of slice i+1. Decisions and LLRs of a group that was not valid are
+0, and so is ``fec_llr_valid``.
+
+Tracker
+-------
+
+The tracker adapts the levels and the table to the signal. It accumulates over windows of exactly 1,024 own
+symbols. A window is 41 valid groups: all 25 own symbols of the first 40 groups and own symbols 0 to 23 of the 41st
+(40 x 25 + 24 = 1,024). For each own symbol with decision y and sample x it adds, for level y only, 1 to the count
+n_y, x to the sum s_y and d_y (the distance to the decided level) to the error sum e_y.
+
+A window starts with the first valid group that uses the current version and arrives while the lane's ``track_en``
+is 1. If ``track_en`` is 0 when a group of an open window arrives, the window is dropped with its statistics, and the
+next window starts as above. After the 41st group the tracker computes the next version, one level at a time, for
+j = 0 to 3:
+
+- if n_j >= 16: L_j' = floor((s_j + floor(n_j / 2)) / n_j) and A_j' = min(127, max(4, floor(4 e_j / n_j)));
+- otherwise L_j' = L_j and A_j' = A_j, so that a level that received few symbols, as on a loss of signal, keeps its
+  value (the floor of A keeps the table finite);
+- the table row of level j is computed from A_j' as above and written into the shadow table.
+
+Changeover
+----------
+
+The new version takes effect at a fixed distance from the window: if the last group of a window was on ``eq_smp`` in
+cycle w, every group on ``eq_smp`` in cycle w + 512 or later uses the new levels and the new table, and every
+earlier group uses the old ones. Inside the tile the levels change at the distance stage and the table is copied from
+the shadow one cycle later, so a group never mixes versions. The computation takes fewer than 512 cycles. At the
+same changeover ``sts_word`` takes the new levels, ``sts_version`` counts up by one and ``sts_toggle`` changes. The
+next window starts with the first valid group of cycle w + 512 or later.
+
+The table version after reset is 0, with the initial levels, and ``sts_toggle`` changes once in the first cycle
+after the tile leaves reset so that the register file captures the initial status.
+
+Distribution and latency
+------------------------
+
+The top registers ``eq_smp`` and ``eq_smp_valid`` in the west strip, in the cycle after they are on the port. A
+register per lane holds symbol 99 of the last valid group, and gives tile 4l (quarter 0) its preceding symbol; it is
+0 after ``rst_n``. Tiles of quarters 1 to 3 take symbol 25q-1 of the same group.
+
+Latency is counted port to port, in cycles of ``clk``. A group on ``eq_smp`` in cycle k is registered at these edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+   * - k+1
+     - top input register (west strip)
+   * - k+2
+     - tile input register
+   * - k+3
+     - distances, candidates and decisions
+   * - k+4
+     - tile decision register, metric lookup
+   * - k+5
+     - top decision register (``eq_dec`` in cycle k+5); pair sums and max-log
+   * - k+6
+     - tile LLR register
+   * - k+7
+     - top LLR register (``fec_llr`` in cycle k+7)
+
+Decisions take 5 cycles against the limit of 6 and LLRs 7 against 13. The top decision and LLR registers take the
+clamped tile outputs and load every cycle.
+
+Accepting groups
+----------------
+
+The datapath accepts a group only while the tiles are running: out of reset, clocked, and not quiet (see Power). A
+group on ``eq_smp`` that is not accepted is dropped, as if ``eq_smp_valid`` were 0, and gives no decisions and no LLR
+word. The equalizer can start traffic once ``pm_pdn_ack`` is 0, or count cycles after ``rst_n`` as below.
+
+Resets
+------
+
+``rst_n`` and ``apb_rst_n`` each have a two-flop synchronizer that asserts at once and releases on the second
+rising edge of its clock. The power state (sequencer state, isolation, tile clock enables, tile reset request,
+``pm_pdn_ack``) and the applied settings are reset only while both resets are asserted.
+
+``rst_n`` alone, with the tiles on, resets the clk domain of the top and the tiles: the pipelines empty, the tiles
+return to the initial levels and table, version 0, and the tracker starts a new window. The settings in use are
+kept. The power state is kept. Counting the first rising edge of ``clk`` after ``rst_n`` rises as edge 1, the first
+group accepted is the one sampled at edge 24 (on ``eq_smp`` in cycle 23); groups of earlier cycles are dropped.
+The register file reads the tiles as not running and their status as 0 until they run again.
+
+``apb_rst_n`` alone resets the register file (``LANEn_CFG`` to its defaults) and the status capture. The datapath
+runs on undisturbed, with the settings in use and the power state kept. After its release the register file performs
+one load of the applied settings into the datapath, the same as an apply without new values, so an apply in flight at
+the reset completes. A transfer whose access phase ends at or after the second rising edge of ``apb_clk`` after
+``apb_rst_n`` rises takes effect; earlier transfers are ignored and read 0.
+
+Settings
+--------
+
+The APB side holds the written settings (``LANEn_CFG``) and an applied copy (``LANEn_APPLIED``). A write of 1 to
+``APPLY`` marks an apply pending. When no load is in flight, a pending apply copies the written settings into the
+applied copy and requests a load. The clk side loads the applied copy into the datapath's settings on the request and
+acknowledges it (a four-phase handshake through two-flop synchronizers), so the applied copy is stable while the clk
+side reads it. An apply written while a load is in flight stays pending, at most one, and takes the written settings
+as they are when it starts. ``APPLY`` completes without wait states; its busy bit is 1 while an apply is pending or a
+load is in flight. With ``clk`` stopped a load waits, and so does a pending apply.
+
+Status
+------
+
+Each tile holds its status word and version and changes ``sts_toggle`` when they change. The APB side synchronizes
+each toggle, and on a change captures the word and version of that tile. While a tile is isolated or not running,
+its captured word, version and toggle reference are cleared, so ``TILE_STS`` reads 0 and ``TILE_VER`` shows it not
+running.
+
+Power
+-----
+
+In the module's low-power state the board removes VDD_SW, which feeds all eight tiles, while VDD_AON and the APB
+side stay on. Every tile output (decisions, LLRs, status and scan outputs) passes an AND2 clamp in the top, forced to
+0 while isolation is asserted. The clamp enable comes from always-on APB-domain logic, so it holds with ``clk``
+stopped. The return registers stay clocked; a quiet flag, synchronized into ``clk``, forces their inputs to 0 from
+before isolation is asserted until after it is released, so no stale word leaves with valid high.
+
+The sequencer runs on ``apb_clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - isolation
+     - tiles
+     - quiet
+     - ``pm_pdn_ack``
+     - leaves when
+   * - OFF
+     - on
+     - gated, reset
+     - on
+     - 1
+     - power good and no request: to WAKE
+   * - WAKE
+     - on
+     - clocked, reset held then released
+     - on
+     - 1
+     - the clk side reports the tiles running: to OPEN
+   * - OPEN
+     - off
+     - running
+     - released
+     - 1
+     - the clk side reports quiet released: to ON
+   * - ON
+     - off
+     - running
+     - off
+     - 0
+     - a request: to DRAIN
+   * - DRAIN
+     - off
+     - running
+     - on
+     - 0
+     - the clk side reports quiet: to ISOLATE
+   * - ISOLATE
+     - on
+     - reset, then gated
+     - on
+     - 0
+     - the clk side reports the tiles stopped: to OFF
+   * - SHUT
+     - on
+     - reset, then gated
+     - on
+     - 0
+     - the clk side reports the tiles stopped: to OFF
+
+The clk side holds the tile reset for at least 16 clocked edges before it reports the tiles running, and after the
+request to stop it asserts the tile reset for 4 clocked edges before it gates the clocks. With ``clk`` stopped the
+sequence waits. A request withdrawn or raised part-way finishes the sequence under way first.
+
+``pm_pwr_good`` falling is a supply fault. It clears an always-on flop asynchronously, which closes the clamps at once
+and keeps them closed, however short the fall. The sequencer sees the flop through a synchronizer and from any state
+but OFF goes to SHUT, and so through a full power-up sequence, with tile reset, before isolation is released again.
+The flop is set again only in OFF with the synchronized ``pm_pwr_good`` at 1.
+
+Test
+----
+
+Full scan with muxed scan flops. Tile chains stay inside each tile, four per tile, and reach the top's ports through
+their clamps. The top has four chains on ``clk`` and one on ``apb_clk``. With ``scan_mode`` = 1 isolation is off,
+since both rails are up, and the reset synchronizers pass their reset inputs straight through. The reset
+synchronizers and the supply fault flop are the only flops with an asynchronous reset, and stay out of the chains.
+Clock gates take ``scan_en`` on their test enable.
+
+Sizing
+------
+
+The parameter that moves size most is K. The read ports of the metric table (26 x K selects of 6 bits out of 64)
+are the largest block of the tile. K = 2 is the planned value; the synthesized counts are recorded in
+``runs/`` and below.

@@ -53,8 +53,8 @@ sample x a slice computes:
   - K = 3: p = 0 if 2x < L0 + L3, else 1;
 
 - the hard decision: the candidate with the smallest distance, the lower index on a tie;
-- the metrics: M_j = T[j][b_j] for a candidate level j, where T is the live metric table, and M_j = 63 for a level
-  that is not a candidate.
+- the metrics: M_j = T[j][b_j] for each candidate level j, where T is the live metric table. A level that is not a
+  candidate takes no part in the pair combiner.
 
 K is a parameter of the tile, fixed at 2 (see Sizing).
 
@@ -100,8 +100,9 @@ symbols. A window is 41 valid groups: all 25 own symbols of the first 40 groups 
 n_y, x to the sum s_y and d_y (the distance to the decided level) to the error sum e_y.
 
 A window starts with the first valid group that uses the current version and arrives while the lane's ``track_en``
-is 1. If ``track_en`` is 0 when a group of an open window arrives, the window is dropped with its statistics, and the
-next window starts as above. After the 41st group the tracker computes the next version, one level at a time, for
+is 1. If ``track_en`` is 0 when a valid group of an open window arrives, the window is dropped with its statistics,
+and the next window starts as above. Idle cycles do not test ``track_en``. A version that has been computed takes
+effect at its changeover whatever ``track_en`` is then. After the 41st group the tracker computes the next version, one level at a time, for
 j = 0 to 3:
 
 - if n_j >= 16: L_j' = floor((s_j + floor(n_j / 2)) / n_j) and A_j' = min(127, max(4, floor(4 e_j / n_j)));
@@ -190,6 +191,10 @@ acknowledges it (a four-phase handshake through two-flop synchronizers), so the 
 side reads it. An apply written while a load is in flight stays pending, at most one, and takes the written settings
 as they are when it starts. ``APPLY`` completes without wait states; its busy bit is 1 while an apply is pending or a
 load is in flight. With ``clk`` stopped a load waits, and so does a pending apply.
+
+A load changes the settings between two cycles. A group that is inside a tile when its lane's settings change may
+use the old or the new ``llr_shift`` and ``track_en``, so software applies new settings with traffic stopped when
+it needs every LLR of a known scale.
 
 Status
 ------

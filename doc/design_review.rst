@@ -1,0 +1,113 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it: area and pins against the
+floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. A
+second round of cases came later from a reading of the plan and the requirements. Each finding below has the test or
+run that covers it. Bench runs are named by their plusargs (``+test=NAME``) in ``tb/sdm_cluster_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Full traffic, then a power-down request. The return registers' clock stopped first, so
+       ``fec_llr_valid`` stayed 1 with the last word for the whole low-power state.
+     - high
+     - The return registers stay clocked. A quiet flag, synchronized into ``clk``, forces their inputs to 0
+       (valid first) from before isolation until after its release.
+     - ``power``: valid and decisions 0 from quiet to power-up, LLR words counted against the vectors
+   * - DR-2
+     - A: ``pm_pwr_good`` falls while on; a two-flop synchronizer on 10 ns isolated 11 to 32 ``clk`` cycles
+       late. B: ``apb_rst_n`` alone reset the sequencer to isolated while the return registers captured.
+     - high
+     - ``pm_pwr_good`` clears the supply fault flop directly, which closes the clamps. The power state is reset
+       only with both resets.
+     - ``fault``; ``rst_apb`` (tiles stay up, LLRs bit-exact)
+   * - DR-3
+     - At K = 2 a 32-bin table (768 bits, 52 read ports at about 410 cells) made the tile at least 34,000 cells.
+     - high
+     - 16 bins of 2 LSB with 6-bit metrics, 384 bits a table.
+     - first synthesis count at K = 2 and K = 3 in ``runs/``
+   * - DR-4
+     - One IR feed point a bump read 2.7% on the top's mesh, over its share.
+     - high
+     - Split 0.4% tile and 2.0% top at workload power. Feed at several points across each bump pad and size the
+       M8 and M9 meshes for the current per bump.
+     - IR run of both levels with the summed report (first full pass)
+   * - DR-5
+     - VDD_SW returns with ``clk`` stopped; an APB-side count released isolation onto unreset tiles. A
+       ``pm_pwr_good`` fall during power-up was ignored.
+     - medium
+     - A ``clk``-domain counter holds tile reset for clocked edges and reports back through a synchronizer. The
+       fault is checked in every state.
+     - ``clk_stop``; ``fault`` (fall during power-up)
+   * - DR-6
+     - ``rst_n`` alone reloaded unapplied values; a write during the reload cycle was sampled while changing;
+       ``apb_rst_n`` alone reset the apply toggle so that defaults were loaded in mid-traffic.
+     - medium
+     - An applied copy that changes only on apply and only with no load in flight, a four-phase handshake, and a
+       stated outcome for each reset.
+     - ``rst_main``, ``rst_apb`` (apply in flight)
+   * - DR-7
+     - Counted from the port, the decision path has five registers, not four, so two spare stages would give 7
+       against the limit of 6.
+     - medium
+     - Latency counted port to port: 5 for decisions, 7 for LLRs, at most one spare decision stage.
+     - ``workload`` measures both at the ports; the top's goals hold them to 6 and 13
+   * - DR-8
+     - 1,024 = 40 x 25 + 24, so a window edge moved through all positions and 41 cycles counted 1,025.
+     - medium
+     - A window is 41 valid groups with position 24 of the last left out; windows are spaced.
+     - ``workload``, ``gaps``, ``drift`` (every rewrite bit-exact against the model)
+   * - DR-9
+     - Levels and table switched on one edge, so one group took old distances with new metrics.
+     - medium
+     - Shadow table; levels switch at the distance stage, the table one cycle later; the first group of a new
+       version is named (cycle w + 512).
+     - ``drift`` (LLRs bit-exact across each changeover in mid-traffic)
+   * - DR-10
+     - Status read while a tile is off depended on the toggle's last value.
+     - low
+     - The captured word and its reference are cleared while a tile is isolated or not running.
+     - ``power`` and ``rst_main`` (status reads while off and after ``rst_n``)
+   * - DR-11
+     - ``pm_pwr_good`` looked bound to the south-edge budget.
+     - low
+     - None to the limits. It has no input delay and a ``set_max_delay`` bound as a listed crossing.
+     - early sign-off run in CI (sdc, constrained and crossings)
+   * - DR-12
+     - ``cells`` at twice the estimate could hide a tile 50% over its size.
+     - medium
+     - None to the limits. The tile's own count at the first synthesis sets K and is recorded.
+     - first synthesis count in ``runs/`` and the README
+   * - R2-1
+     - A 6 ns fall of ``pm_pwr_good`` between two ``apb_clk`` edges reopened the clamps and the sequencer never
+       saw it; a 15 ns fall reopened them before the sequencer reacted.
+     - high
+     - The fall clears an always-on flop asynchronously; it keeps the clamps closed until the sequencer has been
+       through OFF, and the sequencer sees the flop, not the raw input.
+     - ``fault`` (6 ns glitch)
+   * - R2-2
+     - A loss of signal for a window gave the outer levels count 0, so the update divided 0 by 0.
+     - medium
+     - A level with fewer than 16 symbols in a window keeps its value and its error statistic; the error statistic
+       has a floor of 1 LSB.
+     - ``saturation`` (loss of signal and recovery, bit-exact)
+   * - R2-3
+     - ``rst_n`` alone, read as power state, did not reset the tiles, so LLRs of samples from before the reset
+       left after it.
+     - medium
+     - ``rst_n`` alone resets the tiles through the ``clk``-side control, and tracking restarts from the initial
+       levels; the first accepted group after release is stated.
+     - ``rst_main`` (restart bit-exact from the stated cycle)
+   * - R2-4
+     - A second apply while ``clk`` is stopped had no stated outcome.
+     - medium
+     - The write completes without wait states, one apply stays pending, and a busy bit is readable.
+     - ``clk_stop``

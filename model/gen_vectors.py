@@ -1,0 +1,240 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import random
+import sys
+import time
+from collections import Counter
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import sdm_model as sdm  # noqa: E402
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(REPOSITORY, "tests", "cases")
+NOMINAL = (16, 48, 80, 112)
+
+
+# SIGNAL SOURCES
+class LaneSource:
+    def __init__(self, rng):
+        self.rng = rng
+        self.previous = 0
+
+    def signal(self, levels, sigma):
+        rng = self.rng
+        samples = []
+        for _ in range(sdm.LANE_SYMBOLS):
+            v = rng.randrange(4)
+            y = (v - self.previous) % 4
+            self.previous = y
+            x = math.floor(levels[y] + rng.gauss(0.0, sigma) + 0.5)
+            samples.append(min(sdm.SAMPLE_MAX, max(0, x)))
+        return samples
+
+    def quiet(self, low, high):
+        return [self.rng.randint(low, high) for _ in range(sdm.LANE_SYMBOLS)]
+
+
+def blend(start, end, fraction):
+    return [a + (b - a) * fraction for a, b in zip(start, end)]
+
+
+def valid_runs(rng, cycles, longest_valid, longest_gap):
+    pattern = []
+    while len(pattern) < cycles:
+        pattern += [1] * rng.randint(1, longest_valid)
+        pattern += [0] * rng.randint(1, longest_gap)
+    return pattern[:cycles]
+
+
+def build_traffic(seed, cycles, valid_pattern, lane_plan):
+    rng = random.Random(seed)
+    sources = [LaneSource(random.Random(seed * 10 + 1 + lane)) for lane in range(sdm.LANES)]
+    filler = random.Random(seed * 10 + 9)
+    traffic = []
+    for cycle in range(cycles):
+        valid = valid_pattern(rng, cycle)
+        if valid:
+            samples = []
+            for lane, source in enumerate(sources):
+                kind, *arguments = lane_plan(lane, cycle)
+                samples += getattr(source, kind)(*arguments)
+        else:
+            # An idle cycle carries random codes, because the datapath must ignore them.
+            samples = [filler.randint(0, sdm.SAMPLE_MAX) for _ in range(sdm.LANES * sdm.LANE_SYMBOLS)]
+        traffic.append((valid, samples))
+    return traffic
+
+
+# SEGMENTS
+def workload():
+    levels = ((18, 47, 81, 110), (14, 49, 78, 113))
+    sigma = (4.0, 4.3)
+    traffic = build_traffic(11, 1600, lambda rng, c: 1,
+                            lambda lane, c: ("signal", levels[lane], sigma[lane]))
+    return (1, 1, 1, 1), traffic, "every cycle valid, levels near the initial ones, sigma 4.0 and 4.3 LSB"
+
+
+def gaps():
+    pattern = valid_runs(random.Random(22), 1200, 15, 10)
+    levels = ((17, 49, 79, 111), (15, 47, 81, 113))
+    traffic = build_traffic(21, 1200, lambda rng, c: pattern[c],
+                            lambda lane, c: ("signal", levels[lane], 4.0))
+    return (1, 0, 1, 2), traffic, "valid in random runs of 1 to 15 cycles, gaps of 1 to 10 cycles"
+
+
+def drift():
+    cycles = 2400
+    start = ((16, 48, 80, 112), (15, 47, 81, 113))
+    end = ((20, 52, 83, 116), (18, 46, 82, 110))
+    sigma = ((3.0, 5.5), (5.0, 3.0))
+
+    def plan(lane, cycle):
+        fraction = cycle / (cycles - 1)
+        spread = sigma[lane][0] + (sigma[lane][1] - sigma[lane][0]) * fraction
+        return "signal", blend(start[lane], end[lane], fraction), spread
+
+    traffic = build_traffic(31, cycles, lambda rng, c: int(rng.random() < 0.9), plan)
+    return (1, 1, 1, 3), traffic, ("valid 90%, lane 0 levels rise by 4 LSB and sigma 3.0 to 5.5, "
+                                   "lane 1 outer levels close in by 3 LSB and sigma 5.0 to 3.0")
+
+
+LOSS_START = 600
+LOSS_END = 1350
+
+
+def saturation():
+    extremes = (3, 43, 85, 125)
+
+    def plan(lane, cycle):
+        if cycle < LOSS_START:
+            return "signal", extremes, 15.0
+        if cycle < LOSS_END:
+            return "quiet", 60, 68
+        return "signal", NOMINAL, 4.0
+
+    traffic = build_traffic(41, 1800, lambda rng, c: 1, plan)
+    return (1, 0, 0, 3), traffic, (f"levels 3 43 85 125 with sigma 15 LSB, clipped at 0 and 127, then loss of "
+                                   f"signal (codes 60 to 68) in cycles {LOSS_START} to {LOSS_END - 1}, "
+                                   f"then levels 16 48 80 112 with sigma 4 LSB")
+
+
+def short():
+    traffic = build_traffic(51, 400, lambda rng, c: 1, lambda lane, c: ("signal", NOMINAL, 4.0))
+    return (1, 1, 1, 1), traffic, "every cycle valid, nominal levels, sigma 4 LSB"
+
+
+SEGMENTS = {
+    "workload": workload,
+    "gaps": gaps,
+    "drift": drift,
+    "saturation": saturation,
+    "short": short,
+}
+
+
+# FILE LINES
+def smp_line(valid, samples):
+    return f"{valid:x}{sdm.pack_samples(samples):0350x}"
+
+
+def dec_line(result):
+    return f"{sdm.decision_word(result):0100x}"
+
+
+def llr_line(result):
+    return f"{int(result.valid):x}{sdm.llr_word(result):0400x}"
+
+
+def sts_line(status):
+    version, word, _ = status
+    return f"{version:x}{word:08x}"
+
+
+# RUN ONE SEGMENT
+def render(name):
+    config, traffic, description = SEGMENTS[name]()
+    cluster = sdm.Cluster(track_en=(config[0], config[2]), llr_shift=(config[1], config[3]))
+    results = [cluster.step(valid, samples) for valid, samples in traffic]
+    cluster.settle()
+
+    changes = [len(tile.log) for tile in cluster.tiles]
+    valid_groups = sum(valid for valid, _ in traffic)
+    meta = [
+        f"cycles {len(traffic)}",
+        f"valid_groups {valid_groups}",
+        "changeovers " + " ".join(str(n) for n in changes),
+        "generated by model/gen_vectors.py, do not edit",
+        f"segment {name}: {description}",
+    ]
+    for change in cluster.changeovers():
+        meta.append(f"tile {change.tile} window_end {change.window_end} effective {change.effective} "
+                    f"version {change.version} counts {' '.join(map(str, change.counts))} "
+                    f"levels {' '.join(map(str, change.levels))} errors {' '.join(map(str, change.mean_errors))}")
+
+    files = {
+        "cfg.txt": [" ".join(str(v) for v in config)],
+        "smp.hex": [smp_line(valid, samples) for valid, samples in traffic],
+        "dec.hex": [dec_line(result) for result in results],
+        "llr.hex": [llr_line(result) for result in results],
+        "sts.hex": [sts_line(status) for status in cluster.status()],
+        "meta.txt": meta,
+    }
+    return files, cluster, results
+
+
+def check(name, cluster):
+    changes = [len(tile.log) for tile in cluster.tiles]
+    if name == "workload" and min(changes) < 2:
+        raise SystemExit(f"workload: a tile has fewer than two changeovers ({changes})")
+    if name == "saturation":
+        inside = [c for c in cluster.changeovers()
+                  if LOSS_START <= c.window_end - sdm.WINDOW_GROUPS + 1 and c.window_end < LOSS_END]
+        if not inside:
+            raise SystemExit("saturation: no window lies inside the loss of signal")
+        for change in inside:
+            if change.counts[0] >= sdm.MIN_COUNT or change.counts[3] >= sdm.MIN_COUNT:
+                raise SystemExit(f"saturation: outer levels counted {change.counts} in the loss of signal")
+        if any(changes[sdm.QUARTERS:]):
+            raise SystemExit("saturation: lane 1 tracked with track_en 0")
+
+
+def histogram(results):
+    counts = Counter()
+    for result in results:
+        if result.valid:
+            for byte in result.llrs:
+                for nibble in (byte >> 4, byte & 0xF):
+                    counts[nibble - 16 if nibble & 8 else nibble] += 1
+    return counts
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=CASES)
+    parser.add_argument("segments", nargs="*", default=list(SEGMENTS))
+    arguments = parser.parse_args()
+
+    start = time.time()
+    total = 0
+    for name in arguments.segments:
+        files, cluster, results = render(name)
+        check(name, cluster)
+        directory = os.path.join(arguments.out, name)
+        os.makedirs(directory, exist_ok=True)
+        for filename, lines in files.items():
+            path = os.path.join(directory, filename)
+            with open(path, "w") as handle:
+                handle.write("\n".join(lines) + "\n")
+            total += os.path.getsize(path)
+
+        counts = histogram(results)
+        spread = " ".join(f"{v:+d}:{counts[v]}" for v in range(-sdm.LLR_MAX, sdm.LLR_MAX + 1))
+        print(f"{name:<11} cycles {len(results):5d}  changeovers {' '.join(str(len(t.log)) for t in cluster.tiles)}")
+        print(f"{'':<11} llr {spread}")
+    print(f"wrote {total / 1e6:.2f} MB in {time.time() - start:.1f} s")
+
+
+if __name__ == "__main__":
+    main()

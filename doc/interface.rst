@@ -225,7 +225,7 @@ register is ignored without error.
    * - 0x004
      - ``PWR_STATUS``
      - RO
-     - bits 2:0 the sequencer state (table below); bit 4 power good as seen by the sequencer; bit 5 tiles
+     - bits 2:0 the sequencer state (table below); bit 4 the supply fault flop as seen by the sequencer (0 from a fall of ``pm_pwr_good`` until it is set again in OFF); bit 5 tiles
        running (datapath accepts groups); bit 8 ``pm_pdn_ack``
    * - 0x010
      - ``LANE0_CFG``

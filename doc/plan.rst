@@ -178,8 +178,12 @@ The register file reads the tiles as not running and their status as 0 until the
 ``apb_rst_n`` alone resets the register file (``LANEn_CFG`` to its defaults) and the status capture. The datapath
 runs on undisturbed, with the settings in use and the power state kept. After its release the register file performs
 one load of the applied settings into the datapath, the same as an apply without new values, so an apply in flight at
-the reset completes. A transfer whose access phase ends at or after the second rising edge of ``apb_clk`` after
-``apb_rst_n`` rises takes effect; earlier transfers are ignored and read 0.
+the reset completes. That reload is a load in flight, so ``APPLY`` bit 0 reads 1 until it completes, a few
+``apb_clk`` cycles with ``clk`` running. The status capture takes the current word of each running tile within four
+``apb_clk`` cycles of the release. A transfer whose access phase ends at or after the third rising edge of ``apb_clk``
+after ``apb_rst_n`` rises takes effect; earlier transfers are ignored and read 0.
+
+Each clock must run for at least three cycles while its resets are asserted.
 
 Settings
 --------
@@ -229,7 +233,7 @@ The sequencer runs on ``apb_clk``:
      - gated, reset
      - on
      - 1
-     - power good and no request: to WAKE
+     - power good, no request, and the clk side reports the tiles stopped: to WAKE
    * - WAKE
      - on
      - clocked, reset held then released
@@ -271,9 +275,14 @@ The clk side holds the tile reset for at least 16 clocked edges before it report
 request to stop it asserts the tile reset for 4 clocked edges before it gates the clocks. With ``clk`` stopped the
 sequence waits. A request withdrawn or raised part-way finishes the sequence under way first.
 
+When quiet is requested the datapath stops accepting groups at once, and the return registers take the tile outputs
+for six more cycles, so every accepted group leaves with its decisions and LLRs. They are then forced to 0 until
+quiet is released. Groups in flight at ``rst_n`` or at a supply fault are lost.
+
 ``pm_pwr_good`` falling is a supply fault. It clears an always-on flop asynchronously, which closes the clamps at once
 and keeps them closed, however short the fall. The sequencer sees the flop through a synchronizer and from any state
 but OFF goes to SHUT, and so through a full power-up sequence, with tile reset, before isolation is released again.
+The clamps stay closed even if the sequencer, seeing the fault a few cycles late, passes through OPEN first.
 The flop is set again only in OFF with the synchronized ``pm_pwr_good`` at 1.
 
 Test

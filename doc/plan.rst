@@ -297,6 +297,29 @@ Clock gates take ``scan_en`` on their test enable.
 Sizing
 ------
 
-The parameter that moves size most is K. The read ports of the metric table (26 x K selects of 6 bits out of 64)
-are the largest block of the tile. K = 2 is the planned value; the synthesized counts are recorded in
-``runs/`` and below.
+The parameter that moves size most is K, the number of candidate levels per symbol. The read ports of the metric
+table (26 x K selects of 6 bits) are the largest block of the tile. Each read port reaches only the rows that its
+candidates can use, 48 entries at K = 2 and 32 at K = 3.
+
+The first synthesis of the tile (slow corner, RVT and LVT) gave these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - K
+     - cells, area only
+     - cells at 941.18 ps
+     - registers
+   * - 2
+     - 32,075
+     - 35,074
+     - 3,327
+   * - 3
+     - 37,838
+     - 43,377
+     - 3,736
+
+At K = 2 the table and its read ports take about 14,800 cells, the pair combiners 7,300, the slices 4,100 and the
+tracker 5,400. K = 2 comes nearest the estimate of 25,000 cells, so K stays at 2, and the planned size of a tile is
+corrected to about 35,000 cells, since the estimate left out most of the pair, slice and tracker logic. The tile's
+limit of 50,000 cells still holds. The outline grows with the measured area (see ``floorplan.rst``).

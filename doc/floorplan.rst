@@ -1,0 +1,153 @@
+Floorplan of the cluster top
+============================
+
+Data enters at the west edge, crosses the tiles from west to east and leaves at the east edge, so the eight tiles
+are stacked north to south in one column, ``u_tile_0`` at the north, each a wide rectangle that spans the core.
+A narrow strip on each side holds the registers and clamps of the edge, a channel north of each tile holds that
+tile's clock gate and the clamps of its status and scan outputs, and the south strip holds the APB register file,
+the sequencer, the status capture and the synchronizers. The floorplan script finds every object by query and
+derives the outline from the tile's abstract, so the numbers below follow the tile when its size changes. They are
+given for a tile of 180.04 x 30.24 um, the size expected from the tile's cell count at 58% utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - set by
+   * - die
+     - 200 x 350 um
+     - 4 x 7 bumps at 50 um
+   * - core margin
+     - 1.08 um
+     - four rows, clear of the edge pins
+   * - tile halo
+     - 2.0 um on every side
+     - the rows that the tap step keeps off a block
+   * - west and east strips
+     - 8.9 um, of which 6.9 um of rows
+     - what the die width leaves beside the tile
+   * - channel north of each tile
+     - 7.56 um, of which 3.5 um of rows
+     - the tile's own control cells
+   * - south strip
+     - 45.2 um
+     - what the die height leaves below tile 7
+
+Die outline
+-----------
+
+The outline is a whole number of bump pitches, since the package places bumps at 50 um over the whole outline, and
+the number of bump rows is odd so that a centre row exists for VDD_AON.
+
+- Width: 180.04 um of tile, two strips of at least 5.4 um of rows (two columns of scan flops, the clamps and the
+  port buffers), two halos of 2.0 um and two margins of 1.08 um make 197.0 um, which fits four columns (200 um).
+  A tile wider than 183 um would take a fifth column.
+- Height: eight tiles with their channels take 8 x (30.24 + 7.56) = 302.4 um. With a south strip of at least
+  27 um and the margins, 331.6 um is needed, which fits seven rows (350 um). Six rows would be too few, and an even
+  count has no centre row.
+
+Strips and channels
+-------------------
+
+The west edge leaves 941 - 612 - 28 = 301 ps from the pin to the setup of the first register of each sample bit,
+and the east edge 941 - 420 - 28 = 493 ps from the LLR register to the pin. The first register of every sample bit
+and both output registers are therefore placed in the row of their pin before global placement, at the outer edge of
+the strip, and every clamp is placed beside the tile pin that it isolates. On the first placement the farthest
+sample register lies 4.0 um from its pin, and the path from pin to register takes 29 ps at SS (placement with a
+stand-in tile of the expected size, before the clock tree).
+
+Per tile band of 37.8 um, the west strip holds 175 input registers, 50 decision registers, 50 clamps, their
+gating and the port buffers, about 140 um2 of cells in 960 um2 of rows, and the east strip about as much for the
+200 LLR bits. The rows stay sparse so that hold buffers and the port buffers fit beside the fixed registers.
+
+A channel needs room only for one clock gate, 41 clamps and a few setting buffers, under 10 um2 in 630 um2 of rows,
+and it is 7.56 um tall because the halos take 4 um of it. The plan allows up to 12 um.
+
+Pins
+----
+
+Each bit of ``eq_smp``, ``eq_dec`` and ``fec_llr`` is placed level with the tile pin that it feeds or comes from,
+on the same layer, so every tile faces its own bits and the wires through the strips run straight. The tile puts
+233 pins on its west edge and 201 on its east edge, alternately on M4 and M6, at about 0.12 um. On each layer this
+is 0.24 um, five M4 tracks or almost four M6 tracks, and the script keeps at least two tracks between pins of one
+layer. ``clk``, ``rst_n`` and ``eq_smp_valid`` enter the west edge at mid-height, in the channel between the two
+lanes, and ``fec_llr_valid`` leaves the east edge there. The 162 APB, power manager and scan pins share the south
+edge on M5.
+
+Power grid and bumps
+--------------------
+
+``flow/sdm_cluster/bumps.csv`` is the bump map. It drives both the grid script and the sign-off feed points
+(``flow/sdm_cluster/power_sources.toml``, generated from it). Rows A to G run north to south and columns 1 to 4
+west to east. Row D, the centre row, carries VDD_AON on its four sites, and the other 24 sites alternate VSS and
+VDD_SW, 12 of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - nets
+     - straps
+     - where
+   * - M1, M2
+     - VDD_AON, VSS
+     - rails
+     - strips and channels
+   * - M5, M6
+     - VDD_AON, VSS
+     - 0.12 and 0.288 um at 5.4 um
+     - strips and channels
+   * - M7
+     - VDD_AON, VSS
+     - 0.544 um at 10.8 um
+     - strips and channels
+   * - M7
+     - VDD_SW, VSS
+     - 0.544 um at 10.8 um, between the others
+     - over each tile, onto its M6 pins
+   * - M8, M9
+     - VDD_SW, VSS, VDD_AON in turn
+     - 1.6 um at 8.333 um
+     - whole die
+
+The mesh repeats six times a bump pitch (8.333 um), with the first VDD_SW strap 4.17 um from the die edge. Every
+pad then sees the same pattern, and two M9 straps of each supply lie wholly under every 16 um pad. Sign-off is fed
+at five points, 3 um apart, along each such strap, ten points a bump, since one point a bump reads far more drop on
+the thin M9 (0.4 ohm a square). The grid script checks that every feed point lies on the centre line of a strap of
+its net.
+
+IR budget
+---------
+
+The limit is 3% at 1.25 times the workload's power. Static drop is linear in the current, so at the workload's own
+power the two levels may drop 3 / 1.25 = 2.4% together, shared as 0.4% in the tile and 2.0% (14 mV) in the top.
+
+The currents below are estimates at 1.6 W/mm2 over the tiles and about 15 mW in the top, until the workload's power
+is measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - bumps
+     - current (estimate)
+     - per bump
+   * - VDD_SW
+     - 12
+     - 100 mA
+     - 8 mA
+   * - VDD_AON
+     - 4
+     - 21 mA
+     - 5 mA
+   * - VSS
+     - 12
+     - 121 mA
+     - 10 mA
+
+Each supply owns one 1.6 um strap in 8.33 um on M8 and on M9, about 2 ohm a square per layer. Spread from a pad over
+the 5,000 um2 that a VDD_SW or VSS bump serves, this gives about 2 mV (0.3%). VDD_AON has its bumps in the centre
+row only, so its current runs up to 150 um north and south along the whole mesh and the M7 straps of the strips.
+Half of it each way over 150 um of the die-wide mesh gives about 8 mV (1.1%), the largest share of the top's 2.0%.
+These are hand estimates. The sign-off drop at the workload's power replaces them.

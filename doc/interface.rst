@@ -182,9 +182,6 @@ The tile ``sdm_tile`` has eight copies, ``u_tile_0`` to ``u_tile_7``. Tile t ser
      - in
      - 2
      - LLR scale of the tile's lane
-
-The tile samples ``cfg_track_en`` while a group is in its input register (cycle k+2 for a group on ``eq_smp`` in
-cycle k) and ``cfg_llr_shift`` in the cycle before its LLR register loads (cycle k+5).
    * - ``sts_word``
      - out
      - 32
@@ -205,6 +202,9 @@ cycle k) and ``cfg_llr_shift`` in the cycle before its LLR register loads (cycle
      - in, out
      - 4
      - the tile's four chains
+
+The tile samples ``cfg_track_en`` while a group is in its input register (cycle k+2 for a group on ``eq_smp`` in
+cycle k) and ``cfg_llr_shift`` in the cycle before its LLR register loads (cycle k+5).
 
 Registers
 ---------

@@ -1,0 +1,56 @@
+# DESIGN
+set design_top sdm_cluster
+set design_sdc constraints/sdm_cluster.sdc
+set design_clocks {clk apb_clk}
+set design_wrappers {sdm_clock_gate sdm_sync sdm_clamp sdm_reset_sync}
+
+# LIBRARIES
+set design_vts {RVT LVT}
+set design_corners {slow fast}
+
+# TILE VIEWS
+# The tile's abstract and its timing at each corner, written by the tile's own flow.
+set tile_master sdm_tile
+set tile_count 8
+set tile_views build/sdm_tile/views
+if {[info exists ::env(SDM_TILE_VIEWS)]} {
+    set tile_views $::env(SDM_TILE_VIEWS)
+}
+set design_macro_lefs [list $tile_views/$tile_master.lef]
+set design_macro_gds [list [file dirname $tile_views]/6_final.gds]
+set design_macro_libs [dict create]
+foreach corner $design_corners {
+    dict set design_macro_libs $corner [list $tile_views/${tile_master}_$corner.lib]
+}
+
+# SUPPLIES
+set design_power VDD_AON
+set design_ground VSS
+set design_switched_power VDD_SW
+
+# ROUTING
+# Signals stop at M7; M8 and M9 carry the supply mesh alone.
+set design_min_layer M2
+set design_max_layer M7
+set design_min_clock_layer M4
+
+# SCAN
+# Four chains on clk and one on apb_clk, as scan_in[32] to [36]; chains 0 to 31 belong to the tiles and only pass
+# through their clamps.
+set design_scan_groups {clk 4 apb_clk 1}
+set design_scan_first_chain 32
+set design_scan_enable scan_en
+set design_scan_in scan_in
+set design_scan_out scan_out
+set design_scan_cell SDFHx1
+
+# FLOORPLAN
+set core_margin 1.08                ;# die edge to the rows
+set bump_pitch 50.0
+set strip_least 5.4                ;# narrowest row span in the west and east strips
+set south_least 27.0                ;# narrowest south strip
+set channel_height 7.56             ;# the channel north of each tile
+set tile_halo {2.0 2.0}             ;# rows kept off the tile edges, as the tap step keeps them
+set tap_distance 25
+set edge_pin_layers {M4 M6}
+set middle_pins {clk rst_n eq_smp_valid}

@@ -1,0 +1,24 @@
+# TOOLS
+THREADS ?= 8
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL   := laypnr
+SIM_TOOL   := poppy
+EQUIV_TOOL := eqcheck
+
+# Versions go into every stage's fingerprint, so a new tool redoes the stages that it runs.
+TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>/dev/null; $(PNR_TOOL) --version 2>/dev/null)
+
+# SYNTHESIS
+# tools/synth.tcl takes FLOW_LEVEL, FLOW_BUILD, SYNTH_SOURCES, SYNTH_BLACKBOX and SYNTH_PARAMETERS from the
+# environment.
+SYNTH_RUN = SYNTH_THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl
+
+# LAYOUT
+# One session a stage; flow/lib/STAGE.tcl takes FLOW_LEVEL and FLOW_BUILD from the environment.
+PNR_RUN = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+
+# EQUIVALENCE
+# $(call equiv_run,LEVEL,BUILD,NETLIST,SOURCES,BLACKBOXES,PARAMETERS): proves a netlist of the layout against
+# the RTL, with the scan enable held low and the scan outputs taken off both sides.
+equiv_run = SYNTH_BLACKBOX="$(5)" SYNTH_PARAMETERS="$(6)" tclsh tools/equiv.tcl $(1) $(2) $(3) "$(4)" $(THREADS)

@@ -1,0 +1,136 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+# LEVELS
+# A level is a folder flow/NAME with its setup.tcl; the tile comes first, since the top reads its views.
+LEVELS ?= $(filter sdm_tile,$(notdir $(wildcard flow/sdm_tile))) \
+          $(filter-out sdm_tile lib,$(notdir $(patsubst %/setup.tcl,%,$(wildcard flow/*/setup.tcl))))
+STAGES := synth floorplan place cts route final gds views
+
+# Each level's defaults; any can be given on the command line, as sdm_tile_BUILD=build/stub_tile.
+# The top takes the tile as a hardened block, so its layout waits for the tile's views.
+sdm_tile_BUILD ?= build/sdm_tile
+sdm_cluster_BLACKBOX ?= sdm_tile
+sdm_cluster_MACROS ?= $(sdm_tile_BUILD)/views/sdm_tile.lef $(sdm_tile_BUILD)/6_final.gds
+define level_defaults
+$(1)_BUILD ?= build/$(1)
+$(1)_RTL ?= $$(if $$(wildcard designs/$(1).json),$$(shell tclsh flow/lib/design_files.tcl designs/$(1).json),\
+	$$(sort $$(wildcard rtl/*.sv)))
+$(1)_BLACKBOX ?=
+$(1)_PARAMETERS ?=
+$(1)_MACROS ?=
+$(1)_SDC := $$(shell sed -n 's/^set design_sdc //p' flow/$(1)/setup.tcl)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_defaults,$(level))))
+
+.PHONY: all FORCE
+all: $(foreach level,$(LEVELS),views-$(level) gds-$(level))
+FORCE:
+
+# FINGERPRINTS
+# A stage is redone when the content of its inputs changes, not their dates: its fingerprint file is
+# rewritten only when the sums of its inputs, the tools' versions or its settings differ.
+# $(call fingerprint,FILE,INPUTS,SETTINGS)
+define fingerprint
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(TOOL_VERSIONS) $(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
+endef
+
+FLOW_COMMON := flow/lib/setup.tcl flow/lib/kit.tcl flow/lib/report.tcl flow/lib/checks.tcl
+
+# $(call pnr_stage,LEVEL,SCRIPT,LOG[,ENVIRONMENT])
+pnr_stage = mkdir -p $($(1)_BUILD)/logs && $(4) FLOW_LEVEL=$(1) FLOW_BUILD=$($(1)_BUILD) \
+	$(PNR_RUN) -log $($(1)_BUILD)/logs/$(3).log flow/lib/$(2).tcl > /dev/null \
+	|| { tail -20 $($(1)_BUILD)/logs/$(3).log; exit 1; }
+
+# STAGES OF ONE LEVEL
+define level_rules
+$(1)_B := $$($(1)_BUILD)
+$(1)_LEVEL_FILES = flow/$(1)/setup.tcl $$($(1)_SDC)
+
+.PHONY: $(foreach stage,$(STAGES),$(stage)-$(1))
+synth-$(1): $$($(1)_B)/1_synth.v
+floorplan-$(1): $$($(1)_B)/2_floorplan.odb
+place-$(1): $$($(1)_B)/3_place.odb
+cts-$(1): $$($(1)_B)/4_cts.odb
+route-$(1): $$($(1)_B)/5_route.odb
+final-$(1): $$($(1)_B)/6_final.odb
+gds-$(1): $$($(1)_B)/6_final.gds
+views-$(1): $$($(1)_B)/views/$(1).lef
+
+$$($(1)_B)/hash/synth: $$($(1)_RTL) $$($(1)_LEVEL_FILES) tools/synth.tcl flow/lib/kit.tcl FORCE
+	$$(call fingerprint,$$@,$$(filter-out FORCE,$$^),$$($(1)_BLACKBOX) $$($(1)_PARAMETERS))
+$$($(1)_B)/1_synth.v: $$($(1)_B)/hash/synth
+	@mkdir -p $$(@D)/logs
+	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) SYNTH_SOURCES="$$($(1)_RTL)" SYNTH_BLACKBOX="$$($(1)_BLACKBOX)" \
+	  SYNTH_PARAMETERS="$$($(1)_PARAMETERS)" \
+	  $$(SYNTH_RUN) > $$(@D)/logs/synth.log 2>&1 || { tail -20 $$(@D)/logs/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $$(@D)/logs/synth.log || true
+
+$$($(1)_B)/hash/floorplan: $$($(1)_B)/1_synth.v $$($(1)_MACROS) $$($(1)_LEVEL_FILES) $(FLOW_COMMON) flow/lib/floorplan.tcl \
+		flow/lib/scan.tcl flow/lib/pins.tcl $$(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl) FORCE
+	$$(call fingerprint,$$@,$$(filter-out FORCE,$$^))
+$$($(1)_B)/2_floorplan.odb: $$($(1)_B)/hash/floorplan
+	$$(call pnr_stage,$(1),floorplan,2_floorplan)
+
+$$($(1)_B)/hash/place: $$($(1)_B)/2_floorplan.odb $$($(1)_LEVEL_FILES) $(FLOW_COMMON) flow/lib/place.tcl \
+		flow/lib/scan.tcl $$(wildcard flow/$(1)/place.tcl) FORCE
+	$$(call fingerprint,$$@,$$(filter-out FORCE,$$^))
+$$($(1)_B)/3_place.odb: $$($(1)_B)/hash/place
+	$$(call pnr_stage,$(1),place,3_place)
+
+$$($(1)_B)/hash/cts: $$($(1)_B)/3_place.odb $$($(1)_LEVEL_FILES) $(FLOW_COMMON) flow/lib/cts.tcl \
+		$$(wildcard flow/$(1)/clock.tcl) FORCE
+	$$(call fingerprint,$$@,$$(filter-out FORCE,$$^))
+$$($(1)_B)/4_cts.odb: $$($(1)_B)/hash/cts
+	$$(call pnr_stage,$(1),cts,4_cts)
+
+$$($(1)_B)/hash/route: $$($(1)_B)/4_cts.odb $$($(1)_LEVEL_FILES) $(FLOW_COMMON) flow/lib/route.tcl \
+		$$(wildcard flow/$(1)/route.tcl) FORCE
+	$$(call fingerprint,$$@,$$(filter-out FORCE,$$^))
+$$($(1)_B)/5_route.odb: $$($(1)_B)/hash/route
+	$$(call pnr_stage,$(1),route,5_route)
+
+$$($(1)_B)/hash/final: $$($(1)_B)/5_route.odb $$($(1)_LEVEL_FILES) $(FLOW_COMMON) flow/lib/final.tcl \
+		$$(wildcard flow/$(1)/eco.tcl) FORCE
+	$$(call fingerprint,$$@,$$(filter-out FORCE,$$^))
+$$($(1)_B)/6_final.odb: $$($(1)_B)/hash/final
+	$$(call pnr_stage,$(1),final,6_final)
+
+$$($(1)_B)/hash/gds: $$($(1)_B)/6_final.odb flow/lib/gds.py flow/lib/kit.tcl flow/$(1)/setup.tcl FORCE
+	$$(call fingerprint,$$@,$$(filter-out FORCE,$$^) $$($(1)_B)/6_final.def)
+$$($(1)_B)/6_final.gds: $$($(1)_B)/hash/gds
+	$$(call kit_value,$(1)) && klayout -zz -r flow/lib/gds.py -rd def_file=$$(@D)/6_final.def \
+	  -rd tech_file="$$$$tech" -rd lef_files="$$$$lefs" -rd gds_files="$$$$gds" -rd out_file=$$@ \
+	  > $$(@D)/logs/gds.log 2>&1 || { tail -20 $$(@D)/logs/gds.log; exit 1; }
+
+$$($(1)_B)/hash/views: $$($(1)_B)/6_final.odb $$($(1)_LEVEL_FILES) $(FLOW_COMMON) flow/lib/views.tcl FORCE
+	$$(call fingerprint,$$@,$$(filter-out FORCE,$$^))
+$$($(1)_B)/views/$(1).lef: $$($(1)_B)/hash/views
+	for corner in slow typical fast; do \
+	  $$(call pnr_stage,$(1),views,views_$$$$corner,FLOW_VIEW_CORNER=$$$$corner) || exit 1; \
+	done
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# A level may add rules of its own, such as inputs that only its scripts read.
+include $(wildcard $(foreach level,$(LEVELS),flow/$(level)/rules.mk))
+
+# Kit files for the GDS merge, from the same Tcl that the flow reads.
+kit_value = eval "$$(FLOW_LEVEL=$(1) tclsh flow/lib/kit_files.tcl)"
+
+# CI
+# The tile through placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an
+# illegal macro or an unconnected supply, then the placed netlist proved against the RTL.
+.PHONY: ci-tile equiv-sdm_tile
+ci-tile: place-sdm_tile equiv-sdm_tile
+equiv-sdm_tile: $(sdm_tile_BUILD)/3_place.odb
+	$(call equiv_run,sdm_tile,$(sdm_tile_BUILD),$(sdm_tile_BUILD)/3_place.v,$(sdm_tile_RTL),,$(sdm_tile_PARAMETERS))
+
+.PHONY: clean-%
+clean-%:
+	rm -rf $($*_BUILD)

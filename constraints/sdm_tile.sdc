@@ -1,0 +1,71 @@
+# MODE
+# The layout flow reads this file with no mode set and leaves scan_en free, so that shift paths get hold repair.
+# Sign-off names the mode in SIGNOFF_MODE.
+set sdc_mode func
+if {[info exists ::SIGNOFF_MODE]} {
+    set sdc_mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set sdc_mode $::env(SIGNOFF_MODE)
+}
+
+# CLOCK clk
+set period [dict get {func 941.18 shift 10000.0} $sdc_mode]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+set_clock_transition 20 [get_clocks clk]
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# TEST
+if {$sdc_mode eq "shift"} {
+    # Shift mode holds the scan enable, so only the chains are timed at 10 ns.
+    set_case_analysis 1 [get_ports scan_en]
+} elseif {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
+    # Functional sign-off holds the scan enable low.
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# PORT ELECTRICAL
+# Views for the top are written without the driver, because it would add its delay to every arc of the model.
+if {![info exists ::sdc_no_driver] || !$::sdc_no_driver} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# BUDGETS
+# Ports count from the mean clock arrival at the registers, so the budgets hold once the tree is built.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set input_share 0.45
+set output_share 0.45
+
+# WEST samples from the top's input register
+set_input_delay {*}$outside -max [expr {$input_share * $period}] [get_ports {smp_valid smp[*]}]
+set_input_delay {*}$outside -min 40 [get_ports {smp_valid smp[*]}]
+
+# WEST decisions to the clamps and output register
+set_output_delay {*}$outside -max [expr {$output_share * $period}] [get_ports {dec[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {dec[*]}]
+
+# EAST LLRs to the clamps and output register
+set_output_delay {*}$outside -max [expr {$output_share * $period}] [get_ports {llr_valid llr[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {llr_valid llr[*]}]
+
+# NORTH reset and settings from the top's clk domain
+set_input_delay {*}$outside -max [expr {$input_share * $period}] [get_ports {rst_n cfg_track_en cfg_llr_shift[*]}]
+set_input_delay {*}$outside -min 40 [get_ports {rst_n cfg_track_en cfg_llr_shift[*]}]
+
+# NORTH status to the clamps and the toggle synchronizer
+set_output_delay {*}$outside -max [expr {$output_share * $period}] [get_ports {sts_word[*] sts_version[*] sts_toggle}]
+set_output_delay {*}$outside -min 0 [get_ports {sts_word[*] sts_version[*] sts_toggle}]
+
+# NORTH scan
+set_input_delay {*}$outside -max [expr {$input_share * $period}] [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 40 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max [expr {$output_share * $period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,86 @@
+# CONSTRAINTS
+# A name in the SDC that matches nothing, or a command left with nothing to act on, stops the flow.
+proc check_read_sdc {file} {
+    utl::teeStringBegin
+    read_sdc $file
+    set text [utl::teeStringEnd]
+    set faults [regexp -all -inline -line {^\[WARNING STA-[0-9]+\] .*(?:not found|does nothing|no objects|empty).*$} $text]
+    if {$faults ne ""} {
+        error "constraints: [llength $faults] commands of $file match nothing:\n[join $faults \n]"
+    }
+}
+
+# Every endpoint timed, every input and output delayed, every register clocked.
+proc check_constrained {} {
+    utl::teeStringBegin
+    check_setup -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -multiple_clock -loops \
+        -generated_clocks
+    set text [utl::teeStringEnd]
+    set faults [regexp -all -inline -line {^Warning: .*$} $text]
+    if {$faults ne ""} {
+        error "constraints: [join $faults {; }]"
+    }
+}
+
+# PLACEMENT
+# Legal rows for every cell, and every macro inside the core, on the grid and clear of the others.
+proc check_placed {} {
+    check_placement
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set macros {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set name [$inst getName]
+        if {![$inst isPlaced]} {
+            error "placement: macro $name is not placed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "placement: macro $name leaves the core"
+        }
+        if {$grid > 0 && ([$box xMin] % $grid || [$box yMin] % $grid)} {
+            error "placement: macro $name is off the manufacturing grid"
+        }
+        foreach other $macros {
+            set them [$other getBBox]
+            if {[$box xMin] < [$them xMax] && [$them xMin] < [$box xMax] && [$box yMin] < [$them yMax] && [$them yMin] < [$box yMax]} {
+                error "placement: macros $name and [$other getName] overlap"
+            }
+        }
+        lappend macros $inst
+    }
+}
+
+# SUPPLIES
+# Every supply pin of every cell on the level's own supply nets, and each net a connected grid.
+proc check_supplies {} {
+    set block [ord::get_db_block]
+    set open 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [$iterm getSigType]
+            if {$type ni {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            set wanted [expr {$type eq "POWER" ? $::design_power : $::design_ground}]
+            if {$net eq "NULL" || [$net getName] ne $wanted} {
+                if {$open < 10} {
+                    puts "supply: [$inst getName]/[[$iterm getMTerm] getName] is not on $wanted"
+                }
+                incr open
+            }
+        }
+    }
+    if {$open} {
+        error "supply: $open supply pins are not connected"
+    }
+    foreach net [list $::design_power $::design_ground] {
+        check_power_grid -net $net
+    }
+}

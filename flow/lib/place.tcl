@@ -1,0 +1,30 @@
+source flow/lib/setup.tcl
+source flow/lib/scan.tcl
+
+flow_read_stage 2_floorplan
+flow_constraints
+set place_density 0.65
+set place_setup_margin 0
+flow_level_source place
+
+# FIRST PLACEMENT
+# A quick placement gives the flops their places, so that the chains can be stitched by location.
+global_placement -density $place_density
+scan_stitch
+
+# PLACEMENT
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $place_setup_margin
+detailed_placement
+
+# CHECKS
+check_placed
+check_supplies
+check_constrained
+
+flow_save 3_place
+write_def $build/3_place.def
+write_verilog -remove_cells [list [kit_cell TAPCELL [lindex $design_vts 0]]] $build/3_place.v
+flow_report 3_place

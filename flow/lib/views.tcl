@@ -1,0 +1,20 @@
+# One corner a session: with several loaded, a view takes the slow corner's clock-to-output.
+set flow_corners [list $::env(FLOW_VIEW_CORNER)]
+source flow/lib/setup.tcl
+
+flow_read_stage 6_final
+
+# The driver on the ports would add its delay to every arc of the model.
+set sdc_no_driver 1
+set clock_tree_built 1
+flow_constraints
+extract_parasitics -ext_model_file $kit_rcx_rules
+
+set corner [lindex $flow_corners 0]
+file mkdir $build/views
+write_timing_model -corner $corner -library_name ${design_top}_$corner $build/views/${design_top}_$corner.lib
+write_spef $build/views/${design_top}_$corner.spef
+if {$corner eq [lindex $design_corners 0]} {
+    write_abstract_lef $build/views/$design_top.lef
+    write_sdc $build/views/$design_top.sdc
+}

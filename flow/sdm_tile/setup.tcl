@@ -1,0 +1,27 @@
+# DESIGN
+set design_top sdm_tile
+set design_sdc constraints/sdm_tile.sdc
+set design_clocks {clk}
+set design_wrappers {sdm_clock_gate sdm_sync sdm_clamp}
+
+# LIBRARIES
+# RVT comes first, so flops, clock buffers, taps and fill are RVT; SLVT stays out unless paths need it.
+set design_vts {RVT LVT}
+set design_corners {slow fast}
+
+# SUPPLIES
+set design_power VDD_SW
+set design_ground VSS
+
+# ROUTING
+set design_min_layer M2
+set design_max_layer M6
+set design_min_clock_layer M4
+
+# SCAN
+set design_scan_chains 4
+set design_scan_clock clk
+set design_scan_enable scan_en
+set design_scan_in scan_in
+set design_scan_out scan_out
+set design_scan_cell SDFHx1

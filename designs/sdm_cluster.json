@@ -48,6 +48,8 @@
  "bench": {
   "top": "sdm_cluster_tb",
   "files": [
+   "tb/sdm_apb_bfm.sv",
+   "tb/sdm_port_checker.sv",
    "tb/sdm_cluster_tb.sv"
   ],
   "inc": [],
@@ -71,7 +73,9 @@
  },
  "spec": "doc/plan.rst",
  "model": "model/sdm_model.py",
- "macros": [],
+ "macros": [
+  "sdm_tile"
+ ],
  "platform": "asap7",
  "flow": {
   "config": "Makefile",

@@ -36,6 +36,8 @@
    "rtl/sdm_power_seq.sv",
    "rtl/sdm_tile_ctrl.sv",
    "rtl/sdm_cluster.sv",
+   "tb/sdm_apb_bfm.sv",
+   "tb/sdm_port_checker.sv",
    "tb/sdm_cluster_tb.sv"
   ],
   "inc": [],

@@ -128,7 +128,7 @@ Distribution and latency
 
 The top registers ``eq_smp`` and ``eq_smp_valid`` in the west strip, in the cycle after they are on the port. A
 register per lane holds symbol 99 of the last valid group, and gives tile 4l (quarter 0) its preceding symbol; it is
-0 after ``rst_n``. Tiles of quarters 1 to 3 take symbol 25q-1 of the same group.
+0 while the datapath accepts no group, so the first group after a reset or a power-up pairs with 0. Tiles of quarters 1 to 3 take symbol 25q-1 of the same group.
 
 Latency is counted port to port, in cycles of ``clk``. A group on ``eq_smp`` in cycle k is registered at these edges:
 

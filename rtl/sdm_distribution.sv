@@ -27,8 +27,11 @@ module sdm_distribution (
   end
 
   // PRECEDING SYMBOL OF QUARTER 0
+  // Cleared while no group is accepted, so the first group after a reset or a power-up always pairs with 0.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      symbol_99_q <= '0;
+    end else if (!accept) begin
       symbol_99_q <= '0;
     end else if (tile_smp_valid) begin
       symbol_99_q[0] <= sample_q[7*99 +: 7];

@@ -1,0 +1,513 @@
+// Power-down of the placed top with RTL tiles: tile outputs and state go unknown while isolated.
+module sdm_powerdown_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // REGISTER MAP
+  localparam logic [11:0] ADDR_PWR_STATUS = 12'h004;
+  localparam logic [11:0] ADDR_LANE0_CFG  = 12'h010;
+  localparam logic [11:0] ADDR_LANE1_CFG  = 12'h014;
+  localparam logic [11:0] ADDR_APPLY      = 12'h020;
+  localparam logic [11:0] ADDR_TILE_STS   = 12'h040;
+  localparam logic [11:0] ADDR_TILE_VER   = 12'h060;
+
+  localparam logic [31:0] PWR_ON        = 32'h0000_0033;
+  localparam logic [31:0] PWR_OFF       = 32'h0000_0110;
+  localparam logic [31:0] PWR_OFF_UNPOWERED = 32'h0000_0100;
+  localparam logic [31:0] STS_INITIAL   = 32'h7050_3010;   // levels 16, 48, 80, 112
+  localparam logic [31:0] VER_RUNNING   = 32'h8000_0000;
+
+  localparam int DEC_LATENCY  = 5;
+  localparam int LLR_LATENCY  = 7;
+  localparam int MAX_LINES    = 2400;
+  localparam int OFF_CYCLES   = 600;    // clk cycles with the tiles unknown
+  localparam int PRINT_LIMIT  = 20;
+
+  // PORTS
+  logic          clk = 1'b0;
+  logic          apb_clk = 1'b0;
+  logic          rst_n;
+  logic          apb_rst_n;
+  logic          eq_smp_valid;
+  logic [1399:0] eq_smp;
+  logic [399:0]  eq_dec;
+  logic          fec_llr_valid;
+  logic [1599:0] fec_llr;
+  logic [31:0]   apb_prdata;
+  logic          apb_pready;
+  logic          apb_pslverr;
+  logic          pm_pdn_req;
+  logic          pm_pdn_ack;
+  logic          pm_pwr_good;
+  logic [36:0]   scan_out;
+
+  sdm_apb_bfm apb (.apb_clk(apb_clk));
+
+  sdm_cluster dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .eq_smp_valid (eq_smp_valid),
+    .eq_smp       (eq_smp),
+    .eq_dec       (eq_dec),
+    .fec_llr_valid(fec_llr_valid),
+    .fec_llr      (fec_llr),
+    .apb_clk      (apb_clk),
+    .apb_rst_n    (apb_rst_n),
+    .apb_psel     (apb.psel),
+    .apb_penable  (apb.penable),
+    .apb_pwrite   (apb.pwrite),
+    .apb_paddr    (apb.paddr),
+    .apb_pwdata   (apb.pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .pm_pdn_req   (pm_pdn_req),
+    .pm_pdn_ack   (pm_pdn_ack),
+    .pm_pwr_good  (pm_pwr_good),
+    .scan_en      (1'b0),
+    .scan_mode    (1'b0),
+    .scan_in      ('0),
+    .scan_out     (scan_out)
+  );
+
+  assign apb.prdata  = apb_prdata;
+  assign apb.pready  = apb_pready;
+  assign apb.pslverr = apb_pslverr;
+
+  // NETLIST REFERENCES
+  // Generated from the netlist: every sequential cell of the top, and the enable pin of every clamp.
+  `include "top_state.svh"
+  `include "clamp_enable.svh"
+
+  // CLOCKS
+  // apb_clk starts 3.7 ns in, so that its edges never meet those of clk.
+  always #0.47059 clk = ~clk;
+
+  initial begin
+    #3.7;
+    forever #5 apb_clk = ~apb_clk;
+  end
+
+  int cyc;
+
+  always @(posedge clk)
+    cyc <= cyc + 1;
+
+  // RUN OPTIONS
+  string variant;
+  string cases;
+  bit    clamps_open;
+
+  task automatic read_options();
+    if (!$value$plusargs("variant=%s", variant))
+      variant = "powerdown";
+    if (!$value$plusargs("cases=%s", cases))
+      cases = "tests/cases";
+    clamps_open = $test$plusargs("clamps_open");
+    if (variant != "powerdown" && variant != "fault") begin
+      $display("unknown variant %s", variant);
+      errors++;
+      finish_run();
+    end
+  endtask
+
+  // ERRORS
+  int errors;
+
+  function automatic void fail(input string what);
+    errors++;
+    if (errors <= PRINT_LIMIT)
+      $display("ERROR %0.3f ns cycle %0d: %s", $realtime, cyc, what);
+    else if (errors == PRINT_LIMIT + 1)
+      $display("ERROR (further errors not printed)");
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("POWERDOWN PASS (%s)", variant);
+    else
+      $display("POWERDOWN FAIL (%s): %0d errors", variant, errors);
+    $display("powerdown %s: %0d passed, %0d failed", variant, errors == 0, errors != 0);
+    if (errors != 0)
+      $error("power-down simulation failed");
+    $finish;
+  endtask
+
+  // SEGMENT
+  logic [1400:0] smp_mem [MAX_LINES];   // {eq_smp_valid, eq_smp}
+  logic [399:0]  dec_mem [MAX_LINES];
+  logic [1600:0] llr_mem [MAX_LINES];   // {fec_llr_valid, fec_llr}
+  int            seg_lines;
+  int            seg_track [2];
+  int            seg_shift [2];
+
+  task automatic load_segment(input string name);
+    string dir;
+    string line;
+    int fd;
+
+    dir = {cases, "/", name, "/"};
+    seg_lines = 0;
+    fd = $fopen({dir, "meta.txt"}, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %smeta.txt", dir));
+      finish_run();
+    end
+    while ($fgets(line, fd) > 0)
+      void'($sscanf(line, "cycles %d", seg_lines));
+    $fclose(fd);
+    fd = $fopen({dir, "cfg.txt"}, "r");
+    if (fd == 0 || $fscanf(fd, "%d %d %d %d", seg_track[0], seg_shift[0], seg_track[1], seg_shift[1]) != 4
+        || seg_lines <= 0 || seg_lines > MAX_LINES) begin
+      fail($sformatf("segment %s: cfg.txt or meta.txt unreadable", name));
+      finish_run();
+    end
+    $fclose(fd);
+
+    for (int i = 0; i < MAX_LINES; i++) begin
+      smp_mem[i] = 'x;
+      llr_mem[i] = 'x;
+      dec_mem[i] = 'x;
+    end
+    $readmemh({dir, "smp.hex"}, smp_mem, 0, seg_lines - 1);
+    $readmemh({dir, "dec.hex"}, dec_mem, 0, seg_lines - 1);
+    $readmemh({dir, "llr.hex"}, llr_mem, 0, seg_lines - 1);
+    if ($isunknown(smp_mem[seg_lines - 1]) || $isunknown(dec_mem[seg_lines - 1])
+        || $isunknown(llr_mem[seg_lines - 1])) begin
+      fail($sformatf("segment %s: vectors shorter than %0d lines", name, seg_lines));
+      finish_run();
+    end
+    $display("LOAD segment %s: %0d cycles", name, seg_lines);
+  endtask
+
+  // STREAM
+  // At the falling edge of clk in cycle k the outputs of cycle k are compared, then line k - base goes on
+  // eq_smp for the rising edge k + 1. Outside a segment random groups are sent, valid while traffic is on.
+  bit  playing;
+  int  play_base;
+  bit  traffic;
+  int  llr_matched;
+  int  dec_matched;
+  int  mismatches;
+  logic [1407:0] junk;
+
+  always @(negedge clk) begin
+    int line;
+
+    if (playing) begin
+      line = cyc - play_base - DEC_LATENCY;
+      if (line >= 0 && line < seg_lines) begin
+        if (eq_dec === dec_mem[line])
+          dec_matched++;
+        else begin
+          mismatches++;
+          fail($sformatf("eq_dec differs from line %0d of the segment: %0d of 400 bits", line,
+                         $countones(eq_dec ^ dec_mem[line])));
+        end
+      end
+      line = cyc - play_base - LLR_LATENCY;
+      if (line >= 0 && line < seg_lines) begin
+        if ({fec_llr_valid, fec_llr} === llr_mem[line])
+          llr_matched++;
+        else begin
+          mismatches++;
+          fail($sformatf("fec_llr differs from line %0d of the segment: valid %b, %0d of 1600 bits", line,
+                         fec_llr_valid, $countones(fec_llr ^ llr_mem[line][1599:0])));
+        end
+      end
+    end
+
+    line = cyc - play_base;
+    if (playing && line >= 0 && line < seg_lines) begin
+      eq_smp_valid = smp_mem[line][1400];
+      eq_smp = smp_mem[line][1399:0];
+    end else begin
+      for (int i = 0; i < 44; i++)
+        junk[32*i +: 32] = $urandom();
+      eq_smp = junk[1399:0];
+      eq_smp_valid = traffic;
+    end
+  end
+
+  task automatic play_segment(input string when);
+    @(negedge clk);
+    #0.1;
+    llr_matched = 0;
+    dec_matched = 0;
+    mismatches = 0;
+    play_base = cyc + 1;
+    playing = 1'b1;
+    while (cyc < play_base + seg_lines + LLR_LATENCY)
+      @(negedge clk);
+    #0.1;
+    playing = 1'b0;
+    $display("CHECK %s: %0d lines of short, %0d LLR words and %0d decision words equal to the vectors, %0d differ",
+             when, seg_lines, llr_matched, dec_matched, mismatches);
+    if (llr_matched != seg_lines || dec_matched != seg_lines)
+      fail($sformatf("%s: %0d LLR and %0d decision words of %0d matched", when, llr_matched, dec_matched,
+                     seg_lines));
+  endtask
+
+  // UNKNOWN VALUES
+  // From the first power-up on, every falling edge of either clock checks the cluster outputs and the Q pin
+  // of every register of the top.
+  bit watching;
+  int samples;
+  int unknown_outputs;
+  int unknown_registers;
+
+  function automatic void check_known(input string edge_name);
+    if (!watching)
+      return;
+    samples++;
+    if ($isunknown({eq_dec, fec_llr_valid, fec_llr, apb_prdata, apb_pready, apb_pslverr, pm_pdn_ack, scan_out})) begin
+      unknown_outputs++;
+      fail($sformatf("cluster output unknown at %s: eq_dec %0s fec_llr_valid %b fec_llr %0s apb_prdata %h apb_pready %b apb_pslverr %b pm_pdn_ack %b scan_out %0s",
+                     edge_name, $isunknown(eq_dec) ? "X" : "known", fec_llr_valid,
+                     $isunknown(fec_llr) ? "X" : "known", apb_prdata, apb_pready, apb_pslverr, pm_pdn_ack,
+                     $isunknown(scan_out) ? "X" : "known"));
+    end
+    if ($isunknown(top_state)) begin
+      unknown_registers++;
+      for (int i = 0; i < TOP_FLOPS; i++)
+        if ($isunknown(top_state[i])) begin
+          fail($sformatf("top register unknown at %s: %s", edge_name, top_flop_name[i]));
+          break;
+        end
+    end
+  endfunction
+
+  always @(negedge clk)
+    check_known("clk");
+
+  always @(negedge apb_clk)
+    check_known("apb_clk");
+
+  // QUIET OUTPUTS
+  // From isolation until the tiles run again, no decision or LLR word may leave the cluster.
+  bit quiet_check;
+  int quiet_cycles;
+
+  always @(negedge clk)
+    if (quiet_check) begin
+      quiet_cycles++;
+      if (eq_dec !== '0 || fec_llr_valid !== 1'b0 || fec_llr !== '0)
+        fail($sformatf("output not quiet while the tiles are off: fec_llr_valid %b", fec_llr_valid));
+    end
+
+  // TILE SUPPLY
+  // The tiles lose VDD_SW: every output port and every register of the RTL is forced unknown until the supply
+  // is back, and the registers keep that value after the release until the tile writes them again.
+  bit tiles_off;
+  int clamp_checks;
+
+  task automatic count_known_tile_state(output int known);
+    `include "tiles_probe.svh"
+  endtask
+
+  task automatic remove_tile_supply();
+    int known;
+    if (clamps_open) begin
+      `include "clamp_open.svh"
+      $display("BAD INPUT: every clamp enable forced open");
+    end
+    `include "tiles_off.svh"
+    tiles_off = 1'b1;
+    #0;
+    count_known_tile_state(known);
+    if (known != 0)
+      fail($sformatf("%0d tile registers are not wholly unknown under the force", known));
+    $display("SUPPLY %0.3f ns: tile outputs and state forced unknown", $realtime);
+  endtask
+
+  // Registers that the tile has not written since keep their unknown value after the release.
+  task automatic restore_tile_supply();
+    int known;
+    `include "tiles_on.svh"
+    tiles_off = 1'b0;
+    #0;
+    count_known_tile_state(known);
+    if (known != 0)
+      fail($sformatf("%0d tile registers lost their unknown value at the release", known));
+    $display("SUPPLY %0.3f ns: tile forces released", $realtime);
+  endtask
+
+  always @(negedge clk)
+    if (tiles_off && !clamps_open) begin
+      clamp_checks++;
+      if (clamp_enable !== '0)
+        fail($sformatf("%0d clamp enables are not 0 while the tiles are off", $countones(clamp_enable)));
+    end
+
+  // APB
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    logic slverr;
+    apb.transfer(1'b1, addr, data, unused, slverr);
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] value, input string when);
+    logic [31:0] data;
+    logic slverr;
+    apb.transfer(1'b0, addr, '0, data, slverr);
+    if (data !== value || slverr !== 1'b0)
+      fail($sformatf("%s: read of 0x%03h gave 0x%08h (pslverr %b), expected 0x%08h", when, addr, data, slverr,
+                     value));
+  endtask
+
+  task automatic wait_power(input logic [31:0] value, input string when);
+    logic [31:0] data;
+    bit found;
+    apb.poll(ADDR_PWR_STATUS, 32'hFFFF_FFFF, value, 400, data, found);
+    if (!found) begin
+      fail($sformatf("%s: PWR_STATUS stayed 0x%08h, 0x%08h awaited", when, data, value));
+      finish_run();
+    end
+  endtask
+
+  task automatic apply_segment_settings();
+    logic [31:0] data;
+    bit found;
+    reg_write(ADDR_LANE0_CFG, {29'd0, seg_shift[0][1:0], seg_track[0][0]});
+    reg_write(ADDR_LANE1_CFG, {29'd0, seg_shift[1][1:0], seg_track[1][0]});
+    reg_write(ADDR_APPLY, 32'd1);
+    apb.poll(ADDR_APPLY, 32'h3, 32'h0, 40, data, found);
+    if (!found)
+      fail("apply did not complete");
+  endtask
+
+  // Every tile shows its initial status once running again.
+  task automatic check_initial_status(input string when);
+    logic [31:0] data;
+    bit found;
+    for (int t = 0; t < 8; t++) begin
+      apb.poll(ADDR_TILE_VER + 12'(4 * t), 32'hFFFF_FFFF, VER_RUNNING, 8, data, found);
+      if (!found)
+        fail($sformatf("%s: TILE_VER[%0d] read 0x%08h", when, t, data));
+      reg_expect(ADDR_TILE_STS + 12'(4 * t), STS_INITIAL, when);
+    end
+  endtask
+
+  // Status reads while the tiles are off: OFF with pm_pdn_ack, and every tile reads 0 and not running. The
+  // supply bit of PWR_STATUS is left out, since it follows pm_pwr_good through a synchronizer.
+  task automatic read_while_off(input int rounds, input string when);
+    logic [31:0] data;
+    logic slverr;
+    for (int round = 0; round < rounds; round++) begin
+      apb.transfer(1'b0, ADDR_PWR_STATUS, '0, data, slverr);
+      if ((data & ~32'h10) !== PWR_OFF_UNPOWERED)
+        fail($sformatf("%s: PWR_STATUS read 0x%08h", when, data));
+      for (int t = 0; t < 8; t++) begin
+        reg_expect(ADDR_TILE_STS + 12'(4 * t), '0, when);
+        reg_expect(ADDR_TILE_VER + 12'(4 * t), '0, when);
+      end
+    end
+  endtask
+
+  task automatic hold_off(input string when);
+    int last_cycle;
+    last_cycle = cyc + OFF_CYCLES;
+    fork
+      while (cyc < last_cycle)
+        @(negedge clk);
+      read_while_off(2, when);
+    join
+  endtask
+
+  // SEQUENCES
+  task automatic power_down();
+    int waited;
+
+    traffic = 1'b1;
+    repeat (50) @(negedge clk);
+    pm_pdn_req = 1'b1;
+    waited = 0;
+    while (clamp_enable !== '0 && waited < 2000) begin
+      @(clamp_enable);
+      waited++;
+    end
+    if (clamp_enable !== '0) begin
+      fail("isolation was never asserted after pm_pdn_req");
+      finish_run();
+    end
+    remove_tile_supply();
+    quiet_check = 1'b1;
+    wait_power(PWR_OFF, "power-down");
+
+    // The board removes VDD_SW once pm_pdn_ack is high.
+    @(posedge apb_clk);
+    pm_pwr_good = 1'b0;
+    hold_off("tiles off");
+
+    traffic = 1'b0;
+    pm_pwr_good = 1'b1;
+    repeat (20) @(posedge apb_clk);
+    restore_tile_supply();
+    pm_pdn_req = 1'b0;
+  endtask
+
+  task automatic supply_fault();
+    traffic = 1'b1;
+    repeat (50) @(negedge clk);
+    #0.2;
+    pm_pwr_good = 1'b0;
+    remove_tile_supply();
+    repeat (2) @(negedge clk);
+    #0.1;
+    quiet_check = 1'b1;
+    wait_power(PWR_OFF_UNPOWERED, "supply fault");
+    hold_off("supply fault");
+
+    traffic = 1'b0;
+    pm_pwr_good = 1'b1;
+    restore_tile_supply();
+  endtask
+
+  initial begin
+    rst_n        = 1'b0;
+    apb_rst_n    = 1'b0;
+    pm_pwr_good  = 1'b1;
+    pm_pdn_req   = 1'b0;
+    traffic      = 1'b0;
+    read_options();
+    load_segment("short");
+
+    // FIRST POWER-UP
+    repeat (6) @(posedge apb_clk);
+    rst_n     = 1'b1;
+    apb_rst_n = 1'b1;
+    wait_power(PWR_ON, "first power-up");
+    check_initial_status("first power-up");
+    apply_segment_settings();
+    repeat (4) @(negedge clk);
+    if ($isunknown(top_state))
+      for (int i = 0; i < TOP_FLOPS; i++)
+        if ($isunknown(top_state[i]))
+          fail($sformatf("top register unknown after the first power-up: %s", top_flop_name[i]));
+    watching = 1'b1;
+    play_segment("short after the first power-up");
+
+    // TILES OFF AND BACK
+    if (variant == "fault")
+      supply_fault();
+    else
+      power_down();
+    wait_power(PWR_ON, "power-up");
+    quiet_check = 1'b0;
+    check_initial_status("power-up");
+    $display("CHECK tiles off: %0d clk cycles quiet, %0d clamp checks, %0d samples of outputs and %0d registers, %0d unknown outputs, %0d unknown register samples",
+             quiet_cycles, clamp_checks, samples, TOP_FLOPS, unknown_outputs, unknown_registers);
+    repeat (4) @(negedge clk);
+    play_segment("short after power-up");
+    $display("CHECK unknown values: %0d samples in all, %0d with an unknown output, %0d with an unknown register",
+             samples, unknown_outputs, unknown_registers);
+    finish_run();
+  end
+
+  initial begin
+    #200us;
+    fail("watchdog");
+    finish_run();
+  end
+
+endmodule

@@ -123,6 +123,19 @@ include $(wildcard $(foreach level,$(LEVELS),flow/$(level)/rules.mk))
 # Kit files for the GDS merge, from the same Tcl that the flow reads.
 kit_value = eval "$$(FLOW_LEVEL=$(1) tclsh flow/lib/kit_files.tcl)"
 
+# PICTURES
+# A small picture of each level's final layout for the documents, drawn by OpenROAD without a display.
+.PHONY: images
+images: $(foreach level,$(LEVELS),doc/images/$(level).png)
+define level_image
+doc/images/$(1).png: $$($(1)_BUILD)/6_final.odb flow/lib/image.tcl
+	@mkdir -p $$(@D) $$($(1)_BUILD)/logs
+	FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_BUILD) FLOW_IMAGE=$$(abspath $$@) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/lib/image.tcl > $$($(1)_BUILD)/logs/image.log 2>&1 \
+	  && test -s $$@ || { tail -20 $$($(1)_BUILD)/logs/image.log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_image,$(level))))
+
 # CI
 # The tile through placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an
 # illegal macro or an unconnected supply, then the placed netlist proved against the RTL.

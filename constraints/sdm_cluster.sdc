@@ -10,7 +10,8 @@ if {[info exists ::SIGNOFF_MODE]} {
 set sdc_signoff [expr {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]}]
 
 # CLOCKS
-set clk_period [dict get {func 941.18 shift 10000.0 lowpower 941.18} $sdc_mode]
+set shift_period 10000.0
+set clk_period [dict get [list func 941.18 shift $shift_period lowpower 941.18] $sdc_mode]
 set apb_period 10000.0
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name apb_clk -period $apb_period [get_ports apb_clk]
@@ -131,8 +132,18 @@ if {$sdc_mode ne "shift"} {
     # The tester reads the chains only in shift; outside it the scan outputs carry nothing that is sampled, and
     # tile 0's chain crosses the whole die to reach them.
     set_false_path -setup -to [get_ports {scan_out[*]}]
+    # Likewise no flop selects its scan input outside shift, so nothing from the scan inputs is captured; the tile
+    # models keep their scan input arcs whatever the scan enable holds.
+    set_false_path -setup -from [get_ports {scan_in[*]}]
 }
 set_input_delay {*}$apb_outside -max $south_delay [get_ports {scan_in[36]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[36]}]
 set_output_delay {*}$apb_outside -max $south_delay [get_ports {scan_out[36]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[36]}]
+
+# SCAN ENABLE IN THE LAYOUT FLOW
+if {!$sdc_signoff} {
+    # The flow leaves scan_en free so that its hold is repaired. It changes only between shift and capture, which
+    # the tester spaces by at least one shift period, so its setup is bounded by that period and not by clk.
+    set_max_delay $shift_period -from [get_ports scan_en]
+}

@@ -1,4 +1,4 @@
-include = "signoff/sdm_cluster.limits.toml"
+include = ["signoff/sdm_cluster.limits.toml", "flow/sdm_cluster/power_sources.toml"]
 design = "designs/sdm_cluster.json"
 
 [files]
@@ -23,6 +23,14 @@ sdc = ["constraints/sdm_cluster.sdc"]
 [[mode]]
 name = "lowpower"
 sdc = ["constraints/sdm_cluster.sdc"]
+
+# Shift mode times every port at 10 ns; the equalizer, decoder and APB budgets of the specification bind in func and
+# lowpower only, and the tester's ports take the same share of the shift period.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -10,13 +10,32 @@ proc check_read_sdc {file} {
     }
 }
 
-# Every endpoint timed, every input and output delayed, every register clocked.
+# Every endpoint timed, every input and output delayed, every register clocked. The inputs that a level lists in
+# design_async_inputs are bounded by set_max_delay instead of an input delay, and exactly those may lack one.
 proc check_constrained {} {
+    set async [expr {[info exists ::design_async_inputs] ? [lsort $::design_async_inputs] : {}}]
     utl::teeStringBegin
-    check_setup -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -multiple_clock -loops \
-        -generated_clocks
+    check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -multiple_clock \
+        -loops -generated_clocks
     set text [utl::teeStringEnd]
-    set faults [regexp -all -inline -line {^Warning: .*$} $text]
+    set faults {}
+    set undelayed {}
+    set listing 0
+    foreach line [split $text \n] {
+        if {[regexp {^Warning: There (?:is|are) [0-9]+ input ports? missing set_input_delay} $line]} {
+            set listing 1
+        } elseif {$listing && [regexp {^\s+(\S+)\s*$} $line -> port]} {
+            lappend undelayed $port
+        } else {
+            set listing 0
+            if {[string match "Warning: *" $line]} {
+                lappend faults $line
+            }
+        }
+    }
+    if {[lsort $undelayed] ne $async} {
+        lappend faults "inputs without an input delay: [lsort $undelayed], expected exactly: $async"
+    }
     if {$faults ne ""} {
         error "constraints: [join $faults {; }]"
     }
@@ -57,11 +76,14 @@ proc check_placed {} {
 }
 
 # SUPPLIES
-# Every supply pin of every cell on the level's own supply nets, and each net a connected grid.
+# Every supply pin of every cell on the level's own supply nets, and each net a connected grid. A level with a
+# switched domain also accepts that supply on the power pins of its blocks, and checks its grid.
 proc check_supplies {} {
     set block [ord::get_db_block]
+    set switched [expr {[info exists ::design_switched_power] ? $::design_switched_power : ""}]
     set open 0
     foreach inst [$block getInsts] {
+        set is_block [[$inst getMaster] isBlock]
         foreach iterm [$inst getITerms] {
             set type [$iterm getSigType]
             if {$type ni {POWER GROUND}} {
@@ -69,18 +91,27 @@ proc check_supplies {} {
             }
             set net [$iterm getNet]
             set wanted [expr {$type eq "POWER" ? $::design_power : $::design_ground}]
-            if {$net eq "NULL" || [$net getName] ne $wanted} {
-                if {$open < 10} {
-                    puts "supply: [$inst getName]/[[$iterm getMTerm] getName] is not on $wanted"
-                }
-                incr open
+            set name [expr {$net eq "NULL" ? "" : [$net getName]}]
+            if {$name eq $wanted || ($is_block && $type eq "POWER" && $switched ne "" && $name eq $switched)} {
+                continue
             }
+            if {$is_block && $type eq "POWER" && $switched ne ""} {
+                set wanted "$wanted or $switched"
+            }
+            if {$open < 10} {
+                puts "supply: [$inst getName]/[[$iterm getMTerm] getName] is not on $wanted"
+            }
+            incr open
         }
     }
     if {$open} {
         error "supply: $open supply pins are not connected"
     }
-    foreach net [list $::design_power $::design_ground] {
+    set nets [list $::design_power $::design_ground]
+    if {$switched ne ""} {
+        lappend nets $switched
+    }
+    foreach net $nets {
         check_power_grid -net $net
     }
 }

@@ -7,6 +7,7 @@ set cts_buffers [lmap size {4 8 12} { kit_cell BUFx$size $first_vt }]
 set cts_root_buffer [kit_cell BUFx12 $first_vt]
 set cts_options {}
 set hold_margin 5
+set hold_buffer_percent 20
 set cts_setup_margin 0
 flow_level_source clock
 
@@ -20,7 +21,7 @@ flow_clock_built
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement
 

@@ -5,10 +5,11 @@ set clock_tree_built 1
 flow_constraints
 set eco_setup_margin 0
 set eco_hold_margin 0
+set hold_buffer_percent 20
 flow_level_source eco
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $kit_rcx_rules
+extract_parasitics -for_timing -ext_model_file $kit_rcx_rules
 set slow [lindex $flow_corners 0]
 set fast [lindex $flow_corners end]
 
@@ -18,11 +19,11 @@ if {[worst_slack -max -corner $slow] < $eco_setup_margin || [worst_slack -min -c
     flow_report 6_eco_before
     global_route -start_incremental
     repair_timing -setup -setup_margin $eco_setup_margin
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $build/reports/6_eco.drc.rpt
-    extract_parasitics -ext_model_file $kit_rcx_rules
+    extract_parasitics -for_timing -ext_model_file $kit_rcx_rules
 }
 
 # FILL

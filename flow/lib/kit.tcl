@@ -50,11 +50,12 @@ proc kit_cell {name vt} {
 }
 
 # CELLS NEVER USED
-# Fractional drives are barred as in the kit's own flow. DFFHQx4 has no scan twin, and latches, negative-edge
-# and asynchronous flops cannot be swapped for SDFHx1.
+# Fractional drives are barred as in the kit's own flow. DFFHQx4 has no scan twin, and latches and negative-edge
+# flops cannot be swapped for SDFHx1. DFFASRHQN stays allowed for the few flops that must clear asynchronously
+# (reset synchronizers, the supply fault flop); the scan swap takes only DFFHQN, so these stay out of the chains.
 set kit_dont_use {
     *x1p*_ASAP7* *xp*_ASAP7*
-    DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*
+    DFFHQx4_* DFFLQ* DHL* DLL* SDFL*
 }
 
 # Synthesis leaves scan flops and clock gates to the flow and to the RTL.

@@ -5,6 +5,7 @@ set clock_tree_built 1
 flow_constraints
 set route_adjustment 0.25
 set hold_margin 5
+set hold_buffer_percent 20
 set route_setup_margin 0
 flow_level_source route
 set_routing_layers -signal $design_min_layer-$design_max_layer -clock $design_min_clock_layer-$design_max_layer
@@ -19,7 +20,7 @@ flow_report 5_global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental
 

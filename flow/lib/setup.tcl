@@ -51,6 +51,9 @@ proc flow_constraints {} {
     # The kit's clock wire resistance is nearly three times that of M5, so the tree is estimated on M5.
     set_wire_rc -clock -layer M5
     set_dont_use [concat $::kit_dont_use [kit_later_vt_sequential $::design_vts]]
+    if {[info exists ::design_hold_cells]} {
+        unset_dont_use [get_lib_cells [lmap cell $::design_hold_cells { kit_cell $cell [lindex $::design_vts 0] }]]
+    }
 }
 
 proc flow_clock_built {} {

@@ -15,6 +15,8 @@ file mkdir $build/views
 write_timing_model -corner $corner -library_name ${design_top}_$corner $build/views/${design_top}_$corner.lib
 write_spef $build/views/${design_top}_$corner.spef
 if {$corner eq [lindex $design_corners 0]} {
-    write_abstract_lef $build/views/$design_top.lef
+    # Every layer in use is blocked over the whole block but its pins, so the level above routes no wire inside
+    # the outline where the grown shapes would leave gaps beside the edge pins.
+    write_abstract_lef -bloat_occupied_layers $build/views/$design_top.lef
     write_sdc $build/views/$design_top.sdc
 }

@@ -1,3 +1,2 @@
-# SWITCHED SUPPLY
-# The tiles' own supply is a third net of this level, carried by the mesh and the M7 straps.
-check_power_grid -net $design_switched_power
+# HOLD
+set hold_buffer_percent 60

@@ -3,10 +3,15 @@ set design_top sdm_cluster
 set design_sdc constraints/sdm_cluster.sdc
 set design_clocks {clk apb_clk}
 set design_wrappers {sdm_clock_gate sdm_sync sdm_clamp sdm_reset_sync}
+# Asynchronous inputs, bounded by set_max_delay with no input delay
+set design_async_inputs {rst_n apb_rst_n pm_pwr_good}
 
 # LIBRARIES
 set design_vts {RVT LVT}
 set design_corners {slow fast}
+# The samples have no minimum input delay, so each of the 1,400 first registers needs about 50 ps of padding at
+# the fast corner; the kit's delay cells give it in fewer cells than buffers do.
+set design_hold_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 
 # TILE VIEWS
 # The tile's abstract and its timing at each corner, written by the tile's own flow.
@@ -19,7 +24,7 @@ if {[info exists ::env(SDM_TILE_VIEWS)]} {
 set design_macro_lefs [list $tile_views/$tile_master.lef]
 set design_macro_gds [list [file dirname $tile_views]/6_final.gds]
 set design_macro_libs [dict create]
-foreach corner $design_corners {
+foreach corner {slow typical fast} {
     dict set design_macro_libs $corner [list $tile_views/${tile_master}_$corner.lib]
 }
 

@@ -1,16 +1,17 @@
 # OUTLINE
-# The core is sized from the synthesized cell area, before the scan swap, at 58% and six times as wide as
-# it is tall, so the data can flow from the west edge to the east edge.
+# The core is sized from the synthesized cell area, before the scan swap, at 58%. Its width is held at 178 um,
+# so that a die of about 180 um with the top's west and east strips fits four bump columns (200 um), and the
+# height follows from the area. Data flows from the west edge to the east edge across that width.
 set utilization 0.58
-set aspect 6.0
+set core_width_target 178.0
 set margin 1.08
 set row_height 0.27
 set site_width 0.054
 set cell_area [flow_area [flow_logic_insts]]
 set core_area [expr {$cell_area / $utilization}]
-set rows [expr {int(round(sqrt($core_area / $aspect) / $row_height))}]
-set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+set sites [expr {int(round($core_width_target / $site_width))}]
 set core_width [expr {$sites * $site_width}]
+set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -22,3 +22,16 @@ PNR_RUN = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 # $(call equiv_run,LEVEL,BUILD,NETLIST,SOURCES,BLACKBOXES,PARAMETERS): proves a netlist of the layout against
 # the RTL, with the scan enable held low and the scan outputs taken off both sides.
 equiv_run = SYNTH_BLACKBOX="$(5)" SYNTH_PARAMETERS="$(6)" tclsh tools/equiv.tcl $(1) $(2) $(3) "$(4)" $(THREADS)
+
+# SIMULATION
+# $(call sim_run,TOP,LOG,FILES,ARGUMENTS): a four-state run from unknown, which fails on $error, a failed
+# assertion or the time-out. Netlists take the kit's cell models with their timing blocks off.
+SIM_SEED ?= 1
+SIM_TIMEOUT ?= 900
+SIM_NETLIST := -nospecify
+sim_run = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --threads $(THREADS) --top $(1) --seed $(SIM_SEED) $(4) $(3) \
+	> $(2) 2>&1 || { tail -20 $(2); exit 1; }
+
+# GATE-LEVEL SIMULATION
+# $(SIM_GATE) LIBRARIES SOURCES INCLUDE_DIR TOP SEED [PLUSARGS]
+SIM_GATE := tools/sim_gate.sh

@@ -7,7 +7,9 @@ A narrow strip on each side holds the registers and clamps of the edge, a channe
 tile's clock gate and the clamps of its status and scan outputs, and the south strip holds the APB register file,
 the sequencer, the status capture and the synchronizers. The floorplan script finds every object by query and
 derives the outline from the tile's abstract, so the numbers below follow the tile when its size changes. They are
-given for a tile of 180.04 x 30.24 um, the size expected from the tile's cell count at 58% utilization.
+given for the tile as built, 180.144 x 44.01 um (core 177.98 x 41.85 um at 58% of 4,296 um2 of synthesized cells).
+The tile's core width is held at 178 um and its height follows from its area, so that the die keeps four bump
+columns.
 
 .. list-table::
    :header-rows: 1
@@ -16,8 +18,8 @@ given for a tile of 180.04 x 30.24 um, the size expected from the tile's cell co
      - size
      - set by
    * - die
-     - 200 x 350 um
-     - 4 x 7 bumps at 50 um
+     - 200 x 450 um
+     - 4 x 9 bumps at 50 um
    * - core margin
      - 1.08 um
      - four rows, clear of the edge pins
@@ -25,13 +27,13 @@ given for a tile of 180.04 x 30.24 um, the size expected from the tile's cell co
      - 2.0 um on every side
      - the rows that the tap step keeps off a block
    * - west and east strips
-     - 8.9 um, of which 6.9 um of rows
+     - 6.42 and 7.23 um of rows
      - what the die width leaves beside the tile
    * - channel north of each tile
      - 7.56 um, of which 3.5 um of rows
      - the tile's own control cells
    * - south strip
-     - 45.2 um
+     - 35.0 um
      - what the die height leaves below tile 7
 
 Die outline
@@ -40,12 +42,12 @@ Die outline
 The outline is a whole number of bump pitches, since the package places bumps at 50 um over the whole outline, and
 the number of bump rows is odd so that a centre row exists for VDD_AON.
 
-- Width: 180.04 um of tile, two strips of at least 5.4 um of rows (two columns of scan flops, the clamps and the
-  port buffers), two halos of 2.0 um and two margins of 1.08 um make 197.0 um, which fits four columns (200 um).
-  A tile wider than 183 um would take a fifth column.
-- Height: eight tiles with their channels take 8 x (30.24 + 7.56) = 302.4 um. With a south strip of at least
-  27 um and the margins, 331.6 um is needed, which fits seven rows (350 um). Six rows would be too few, and an even
-  count has no centre row.
+- Width: 180.14 um of tile, two strips of at least 5.4 um of rows (two columns of scan flops, the clamps and the
+  port buffers), two halos of 2.0 um and two margins of 1.08 um make 197.1 um, which fits four columns (200 um).
+  A tile wider than 183 um would take a fifth column, which is why the tile's width is held and its height follows
+  its area.
+- Height: eight tiles with their channels take 8 x (44.01 + 7.56) = 412.6 um. With a south strip of at least
+  27 um and the margins, 441.7 um is needed, which fits nine rows (450 um). Eight rows would have no centre row.
 
 Strips and channels
 -------------------
@@ -57,7 +59,7 @@ the strip, and every clamp is placed beside the tile pin that it isolates. On th
 sample register lies 4.0 um from its pin, and the path from pin to register takes 29 ps at SS (placement with a
 stand-in tile of the expected size, before the clock tree).
 
-Per tile band of 37.8 um, the west strip holds 175 input registers, 50 decision registers, 50 clamps, their
+Per tile band of 51.6 um, the west strip holds 175 input registers, 50 decision registers, 50 clamps, their
 gating and the port buffers, about 140 um2 of cells in 960 um2 of rows, and the east strip about as much for the
 200 LLR bits. The rows stay sparse so that hold buffers and the port buffers fit beside the fixed registers.
 
@@ -79,9 +81,9 @@ Power grid and bumps
 --------------------
 
 ``flow/sdm_cluster/bumps.csv`` is the bump map. It drives both the grid script and the sign-off feed points
-(``flow/sdm_cluster/power_sources.toml``, generated from it). Rows A to G run north to south and columns 1 to 4
-west to east. Row D, the centre row, carries VDD_AON on its four sites, and the other 24 sites alternate VSS and
-VDD_SW, 12 of each.
+(``flow/sdm_cluster/power_sources.toml``, generated from it). Rows A to I run north to south and columns 1 to 4
+west to east. Row E, the centre row, carries VDD_AON on its four sites, and the other 32 sites alternate VSS and
+VDD_SW, 16 of each.
 
 .. list-table::
    :header-rows: 1
@@ -134,20 +136,20 @@ is measured.
      - current (estimate)
      - per bump
    * - VDD_SW
-     - 12
-     - 100 mA
+     - 16
+     - 130 mA
      - 8 mA
    * - VDD_AON
      - 4
      - 21 mA
      - 5 mA
    * - VSS
-     - 12
-     - 121 mA
-     - 10 mA
+     - 16
+     - 151 mA
+     - 9 mA
 
 Each supply owns one 1.6 um strap in 8.33 um on M8 and on M9, about 2 ohm a square per layer. Spread from a pad over
 the 5,000 um2 that a VDD_SW or VSS bump serves, this gives about 2 mV (0.3%). VDD_AON has its bumps in the centre
-row only, so its current runs up to 150 um north and south along the whole mesh and the M7 straps of the strips.
-Half of it each way over 150 um of the die-wide mesh gives about 8 mV (1.1%), the largest share of the top's 2.0%.
+row only, so its current runs up to 200 um north and south along the whole mesh and the M7 straps of the strips.
+Half of it each way over 200 um of the die-wide mesh gives about 14 mV (2.0%), the whole of the top's share.
 These are hand estimates. The sign-off drop at the workload's power replaces them.

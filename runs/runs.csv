@@ -1,0 +1,17 @@
+run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+tile-flow-1,2026-12-20,7c53338,sdm_tile,synth,9,,,,,4298.8,32316,die 213.35 x 37.26 um at an aspect of 6 (slack is the synthesis estimate)
+tile-flow-1,2026-12-20,7c53338,sdm_tile,floorplan,-13917.0,-46302490.1,24.9,,,4541.3,32316,"after the scan swap (cells not yet placed, so setup means nothing here)"
+tile-flow-1,2026-12-20,7c53338,sdm_tile,place,20.5,0.0,19.1,,,4816.6,34945,utilization 65.3%
+tile-flow-1,2026-12-20,7c53338,sdm_tile,cts,11.0,0.0,10.0,,,4876.4,35402,
+tile-flow-1,2026-12-20,7c53338,sdm_tile,global_route,-25.9,-51.1,7.8,0,,4876.4,35402,
+tile-flow-1,2026-12-20,7c53338,sdm_tile,route,13.6,0.0,12.6,,0,4917.1,35366,
+tile-flow-1,2026-12-20,7c53338,sdm_tile,final,61.3,0.0,8.3,,0,4917.1,35366,"final report read no wire parasitics, so its setup is optimistic"
+tile-signoff-0,2026-12-20,7c53338,sdm_tile,signoff,,,,,,,,stopped after 5 minutes because the tile was rebuilt under it
+tile-flow-2,2026-12-20,9657c80+,sdm_tile,synth,5,,,,,4296.1,32274,core width held at 178 um and flow library fixes (uncommitted); slack is the synthesis estimate
+tile-flow-2,2026-12-20,9657c80+,sdm_tile,floorplan,-13917.0,-46302622.7,24.9,,,4538.6,32274,"after the scan swap (cells not yet placed, so setup means nothing here)"
+tile-flow-2,2026-12-20,9657c80+,sdm_tile,place,26.5,0.0,20.5,,,4780.5,34522,utilization 64.5%
+tile-flow-2,2026-12-20,9657c80+,sdm_tile,cts,27.1,0.0,10.3,,,4860.8,35038,
+tile-flow-2,2026-12-20,9657c80+,sdm_tile,global_route,22.4,0.0,4.8,0,,4860.8,35038,
+tile-flow-2,2026-12-20,9657c80+,sdm_tile,route,10.0,0.0,11.7,,0,4851.2,35128,
+tile-flow-2,2026-12-20,9657c80+,sdm_tile,final,14.7,0.0,12.3,,0,4851.2,35128,die 180.14 x 44.01 um at 65.5% utilization
+tile-signoff-1,2026-12-20,9657c80+,sdm_tile,signoff,21.6,0.0,12.3,,0,4851.2,35128,SIGNOFF FAIL on tile-flow-2 with 62 ports unbuffered and 80% of mutants caught (IR 0.35% and 17.49 mW at TT)

@@ -23,3 +23,8 @@ check-power-sources:
 	@mkdir -p $(sdm_cluster_BUILD)
 	tclsh flow/sdm_cluster/power_sources.tcl > $(sdm_cluster_BUILD)/power_sources.toml
 	cmp flow/sdm_cluster/power_sources.toml $(sdm_cluster_BUILD)/power_sources.toml
+
+# TILE TIMING
+# The tile's Liberty views time every path into and out of the tiles, so a new view redoes the top from placement.
+$(foreach stage,place cts route final,$(eval $(sdm_cluster_BUILD)/hash/$(stage): \
+  $(SDM_TILE_VIEWS)/sdm_tile_slow.lib $(SDM_TILE_VIEWS)/sdm_tile_typical.lib $(SDM_TILE_VIEWS)/sdm_tile_fast.lib))

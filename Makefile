@@ -147,3 +147,132 @@ equiv-sdm_tile: $(sdm_tile_BUILD)/3_place.odb
 .PHONY: clean-%
 clean-%:
 	rm -rf $($*_BUILD)
+
+# OWN CHECKS
+# The kit's cell models are read where they lie. They cover its RVT cells only, and the other Vts have the same
+# functions, so a netlist is simulated from a copy that names RVT cells.
+KIT_MODELS := $(filter-out %/dff.v,$(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*.v))
+rvt_copy = sed -E 's/_ASAP7_75t_S?L\b/_ASAP7_75t_R/g' $(1) > $(2)
+CHECK_TIMEOUT := timeout 900
+TILE_BUILD := $(sdm_tile_BUILD)
+CLUSTER_BUILD := $(or $(sdm_cluster_BUILD),build/sdm_cluster)
+TILE_FILES = $(shell tclsh flow/lib/design_files.tcl designs/sdm_tile.json)
+CLUSTER_FILES = $(shell tclsh flow/lib/design_files.tcl designs/sdm_cluster.json)
+SCAN_STAGE_sdm_tile ?= 6_final
+SCAN_STAGE_sdm_cluster ?= 6_final
+
+.PHONY: check-floorplan-sdm_tile check-floorplan-sdm_cluster check-layout-sdm_tile check-layout-sdm_cluster \
+	check-floorplan-mutants-sdm_tile check-floorplan-mutants-sdm_cluster scan-flush-sdm_tile scan-flush-sdm_cluster \
+	known-outputs known-outputs-rtl known-outputs-synth check-sim-mutants
+
+# Floorplan and scan targets on the placed level, and with its routed wires once it has them. CI runs the
+# tile's, with the check's own damaged cases.
+.PHONY: check-floorplan
+check-floorplan: check-floorplan-sdm_tile check-floorplan-mutants-sdm_tile
+check-floorplan-sdm_tile: $(TILE_BUILD)/3_place.odb
+	$(CHECK_TIMEOUT) python3 scripts/check_floorplan.py sdm_tile --build $(TILE_BUILD)
+check-floorplan-sdm_cluster: $(CLUSTER_BUILD)/3_place.odb
+	$(CHECK_TIMEOUT) python3 scripts/check_floorplan.py sdm_cluster --build $(CLUSTER_BUILD)
+check-layout-sdm_tile: $(TILE_BUILD)/3_place.odb $(TILE_BUILD)/6_final.odb
+	$(CHECK_TIMEOUT) python3 scripts/check_floorplan.py sdm_tile --build $(TILE_BUILD) --routed $(TILE_BUILD)/6_final.def
+check-layout-sdm_cluster: $(CLUSTER_BUILD)/3_place.odb $(CLUSTER_BUILD)/6_final.odb
+	$(CHECK_TIMEOUT) python3 scripts/check_floorplan.py sdm_cluster --build $(CLUSTER_BUILD) \
+	  --routed $(CLUSTER_BUILD)/6_final.def
+
+# The same check on damaged copies of the placed level, each of which it must fail.
+check-floorplan-mutants-sdm_tile: $(TILE_BUILD)/3_place.odb
+	$(CHECK_TIMEOUT) python3 tests/checks/floorplan_mutants.py sdm_tile --build $(TILE_BUILD) \
+	  $(if $(wildcard $(TILE_BUILD)/6_final.def),,--placed-only)
+check-floorplan-mutants-sdm_cluster: $(CLUSTER_BUILD)/3_place.odb
+	$(CHECK_TIMEOUT) python3 tests/checks/floorplan_mutants.py sdm_cluster --build $(CLUSTER_BUILD)
+
+# Scan shift through every chain of a netlist of the layout, with the lengths that the floorplan check traced.
+scan-flush-sdm_tile: check-floorplan-sdm_tile $(TILE_BUILD)/$(SCAN_STAGE_sdm_tile).odb
+	mkdir -p $(TILE_BUILD)/checks
+	$(call rvt_copy,$(TILE_BUILD)/$(SCAN_STAGE_sdm_tile).v,$(TILE_BUILD)/checks/scan_netlist.v)
+	python3 scripts/scan_lengths.py $(TILE_BUILD)/reports/floorplan_check.json > $(TILE_BUILD)/checks/scan_lengths.args
+	$(call sim_run,sdm_tile_scan_tb,$(TILE_BUILD)/checks/scan_flush.log,$(KIT_MODELS) \
+	  $(TILE_BUILD)/checks/scan_netlist.v tests/scan/scan_flush.sv tests/scan/sdm_tile_scan_tb.sv,\
+	  $(SIM_NETLIST) $$(cat $(TILE_BUILD)/checks/scan_lengths.args))
+	grep -E '^scan-flush: [0-9]+ passed, 0 failed$$' $(TILE_BUILD)/checks/scan_flush.log
+
+# The top's chains and, through the tiles' own netlists and the clamps, the 32 tile chains.
+scan-flush-sdm_cluster: check-floorplan-sdm_tile check-floorplan-sdm_cluster $(TILE_BUILD)/6_final.odb \
+		$(CLUSTER_BUILD)/$(SCAN_STAGE_sdm_cluster).odb
+	mkdir -p $(CLUSTER_BUILD)/checks
+	$(call rvt_copy,$(CLUSTER_BUILD)/$(SCAN_STAGE_sdm_cluster).v,$(CLUSTER_BUILD)/checks/scan_netlist.v)
+	$(call rvt_copy,$(TILE_BUILD)/6_final.v,$(CLUSTER_BUILD)/checks/scan_tile_netlist.v)
+	python3 scripts/scan_lengths.py $(CLUSTER_BUILD)/reports/floorplan_check.json \
+	  --tile $(TILE_BUILD)/reports/floorplan_check.json > $(CLUSTER_BUILD)/checks/scan_lengths.args
+	$(call sim_run,sdm_cluster_scan_tb,$(CLUSTER_BUILD)/checks/scan_flush.log,$(KIT_MODELS) \
+	  $(CLUSTER_BUILD)/checks/scan_netlist.v $(CLUSTER_BUILD)/checks/scan_tile_netlist.v tests/scan/scan_flush.sv \
+	  tests/scan/sdm_cluster_scan_tb.sv,$(SIM_NETLIST) $$(cat $(CLUSTER_BUILD)/checks/scan_lengths.args))
+	grep -E '^scan-flush: [0-9]+ passed, 0 failed$$' $(CLUSTER_BUILD)/checks/scan_flush.log
+
+# No control output of the top unknown once reset has acted, on the RTL and on the top's synthesized netlist
+# with the tiles as RTL.
+known-outputs: known-outputs-rtl known-outputs-synth
+known-outputs-rtl:
+	mkdir -p $(CLUSTER_BUILD)/checks
+	$(call sim_run,sdm_cluster_known_tb,$(CLUSTER_BUILD)/checks/known_rtl.log,$(KIT_MODELS) $(CLUSTER_FILES) \
+	  tb/sdm_apb_bfm.sv tests/xcheck/sdm_cluster_known_tb.sv,)
+	grep -E '^known-outputs: 1 passed, 0 failed$$' $(CLUSTER_BUILD)/checks/known_rtl.log
+known-outputs-synth: $(CLUSTER_BUILD)/1_synth.v
+	mkdir -p $(CLUSTER_BUILD)/checks
+	$(call rvt_copy,$<,$(CLUSTER_BUILD)/checks/known_netlist.v)
+	$(call sim_run,sdm_cluster_known_tb,$(CLUSTER_BUILD)/checks/known_synth.log,$(KIT_MODELS) \
+	  $(CLUSTER_BUILD)/checks/known_netlist.v $(TILE_FILES) tb/sdm_apb_bfm.sv tests/xcheck/sdm_cluster_known_tb.sv,\
+	  $(SIM_NETLIST))
+	grep -E '^known-outputs: 1 passed, 0 failed$$' $(CLUSTER_BUILD)/checks/known_synth.log
+
+# The simulations on damaged inputs, each of which must fail for its own reason: a chain cut at one flop, the
+# reset value of pm_pdn_ack taken out of the RTL, and a floating input on the flop that drives pm_pdn_ack.
+check-sim-mutants: scan-flush-sdm_tile known-outputs-synth
+	python3 tests/checks/damage.py $(TILE_BUILD)/checks/scan_netlist.v $(TILE_BUILD)/checks/scan_cut.v \
+	  '\.SI\([^)]*\)' ".SI(1'b1)" --nth 1000
+	! $(call sim_run,sdm_tile_scan_tb,$(TILE_BUILD)/checks/scan_cut.log,$(KIT_MODELS) \
+	  $(TILE_BUILD)/checks/scan_cut.v tests/scan/scan_flush.sv tests/scan/sdm_tile_scan_tb.sv,\
+	  $(SIM_NETLIST) $$(cat $(TILE_BUILD)/checks/scan_lengths.args))
+	grep -E '^scan-flush: 3 passed, 1 failed$$' $(TILE_BUILD)/checks/scan_cut.log
+	python3 tests/checks/damage.py rtl/sdm_power_seq.sv $(CLUSTER_BUILD)/checks/sdm_power_seq.sv \
+	  "pm_pdn_ack <= 1'b1;" 'pm_pdn_ack <= pm_pdn_ack;'
+	! $(call sim_run,sdm_cluster_known_tb,$(CLUSTER_BUILD)/checks/known_rtl_cut.log,$(KIT_MODELS) \
+	  $(filter-out rtl/sdm_power_seq.sv,$(CLUSTER_FILES)) $(CLUSTER_BUILD)/checks/sdm_power_seq.sv \
+	  tb/sdm_apb_bfm.sv tests/xcheck/sdm_cluster_known_tb.sv,)
+	grep -m1 -E '^known outputs: pm_pdn_ack is' $(CLUSTER_BUILD)/checks/known_rtl_cut.log
+	python3 tests/checks/damage.py $(CLUSTER_BUILD)/checks/known_netlist.v $(CLUSTER_BUILD)/checks/known_cut.v \
+	  '(u_power_seq\.pm_pdn_ack\S*\s*\([^;]*?)\.D\([^)]*\)' "\1.D(1'bx)"
+	! $(call sim_run,sdm_cluster_known_tb,$(CLUSTER_BUILD)/checks/known_synth_cut.log,$(KIT_MODELS) \
+	  $(CLUSTER_BUILD)/checks/known_cut.v $(TILE_FILES) tb/sdm_apb_bfm.sv tests/xcheck/sdm_cluster_known_tb.sv,\
+	  $(SIM_NETLIST))
+	grep -E '^known-outputs: 0 passed, 1 failed$$' $(CLUSTER_BUILD)/checks/known_synth_cut.log
+	@echo 'simulation-mutants: 3 passed, 0 failed'
+
+# POWER-DOWN SIMULATION
+# The top's netlist with RTL tiles, the final one once it exists.
+POWERDOWN_NETLIST ?= $(firstword $(wildcard $(sdm_cluster_BUILD)/6_final.v) $(sdm_cluster_BUILD)/3_place.v)
+.PHONY: powerdown-sim
+powerdown-sim:
+	SIM_GATE=$(SIM_GATE) SIM_THREADS=$(THREADS) scripts/powerdown_sim.sh $(POWERDOWN_NETLIST) build/powerdown
+
+# SIGN-OFF
+# Both levels from RTL to GDS, the whole sign-off of each, the tile first since the top reads its verdict, and the
+# project's own checks. Every step runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_JOBS ?= 6
+OWN_CHECKS := check-layout-sdm_tile check-layout-sdm_cluster scan-flush-sdm_tile scan-flush-sdm_cluster \
+	known-outputs check-sim-mutants powerdown-sim
+.PHONY: signoff signoff-sdm_tile signoff-sdm_cluster own-checks
+signoff: all
+	@status=0; \
+	for step in signoff-sdm_tile signoff-sdm_cluster own-checks; do \
+	  $(MAKE) --no-print-directory $$step || { echo "FAILED: $$step"; status=1; }; \
+	done; \
+	exit $$status
+signoff-sdm_tile signoff-sdm_cluster: signoff-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$*
+own-checks:
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
+	done; \
+	exit $$status

@@ -62,6 +62,7 @@
    "+test=gaps",
    "+test=drift",
    "+test=saturation",
+   "+test=unequal",
    "+test=rst_main",
    "+test=rst_apb",
    "+test=power",

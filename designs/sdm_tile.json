@@ -48,9 +48,16 @@
   "instance": "dut.u_tile_0",
   "plusargs": [
    "+test=workload",
+   "+test=gaps",
    "+test=drift",
    "+test=saturation",
-   "+test=rst_main"
+   "+test=unequal",
+   "+test=rst_main",
+   "+test=rst_apb",
+   "+test=power",
+   "+test=fault",
+   "+test=clk_stop",
+   "+test=regs"
   ],
   "timescale": "1ns/1ps"
  },

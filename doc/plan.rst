@@ -178,7 +178,8 @@ The register file reads the tiles as not running and their status as 0 until the
 ``apb_rst_n`` alone resets the register file (``LANEn_CFG`` to its defaults) and the status capture. The datapath
 runs on undisturbed, with the settings in use and the power state kept. After its release the register file performs
 one load of the applied settings into the datapath, the same as an apply without new values, so an apply in flight at
-the reset completes. That reload is a load in flight, so ``APPLY`` bit 0 reads 1 until it completes, a few
+the reset completes. If a load is in flight when ``apb_rst_n`` is released, the reload waits for it like a pending
+apply. That reload is a load in flight, so ``APPLY`` bit 0 reads 1 until it completes, a few
 ``apb_clk`` cycles with ``clk`` running. The status capture takes the current word of each running tile within four
 ``apb_clk`` cycles of the release. A transfer whose access phase ends at or after the third rising edge of ``apb_clk``
 after ``apb_rst_n`` rises takes effect; earlier transfers are ignored and read 0.
@@ -206,7 +207,8 @@ Status
 Each tile holds its status word and version and changes ``sts_toggle`` when they change. The APB side synchronizes
 each toggle, and on a change captures the word and version of that tile. While a tile is isolated or not running,
 its captured word, version and toggle reference are cleared, so ``TILE_STS`` reads 0 and ``TILE_VER`` shows it not
-running.
+running. A changeover shows in ``TILE_STS`` and ``TILE_VER`` only after its toggle has passed the synchronizer,
+so a read in the first ``apb_clk`` cycle after it returns the previous values.
 
 Power
 -----

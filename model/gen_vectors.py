@@ -23,12 +23,13 @@ class LaneSource:
 
     def signal(self, levels, sigma):
         rng = self.rng
+        spreads = sigma if isinstance(sigma, tuple) else (sigma,) * sdm.LEVELS
         samples = []
         for _ in range(sdm.LANE_SYMBOLS):
             v = rng.randrange(4)
             y = (v - self.previous) % 4
             self.previous = y
-            x = math.floor(levels[y] + rng.gauss(0.0, sigma) + 0.5)
+            x = math.floor(levels[y] + rng.gauss(0.0, spreads[y]) + 0.5)
             samples.append(min(sdm.SAMPLE_MAX, max(0, x)))
         return samples
 
@@ -125,12 +126,22 @@ def short():
     return (1, 1, 1, 1), traffic, "every cycle valid, nominal levels, sigma 4 LSB"
 
 
+# One level per lane is nearly noise-free, so its error falls to the floor of A and its row saturates early,
+# while a noisy level keeps large bins below 63. The large shifts keep such metric steps visible in the LLRs.
+def unequal():
+    sigma = ((3.0, 10.0, 3.0, 0.6), (0.6, 3.0, 10.0, 3.0))
+    traffic = build_traffic(61, 800, lambda rng, c: 1, lambda lane, c: ("signal", NOMINAL, sigma[lane]))
+    return (1, 3, 1, 2), traffic, ("every cycle valid, nominal levels, sigma per level 3.0 10 3.0 0.6 LSB on lane 0 "
+                                   "and 0.6 3.0 10 3.0 LSB on lane 1")
+
+
 SEGMENTS = {
     "workload": workload,
     "gaps": gaps,
     "drift": drift,
     "saturation": saturation,
     "short": short,
+    "unequal": unequal,
 }
 
 
@@ -198,6 +209,12 @@ def check(name, cluster):
                 raise SystemExit(f"saturation: outer levels counted {change.counts} in the loss of signal")
         if any(changes[sdm.QUARTERS:]):
             raise SystemExit("saturation: lane 1 tracked with track_en 0")
+    if name == "unequal":
+        for tile in cluster.tiles:
+            if not tile.log or sdm.ERROR_MIN not in tile.log[0].mean_errors:
+                raise SystemExit(f"unequal: tile {tile.index} has no level at the error floor after its first window")
+            if tile.log[0].effective > cluster.cycle - 200:
+                raise SystemExit(f"unequal: tile {tile.index} uses its first rewrite for fewer than 200 cycles")
 
 
 def histogram(results):

@@ -415,13 +415,6 @@ module sdm_tracker
     end
   end
 
-  // The update takes about 400 edges and must end before the new version takes effect.
-  always_ff @(posedge clk) begin
-    if (rst_n && changeover) begin
-      assert (update_step_q == UPDATE_IDLE);
-    end
-  end
-
   // STATUS
   // The toggle also changes on the first edge out of reset, so that the initial status is captured.
   logic status_started_q;

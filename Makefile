@@ -260,7 +260,7 @@ powerdown-sim:
 # project's own checks. Every step runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_JOBS ?= 6
 OWN_CHECKS := check-layout-sdm_tile check-layout-sdm_cluster scan-flush-sdm_tile scan-flush-sdm_cluster \
-	known-outputs check-sim-mutants powerdown-sim
+	known-outputs check-sim-mutants powerdown-sim check-upf
 .PHONY: signoff signoff-sdm_tile signoff-sdm_cluster own-checks
 signoff: all
 	@status=0; \
@@ -276,3 +276,18 @@ own-checks:
 	  $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status
+
+# POWER INTENT
+# The UPF against the top's final netlist and the kit's cells, its damaged copies, and the domains and isolation
+# as the layout reads them.
+UPF := upf/sdm_cluster.upf
+UPF_LEFS = $$(FLOW_LEVEL=sdm_cluster tclsh flow/lib/kit_files.tcl | sed -n "s/^lefs='\(.*\)'$$/\1/p")
+.PHONY: check-upf
+check-upf: $(CLUSTER_BUILD)/6_final.odb
+	mkdir -p $(CLUSTER_BUILD)/checks
+	$(CHECK_TIMEOUT) python3 scripts/check_upf.py $(UPF) --netlist $(CLUSTER_BUILD)/6_final.v --lef $(UPF_LEFS) \
+	  --layout-subset $(CLUSTER_BUILD)/checks/layout.upf
+	$(CHECK_TIMEOUT) python3 tests/checks/upf_damage.py $(UPF) --netlist $(CLUSTER_BUILD)/6_final.v --lef $(UPF_LEFS)
+	$(call upf_read,sdm_cluster,$(CLUSTER_BUILD)/6_final.v,$(CLUSTER_BUILD)/checks/layout.upf,\
+	  $(CLUSTER_BUILD)/checks/upf_read.log)
+	grep -E '^upf-read: [0-9]+ passed, 0 failed$$' $(CLUSTER_BUILD)/checks/upf_read.log

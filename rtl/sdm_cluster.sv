@@ -34,7 +34,7 @@ module sdm_cluster (
   logic apb_power_rst_n;
 
   // POWER CONTROL
-  logic       clamp_enable;
+  (* keep *) logic clamp_enable;   // named in the UPF as the isolation signal
   logic       run_request;
   logic       quiet_request;
   logic [2:0] power_state;

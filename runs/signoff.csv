@@ -1,0 +1,16 @@
+name,figure,value
+sdm_tile,bench_decision_latency_cycles,5
+sdm_tile,bench_llr_latency_cycles,7
+sdm_tile,bench_symbols_per_cycle,200
+sdm_tile,cell_area_um2,4877.48
+sdm_tile,core_area_um2,7448.63
+sdm_tile,die_area_um2,7928.14
+sdm_tile,excepted_endpoints,0
+sdm_tile,exceptions,2
+sdm_tile,hold_slack_ns,0.011987
+sdm_tile,period_ns,0.94118
+sdm_tile,power_mw,17.7376
+sdm_tile,setup_slack_ns,0.033462
+sdm_tile,synth_cells,32274
+sdm_tile,timed_endpoints,13884
+sdm_tile,wire_length_um,240783

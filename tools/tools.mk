@@ -40,3 +40,9 @@ SIM_GATE := tools/sim_gate.sh
 # $(call upf_read,LEVEL,NETLIST,SUBSET,LOG): the layout's reading of the domains and isolation
 upf_read = FLOW_LEVEL=$(1) UPF_NETLIST=$(2) UPF_SUBSET=$(3) $(PNR_RUN) -log $(4) scripts/read_upf.tcl > /dev/null \
 	|| { tail -20 $(4); exit 1; }
+
+# FLAT TIMING
+# $(call flat_timing_run,CORNER,REPORT): one layout session a corner; scripts/flat_timing.tcl takes the sign-off
+# runs, the SDC and the mode from FLAT_TOP_RUN, FLAT_BLOCK_RUN, FLAT_SDC and FLAT_MODE.
+flat_timing_run = FLAT_CORNER=$(1) FLAT_REPORT=$(2) $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit \
+	scripts/flat_timing.tcl > $(2).log 2>&1

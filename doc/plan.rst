@@ -325,3 +325,28 @@ At K = 2 the table and its read ports take about 14,800 cells, the pair combiner
 tracker 5,400. K = 2 comes nearest the estimate of 25,000 cells, so K stays at 2, and the planned size of a tile is
 corrected to about 35,000 cells, since the estimate left out most of the pair, slice and tracker logic. The tile's
 limit of 50,000 cells still holds. The outline grows with the measured area (see ``floorplan.rst``).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit fa55c45, after the first whole sign-off of both levels. Its last changes were each called
+for by a report: the symbol-99 register cleared while idle (a power-up without ``rst_n`` left a stale preceding
+symbol), the tracker's changeover assertion removed (it fired in the top's gate-level runs from an all-ones start,
+before any reset), and the clamp enable kept by name (the UPF check found that synthesis had renamed the isolation
+signal). A later RTL change needs a reason from a report, a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline (um)
+     - area (um2)
+     - cells placed
+   * - ``sdm_tile``
+     - 180.144 x 44.010 (core 177.984 x 41.850)
+     - 7,928 (core 7,449)
+     - 35,289
+   * - ``sdm_cluster``
+     - 200 x 450 (4 x 9 bumps at 50 um)
+     - 90,000
+     - 22,257 of its own, 304,569 with the eight tiles

@@ -15,3 +15,15 @@ tile-flow-2,2026-12-20,9657c80+,sdm_tile,global_route,22.4,0.0,4.8,0,,4860.8,350
 tile-flow-2,2026-12-20,9657c80+,sdm_tile,route,10.0,0.0,11.7,,0,4851.2,35128,
 tile-flow-2,2026-12-20,9657c80+,sdm_tile,final,14.7,0.0,12.3,,0,4851.2,35128,die 180.14 x 44.01 um at 65.5% utilization
 tile-signoff-1,2026-12-20,9657c80+,sdm_tile,signoff,21.6,0.0,12.3,,0,4851.2,35128,SIGNOFF FAIL on tile-flow-2 with 62 ports unbuffered and 80% of mutants caught (IR 0.35% and 17.49 mW at TT)
+tile-flow-3,2026-12-20,64934d2,sdm_tile,place,33.0,0.0,19.2,,,4834.2,35029,tile ports buffered
+tile-flow-3,2026-12-20,64934d2,sdm_tile,final,26.4,0.0,12.5,,0,4877.5,35289,
+tile-signoff-2,2026-12-20,8d9a904,sdm_tile,signoff,33.5,0.0,12.0,,0,4877.5,35289,SIGNOFF PASS (IR 0.34% and 17.74 mW at TT)
+top-flow-1,2026-12-20,64934d2,sdm_cluster,place,85.1,0.0,-1.9,,,66005.3,19285,die 200 x 450 um; hold before the tree
+top-flow-1,2026-12-20,64934d2,sdm_cluster,cts,0.0,0.0,7.4,,,66267.1,22260,
+top-flow-1,2026-12-20,64934d2,sdm_cluster,route,22.4,0.0,9.0,0,0,66288.6,22391,
+top-flow-1,2026-12-20,64934d2,sdm_cluster,final,13.7,0.0,5.6,,0,66288.6,22391,
+top-signoff-1,2026-12-20,64934d2,sdm_cluster,signoff,,,,,0,,22391,SIGNOFF FAIL: structure; crossings; gate runs (tracker assertion); levels
+top-flow-2,2026-12-20,fa55c45,sdm_cluster,place,55.2,0.0,-1.9,,,66008.6,19284,clamp enable kept by name
+top-flow-2,2026-12-20,fa55c45,sdm_cluster,final,11.1,0.0,6.1,,0,66296.5,22265,
+top-signoff-2,2026-12-20,fa55c45,sdm_cluster,signoff,9.8,0.0,4.0,,0,66296.5,22257,SIGNOFF FAIL: ir (VDD_SW 4.21% and VSS 4.26% with point loads); levels (tile run older than the RTL)
+flat-1,2026-12-20,fa55c45,both,flat timing,9.9,0.0,-39.3,,,,,flat hold -39.3 ps SS and -34.9 ps FF into the tiles' input registers

@@ -10,10 +10,14 @@ set clock_tree_built 1
 flow_constraints
 extract_parasitics -ext_model_file $kit_rcx_rules
 
+# The timer sees the extracted wires only once the SPEF is read back. A model written before that left the
+# tile's clock tree and input hold arcs 40 ps (fast) to 70 ps (slow) short, and the top met hold on them
+# where flat timing failed.
 set corner [lindex $flow_corners 0]
 file mkdir $build/views
-write_timing_model -corner $corner -library_name ${design_top}_$corner $build/views/${design_top}_$corner.lib
 write_spef $build/views/${design_top}_$corner.spef
+read_spef $build/views/${design_top}_$corner.spef
+write_timing_model -corner $corner -library_name ${design_top}_$corner $build/views/${design_top}_$corner.lib
 if {$corner eq [lindex $design_corners 0]} {
     # Every layer in use is blocked over the whole block but its pins, so the level above routes no wire inside
     # the outline where the grown shapes would leave gaps beside the edge pins.

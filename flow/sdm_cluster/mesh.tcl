@@ -1,7 +1,7 @@
 # MESH
 # M8 and M9 take the three supplies in turn, alike on both layers.
 set mesh_nets {VDD_SW VSS VDD_AON}
-set mesh_width 1.6                  ;# M8 and M9 straps from 1.0 um wide keep 1.0 um apart
+set mesh_width 1.75                 ;# M8 and M9 straps from 1.0 um wide keep 1.0 um apart, here 1.028 um
 set mesh_pitch [expr {50.0 / 6}]    ;# six repeats a bump pitch, so every pad sees the same pattern
 set mesh_step [expr {$mesh_pitch / [llength $mesh_nets]}]
 set mesh_spacing [expr {floor(($mesh_step - $mesh_width) * 1000) / 1000}]   ;# on the grid, so that three fit a pitch

@@ -6,6 +6,22 @@ set place_density 0.60
 # Every switching port gets its own buffer, which the edge registers below are traced through.
 buffer_ports -buffer_cell [kit_cell BUFx2 [lindex $design_vts 0]]
 
+# ISOLATION NETS
+# A buffer between a tile output and its clamp would sit on VDD_AON with a floating input while the tile is off, so
+# the nets from the tiles' outputs to the clamps are never buffered or resized.
+set isolated_nets 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sdm_tile"} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal]} {
+            $net setDoNotTouch 1
+            incr isolated_nets
+        }
+    }
+}
+puts "place: $isolated_nets tile output nets held unbuffered"
+
 # EDGE CELLS
 # The first register of every sample bit, the output registers, the clamps and the tile clock gates are placed
 # by connectivity and held there before global placement: the west edge leaves 301 ps from pin to register, and

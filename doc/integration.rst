@@ -82,11 +82,11 @@ The power manager must follow the sequence of ``plan.rst``: raise ``pm_pdn_req``
 removing VDD_SW, and hold ``pm_pwr_good`` low until VDD_SW is within range again. ``clk`` must run during
 power-down entry and exit.
 
-Figures for integration, from the sign-off runs recorded in ``runs/signoff.csv``: the workload draws 153.9 mW at TT
-(17.74 mW in each tile). The static drop at the workload's power is 0.34% in a tile and, with each tile's load spread
-along its pins, 0.74% (VDD_SW), 0.87% (VSS) and 1.84% (VDD_AON) in the top; at 1.25 times the workload the levels
-together reach 1.34%, 1.52% and 2.30% against 3%. The sign-off command's own figure for the top's VDD_SW and VSS,
-which draws each tile's current at one point, reads 4.2% and is listed as open.
+Figures for integration, from the sign-off runs recorded in ``runs/signoff.csv``: the workload draws 155.2 mW at TT
+(17.74 mW in each tile). The static drop at the workload's power is 0.33% (VDD_SW) and 0.34% (VSS) in a tile and,
+with each tile's load spread along its pins, 0.68% (VDD_SW), 0.80% (VSS) and 1.90% (VDD_AON) in the top; at 1.25 times
+the workload the levels together reach 1.27%, 1.43% and 2.38% against 3%. The sign-off command's own figure for the
+top's VDD_SW and VSS, which draws each tile's current at one point, reads 3.99% and 3.70% and is listed as open.
 
 Test
 ----

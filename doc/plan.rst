@@ -341,7 +341,7 @@ signal). A later RTL change needs a reason from a report, a review or a failing 
    * - level
      - outline (um)
      - area (um2)
-     - cells placed
+     - cells placed at the last sign-off
    * - ``sdm_tile``
      - 180.144 x 44.010 (core 177.984 x 41.850)
      - 7,928 (core 7,449)
@@ -349,4 +349,4 @@ signal). A later RTL change needs a reason from a report, a review or a failing 
    * - ``sdm_cluster``
      - 200 x 450 (4 x 9 bumps at 50 um)
      - 90,000
-     - 22,257 of its own, 304,569 with the eight tiles
+     - 25,023 of its own, 307,335 with the eight tiles

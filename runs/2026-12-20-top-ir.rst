@@ -78,3 +78,11 @@ spreads each tile's load along its pins.
 
 What the spread figure leaves out: the top's own M6 VSS straps in the strips and channels are ideal too, which
 favours the cells there, and the lateral drop along a pin between two M7 straps, which is small.
+
+Final layout
+------------
+
+After the hold padding, the rebalanced tree and the 1.75 um M8 and M9 straps (commit 000ece2), the whole sign-off
+reads VDD_AON 13.3 mV (1.90%, passed), VDD_SW 28.0 mV (3.99%) and VSS 25.9 mV (3.70%), both open. ``make ir-spread``
+reads 4.78 mV (0.68%) on VDD_SW and 5.63 mV (0.80%) on VSS, and with the tile's own drops the summed figures at 1.25
+times the workload are 1.27% (VDD_SW), 1.43% (VSS) and 2.38% (VDD_AON) against 3%.

@@ -27,3 +27,9 @@ top-flow-2,2026-12-20,fa55c45,sdm_cluster,place,55.2,0.0,-1.9,,,66008.6,19284,cl
 top-flow-2,2026-12-20,fa55c45,sdm_cluster,final,11.1,0.0,6.1,,0,66296.5,22265,
 top-signoff-2,2026-12-20,fa55c45,sdm_cluster,signoff,9.8,0.0,4.0,,0,66296.5,22257,SIGNOFF FAIL: ir (VDD_SW 4.21% and VSS 4.26% with point loads); levels (tile run older than the RTL)
 flat-1,2026-12-20,fa55c45,both,flat timing,9.9,0.0,-39.3,,,,,flat hold -39.3 ps SS and -34.9 ps FF into the tiles' input registers
+top-flow-3,2026-12-20,45710e4,sdm_cluster,final,28.1,0.0,12.2,,0,66464.4,25140,tile views with wire delay; 5 ps hold padding after routing
+flat-2,2026-12-20,45710e4,both,flat timing,29.6,0.0,9.1,,,,,flat setup +29.6 ps SS and hold +9.1 ps FF
+top-signoff-3,2026-12-20,45710e4,sdm_cluster,signoff,,,,,,,25140,stopped: VDD_AON read 2.071% against 2.0%
+top-flow-4,2026-12-20,000ece2,sdm_cluster,final,28.0,0.0,12.2,,0,66450.6,25031,M8 and M9 straps 1.75 um; tile output nets unbuffered
+top-signoff-4,2026-12-20,000ece2,sdm_cluster,signoff,32.4,0.0,8.6,,0,66450.6,25023,SIGNOFF OPEN: ir (tool: point loads; VDD_SW 3.99% and VSS 3.70%; spread 0.68% and 0.80%; VDD_AON 1.90%)
+flat-3,2026-12-20,000ece2,both,flat timing,28.8,0.0,8.8,,,,,flat setup +28.8 ps SS and hold +8.8 ps FF

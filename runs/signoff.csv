@@ -2,19 +2,19 @@ name,figure,value
 sdm_cluster,bench_decision_latency_cycles,5
 sdm_cluster,bench_llr_latency_cycles,7
 sdm_cluster,bench_symbols_per_cycle,200
-sdm_cluster,cell_area_um2,2871.37
+sdm_cluster,cell_area_um2,3025.5
 sdm_cluster,core_area_um2,88548
 sdm_cluster,die_area_um2,90000
 sdm_cluster,excepted_endpoints,14510
 sdm_cluster,exceptions,17
-sdm_cluster,hold_slack_ns,0.003957
+sdm_cluster,hold_slack_ns,0.008574
 sdm_cluster,max_delays_ns,10.9412
 sdm_cluster,period_ns,0.94118
-sdm_cluster,power_mw,153.926
-sdm_cluster,setup_slack_ns,0.009828
+sdm_cluster,power_mw,155.229
+sdm_cluster,setup_slack_ns,0.032426
 sdm_cluster,synth_cells,12726
 sdm_cluster,timed_endpoints,33640
-sdm_cluster,wire_length_um,159788
+sdm_cluster,wire_length_um,163713
 sdm_tile,bench_decision_latency_cycles,5
 sdm_tile,bench_llr_latency_cycles,7
 sdm_tile,bench_symbols_per_cycle,200

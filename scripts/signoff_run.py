@@ -37,11 +37,11 @@ def read_run(folder, label):
 
 
 def check(run, name):
-    """A check of the run that ended with a verdict."""
+    """A check of the run that ended with a verdict; open is a failure that the pending list names."""
     result = run["report"].get("checks", {}).get(name)
     if result is None:
         raise RunError(f"{run['label']}: {run['path']} has no {name} check")
-    if result.get("status") not in ("pass", "fail"):
+    if result.get("status") not in ("pass", "fail", "open"):
         raise RunError(f"{run['label']}: the {name} check of {run['path']} ended as '{result.get('status')}'")
     return result
 

@@ -18,47 +18,56 @@ in [runs/](runs/).
 |---|---|
 | specification, interface, design review (doc/) | written; RTL frozen at fa55c45 ([doc/plan.rst](doc/plan.rst)) |
 | reference model and vectors | bit-exact, six segments under tests/cases |
-| testbench | 11 runs, all pass; coverage 99% of lines and branches; mutants 28 of 30 and 16 of 20 in control logic |
-| tile `sdm_tile` | **SIGNOFF PASS** (run of commit 8d9a904, layout unchanged since) |
-| top `sdm_cluster` | **not signed off**: every check passes but the static IR drop on VDD_SW and VSS, listed in [signoff/pending](signoff/pending) with a reason that starts with 'tool:', and the levels check, which needs the tile's run to be repeated on the frozen RTL |
-| flat timing across the hierarchy | setup met; hold fails by 39 ps (SS) and 35 ps (FF) into the tiles' input registers, open |
-| own checks | floorplan and scan targets, scan flush of all 41 chains, known outputs after reset, power-down on the netlist, UPF: pass |
+| testbench | 11 runs, all pass; coverage 99.1% of lines and 98.7% of branches; mutants 28 of 30, and 16 of 20 in control logic |
+| tile `sdm_tile` | **SIGNOFF PASS** (run of commit fa55c45, layout unchanged since) |
+| top `sdm_cluster` | **SIGNOFF OPEN, not signed off** (run of commit 000ece2): 28 checks pass; the static drop on VDD_SW and VSS is open with a reason that starts with 'tool:' ([signoff/pending](signoff/pending)) |
+| flat timing across the hierarchy | met at SS and FF |
+| own checks | floorplan and scan targets, scan flush of all 37 chains, known outputs after reset, power-down on the netlist, UPF, measured targets, spread-load IR: pass; the summed IR of the sign-off's own figures: fails, listed |
 
-The design is not signed off yet. The open items and their figures stand in [signoff/pending](signoff/pending) and
-the run records in [runs/](runs/).
+The design is not signed off. The sign-off command's drop run draws each tile's whole current at one point in the
+middle of each of its pin shapes, which reads 3.99% on VDD_SW and 3.70% on VSS against the top's 2.0%. With the
+tiles' load spread along their pins, the project's own script `scripts/ir_spread.tcl` reads 0.68% and 0.80%, and
+the two levels together stay within 3% at 1.25 times the workload. The diagnosis is in
+[runs/2026-12-20-top-ir.rst](runs/2026-12-20-top-ir.rst). The planned size was about 217,000 placed cells; the
+tile came out at 35,289 placed cells against 25,000 planned, so the cluster has 307,335
+([runs/2026-12-20-first-synthesis.rst](runs/2026-12-20-first-synthesis.rst)).
 
 ## Targets and results
 
-Figures are from the whole sign-off runs of commit fa55c45 for the top and 8d9a904 for the tile (same tile layout),
-in `runs/signoff.csv`, unless a script is named.
+Figures are from the whole sign-off runs of commit 000ece2 for the top and fa55c45 for the tile (the same tile
+layout), recorded in `runs/signoff.csv`, and from the project's scripts named in the table, run on those layouts.
 
 | target | limit | tile | top |
 |---|---|---|---|
-| clock `clk` at SS 0.63 V 100 C | 941.18 ps | setup +33.5 ps | setup +9.8 ps |
-| hold at FF, 8 ps uncertainty | >= 0 | +12.0 ps | +4.0 ps |
-| flat timing across the hierarchy (`make flat-timing`) | >= 0 | | setup +9.9 ps, hold -39.3 ps at SS, -34.9 ps at FF |
+| clock `clk` at SS 0.63 V 100 C, 28 ps uncertainty, 5% OCV | 941.18 ps | setup +33.5 ps | setup +32.4 ps |
+| hold at FF, 8 ps uncertainty | >= 0 | +12.0 ps | +8.6 ps |
+| flat timing across the hierarchy (`make flat-timing`) | >= 0 | | setup +28.8 ps at SS, hold +8.8 ps at FF |
 | symbols per cycle (bench, at the ports) | 200 | | 200 |
 | decision latency | <= 6 cycles | | 5 |
 | LLR latency | <= 13 cycles | | 7 |
-| cells (synthesized logic) | 50,000 tile, 34,000 top | 32,265 | 12,718 own, 270,838 all levels |
-| placed cells | about 217,000 planned | 35,289 | 22,257 own, 304,569 all levels |
-| utilization | 58% at the start | 57.7% start, 65.8% final | 75.1% of the strips and channels |
+| cells, synthesized logic | 50,000 tile, 34,000 top | 32,265 | 12,718 own, 270,838 all levels |
+| placed cells | about 217,000 planned | 35,289 | 25,023 own, 307,335 all levels |
+| utilization | 58% at the start | 57.7% at the start, 65.8% final | 75.3% of the strips and channels |
 | SLVT share (`make measure-targets`) | <= 28% | 0% | 0% |
 | channels between tiles | <= 12 um | | 7.45 to 7.64 um |
-| port-register skew | sign-off limit | 9.9 ps | 16.3 ps |
-| power at TT, workload | | 17.74 mW | 153.9 mW with the tiles |
-| static IR at workload power, own share | 0.4% tile, 2.0% top | 0.34% | sign-off 4.26% (point loads); 0.87% with spread loads (`make ir-spread`) |
-| static IR, levels summed, at 1.25 x workload (`make ir-spread`) | 3% | | VDD_SW 1.34%, VSS 1.52%, VDD_AON 2.30% |
+| port-register skew at SS | sign-off limit 47 ps | 9.9 ps | 21.1 ps |
+| power at TT, workload | | 17.74 mW | 155.2 mW with the tiles |
+| static IR at workload power, own share | 0.4% tile, 2.0% top | VDD_SW 0.33%, VSS 0.34% | VDD_AON 1.90%; VDD_SW 3.99% and VSS 3.70% as signed off (point loads), 0.68% and 0.80% with spread loads (`make ir-spread`) |
+| static IR, levels summed, at 1.25 x workload (`make ir-spread`) | 3% | | VDD_SW 1.27%, VSS 1.43%, VDD_AON 2.38% |
 | router violations, DRC, LVS | 0 | 0, pass, pass | 0, pass, pass |
-| die | 50 um bump grid | 180.144 x 44.010 um | 200 x 450 um |
+| die | 50 um bump grid | 180.144 x 44.010 um | 200 x 450 um, 4 x 9 bumps |
 
-Sign-off excerpt of the tile (full list in [runs/2026-12-20-tile-signoff.txt](runs/2026-12-20-tile-signoff.txt)):
+Sign-off excerpts (the tile's whole list is in [runs/2026-12-20-tile-signoff.txt](runs/2026-12-20-tile-signoff.txt)):
 
 ```
-PASS  slack        30 of 30 items passed, 371 s
-PASS  ir           2 of 2 items passed, 971 s
-PASS  mutants      2 of 2 items passed, 1107 s
 SIGNOFF PASS sdm_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+PASS  slack        63 of 63 items passed, 58 s
+OPEN  ir           1 of 3 items passed, 522 s
+        fail drop/VDD_SW: 3.9934 % (at most 2), 28 mV at u_tile_4 (99.576, 211.725) [open: tool: ...]
+        fail drop/VSS: 3.7019 % (at most 2), 25.9 mV at u_tile_4 (99.576, 211.341) [open: tool: ...]
+PASS  levels       1 of 1 items passed, 0 s
+SIGNOFF OPEN sdm_cluster (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
 ```
 
 ## Building and testing

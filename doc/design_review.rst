@@ -39,7 +39,7 @@ run that covers it. Bench runs are named by their plusargs (``+test=NAME``) in `
      - high
      - Split 0.4% tile and 2.0% top at workload power. Feed at several points across each bump pad and size the
        M8 and M9 meshes for the current per bump.
-     - IR run of both levels with the summed report (first full pass)
+     - the drop check of both levels' whole sign-off runs, ``make ir-summary`` and ``make ir-spread`` (runs/2026-12-20-top-ir.rst)
    * - DR-5
      - VDD_SW returns with ``clk`` stopped; an APB-side count released isolation onto unreset tiles. A
        ``pm_pwr_good`` fall during power-up was ignored.

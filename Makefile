@@ -99,7 +99,9 @@ $$($(1)_B)/hash/final: $$($(1)_B)/5_route.odb $$($(1)_LEVEL_FILES) $(FLOW_COMMON
 		$$(wildcard flow/$(1)/eco.tcl) FORCE
 	$$(call fingerprint,$$@,$$(filter-out FORCE,$$^))
 $$($(1)_B)/6_final.odb: $$($(1)_B)/hash/final
-	$$(call pnr_stage,$(1),final,6_final)
+	for corner in slow fast; do \
+	  $$(call pnr_stage,$(1),final,6_final_$$$$corner,FLOW_ECO_CORNER=$$$$corner) || exit 1; \
+	done
 
 $$($(1)_B)/hash/gds: $$($(1)_B)/6_final.odb flow/lib/gds.py flow/lib/kit.tcl flow/$(1)/setup.tcl FORCE
 	$$(call fingerprint,$$@,$$(filter-out FORCE,$$^) $$($(1)_B)/6_final.def)

@@ -1,6 +1,11 @@
+# One corner a session, as sign-off times them. With both loaded, the port budgets count from another reference
+# register than sign-off's, and the top's hold at the fast corner read up to 4 ps apart from sign-off's.
+set eco_corner $::env(FLOW_ECO_CORNER)
+set flow_corners [list $eco_corner]
 source flow/lib/setup.tcl
+set eco_hold [expr {$eco_corner eq [lindex $design_corners end]}]
 
-flow_read_stage 5_route
+flow_read_stage [expr {$eco_hold ? "6_eco" : "5_route"}]
 set clock_tree_built 1
 flow_constraints
 set eco_setup_margin 0
@@ -10,20 +15,67 @@ flow_level_source eco
 
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -for_timing -ext_model_file $kit_rcx_rules
-set slow [lindex $flow_corners 0]
-set fast [lindex $flow_corners end]
 
 # ECO ROUND
-# A routed miss is repaired on the extracted wires, and only the touched nets are routed again.
-if {[worst_slack -max -corner $slow] < $eco_setup_margin || [worst_slack -min -corner $fast] < $eco_hold_margin} {
-    flow_report 6_eco_before
+# Setup is repaired in the slow corner's session and hold in the fast corner's, on the extracted wires, and only
+# the touched nets are routed again. Each end that misses hold gets delay cells ahead of it alone, one a round:
+# the repair command also padded ends that met, and added 204 buffers and 549 resized cells at the top for its
+# one end that missed.
+proc hold_misses {margin} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 \
+            -endpoint_path_count 1] {
+        lappend ends [get_property $path endpoint]
+    }
+    return $ends
+}
+if {$eco_hold} {
+    set eco_needed [expr {[llength [hold_misses $eco_hold_margin]] > 0}]
+} else {
+    set eco_needed [expr {[worst_slack -max] < $eco_setup_margin}]
+}
+if {$eco_needed} {
+    flow_report 6_eco_${eco_corner}_before
+}
+if {$eco_needed && $eco_hold} {
+    if {![info exists design_hold_cells]} {
+        error "final: hold misses at the fast corner, and the level names no hold cells"
+    }
+    set hold_cell [kit_cell [lindex $design_hold_cells 0] [lindex $design_vts 0]]
+    set added 0
+    for {set round 1} {$round <= 3} {incr round} {
+        set ends [hold_misses $eco_hold_margin]
+        if {![llength $ends]} {
+            break
+        }
+        if {[llength $ends] > 50} {
+            error "final: [llength $ends] ends miss hold, too many for delay cells at each end"
+        }
+        global_route -start_incremental
+        foreach end $ends {
+            set name [string map {/ _ [ _ ] _ . _} [get_full_name $end]]
+            insert_buffer -buffer_cell $hold_cell -load_pins $end -buffer_name hold_$name -net_name hold_${name}_net
+            incr added
+        }
+        detailed_placement
+        global_route -end_incremental
+        detailed_route -output_drc $build/reports/6_eco_hold_$round.drc.rpt
+        extract_parasitics -for_timing -ext_model_file $kit_rcx_rules
+    }
+    puts "final: $added delay cells ahead of the ends that missed hold"
+}
+if {$eco_needed && !$eco_hold} {
     global_route -start_incremental
     repair_timing -setup -setup_margin $eco_setup_margin
-    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
     detailed_placement
     global_route -end_incremental
-    detailed_route -output_drc $build/reports/6_eco.drc.rpt
+    detailed_route -output_drc $build/reports/6_eco_setup.drc.rpt
     extract_parasitics -for_timing -ext_model_file $kit_rcx_rules
+}
+if {!$eco_hold} {
+    flow_report 6_eco
+    flow_save 6_eco
+    exit
 }
 
 # FILL

@@ -60,12 +60,17 @@ proc flow_report {stage {extra {}}} {
     }
     dict set figures slvt_pct [format %.1f [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]]
 
-    set slow [lindex $::flow_corners 0]
-    set fast [lindex $::flow_corners end]
-    dict set figures setup_wns_ps [format %.1f [worst_slack -max -corner $slow]]
-    dict set figures setup_tns_ps [format %.1f [total_negative_slack -max -corner $slow]]
-    dict set figures hold_wns_ps [format %.1f [worst_slack -min -corner $fast]]
-    dict set figures hold_tns_ps [format %.1f [total_negative_slack -min -corner $fast]]
+    # Setup is read at the slow corner and hold at the fast one, each where this session has it.
+    set slow [lindex $::design_corners 0]
+    set fast [lindex $::design_corners end]
+    if {$slow in $::flow_corners} {
+        dict set figures setup_wns_ps [format %.1f [worst_slack -max -corner $slow]]
+        dict set figures setup_tns_ps [format %.1f [total_negative_slack -max -corner $slow]]
+    }
+    if {$fast in $::flow_corners} {
+        dict set figures hold_wns_ps [format %.1f [worst_slack -min -corner $fast]]
+        dict set figures hold_tns_ps [format %.1f [total_negative_slack -min -corner $fast]]
+    }
     set figures [dict merge $figures $extra]
 
     set channel [open $::build/reports/$stage.metrics w]
@@ -75,10 +80,13 @@ proc flow_report {stage {extra {}}} {
     }
     close $channel
 
-    report_checks -path_delay max -corner $slow -group_path_count 10 -fields {slew cap fanout} \
-        > $::build/reports/$stage.setup.rpt
-    report_checks -path_delay min -corner $fast -group_path_count 10 \
-        > $::build/reports/$stage.hold.rpt
+    if {$slow in $::flow_corners} {
+        report_checks -path_delay max -corner $slow -group_path_count 10 -fields {slew cap fanout} \
+            > $::build/reports/$stage.setup.rpt
+    }
+    if {$fast in $::flow_corners} {
+        report_checks -path_delay min -corner $fast -group_path_count 10 > $::build/reports/$stage.hold.rpt
+    }
     report_check_types -max_slew -max_capacitance -max_fanout -violators \
         > $::build/reports/$stage.electrical.rpt
     return $figures

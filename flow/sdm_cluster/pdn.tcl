@@ -28,8 +28,21 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets $always_on
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets $always_on
+# The tile's supply pins are the landings of the switched supply's and ground's M7 straps, which alternate every
+# half pitch, and the always-on straps go a quarter pitch beside them, so that no two nets meet end to end at a
+# tile edge.
 set m7_pitch 10.8
-set m7_offset 2.0
+set tile_inst [$block findInst [lindex $tile_names 0]]
+set tile_x [expr {[[$tile_inst getBBox] xMin] / double($dbu)}]
+set landing {}
+foreach mpin [[[$tile_inst getMaster] findMTerm $design_switched_power] getMPins] {
+    foreach box [$mpin getGeometry] {
+        lappend landing [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+}
+set landing [lindex [lsort -real $landing] 0]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set m7_offset [expr {fmod($tile_x + $landing - $m7_pitch / 4 - $core_x + 2 * $m7_pitch, $m7_pitch)}]
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2 - 0.544}] -pitch $m7_pitch \
     -offset $m7_offset -nets $always_on
 
@@ -49,11 +62,9 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # TILE GRID
-# M7 straps of the switched supply and ground cross every tile and land on its M6 pins. Their offset counts from
-# the tile's edge, and is set so that they fall between the always-on straps.
-set core_x [expr {[$core xMin] / double($dbu)}]
-set tile_x [expr {[[[$block findInst [lindex $tile_names 0]] getBBox] xMin] / double($dbu)}]
-set tile_offset [expr {fmod($core_x + $m7_offset + $m7_pitch / 4 - $tile_x + 2 * $m7_pitch, $m7_pitch)}]
+# M7 straps of the switched supply and ground cross every tile over its pins. Their offset counts from the
+# tile's edge to the first strap's centre.
+set tile_offset $landing
 define_pdn_grid -name tile -macro -cells $tile_master -voltage_domains CORE -halo {0.0 0.0}
 add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2 - 0.544}] -pitch $m7_pitch \
     -offset $tile_offset -nets [list $design_switched_power $design_ground]
@@ -61,6 +72,55 @@ add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid tile -layers {M7 M8}
 
 pdngen
+
+# TILE PINS UNDER THE STRAPS
+# Every pin shape of every tile must have an M7 strap of its net over it, or that landing carries no current.
+set straps {}
+foreach net_name [list $design_switched_power $design_ground] {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M7"} {
+                dict lappend straps $net_name [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+            }
+        }
+    }
+}
+set uncovered 0
+set covered 0
+foreach name $tile_names {
+    set inst [$block findInst $name]
+    if {[$inst getOrient] ne "R0"} {
+        error "pdn: $name is not in R0"
+    }
+    lassign [$inst getLocation] origin_x origin_y
+    foreach pin_name [list $design_switched_power $design_ground] {
+        foreach mpin [[[$inst getMaster] findMTerm $pin_name] getMPins] {
+            foreach box [$mpin getGeometry] {
+                set pin_x0 [expr {$origin_x + [$box xMin]}]
+                set pin_x1 [expr {$origin_x + [$box xMax]}]
+                set pin_y0 [expr {$origin_y + [$box yMin]}]
+                set pin_y1 [expr {$origin_y + [$box yMax]}]
+                set found 0
+                foreach strap [dict get $straps $pin_name] {
+                    lassign $strap x0 y0 x1 y1
+                    if {$x0 <= $pin_x0 && $x1 >= $pin_x1 && $y0 <= $pin_y0 && $y1 >= $pin_y1} {
+                        set found 1
+                        break
+                    }
+                }
+                if {$found} {
+                    incr covered
+                } else {
+                    incr uncovered
+                }
+            }
+        }
+    }
+}
+if {$uncovered} {
+    error "pdn: $uncovered tile pin shapes have no M7 strap of their net over them"
+}
+puts "pdn: $covered tile pin shapes, each under an M7 strap of its net"
 
 # FEED POINTS
 # Every sign-off feed point must lie on the centre line of an M9 strap of its net, as the mesh file assumes.

@@ -12,6 +12,9 @@ set design_corners {slow fast}
 # SUPPLIES
 set design_power VDD_SW
 set design_ground VSS
+set supply_landing_pitch 10.8       ;# the top's M7 straps of one net across the tile
+set supply_landing_offset 7.076     ;# centre of the first VDD_SW strap from the west edge; VSS half a pitch on
+set supply_landing_width 0.544
 
 # ROUTING
 set design_min_layer M2

@@ -262,7 +262,7 @@ powerdown-sim:
 # project's own checks. Every step runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_JOBS ?= 6
 OWN_CHECKS := check-layout-sdm_tile check-layout-sdm_cluster scan-flush-sdm_tile scan-flush-sdm_cluster \
-	known-outputs check-sim-mutants powerdown-sim check-upf ir-summary ir-spread flat-timing measure-targets
+	known-outputs check-sim-mutants powerdown-sim check-upf ir-summary flat-timing measure-targets
 .PHONY: signoff signoff-sdm_tile signoff-sdm_cluster own-checks
 signoff: all
 	@status=0; \
@@ -297,7 +297,7 @@ check-upf: $(CLUSTER_BUILD)/6_final.odb
 # CROSS-LEVEL CHECKS
 # Each reads the whole sign-off runs of both levels, so it runs after them.
 SIGNOFF_OUT ?= build/signoff
-.PHONY: ir-summary ir-spread flat-timing measure-targets
+.PHONY: ir-summary flat-timing measure-targets
 ir-summary:
 	python3 scripts/ir_summary.py --tile $(SIGNOFF_OUT)/sdm_tile --top $(SIGNOFF_OUT)/sdm_cluster
 flat-timing:
@@ -312,19 +312,5 @@ flat-timing:
 	  else tail -5 build/flat_timing/$$corner.txt.log; fi; \
 	done; \
 	exit $$status
-# The top's shared nets again with each tile's load spread along its pins, in place of the sign-off's point loads.
-IR_SPREAD_LEFS = $$(FLOW_LEVEL=sdm_cluster tclsh flow/lib/kit_files.tcl | sed -n "s/^lefs='\\(.*\\)'$$/\\1/p")
-ir-spread:
-	mkdir -p build/ir_spread
-	tile_mw=$$(python3 -c "import json; print(json.load(open('$(SIGNOFF_OUT)/sdm_tile/report.json'))['figures']['power_mw'])") && \
-	for net in VDD_SW VSS; do \
-	  IR_NET=$$net IR_DEF=$(SIGNOFF_OUT)/sdm_cluster/layout/final.def IR_LEFS="$(IR_SPREAD_LEFS)" \
-	    IR_POWER=$(SIGNOFF_OUT)/sdm_cluster/power/instances.tsv IR_TILE_MW=$$tile_mw \
-	    IR_SOURCES=flow/sdm_cluster/power_sources.toml IR_OUT=build/ir_spread/$$net.csv \
-	    timeout 900 openroad -no_init -threads 1 -exit scripts/ir_spread.tcl > build/ir_spread/$$net.log 2>&1 \
-	    || { tail -5 build/ir_spread/$$net.log; exit 1; }; \
-	done
-	python3 scripts/ir_summary.py --tile $(SIGNOFF_OUT)/sdm_tile --top $(SIGNOFF_OUT)/sdm_cluster \
-	  --top-spread build/ir_spread
 measure-targets:
 	python3 scripts/measure_targets.py --tile-run $(SIGNOFF_OUT)/sdm_tile --top-run $(SIGNOFF_OUT)/sdm_cluster

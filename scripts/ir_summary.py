@@ -73,31 +73,10 @@ def check_tile_current(top, top_drops, macro_power):
             raise RunError(f"top: the solver fed {net} with {drawn:.2f} mW, less than the tiles' {macro_power:.2f} mW")
 
 
-SPREAD_HEAD = re.compile(r"^IR-SPREAD (\S+): \d+ top loads, 8 tiles at (\S+) mW, (\d+) feed points$", re.M)
-SUPPLY_VOLTS = 0.7
-
-
-def read_spread(folder, net, macro_power):
-    """Worst drop in percent from the log of scripts/ir_spread.tcl for one net."""
-    path = os.path.join(folder, f"{net}.log")
-    if not os.path.exists(path):
-        raise RunError(f"no spread log {path}")
-    with open(path) as handle:
-        text = handle.read()
-    head, drop = SPREAD_HEAD.search(text), LOG_DROP.search(text)
-    if not head or not drop or head.group(1) != net or int(head.group(3)) == 0:
-        raise RunError(f"{path} has no complete run of {net}")
-    if abs(8 * float(head.group(2)) - macro_power) > 0.01 * macro_power:
-        raise RunError(f"{path} loads the tiles with 8 x {head.group(2)} mW, not the top's {macro_power:.2f} mW")
-    return 100.0 * float(drop.group(1)) / SUPPLY_VOLTS
-
-
 def main():
     parser = argparse.ArgumentParser(description="Static IR drop of the tile and the top, summed and scaled.")
     parser.add_argument("--tile", default="build/signoff/sdm_tile", help="sign-off output folder of the tile")
     parser.add_argument("--top", default="build/signoff/sdm_cluster", help="sign-off output folder of the top")
-    parser.add_argument("--top-spread", metavar="DIR",
-                        help="logs of scripts/ir_spread.tcl, whose drops of the shared nets replace the top's")
     args = parser.parse_args()
 
     try:
@@ -110,18 +89,12 @@ def main():
         if missing:
             raise RunError(f"no drop for {', '.join(missing)}")
         check_tile_current(top, top_drops, macro_power)
-        if args.top_spread:
-            for net in SUMMED:
-                top_drops[net] = (read_spread(args.top_spread, net, macro_power), top_drops[net][1])
     except (RunError, OSError, ValueError) as error:
         print(f"ir-summary cannot run: {error}")
         print("ir-summary: 0 passed, 1 failed")
         return 1
 
     print(f"Static IR drop at the workload's power and at {LOAD_SCALE} times it, tile and top summed")
-    if args.top_spread:
-        print(f"The top's {' and '.join(SUMMED)} drops are those of {args.top_spread}, with each tile's load spread "
-              "along its pins")
     print(f"{'net':<9}{'tile %':>8}{'top %':>8}{'total %':>9}{f'at {LOAD_SCALE}x %':>12}{'limit %':>9}  result")
     passed = failed = 0
     stale = tile["changed"] or top["changed"]

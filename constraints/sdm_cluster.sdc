@@ -28,6 +28,9 @@ set_timing_derate -late 1.05 -net_delay
 # CROSSINGS clk and apb_clk
 # Settings, status and power handshakes cross through synchronizers or are qualified by a synchronized flag, so
 # each crossing is bounded to one period of the faster clock, with no hold check between the unrelated clocks.
+# From apb_clk the bound also takes in the clamp enables, which reach every return register and the tiles' scan
+# outputs. An enable changes only while the synchronized quiet flag holds the return registers' inputs at 0, or at
+# a supply fault, which loses the groups in flight anyway.
 set crossing_bound [expr {min($clk_period, $apb_period)}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
@@ -80,9 +83,10 @@ set_output_delay {*}$clk_outside -min 0 [get_ports {eq_dec[*]}]
 
 # WEST main reset
 # rst_n asserts asynchronously and is released through two-flop synchronizers on both clocks, so it has no input
-# delay and is bounded like a crossing.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# delay and is bounded like a crossing. The bound stops at the synchronizers' clear pins, because test mode passes
+# rst_n straight through them, and it would then also bound the paths into every register that rst_n resets.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -async_pins]
+set_false_path -hold -from [get_ports rst_n] -to [all_registers -async_pins]
 
 # EAST inner decoder on clk
 set_output_delay {*}$clk_outside -max $decoder_delay [get_ports {fec_llr_valid fec_llr[*]}]
@@ -98,9 +102,10 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # SOUTH APB reset
 # apb_rst_n asserts asynchronously and reaches synchronizers on both clocks, the clk side through the reset of the
-# power state, so like rst_n it has no input delay and is bounded like a crossing.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports apb_rst_n]
-set_false_path -hold -from [get_ports apb_rst_n]
+# power state, so like rst_n it has no input delay and is bounded like a crossing, up to the synchronizers' clear
+# pins.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports apb_rst_n] -to [all_registers -async_pins]
+set_false_path -hold -from [get_ports apb_rst_n] -to [all_registers -async_pins]
 
 # SOUTH power manager handshake on apb_clk
 set_input_delay {*}$apb_outside -max $south_delay [get_ports pm_pdn_req]

@@ -314,3 +314,24 @@ flat-timing:
 	exit $$status
 measure-targets:
 	python3 scripts/measure_targets.py --tile-run $(SIGNOFF_OUT)/sdm_tile --top-run $(SIGNOFF_OUT)/sdm_cluster
+
+# HAND-OFF
+# The views of one build of both levels, checked against the commit and the cluster's read back through its LEF
+# and Liberty, collected with a manifest.
+HANDOFF_DIR ?= build/handoff
+.PHONY: handoff
+handoff: all
+	python3 scripts/handoff.py --tile $(sdm_tile_BUILD) --cluster $(CLUSTER_BUILD) --out $(HANDOFF_DIR) \
+	  --session "$(PNR_TOOL) -no_init -no_splash -threads 4 -exit"
+
+# BOUNDARY FIGURES
+# Budgets, port slack, insertion delay at the port registers and power for chip integration, from the sign-off
+# runs of both levels, as a table fragment for doc/integration.rst. The sessions run in the sign-off's own timer,
+# so that every slack equals the run's.
+BOUNDARY_TOP_RUN ?= $(SIGNOFF_OUT)/sdm_cluster
+BOUNDARY_BLOCK_RUN ?= $(SIGNOFF_OUT)/sdm_tile
+BOUNDARY_DIR ?= build/boundary
+.PHONY: boundary-figures
+boundary-figures:
+	python3 scripts/boundary.py --top-run $(BOUNDARY_TOP_RUN) --block-run $(BOUNDARY_BLOCK_RUN) --out $(BOUNDARY_DIR) \
+	  --session "openroad -no_init -no_splash -threads 1 -exit" --jobs 4

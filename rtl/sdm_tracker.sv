@@ -415,6 +415,30 @@ module sdm_tracker
     end
   end
 
+`ifndef SYNTHESIS
+  // CHANGEOVER CHECK
+  // Gate-level runs start from all ones or random values, so the check starts when the first reset ends.
+  bit          reset_seen = 1'b0;
+  bit          reset_done = 1'b0;
+  int unsigned window_end_age = 0;       // edges since the last group of a window was taken
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      reset_done <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window_end_age <= (group_taken && group_last) ? 1 : window_end_age + 1;
+  end
+
+  // The changeover edge comes CHANGEOVER_DELAY edges after the last group's own edge, with the update finished.
+  changeover_on_time: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
+    changeover |-> window_end_age == CHANGEOVER_DELAY - 1 && update_step_q == UPDATE_IDLE);
+`endif
+
   // STATUS
   // The toggle also changes on the first edge out of reset, so that the initial status is captured.
   logic status_started_q;

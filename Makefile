@@ -294,6 +294,27 @@ check-upf: $(CLUSTER_BUILD)/6_final.odb
 	  $(CLUSTER_BUILD)/checks/upf_read.log)
 	grep -E '^upf-read: [0-9]+ passed, 0 failed$$' $(CLUSTER_BUILD)/checks/upf_read.log
 
+# TIMING EXCEPTIONS
+# The endpoints that each exception of each level's SDC covers, counted on the final database in every sign-off
+# mode and in the layout flow's own reading. It fails on an exception that covers no endpoint in a mode that reads
+# it, and on a count that cannot be made.
+EXCEPTIONS_OUT ?= build/exceptions
+.PHONY: exceptions
+exceptions:
+	mkdir -p $(EXCEPTIONS_OUT)
+	for level in sdm_tile sdm_cluster; do \
+	  build=$$(if [ $$level = sdm_tile ]; then echo $(TILE_BUILD); else echo $(CLUSTER_BUILD); fi); \
+	  for mode in $$(python3 scripts/exceptions_table.py --modes signoff/$$level.toml) layout; do \
+	    rm -f $(EXCEPTIONS_OUT)/$$level-$$mode.tsv; \
+	    EXCEPTIONS_MODE=$$mode EXCEPTIONS_OUT=$(EXCEPTIONS_OUT)/$$level-$$mode.tsv FLOW_LEVEL=$$level \
+	      FLOW_BUILD=$$build SDM_TILE_VIEWS=$(TILE_BUILD)/views \
+	      $(PNR_RUN) -log $(EXCEPTIONS_OUT)/$$level-$$mode.log scripts/exceptions.tcl > /dev/null \
+	      || { tail -5 $(EXCEPTIONS_OUT)/$$level-$$mode.log; exit 1; }; \
+	  done; \
+	done
+	python3 scripts/exceptions_table.py --counts $(EXCEPTIONS_OUT) \
+	  --level sdm_tile $(sdm_tile_SDC) signoff/sdm_tile.toml --level sdm_cluster $(sdm_cluster_SDC) signoff/sdm_cluster.toml
+
 # CROSS-LEVEL CHECKS
 # Each reads the whole sign-off runs of both levels, so it runs after them.
 SIGNOFF_OUT ?= build/signoff

@@ -296,6 +296,112 @@ since both rails are up, and the reset synchronizers pass their reset inputs str
 synchronizers and the supply fault flop are the only flops with an asynchronous reset, and stay out of the chains.
 Clock gates take ``scan_en`` on their test enable.
 
+Constraints
+-----------
+
+Each level has one SDC. The layout flow reads it with no mode set, and sign-off reads it once for each mode that
+``SIGNOFF_MODE`` names: ``func``, ``shift`` and ``lowpower`` at the top, ``func`` and ``shift`` in the tile. Case
+analysis acts before any exception. In ``func`` and ``lowpower`` ``scan_mode`` and ``scan_en`` are held at 0, in
+``shift`` both are held at 1, and ``lowpower`` also disables every arc of the eight tiles. The layout flow holds
+``scan_mode`` at 0 and leaves ``scan_en`` free, so that shift paths get hold repair. An exception can therefore
+cover different endpoints in each mode.
+
+The tile has no exception. The top has twelve that sign-off reads and one that only the layout flow reads.
+``make exceptions`` counts the endpoints that each one covers on the final databases of both levels. It takes the
+exception back, finds the paths of its ``-from``, ``-through`` and ``-to`` with every other constraint in place, and
+sets it again, so an endpoint counts where this exception decides the check. The target fails when an exception
+covers no endpoint in a mode that reads it, or when a count cannot be made. Where a bound and a hold false path
+name the same paths and cover the same endpoints, they share a row, and each covers the count given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - ``func``
+     - ``shift``
+     - ``lowpower``
+     - layout flow
+     - what it covers, and why
+   * - ``set_max_delay``, one ``clk`` period, ``apb_clk`` to ``clk``
+     - 2,010
+     - 9
+     - 2,010
+     - 2,010
+     - The applied settings and the load request, run and quiet synchronizers (9), and through the clamp enables
+       every return register (2,001). An enable changes only while the synchronized quiet flag holds the return
+       registers' inputs at 0, or at a supply fault. In ``shift`` ``scan_mode`` holds the clamps open.
+   * - ``set_false_path -hold``, ``apb_clk`` to ``clk``
+     - 2,042
+     - 9
+     - 2,042
+     - 2,042
+     - The same endpoints and the 32 tile chain outputs on ``scan_out``, whose setup side the false path to
+       ``scan_out`` takes. Hold between unrelated clocks has no meaning.
+   * - ``set_max_delay``, one ``clk`` period, and ``set_false_path -hold``, ``clk`` to ``apb_clk``
+     - 269
+     - 269
+     - 5
+     - 627
+     - The 256 status word and version bits that are not constant, taken on a change of the synchronized toggle,
+       and the first stages of the toggle, acknowledge and report synchronizers. With the tiles off only the
+       acknowledge and report synchronizers remain. The layout flow adds the scan enables of the ``apb_clk`` chain
+       (358), where the ``scan_en`` bound below applies.
+   * - ``set_max_delay`` and ``set_false_path -hold`` from ``rst_n`` to asynchronous pins
+     - 6
+     - 6
+     - 6
+     - 6
+     - The clear pins of the ``clk`` and power-state reset synchronizers.
+   * - ``set_max_delay`` and ``set_false_path -hold`` from ``apb_rst_n`` to asynchronous pins
+     - 6
+     - 6
+     - 6
+     - 6
+     - The clear pins of the ``apb_clk`` and power-state reset synchronizers.
+   * - ``set_max_delay`` and ``set_false_path -hold`` from ``pm_pwr_good``
+     - 2
+     - 2
+     - 2
+     - 2
+     - The clear pin of the supply fault flop and the first stage of its synchronizer.
+   * - ``set_false_path -setup`` to ``scan_out``
+     - 37
+     - not read
+     - 37
+     - 37
+     - All 37 chain outputs. The tester reads them only in shift.
+   * - ``set_false_path -setup`` from ``scan_in``
+     - 37
+     - not read
+     - 37
+     - 37
+     - The 32 tile chain inputs and the first flops of the top's five chains. With ``scan_en`` at 0 no flop selects
+       its scan input, but the tile views keep their scan input arcs.
+   * - ``set_max_delay`` 10 ns from ``scan_en``
+     - not read
+     - not read
+     - not read
+     - 3,835
+     - Every scan enable, clock gate test enable and tile ``scan_en``, in the layout flow only. The tester changes
+       ``scan_en`` at least one shift period before a capture.
+
+The asynchronous inputs ``rst_n``, ``apb_rst_n`` and ``pm_pwr_good`` have no input delay, so their paths have no
+clock. Their bounds add a check where the timer would have none, and their hold false paths remove no check. We keep
+the hold false paths because sign-off asks for the pair on every asynchronous input.
+
+The reset bounds stop at the clear pins because ``scan_mode`` passes ``rst_n`` and ``apb_rst_n`` straight through
+the synchronizers. Without that stop they reached 2,098 and 407 endpoints in ``shift``, among them every return
+register and ``apb_prdata``. Sign-off's figure ``excepted_endpoints`` sums the counts of every exception over the
+three modes, and also counts the 32 tile chain outputs under the ``apb_clk`` to ``clk`` bound in ``func`` and
+``lowpower``. It reads 9,504 against our 9,440, and read 14,510 before the stop.
+
+Two exceptions cut setup paths inside one clock, the false paths to ``scan_out`` and from ``scan_in`` (``clk``, and
+``apb_clk`` for chain 36). The one from ``scan_in`` is proved: the equivalence checks of both levels hold
+``scan_en`` at 0 and match every register to the RTL, where no register reads ``scan_in``. The one to ``scan_out``
+has no proof and no testbench assertion, and rests on the tester reading the chains only in shift. The layout
+flow's 10 ns bound from ``scan_en`` also relaxes paths inside ``clk`` and rests on the tester alone. Sign-off holds
+``scan_en`` constant in every mode, so no mode times its change between shift and capture.
+
 Sizing
 ------
 

@@ -36,6 +36,11 @@ sim_run = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --threads $(THREADS) --top $(1)
 # $(SIM_GATE) LIBRARIES SOURCES INCLUDE_DIR TOP SEED [PLUSARGS]
 SIM_GATE := tools/sim_gate.sh
 
+# REGISTER RECORD
+# $(REGISTER_RECORD) RECORD TOP SOURCES: the source name of every register bit of the RTL, for the forces of the
+# power-down simulation with RTL tiles
+REGISTER_RECORD := tools/register_record.sh
+
 # POWER INTENT
 # $(call upf_read,LEVEL,NETLIST,SUBSET,LOG): the layout's reading of the domains and isolation
 upf_read = FLOW_LEVEL=$(1) UPF_NETLIST=$(2) UPF_SUBSET=$(3) $(PNR_RUN) -log $(4) scripts/read_upf.tcl > /dev/null \

@@ -1,13 +1,12 @@
 #!/usr/bin/env python3
 import argparse
-import json
 import os
 import re
-import subprocess
 import sys
 
 CLAMP = re.compile(r"u_clamp_\w+?_\d+\.gen_bit\[\d+\]\.u_and$")
 TILE_UNITS = ["sdm_pkg", "sdm_slice", "sdm_metric_table", "sdm_pair", "sdm_tracker", "sdm_tile"]
+ISOLATION_NET = "clamp_enable"
 
 
 def statements(path):
@@ -21,7 +20,7 @@ def statements(path):
 # NETLIST INSTANCES
 # Every statement of the form CELL NAME (.PIN(NET), ...) gives one instance; names may be escaped.
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
-PIN = re.compile(r"\.(\w+)\s*\(")
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 
 
 def instances(netlist):
@@ -31,14 +30,17 @@ def instances(netlist):
         if not match or match.group(1) in ("module", "input", "output", "inout", "wire", "assign"):
             continue
         cell, name, body = match.groups()
-        found.append((cell, name.lstrip("\\"), PIN.findall(body)))
+        found.append((cell, name.lstrip("\\"), dict(CONNECTION.findall(body))))
     return found
 
 
-def reference(name, pin=None):
+def escaped(name):
     # A flattened name keeps its dots and brackets, so it is written as an escaped identifier.
-    text = "dut." + (name if re.fullmatch(r"[A-Za-z_]\w*", name) else "\\" + name + " ")
-    return text + ("." + pin if pin else "")
+    return name if re.fullmatch(r"[A-Za-z_]\w*", name) else "\\" + name + " "
+
+
+def reference(name, pin=None, scope="dut"):
+    return f"{scope}.{escaped(name)}" + ("." + pin if pin else "")
 
 
 # KIT MODELS
@@ -94,53 +96,44 @@ def alias_cells(used, kit):
     return "\n".join(lines), missing
 
 
-# TILE STATE
-# Registers of the tile RTL by their hierarchical names: the elaborated flops give the candidate names, and a
-# name is kept only where its own module assigns it with <=, since an alias of a flop output is not state.
-def tile_registers(rtl_dir, work_dir):
-    sources = " ".join(os.path.join(rtl_dir, unit + ".sv") for unit in TILE_UNITS)
-    json_file = os.path.join(work_dir, "tile_elaborated.json")
-    script = f"read_slang {sources} --top sdm_tile --keep-hierarchy; proc; opt_clean; write_json {json_file}"
-    subprocess.run(["yosys", "-q", "-p", script], check=True)
-    with open(json_file) as handle:
-        design = json.load(handle)
+def sequential_cells(found, kit):
+    return [(cell, name, pins) for cell, name, pins in found
+            if kit.get(rvt(cell)) and kit[rvt(cell)]["sequential"]]
 
-    assigned = {}
+
+# TILE STATE FROM THE RTL
+# The register record of a synthesis that keeps every register names each register bit by its source; '/'
+# separates kept modules. A name must be assigned with <= in one of the tile's units, since an alias of a flop
+# output is not state.
+def rtl_registers(rtl_dir, record):
+    assigned = set()
     typed = set()
     for unit in TILE_UNITS:
         with open(os.path.join(rtl_dir, unit + ".sv")) as handle:
             text = handle.read()
-        assigned[unit] = set(re.findall(r"\b(\w+)\s*(?:\[[^\]]*\]\s*)*<=", text))
-        typed |= {(unit, name) for name in re.findall(r"^\s*\w+_t\s+(\w+)\s*;", text, re.M)}
+        assigned |= set(re.findall(r"\b(\w+)\s*(?:\[[^\]]*\]\s*)*<=", text))
+        typed |= set(re.findall(r"^\s*\w+_t\s+(\w+)\s*;", text, re.M))
 
-    paths = []
-    for module_name, module in design["modules"].items():
-        unit, _, scope = module_name.partition("$sdm_tile.")
-        if unit not in assigned:
-            continue
-        bit_names = {}
-        for net_name, net in module["netnames"].items():
-            if net_name.startswith("$"):
+    names = set()
+    with open(record) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
                 continue
-            for bit in net["bits"]:
-                if isinstance(bit, int):
-                    bit_names.setdefault(bit, set()).add(net_name)
-        registers = set()
-        for cell_name, cell in module["cells"].items():
-            if "dff" not in cell["type"] and "latch" not in cell["type"]:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) < 6:
+                sys.exit(f"powerdown refs: unreadable line in {record}: {line.strip()}")
+            source, fate = fields[0], fields[1]
+            if fate == "made":
                 continue
-            for bit in cell["connections"].get("Q", []):
-                names = {net_name for net_name in bit_names.get(bit, ())
-                         if net_name.split(".")[-1] in assigned[unit]}
-                if not names:
-                    sys.exit(f"powerdown refs: a flop of {module_name} has no register name ({cell_name})")
-                registers |= names
-        for net_name in sorted(registers):
-            paths.append(((scope + "." if scope else "") + net_name, (unit, net_name.split(".")[-1]) in typed))
-    return sorted(paths)
+            name = re.sub(r"(\[\d+\])+$", "", source).replace("/", ".")
+            if name.split(".")[-1] not in assigned:
+                sys.exit(f"powerdown refs: {source} of {record} is not a register of the tile RTL")
+            names.add(name)
+    # A variable of an enumerated type takes an unknown value only through a cast to its own type.
+    return [(name, name.split(".")[-1] in typed) for name in sorted(names)]
 
 
-def tile_outputs(rtl_dir):
+def rtl_outputs(rtl_dir):
     with open(os.path.join(rtl_dir, "sdm_tile.sv")) as handle:
         text = handle.read()
     return re.findall(r"^\s*output\s+logic\b[^,\n]*?(\w+)\s*,?\s*$", text, re.M)
@@ -151,6 +144,11 @@ def hier(name):
                     for part in name.split("."))
 
 
+def netlist_ports(netlist, direction):
+    pattern = rf"\s*{direction}\s+(?:\[[^\]]*\]\s*)?(\w+)\s*$"
+    return [match.group(1) for match in (re.match(pattern, statement) for statement in statements(netlist)) if match]
+
+
 # OUTPUT FILES
 def write(path, lines):
     with open(path, "w") as handle:
@@ -159,21 +157,28 @@ def write(path, lines):
 
 def main():
     parser = argparse.ArgumentParser(description="Hierarchical references of the power-down simulation.")
-    parser.add_argument("netlist")
+    parser.add_argument("netlist", help="the top's netlist")
     parser.add_argument("kit_dir", help="the kit's Verilog cell models")
-    parser.add_argument("rtl_dir")
     parser.add_argument("out_dir")
+    tile = parser.add_mutually_exclusive_group(required=True)
+    tile.add_argument("--tile-netlist", help="the tile's netlist, for a run of the whole cluster as laid out")
+    tile.add_argument("--tile-rtl", help="the RTL folder, for a run with RTL tiles")
+    parser.add_argument("--register-record", help="register record of the tile RTL (with --tile-rtl)")
     args = parser.parse_args()
+    if args.tile_rtl and not args.register_record:
+        parser.error("--tile-rtl needs --register-record")
     os.makedirs(args.out_dir, exist_ok=True)
-    header = f"// Generated by scripts/powerdown_refs.py from {args.netlist}; do not edit."
+    sources = args.netlist + (" and " + args.tile_netlist if args.tile_netlist else "")
+    header = f"// Generated by scripts/powerdown_refs.py from {sources}; do not edit."
 
     found = instances(args.netlist)
+    tile_found = instances(args.tile_netlist) if args.tile_netlist else []
     kit_files = [os.path.join(args.kit_dir, name) for name in sorted(os.listdir(args.kit_dir))
                  if name.endswith(".v") and name != "dff.v"]
     kit = kit_ports(kit_files)
 
     # Cell models
-    used = {cell for cell, _, _ in found if "_ASAP7_" in cell}
+    used = {cell for cell, _, _ in found + tile_found if "_ASAP7_" in cell}
     aliases, missing = alias_cells(used, kit)
     if missing:
         sys.exit(f"powerdown refs: no kit model for {', '.join(missing)}")
@@ -181,11 +186,7 @@ def main():
     write(os.path.join(args.out_dir, "libraries.txt"), kit_files + [os.path.join(args.out_dir, "kit_aliases.v")])
 
     # Top registers: every sequential cell outside the tiles, by its output pins
-    flops = []
-    for cell, name, pins in found:
-        model = kit.get(rvt(cell))
-        if model and model["sequential"]:
-            flops += [(name, pin) for pin in model["output"]]
+    flops = [(name, pin) for cell, name, _ in sequential_cells(found, kit) for pin in kit[rvt(cell)]["output"]]
     if not flops:
         sys.exit("powerdown refs: the netlist has no sequential cells")
     lines = [header, f"localparam int TOP_FLOPS = {len(flops)};", "wire [TOP_FLOPS-1:0] top_state;",
@@ -196,42 +197,78 @@ def main():
     lines.append("end")
     write(os.path.join(args.out_dir, "top_state.svh"), lines)
 
-    # Clamps: the enable pin of every AND gate that the clamp wrappers left in the netlist
+    # Clamps: the enable pin of every AND gate that the clamp wrappers left in the netlist, and the isolation
+    # signal that drives them
     clamps = [name for cell, name, pins in found if CLAMP.search(name) and "B" in pins]
     tiles = sorted(name for cell, name, _ in found if cell == "sdm_tile")
     if len(tiles) != 8 or not clamps:
         sys.exit(f"powerdown refs: found {len(tiles)} tiles and {len(clamps)} clamps")
-    lines = [header, f"localparam int CLAMPS = {len(clamps)};", "wire [CLAMPS-1:0] clamp_enable;"]
+    if not any(re.fullmatch(rf"\s*wire\s+{ISOLATION_NET}\s*", statement) for statement in statements(args.netlist)):
+        sys.exit(f"powerdown refs: the netlist has no net {ISOLATION_NET}")
+    lines = [header, f"localparam int CLAMPS = {len(clamps)};", "wire [CLAMPS-1:0] clamp_enable;",
+             f"wire isolation_open = dut.{ISOLATION_NET};"]
     lines += [f"assign clamp_enable[{index}] = {reference(name, 'B')};" for index, name in enumerate(clamps)]
     write(os.path.join(args.out_dir, "clamp_enable.svh"), lines)
     write(os.path.join(args.out_dir, "clamp_open.svh"),
           [header] + [f"force {reference(name, 'B')} = 1'b1;" for name in clamps])
 
-    # Tiles: every output port and every register forced unknown
-    outputs = tile_outputs(args.rtl_dir)
-    registers = tile_registers(args.rtl_dir, args.out_dir)
-    if not outputs or not registers:
-        sys.exit("powerdown refs: no tile outputs or registers found")
+    # Tile outputs
+    outputs = netlist_ports(args.tile_netlist, "output") if args.tile_netlist else rtl_outputs(args.tile_rtl)
+    if not outputs:
+        sys.exit("powerdown refs: no tile outputs found")
+    write(os.path.join(args.out_dir, "tile_outputs_off.svh"),
+          [header] + [f"force dut.{tile}.{port} = 'x;" for tile in tiles for port in outputs])
+    write(os.path.join(args.out_dir, "tile_outputs_on.svh"),
+          [header] + [f"release dut.{tile}.{port};" for tile in tiles for port in outputs])
+
+    # Tile state, forced unknown while the supply is off and left unknown at the release
     off = [header]
     on = [header]
     probe = [header, "known = 0;"]
-    for tile in tiles:
-        for port in outputs:
-            off.append(f"force dut.{tile}.{port} = 'x;")
-            on.append(f"release dut.{tile}.{port};")
-        for register, enumerated in registers:
-            target = f"dut.{tile}.{hier(register)}"
-            # A variable of an enumerated type takes an unknown value only through a cast to its own type.
-            value = f"type({target})'('x)" if enumerated else "'x"
-            off.append(f"force {target} = {value};")
-            on.append(f"release {target};")
-            probe.append(f"if ($countbits({target}, 1'bx) != $bits({target})) known++;")
-    write(os.path.join(args.out_dir, "tiles_off.svh"), off)
-    write(os.path.join(args.out_dir, "tiles_on.svh"), on)
-    write(os.path.join(args.out_dir, "tiles_probe.svh"), probe)
+    if args.tile_netlist:
+        # A flop model keeps its state in the kit's primitive, which a force on the flop output would hide but
+        # not change, and any write into the cell models slows the simulator down by orders of magnitude. So the
+        # net on every data pin is forced unknown and an edge on the tile clock port loads it; the forces hold
+        # the state unknown under any later edge, and after their release it stays so until the tile writes it.
+        registers = sequential_cells(tile_found, kit)
+        clock = "clk"
+        if clock not in netlist_ports(args.tile_netlist, "input"):
+            sys.exit(f"powerdown refs: the tile netlist has no input {clock}")
+        plain = re.compile(r"[A-Za-z_][\w$]*|\\\S+")
+        bad = sorted(name for _, name, pins in registers if not plain.fullmatch(pins.get("D", "")))
+        if bad:
+            sys.exit(f"powerdown refs: {len(bad)} tile registers have no net on a D pin, such as {bad[0]}")
+        for tile in tiles:
+            for cell, name, pins in registers:
+                data = pins["D"] + (" " if pins["D"].startswith("\\") else "")
+                off.append(f"force dut.{tile}.{data} = 1'bx;")
+                on.append(f"release dut.{tile}.{data};")
+                probe += [f"if ({reference(name, pin, f'dut.{tile}')} !== 1'bx) known++;"
+                          for pin in kit[rvt(cell)]["output"]]
+        off += [f"force dut.{tile}.{clock} = 1'b0;" for tile in tiles] + ["#0.001;"]
+        off += [f"force dut.{tile}.{clock} = 1'b1;" for tile in tiles] + ["#0.001;"]
+        off += [f"release dut.{tile}.{clock};" for tile in tiles]
+        kind = "flops"
+    else:
+        registers = rtl_registers(args.tile_rtl, args.register_record)
+        for tile in tiles:
+            for register, enumerated in registers:
+                target = f"dut.{tile}.{hier(register)}"
+                value = f"type({target})'('x)" if enumerated else "'x"
+                off.append(f"force {target} = {value};")
+                on.append(f"release {target};")
+                probe.append(f"if ($countbits({target}, 1'bx) != $bits({target})) known++;")
+        kind = "registers"
+    if not registers:
+        sys.exit("powerdown refs: no tile registers found")
+    write(os.path.join(args.out_dir, "tile_state_off.svh"), off)
+    write(os.path.join(args.out_dir, "tile_state_on.svh"), on)
+    write(os.path.join(args.out_dir, "tile_state_probe.svh"), probe)
+    write(os.path.join(args.out_dir, "tile_state_count.svh"),
+          [header, f"localparam int TILE_STATE = {len(tiles) * len(registers)};"])
 
     print(f"powerdown refs: {len(flops)} top registers, {len(clamps)} clamps, {len(tiles)} tiles with "
-          f"{len(outputs)} outputs and {len(registers)} registers each, {len(used)} cell types")
+          f"{len(outputs)} outputs and {len(registers)} {kind} each, {len(used)} cell types")
 
 
 if __name__ == "__main__":

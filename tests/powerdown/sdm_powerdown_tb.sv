@@ -1,4 +1,4 @@
-// Power-down of the placed top with RTL tiles: tile outputs and state go unknown while isolated.
+// Power-down of the laid-out top with RTL or netlist tiles: tile outputs and state go unknown while isolated.
 module sdm_powerdown_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -75,9 +75,11 @@ module sdm_powerdown_tb;
   assign apb.pslverr = apb_pslverr;
 
   // NETLIST REFERENCES
-  // Generated from the netlist: every sequential cell of the top, and the enable pin of every clamp.
+  // Generated from the netlists: every sequential cell of the top, the enable pin of every clamp, the isolation
+  // signal, and the tile state.
   `include "top_state.svh"
   `include "clamp_enable.svh"
+  `include "tile_state_count.svh"
 
   // CLOCKS
   // apb_clk starts 3.7 ns in, so that its edges never meet those of clk.
@@ -93,9 +95,13 @@ module sdm_powerdown_tb;
   always @(posedge clk)
     cyc <= cyc + 1;
 
+  int errors;
+
   // RUN OPTIONS
   string variant;
   string cases;
+  string first_segment;
+  string second_segment;
   bit    clamps_open;
 
   task automatic read_options();
@@ -103,6 +109,10 @@ module sdm_powerdown_tb;
       variant = "powerdown";
     if (!$value$plusargs("cases=%s", cases))
       cases = "tests/cases";
+    if (!$value$plusargs("before=%s", first_segment))
+      first_segment = "short";
+    if (!$value$plusargs("after=%s", second_segment))
+      second_segment = "short";
     clamps_open = $test$plusargs("clamps_open");
     if (variant != "powerdown" && variant != "fault") begin
       $display("unknown variant %s", variant);
@@ -112,8 +122,6 @@ module sdm_powerdown_tb;
   endtask
 
   // ERRORS
-  int errors;
-
   function automatic void fail(input string what);
     errors++;
     if (errors <= PRINT_LIMIT)
@@ -124,9 +132,9 @@ module sdm_powerdown_tb;
 
   task automatic finish_run();
     if (errors == 0)
-      $display("POWERDOWN PASS (%s)", variant);
+      $display("POWERDOWN PASS (%s) at cycle %0d", variant, cyc);
     else
-      $display("POWERDOWN FAIL (%s): %0d errors", variant, errors);
+      $display("POWERDOWN FAIL (%s) at cycle %0d: %0d errors", variant, cyc, errors);
     $display("powerdown %s: %0d passed, %0d failed", variant, errors == 0, errors != 0);
     if (errors != 0)
       $error("power-down simulation failed");
@@ -137,9 +145,13 @@ module sdm_powerdown_tb;
   logic [1400:0] smp_mem [MAX_LINES];   // {eq_smp_valid, eq_smp}
   logic [399:0]  dec_mem [MAX_LINES];
   logic [1600:0] llr_mem [MAX_LINES];   // {fec_llr_valid, fec_llr}
+  logic [35:0]   sts_mem [8];           // {sts_version, sts_word} once every changeover has passed
+  string         seg_name;
   int            seg_lines;
   int            seg_track [2];
   int            seg_shift [2];
+  int            seg_changes;
+  int            seg_last_change;
 
   task automatic load_segment(input string name);
     string dir;
@@ -147,14 +159,26 @@ module sdm_powerdown_tb;
     int fd;
 
     dir = {cases, "/", name, "/"};
+    seg_name = name;
     seg_lines = 0;
+    seg_changes = 0;
+    seg_last_change = 0;
     fd = $fopen({dir, "meta.txt"}, "r");
     if (fd == 0) begin
       fail($sformatf("cannot open %smeta.txt", dir));
       finish_run();
     end
-    while ($fgets(line, fd) > 0)
+    while ($fgets(line, fd) > 0) begin
+      int tile;
+      int window_end;
+      int effective;
       void'($sscanf(line, "cycles %d", seg_lines));
+      if ($sscanf(line, "tile %d window_end %d effective %d", tile, window_end, effective) == 3) begin
+        seg_changes++;
+        if (effective > seg_last_change)
+          seg_last_change = effective;
+      end
+    end
     $fclose(fd);
     fd = $fopen({dir, "cfg.txt"}, "r");
     if (fd == 0 || $fscanf(fd, "%d %d %d %d", seg_track[0], seg_shift[0], seg_track[1], seg_shift[1]) != 4
@@ -172,12 +196,20 @@ module sdm_powerdown_tb;
     $readmemh({dir, "smp.hex"}, smp_mem, 0, seg_lines - 1);
     $readmemh({dir, "dec.hex"}, dec_mem, 0, seg_lines - 1);
     $readmemh({dir, "llr.hex"}, llr_mem, 0, seg_lines - 1);
+    for (int t = 0; t < 8; t++)
+      sts_mem[t] = 'x;
+    $readmemh({dir, "sts.hex"}, sts_mem);
     if ($isunknown(smp_mem[seg_lines - 1]) || $isunknown(dec_mem[seg_lines - 1])
-        || $isunknown(llr_mem[seg_lines - 1])) begin
-      fail($sformatf("segment %s: vectors shorter than %0d lines", name, seg_lines));
+        || $isunknown(llr_mem[seg_lines - 1]) || $isunknown(sts_mem[7])) begin
+      fail($sformatf("segment %s: vectors shorter than %0d lines or status of fewer than 8 tiles", name, seg_lines));
       finish_run();
     end
-    $display("LOAD segment %s: %0d cycles", name, seg_lines);
+    if (seg_changes == 0) begin
+      fail($sformatf("segment %s: no changeover in meta.txt", name));
+      finish_run();
+    end
+    $display("LOAD segment %s: %0d cycles, %0d changeovers, the last in line %0d", name, seg_lines, seg_changes,
+             seg_last_change);
   endtask
 
   // STREAM
@@ -241,8 +273,8 @@ module sdm_powerdown_tb;
       @(negedge clk);
     #0.1;
     playing = 1'b0;
-    $display("CHECK %s: %0d lines of short, %0d LLR words and %0d decision words equal to the vectors, %0d differ",
-             when, seg_lines, llr_matched, dec_matched, mismatches);
+    $display("CHECK %s: %0d lines of %s, %0d LLR words and %0d decision words equal to the vectors, %0d differ",
+             when, seg_lines, seg_name, llr_matched, dec_matched, mismatches);
     if (llr_matched != seg_lines || dec_matched != seg_lines)
       fail($sformatf("%s: %0d LLR and %0d decision words of %0d matched", when, llr_matched, dec_matched,
                      seg_lines));
@@ -250,22 +282,31 @@ module sdm_powerdown_tb;
 
   // UNKNOWN VALUES
   // From the first power-up on, every falling edge of either clock checks the cluster outputs and the Q pin
-  // of every register of the top.
+  // of every register of the top. scan_out is checked only while the isolation signal is asserted: in functional
+  // mode a tile netlist shows the last flop of each chain there, which may hold its power-up value until the
+  // datapath writes it.
   bit watching;
   int samples;
+  int isolated_samples;
   int unknown_outputs;
   int unknown_registers;
 
   function automatic void check_known(input string edge_name);
+    logic [36:0] scan_seen;
     if (!watching)
       return;
     samples++;
-    if ($isunknown({eq_dec, fec_llr_valid, fec_llr, apb_prdata, apb_pready, apb_pslverr, pm_pdn_ack, scan_out})) begin
+    scan_seen = scan_out;
+    if (isolation_open !== 1'b0)
+      scan_seen = '0;
+    else
+      isolated_samples++;
+    if ($isunknown({eq_dec, fec_llr_valid, fec_llr, apb_prdata, apb_pready, apb_pslverr, pm_pdn_ack, scan_seen})) begin
       unknown_outputs++;
-      fail($sformatf("cluster output unknown at %s: eq_dec %0s fec_llr_valid %b fec_llr %0s apb_prdata %h apb_pready %b apb_pslverr %b pm_pdn_ack %b scan_out %0s",
+      fail($sformatf("cluster output unknown at %s: eq_dec %0s fec_llr_valid %b fec_llr %0s apb_prdata %h apb_pready %b apb_pslverr %b pm_pdn_ack %b scan_out %h",
                      edge_name, $isunknown(eq_dec) ? "X" : "known", fec_llr_valid,
                      $isunknown(fec_llr) ? "X" : "known", apb_prdata, apb_pready, apb_pslverr, pm_pdn_ack,
-                     $isunknown(scan_out) ? "X" : "known"));
+                     scan_out));
     end
     if ($isunknown(top_state)) begin
       unknown_registers++;
@@ -296,13 +337,14 @@ module sdm_powerdown_tb;
     end
 
   // TILE SUPPLY
-  // The tiles lose VDD_SW: every output port and every register of the RTL is forced unknown until the supply
-  // is back, and the registers keep that value after the release until the tile writes them again.
-  bit tiles_off;
+  // The tiles lose VDD_SW: every tile register is forced unknown until the supply is back, and keeps that value
+  // after the release until the tile writes it again. Every tile output stays forced unknown until the isolation
+  // signal opens the clamps again.
+  bit outputs_forced;
   int clamp_checks;
 
   task automatic count_known_tile_state(output int known);
-    `include "tiles_probe.svh"
+    `include "tile_state_probe.svh"
   endtask
 
   task automatic remove_tile_supply();
@@ -311,32 +353,43 @@ module sdm_powerdown_tb;
       `include "clamp_open.svh"
       $display("BAD INPUT: every clamp enable forced open");
     end
-    `include "tiles_off.svh"
-    tiles_off = 1'b1;
-    #0;
+    `include "tile_outputs_off.svh"
+    `include "tile_state_off.svh"
+    outputs_forced = 1'b1;
+    #0.001;
     count_known_tile_state(known);
     if (known != 0)
-      fail($sformatf("%0d tile registers are not wholly unknown under the force", known));
-    $display("SUPPLY %0.3f ns: tile outputs and state forced unknown", $realtime);
+      fail($sformatf("%0d of %0d tile registers are not wholly unknown under the force", known, TILE_STATE));
+    $display("SUPPLY %0.3f ns: outputs and %0d registers of the tiles forced unknown", $realtime, TILE_STATE);
+    fork
+      release_outputs_at_open();
+    join_none
   endtask
 
-  // Registers that the tile has not written since keep their unknown value after the release.
+  task automatic release_outputs_at_open();
+    wait (isolation_open === 1'b0);
+    wait (isolation_open === 1'b1);
+    `include "tile_outputs_on.svh"
+    outputs_forced = 1'b0;
+    $display("ISOLATION %0.3f ns: isolation signal open, tile output forces released", $realtime);
+  endtask
+
   task automatic restore_tile_supply();
     int known;
-    `include "tiles_on.svh"
-    tiles_off = 1'b0;
-    #0;
+    `include "tile_state_on.svh"
+    #0.001;
     count_known_tile_state(known);
     if (known != 0)
-      fail($sformatf("%0d tile registers lost their unknown value at the release", known));
-    $display("SUPPLY %0.3f ns: tile forces released", $realtime);
+      fail($sformatf("%0d of %0d tile registers lost their unknown value at the release", known, TILE_STATE));
+    $display("SUPPLY %0.3f ns: tile register forces released", $realtime);
   endtask
 
   always @(negedge clk)
-    if (tiles_off && !clamps_open) begin
+    if (outputs_forced && !clamps_open) begin
       clamp_checks++;
       if (clamp_enable !== '0)
-        fail($sformatf("%0d clamp enables are not 0 while the tiles are off", $countones(clamp_enable)));
+        fail($sformatf("%0d clamp enables are not 0 while the tile outputs are unknown",
+                       $countones(clamp_enable)));
     end
 
   // APB
@@ -386,6 +439,24 @@ module sdm_powerdown_tb;
         fail($sformatf("%s: TILE_VER[%0d] read 0x%08h", when, t, data));
       reg_expect(ADDR_TILE_STS + 12'(4 * t), STS_INITIAL, when);
     end
+  endtask
+
+  // Once the last changeover of the segment has passed, every tile shows the levels and version of sts.hex, so
+  // each table rewrite of the segment has taken place.
+  task automatic check_final_status(input string when);
+    logic [31:0] data;
+    bit found;
+    while (cyc < play_base + seg_last_change + 4)
+      @(negedge clk);
+    for (int t = 0; t < 8; t++) begin
+      apb.poll(ADDR_TILE_VER + 12'(4 * t), 32'hFFFF_FFFF, VER_RUNNING | 32'(sts_mem[t][35:32]), 8, data, found);
+      if (!found)
+        fail($sformatf("%s: TILE_VER[%0d] read 0x%08h, expected 0x%08h", when, t, data,
+                       VER_RUNNING | 32'(sts_mem[t][35:32])));
+      reg_expect(ADDR_TILE_STS + 12'(4 * t), sts_mem[t][31:0], when);
+    end
+    $display("CHECK %s: TILE_VER and TILE_STS of tiles 0 to 7 match sts.hex of %s, versions %0d to %0d",
+             when, seg_name, sts_mem[0][35:32], sts_mem[7][35:32]);
   endtask
 
   // Status reads while the tiles are off: OFF with pm_pdn_ack, and every tile reads 0 and not running. The
@@ -470,7 +541,7 @@ module sdm_powerdown_tb;
     pm_pdn_req   = 1'b0;
     traffic      = 1'b0;
     read_options();
-    load_segment("short");
+    load_segment(first_segment);
 
     // FIRST POWER-UP
     repeat (6) @(posedge apb_clk);
@@ -485,7 +556,7 @@ module sdm_powerdown_tb;
         if ($isunknown(top_state[i]))
           fail($sformatf("top register unknown after the first power-up: %s", top_flop_name[i]));
     watching = 1'b1;
-    play_segment("short after the first power-up");
+    play_segment({first_segment, " after the first power-up"});
 
     // TILES OFF AND BACK
     if (variant == "fault")
@@ -494,13 +565,18 @@ module sdm_powerdown_tb;
       power_down();
     wait_power(PWR_ON, "power-up");
     quiet_check = 1'b0;
+    if (outputs_forced)
+      fail("power-up: the tile outputs are still forced, so the isolation signal never opened");
     check_initial_status("power-up");
     $display("CHECK tiles off: %0d clk cycles quiet, %0d clamp checks, %0d samples of outputs and %0d registers, %0d unknown outputs, %0d unknown register samples",
              quiet_cycles, clamp_checks, samples, TOP_FLOPS, unknown_outputs, unknown_registers);
+    load_segment(second_segment);
+    apply_segment_settings();
     repeat (4) @(negedge clk);
-    play_segment("short after power-up");
-    $display("CHECK unknown values: %0d samples in all, %0d with an unknown output, %0d with an unknown register",
-             samples, unknown_outputs, unknown_registers);
+    play_segment({second_segment, " after power-up"});
+    check_final_status({second_segment, " after power-up"});
+    $display("CHECK unknown values: %0d samples in all, %0d of them with isolation asserted, %0d with an unknown output, %0d with an unknown register",
+             samples, isolated_samples, unknown_outputs, unknown_registers);
     finish_run();
   end
 

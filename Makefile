@@ -250,19 +250,43 @@ check-sim-mutants: scan-flush-sdm_tile known-outputs-synth
 	grep -E '^known-outputs: 0 passed, 1 failed$$' $(CLUSTER_BUILD)/checks/known_synth_cut.log
 	@echo 'simulation-mutants: 3 passed, 0 failed'
 
+# The tracker's changeover assertion on a copy of the RTL whose changeover comes one cycle early. The workload run
+# must fail, and first on that assertion, ahead of the port comparison that the moved table also upsets.
+.PHONY: check-changeover-fault
+check-changeover-fault:
+	mkdir -p $(CLUSTER_BUILD)/checks
+	python3 tests/checks/damage.py rtl/sdm_tracker.sv $(CLUSTER_BUILD)/checks/sdm_tracker.sv \
+	  "changeover_count_q == DELAY_WIDTH'\(CHANGEOVER_DELAY - 1\)" \
+	  "changeover_count_q == DELAY_WIDTH'(CHANGEOVER_DELAY - 2)"
+	! $(call sim_run,sdm_cluster_tb,$(CLUSTER_BUILD)/checks/changeover_early.log,$(KIT_MODELS) \
+	  $(filter-out rtl/sdm_tracker.sv,$(CLUSTER_FILES)) $(CLUSTER_BUILD)/checks/sdm_tracker.sv \
+	  tb/sdm_apb_bfm.sv tb/sdm_port_checker.sv tb/sdm_cluster_tb.sv,+test=workload)
+	grep -m1 -A1 '^ERROR' $(CLUSTER_BUILD)/checks/changeover_early.log | grep 'Scope: .*\.changeover_on_time$$'
+
 # POWER-DOWN SIMULATION
-# The top's netlist with RTL tiles, the final one once it exists.
+# The quick run: the top's netlist with RTL tiles, the final one once it exists.
 POWERDOWN_NETLIST ?= $(firstword $(wildcard $(sdm_cluster_BUILD)/6_final.v) $(sdm_cluster_BUILD)/3_place.v)
-.PHONY: powerdown-sim
+POWERDOWN_OUT ?= build/powerdown
+.PHONY: powerdown-sim powerdown-sim-netlist
 powerdown-sim:
-	SIM_GATE=$(SIM_GATE) SIM_THREADS=$(THREADS) scripts/powerdown_sim.sh $(POWERDOWN_NETLIST) build/powerdown
+	SIM_GATE=$(SIM_GATE) REGISTER_RECORD=$(REGISTER_RECORD) SIM_THREADS=$(THREADS) SYNTH_THREADS=$(THREADS) \
+	  scripts/powerdown_sim.sh $(POWERDOWN_NETLIST) $(POWERDOWN_OUT)
+
+# The whole cluster as laid out: the top's final netlist with the tile's, which it instantiates eight times.
+POWERDOWN_TOP_NETLIST ?= $(CLUSTER_BUILD)/6_final.v
+POWERDOWN_TILE_NETLIST ?= $(TILE_BUILD)/6_final.v
+POWERDOWN_NETLIST_OUT ?= build/powerdown_netlist
+powerdown-sim-netlist:
+	SIM_GATE=$(SIM_GATE) SIM_THREADS=$(THREADS) scripts/powerdown_sim.sh $(POWERDOWN_TOP_NETLIST) \
+	  $(POWERDOWN_NETLIST_OUT) $(POWERDOWN_TILE_NETLIST)
 
 # SIGN-OFF
 # Both levels from RTL to GDS, the whole sign-off of each, the tile first since the top reads its verdict, and the
 # project's own checks. Every step runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_JOBS ?= 6
 OWN_CHECKS := check-layout-sdm_tile check-layout-sdm_cluster scan-flush-sdm_tile scan-flush-sdm_cluster \
-	known-outputs check-sim-mutants powerdown-sim check-upf ir-summary flat-timing measure-targets
+	known-outputs check-sim-mutants check-changeover-fault powerdown-sim powerdown-sim-netlist check-upf ir-summary \
+	flat-timing measure-targets
 .PHONY: signoff signoff-sdm_tile signoff-sdm_cluster own-checks
 signoff: all
 	@status=0; \

@@ -33,3 +33,8 @@ top-signoff-3,2026-12-20,45710e4,sdm_cluster,signoff,,,,,,,25140,stopped: VDD_AO
 top-flow-4,2026-12-20,000ece2,sdm_cluster,final,28.0,0.0,12.2,,0,66450.6,25031,M8 and M9 straps 1.75 um; tile output nets unbuffered
 top-signoff-4,2026-12-20,000ece2,sdm_cluster,signoff,32.4,0.0,8.6,,0,66450.6,25023,SIGNOFF OPEN: ir (tool: point loads; VDD_SW 3.99% and VSS 3.70%; spread 0.68% and 0.80%; VDD_AON 1.90%)
 flat-3,2026-12-20,000ece2,both,flat timing,28.8,0.0,8.8,,,,,flat setup +28.8 ps SS and hold +8.8 ps FF
+tile-ir-1,2026-12-20,34d4e75,sdm_tile,signoff ir,,,,,,,,"landing pins only (not committed): VDD_SW 0.413% fails 0.4%, at the east edge"
+tile-flow-5,2026-12-20,34d4e75,sdm_tile,final,25.0,0.0,13.0,,0,,35291,"supply pins at the top's strap landings, one more M5 pair at the east edge"
+tile-ir-2,2026-12-20,34d4e75,sdm_tile,signoff ir,,,,,,,,"VDD_SW 0.266%, VSS 0.315% (limit 0.4%)"
+top-flow-5,2026-12-20,0c8e979,sdm_cluster,final,31.7,0.0,6.0,,0,,23724,"ECO one corner a session: one delay cell for the one end that missed hold, no blanket margin"
+top-ir-5,2026-12-20,34d4e75,sdm_cluster,signoff ir,,,,,,,,"tiles at 17.74 mW: VDD_SW 0.668%, VSS 1.054%, VDD_AON 1.865% (limit 2%)"

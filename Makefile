@@ -340,7 +340,8 @@ exceptions:
 	  --level sdm_tile $(sdm_tile_SDC) signoff/sdm_tile.toml --level sdm_cluster $(sdm_cluster_SDC) signoff/sdm_cluster.toml
 
 # CROSS-LEVEL CHECKS
-# Each reads the whole sign-off runs of both levels, so it runs after them.
+# Each reads the whole sign-off runs of both levels, so it runs after them. Flat timing covers the modes in which
+# the tiles run; in lowpower their arcs are disabled.
 SIGNOFF_OUT ?= build/signoff
 .PHONY: ir-summary flat-timing measure-targets
 ir-summary:
@@ -348,13 +349,15 @@ ir-summary:
 flat-timing:
 	mkdir -p build/flat_timing
 	status=0; \
-	for corner in SS FF; do \
-	  rm -f build/flat_timing/$$corner.txt; \
-	  FLAT_TOP_RUN=$(SIGNOFF_OUT)/sdm_cluster FLAT_BLOCK_RUN=$(SIGNOFF_OUT)/sdm_tile \
-	    FLAT_SDC=constraints/sdm_cluster.sdc FLAT_MODE=func \
-	    $(call flat_timing_run,$$corner,build/flat_timing/$$corner.txt) || status=1; \
-	  if [ -s build/flat_timing/$$corner.txt ]; then cat build/flat_timing/$$corner.txt; \
-	  else tail -5 build/flat_timing/$$corner.txt.log; fi; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    report=build/flat_timing/$$mode-$$corner.txt; \
+	    rm -f $$report; \
+	    FLAT_TOP_RUN=$(SIGNOFF_OUT)/sdm_cluster FLAT_BLOCK_RUN=$(SIGNOFF_OUT)/sdm_tile \
+	      FLAT_SDC=constraints/sdm_cluster.sdc FLAT_MODE=$$mode \
+	      $(call flat_timing_run,$$corner,$$report) || status=1; \
+	    if [ -s $$report ]; then cat $$report; else tail -5 $$report.log; fi; \
+	  done; \
 	done; \
 	exit $$status
 measure-targets:

@@ -38,3 +38,6 @@ tile-flow-5,2026-12-20,34d4e75,sdm_tile,final,25.0,0.0,13.0,,0,,35291,"supply pi
 tile-ir-2,2026-12-20,34d4e75,sdm_tile,signoff ir,,,,,,,,"VDD_SW 0.266%, VSS 0.315% (limit 0.4%)"
 top-flow-5,2026-12-20,0c8e979,sdm_cluster,final,31.7,0.0,6.0,,0,,23724,"ECO one corner a session: one delay cell for the one end that missed hold, no blanket margin"
 top-ir-5,2026-12-20,34d4e75,sdm_cluster,signoff ir,,,,,,,,"tiles at 17.74 mW: VDD_SW 0.668%, VSS 1.054%, VDD_AON 1.865% (limit 2%)"
+tile-signoff-5,2026-12-20,34d4e75,sdm_tile,signoff (--only),35.3,0.0,12.2,,0,,35291,"21 layout and timing checks pass; bench, mutants and gate-level checks not run"
+top-signoff-5,2026-12-20,34d4e75,sdm_cluster,signoff (--only),22.1,0.0,3.7,,0,,23724,"21 layout and timing checks pass (goals need the bench); SDC narrowed during the run"
+flat-4,2026-12-20,34d4e75,both,flat timing,22.0,0.0,4.3,,,,,"func and shift: setup +22.0 ps SS, hold +4.3 ps FF"

@@ -38,8 +38,9 @@ run that covers it. Bench runs are named by their plusargs (``+test=NAME``) in `
      - One IR feed point a bump read 2.7% on the top's mesh, over its share.
      - high
      - Split 0.4% tile and 2.0% top at workload power. Feed at several points across each bump pad and size the
-       M8 and M9 meshes for the current per bump.
-     - the drop check of both levels' whole sign-off runs, ``make ir-summary`` and ``make ir-spread`` (runs/2026-12-20-top-ir.rst)
+       M8 and M9 meshes for the current per bump. The tile's supply pins are the landings of the top's M7 straps.
+     - the drop check of both levels' whole sign-off runs and ``make ir-summary`` (runs/2026-12-20-top-ir.rst,
+       runs/2026-12-20-tile-pin-landings.rst)
    * - DR-5
      - VDD_SW returns with ``clk`` stopped; an APB-side count released isolation onto unreset tiles. A
        ``pm_pwr_good`` fall during power-up was ignored.

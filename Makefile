@@ -283,7 +283,9 @@ powerdown-sim-netlist:
 # SIGN-OFF
 # Both levels from RTL to GDS, the whole sign-off of each, the tile first since the top reads its verdict, and the
 # project's own checks. Every step runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_ARGS takes --release and --record for a release run.
 SIGNOFF_JOBS ?= 6
+SIGNOFF_ARGS ?=
 OWN_CHECKS := check-layout-sdm_tile check-layout-sdm_cluster scan-flush-sdm_tile scan-flush-sdm_cluster \
 	known-outputs check-sim-mutants check-changeover-fault powerdown-sim powerdown-sim-netlist check-upf ir-summary \
 	flat-timing measure-targets
@@ -295,7 +297,7 @@ signoff: all
 	done; \
 	exit $$status
 signoff-sdm_tile signoff-sdm_cluster: signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$*
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$* $(SIGNOFF_ARGS)
 own-checks:
 	@status=0; \
 	for check in $(OWN_CHECKS); do \

@@ -287,8 +287,8 @@ powerdown-sim-netlist:
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 OWN_CHECKS := check-layout-sdm_tile check-layout-sdm_cluster scan-flush-sdm_tile scan-flush-sdm_cluster \
-	known-outputs check-sim-mutants check-changeover-fault powerdown-sim powerdown-sim-netlist check-upf ir-summary \
-	flat-timing measure-targets
+	known-outputs check-sim-mutants check-changeover-fault powerdown-sim powerdown-sim-netlist check-upf exceptions \
+	ir-summary flat-timing measure-targets boundary-figures
 .PHONY: signoff signoff-sdm_tile signoff-sdm_cluster own-checks
 signoff: all
 	@status=0; \

@@ -32,6 +32,10 @@ SIM_NETLIST := -nospecify
 sim_run = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --threads $(THREADS) --top $(1) --seed $(SIM_SEED) $(4) $(3) \
 	> $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
+# $(call sim_two_state,MODULE): the instances of MODULE start from drawn values and run in two states, for a
+# netlist whose flops without reset would else stay unknown. About 7 minutes for the eight tiles in one run.
+sim_two_state = --two-state=random:$(SIM_SEED) --two-state-module $(1)
+
 # GATE-LEVEL SIMULATION
 # $(SIM_GATE) LIBRARIES SOURCES INCLUDE_DIR TOP SEED [PLUSARGS]
 SIM_GATE := tools/sim_gate.sh

@@ -263,6 +263,25 @@ check-changeover-fault:
 	  tb/sdm_apb_bfm.sv tb/sdm_port_checker.sv tb/sdm_cluster_tb.sv,+test=workload)
 	grep -m1 -A1 '^ERROR' $(CLUSTER_BUILD)/checks/changeover_early.log | grep 'Scope: .*\.changeover_on_time$$'
 
+# The same check on the tile's final netlist, where synthesis has dropped the assertion: a bind onto the tracker's
+# registers by their netlist names, in the workload run with all eight tiles as that netlist. A copy whose
+# changeover count keeps bit 0 at 1, and so counts by twos, must fail on it.
+CHANGEOVER_NETLIST_FILES = $(KIT_MODELS) rtl/sdm_pkg.sv $(filter-out $(TILE_FILES),$(CLUSTER_FILES)) \
+	tb/sdm_apb_bfm.sv tb/sdm_port_checker.sv tb/sdm_cluster_tb.sv tb/sdm_tracker_netlist_check.sv
+.PHONY: check-changeover-netlist
+check-changeover-netlist: $(TILE_BUILD)/6_final.odb
+	mkdir -p $(TILE_BUILD)/checks
+	$(call rvt_copy,$(TILE_BUILD)/6_final.v,$(TILE_BUILD)/checks/changeover_netlist.v)
+	$(call sim_run,sdm_cluster_tb,$(TILE_BUILD)/checks/changeover_netlist.log,$(CHANGEOVER_NETLIST_FILES) \
+	  $(TILE_BUILD)/checks/changeover_netlist.v,$(SIM_NETLIST) $(call sim_two_state,sdm_tile) +test=workload)
+	grep -E '^BENCH PASS$$' $(TILE_BUILD)/checks/changeover_netlist.log
+	python3 tests/checks/damage.py $(TILE_BUILD)/checks/changeover_netlist.v $(TILE_BUILD)/checks/changeover_cut.v \
+	  '(u_tracker\.changeover_count_q\[0\]\S*\s*\([^;]*?)\.D\([^)]*\)' "\1.D(1'b1)"
+	! $(call sim_run,sdm_cluster_tb,$(TILE_BUILD)/checks/changeover_cut.log,$(CHANGEOVER_NETLIST_FILES) \
+	  $(TILE_BUILD)/checks/changeover_cut.v,$(SIM_NETLIST) $(call sim_two_state,sdm_tile) +test=workload)
+	grep -m1 -A1 '^ERROR' $(TILE_BUILD)/checks/changeover_cut.log | \
+	  grep 'Scope: .*\.u_changeover_check\.changeover_on_time$$'
+
 # POWER-DOWN SIMULATION
 # The quick run: the top's netlist with RTL tiles, the final one once it exists.
 POWERDOWN_NETLIST ?= $(firstword $(wildcard $(sdm_cluster_BUILD)/6_final.v) $(sdm_cluster_BUILD)/3_place.v)
@@ -287,8 +306,8 @@ powerdown-sim-netlist:
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 OWN_CHECKS := check-layout-sdm_tile check-layout-sdm_cluster scan-flush-sdm_tile scan-flush-sdm_cluster \
-	known-outputs check-sim-mutants check-changeover-fault powerdown-sim powerdown-sim-netlist check-upf exceptions \
-	ir-summary flat-timing measure-targets boundary-figures
+	known-outputs check-sim-mutants check-changeover-fault check-changeover-netlist powerdown-sim \
+	powerdown-sim-netlist check-upf exceptions ir-summary flat-timing measure-targets boundary-figures
 .PHONY: signoff signoff-sdm_tile signoff-sdm_cluster own-checks
 signoff: all
 	@status=0; \

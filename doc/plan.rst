@@ -439,7 +439,9 @@ The RTL is frozen at commit fa55c45, after the first whole sign-off of both leve
 for by a report: the symbol-99 register cleared while idle (a power-up without ``rst_n`` left a stale preceding
 symbol), the tracker's changeover assertion removed (it fired in the top's gate-level runs from an all-ones start,
 before any reset), and the clamp enable kept by name (the UPF check found that synthesis had renamed the isolation
-signal). A later RTL change needs a reason from a report, a review or a failing test.
+signal). A later RTL change needs a reason from a report, a review or a failing test. Since the freeze, the only
+RTL change is the changeover assertion restored, checked from the end of the first reset (commit 341fdcf); it stays
+out of synthesis, and the netlists are unchanged by it.
 
 .. list-table::
    :header-rows: 1
@@ -456,3 +458,109 @@ signal). A later RTL change needs a reason from a report, a review or a failing 
      - 200 x 450 (4 x 9 bumps at 50 um)
      - 90,000
      - 25,023 of its own, 307,335 with the eight tiles
+
+Test plan
+---------
+
+The testbench ``tb/sdm_cluster_tb.sv`` is written from this specification and ``interface.rst``. It drives the
+cluster's ports from the model's segments in ``tests/cases`` and compares ``eq_dec`` and ``fec_llr`` with them in
+every cycle, and a port checker holds the outputs known and the APB free of wait states. The eleven runs of
+``designs/sdm_cluster.json`` run in Verilator under the sign-off command and in the simulator, in about 4 s of
+simulation together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it adds
+   * - ``workload``
+     - full rate, latency and symbols per cycle
+   * - ``gaps``, ``drift``, ``saturation``, ``unequal``
+     - the segment's valid pattern, level drift, loss of signal or unequal noise, and the status after it
+   * - ``rst_main``
+     - ``rst_n`` alone in mid-traffic, the first group accepted at edge 24, status during and after the reset
+   * - ``rst_apb``
+     - ``apb_rst_n`` alone, transfers ending at edges 1 to 3, the reload behind a load in flight
+   * - ``power``
+     - power-down in mid-traffic, a request raised during power-up and one withdrawn during power-down
+   * - ``fault``
+     - ``pm_pwr_good`` falling while on, as a 6 ns glitch, in WAKE, and with ``scan_mode`` = 1 and ``clk`` stopped
+   * - ``clk_stop``
+     - applies and power-up with ``clk`` stopped, and a power-down with ``clk`` run one edge at a time
+   * - ``regs``
+     - reset values, read-write and reserved bits, unmapped addresses, read-only registers
+
+The segment runs read ``TILE_VER`` once in the first ``apb_clk`` cycle after each changeover, which must still show
+the old version. Each run names the tiles that it watches, so that every tile's capture is read and the tiles of
+lane 1 in two runs.
+
+With ``scan_mode`` = 1 the clamps stay open through a supply fault, so only the clk side can drop the groups in
+flight. ``fault`` stops ``clk`` with the LLRs of five groups inside, drops ``pm_pwr_good`` and runs ``clk`` again,
+and some of those groups must be lost rather than drained. ``clk_stop`` runs ``clk`` one edge at a time until the
+sequencer leaves DRAIN. The stop request of ISOLATE then crosses a two-flop synchronizer and the tile reset holds
+for 4 edges, so after 5 more edges the sequencer must still be in ISOLATE with ``pm_pdn_ack`` at 0.
+
+Changeover assertion
+~~~~~~~~~~~~~~~~~~~~
+
+``changeover_on_time`` in ``sdm_tracker`` checks at every changeover that the last group of the window entered the
+tile's input register exactly 512 edges before the changeover edge, and that the update of the table has finished.
+It starts when the first tile reset that the tracker sees is released, because gate-level runs start from all ones
+or random values, and it stays out of synthesis under ``ifndef SYNTHESIS``.
+
+- The bench check runs it on the RTL of both levels, and the simulator runs it on the same runs.
+- The top's gate-level runs take the tiles as RTL, so it runs on both netlists of the top, from all ones and from
+  random starts.
+- Synthesis drops it from the tile's netlists, and the sign-off's gate-level model of the tile keeps no register
+  names, so the tile's gate-level runs check the changeover at the ports only, through the LLRs that the model
+  compares and the timed ``TILE_VER`` reads.
+- ``make check-changeover-netlist`` binds the same rule onto the netlist names of the tracker's ``waiting_q``,
+  ``version_q`` and ``update_step_q`` (``tb/sdm_tracker_netlist_check.sv``). A version change out of reset must
+  come when ``waiting_q`` has been set for 511 cycles and the update is idle. It runs ``workload`` with all eight
+  tiles as the final netlist, started from drawn values, in about 7 minutes. A copy whose changeover count keeps
+  bit 0 at 1 must fail on it.
+
+``make check-changeover-fault`` moves the changeover one cycle early in a copy of ``sdm_tracker.sv`` and runs
+``workload`` in the simulator. The run must fail, and its first error must be ``changeover_on_time``. It fires in
+all eight tiles at 1,010.3 ns, about five cycles before the first LLR mismatch at the ports.
+
+Mutants
+~~~~~~~
+
+The mutants check draws 30 mutants over all modules and 20 more in control logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - testbench
+     - all modules
+     - control logic
+   * - before the runs above (commit 4d7fda0)
+     - 28 of 30
+     - 16 of 20
+   * - with them (commit e8f520a)
+     - 29 of 30
+     - 19 of 20
+
+The new checks catch these four:
+
+- ``sdm_tile_ctrl``, ``state_next == RUN`` with bit 0 stuck at 0, so HALT keeps the tile out of reset and the
+  return registers open. The test-mode fault of ``fault`` sees all groups in flight leave.
+- ``sdm_tile_ctrl``, bit 1 of the HALT count stuck at 1, so the tiles stop after 2 edges of reset. The power-down
+  of ``clk_stop`` sees OFF 5 edges after ISOLATE.
+- ``sdm_tile_ctrl``, ``report_active`` stuck at 0, so the sequencer leaves ISOLATE without the tiles stopped. The
+  power-down of ``clk_stop`` sees OFF with ``clk`` stopped.
+- ``sdm_status_capture`` of tile 6, its armed flag inverted, so it captures every second ``apb_clk`` cycle
+  without its toggle. The timed read of tile 6 in ``workload`` and ``drift`` sees the new version.
+
+No input sequence can expose the two that remain, for these reasons:
+
+- ``live_q[201]`` of tile 5's table stuck at 0 on one read port. The bit is bit 3 of level 2, bin 1. The live
+  table holds either the reset row, which has 0 in bin 1, or rows that the tracker wrote. A written entry of bin 1
+  is floor(25 G / 65,536), and A >= 4 gives G = floor(333,772 / A^2) <= 20,860, so the entry is at most 7 and its
+  bit 3 is always 0.
+- ``write_enable`` stuck at 1 in the term that writes level 0, bin 10 of tile 5's shadow table, so that entry is
+  also written outside the row step whenever the update's level is 0 and its row bin is 10. After every row the bin
+  count has wrapped to 0, so only a tile reset in the middle of a row at bin 10 leaves 10 outside the row step. That
+  reset also cancels the changeover, and the next copy into the live table follows a whole update, whose level 0
+  row writes the entry again after the last extra write. The live table never takes a wrong value.

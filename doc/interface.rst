@@ -130,7 +130,9 @@ Top ports
      - out
      - 37
      - south
-     - chain outputs, same order; tied low in the RTL until the chains are stitched
+     - chain outputs, same order; tied low in the RTL until the chains are stitched. Valid only in shift: with
+       ``scan_en`` at 0 they show the last flop of each chain, which has no reset and reads unknown after a
+       power-up until the logic writes it (up to about 1,000 ``clk`` cycles)
 
 Tile ports
 ----------

@@ -3,33 +3,47 @@ Integration notes
 
 The cluster is delivered as one hardened block, ``sdm_cluster``, 200 x 450 um, with the eight ``sdm_tile``
 partitions merged into its GDS. The chip has four copies. This note gives what chip integration needs beyond the
-ports and registers of ``interface.rst``.
+ports and registers of ``interface.rst``. Its figures come from the release run of commit 7b63752
+(``runs/2026-12-20-release.rst``), a clean rebuild of both levels followed by the whole sign-off of each.
 
 Hand-off views
 --------------
 
-``make`` builds every view from the committed sources; nothing below is committed.
+``make handoff`` builds both levels if needed and collects the views of that one build into ``build/handoff``,
+with ``MANIFEST.tsv`` giving each file's size, SHA-256 and commit. It refuses a build whose stage fingerprints do
+not match the checked-out commit. Nothing below is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
+     - files in ``build/handoff``
    * - cluster GDS, tiles merged
-     - ``build/sdm_cluster/6_final.gds``
+     - ``sdm_cluster/sdm_cluster.gds``
    * - cluster abstract and timing views
-     - ``build/sdm_cluster/views/sdm_cluster.lef``, ``sdm_cluster_{slow,typical,fast}.lib``
-   * - cluster netlist, parasitics, constraints
-     - ``build/sdm_cluster/6_final.v``, ``views/sdm_cluster_*.spef``, ``constraints/sdm_cluster.sdc``
+     - ``sdm_cluster/sdm_cluster.lef``, ``sdm_cluster_{slow,typical,fast}.lib``
+   * - cluster netlist and parasitics
+     - ``sdm_cluster/sdm_cluster.v``, ``sdm_cluster_{slow,typical,fast}.spef``
+   * - cluster constraints, one file a mode
+     - ``sdm_cluster/sdm_cluster_{func,shift,lowpower}.sdc``
    * - tile abstract and timing views
-     - ``build/sdm_tile/views/sdm_tile.lef``, ``sdm_tile_{slow,typical,fast}.lib``
-   * - tile GDS, netlist
-     - ``build/sdm_tile/6_final.gds``, ``build/sdm_tile/6_final.v``
+     - ``sdm_tile/sdm_tile.lef``, ``sdm_tile_{slow,typical,fast}.lib``
+   * - tile GDS and netlist
+     - ``sdm_tile/sdm_tile.gds``, ``sdm_tile/sdm_tile.v``
    * - power intent
      - ``upf/sdm_cluster.upf``
 
 Each Liberty view is written in a session with only its own corner loaded, from the constraints without the port
-driving cell, so the block's arcs do not carry the slow corner's clock-to-output or the driver's delay.
+driving cell, so the arcs carry neither the slow corner's clock-to-output nor the driver's delay. The hand-off
+reads the cluster's LEF and Liberty back and times its ports against the cluster's own netlist
+(``runs/2026-12-20-handoff-readback.rst``). Three points follow from that:
+
+- The views' setup and hold checks carry the 5% derate, but their delay arcs are nominal. The chip must apply its
+  own 5% OCV derate to the cluster's arcs; with it, every synchronous port group agrees within 1.1 ps.
+- ``rst_n``, ``apb_rst_n`` and ``pm_pwr_good`` must be timed by the bound in the SDC, not by the Liberty, which
+  turns the bound into a setup check that counts the clock insertion delay.
+- The Liberty is the func view. Scan shift must be timed with ``sdm_cluster_shift.sdc`` on the netlist and
+  parasitics, and the Liberty's area is the cells' area; the outline is in the LEF.
 
 Placement and pins
 ------------------
@@ -43,32 +57,218 @@ the power mesh, and the block owns them over its whole outline.
 Timing at the boundary
 ----------------------
 
-.. list-table::
+The port budgets count from the mean clock arrival at the block's registers, so the chip's clock tree should
+deliver ``clk`` and ``apb_clk`` to the block's pins such that the port registers see the insertion delay given
+below. The equalizer drives its tap sum unregistered, so the first sample register sits within 4 um of each pin.
+The tables below were written by ``make boundary-figures`` from the release run, in the sign-off's own timer, and
+each session reproduced the run's worst slack for its mode and corner.
+
+.. list-table:: Port budgets outside the block, in ps (max / min, by clock)
    :header-rows: 1
 
-   * - interface
-     - budget outside the block
-     - counted from
-   * - ``eq_smp``, ``eq_smp_valid`` in
-     - 612 ps
-     - the mean clock arrival at the port registers
-   * - ``eq_dec`` out
-     - 612 ps
-     - the same
-   * - ``fec_llr``, ``fec_llr_valid`` out
-     - 420 ps
-     - the same
-   * - APB and ``pm_pdn_req``, ``pm_pdn_ack``
-     - 4 ns (40% of 10 ns)
-     - the mean ``apb_clk`` arrival
-   * - ``rst_n``, ``apb_rst_n``, ``pm_pwr_good``
-     - asynchronous, one period of ``clk`` at most to the synchronizers
-     -
+   * - port group
+     - mode
+     - inputs
+     - outputs
+     - asynchronous bound
+   * - samples
+     - func
+     - 612 / 0 (``clk``)
+     - none
+     - 
+   * - decisions
+     - func
+     - none
+     - 612 / 0 (``clk``)
+     - 
+   * - LLRs
+     - func
+     - none
+     - 420 / 0 (``clk``)
+     - 
+   * - APB
+     - func
+     - 4000 / 0 (``apb_clk``)
+     - 4000 / 0 (``apb_clk``)
+     - 
+   * - APB
+     - lowpower
+     - 4000 / 0 (``apb_clk``)
+     - 4000 / 0 (``apb_clk``)
+     - 
+   * - power handshake
+     - func
+     - 4000 / 0 (``apb_clk``)
+     - 4000 / 0 (``apb_clk``)
+     - 941.18
+   * - power handshake
+     - lowpower
+     - 4000 / 0 (``apb_clk``)
+     - 4000 / 0 (``apb_clk``)
+     - 941.18
+   * - resets
+     - func
+     - none
+     - none
+     - 941.18
+   * - resets
+     - lowpower
+     - none
+     - none
+     - 941.18
+   * - scan
+     - shift
+     - 4000 / 0 (``apb_clk``), 4000 / 0 (``clk``)
+     - 4000 / 0 (``apb_clk``), 4000 / 0 (``clk``)
+     - 
 
-The chip's clock tree should deliver ``clk`` to the block's pin so that the block's port registers see the mean
-arrival that its views state; the budgets above count from there. The equalizer drives its tap sum unregistered,
-so the block's first sample register sits within 4 um of each pin and the pin-to-register path takes about 30 ps
-at SS.
+Source: ``constraints.sdc`` of the SS sessions in ``build/boundary/timing/MODE/CORNER``, sessions on the database and parasitics of the run ``build/signoff/sdm_cluster/report.json`` of 2026-12-20 16:15 (sha256 ``37a88c4efaee``), with ``constraints/sdm_cluster.sdc`` and the tile views that the run read.
+
+The budgets count from the clock arrival at one register near the mean of each clock: ``apb_clk`` at ``u_status_capture_1.word[18]$_DFFE_PP_/CLK`` (func, lowpower, shift); ``clk`` at ``u_distribution.sample_q[1226]$_DFF_P_/CLK`` (func, lowpower, shift).
+
+Ports held by case analysis have no budget: ``scan_en`` at 0 in func, lowpower; ``scan_en`` at 1 in shift; ``scan_mode`` at 0 in func, lowpower; ``scan_mode`` at 1 in shift.
+
+.. list-table:: Worst slack at the ports, in ps, with the port of each
+   :header-rows: 1
+
+   * - port group
+     - mode
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - samples
+     - func
+     - +21.1 (``eq_smp[1187]``)
+     - +54.1 (``eq_smp[476]``)
+     - +166.1 (``eq_smp[222]``)
+     - +17.1 (``eq_smp[638]``)
+   * - decisions
+     - func
+     - +84.5 (``eq_dec[260]``)
+     - +133.9 (``eq_dec[398]``)
+     - +199.8 (``eq_dec[358]``)
+     - +63.4 (``eq_dec[101]``)
+   * - LLRs
+     - func
+     - +299.8 (``fec_llr[1190]``)
+     - +95.7 (``fec_llr[597]``)
+     - +402.9 (``fec_llr[1190]``)
+     - +44.4 (``fec_llr[600]``)
+   * - APB
+     - func
+     - +594.8 (``apb_paddr[9]``)
+     - +252.4 (``apb_pwdata[2]``)
+     - +1285.1 (``apb_paddr[9]``)
+     - +116.2 (``apb_pwdata[2]``)
+   * - APB
+     - lowpower
+     - +594.8 (``apb_paddr[9]``)
+     - +252.4 (``apb_pwdata[2]``)
+     - +1285.1 (``apb_paddr[9]``)
+     - +116.2 (``apb_pwdata[2]``)
+   * - power handshake
+     - func
+     - +211.5 (``pm_pwr_good``)
+     - +207.4 (``pm_pdn_req``)
+     - +578.2 (``pm_pwr_good``)
+     - +94.4 (``pm_pdn_req``)
+   * - power handshake
+     - lowpower
+     - +211.5 (``pm_pwr_good``)
+     - +207.4 (``pm_pdn_req``)
+     - +578.2 (``pm_pwr_good``)
+     - +94.4 (``pm_pdn_req``)
+   * - resets
+     - func
+     - +190.5 (``apb_rst_n``)
+     - not timed
+     - +571.6 (``apb_rst_n``)
+     - not timed
+   * - resets
+     - lowpower
+     - +190.5 (``apb_rst_n``)
+     - not timed
+     - +571.6 (``apb_rst_n``)
+     - not timed
+   * - scan
+     - shift
+     - +5030.2 (``scan_out[2]``)
+     - +53.9 (``scan_in[28]``)
+     - +5509.8 (``scan_out[2]``)
+     - +19.7 (``scan_in[29]``)
+
+Source: ``slack.tsv`` in ``build/boundary/timing/MODE/CORNER``, sessions on the database and parasitics of the run ``build/signoff/sdm_cluster/report.json`` of 2026-12-20 16:15 (sha256 ``37a88c4efaee``), with ``constraints/sdm_cluster.sdc`` and the tile views that the run read. Each session's worst slack equals the run's own figure for its mode and corner.
+
+.. list-table:: Clock insertion delay at the port registers, in ps: mean (least to most), and skew
+   :header-rows: 1
+
+   * - port group
+     - mode
+     - clock
+     - registers
+     - SS
+     - skew SS
+     - FF
+     - skew FF
+   * - samples
+     - func
+     - ``clk``
+     - 1401
+     - 496.9 (490.1 to 501.8)
+     - 11.6
+     - 270.5 (265.4 to 275.9)
+     - 10.6
+   * - decisions
+     - func
+     - ``clk``
+     - 400
+     - 497.1 (490.8 to 501.7)
+     - 11.0
+     - 270.7 (265.5 to 275.9)
+     - 10.4
+   * - LLRs
+     - func
+     - ``clk``
+     - 1601
+     - 475.6 (466.1 to 482.4)
+     - 16.3
+     - 263.4 (258.1 to 268.2)
+     - 10.1
+   * - APB
+     - func
+     - ``apb_clk``
+     - 311
+     - 264.5 (260.6 to 267.7)
+     - 7.0
+     - 150.0 (147.8 to 154.0)
+     - 6.1
+   * - power handshake
+     - func
+     - ``apb_clk``
+     - 2
+     - 265.1 (263.1 to 267.1)
+     - 4.0
+     - 151.1 (148.6 to 153.7)
+     - 5.1
+   * - scan
+     - shift
+     - ``apb_clk``
+     - 2
+     - 265.3 (263.1 to 267.5)
+     - 4.4
+     - 151.9 (150.0 to 153.8)
+     - 3.8
+   * - scan
+     - shift
+     - ``clk``
+     - 8
+     - 489.6 (473.8 to 499.1)
+     - 25.4
+     - 268.7 (263.3 to 274.0)
+     - 10.7
+
+Source: ``registers.tsv`` in ``build/boundary/timing/MODE/CORNER``, sessions on the database and parasitics of the run ``build/signoff/sdm_cluster/report.json`` of 2026-12-20 16:15 (sha256 ``37a88c4efaee``), with ``constraints/sdm_cluster.sdc`` and the tile views that the run read. Each register counts midway between its early and late arrival; the tiles' own registers are not counted.
 
 Power
 -----
@@ -80,19 +280,81 @@ sites of the centre row (row E).
 
 The power manager must follow the sequence of ``plan.rst``: raise ``pm_pdn_req`` and wait for ``pm_pdn_ack`` before
 removing VDD_SW, and hold ``pm_pwr_good`` low until VDD_SW is within range again. ``clk`` must run during
-power-down entry and exit.
+power-down entry and exit. The power-down simulation of the whole laid-out cluster (``make powerdown-sim-netlist``)
+forces every tile output unknown while isolation is asserted and finds no unknown always-on register or cluster
+output, and after power-up the LLRs and decisions equal the reference model's over three tracking windows.
 
-Figures for integration, from the sign-off runs recorded in ``runs/signoff.csv``: the workload draws 155.2 mW at TT
-(17.74 mW in each tile). The static drop at the workload's power is 0.33% (VDD_SW) and 0.34% (VSS) in a tile and,
-with each tile's load spread along its pins, 0.68% (VDD_SW), 0.80% (VSS) and 1.90% (VDD_AON) in the top; at 1.25 times
-the workload the levels together reach 1.27%, 1.43% and 2.38% against 3%. The sign-off command's own figure for the
-top's VDD_SW and VSS, which draws each tile's current at one point, reads 3.99% and 3.70% and is listed as open.
+.. list-table:: Power at the typical corner
+   :header-rows: 1
+
+   * - case
+     - corner
+     - mW
+     - source
+   * - workload (test=workload), mode func, whole cluster
+     - TT
+     - 155.38
+     - top 13.42 mW and 8 tiles of 17.75 mW, from each level's run
+   * - low-power state, ``clk`` and ``apb_clk`` running
+     - TT
+     - 6.06
+     - always-on logic with no input toggling and the tiles off, on the top's run
+   * - low-power state, both clocks stopped
+     - TT
+     - 0.0049
+     - leakage of the always-on logic, from the same session
+
+Source: the power checks of ``build/signoff/sdm_cluster/report.json`` of 2026-12-20 16:15 (sha256 ``37a88c4efaee``) and ``build/signoff/sdm_tile/report.json`` of 2026-12-20 15:11 (sha256 ``b946bc340748``), and ``build/boundary/power``.
+
+The low-power figures are estimates: the always-on logic with no input toggling, the tiles off, and the tiles'
+clock gates not counted; no simulation of the low-power state gave activity for them.
+
+Static IR drop
+--------------
+
+Each level's drop is sign-off's own ``ir`` check at the workload's power, fed at the bumps for the top (16 points
+on each bump's pad) and at the top's strap landings for the tile (128 pin shapes a net). Drop is linear in the
+current, so ``make ir-summary`` scales each level's figure by 1.25 for the specification's load and sums the two
+levels on the nets that they share.
+
+.. list-table:: Static drop, in percent of 0.7 V, from the release run's ``ir`` checks and ``make ir-summary``
+   :header-rows: 1
+
+   * - net
+     - tile at 17.75 mW (worst point)
+     - top at 155.38 mW with the tiles (worst point)
+     - levels summed
+     - summed at 1.25 times the workload
+     - limit
+   * - VDD_SW
+     - 0.266 (1.86 mV at a pair-cost flop, 132.5, 41.9 um in the tile)
+     - 0.668 (4.68 mV in ``u_tile_4``, 97.6, 211.7 um)
+     - 0.934
+     - 1.167
+     - 3
+   * - VSS
+     - 0.315 (2.21 mV at a clock buffer, 4.0, 8.6 um in the tile)
+     - 1.018 (7.13 mV at an LLR register on the east edge, 198.1, 224.6 um)
+     - 1.333
+     - 1.667
+     - 3
+   * - VDD_AON
+     - 
+     - 1.877 (13.1 mV at a clock buffer in the west strip, 3.2, 415.0 um)
+     - 1.877
+     - 2.346
+     - 3
+
+The levels' own limits are 0.4% for the tile and 2.0% for the top at the workload's power. The tile's worst
+points lie in its own coordinates; the top's worst VDD_SW point is inside a tile because the top's run draws each
+tile's current at the tile's pin shapes. The worst VDD_AON and VSS points are in the west and east strips, beside
+the sample and LLR registers, between the bump columns.
 
 Test
 ----
 
 Both rails must be up in test. ``scan_mode`` = 1 opens the clamps and bypasses the reset synchronizers; shift runs
 at 10 ns on both clocks. There are 37 chains: ``scan_in[4t+i]`` to ``scan_out[4t+i]`` for the four chains of tile t,
-about 832 flops each, chains 32 to 35 on ``clk`` in the top (865 or 866 flops) and chain 36 on ``apb_clk`` (358
-flops). Every stage of a chain inverts (the kit's scan flop has only QN), so a chain of odd length delivers its input
-inverted. The reset synchronizers and the supply fault flop are the only flops outside the chains.
+about 832 flops each, chains 32 to 35 on ``clk`` in the top and chain 36 on ``apb_clk``. Every stage of a chain
+inverts (the kit's scan flop has only QN), so a chain of odd length delivers its input inverted. The reset
+synchronizers and the supply fault flop are the only flops outside the chains. ``scan_out`` is valid only in shift.

@@ -41,3 +41,6 @@ top-ir-5,2026-12-20,34d4e75,sdm_cluster,signoff ir,,,,,,,,"tiles at 17.74 mW: VD
 tile-signoff-5,2026-12-20,34d4e75,sdm_tile,signoff (--only),35.3,0.0,12.2,,0,,35291,"21 layout and timing checks pass; bench, mutants and gate-level checks not run"
 top-signoff-5,2026-12-20,34d4e75,sdm_cluster,signoff (--only),22.1,0.0,3.7,,0,,23724,"21 layout and timing checks pass (goals need the bench); SDC narrowed during the run"
 flat-4,2026-12-20,34d4e75,both,flat timing,22.0,0.0,4.3,,,,,"func and shift: setup +22.0 ps SS, hold +4.3 ps FF"
+release-tile,2026-12-20,7b63752,sdm_tile,signoff,35.3,0.0,12.2,,0,4877.7,35291,"release run: SIGNOFF PASS, 27 checks; --release afterwards PASS, 28 with the record"
+release-top,2026-12-20,7b63752,sdm_cluster,signoff,21.1,0.0,8.4,,0,3028.0,24409,"release run: SIGNOFF PASS, 29 checks (second run of the top; the first stopped on a bench-start race in mutants)"
+release-flat,2026-12-20,7b63752,both,flat timing,21.1,0.0,8.4,,,,,"func and shift: setup +21.1 ps SS, hold +8.4 ps FF"

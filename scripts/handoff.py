@@ -365,7 +365,16 @@ def harness_constraints(resolved, arrivals):
                 value = float(match.group(2)) + (shift if command == "set_input_delay" else -shift)
                 lines.append(f"{command} {value:.4f} {rest.replace('-EDGE', f'-{edge}')}")
         elif re.search(r"\[get_(pins|cells|nets)\b", line):
-            raise HandoffError(f"{resolved}: a constraint on inner objects cannot stand in the harness: {line[:120]!r}")
+            # The asynchronous bounds end at the synchronizers' clear pins, which the views do not have. At the
+            # boundary the bound from the port stands for them; these inputs are compared apart anyway.
+            inner = re.search(r" -to (\[list (\[get_pins \{[^}]+/(RESETN|SETN)\}\]\s*)+\]|\[get_pins \{[^}]+/(RESETN|SETN)\}\])",
+                              line)
+            if (command in ("set_max_delay", "set_false_path") and inner and "-from [" in line
+                    and not re.search(r"\[get_(pins|cells|nets)\b", line.replace(inner.group(0), ""))):
+                lines.append(line.replace(inner.group(0), ""))
+            else:
+                raise HandoffError(f"{resolved}: a constraint on inner objects cannot stand in the harness: "
+                                   f"{line[:120]!r}")
         else:
             lines.append(line)
     return "\n".join(lines) + "\n"

@@ -99,3 +99,21 @@ With the figures recorded, ``signoff run signoff/sdm_tile.toml --release`` on th
    SIGNOFF PASS sdm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
 The top's ``--release`` run was started on the same build and had not finished when this record was written.
+
+Hand-off
+--------
+
+``make handoff`` at 7b63752 stopped in its read-back: the reset bounds, narrowed to end at the synchronizers'
+clear pins, name pins that the cluster's views do not have. With the read-back taking those bounds from the port
+(commit 7c155fb, ``scripts/handoff.py`` only), ``make handoff`` on the same build collected 19 files with their
+manifest in 64 s. The views against the netlist, in ps (views, netlist, difference), a few rows:
+
+.. code-block:: text
+
+   slow   APB              setup      592.4 apb_paddr[9]           591.2 apb_paddr[9]          -1.2
+   fast   samples          hold        19.6 eq_smp[1222]            19.5 eq_smp[1222]          -0.1
+   fast   decisions        setup      200.0 eq_dec[356]            199.6 eq_dec[356]           -0.4
+   fast   asynchronous     setup      541.4 apb_rst_n              712.0 apb_rst_n           +170.6
+
+Every synchronous group agrees within 1.2 ps. The asynchronous inputs are compared apart, since the views turn
+their bound into a setup check against the clock pin.

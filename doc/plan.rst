@@ -449,15 +449,15 @@ out of synthesis, and the netlists are unchanged by it.
    * - level
      - outline (um)
      - area (um2)
-     - cells placed at the last sign-off
+     - cells placed at the release run (7b63752)
    * - ``sdm_tile``
      - 180.144 x 44.010 (core 177.984 x 41.850)
      - 7,928 (core 7,449)
-     - 35,289
+     - 35,291
    * - ``sdm_cluster``
      - 200 x 450 (4 x 9 bumps at 50 um)
      - 90,000
-     - 25,023 of its own, 307,335 with the eight tiles
+     - 24,409 of its own, 306,737 with the eight tiles
 
 Test plan
 ---------

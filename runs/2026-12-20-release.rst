@@ -98,7 +98,13 @@ With the figures recorded, ``signoff run signoff/sdm_tile.toml --release`` on th
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS sdm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-The top's ``--release`` run was started on the same build and had not finished when this record was written.
+``signoff run signoff/sdm_cluster.toml --release`` on the same build, 6 jobs, passed too:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sdm_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Hand-off
 --------

@@ -44,3 +44,5 @@ flat-4,2026-12-20,34d4e75,both,flat timing,22.0,0.0,4.3,,,,,"func and shift: set
 release-tile,2026-12-20,7b63752,sdm_tile,signoff,35.3,0.0,12.2,,0,4877.7,35291,"release run: SIGNOFF PASS, 27 checks; --release afterwards PASS, 28 with the record"
 release-top,2026-12-20,7b63752,sdm_cluster,signoff,21.1,0.0,8.4,,0,3028.0,24409,"release run: SIGNOFF PASS, 29 checks (second run of the top; the first stopped on a bench-start race in mutants)"
 release-flat,2026-12-20,7b63752,both,flat timing,21.1,0.0,8.4,,,,,"func and shift: setup +21.1 ps SS, hold +8.4 ps FF"
+release-bars-tile,2026-12-20,7b63752,sdm_tile,signoff --release,35.3,0.0,12.2,,0,4877.7,35291,"SIGNOFF PASS, 28 checks with the record"
+release-bars-top,2026-12-20,7b63752,sdm_cluster,signoff --release,21.1,0.0,8.4,,0,3028.0,24409,"SIGNOFF PASS, 30 checks with levels and the record"

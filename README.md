@@ -23,7 +23,7 @@ run is [runs/2026-12-20-release.rst](runs/2026-12-20-release.rst).
 | reference model and vectors | bit-exact, six segments under tests/cases |
 | testbench | 11 runs, all pass; coverage 99.1% of lines and 98.7% of branches; mutants 29 of 30, and 19 of 20 in control logic, the two left argued unreachable in [doc/plan.rst](doc/plan.rst) |
 | tile `sdm_tile` | **SIGNOFF PASS** (release run of 7b63752), and `signoff run --release` PASS |
-| top `sdm_cluster` | **SIGNOFF PASS** (release run of 7b63752) |
+| top `sdm_cluster` | **SIGNOFF PASS** (release run of 7b63752), and `signoff run --release` PASS |
 | flat timing across the hierarchy | met at SS and FF in func and shift: setup +21.1 ps at SS, hold +8.4 ps at FF |
 | own checks (`make signoff`) | all pass: floorplan and scan targets, scan flush of all 37 chains, known outputs after reset, simulation mutants, the changeover fault on RTL and netlist, power-down on the top netlist and on the whole laid-out cluster, UPF, exceptions, summed IR, flat timing, measured targets, boundary figures |
 | hand-off (`make handoff`) | 19 files with a manifest from the release build; the cluster's LEF and Liberty read back agree with its netlist within 1.2 ps on every synchronous port group. At 7b63752 the read-back stopped on the narrowed reset bounds; fixed in 7c155fb and rerun on the same build |

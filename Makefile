@@ -404,3 +404,36 @@ BOUNDARY_DIR ?= build/boundary
 boundary-figures:
 	python3 scripts/boundary.py --top-run $(BOUNDARY_TOP_RUN) --block-run $(BOUNDARY_BLOCK_RUN) --out $(BOUNDARY_DIR) \
 	  --session "openroad -no_init -no_splash -threads 1 -exit" --jobs 4
+
+# SAMPLE HOLD
+# The hold cells between the sample ports and their first registers (count, area and power), the least input delay
+# on the samples that meets hold without them at each corner, and what the clock stage adds at that delay on a copy
+# of the placed database, with the flow's own clock stage at 0 beside it. The power takes the activity of the
+# tile's sign-off run at its sample pins.
+SAMPLE_HOLD_BUILD ?= $(CLUSTER_BUILD)
+SAMPLE_HOLD_STAGE ?= 6_final
+SAMPLE_HOLD_ACTIVITY ?= $(SIGNOFF_OUT)/sdm_tile/activity/activity.tcl
+SAMPLE_HOLD_OUT ?= build/sample_hold
+# $(call sample_hold_run,ENVIRONMENT,LOG,SCRIPT)
+sample_hold_run = FLOW_LEVEL=sdm_cluster SAMPLE_HOLD_OUT=$(SAMPLE_HOLD_OUT) $(1) \
+	$(PNR_RUN) -log $(SAMPLE_HOLD_OUT)/$(2).log $(3) > /dev/null || { tail -5 $(SAMPLE_HOLD_OUT)/$(2).log; exit 1; }
+.PHONY: sample-hold
+sample-hold:
+	mkdir -p $(SAMPLE_HOLD_OUT)
+	rm -f $(SAMPLE_HOLD_OUT)/*.txt
+	for corner in slow fast typical; do \
+	  $(call sample_hold_run,FLOW_BUILD=$(SAMPLE_HOLD_BUILD) SAMPLE_HOLD_STAGE=$(SAMPLE_HOLD_STAGE) \
+	    SAMPLE_HOLD_CORNER=$$corner SAMPLE_HOLD_ACTIVITY=$(SAMPLE_HOLD_ACTIVITY),$$corner,scripts/sample_hold.tcl); \
+	done
+	for corner in fast slow; do \
+	  delay=$$(sed -n 's/^least_min_delay_ps //p' $(SAMPLE_HOLD_OUT)/$$corner.txt); \
+	  [ -n "$$delay" ] || { echo "sample-hold: no least delay at the $$corner corner"; exit 1; }; \
+	  for stage_delay in $$([ $$corner = fast ] && echo 0) $$delay; do \
+	    scratch=$(SAMPLE_HOLD_OUT)/clock_stage_$$stage_delay; \
+	    mkdir -p $$scratch && cp $(SAMPLE_HOLD_BUILD)/3_place.odb $$scratch/ || exit 1; \
+	    $(call sample_hold_run,FLOW_BUILD=$$scratch SAMPLE_HOLD_MIN_DELAY=$$stage_delay,clock_stage_$$stage_delay,\
+	      scripts/sample_hold_repair.tcl); \
+	  done; \
+	done
+	@grep -H . $(SAMPLE_HOLD_OUT)/slow.txt $(SAMPLE_HOLD_OUT)/fast.txt $(SAMPLE_HOLD_OUT)/typical.txt \
+	  $(SAMPLE_HOLD_OUT)/clock_stage_*.txt

@@ -270,6 +270,92 @@ Source: ``slack.tsv`` in ``build/boundary/timing/MODE/CORNER``, sessions on the 
 
 Source: ``registers.tsv`` in ``build/boundary/timing/MODE/CORNER``, sessions on the database and parasitics of the run ``build/signoff/sdm_cluster/report.json`` of 2026-12-20 16:15 (sha256 ``37a88c4efaee``), with ``constraints/sdm_cluster.sdc`` and the tile views that the run read. Each register counts midway between its early and late arrival; the tiles' own registers are not counted.
 
+Least input delay on the samples
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The samples' budget allows the equalizer to change ``eq_smp`` right at the clock edge (``-min 0``), so the clock
+stage pads every first sample register with delay cells. A chip team that can promise a least delay from the
+equalizer saves them. ``make sample-hold`` measures this on the top's final database
+(``runs/2026-12-20-sample-hold.rst``). It removes, in a scratch session, the hold cells between each sample port and
+its register, keeps the port buffer, and times hold at one corner a session on the wires extracted from the
+routing, with the SDC's 8 ps hold uncertainty. It then sets the least delay on ``eq_smp`` and ``eq_smp_valid`` and
+times again.
+
+.. list-table:: Hold at the 1,401 first sample registers without their hold cells, in ps
+   :header-rows: 1
+
+   * - corner
+     - worst slack at ``-min 0``
+     - least input delay
+     - worst slack at it
+     - registers failing 1 ps below it
+   * - FF
+     - -48.8
+     - 49
+     - +0.2
+     - 42
+   * - SS
+     - -86.4
+     - 87
+     - +0.6
+     - 3
+
+Hold is signed off at both corners, and the slow corner binds. The data path is only the port buffer, while the 5%
+derate spreads the early and late clock arrival by a tenth of the insertion delay: about 50 ps at SS and 27 ps at
+FF. The figure to ask of the equalizer is therefore **87 ps**, as ``set_input_delay -min`` against the same
+reference as the budgets above. At 49 ps the fast corner meets, but the slow corner misses by up to 38 ps.
+
+.. list-table:: What the hold cells on the sample paths cost
+   :header-rows: 1
+
+   * - cells
+     - area
+     - power at TT, workload
+     - of which leakage
+   * - 2,805 (1,610 HB3xp67, 584 HB4xp67, 502 HB2xp67, 70 BUFx2, 39 HB1xp67)
+     - 244.4 um2
+     - 0.68 mW (0.39 internal, 0.29 switching)
+     - 0.06 uW
+
+The power takes, for each port, the toggle rate that the tile's sign-off run counted at the tile pin that the port
+feeds, which carries the same sample one cycle later. It is 5% of the top's own 13.42 mW.
+
+The clock stage was also run again on a copy of the placed database with each least delay. At 0 it gives the
+release's own count, which checks the copy.
+
+.. list-table:: Hold cells that the clock stage adds, by least input delay on the samples
+   :header-rows: 1
+
+   * - least input delay
+     - on the sample paths
+     - in the whole top
+     - top cell area after the stage
+   * - 0 ps (release)
+     - 2,805
+     - 4,188
+     - 66,431.8 um2
+   * - 49 ps
+     - 1,401
+     - 2,784
+     - 66,302.1 um2
+   * - 87 ps
+     - 0
+     - 43
+     - 66,107.7 um2
+
+At 49 ps the stage still pads every sample register with one cell, because it sees the slow corner too. At 87 ps it
+also leaves out 1,340 cells that it puts ahead of the LLR and decision outputs and the return registers when the
+samples start at 0. With all 1,383 hold cells off the sample paths removed from the release database, the outputs
+still meet hold (+15.9 ps at FF, +54.0 ps at SS), and only 10 scan inputs miss, the ones that the 43 cells at 87 ps
+pad. Those cells are therefore padding and not a need. We have not established why the repair adds them.
+
+Note the limits of these figures:
+
+- They are read by the layout tool's timer on its own extraction. With the cells in place it reads the samples'
+  worst hold 0.3 ps below sign-off's at FF (16.8 against 17.1) and 7.8 ps below at SS (46.3 against 54.1), so
+  87 ps errs on the safe side.
+- The copy at 87 ps was not routed, and no sign-off ran on it.
+
 Power
 -----
 

@@ -437,3 +437,13 @@ sample-hold:
 	done
 	@grep -H . $(SAMPLE_HOLD_OUT)/slow.txt $(SAMPLE_HOLD_OUT)/fast.txt $(SAMPLE_HOLD_OUT)/typical.txt \
 	  $(SAMPLE_HOLD_OUT)/clock_stage_*.txt
+
+# DRC WINDOWS
+# Which windows of a level's die the sign-off DRC runs have checked, from the window layouts that each run leaves;
+# DRC_WINDOW_RUNS names the runs' folders (the default seed and those of --seed). With DRC_MUST_COVER=1 it fails
+# unless every window was checked at least once.
+DRC_WINDOW_RUNS ?= $(SIGNOFF_OUT)/sdm_tile
+DRC_MUST_COVER ?=
+.PHONY: drc-windows
+drc-windows:
+	python3 scripts/drc_windows.py $(if $(DRC_MUST_COVER),--must-cover) $(DRC_WINDOW_RUNS)

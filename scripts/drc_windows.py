@@ -1,0 +1,88 @@
+"""Which 10 um windows of a die the sign-off DRC runs checked, from the window layouts that each run leaves."""
+import argparse
+import glob
+import math
+import os
+import sys
+from collections import Counter
+
+import klayout.db as db
+
+WINDOW_UM = 10.0
+MARGIN_UM = 0.6
+TOLERANCE_UM = 0.02
+
+
+def window_of(path, count_x, count_y):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    die = top.dbbox()
+    step_x = die.width() / count_x
+    step_y = die.height() / count_y
+    # Wires are cut at the window and its margin, while cells near it are kept whole, so only the layers whose
+    # extent ends exactly on a window's margin say where the window lies.
+    votes = {"x": Counter(), "y": Counter()}
+    for index in layout.layer_indexes():
+        box = db.Region(top.begin_shapes_rec(index)).bbox().to_dtype(layout.dbu)
+        if box.empty():
+            continue
+        for axis, low, high, step in (("x", box.left, box.right, step_x), ("y", box.bottom, box.top, step_y)):
+            for edge, offset in ((low + MARGIN_UM, 0), (high - MARGIN_UM, 1)):
+                place = edge / step
+                if abs(place - round(place)) * step < TOLERANCE_UM:
+                    votes[axis][round(place) - offset] += 1
+    window = []
+    for axis in ("x", "y"):
+        if not votes[axis]:
+            raise ValueError(f"{path}: no layer ends on a window margin in {axis}")
+        (place, count), *others = votes[axis].most_common()
+        if others and others[0][1] * 2 > count:
+            raise ValueError(f"{path}: window place in {axis} unclear ({votes[axis].most_common(3)})")
+        window.append(place)
+    window = tuple(window)
+    return window
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("runs", nargs="+", help="sign-off output folders of drc runs")
+    parser.add_argument("--must-cover", action="store_true", help="fail unless every window was checked")
+    arguments = parser.parse_args()
+
+    covered = {}
+    for run in arguments.runs:
+        files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
+        if not files:
+            sys.exit(f"drc-windows: {run} has no window layouts")
+        layout = db.Layout()
+        layout.read(files[0])
+        die = layout.top_cell().dbbox()
+        columns = math.ceil(die.width() / WINDOW_UM)
+        lines = math.ceil(die.height() / WINDOW_UM)
+        total = columns * lines
+        step_x, step_y = die.width() / columns, die.height() / lines
+        found = {window_of(path, columns, lines) for path in files}
+        if len(found) != len(files):
+            sys.exit(f"drc-windows: {run} has {len(files)} window layouts but {len(found)} places")
+        for window in found:
+            covered.setdefault(window, []).append(os.path.basename(os.path.normpath(run)))
+        print(f"{run}: {len(files)} windows")
+
+    outside = [w for w in covered if not (0 <= w[0] < columns and 0 <= w[1] < lines)]
+    if outside:
+        sys.exit(f"drc-windows: windows {outside} lie outside the {columns} x {lines} grid")
+    print(f"die {die.width():.3f} x {die.height():.3f} um: {columns} x {lines} = {total} windows of "
+          f"{step_x:.3f} x {step_y:.3f} um, "
+          f"{len(covered)} checked at least once")
+    for line in reversed(range(lines)):
+        print(f"{line * step_y:7.2f} " + "".join("#" if (column, line) in covered else "." for column in range(columns)))
+    missing = [(c, l) for l in range(lines) for c in range(columns) if (c, l) not in covered]
+    if missing:
+        print("not checked: " + " ".join(f"({c * step_x:.2f},{l * step_y:.2f})" for c, l in missing))
+    if arguments.must_cover and missing:
+        sys.exit(f"drc-windows: {len(missing)} of {total} windows not checked")
+
+
+if __name__ == "__main__":
+    main()

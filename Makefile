@@ -78,13 +78,13 @@ $$($(1)_B)/2_floorplan.odb: $$($(1)_B)/hash/floorplan
 	$$(call pnr_stage,$(1),floorplan,2_floorplan)
 
 $$($(1)_B)/hash/place: $$($(1)_B)/2_floorplan.odb $$($(1)_LEVEL_FILES) $(FLOW_COMMON) flow/lib/place.tcl \
-		flow/lib/scan.tcl $$(wildcard flow/$(1)/place.tcl) FORCE
+		flow/lib/scan.tcl flow/lib/spares.tcl $$(wildcard flow/$(1)/place.tcl) FORCE
 	$$(call fingerprint,$$@,$$(filter-out FORCE,$$^))
 $$($(1)_B)/3_place.odb: $$($(1)_B)/hash/place
 	$$(call pnr_stage,$(1),place,3_place)
 
 $$($(1)_B)/hash/cts: $$($(1)_B)/3_place.odb $$($(1)_LEVEL_FILES) $(FLOW_COMMON) flow/lib/cts.tcl \
-		$$(wildcard flow/$(1)/clock.tcl) FORCE
+		flow/lib/spares.tcl $$(wildcard flow/$(1)/clock.tcl) FORCE
 	$$(call fingerprint,$$@,$$(filter-out FORCE,$$^))
 $$($(1)_B)/4_cts.odb: $$($(1)_B)/hash/cts
 	$$(call pnr_stage,$(1),cts,4_cts)
@@ -96,7 +96,7 @@ $$($(1)_B)/5_route.odb: $$($(1)_B)/hash/route
 	$$(call pnr_stage,$(1),route,5_route)
 
 $$($(1)_B)/hash/final: $$($(1)_B)/5_route.odb $$($(1)_LEVEL_FILES) $(FLOW_COMMON) flow/lib/final.tcl \
-		$$(wildcard flow/$(1)/eco.tcl) FORCE
+		flow/lib/spares.tcl $$(wildcard flow/$(1)/eco.tcl) FORCE
 	$$(call fingerprint,$$@,$$(filter-out FORCE,$$^))
 $$($(1)_B)/6_final.odb: $$($(1)_B)/hash/final
 	for corner in slow fast; do \

@@ -20,14 +20,19 @@ proc check_constrained {} {
     set text [utl::teeStringEnd]
     set faults {}
     set undelayed {}
-    set listing 0
+    set unclocked {}
+    set listing ""
     foreach line [split $text \n] {
         if {[regexp {^Warning: There (?:is|are) [0-9]+ input ports? missing set_input_delay} $line]} {
-            set listing 1
-        } elseif {$listing && [regexp {^\s+(\S+)\s*$} $line -> port]} {
+            set listing inputs
+        } elseif {[regexp {^Warning: There (?:is|are) [0-9]+ unclocked register/latch pins?} $line]} {
+            set listing clocks
+        } elseif {$listing eq "inputs" && [regexp {^\s+(\S+)\s*$} $line -> port]} {
             lappend undelayed $port
+        } elseif {$listing eq "clocks" && [regexp {^\s+(\S+)\s*$} $line -> pin]} {
+            lappend unclocked $pin
         } else {
-            set listing 0
+            set listing ""
             if {[string match "Warning: *" $line]} {
                 lappend faults $line
             }
@@ -35,6 +40,17 @@ proc check_constrained {} {
     }
     if {[lsort $undelayed] ne $async} {
         lappend faults "inputs without an input delay: [lsort $undelayed], expected exactly: $async"
+    }
+
+    # Spare flops have their clock tied low until a fix connects them, so exactly their clock pins may be
+    # unclocked; any other register must have a clock.
+    set spare_clocks [lsearch -all -inline -regexp $unclocked {^spare_g[0-9]+_dffr?/CLK$}]
+    set other_clocks [lsearch -all -inline -not -regexp $unclocked {^spare_g[0-9]+_dffr?/CLK$}]
+    if {$other_clocks ne ""} {
+        lappend faults "[llength $other_clocks] unclocked register pins: [lrange $other_clocks 0 4]"
+    }
+    if {$spare_clocks ne ""} {
+        puts "constraints: [llength $spare_clocks] spare flop clock pins unclocked, tied low until used"
     }
     if {$faults ne ""} {
         error "constraints: [join $faults {; }]"

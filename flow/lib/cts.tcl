@@ -1,4 +1,5 @@
 source flow/lib/setup.tcl
+source flow/lib/spares.tcl
 
 flow_read_stage 3_place
 flow_constraints
@@ -13,6 +14,7 @@ flow_level_source clock
 
 # CLOCK TREE
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer {*}$cts_options
+spare_hold_flops
 
 # Port budgets follow the mean arrival at the registers, so the constraints are read again behind the tree.
 flow_clock_built

@@ -3,6 +3,7 @@
 set eco_corner $::env(FLOW_ECO_CORNER)
 set flow_corners [list $eco_corner]
 source flow/lib/setup.tcl
+source flow/lib/spares.tcl
 set eco_hold [expr {$eco_corner eq [lindex $design_corners end]}]
 
 flow_read_stage [expr {$eco_hold ? "6_eco" : "5_route"}]
@@ -93,3 +94,4 @@ flow_report 6_final
 flow_save 6_final
 write_def $build/6_final.def
 write_verilog $build/6_final.v
+spare_report $build/reports/spares.rpt

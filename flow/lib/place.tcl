@@ -1,5 +1,6 @@
 source flow/lib/setup.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 
 flow_read_stage 2_floorplan
 flow_constraints
@@ -11,6 +12,11 @@ flow_level_source place
 # A quick placement gives the flops their places, so that the chains can be stitched by location.
 global_placement -density $place_density
 scan_stitch
+
+# SPARE CELLS
+# Added once the chains are stitched, so that no spare flop joins them, and fixed before the cells around them are
+# placed.
+spare_groups_add
 
 # PLACEMENT
 global_placement -timing_driven -density $place_density

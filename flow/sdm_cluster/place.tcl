@@ -183,3 +183,22 @@ foreach tile $tiles {
     }
 }
 puts "place: $edge_registers edge registers, $clamps clamps and $clock_gates clock gates held at their pins"
+
+# SPARE CELLS
+# The top's rows form two strips the height of the core beside the tile column, and bands the width of the core
+# in each channel and in the south strip. Each gets its own grid of groups, so here the reach sets the count, not
+# the share of cells.
+set spare_reach 20.0                ;# farthest a logic cell may lie from the centre of a group
+set spare_groups_least 19           ;# about 1% of the 24,409 own placed cells, at 13 cells a group
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {$value / double($dbu)} }]
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+set spare_regions [list \
+    [list $core_x0 $core_y0 [expr {($tile_left - $halo_x) / double($dbu)}] $core_y1] \
+    [list [expr {($tile_right + $halo_x) / double($dbu)}] $core_y0 $core_x1 $core_y1]]
+set band_bottom $core_y0
+foreach tile [lreverse $tiles] {
+    set box [$tile getBBox]
+    lappend spare_regions [list $core_x0 $band_bottom $core_x1 [expr {([$box yMin] - $halo_y) / double($dbu)}]]
+    set band_bottom [expr {([$box yMax] + $halo_y) / double($dbu)}]
+}
+lappend spare_regions [list $core_x0 $band_bottom $core_x1 $core_y1]

@@ -71,6 +71,14 @@ proc flow_report {stage {extra {}}} {
         dict set figures hold_wns_ps [format %.1f [worst_slack -min -corner $fast]]
         dict set figures hold_tns_ps [format %.1f [total_negative_slack -min -corner $fast]]
     }
+
+    # Power at the session's first corner with the timer's default activity: leakage holds, the rest only compares
+    # runs with each other.
+    set corner [lindex $::flow_corners 0]
+    lassign [sta::design_power [sta::find_corner $corner]] internal switching leakage total
+    dict set figures power_corner $corner
+    dict set figures leakage_uw [format %.2f [expr {$leakage * 1e6}]]
+    dict set figures power_uw [format %.1f [expr {$total * 1e6}]]
     set figures [dict merge $figures $extra]
 
     set channel [open $::build/reports/$stage.metrics w]

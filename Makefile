@@ -188,6 +188,18 @@ check-floorplan-mutants-sdm_tile: $(TILE_BUILD)/3_place.odb
 check-floorplan-mutants-sdm_cluster: $(CLUSTER_BUILD)/3_place.odb
 	$(CHECK_TIMEOUT) python3 tests/checks/floorplan_mutants.py sdm_cluster --build $(CLUSTER_BUILD)
 
+# Spare cells of the routed level against the flow's report of them, and the same check on damaged copies, each
+# of which it must fail.
+.PHONY: check-spares-sdm_tile check-spares-sdm_cluster check-spares-mutants-sdm_tile check-spares-mutants-sdm_cluster
+check-spares-sdm_tile: $(TILE_BUILD)/6_final.odb
+	$(CHECK_TIMEOUT) python3 scripts/check_spares.py sdm_tile --build $(TILE_BUILD)
+check-spares-sdm_cluster: $(CLUSTER_BUILD)/6_final.odb
+	$(CHECK_TIMEOUT) python3 scripts/check_spares.py sdm_cluster --build $(CLUSTER_BUILD)
+check-spares-mutants-sdm_tile: $(TILE_BUILD)/6_final.odb
+	$(CHECK_TIMEOUT) python3 tests/checks/spares_mutants.py sdm_tile --build $(TILE_BUILD)
+check-spares-mutants-sdm_cluster: $(CLUSTER_BUILD)/6_final.odb
+	$(CHECK_TIMEOUT) python3 tests/checks/spares_mutants.py sdm_cluster --build $(CLUSTER_BUILD)
+
 # Scan shift through every chain of a netlist of the layout, with the lengths that the floorplan check traced.
 scan-flush-sdm_tile: check-floorplan-sdm_tile $(TILE_BUILD)/$(SCAN_STAGE_sdm_tile).odb
 	mkdir -p $(TILE_BUILD)/checks
@@ -306,6 +318,7 @@ powerdown-sim-netlist:
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 OWN_CHECKS := check-layout-sdm_tile check-layout-sdm_cluster scan-flush-sdm_tile scan-flush-sdm_cluster \
+	check-spares-sdm_tile check-spares-sdm_cluster check-spares-mutants-sdm_tile check-spares-mutants-sdm_cluster \
 	known-outputs check-sim-mutants check-changeover-fault check-changeover-netlist powerdown-sim \
 	powerdown-sim-netlist check-upf exceptions ir-summary flat-timing measure-targets boundary-figures
 .PHONY: signoff signoff-sdm_tile signoff-sdm_cluster own-checks

@@ -21,7 +21,7 @@ TARGETS = {
         "pin_layers": {"smp[*]": {"M4", "M6"}, "dec[*]": {"M4", "M6"}, "llr[*]": {"M4", "M6"}},
         "ordered": ["smp", "dec", "llr"],
         "chains": {"clk": 4},
-        "excluded": {},
+        "excluded": {"spare_g*_dff*": "spare flop, tied off"},
     },
     "sdm_cluster": {
         "sides": [("west", ["eq_*", "clk", "rst_n"]),
@@ -35,7 +35,8 @@ TARGETS = {
                   "clamp": "u_clamp_scan_*"},
         # Both keep an asynchronous reset, which no scan flop of the kit has.
         "excluded": {"u_reset_sync_*": "reset synchronizer",
-                     "u_power_seq.supply_good*": "supply fault flop, cleared by pm_pwr_good"},
+                     "u_power_seq.supply_good*": "supply fault flop, cleared by pm_pwr_good",
+                     "spare_g*_dff*": "spare flop, tied off"},
     },
 }
 
@@ -384,10 +385,14 @@ def check_chains(checker, target, design, library, settings):
     missing = sorted(f for f in flops - set(members) if not matches(f, excluded))
     left = sorted(f for f in flops - set(members) if matches(f, excluded))
     not_scan = sorted(f for f in set(members) if f not in scan_flops)
+    reasons = {}
+    for flop in left:
+        reason = next(excluded[pattern] for pattern in excluded if matches(flop, [pattern]))
+        reasons[reason] = reasons.get(reason, 0) + 1
     checker.check("scan.coverage", not missing and not not_scan,
                   f"{len(members)} of {len(flops)} flops on chains, {len(left)} excluded "
-                  f"({', '.join(sorted(set(excluded.values()))) or 'none'}); {len(missing)} left off "
-                  + " ".join(unescape(n) for n in missing[:3]))
+                  f"({'; '.join(f'{count} {reason}' for reason, count in sorted(reasons.items())) or 'none'}); "
+                  f"{len(missing)} left off " + " ".join(unescape(n) for n in missing[:3]))
     enable = settings.get("design_scan_enable", "scan_en")
     sources = {f: netlist.source(netlist.net(f, "SE")) for f in sorted(scan_flops)}
     wrong_enable = [f for f, (port, inverted, _) in sources.items() if (port, inverted) != (enable, 0)]

@@ -19,7 +19,21 @@ scan_stitch
 spare_groups_add
 
 # PLACEMENT
+# The timing-driven placement takes out buffers that it finds of no use, and it took out the port buffers of
+# apb_paddr[6] to [8] at the top. Every port must keep its buffer, so the nets between ports and their buffers are
+# held while it runs.
+set port_nets {}
+foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend port_nets $net
+    }
+}
 global_placement -timing_driven -density $place_density
+foreach net $port_nets {
+    $net setDoNotTouch 0
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $place_setup_margin

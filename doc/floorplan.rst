@@ -153,3 +153,107 @@ the 5,000 um2 that a VDD_SW or VSS bump serves, this gives about 2 mV (0.3%). VD
 row only, so its current runs up to 200 um north and south along the whole mesh and the M7 straps of the strips.
 Half of it each way over 200 um of the die-wide mesh gives about 14 mV (2.0%), the whole of the top's share.
 These are hand estimates. The sign-off drop at the workload's power replaces them.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a fault in control logic found after tape-out can be fixed in
+the metal layers alone. A group holds what such a fix most often needs: a two-input NAND and NOR to gate a
+condition, an AO21 and an OA21 to add a term, an XOR for a compare or parity bit, two inverters and a buffer for
+polarity and drive, a two-input mux, and a flop without and a flop with asynchronous reset to add a state bit or
+a pipeline stage. The kit has no two-input mux cell, so the AO22 serves as one, with one of the group's inverters
+on its select. All are RVT, the first Vt of both levels, and a group is 13 cells with its own TIELO and TIEHI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - kind
+     - cell
+   * - ``nand2``, ``nor2``
+     - NAND2x1, NOR2x1
+     - ``mux``
+     - AO22x1
+   * - ``inv0``, ``inv1``
+     - INVx1
+     - ``xor2``
+     - XOR2x1
+   * - ``buf``
+     - BUFx2
+     - ``dff``
+     - DFFHQNx1
+   * - ``ao21``, ``oa21``
+     - AO21x1, OA21x2
+     - ``dffr``
+     - DFFASRHQNx1
+   * - ``tielo``, ``tiehi``
+     - TIELOx1, TIEHIx1
+     -
+     -
+
+Every input is on the group's low tie, clock pins included, except the set pin of the reset flop, which is on
+the high tie so that the flop stays cleared. Every output is open. The 13 cells take 1.59 um2 and are placed
+around one point in about three rows.
+
+Spacing
+~~~~~~~
+
+We want no logic cell farther than 20 um from the centre of a group, so that a fix needs little new wire, and
+about 1% of a level's cells in spares. Each region of a level's own rows gets a grid of n x m groups, one at the
+centre of each cell of the grid, with the fewest groups that satisfy
+
+  (W / 2n)² + (H / 2m)² ≤ (20 um)²
+
+for a region W wide and H tall, and at least its share by area of the level's least group count. The groups are
+then moved to the nearest free sites of the rows, clear of the cells already fixed there.
+
+- The tile is one region, its core of 177.98 x 41.85 um. The reach alone would need 12 groups, so the share
+  of 1% (27 groups) sets the count: 9 x 3 groups, 19.8 um apart across and 14.0 um up.
+- The top's own rows form a comb: two strips 448 um tall and 6.4 and 7.2 um wide, eight channels 198 um long and
+  3.5 um tall, and the south strip 198 x 33 um. One group reaches at most 40 um along such a band, and the bands
+  are about 2,570 um long in all, so the reach sets the count here: 12 groups in each strip, 5 in each channel and
+  9 in the south strip. The share of 1% (19 groups) would leave cells up to about 70 um from a group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - spare cells
+     - share of placed cells
+     - farthest logic cell from a group
+   * - ``sdm_tile``
+     - 27
+     - 351
+     - 0.98% of 35,802
+     - 12.1 um
+   * - ``sdm_cluster``
+     - 73
+     - 949
+     - 3.9% of 24,262
+     - 19.9 um
+
+In the tile the groups sit on the VDD_SW rows. In the top they sit on the VDD_AON rows of the strips, the
+channels and the south strip only. The rows stop at the tile halos, so no spare enters a halo. The top's straps
+put no blockage on the rows, and the spares pass the same placement checks as every other cell.
+
+Flow
+~~~~
+
+Placement creates the groups after its first global placement and the scan stitch, so no spare flop joins a
+chain, and fixes them before the timing-driven placement. The spares, the ties and the tie nets get dont_touch
+at once, so no repair, buffering or resizing acts on them. The flops get theirs after the clock tree, because
+a dont_touch flop stops the tree builder. Each repair step warns that the ties hold too many pins and leaves
+them, as intended.
+
+A spare flop's clock is tied, so the flow's constraint check accepts exactly the spare flops' clock pins as
+unclocked and prints their count. Any other unclocked register still stops the flow. The floorplan check counts
+the spare flops apart from the chains, under their own exclusion.
+
+The final stage writes ``reports/spares.rpt`` for each level: every group with its centre, and every cell with
+its master, place, status, dont_touch and the net on each pin. ``make check-spares-LEVEL`` holds the final DEF
+to that report. It fails on a spare that is missing, resized, in another Vt, loaded, with an input off its
+group's ties, moved from the report's place, more than 5 um from its group's centre, not FIXED, off a row, in a
+tile halo or on another cell, and when a logic cell lies more than 20 um from every group's centre.
+``make check-spares-mutants-LEVEL`` runs it on damaged copies, each of which must fail.

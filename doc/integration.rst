@@ -443,4 +443,45 @@ Both rails must be up in test. ``scan_mode`` = 1 opens the clamps and bypasses t
 at 10 ns on both clocks. There are 37 chains: ``scan_in[4t+i]`` to ``scan_out[4t+i]`` for the four chains of tile t,
 about 832 flops each, chains 32 to 35 on ``clk`` in the top and chain 36 on ``apb_clk``. Every stage of a chain
 inverts (the kit's scan flop has only QN), so a chain of odd length delivers its input inverted. The reset
-synchronizers and the supply fault flop are the only flops outside the chains. ``scan_out`` is valid only in shift.
+synchronizers, the supply fault flop and the spare flops are the only flops outside the chains. ``scan_out`` is
+valid only in shift.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for metal-only fixes. Each group has 13 RVT cells: a NAND2, a NOR2, two
+inverters, a buffer, an AO21, an OA21, an AO22 (with an inverter on its select it is the two-input mux, which the
+kit lacks), an XOR2, a DFFHQNx1, a DFFASRHQNx1 and its own TIELO and TIEHI. Every input, clock pins included, is
+tied low by the group's TIELO, except the set pin of the reset flop, which the TIEHI holds inactive. Every output
+is open. The spares are FIXED and dont_touch, and a fix must leave the unused ones so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - spare cells with ties
+     - in the whole cluster
+     - farthest logic cell from a group
+   * - ``sdm_tile``
+     - 27
+     - 351
+     - 2,808 (eight tiles, VDD_SW)
+     - 12.1 um
+   * - ``sdm_cluster``
+     - 73
+     - 949
+     - 949 (VDD_AON)
+     - 19.9 um
+
+Spares are found by name, in the netlist, the DEF and the database alike:
+
+- ``spare_gNN_KIND`` for a spare, with NN the group number (two digits or more) and KIND one of ``nand2``,
+  ``nor2``, ``inv0``, ``inv1``, ``buf``, ``ao21``, ``oa21``, ``mux``, ``xor2``, ``dff`` and ``dffr``;
+- ``spare_gNN_tielo`` and ``spare_gNN_tiehi`` for the ties, on the nets ``spare_gNN_lo`` and ``spare_gNN_hi``.
+
+In the top they lie only in the west and east strips, the channels and the south strip. The flow's
+``build/LEVEL/reports/spares.rpt`` lists every group with its centre and every cell with its master, place and
+the net on each pin. The spares count in every figure of placed cells, area and leakage. They add 0.52 uW of
+leakage to a tile and 1.4 uW to the top at SS, and nothing else, since they never switch. The spare flops have
+no clock, so the timer reports their clock pins as unclocked until a fix connects them.

@@ -47,3 +47,5 @@ release-flat,2026-12-20,7b63752,both,flat timing,21.1,0.0,8.4,,,,,"func and shif
 release-bars-tile,2026-12-20,7b63752,sdm_tile,signoff --release,35.3,0.0,12.2,,0,4877.7,35291,"SIGNOFF PASS, 28 checks with the record"
 release-bars-top,2026-12-20,7b63752,sdm_cluster,signoff --release,21.1,0.0,8.4,,0,3028.0,24409,"SIGNOFF PASS, 30 checks with levels and the record"
 sample-hold-1,2026-12-20,d4de9c2,sdm_cluster,clock stage copy,29.7,0.0,6.6,,,66107.7,20040,"samples at -min 87 ps (least that meets hold at SS without the 2,805 sample hold cells; 49 ps at FF): 43 hold cells in the top against 4,188; not routed"
+spares,2026-12-20,f0e24c5,sdm_tile,final,14.1,0.0,12.1,,0,4918.0,35802,"27 spare groups, 351 cells; sign-off setup +22.4 ps, hold +11.8 ps"
+spares,2026-12-20,f0e24c5,sdm_cluster,final,13.7,0.0,12.4,,0,3038.0,24262,"73 spare groups, 949 cells; sign-off setup +9.1 ps, hold +11.6 ps"

@@ -52,6 +52,7 @@
    "+test=drift",
    "+test=saturation",
    "+test=unequal",
+   "+test=hold",
    "+test=rst_main",
    "+test=rst_apb",
    "+test=power",

@@ -36,6 +36,12 @@ class LaneSource:
     def quiet(self, low, high):
         return [self.rng.randint(low, high) for _ in range(sdm.LANE_SYMBOLS)]
 
+    def held(self, code):
+        return [code] * sdm.LANE_SYMBOLS
+
+    def impulses(self, levels, sigma, rate):
+        return [0 if self.rng.random() < rate else x for x in self.signal(levels, sigma)]
+
 
 def blend(start, end, fraction):
     return [a + (b - a) * fraction for a, b in zip(start, end)]
@@ -135,6 +141,52 @@ def unequal():
                                    "and 0.6 3.0 10 3.0 LSB on lane 1")
 
 
+# With every cycle valid, a window starts every 552 cycles: 41 groups, then the changeover delay.
+WINDOW_PERIOD = sdm.WINDOW_GROUPS - 1 + sdm.CHANGEOVER_DELAY
+
+# Each noise-free level sits where the tie between two tracked levels goes to the lower one, so the levels
+# climb as far as a window can move them, and after three windows the lowest is at 64.
+CLIMB = ((32, 64, 96, 127), (48, 80, 111, 127), (64, 95, 119, 127))
+CLIMB_TAIL = 34
+
+
+def climb():
+    def plan(lane, cycle):
+        step = cycle // WINDOW_PERIOD
+        if step < len(CLIMB):
+            return "signal", CLIMB[step], 0.0
+        return "signal", NOMINAL, 4.0
+
+    # The segment stops before the fourth window closes, so the third window's levels are the last computed.
+    traffic = build_traffic(71, len(CLIMB) * WINDOW_PERIOD + CLIMB_TAIL, lambda rng, c: 1, plan)
+    levels = ", then ".join(" ".join(map(str, step)) for step in CLIMB)
+    return (1, 1, 1, 2), traffic, (f"every cycle valid, noise-free levels {levels} for one window each, "
+                                   f"then levels 16 48 80 112 with sigma 4 LSB for {CLIMB_TAIL} cycles")
+
+
+HOLD_CODE = 32
+IMPULSE_LEVELS = (32, 64, 96, 127)
+IMPULSE_RATE = 0.1
+
+
+# The bench plays this segment after a tile reset that follows climb. The first window puts all 1,024
+# symbols on level 0, so the tracker keeps the reset values of the other three. From level 0 at 32, an
+# impulse to code 0 lies 32 codes away, and the random codes at the end read every bin of the new table.
+def hold():
+    def plan(lane, cycle):
+        if cycle < WINDOW_PERIOD:
+            return "held", HOLD_CODE
+        if cycle < 2 * WINDOW_PERIOD:
+            return "impulses", IMPULSE_LEVELS, 0.0, IMPULSE_RATE
+        return "quiet", 0, sdm.SAMPLE_MAX
+
+    traffic = build_traffic(81, 2 * WINDOW_PERIOD + 146, lambda rng, c: 1, plan)
+    return (1, 0, 1, 1), traffic, (f"every cycle valid, both lanes held at code {HOLD_CODE} for one window, "
+                                   f"then noise-free levels {' '.join(map(str, IMPULSE_LEVELS))} with "
+                                   f"{IMPULSE_RATE:.0%} of the samples clipped to 0 by impulses for one window, "
+                                   f"then random codes")
+
+
 SEGMENTS = {
     "workload": workload,
     "gaps": gaps,
@@ -142,6 +194,8 @@ SEGMENTS = {
     "saturation": saturation,
     "short": short,
     "unequal": unequal,
+    "climb": climb,
+    "hold": hold,
 }
 
 
@@ -215,6 +269,16 @@ def check(name, cluster):
                 raise SystemExit(f"unequal: tile {tile.index} has no level at the error floor after its first window")
             if tile.log[0].effective > cluster.cycle - 200:
                 raise SystemExit(f"unequal: tile {tile.index} uses its first rewrite for fewer than 200 cycles")
+    if name == "climb":
+        for tile in cluster.tiles:
+            if len(tile.log) != len(CLIMB) or tile.log[-1].levels != CLIMB[-1]:
+                raise SystemExit(f"climb: tile {tile.index} does not end on levels {CLIMB[-1]}")
+    if name == "hold":
+        whole = sdm.WINDOW_GROUPS * sdm.TILE_SYMBOLS - 1
+        for tile in cluster.tiles:
+            first = tile.log[0]
+            if first.counts != (whole, 0, 0, 0) or first.levels != (HOLD_CODE,) + sdm.INITIAL_LEVELS[1:]:
+                raise SystemExit(f"hold: the first window of tile {tile.index} is {first.counts} {first.levels}")
 
 
 def histogram(results):

@@ -464,9 +464,9 @@ Test plan
 
 The testbench ``tb/sdm_cluster_tb.sv`` is written from this specification and ``interface.rst``. It drives the
 cluster's ports from the model's segments in ``tests/cases`` and compares ``eq_dec`` and ``fec_llr`` with them in
-every cycle, and a port checker holds the outputs known and the APB free of wait states. The eleven runs of
-``designs/sdm_cluster.json`` run in Verilator under the sign-off command and in the simulator, in about 4 s of
-simulation together.
+every cycle, and a port checker holds the outputs known and the APB free of wait states. The twelve runs of
+``designs/sdm_cluster.json`` run in Verilator under the sign-off command and in the simulator, in about 5 s of
+simulation together. The tile's design file runs the same twelve with ``dut.u_tile_0`` as the tile.
 
 .. list-table::
    :header-rows: 1
@@ -477,6 +477,9 @@ simulation together.
      - full rate, latency and symbols per cycle
    * - ``gaps``, ``drift``, ``saturation``, ``unequal``
      - the segment's valid pattern, level drift, loss of signal or unequal noise, and the status after it
+   * - ``hold``
+     - ``climb``, which raises the levels to 64, 95, 119 and 127 in three windows, then ``rst_n`` alone and
+       ``hold``: both lanes held at code 32 for a whole window, impulses to code 0 from level 0 at 32, random codes
    * - ``rst_main``
      - ``rst_n`` alone in mid-traffic, the first group accepted at edge 24, status during and after the reset
    * - ``rst_apb``
@@ -527,7 +530,8 @@ all eight tiles at 1,010.3 ns, about five cycles before the first LLR mismatch a
 Mutants
 ~~~~~~~
 
-The mutants check draws 30 mutants over all modules and 20 more in control logic.
+The mutants check draws 30 mutants over all modules and 20 more in control logic. At the top they fall anywhere in
+the cluster, and in the tile's own check they fall inside ``u_tile_0``. The top's figures:
 
 .. list-table::
    :header-rows: 1
@@ -539,6 +543,9 @@ The mutants check draws 30 mutants over all modules and 20 more in control logic
      - 28 of 30
      - 16 of 20
    * - with them (commit e8f520a)
+     - 29 of 30
+     - 19 of 20
+   * - with ``hold`` as well
      - 29 of 30
      - 19 of 20
 
@@ -564,3 +571,44 @@ No input sequence can expose the two that remain, for these reasons:
   count has wrapped to 0, so only a tile reset in the middle of a row at bin 10 leaves 10 outside the row step. That
   reset also cancels the changeover, and the next copy into the live table follows a whole update, whose level 0
   row writes the entry again after the last extra write. The live table never takes a wrong value.
+
+The tile's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - testbench
+     - all modules
+     - control logic
+   * - the eleven runs of release 1.0
+     - 26 of 30
+     - 20 of 20
+   * - with ``hold``
+     - 29 of 30
+     - 20 of 20
+
+``hold`` catches three of the four that the eleven runs left in the tile:
+
+- ``g_slice[9]``, bit 6 of the lower candidate level stuck at 0 where that level lies above the sample. Only level
+  0 can lie above a sample as its lower candidate, so level 0 must reach 64. A window moves a level at most to the
+  midpoint between it and the next level, so level 0 needs three windows at least, and ``climb`` gets there in
+  exactly three. The nominal signal that follows puts samples below 64 on own symbol 8, which the mutant decides
+  as level 1.
+- ``g_slice[16]``, bit 5 of the decided distance stuck at 0, which takes 32 off a level's error sum for every
+  sample on own symbol 15 whose distance to its level has bit 5 set. With level 0 at 32 after the held window, an
+  impulse to code 0 lies exactly 32 codes away. Symbol 15 gets about a 25th of the impulses, which lowers the
+  mean error of level 0 in tile 0 from 40 to 37 and changes its table row from bin 4 up. The random codes at the
+  end of ``hold`` read those bins.
+- ``!enough`` stuck at 0 where a level with fewer than 16 symbols keeps its value, so such a level takes the
+  value of the last update instead of the level in use. The two differ only after a tile reset, which restores
+  the levels but not the update's registers. ``hold`` follows ``climb`` and a ``rst_n`` pulse, and its held
+  window leaves levels 1 to 3 without symbols, so they must stay at 48, 80 and 112 and not return to 95, 119
+  and 127.
+
+No input sequence can expose the fourth, ``count_q[j] + group_count_q[j]`` with bit 10 of the sum inverted.
+Inverting the top bit of an 11-bit sum adds 1,024 modulo 2,048. The first group of a window loads the count
+without this adder, and every later group of the window passes through it, so a count that the update reads has
+taken exactly 40 such additions, 40,960 in all, which is 0 modulo 2,048. The update reads the count only
+between the last group of a window and the first group of the next, which overwrites it, and a window cut short
+by a reset or by ``track_en`` is overwritten in the same way. This holds for a window in which one level takes
+all 1,024 symbols as well, which ``hold`` runs.

@@ -40,8 +40,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 
 # TEST
 if {$sdc_mode eq "shift"} {
-    # Shift holds the scan enable and test mode, so only the chains are timed, both clocks at 10 ns.
-    set_case_analysis 1 [get_ports scan_en]
+    # Shift is timed as the tester runs it: test mode on and scan_en free, so that shift, the capture after it and
+    # the change of scan_en between them are all timed, both clocks at 10 ns.
     set_case_analysis 1 [get_ports scan_mode]
 } else {
     # Test mode is static and off outside test; it only opens the clamps and bypasses the reset synchronizers.
@@ -127,8 +127,19 @@ for {set chain 0} {$chain < 36} {incr chain} {
 }
 set clk_scan_in [get_ports [lmap chain $clk_chains {format {scan_in[%d]} $chain}]]
 set clk_scan_out [get_ports [lmap chain $clk_chains {format {scan_out[%d]} $chain}]]
-# The tester holds scan_en and scan_mode for many cycles around every capture, so they take no share of the period.
-set_input_delay {*}$clk_outside 0 [get_ports {scan_en scan_mode}]
+# The tester sets scan_mode before the first shift and holds it to the last, so it takes no share of the period.
+set_input_delay {*}$clk_outside 0 [get_ports scan_mode]
+if {$sdc_mode eq "shift"} {
+    # The tester drives scan_en on the same timing as the scan inputs, so it takes the same 40% of the shift period.
+    # It enables the chains of both clocks and is timed against each.
+    set scan_enable_delay [expr {0.4 * $shift_period}]
+    set_input_delay {*}$clk_outside -max $scan_enable_delay [get_ports scan_en]
+    set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
+    set_input_delay {*}$apb_outside -max $scan_enable_delay -add_delay [get_ports scan_en]
+    set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
+} else {
+    set_input_delay {*}$clk_outside 0 [get_ports scan_en]
+}
 set_input_delay {*}$clk_outside -max $scan_delay $clk_scan_in
 set_input_delay {*}$clk_outside -min 0 $clk_scan_in
 set_output_delay {*}$clk_outside -max $scan_delay $clk_scan_out
@@ -148,7 +159,8 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[36]}]
 
 # SCAN ENABLE IN THE LAYOUT FLOW
 if {!$sdc_signoff} {
-    # The flow leaves scan_en free so that its hold is repaired. It changes only between shift and capture, which
-    # the tester spaces by at least one shift period, so its setup is bounded by that period and not by clk.
+    # The flow times the functional clocks only, and scan_en changes only at the 10 ns test clock, between a shift
+    # and a capture, so its paths are bounded by the shift period. Shift sign-off adds the tester's 4 ns to them,
+    # which the tree meets with about half of the 6 ns left to spare.
     set_max_delay $shift_period -from [get_ports scan_en]
 }

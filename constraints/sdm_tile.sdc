@@ -22,10 +22,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # TEST
-if {$sdc_mode eq "shift"} {
-    # Shift mode holds the scan enable, so only the chains are timed at 10 ns.
-    set_case_analysis 1 [get_ports scan_en]
-} elseif {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
+# Shift mode leaves scan_en free as the tester drives it, so that shift, the capture after it and the change of
+# scan_en between them are all timed at 10 ns.
+if {$sdc_mode ne "shift" && ([info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)])} {
     # Functional sign-off holds the scan enable low.
     set_case_analysis 0 [get_ports scan_en]
 }

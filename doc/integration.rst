@@ -446,6 +446,15 @@ inverts (the kit's scan flop has only QN), so a chain of odd length delivers its
 synchronizers, the supply fault flop and the spare flops are the only flops outside the chains. ``scan_out`` is
 valid only in shift.
 
+The tester must drive ``scan_en`` like the scan inputs, settled at most 4 ns (40% of the shift period) after each
+rising edge of the test clock and held until the next edge. ``scan_en`` may change between any two edges, so a
+capture can follow the last shift directly. The ``shift`` constraints time this change at every scan enable and
+clock gate of both levels, against each of the two clocks.
+
+With ``scan_mode`` = 1, ``rst_n`` and ``apb_rst_n`` reach the registers that they reset directly, without their
+synchronizers. The tester must change them only with both test clocks stopped, and hold them through every shift
+and capture.
+
 Spare cells
 -----------
 

@@ -74,6 +74,12 @@ to = ["u_reset_sync_apb.first_stage", "u_reset_sync_apb.second_stage", "u_reset_
 reason = "the APB reset asserts asynchronously and is released through two-flop synchronizers, alone on apb_clk and with rst_n for the power state"
 
 [[crossing]]
+scheme = "static"
+from = ["rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "with scan_mode at 1 the reset synchronizers pass both resets straight to the registers that they reset, so that the tester controls reset; the tester changes them only with both test clocks stopped and holds them through every shift and capture"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_tile_*.sts_word", "u_tile_*.sts_version"]
 to = ["u_status_capture_*.word", "u_status_capture_*.version"]

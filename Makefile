@@ -320,7 +320,7 @@ SIGNOFF_ARGS ?=
 OWN_CHECKS := check-layout-sdm_tile check-layout-sdm_cluster scan-flush-sdm_tile scan-flush-sdm_cluster \
 	check-spares-sdm_tile check-spares-sdm_cluster check-spares-mutants-sdm_tile check-spares-mutants-sdm_cluster \
 	known-outputs check-sim-mutants check-changeover-fault check-changeover-netlist powerdown-sim \
-	powerdown-sim-netlist check-upf exceptions ir-summary flat-timing measure-targets boundary-figures
+	powerdown-sim-netlist check-upf exceptions scan-in-paths ir-summary flat-timing measure-targets boundary-figures
 .PHONY: signoff signoff-sdm_tile signoff-sdm_cluster own-checks
 signoff: all
 	@status=0; \
@@ -372,6 +372,32 @@ exceptions:
 	done
 	python3 scripts/exceptions_table.py --counts $(EXCEPTIONS_OUT) \
 	  --level sdm_tile $(sdm_tile_SDC) signoff/sdm_tile.toml --level sdm_cluster $(sdm_cluster_SDC) signoff/sdm_cluster.toml
+
+# SCAN INPUT PATHS
+# The proof of the false path from scan_in: each level's final database in every mode that holds scan_en at 0, read
+# without that exception. Every scan multiplexer must select its data input, and no path from scan_in may reach a
+# register or an output. At the top the paths end at the tile pins, whose inside the tile's run covers. The same
+# run with scan_en left free must fail at both levels.
+SCAN_IN_OUT ?= build/scan_in_paths
+scan_in_run = SCAN_IN_MODE=$(2) SCAN_IN_ENABLE=$(4) SCAN_IN_OUT=$(SCAN_IN_OUT)/$(1)-$(2)-$(4).txt FLOW_LEVEL=$(1) \
+	FLOW_BUILD=$(3) SDM_TILE_VIEWS=$(TILE_BUILD)/views \
+	$(PNR_RUN) -log $(SCAN_IN_OUT)/$(1)-$(2)-$(4).log scripts/scan_in_paths.tcl > /dev/null
+.PHONY: scan-in-paths
+scan-in-paths: $(TILE_BUILD)/6_final.odb $(CLUSTER_BUILD)/6_final.odb
+	rm -rf $(SCAN_IN_OUT)
+	mkdir -p $(SCAN_IN_OUT)
+	for level in sdm_tile sdm_cluster; do \
+	  build=$$(if [ $$level = sdm_tile ]; then echo $(TILE_BUILD); else echo $(CLUSTER_BUILD); fi); \
+	  for mode in $$(python3 scripts/exceptions_table.py --modes signoff/$$level.toml); do \
+	    [ $$mode = shift ] && continue; \
+	    $(call scan_in_run,$$level,$$mode,$$build,0) \
+	      || { tail -20 $(SCAN_IN_OUT)/$$level-$$mode-0.log; exit 1; }; \
+	    cat $(SCAN_IN_OUT)/$$level-$$mode-0.txt; \
+	  done; \
+	  ! $(call scan_in_run,$$level,func,$$build,free) || exit 1; \
+	  grep -E '^scan-in-paths: 0 passed, 2 failed$$' $(SCAN_IN_OUT)/$$level-func-free.txt || exit 1; \
+	done
+	@echo "scan-in-paths: every level passed with scan_en at 0 and failed with it free"
 
 # CROSS-LEVEL CHECKS
 # Each reads the whole sign-off runs of both levels, so it runs after them. Flat timing covers the modes in which

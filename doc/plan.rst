@@ -292,8 +292,10 @@ Test
 
 Full scan with muxed scan flops. Tile chains stay inside each tile, four per tile, and reach the top's ports through
 their clamps. The top has four chains on ``clk`` and one on ``apb_clk``. With ``scan_mode`` = 1 isolation is off,
-since both rails are up, and the reset synchronizers pass their reset inputs straight through. The reset
-synchronizers and the supply fault flop are the only flops with an asynchronous reset, and stay out of the chains.
+since both rails are up, and the reset synchronizers pass their reset inputs straight through. The tester changes
+``rst_n`` and ``apb_rst_n`` only with both test clocks stopped, so the crossings check takes them as static in
+``shift``. The reset synchronizers and the supply fault flop are the only flops with an asynchronous reset, and stay
+out of the chains.
 Clock gates take ``scan_en`` on their test enable.
 
 Constraints
@@ -301,10 +303,19 @@ Constraints
 
 Each level has one SDC. The layout flow reads it with no mode set, and sign-off reads it once for each mode that
 ``SIGNOFF_MODE`` names: ``func``, ``shift`` and ``lowpower`` at the top, ``func`` and ``shift`` in the tile. Case
-analysis acts before any exception. In ``func`` and ``lowpower`` ``scan_mode`` and ``scan_en`` are held at 0, in
-``shift`` both are held at 1, and ``lowpower`` also disables every arc of the eight tiles. The layout flow holds
-``scan_mode`` at 0 and leaves ``scan_en`` free, so that shift paths get hold repair. An exception can therefore
-cover different endpoints in each mode.
+analysis acts before any exception. In ``func`` and ``lowpower`` ``scan_mode`` and ``scan_en`` are held at 0, and
+``lowpower`` also disables every arc of the eight tiles. ``shift`` is timed as the tester runs it: ``scan_mode`` is
+held at 1 and ``scan_en`` is free, so that the shift, the capture that follows it and the change of ``scan_en``
+between them are all timed with both clocks at 10 ns. The layout flow holds ``scan_mode`` at 0 and leaves
+``scan_en`` free, so that shift paths get hold repair. An exception can therefore cover different endpoints in each
+mode.
+
+The tester drives ``scan_en`` with the same timing as the scan inputs, so in ``shift`` the top gives it the same
+input delay, 40% of the shift period (4 ns) with a minimum of 0. It enables the chains of both clocks, so the delay
+is set against ``clk`` and, added, against ``apb_clk``. Each enable is then checked against its own clock, and the
+other clock's copy falls under the crossing bounds below. The tile takes its own port budget of 45% for
+``scan_en``, as for its other ports. The layout flow keeps an input delay of 0 on ``clk`` and bounds ``scan_en`` by
+the shift period (table below), so its reading, and the layout, are those of release 1.0.
 
 The tile has no exception. The top has twelve that sign-off reads and one that only the layout flow reads.
 ``make exceptions`` counts the endpoints that each one covers on the final databases of both levels. It takes the
@@ -324,28 +335,31 @@ name the same paths and cover the same endpoints, they share a row, and each cov
      - what it covers, and why
    * - ``set_max_delay``, one ``clk`` period, ``apb_clk`` to ``clk``
      - 2,010
-     - 9
+     - 3,486
      - 2,010
      - 2,010
      - The applied settings and the load request, run and quiet synchronizers (9), and through the clamp enables
        every return register (2,001). An enable changes only while the synchronized quiet flag holds the return
-       registers' inputs at 0, or at a supply fault. In ``shift`` ``scan_mode`` holds the clamps open.
+       registers' inputs at 0, or at a supply fault. In ``shift`` ``scan_mode`` holds the clamps open, and the
+       ``apb_clk`` copy of ``scan_en`` reaches the enables of the ``clk`` chains, the clock gates and the tile pins
+       (3,477), which its ``clk`` copy times.
    * - ``set_false_path -hold``, ``apb_clk`` to ``clk``
      - 2,042
-     - 9
+     - 3,486
      - 2,042
      - 2,042
      - The same endpoints and the 32 tile chain outputs on ``scan_out``, whose setup side the false path to
        ``scan_out`` takes. Hold between unrelated clocks has no meaning.
    * - ``set_max_delay``, one ``clk`` period, and ``set_false_path -hold``, ``clk`` to ``apb_clk``
      - 269
-     - 269
+     - 627
      - 5
      - 627
      - The 256 status word and version bits that are not constant, taken on a change of the synchronized toggle,
        and the first stages of the toggle, acknowledge and report synchronizers. With the tiles off only the
-       acknowledge and report synchronizers remain. The layout flow adds the scan enables of the ``apb_clk`` chain
-       (358), where the ``scan_en`` bound below applies.
+       acknowledge and report synchronizers remain. ``shift`` and the layout flow add the scan enables of the
+       ``apb_clk`` chain (358). In ``shift`` the ``apb_clk`` copy of ``scan_en`` times them, and in the flow the
+       ``scan_en`` bound below applies.
    * - ``set_max_delay`` and ``set_false_path -hold`` from ``rst_n`` to asynchronous pins
      - 6
      - 6
@@ -369,21 +383,29 @@ name the same paths and cover the same endpoints, they share a row, and each cov
      - not read
      - 37
      - 37
-     - All 37 chain outputs. The tester reads them only in shift.
+     - All 37 chain outputs. Each is driven by the last flop of its chain alone: for chains 0 to 31 the tile's last
+       flop through the tile's port buffer, the top's AND2 clamp and buffers, for chains 32 to 36 the top's own last
+       flop through buffers. The floorplan check traces this wiring on every build. Its only receiver is the
+       tester, which samples the chains only in shift, as ``interface.rst`` states. In ``shift`` this exception
+       is not read and ``scan_out`` is timed with 40% of the period. Outside shift the port shows the last flop's
+       functional value, which nothing samples, so its setup check has no receiver. Hold stays checked.
    * - ``set_false_path -setup`` from ``scan_in``
      - 37
      - not read
      - 37
      - 37
-     - The 32 tile chain inputs and the first flops of the top's five chains. With ``scan_en`` at 0 no flop selects
-       its scan input, but the tile views keep their scan input arcs.
+     - The 32 tile chain inputs and the first flops of the top's five chains. The tester drives each port, and
+       each reaches exactly one SI pin, that of its chain's first flop, in the top or behind the tile pin. With
+       ``scan_en`` at 0 every scan multiplexer selects its data input, so nothing from ``scan_in`` is captured.
+       ``make scan-in-paths`` shows this on both final databases, below.
    * - ``set_max_delay`` 10 ns from ``scan_en``
      - not read
      - not read
      - not read
      - 3,835
-     - Every scan enable, clock gate test enable and tile ``scan_en``, in the layout flow only. The tester changes
-       ``scan_en`` at least one shift period before a capture.
+     - Every scan enable, clock gate test enable and tile ``scan_en``, in the layout flow only. The flow times the
+       functional clocks, but ``scan_en`` changes only at the 10 ns test clock, between a shift and a capture.
+       ``shift`` times the same paths from the tester's 4 ns, where the tree leaves 3.2 ns to spare.
 
 The asynchronous inputs ``rst_n``, ``apb_rst_n`` and ``pm_pwr_good`` have no input delay, so their paths have no
 clock. Their bounds add a check where the timer would have none, and their hold false paths remove no check. We keep
@@ -393,14 +415,44 @@ The reset bounds stop at the clear pins because ``scan_mode`` passes ``rst_n`` a
 the synchronizers. Without that stop they reached 2,098 and 407 endpoints in ``shift``, among them every return
 register and ``apb_prdata``. Sign-off's figure ``excepted_endpoints`` sums the counts of every exception over the
 three modes, and also counts the 32 tile chain outputs under the ``apb_clk`` to ``clk`` bound in ``func`` and
-``lowpower``. It reads 9,504 against our 9,440, and read 14,510 before the stop.
+``lowpower``. It reads 17,174 against our 17,110. While ``shift`` held ``scan_en`` at 1 it read 9,504, and 14,510
+before the stop.
 
 Two exceptions cut setup paths inside one clock, the false paths to ``scan_out`` and from ``scan_in`` (``clk``, and
-``apb_clk`` for chain 36). The one from ``scan_in`` is proved: the equivalence checks of both levels hold
-``scan_en`` at 0 and match every register to the RTL, where no register reads ``scan_in``. The one to ``scan_out``
-has no proof and no testbench assertion, and rests on the tester reading the chains only in shift. The layout
-flow's 10 ns bound from ``scan_en`` also relaxes paths inside ``clk`` and rests on the tester alone. Sign-off holds
-``scan_en`` constant in every mode, so no mode times its change between shift and capture.
+``apb_clk`` for chain 36). Both are read outside shift only, and ``shift`` times every path that they cut.
+
+The one to ``scan_out`` rests on the structure in the table and on the tester sampling the chains only in shift.
+No testbench assertion covers it, because the rule binds the tester and not the design.
+
+The one from ``scan_in`` is proved by a timing run. ``make scan-in-paths`` reads the final database of each level
+with the constraints of every mode that holds ``scan_en`` at 0, with the exceptions from ``scan_in`` left out and
+``scan_en`` held at 0. The kit's scan flop checks SI under two conditions that both need SE at 1, and also has an
+unconditioned SI check, which the run drops where conditioned ones exist. The run fails unless every SE pin is at
+0 and no path from ``scan_in`` reaches a register or an output. At the top the paths end at the 32 tile pins,
+because the tile's model keeps its scan input arcs whatever ``scan_en`` holds, and the tile's run covers the
+inside. With ``scan_en`` left free the same runs must fail, and they do at both levels. The equivalence checks
+agree: they hold ``scan_en`` at 0 and match every register to the RTL, where no register reads ``scan_in``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and mode
+     - SE pins at 0
+     - paths from ``scan_in`` end at
+   * - ``sdm_tile``, ``func``
+     - 3,327 of 3,327
+     - nothing
+   * - ``sdm_cluster``, ``func`` and ``lowpower``
+     - 3,827 of 3,827 (3,819 scan flops, 8 clock gates)
+     - the 32 tile pins ``u_tile_*/scan_in``
+   * - either level, ``scan_en`` free
+     - none
+     - also the first flop of every chain (4 in the tile, 5 in the top)
+
+The layout flow's 10 ns bound from ``scan_en`` stays. It is 4 ns looser than the check of ``shift``, which times
+the change of ``scan_en`` at every enable of both levels. Counting the tester's share in the flow as well gave the
+same check, but moved the top's timing-driven placement and left its hold at FF at 5.4 ps instead of 8.4 ps, for
+paths that already had 3.2 ns of setup slack.
 
 Sizing
 ------

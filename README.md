@@ -30,9 +30,9 @@ run is [runs/2026-12-20-release.rst](runs/2026-12-20-release.rst).
 
 Weak points that no check covers:
 
-- The false path to `scan_out` outside shift has no proof and no testbench assertion; it rests on the tester
-  reading the chains only in shift, as [doc/interface.rst](doc/interface.rst) states. The flow's 10 ns bound from
-  `scan_en` rests on the tester alone too ([doc/plan.rst](doc/plan.rst), constraints).
+- The false path to `scan_out` outside shift rests on the chain structure and on the tester reading the chains
+  only in shift, as [doc/interface.rst](doc/interface.rst) states, with no assertion behind it. The one from
+  `scan_in` is proved by `make scan-in-paths` ([doc/plan.rst](doc/plan.rst), constraints).
 - Hold at FF is thin at the top: +8.4 ps alone and +8.4 ps flat. The clock stage still adds 4,188
   hold buffers ahead of the sample registers, whose inputs may change right at the clock edge.
 - The cluster's Liberty carries nominal delay arcs; the chip must apply its own OCV derate

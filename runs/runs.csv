@@ -49,3 +49,6 @@ release-bars-top,2026-12-20,7b63752,sdm_cluster,signoff --release,21.1,0.0,8.4,,
 sample-hold-1,2026-12-20,d4de9c2,sdm_cluster,clock stage copy,29.7,0.0,6.6,,,66107.7,20040,"samples at -min 87 ps (least that meets hold at SS without the 2,805 sample hold cells; 49 ps at FF): 43 hold cells in the top against 4,188; not routed"
 spares,2026-12-20,f0e24c5,sdm_tile,final,14.1,0.0,12.1,,0,4918.0,35802,"27 spare groups, 351 cells; sign-off setup +22.4 ps, hold +11.8 ps"
 spares,2026-12-20,f0e24c5,sdm_cluster,final,13.7,0.0,12.4,,0,3038.0,24262,"73 spare groups, 949 cells; sign-off setup +9.1 ps, hold +11.6 ps"
+shift-tile,2026-12-20,f530e0e,sdm_tile,signoff (--only),35.3,0.0,12.2,,,,,"shift with scan_en free on the release layout: scan_en setup +5130 ps SS, hold +52.2 ps FF; slack, electrical, sdc, constrained, exceptions pass"
+shift-top-flow,2026-12-20,d4de9c2,sdm_cluster,signoff (--only),19.5,0.0,5.4,,,,22982,"variant not kept: the tester's 4 ns read by the layout flow too moved the placement (flow cell count)"
+shift-top,2026-12-20,f530e0e,sdm_cluster,signoff (--only),21.1,0.0,8.4,,,,,"shift with scan_en free on the release layout: scan_en setup +3240 ps SS, hold +82.5 ps FF; crossings pass with the reset entry for shift"

@@ -106,9 +106,7 @@ $$($(1)_B)/6_final.odb: $$($(1)_B)/hash/final
 $$($(1)_B)/hash/gds: $$($(1)_B)/6_final.odb flow/lib/gds.py flow/lib/kit.tcl flow/$(1)/setup.tcl FORCE
 	$$(call fingerprint,$$@,$$(filter-out FORCE,$$^) $$($(1)_B)/6_final.def)
 $$($(1)_B)/6_final.gds: $$($(1)_B)/hash/gds
-	$$(call kit_value,$(1)) && klayout -zz -r flow/lib/gds.py -rd def_file=$$(@D)/6_final.def \
-	  -rd tech_file="$$$$tech" -rd lef_files="$$$$lefs" -rd gds_files="$$$$gds" -rd out_file=$$@ \
-	  > $$(@D)/logs/gds.log 2>&1 || { tail -20 $$(@D)/logs/gds.log; exit 1; }
+	$$(call gds_merge,$(1),$$(@D)/6_final.def,$$@,$$(@D)/logs/gds.log)
 
 $$($(1)_B)/hash/views: $$($(1)_B)/6_final.odb $$($(1)_LEVEL_FILES) $(FLOW_COMMON) flow/lib/views.tcl FORCE
 	$$(call fingerprint,$$@,$$(filter-out FORCE,$$^))
@@ -124,6 +122,11 @@ include $(wildcard $(foreach level,$(LEVELS),flow/$(level)/rules.mk))
 
 # Kit files for the GDS merge, from the same Tcl that the flow reads.
 kit_value = eval "$$(FLOW_LEVEL=$(1) tclsh flow/lib/kit_files.tcl)"
+
+# $(call gds_merge,LEVEL,DEF,GDS,LOG)
+gds_merge = $(call kit_value,$(1)) && klayout -zz -r flow/lib/gds.py -rd def_file=$(2) \
+	-rd tech_file="$$tech" -rd lef_files="$$lefs" -rd gds_files="$$gds" -rd out_file=$(3) \
+	> $(4) 2>&1 || { tail -20 $(4); exit 1; }
 
 # PICTURES
 # A small picture of each level's final layout for the documents, drawn by OpenROAD without a display.
@@ -486,3 +489,57 @@ DRC_MUST_COVER ?=
 .PHONY: drc-windows
 drc-windows:
 	python3 scripts/drc_windows.py $(if $(DRC_MUST_COVER),--must-cover) $(DRC_WINDOW_RUNS)
+
+# METAL-ONLY ECO
+# A change rehearsed on a level's final database, outside the release. eco/NAME/source.patch changes a copy of the
+# RTL and bench, and synthesis of that copy gives the netlist that the layout must equal; eco/LEVEL.eco joins spares
+# to the logic of the level's routed database, which stays as it is. The sign-off configuration of the change is
+# signoff/LEVEL-NAME.toml.
+ECO ?= id_revision
+ECO_DIR := eco/$(ECO)
+ECO_LEVEL := $(basename $(notdir $(wildcard $(ECO_DIR)/*.eco)))
+ECO_BUILD := build/eco/$(ECO)
+ECO_B := $(ECO_BUILD)/$(ECO_LEVEL)
+ECO_DESIGN := $(ECO_BUILD)/$(ECO_LEVEL).json
+eco_sources = $$(tclsh flow/lib/design_files.tcl $(ECO_DESIGN))
+
+.PHONY: eco signoff-eco
+eco: $(ECO_B)/1_synth.v $(ECO_B)/6_final.gds
+
+# Patched copy of the RTL and bench, and a design description that names it
+$(ECO_BUILD)/hash/source: $(ECO_DIR)/source.patch $(wildcard rtl/* tb/*) designs/$(ECO_LEVEL).json FORCE
+	$(call fingerprint,$@,$(filter-out FORCE,$^))
+$(ECO_DESIGN): $(ECO_BUILD)/hash/source
+	rm -rf $(ECO_BUILD)/src
+	mkdir -p $(ECO_BUILD)/src
+	cp -r rtl tb $(ECO_BUILD)/src/
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_BUILD)/src < $(ECO_DIR)/source.patch
+	sed -E 's#"(rtl|tb)/#"$(ECO_BUILD)/src/\1/#' designs/$(ECO_LEVEL).json > $@
+
+# Synthesis of the changed RTL
+$(ECO_BUILD)/hash/synth: $(ECO_DESIGN) $($(ECO_LEVEL)_LEVEL_FILES) tools/synth.tcl flow/lib/kit.tcl FORCE
+	$(call fingerprint,$@,$(filter-out FORCE,$^) $(eco_sources),$($(ECO_LEVEL)_BLACKBOX) $($(ECO_LEVEL)_PARAMETERS))
+$(ECO_B)/1_synth.v: $(ECO_BUILD)/hash/synth
+	@mkdir -p $(@D)/logs
+	FLOW_LEVEL=$(ECO_LEVEL) FLOW_BUILD=$(@D) SYNTH_SOURCES="$(eco_sources)" SYNTH_BLACKBOX="$($(ECO_LEVEL)_BLACKBOX)" \
+	  SYNTH_PARAMETERS="$($(ECO_LEVEL)_PARAMETERS)" \
+	  $(SYNTH_RUN) > $(@D)/logs/synth.log 2>&1 || { tail -20 $(@D)/logs/synth.log; exit 1; }
+
+# Spares joined on a copy of the final database, then its GDS
+$(ECO_BUILD)/hash/eco: $($(ECO_LEVEL)_BUILD)/6_final.odb $(ECO_DIR)/$(ECO_LEVEL).eco $($(ECO_LEVEL)_LEVEL_FILES) \
+		$(FLOW_COMMON) flow/lib/metal_eco.tcl FORCE
+	$(call fingerprint,$@,$(filter-out FORCE,$^))
+$(ECO_B)/6_final.odb: $(ECO_BUILD)/hash/eco
+	@mkdir -p $(@D)/logs
+	for corner in slow fast; do \
+	  FLOW_ECO_CORNER=$$corner FLOW_ECO_BASE=$($(ECO_LEVEL)_BUILD)/6_final.odb FLOW_ECO_PATCH=$(ECO_DIR)/$(ECO_LEVEL).eco \
+	    FLOW_LEVEL=$(ECO_LEVEL) FLOW_BUILD=$(@D) $(PNR_RUN) -log $(@D)/logs/6_metal_eco_$$corner.log \
+	    flow/lib/metal_eco.tcl > /dev/null || { tail -20 $(@D)/logs/6_metal_eco_$$corner.log; exit 1; }; \
+	done
+$(ECO_BUILD)/hash/gds: $(ECO_B)/6_final.odb flow/lib/gds.py flow/lib/kit.tcl flow/$(ECO_LEVEL)/setup.tcl FORCE
+	$(call fingerprint,$@,$(filter-out FORCE,$^) $(ECO_B)/6_final.def)
+$(ECO_B)/6_final.gds: $(ECO_BUILD)/hash/gds
+	$(call gds_merge,$(ECO_LEVEL),$(ECO_B)/6_final.def,$@,$(ECO_B)/logs/gds.log)
+
+signoff-eco: eco
+	signoff run signoff/$(ECO_LEVEL)-$(ECO).toml -j $(SIGNOFF_JOBS) --out build/signoff/eco-$(ECO) $(SIGNOFF_ARGS)

@@ -527,7 +527,7 @@ $(ECO_B)/1_synth.v: $(ECO_BUILD)/hash/synth
 
 # Spares joined on a copy of the final database, then its GDS
 $(ECO_BUILD)/hash/eco: $($(ECO_LEVEL)_BUILD)/6_final.odb $(ECO_DIR)/$(ECO_LEVEL).eco $($(ECO_LEVEL)_LEVEL_FILES) \
-		$(FLOW_COMMON) flow/lib/metal_eco.tcl FORCE
+		$(FLOW_COMMON) flow/lib/spares.tcl flow/lib/metal_eco.tcl FORCE
 	$(call fingerprint,$@,$(filter-out FORCE,$^))
 $(ECO_B)/6_final.odb: $(ECO_BUILD)/hash/eco
 	@mkdir -p $(@D)/logs

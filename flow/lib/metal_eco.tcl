@@ -4,6 +4,7 @@
 set eco_corner $::env(FLOW_ECO_CORNER)
 set flow_corners [list $eco_corner]
 source flow/lib/setup.tcl
+source flow/lib/spares.tcl
 set eco_patch $::env(FLOW_ECO_PATCH)
 set eco_edit [expr {$eco_corner eq [lindex $design_corners 0]}]
 
@@ -211,6 +212,7 @@ if {[llength $moved]} {
 flow_save 6_final
 write_def $build/6_final.def
 write_verilog $build/6_final.v
+spare_report $build/reports/spares.rpt
 set channel [open $build/reports/6_metal_eco.nets w]
 puts $channel [join [lsort $rerouted] \n]
 close $channel

@@ -98,6 +98,7 @@ Python 3.11 with pytest. The ASAP7 kit and the flow scripts' platform files are 
 | `make signoff` | the whole sign-off of both levels and the project's own checks (about an hour on 15 cores) |
 | `make handoff` | the hand-off views of one build with a manifest, in `build/handoff` |
 | `make images` | the layout pictures in doc/images |
+| `make eco ECO=NAME`, `make signoff-eco ECO=NAME` | a metal-only change from eco/NAME on a copy of the final database, in `build/eco/NAME`, and its own sign-off; a rehearsal outside the release |
 | `python3 model/gen_vectors.py` | rewrites the vectors in tests/cases from the reference model |
 
 Build results go to `build/`, which is best made a link to a folder outside the checkout.

@@ -48,9 +48,15 @@ proc eco_iterm {path} {
     return $iterm
 }
 
+# A touched net is held no longer while the patch and the router work on it; the spares' tie nets are held.
 proc eco_touch {net} {
-    if {$net ne "NULL"} {
-        dict set ::eco_nets [$net getName] $net
+    if {$net eq "NULL"} {
+        return
+    }
+    dict set ::eco_nets [$net getName] $net
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend ::eco_held $net
     }
 }
 
@@ -71,6 +77,7 @@ proc eco_driver {net} {
 set eco_nets [dict create]
 set eco_spares {}
 set eco_insts {}
+set eco_held {}
 global_route -start_incremental
 
 set channel [open $eco_patch r]
@@ -110,8 +117,8 @@ foreach line [split [read $channel] \n] {
         } elseif {[eco_driver $net] ne ""} {
             error "metal_eco: $eco_patch:$number: $net_name is already driven by [eco_driver $net]"
         }
-        $output connect $net
         eco_touch $net
+        $output connect $net
     } elseif {[regexp {^disconnect (\S+)$} $line -> path]} {
         set iterm [eco_iterm $path]
         if {[$iterm getNet] eq "NULL"} {
@@ -132,8 +139,8 @@ foreach line [split [read $channel] \n] {
         if {[$iterm isOutputSignal] && [eco_driver $net] ne ""} {
             error "metal_eco: $eco_patch:$number: $net_name is already driven by [eco_driver $net]"
         }
-        $iterm connect $net
         eco_touch $net
+        $iterm connect $net
     } else {
         error "metal_eco: $eco_patch:$number: cannot read \"$line\""
     }
@@ -157,17 +164,23 @@ dict for {name net} $eco_nets {
 # ROUTE THE TOUCHED NETS
 # Their old wires go, so the router lays each one afresh from its pins.
 set rerouted {}
+set emptied {}
 dict for {name net} $eco_nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
     $net clearGuides
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+        lappend emptied $net
         odb::dbNet_destroy $net
         continue
     }
     lappend rerouted $name
 }
+# The touched nets stay on M2 to M4, so that the masks above them are kept. Given the whole stack, the router took
+# M5 and M6 for them and moved a neighbour's wire on M3 to M5 to make way.
+set eco_top_layer M4
+set_routing_layers -signal $design_min_layer-$eco_top_layer -clock $design_min_clock_layer-$design_max_layer
 global_route -end_incremental
 set drc_report $build/reports/6_metal_eco.drc.rpt
 detailed_route -output_drc $drc_report
@@ -179,6 +192,11 @@ if {[file exists $drc_report]} {
 }
 foreach inst $eco_spares {
     $inst setDoNotTouch 1
+}
+foreach net $eco_held {
+    if {$net ni $emptied} {
+        $net setDoNotTouch 1
+    }
 }
 
 # FILL AND SUPPLIES

@@ -27,6 +27,10 @@ figure = "cells_moved"
 max = 0
 
 [[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
 figure = "nets_rerouted"
 max = 6
 

@@ -177,8 +177,9 @@ dict for {name net} $eco_nets {
     }
     lappend rerouted $name
 }
-# The touched nets stay on M2 to M4, so that the masks above them are kept. Given the whole stack, the router took
-# M5 and M6 for them and moved a neighbour's wire on M3 to M5 to make way.
+# The touched nets are routed on M2 to M4 alone, so that the masks above them change only where an old wire is
+# taken away. Given the whole stack, the router took M5 and M6 for them and moved a neighbour's wire on M3 to M5
+# to make way.
 set eco_top_layer M4
 set_routing_layers -signal $design_min_layer-$eco_top_layer -clock $design_min_clock_layer-$design_max_layer
 global_route -end_incremental

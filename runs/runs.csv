@@ -52,3 +52,5 @@ spares,2026-12-20,f0e24c5,sdm_cluster,final,13.7,0.0,12.4,,0,3038.0,24262,"73 sp
 shift-tile,2026-12-20,f530e0e,sdm_tile,signoff (--only),35.3,0.0,12.2,,,,,"shift with scan_en free on the release layout: scan_en setup +5130 ps SS, hold +52.2 ps FF; slack, electrical, sdc, constrained, exceptions pass"
 shift-top-flow,2026-12-20,d4de9c2,sdm_cluster,signoff (--only),19.5,0.0,5.4,,,,22982,"variant not kept: the tester's 4 ns read by the layout flow too moved the placement (flow cell count)"
 shift-top,2026-12-20,f530e0e,sdm_cluster,signoff (--only),21.1,0.0,8.4,,,,,"shift with scan_en free on the release layout: scan_en setup +3240 ps SS, hold +82.5 ps FF; crossings pass with the reset entry for shift"
+eco-id-revision,2026-12-20,9898c8f,sdm_cluster,metal ECO,13.7,0.0,12.4,,0,,24270,"ID revision through spare group 50 on the spare build: 2 spares, 6 nets routed again on M1 to M4 (flow figures)"
+eco-id-revision-signoff,2026-12-20,9898c8f,sdm_cluster,signoff,9.1,0.0,11.6,,0,3038.0,24262,"ECO configuration: 30 checks pass, FAIL on record alone (no row yet); frozen: 0 cells changed, 6 nets routed again"

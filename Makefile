@@ -541,5 +541,14 @@ $(ECO_BUILD)/hash/gds: $(ECO_B)/6_final.odb flow/lib/gds.py flow/lib/kit.tcl flo
 $(ECO_B)/6_final.gds: $(ECO_BUILD)/hash/gds
 	$(call gds_merge,$(ECO_LEVEL),$(ECO_B)/6_final.def,$@,$(ECO_B)/logs/gds.log)
 
-signoff-eco: eco
-	signoff run signoff/$(ECO_LEVEL)-$(ECO).toml -j $(SIGNOFF_JOBS) --out build/signoff/eco-$(ECO) $(SIGNOFF_ARGS)
+# The change's sign-off configuration is the level's own with the change's design, files, frozen table and goals
+# from eco/NAME/signoff.toml in place of the level's design and files, so that the two never drift apart.
+ECO_SIGNOFF := $(ECO_BUILD)/$(ECO_LEVEL)-$(ECO).toml
+$(ECO_SIGNOFF): $(ECO_DIR)/signoff.toml signoff/$(ECO_LEVEL).toml
+	@mkdir -p $(@D)
+	grep -q '^\[\[macro\]\]' signoff/$(ECO_LEVEL).toml
+	{ cat $(ECO_DIR)/signoff.toml; echo; sed -n '/^\[\[macro\]\]/,$$p' signoff/$(ECO_LEVEL).toml; } > $@
+	signoff validate $@
+
+signoff-eco: eco $(ECO_SIGNOFF)
+	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) --out build/signoff/eco-$(ECO) $(SIGNOFF_ARGS)

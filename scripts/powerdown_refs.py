@@ -7,6 +7,7 @@ import sys
 CLAMP = re.compile(r"u_clamp_\w+?_\d+\.gen_bit\[\d+\]\.u_and$")
 TILE_UNITS = ["sdm_pkg", "sdm_slice", "sdm_metric_table", "sdm_pair", "sdm_tracker", "sdm_tile"]
 ISOLATION_NET = "clamp_enable"
+SPARE = re.compile(r"spare_g\d+_\w+")
 
 
 def statements(path):
@@ -185,8 +186,12 @@ def main():
     write(os.path.join(args.out_dir, "kit_aliases.v"), [header, aliases])
     write(os.path.join(args.out_dir, "libraries.txt"), kit_files + [os.path.join(args.out_dir, "kit_aliases.v")])
 
-    # Top registers: every sequential cell outside the tiles, by its output pins
-    flops = [(name, pin) for cell, name, _ in sequential_cells(found, kit) for pin in kit[rvt(cell)]["output"]]
+    # Top registers: every sequential cell outside the tiles, by its output pins. Spare flops hold no state of the
+    # design: their clock and data are tied and nothing reads them, so they stay unknown and are left out.
+    sequential = sequential_cells(found, kit)
+    spares = [name for _, name, _ in sequential if SPARE.fullmatch(name)]
+    flops = [(name, pin) for cell, name, _ in sequential if not SPARE.fullmatch(name)
+             for pin in kit[rvt(cell)]["output"]]
     if not flops:
         sys.exit("powerdown refs: the netlist has no sequential cells")
     lines = [header, f"localparam int TOP_FLOPS = {len(flops)};", "wire [TOP_FLOPS-1:0] top_state;",
@@ -267,8 +272,8 @@ def main():
     write(os.path.join(args.out_dir, "tile_state_count.svh"),
           [header, f"localparam int TILE_STATE = {len(tiles) * len(registers)};"])
 
-    print(f"powerdown refs: {len(flops)} top registers, {len(clamps)} clamps, {len(tiles)} tiles with "
-          f"{len(outputs)} outputs and {len(registers)} {kind} each, {len(used)} cell types")
+    print(f"powerdown refs: {len(flops)} top registers ({len(spares)} spare flops left out), {len(clamps)} clamps, "
+          f"{len(tiles)} tiles with {len(outputs)} outputs and {len(registers)} {kind} each, {len(used)} cell types")
 
 
 if __name__ == "__main__":

@@ -187,7 +187,8 @@ def main():
     write(os.path.join(args.out_dir, "libraries.txt"), kit_files + [os.path.join(args.out_dir, "kit_aliases.v")])
 
     # Top registers: every sequential cell outside the tiles, by its output pins. Spare flops hold no state of the
-    # design: their clock and data are tied and nothing reads them, so they stay unknown and are left out.
+    # design: their clock and data are tied and nothing reads them, so they keep whatever value they start with,
+    # or are held cleared, and are left out here and among the tile's flops.
     sequential = sequential_cells(found, kit)
     spares = [name for _, name, _ in sequential if SPARE.fullmatch(name)]
     flops = [(name, pin) for cell, name, _ in sequential if not SPARE.fullmatch(name)
@@ -235,7 +236,7 @@ def main():
         # not change, and any write into the cell models slows the simulator down by orders of magnitude. So the
         # net on every data pin is forced unknown and an edge on the tile clock port loads it; the forces hold
         # the state unknown under any later edge, and after their release it stays so until the tile writes it.
-        registers = sequential_cells(tile_found, kit)
+        registers = [register for register in sequential_cells(tile_found, kit) if not SPARE.fullmatch(register[1])]
         clock = "clk"
         if clock not in netlist_ports(args.tile_netlist, "input"):
             sys.exit(f"powerdown refs: the tile netlist has no input {clock}")

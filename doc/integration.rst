@@ -3,8 +3,8 @@ Integration notes
 
 The cluster is delivered as one hardened block, ``sdm_cluster``, 200 x 450 um, with the eight ``sdm_tile``
 partitions merged into its GDS. The chip has four copies. This note gives what chip integration needs beyond the
-ports and registers of ``interface.rst``. Its figures come from the release run of commit 7b63752
-(``runs/2026-12-20-release.rst``), a clean rebuild of both levels followed by the whole sign-off of each.
+ports and registers of ``interface.rst``. Its figures come from the release run of commit 65fa339
+(``runs/2026-12-20-release-1.1.rst``), a clean rebuild of both levels followed by the whole sign-off of each.
 
 Hand-off views
 --------------
@@ -122,11 +122,11 @@ each session reproduced the run's worst slack for its mode and corner.
      - 4000 / 0 (``apb_clk``), 4000 / 0 (``clk``)
      - 
 
-Source: ``constraints.sdc`` of the SS sessions in ``build/boundary/timing/MODE/CORNER``, sessions on the database and parasitics of the run ``build/signoff/sdm_cluster/report.json`` of 2026-12-20 16:15 (sha256 ``37a88c4efaee``), with ``constraints/sdm_cluster.sdc`` and the tile views that the run read.
+Source: ``constraints.sdc`` of the SS sessions in ``build/boundary/timing/MODE/CORNER``, sessions on the database and parasitics of the run ``build/signoff/sdm_cluster/report.json`` of 2026-12-21 00:08 (sha256 ``9c01318e396c``), with ``constraints/sdm_cluster.sdc`` and the tile views that the run read.
 
-The budgets count from the clock arrival at one register near the mean of each clock: ``apb_clk`` at ``u_status_capture_1.word[18]$_DFFE_PP_/CLK`` (func, lowpower, shift); ``clk`` at ``u_distribution.sample_q[1226]$_DFF_P_/CLK`` (func, lowpower, shift).
+The budgets count from the clock arrival at one register near the mean of each clock: ``apb_clk`` at ``u_status_capture_7.word[29]$_DFFE_PP_/CLK`` (func, lowpower, shift); ``clk`` at ``u_return.fec_llr[434]$_DFF_P_/CLK`` (func, lowpower, shift).
 
-Ports held by case analysis have no budget: ``scan_en`` at 0 in func, lowpower; ``scan_en`` at 1 in shift; ``scan_mode`` at 0 in func, lowpower; ``scan_mode`` at 1 in shift.
+Ports held by case analysis have no budget: ``scan_en`` at 0 in func, lowpower; ``scan_mode`` at 0 in func, lowpower; ``scan_mode`` at 1 in shift.
 
 .. list-table:: Worst slack at the ports, in ps, with the port of each
    :header-rows: 1
@@ -139,66 +139,66 @@ Ports held by case analysis have no budget: ``scan_en`` at 0 in func, lowpower; 
      - hold FF
    * - samples
      - func
-     - +21.1 (``eq_smp[1187]``)
-     - +54.1 (``eq_smp[476]``)
-     - +166.1 (``eq_smp[222]``)
-     - +17.1 (``eq_smp[638]``)
+     - +9.1 (``eq_smp[116]``)
+     - +47.5 (``eq_smp[768]``)
+     - +160.1 (``eq_smp[116]``)
+     - +17.8 (``eq_smp[650]``)
    * - decisions
      - func
-     - +84.5 (``eq_dec[260]``)
-     - +133.9 (``eq_dec[398]``)
-     - +199.8 (``eq_dec[358]``)
-     - +63.4 (``eq_dec[101]``)
+     - +81.4 (``eq_dec[220]``)
+     - +126.4 (``eq_dec[255]``)
+     - +202.8 (``eq_dec[202]``)
+     - +54.7 (``eq_dec[47]``)
    * - LLRs
      - func
-     - +299.8 (``fec_llr[1190]``)
-     - +95.7 (``fec_llr[597]``)
-     - +402.9 (``fec_llr[1190]``)
-     - +44.4 (``fec_llr[600]``)
+     - +324.4 (``fec_llr[98]``)
+     - +96.6 (``fec_llr[1200]``)
+     - +414.8 (``fec_llr[999]``)
+     - +44.7 (``fec_llr[1200]``)
    * - APB
      - func
-     - +594.8 (``apb_paddr[9]``)
-     - +252.4 (``apb_pwdata[2]``)
-     - +1285.1 (``apb_paddr[9]``)
-     - +116.2 (``apb_pwdata[2]``)
+     - +610.2 (``apb_paddr[10]``)
+     - +308.9 (``apb_prdata[7]``)
+     - +1307.6 (``apb_penable``)
+     - +147.0 (``apb_pwdata[0]``)
    * - APB
      - lowpower
-     - +594.8 (``apb_paddr[9]``)
-     - +252.4 (``apb_pwdata[2]``)
-     - +1285.1 (``apb_paddr[9]``)
-     - +116.2 (``apb_pwdata[2]``)
+     - +610.2 (``apb_paddr[10]``)
+     - +308.9 (``apb_prdata[7]``)
+     - +1307.6 (``apb_penable``)
+     - +147.0 (``apb_pwdata[0]``)
    * - power handshake
      - func
-     - +211.5 (``pm_pwr_good``)
-     - +207.4 (``pm_pdn_req``)
-     - +578.2 (``pm_pwr_good``)
-     - +94.4 (``pm_pdn_req``)
+     - +483.4 (``pm_pwr_good``)
+     - +317.0 (``pm_pdn_ack``)
+     - +708.5 (``pm_pwr_good``)
+     - +150.9 (``pm_pdn_req``)
    * - power handshake
      - lowpower
-     - +211.5 (``pm_pwr_good``)
-     - +207.4 (``pm_pdn_req``)
-     - +578.2 (``pm_pwr_good``)
-     - +94.4 (``pm_pdn_req``)
+     - +483.4 (``pm_pwr_good``)
+     - +317.0 (``pm_pdn_ack``)
+     - +708.5 (``pm_pwr_good``)
+     - +150.9 (``pm_pdn_req``)
    * - resets
      - func
-     - +190.5 (``apb_rst_n``)
+     - +499.2 (``apb_rst_n``)
      - not timed
-     - +571.6 (``apb_rst_n``)
+     - +712.1 (``apb_rst_n``)
      - not timed
    * - resets
      - lowpower
-     - +190.5 (``apb_rst_n``)
+     - +499.2 (``apb_rst_n``)
      - not timed
-     - +571.6 (``apb_rst_n``)
+     - +712.1 (``apb_rst_n``)
      - not timed
    * - scan
      - shift
-     - +5030.2 (``scan_out[2]``)
-     - +53.9 (``scan_in[28]``)
-     - +5509.8 (``scan_out[2]``)
-     - +19.7 (``scan_in[29]``)
+     - +3251.1 (``scan_en``)
+     - +47.4 (``scan_in[28]``)
+     - +4649.8 (``scan_en``)
+     - +13.4 (``scan_in[28]``)
 
-Source: ``slack.tsv`` in ``build/boundary/timing/MODE/CORNER``, sessions on the database and parasitics of the run ``build/signoff/sdm_cluster/report.json`` of 2026-12-20 16:15 (sha256 ``37a88c4efaee``), with ``constraints/sdm_cluster.sdc`` and the tile views that the run read. Each session's worst slack equals the run's own figure for its mode and corner.
+Source: ``slack.tsv`` in ``build/boundary/timing/MODE/CORNER``, sessions on the database and parasitics of the run ``build/signoff/sdm_cluster/report.json`` of 2026-12-21 00:08 (sha256 ``9c01318e396c``), with ``constraints/sdm_cluster.sdc`` and the tile views that the run read. Each session's worst slack equals the run's own figure for its mode and corner.
 
 .. list-table:: Clock insertion delay at the port registers, in ps: mean (least to most), and skew
    :header-rows: 1
@@ -215,67 +215,67 @@ Source: ``slack.tsv`` in ``build/boundary/timing/MODE/CORNER``, sessions on the 
      - func
      - ``clk``
      - 1401
-     - 496.9 (490.1 to 501.8)
-     - 11.6
-     - 270.5 (265.4 to 275.9)
-     - 10.6
+     - 511.5 (500.6 to 521.2)
+     - 20.6
+     - 273.5 (269.0 to 276.9)
+     - 7.9
    * - decisions
      - func
      - ``clk``
      - 400
-     - 497.1 (490.8 to 501.7)
-     - 11.0
-     - 270.7 (265.5 to 275.9)
-     - 10.4
+     - 511.5 (500.8 to 521.2)
+     - 20.3
+     - 273.6 (269.1 to 276.9)
+     - 7.7
    * - LLRs
      - func
      - ``clk``
      - 1601
-     - 475.6 (466.1 to 482.4)
-     - 16.3
-     - 263.4 (258.1 to 268.2)
-     - 10.1
+     - 495.4 (480.8 to 506.0)
+     - 25.2
+     - 269.3 (264.3 to 273.9)
+     - 9.7
    * - APB
      - func
      - ``apb_clk``
      - 311
-     - 264.5 (260.6 to 267.7)
-     - 7.0
-     - 150.0 (147.8 to 154.0)
-     - 6.1
+     - 275.8 (273.2 to 279.1)
+     - 5.9
+     - 151.4 (148.9 to 154.6)
+     - 5.7
    * - power handshake
      - func
      - ``apb_clk``
      - 2
-     - 265.1 (263.1 to 267.1)
-     - 4.0
-     - 151.1 (148.6 to 153.7)
-     - 5.1
+     - 277.0 (275.0 to 278.9)
+     - 3.9
+     - 152.0 (149.7 to 154.4)
+     - 4.7
    * - scan
      - shift
      - ``apb_clk``
-     - 2
-     - 265.3 (263.1 to 267.5)
-     - 4.4
-     - 151.9 (150.0 to 153.8)
-     - 3.8
+     - 358
+     - 276.1 (273.2 to 279.1)
+     - 5.9
+     - 151.7 (148.9 to 154.6)
+     - 5.7
    * - scan
      - shift
      - ``clk``
-     - 8
-     - 489.6 (473.8 to 499.1)
-     - 25.4
-     - 268.7 (263.3 to 274.0)
-     - 10.7
+     - 3461
+     - 504.1 (480.8 to 521.2)
+     - 40.4
+     - 271.5 (264.3 to 276.9)
+     - 12.6
 
-Source: ``registers.tsv`` in ``build/boundary/timing/MODE/CORNER``, sessions on the database and parasitics of the run ``build/signoff/sdm_cluster/report.json`` of 2026-12-20 16:15 (sha256 ``37a88c4efaee``), with ``constraints/sdm_cluster.sdc`` and the tile views that the run read. Each register counts midway between its early and late arrival; the tiles' own registers are not counted.
+Source: ``registers.tsv`` in ``build/boundary/timing/MODE/CORNER``, sessions on the database and parasitics of the run ``build/signoff/sdm_cluster/report.json`` of 2026-12-21 00:08 (sha256 ``9c01318e396c``), with ``constraints/sdm_cluster.sdc`` and the tile views that the run read. Each register counts midway between its early and late arrival; the tiles' own registers are not counted.
 
 Least input delay on the samples
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The samples' budget allows the equalizer to change ``eq_smp`` right at the clock edge (``-min 0``), so the clock
 stage pads every first sample register with delay cells. A chip team that can promise a least delay from the
-equalizer saves them. ``make sample-hold`` measures this on the top's final database
+equalizer saves them. ``make sample-hold`` measured this on the top's final database of release 1.0
 (``runs/2026-12-20-sample-hold.rst``). It removes, in a scratch session, the hold cells between each sample port and
 its register, keeps the port buffer, and times hold at one corner a session on the wires extracted from the
 routing, with the SDC's 8 ps hold uncertainty. It then sets the least delay on ``eq_smp`` and ``eq_smp_valid`` and
@@ -379,18 +379,18 @@ output, and after power-up the LLRs and decisions equal the reference model's ov
      - source
    * - workload (test=workload), mode func, whole cluster
      - TT
-     - 155.38
-     - top 13.42 mW and 8 tiles of 17.75 mW, from each level's run
+     - 154.35
+     - top 13.11 mW and 8 tiles of 17.66 mW, from each level's run
    * - low-power state, ``clk`` and ``apb_clk`` running
      - TT
      - 6.06
      - always-on logic with no input toggling and the tiles off, on the top's run
    * - low-power state, both clocks stopped
      - TT
-     - 0.0049
+     - 0.0045
      - leakage of the always-on logic, from the same session
 
-Source: the power checks of ``build/signoff/sdm_cluster/report.json`` of 2026-12-20 16:15 (sha256 ``37a88c4efaee``) and ``build/signoff/sdm_tile/report.json`` of 2026-12-20 15:11 (sha256 ``b946bc340748``), and ``build/boundary/power``.
+Source: the power checks of ``build/signoff/sdm_cluster/report.json`` of 2026-12-21 00:08 (sha256 ``9c01318e396c``) and ``build/signoff/sdm_tile/report.json`` of 2026-12-20 23:21 (sha256 ``f7dd0dc40d4e``), and ``build/boundary/power``.
 
 The low-power figures are estimates: the always-on logic with no input toggling, the tiles off, and the tiles'
 clock gates not counted; no simulation of the low-power state gave activity for them.
@@ -407,34 +407,34 @@ levels on the nets that they share.
    :header-rows: 1
 
    * - net
-     - tile at 17.75 mW (worst point)
-     - top at 155.38 mW with the tiles (worst point)
+     - tile at 17.66 mW (worst point)
+     - top at 154.35 mW with the tiles (worst point)
      - levels summed
      - summed at 1.25 times the workload
      - limit
    * - VDD_SW
-     - 0.266 (1.86 mV at a pair-cost flop, 132.5, 41.9 um in the tile)
-     - 0.668 (4.68 mV in ``u_tile_4``, 97.6, 211.7 um)
-     - 0.934
-     - 1.167
+     - 0.312 (2.19 mV at a clock buffer, 112.8, 42.4 um in the tile)
+     - 0.665 (4.65 mV in ``u_tile_4``, 97.6, 211.7 um)
+     - 0.977
+     - 1.222
      - 3
    * - VSS
-     - 0.315 (2.21 mV at a clock buffer, 4.0, 8.6 um in the tile)
-     - 1.018 (7.13 mV at an LLR register on the east edge, 198.1, 224.6 um)
-     - 1.333
-     - 1.667
+     - 0.380 (2.66 mV at a clock buffer, 46.4, 42.7 um in the tile)
+     - 0.943 (6.60 mV at a clock buffer in the west strip, 2.7, 219.8 um)
+     - 1.324
+     - 1.654
      - 3
    * - VDD_AON
      - 
-     - 1.877 (13.1 mV at a clock buffer in the west strip, 3.2, 415.0 um)
-     - 1.877
-     - 2.346
+     - 1.820 (12.7 mV at a clock buffer in the west strip, 3.2, 415.0 um)
+     - 1.820
+     - 2.276
      - 3
 
 The levels' own limits are 0.4% for the tile and 2.0% for the top at the workload's power. The tile's worst
 points lie in its own coordinates; the top's worst VDD_SW point is inside a tile because the top's run draws each
-tile's current at the tile's pin shapes. The worst VDD_AON and VSS points are in the west and east strips, beside
-the sample and LLR registers, between the bump columns.
+tile's current at the tile's pin shapes. The worst VDD_AON and VSS points are clock buffers in the west strip,
+beside the sample registers, between the bump columns. The tile's worst points are clock buffers at its north edge.
 
 Test
 ----

@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it: area and pins against the
 floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. A
-second round of cases came later from a reading of the plan and the requirements. Each finding below has the test or
-run that covers it. Bench runs are named by their plusargs (``+test=NAME``) in ``tb/sdm_cluster_tb.sv``.
+second round of cases came later from a reading of the plan and the requirements, and a third (R3) from a reading of
+release 1.0 and its sign-off reports. Each finding below has the test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``) in ``tb/sdm_cluster_tb.sv``.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,47 @@ run that covers it. Bench runs are named by their plusargs (``+test=NAME``) in `
      - medium
      - The write completes without wait states, one apply stays pending, and a busy bit is readable.
      - ``clk_stop``
+   * - R3-1
+     - The tile's mutants check caught 26 of 30. Its four survivors needed a level held for a whole window, a
+       sample 32 codes from its level, level 0 at 64 or above, and a tile reset ahead of a window that leaves a
+       level without symbols. The tile's first sign-off record called two of them unreachable, wrongly.
+     - medium
+     - The ``hold`` run (segments ``climb`` and ``hold``, bit-exact against the model) catches three. The fourth,
+       bit 10 of the window count inverted, can't show, since the update reads a count that has passed the
+       adder exactly 40 times; the proof is in the test plan of ``plan.rst``.
+     - ``hold``; the tile's mutants check, 29 of 30 and 20 of 20
+   * - R3-2
+     - ``shift`` held ``scan_en`` at 1, so no mode timed ``scan_en`` itself or the capture after a shift, and the
+       flow's 10 ns bound on ``scan_en`` was read by no sign-off run.
+     - medium
+     - ``shift`` holds only ``scan_mode`` at 1 and gives ``scan_en`` the scan inputs' 4 ns on both clocks (the tile
+       its 45%). The resets, which reach their registers past the bypassed synchronizers, are listed as static in
+       ``shift`` and the tester rule is stated in ``integration.rst``.
+     - sign-off ``shift`` at both levels; ``runs/2026-12-20-shift-scan-enable.rst``
+   * - R3-3
+     - The false paths to ``scan_out`` and from ``scan_in`` outside shift had no proof.
+     - low
+     - Both proofs stand in the exceptions table of ``plan.rst``. The one from ``scan_in`` is a timing run in which
+       every SE pin is at 0 and no path from ``scan_in`` reaches a register or output; it fails with ``scan_en``
+       free. The one to ``scan_out`` rests on the traced wiring and the tester rule, with no assertion.
+     - ``make scan-in-paths``; the floorplan check's chain trace
+   * - R3-4
+     - The top's clock stage added 4,188 hold cells, 2,805 of them ahead of the sample registers, since the
+       samples' least input delay is 0, and nobody knew what a least delay from the equalizer would save.
+     - low
+     - ``integration.rst`` states 87 ps (set by the slow corner; 49 ps meets FF alone), which saves the 2,805
+       cells, 244 um2 and 0.68 mW, and the clock stage then adds 43 hold cells in the whole top.
+     - ``make sample-hold``; ``runs/2026-12-20-sample-hold.rst``
+   * - R3-5
+     - The README gave "DRC pass" without the sign-off's notes: DRC ran on 36 of the tile's 95 windows and 180 of
+       the top's 900, markers of the rules that stock blocks break were not judged, 108 compare points of the RTL
+       comparison rest on random cycles, and equivalence held ``scan_en`` at 0 without the scan outputs.
+     - medium
+     - Further DRC seeds on the release layouts, with the windows that they checked, and every note of both
+       levels carried into the release record and the README with what covers it instead.
+     - ``make drc-windows``; ``runs/2026-12-20-release-1.1.rst``
+   * - R3-6
+     - The README gave ``make signoff`` as about an hour on 15 cores; a clean-checkout run took 107 minutes.
+     - low
+     - The README gives the time measured in the release 1.1 run.
+     - ``runs/2026-12-20-release-1.1.rst``

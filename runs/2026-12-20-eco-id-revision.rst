@@ -9,7 +9,7 @@ are. The change lives in ``eco/id_revision``:
   ``tb/sdm_cluster_tb.sv``. ``make eco`` applies it to a copy in ``build/eco/id_revision/src`` and synthesizes that
   copy, which gives the netlist that the layout must equal.
 - ``sdm_cluster.eco`` joins two spares to the read path of the top's routed database (``flow/lib/metal_eco.tcl``).
-- ``signoff/sdm_cluster-id_revision.toml`` signs the result off with the top's locked limits, a ``[frozen]`` table
+- its sign-off configuration signs the result off with the top's locked limits, a ``[frozen]`` table
   against the base database and goals of no added, removed, moved or resized cell and at most six nets routed again.
 
 The base was the spare-cell build of 879c6df: 73 spare groups of 13 cells in the top, and the tile with its own
@@ -114,7 +114,7 @@ The tile with spares was signed off first, since the top's ``levels`` check read
 
    SIGNOFF PASS sdm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-``make signoff-eco ECO=id_revision`` (``signoff run signoff/sdm_cluster-id_revision.toml -j 6 --out
+``make signoff-eco ECO=id_revision`` (``signoff run`` on its configuration, ``-j 6 --out
 build/signoff/eco-id_revision``) then passed every check but the record:
 
 .. code-block:: text
@@ -195,3 +195,41 @@ Not checked
 - The project's own equivalence script is written for the tile; on the top its reference step stops at the kit
   cells inside the clamp and clock-gate wrappers, so the proof rests on the sign-off's ``equiv`` and ``rtl``.
 - No round met DRT-1231, so the stage has no handling for it.
+
+Second rehearsal, on the release 1.1 base
+-----------------------------------------
+
+The same patch was then applied to the top's final database of the release 1.1 content (the build of commit
+379f6af, identical to the release run's) with ``make eco``, and signed off whole with ``make signoff-eco
+SIGNOFF_JOBS=4 SIGNOFF_ARGS=--record``. Every name in the patch, the two repair buffers included, was found
+unchanged in that database, and the stage again used two spares of group 50 and routed the same six nets again
+(``_06279_``, ``_06358_``, ``net1455``, ``spare_g50_lo``, ``eco_id_bit0``, ``eco_id_bit1_n``), with no router
+violation.
+
+The first attempt failed ``crossings`` in ``shift``:
+
+.. code-block:: text
+
+   FAIL  crossings    14 of 15 items passed, 270 s
+           fail unlisted/shift: 2460 crossings with no [[crossing]] entry: apb_rst_n (asynchronous) to ...
+
+The ECO's configuration was a copy of the top's, made before the shift mode left ``scan_en`` free, and it lacked
+the entry that lists the resets as static in ``shift``. The configuration is now built by ``make`` from the top's
+own file and the change's part, ``eco/id_revision/signoff.toml`` (commit 9fe40af), so the two cannot drift. The
+run was stopped and started again:
+
+.. code-block:: text
+
+   PASS  frozen       12 of 12 items passed, 197 s
+           base_layers: 0 changes; ports, pins, outline: 0 changes; layer/V5 to layer/M9: 0 changes
+   PASS  goals        9 of 9 items passed
+           cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0, nets_rerouted 6 (at most 6)
+   PASS  equiv, rtl, bench, gatesim, drc, lvs, slack, ir, levels
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sdm_cluster-id_revision: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The ECO is signed off on the release 1.1 base: setup +9.1 ps at SS and hold +11.6 ps at FF, as the base, 154.35 mW,
+drop 1.820% on VDD_AON. The ``regs`` run reads 0x5D40_0002 on the RTL and on the final netlist. Its figures are
+recorded in ``runs/signoff.csv`` under ``sdm_cluster-id_revision``; the rows that the first rehearsal wrote on the
+spare build were not kept. ``make eco`` took about a minute (resynthesis, the ECO stage, the GDS merge), and the
+whole sign-off 104 min at 4 jobs beside the release run, most of it in DRC.

@@ -54,3 +54,10 @@ shift-top-flow,2026-12-20,d4de9c2,sdm_cluster,signoff (--only),19.5,0.0,5.4,,,,2
 shift-top,2026-12-20,f530e0e,sdm_cluster,signoff (--only),21.1,0.0,8.4,,,,,"shift with scan_en free on the release layout: scan_en setup +3240 ps SS, hold +82.5 ps FF; crossings pass with the reset entry for shift"
 eco-id-revision,2026-12-20,9898c8f,sdm_cluster,metal ECO,13.7,0.0,12.4,,0,,24270,"ID revision through spare group 50 on the spare build: 2 spares, 6 nets routed again on M1 to M4 (flow figures)"
 eco-id-revision-signoff,2026-12-20,9898c8f,sdm_cluster,signoff,9.1,0.0,11.6,,0,3038.0,24262,"ECO configuration: 30 checks pass, FAIL on record alone (no row yet); frozen: 0 cells changed, 6 nets routed again"
+record-1.1-tile,2026-12-20,379f6af,sdm_tile,signoff --record,22.4,0.0,11.8,,0,4918.0,35802,"SIGNOFF PASS, spares and shift with scan_en free; figures recorded"
+record-1.1-top,2026-12-20,379f6af,sdm_cluster,signoff --record,9.1,0.0,11.6,,0,3038.0,24262,"SIGNOFF PASS, 29 checks; figures recorded"
+release-1.1-tile,2026-12-20,65fa339,sdm_tile,signoff --release,22.4,0.0,11.8,,0,4918.0,35802,"clean clone; SIGNOFF PASS, 28 checks with the record"
+release-1.1-top,2026-12-20,65fa339,sdm_cluster,signoff --release,9.1,0.0,11.6,,0,3038.0,24262,"clean clone; SIGNOFF PASS, 30 checks with levels and the record"
+release-1.1-flat,2026-12-20,65fa339,both,flat timing,9.2,0.0,11.5,,,,,"func and shift: setup +9.2 ps SS, hold +11.5 ps FF"
+drc-seeds-1.1-tile,2026-12-20,379f6af,sdm_tile,signoff --only drc --seed 2..7,,,,,0,,,"all pass; with the default seed every one of the 95 windows checked"
+drc-seeds-1.0-tile,2026-12-20,7b63752,sdm_tile,signoff --only drc --seed 2..6,,,,,0,,,"all pass; with the default seed 93 of 95 windows checked"

@@ -197,7 +197,8 @@ For each, what covers it instead:
      - The deck ran on 36 of the tile's 95 windows and 180 of the top's 900. 16,599 markers in 14 rules (tile)
        and 149,888 in 16 rules (top) lie in rules that stock blocks break too, and are not judged.
      - Further seeds on the release layouts (DRC windows, above) checked every one of the tile's 95 windows
-       and 257 of the top's 900 windows with the default seed and one more seed (643 not checked). Nothing judges the stock rules' markers.
+       and 257 of the top's 900 windows with the default seed and one more seed (643 not checked). Nothing
+       judges the stock rules' markers.
    * - rtl
      - Compared only with ``scan_en`` (and ``scan_mode``) at 0 and without the scan outputs. In the tile, 108 of
        10,269 compare points (the tracker's window counts) rest on 20,000 random cycles.

@@ -15,6 +15,16 @@ STAGES := synth floorplan place cts route final gds views
 sdm_tile_BUILD ?= build/sdm_tile
 sdm_cluster_BLACKBOX ?= sdm_tile
 sdm_cluster_MACROS ?= $(sdm_tile_BUILD)/views/sdm_tile.lef $(sdm_tile_BUILD)/6_final.gds
+
+# BASE OF THE TOP
+# Release 1.2 changes the top by a metal-only ECO on release 1.1's layout, so the top's own layout is built from the
+# sources of 1.1: rtl/ and tb/ with eco/NAME/source.patch taken back. The tile's sources are the same in both.
+ECO ?= supply_fault
+ECO_DIR := eco/$(ECO)
+BASE_BUILD := build/base
+BASE_DESIGN := $(BASE_BUILD)/sdm_cluster.json
+BASE_SOURCES := $(addprefix $(BASE_BUILD)/src/,$(shell tclsh flow/lib/design_files.tcl designs/sdm_cluster.json))
+sdm_cluster_RTL ?= $(BASE_SOURCES)
 define level_defaults
 $(1)_BUILD ?= build/$(1)
 $(1)_RTL ?= $$(if $$(wildcard designs/$(1).json),$$(shell tclsh flow/lib/design_files.tcl designs/$(1).json),\
@@ -116,6 +126,15 @@ $$($(1)_B)/views/$(1).lef: $$($(1)_B)/hash/views
 	done
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+$(BASE_BUILD)/hash/source: $(ECO_DIR)/source.patch $(wildcard rtl/* tb/*) designs/sdm_cluster.json FORCE
+	$(call fingerprint,$@,$(filter-out FORCE,$^))
+$(BASE_SOURCES) $(BASE_DESIGN) &: $(BASE_BUILD)/hash/source
+	rm -rf $(BASE_BUILD)/src
+	mkdir -p $(BASE_BUILD)/src
+	cp -r rtl tb $(BASE_BUILD)/src/
+	patch -R -p1 --fuzz=0 --no-backup-if-mismatch -d $(BASE_BUILD)/src < $(ECO_DIR)/source.patch
+	sed -E 's#"(rtl|tb)/#"$(BASE_BUILD)/src/\1/#' designs/sdm_cluster.json > $(BASE_DESIGN)
 
 # A level may add rules of its own, such as inputs that only its scripts read.
 include $(wildcard $(foreach level,$(LEVELS),flow/$(level)/rules.mk))
@@ -331,6 +350,7 @@ signoff: all
 	  $(MAKE) --no-print-directory $$step || { echo "FAILED: $$step"; status=1; }; \
 	done; \
 	exit $$status
+signoff-sdm_cluster: $(BASE_DESIGN)
 signoff-sdm_tile signoff-sdm_cluster: signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$* $(SIGNOFF_ARGS)
 own-checks:
@@ -491,32 +511,19 @@ drc-windows:
 	python3 scripts/drc_windows.py $(if $(DRC_MUST_COVER),--must-cover) $(DRC_WINDOW_RUNS)
 
 # METAL-ONLY ECO
-# A change rehearsed on a level's final database, outside the release. eco/NAME/source.patch changes a copy of the
-# RTL and bench, and synthesis of that copy gives the netlist that the layout must equal; eco/LEVEL.eco joins spares
-# to the logic of the level's routed database, which stays as it is. The sign-off configuration of the change is
-# signoff/LEVEL-NAME.toml.
-ECO ?= id_revision
-ECO_DIR := eco/$(ECO)
+# The release's change on the top's routed database, which stays as it is: eco/NAME/LEVEL.eco joins spares to its
+# logic, and synthesis of rtl/ gives the netlist that the changed layout must equal. eco/NAME/source.patch is the
+# same change in the RTL and bench, from which the base is built.
 ECO_LEVEL := $(basename $(notdir $(wildcard $(ECO_DIR)/*.eco)))
 ECO_BUILD := build/eco/$(ECO)
 ECO_B := $(ECO_BUILD)/$(ECO_LEVEL)
-ECO_DESIGN := $(ECO_BUILD)/$(ECO_LEVEL).json
+ECO_DESIGN := designs/$(ECO_LEVEL).json
 eco_sources = $$(tclsh flow/lib/design_files.tcl $(ECO_DESIGN))
 
-.PHONY: eco signoff-eco
+.PHONY: eco signoff-eco views-eco
 eco: $(ECO_B)/1_synth.v $(ECO_B)/6_final.gds
 
-# Patched copy of the RTL and bench, and a design description that names it
-$(ECO_BUILD)/hash/source: $(ECO_DIR)/source.patch $(wildcard rtl/* tb/*) designs/$(ECO_LEVEL).json FORCE
-	$(call fingerprint,$@,$(filter-out FORCE,$^))
-$(ECO_DESIGN): $(ECO_BUILD)/hash/source
-	rm -rf $(ECO_BUILD)/src
-	mkdir -p $(ECO_BUILD)/src
-	cp -r rtl tb $(ECO_BUILD)/src/
-	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_BUILD)/src < $(ECO_DIR)/source.patch
-	sed -E 's#"(rtl|tb)/#"$(ECO_BUILD)/src/\1/#' designs/$(ECO_LEVEL).json > $@
-
-# Synthesis of the changed RTL
+# Synthesis of the release's RTL
 $(ECO_BUILD)/hash/synth: $(ECO_DESIGN) $($(ECO_LEVEL)_LEVEL_FILES) tools/synth.tcl flow/lib/kit.tcl FORCE
 	$(call fingerprint,$@,$(filter-out FORCE,$^) $(eco_sources),$($(ECO_LEVEL)_BLACKBOX) $($(ECO_LEVEL)_PARAMETERS))
 $(ECO_B)/1_synth.v: $(ECO_BUILD)/hash/synth

@@ -226,12 +226,12 @@ register is ignored without error.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5D40_0001
+     - 0x5D40_0002 (release 1.1 and earlier: 0x5D40_0001)
    * - 0x004
      - ``PWR_STATUS``
-     - RO
+     - RO, bit 9 W1C
      - bits 2:0 the sequencer state (table below); bit 4 the supply fault flop as seen by the sequencer (0 from a fall of ``pm_pwr_good`` until it is set again in OFF); bit 5 tiles
-       running (datapath accepts groups); bit 8 ``pm_pdn_ack``
+       running (datapath accepts groups); bit 8 ``pm_pdn_ack``; bit 9 ``supply_fault``, sticky (below)
    * - 0x010
      - ``LANE0_CFG``
      - RW
@@ -262,3 +262,12 @@ register is ignored without error.
      - bits 3:0 the tile's table version as last captured; bit 31 the tile is running
 
 Sequencer states in ``PWR_STATUS[2:0]``: 0 OFF, 1 WAKE, 2 OPEN, 3 ON, 4 DRAIN, 5 ISOLATE, 6 SHUT.
+
+``PWR_STATUS[9]`` (``supply_fault``) records that the tiles lost their supply. It is set on every entry of the
+sequencer into SHUT, in the same ``apb_clk`` edge at which ``PWR_STATUS[2:0]`` becomes 6, and then holds through OFF,
+the next power-up and any number of power-downs. A write to 0x004 with bit 9 at 1 clears it; a write with bit 9 at 0
+changes nothing, and the other bits of ``PWR_STATUS`` stay read-only. If an entry into SHUT and a clearing write fall
+in the same cycle, the flag is set. ``apb_rst_n`` clears it (asynchronously, released with the register file), and
+``rst_n`` alone does not. The flag is an always-on flop in the top on VDD_AON, so it keeps its value while VDD_SW is
+off. A fall of ``pm_pwr_good`` in OFF, where the sequencer does not move, does not set it. Firmware tells release
+1.2 from earlier ones by ``ID``: in 1.1 and 1.0 bit 9 reads 0 and a write to 0x004 is ignored.

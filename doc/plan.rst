@@ -287,6 +287,12 @@ but OFF goes to SHUT, and so through a full power-up sequence, with tile reset, 
 The clamps stay closed even if the sequencer, seeing the fault a few cycles late, passes through OPEN first.
 The flop is set again only in OFF with the synchronized ``pm_pwr_good`` at 1.
 
+Release 1.2 adds a sticky record of the fault for firmware, ``PWR_STATUS[9]`` (``supply_fault``). Each entry into
+SHUT sets it, and only a write of 1 to that bit or ``apb_rst_n`` clears it, the set winning in a cycle that has both.
+It sits in the register file on the APB clock, in the always-on top, with the asynchronous clear of the register
+file's reset, so it holds through the tile power-down and the power-up after it. In release 1.2 it is made from a
+spare flop by a metal-only change of release 1.1's layout (``doc/integration.rst``), so it is not on a scan chain.
+
 Test
 ----
 
@@ -294,8 +300,8 @@ Full scan with muxed scan flops. Tile chains stay inside each tile, four per til
 their clamps. The top has four chains on ``clk`` and one on ``apb_clk``. With ``scan_mode`` = 1 isolation is off,
 since both rails are up, and the reset synchronizers pass their reset inputs straight through. The tester changes
 ``rst_n`` and ``apb_rst_n`` only with both test clocks stopped, so the crossings check takes them as static in
-``shift``. The reset synchronizers and the supply fault flop are the only flops with an asynchronous reset, and stay
-out of the chains.
+``shift``. The reset synchronizers, the supply fault flop and the ``supply_fault`` flag are the only flops with an
+asynchronous reset, and stay out of the chains.
 Clock gates take ``scan_en`` on their test enable.
 
 Constraints

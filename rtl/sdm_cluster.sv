@@ -39,6 +39,7 @@ module sdm_cluster (
   logic       quiet_request;
   logic [2:0] power_state;
   logic       supply_seen;
+  logic       shut_entry;
   logic       running_seen;
   logic       status_enable;
   logic [7:0] tile_clock_enable;
@@ -131,6 +132,7 @@ module sdm_cluster (
     .pm_pdn_ack(pm_pdn_ack),
     .state(power_state),
     .supply_seen(supply_seen),
+    .shut_entry(shut_entry),
     .running_seen(running_seen),
     .status_enable(status_enable)
   );
@@ -166,6 +168,7 @@ module sdm_cluster (
     .apb_pslverr(apb_pslverr),
     .power_state(power_state),
     .supply_seen(supply_seen),
+    .shut_entry(shut_entry),
     .running_seen(running_seen),
     .pdn_ack(pm_pdn_ack),
     .status_word(status_word),

@@ -15,6 +15,7 @@ module sdm_power_seq (
   output logic       pm_pdn_ack,
   output logic [2:0] state,
   output logic       supply_seen,
+  output logic       shut_entry,       // the sequencer enters SHUT at the next edge
   output logic       running_seen,
   output logic       status_enable     // tiles visible: not isolated and running
 );
@@ -163,6 +164,7 @@ module sdm_power_seq (
   // OUTPUTS
   assign clamp_enable = scan_mode || (isolation_open_q && supply_good);
   assign state = state_q;
+  assign shut_entry = rst_n && state_next == SHUT && state_q != SHUT;
   assign status_enable = isolation_open_q && supply_seen && running_seen;
 
 endmodule

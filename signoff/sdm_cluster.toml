@@ -1,5 +1,5 @@
 include = ["signoff/sdm_cluster.limits.toml", "flow/sdm_cluster/power_sources.toml"]
-design = "designs/sdm_cluster.json"
+design = "build/base/sdm_cluster.json"
 
 [files]
 synth = "build/sdm_cluster/1_synth.v"

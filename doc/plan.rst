@@ -545,7 +545,8 @@ simulation together. The tile's design file runs the same twelve with ``dut.u_ti
    * - ``power``
      - power-down in mid-traffic, a request raised during power-up and one withdrawn during power-down
    * - ``fault``
-     - ``pm_pwr_good`` falling while on, as a 6 ns glitch, in WAKE, and with ``scan_mode`` = 1 and ``clk`` stopped
+     - ``pm_pwr_good`` falling while on, as a 6 ns glitch, in WAKE, and with ``scan_mode`` = 1 and ``clk`` stopped,
+       then the ``supply_fault`` flag (below)
    * - ``clk_stop``
      - applies and power-up with ``clk`` stopped, and a power-down with ``clk`` run one edge at a time
    * - ``regs``
@@ -554,6 +555,22 @@ simulation together. The tile's design file runs the same twelve with ``dut.u_ti
 The segment runs read ``TILE_VER`` once in the first ``apb_clk`` cycle after each changeover, which must still show
 the old version. Each run names the tiles that it watches, so that every tile's capture is read and the tiles of
 lane 1 in two runs.
+
+The ``supply_fault`` flag is checked in the second part of ``fault``, which also runs alone as ``+test=supply_fault``.
+It stays out of the run lists, because the sign-off bench takes at most twelve runs and the base of the top runs the
+same lists with release 1.1's testbench. The part covers:
+
+- a fall of ``pm_pwr_good`` in OFF, which leaves the flag at 0, and a clearing write while it is 0;
+- falls in ON, with a read of ``PWR_STATUS`` whose access phase ends at the third and at the fourth rising edge of
+  ``apb_clk`` after the fall, which must show ON with the flag at 0 and SHUT with the flag at 1;
+- writes with bit 9 at 0, which change nothing, and writes of 1, which clear it;
+- a clearing write whose access phase ends one edge after, one edge before and at the entry into SHUT, which must
+  leave the flag at 0, 1 and 1;
+- the flag kept through a requested power-down and power-up, through ``rst_n`` alone in mid-traffic, and cleared by
+  ``apb_rst_n`` alone in mid-traffic, read in the first transfer that takes effect after it;
+- a fall in DRAIN, held there with ``clk`` stopped, where every read that shows SHUT must show the flag.
+
+The earlier parts of ``fault`` clear the flag after each fall, so each fall must set it again.
 
 With ``scan_mode`` = 1 the clamps stay open through a supply fault, so only the clk side can drop the groups in
 flight. ``fault`` stops ``clk`` with the LLRs of five groups inside, drops ``pm_pwr_good`` and runs ``clk`` again,

@@ -282,7 +282,15 @@ check-sim-mutants: scan-flush-sdm_tile known-outputs-synth
 	  $(CLUSTER_BUILD)/checks/known_cut.v $(TILE_FILES) tb/sdm_apb_bfm.sv tests/xcheck/sdm_cluster_known_tb.sv,\
 	  $(SIM_NETLIST))
 	grep -E '^known-outputs: 0 passed, 1 failed$$' $(CLUSTER_BUILD)/checks/known_synth_cut.log
-	@echo 'simulation-mutants: 3 passed, 0 failed'
+	python3 tests/checks/damage.py rtl/sdm_apb_regs.sv $(CLUSTER_BUILD)/checks/sdm_apb_regs.sv \
+	  'else if \(shut_entry\)' 'else if (shut_entry && !fault_clear)'
+	$(call sim_run,sdm_cluster_tb,$(CLUSTER_BUILD)/checks/fault_clear_wins.log,$(KIT_MODELS) \
+	  $(filter-out rtl/sdm_apb_regs.sv,$(CLUSTER_FILES)) $(CLUSTER_BUILD)/checks/sdm_apb_regs.sv \
+	  tb/sdm_apb_bfm.sv tb/sdm_port_checker.sv tb/sdm_cluster_tb.sv,+test=supply_fault)
+	grep -m1 '^ERROR.* with a clearing write ending at its edge 3: PWR_STATUS read' \
+	  $(CLUSTER_BUILD)/checks/fault_clear_wins.log
+	grep -E '^BENCH FAIL$$' $(CLUSTER_BUILD)/checks/fault_clear_wins.log
+	@echo 'simulation-mutants: 4 passed, 0 failed'
 
 # The tracker's changeover assertion on a copy of the RTL whose changeover comes one cycle early. The workload run
 # must fail, and first on that assertion, ahead of the port comparison that the moved table also upsets.

@@ -475,6 +475,25 @@ boundary-figures:
 	python3 scripts/boundary.py --top-run $(BOUNDARY_TOP_RUN) --block-run $(BOUNDARY_BLOCK_RUN) --out $(BOUNDARY_DIR) \
 	  --session "openroad -no_init -no_splash -threads 1 -exit" --jobs 4
 
+# PATH COMPARISON
+# One path of the top in two of its sign-off runs, stage by stage, each read in the sign-off's own timer with the
+# constraints as that run held them. COMPARE_BASE, the earlier run, must be given. The path is the later run's worst
+# unless COMPARE_FROM names its input port (and COMPARE_TO its end pin).
+COMPARE_RUN ?= $(SIGNOFF_OUT)/sdm_cluster
+COMPARE_BASE ?=
+COMPARE_FROM ?=
+COMPARE_TO ?=
+COMPARE_MODE ?= func
+COMPARE_CORNER ?= SS
+COMPARE_DELAY ?= max
+COMPARE_OUT ?= build/path_compare
+.PHONY: path-compare
+path-compare:
+	@test -n "$(COMPARE_BASE)" || { echo "path-compare: give the earlier run as COMPARE_BASE=FOLDER"; exit 1; }
+	python3 scripts/path_compare.py --base $(COMPARE_BASE) --run $(COMPARE_RUN) --from '$(COMPARE_FROM)' \
+	  --to '$(COMPARE_TO)' --mode $(COMPARE_MODE) --corner $(COMPARE_CORNER) --delay $(COMPARE_DELAY) \
+	  --out $(COMPARE_OUT) --session "openroad -no_init -no_splash -threads 2 -exit"
+
 # SAMPLE HOLD
 # The hold cells between the sample ports and their first registers (count, area and power), the least input delay
 # on the samples that meets hold without them at each corner, and what the clock stage adds at that delay on a copy

@@ -21,6 +21,9 @@ sdm_cluster_MACROS ?= $(sdm_tile_BUILD)/views/sdm_tile.lef $(sdm_tile_BUILD)/6_f
 # sources of 1.1: rtl/ and tb/ with eco/NAME/source.patch taken back. The tile's sources are the same in both.
 ECO ?= supply_fault
 ECO_DIR := eco/$(ECO)
+ECO_LEVEL := $(basename $(notdir $(wildcard $(ECO_DIR)/*.eco)))
+ECO_BUILD := build/eco/$(ECO)
+ECO_B := $(ECO_BUILD)/$(ECO_LEVEL)
 BASE_BUILD := build/base
 BASE_DESIGN := $(BASE_BUILD)/sdm_cluster.json
 BASE_SOURCES := $(addprefix $(BASE_BUILD)/src/,$(shell tclsh flow/lib/design_files.tcl designs/sdm_cluster.json))
@@ -37,7 +40,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_defaults,$(level))))
 
 .PHONY: all FORCE
-all: $(foreach level,$(LEVELS),views-$(level) gds-$(level))
+all: $(foreach level,$(LEVELS),views-$(level) gds-$(level)) eco views-eco
 FORCE:
 
 # FINGERPRINTS
@@ -180,6 +183,9 @@ rvt_copy = sed -E 's/_ASAP7_75t_S?L\b/_ASAP7_75t_R/g' $(1) > $(2)
 CHECK_TIMEOUT := timeout 900
 TILE_BUILD := $(sdm_tile_BUILD)
 CLUSTER_BUILD := $(or $(sdm_cluster_BUILD),build/sdm_cluster)
+# The released top: the base layout with the ECO, and its whole sign-off run
+RELEASE_CLUSTER_BUILD := $(ECO_B)
+TOP_RUN = $(SIGNOFF_OUT)/eco-$(ECO)
 TILE_FILES = $(shell tclsh flow/lib/design_files.tcl designs/sdm_tile.json)
 CLUSTER_FILES = $(shell tclsh flow/lib/design_files.tcl designs/sdm_cluster.json)
 SCAN_STAGE_sdm_tile ?= 6_final
@@ -233,10 +239,11 @@ scan-flush-sdm_tile: check-floorplan-sdm_tile $(TILE_BUILD)/$(SCAN_STAGE_sdm_til
 	grep -E '^scan-flush: [0-9]+ passed, 0 failed$$' $(TILE_BUILD)/checks/scan_flush.log
 
 # The top's chains and, through the tiles' own netlists and the clamps, the 32 tile chains.
+SCAN_NETLIST_sdm_cluster ?= $(RELEASE_CLUSTER_BUILD)/6_final.v
 scan-flush-sdm_cluster: check-floorplan-sdm_tile check-floorplan-sdm_cluster $(TILE_BUILD)/6_final.odb \
-		$(CLUSTER_BUILD)/$(SCAN_STAGE_sdm_cluster).odb
+		$(SCAN_NETLIST_sdm_cluster)
 	mkdir -p $(CLUSTER_BUILD)/checks
-	$(call rvt_copy,$(CLUSTER_BUILD)/$(SCAN_STAGE_sdm_cluster).v,$(CLUSTER_BUILD)/checks/scan_netlist.v)
+	$(call rvt_copy,$(SCAN_NETLIST_sdm_cluster),$(CLUSTER_BUILD)/checks/scan_netlist.v)
 	$(call rvt_copy,$(TILE_BUILD)/6_final.v,$(CLUSTER_BUILD)/checks/scan_tile_netlist.v)
 	python3 scripts/scan_lengths.py $(CLUSTER_BUILD)/reports/floorplan_check.json \
 	  --tile $(TILE_BUILD)/reports/floorplan_check.json > $(CLUSTER_BUILD)/checks/scan_lengths.args
@@ -253,7 +260,7 @@ known-outputs-rtl:
 	$(call sim_run,sdm_cluster_known_tb,$(CLUSTER_BUILD)/checks/known_rtl.log,$(KIT_MODELS) $(CLUSTER_FILES) \
 	  tb/sdm_apb_bfm.sv tests/xcheck/sdm_cluster_known_tb.sv,)
 	grep -E '^known-outputs: 1 passed, 0 failed$$' $(CLUSTER_BUILD)/checks/known_rtl.log
-known-outputs-synth: $(CLUSTER_BUILD)/1_synth.v
+known-outputs-synth: $(RELEASE_CLUSTER_BUILD)/1_synth.v
 	mkdir -p $(CLUSTER_BUILD)/checks
 	$(call rvt_copy,$<,$(CLUSTER_BUILD)/checks/known_netlist.v)
 	$(call sim_run,sdm_cluster_known_tb,$(CLUSTER_BUILD)/checks/known_synth.log,$(KIT_MODELS) \
@@ -326,7 +333,7 @@ check-changeover-netlist: $(TILE_BUILD)/6_final.odb
 
 # POWER-DOWN SIMULATION
 # The quick run: the top's netlist with RTL tiles, the final one once it exists.
-POWERDOWN_NETLIST ?= $(firstword $(wildcard $(sdm_cluster_BUILD)/6_final.v) $(sdm_cluster_BUILD)/3_place.v)
+POWERDOWN_NETLIST ?= $(RELEASE_CLUSTER_BUILD)/6_final.v
 POWERDOWN_OUT ?= build/powerdown
 .PHONY: powerdown-sim powerdown-sim-netlist
 powerdown-sim:
@@ -334,7 +341,7 @@ powerdown-sim:
 	  scripts/powerdown_sim.sh $(POWERDOWN_NETLIST) $(POWERDOWN_OUT)
 
 # The whole cluster as laid out: the top's final netlist with the tile's, which it instantiates eight times.
-POWERDOWN_TOP_NETLIST ?= $(CLUSTER_BUILD)/6_final.v
+POWERDOWN_TOP_NETLIST ?= $(RELEASE_CLUSTER_BUILD)/6_final.v
 POWERDOWN_TILE_NETLIST ?= $(TILE_BUILD)/6_final.v
 POWERDOWN_NETLIST_OUT ?= build/powerdown_netlist
 powerdown-sim-netlist:
@@ -351,10 +358,13 @@ OWN_CHECKS := check-layout-sdm_tile check-layout-sdm_cluster scan-flush-sdm_tile
 	check-spares-sdm_tile check-spares-sdm_cluster check-spares-mutants-sdm_tile check-spares-mutants-sdm_cluster \
 	known-outputs check-sim-mutants check-changeover-fault check-changeover-netlist powerdown-sim \
 	powerdown-sim-netlist check-upf exceptions scan-in-paths ir-summary flat-timing measure-targets boundary-figures
-.PHONY: signoff signoff-sdm_tile signoff-sdm_cluster own-checks
+.PHONY: signoff signoff-sdm_tile signoff-sdm_cluster signoff-tops own-checks
+# The base top and the released top read the tile's run and not each other's, so they run side by side.
+signoff-tops:
+	$(MAKE) --no-print-directory -k -j2 signoff-sdm_cluster signoff-eco
 signoff: all
 	@status=0; \
-	for step in signoff-sdm_tile signoff-sdm_cluster own-checks; do \
+	for step in signoff-sdm_tile signoff-tops own-checks; do \
 	  $(MAKE) --no-print-directory $$step || { echo "FAILED: $$step"; status=1; }; \
 	done; \
 	exit $$status
@@ -374,14 +384,15 @@ own-checks:
 UPF := upf/sdm_cluster.upf
 UPF_LEFS = $$(FLOW_LEVEL=sdm_cluster tclsh flow/lib/kit_files.tcl | sed -n "s/^lefs='\(.*\)'$$/\1/p")
 .PHONY: check-upf
-check-upf: $(CLUSTER_BUILD)/6_final.odb
-	mkdir -p $(CLUSTER_BUILD)/checks
-	$(CHECK_TIMEOUT) python3 scripts/check_upf.py $(UPF) --netlist $(CLUSTER_BUILD)/6_final.v --lef $(UPF_LEFS) \
-	  --layout-subset $(CLUSTER_BUILD)/checks/layout.upf
-	$(CHECK_TIMEOUT) python3 tests/checks/upf_damage.py $(UPF) --netlist $(CLUSTER_BUILD)/6_final.v --lef $(UPF_LEFS)
-	$(call upf_read,sdm_cluster,$(CLUSTER_BUILD)/6_final.v,$(CLUSTER_BUILD)/checks/layout.upf,\
-	  $(CLUSTER_BUILD)/checks/upf_read.log)
-	grep -E '^upf-read: [0-9]+ passed, 0 failed$$' $(CLUSTER_BUILD)/checks/upf_read.log
+check-upf: $(RELEASE_CLUSTER_BUILD)/6_final.odb
+	mkdir -p $(RELEASE_CLUSTER_BUILD)/checks
+	$(CHECK_TIMEOUT) python3 scripts/check_upf.py $(UPF) --netlist $(RELEASE_CLUSTER_BUILD)/6_final.v --lef $(UPF_LEFS) \
+	  --layout-subset $(RELEASE_CLUSTER_BUILD)/checks/layout.upf
+	$(CHECK_TIMEOUT) python3 tests/checks/upf_damage.py $(UPF) --netlist $(RELEASE_CLUSTER_BUILD)/6_final.v \
+	  --lef $(UPF_LEFS)
+	$(call upf_read,sdm_cluster,$(RELEASE_CLUSTER_BUILD)/6_final.v,$(RELEASE_CLUSTER_BUILD)/checks/layout.upf,\
+	  $(RELEASE_CLUSTER_BUILD)/checks/upf_read.log)
+	grep -E '^upf-read: [0-9]+ passed, 0 failed$$' $(RELEASE_CLUSTER_BUILD)/checks/upf_read.log
 
 # TIMING EXCEPTIONS
 # The endpoints that each exception of each level's SDC covers, counted on the final database in every sign-off
@@ -392,7 +403,7 @@ EXCEPTIONS_OUT ?= build/exceptions
 exceptions:
 	mkdir -p $(EXCEPTIONS_OUT)
 	for level in sdm_tile sdm_cluster; do \
-	  build=$$(if [ $$level = sdm_tile ]; then echo $(TILE_BUILD); else echo $(CLUSTER_BUILD); fi); \
+	  build=$$(if [ $$level = sdm_tile ]; then echo $(TILE_BUILD); else echo $(RELEASE_CLUSTER_BUILD); fi); \
 	  for mode in $$(python3 scripts/exceptions_table.py --modes signoff/$$level.toml) layout; do \
 	    rm -f $(EXCEPTIONS_OUT)/$$level-$$mode.tsv; \
 	    EXCEPTIONS_MODE=$$mode EXCEPTIONS_OUT=$(EXCEPTIONS_OUT)/$$level-$$mode.tsv FLOW_LEVEL=$$level \
@@ -414,11 +425,11 @@ scan_in_run = SCAN_IN_MODE=$(2) SCAN_IN_ENABLE=$(4) SCAN_IN_OUT=$(SCAN_IN_OUT)/$
 	FLOW_BUILD=$(3) SDM_TILE_VIEWS=$(TILE_BUILD)/views \
 	$(PNR_RUN) -log $(SCAN_IN_OUT)/$(1)-$(2)-$(4).log scripts/scan_in_paths.tcl > /dev/null
 .PHONY: scan-in-paths
-scan-in-paths: $(TILE_BUILD)/6_final.odb $(CLUSTER_BUILD)/6_final.odb
+scan-in-paths: $(TILE_BUILD)/6_final.odb $(RELEASE_CLUSTER_BUILD)/6_final.odb
 	rm -rf $(SCAN_IN_OUT)
 	mkdir -p $(SCAN_IN_OUT)
 	for level in sdm_tile sdm_cluster; do \
-	  build=$$(if [ $$level = sdm_tile ]; then echo $(TILE_BUILD); else echo $(CLUSTER_BUILD); fi); \
+	  build=$$(if [ $$level = sdm_tile ]; then echo $(TILE_BUILD); else echo $(RELEASE_CLUSTER_BUILD); fi); \
 	  for mode in $$(python3 scripts/exceptions_table.py --modes signoff/$$level.toml); do \
 	    [ $$mode = shift ] && continue; \
 	    $(call scan_in_run,$$level,$$mode,$$build,0) \
@@ -436,7 +447,7 @@ scan-in-paths: $(TILE_BUILD)/6_final.odb $(CLUSTER_BUILD)/6_final.odb
 SIGNOFF_OUT ?= build/signoff
 .PHONY: ir-summary flat-timing measure-targets
 ir-summary:
-	python3 scripts/ir_summary.py --tile $(SIGNOFF_OUT)/sdm_tile --top $(SIGNOFF_OUT)/sdm_cluster
+	python3 scripts/ir_summary.py --tile $(SIGNOFF_OUT)/sdm_tile --top $(TOP_RUN)
 flat-timing:
 	mkdir -p build/flat_timing
 	status=0; \
@@ -444,7 +455,7 @@ flat-timing:
 	  for corner in SS FF; do \
 	    report=build/flat_timing/$$mode-$$corner.txt; \
 	    rm -f $$report; \
-	    FLAT_TOP_RUN=$(SIGNOFF_OUT)/sdm_cluster FLAT_BLOCK_RUN=$(SIGNOFF_OUT)/sdm_tile \
+	    FLAT_TOP_RUN=$(TOP_RUN) FLAT_BLOCK_RUN=$(SIGNOFF_OUT)/sdm_tile \
 	      FLAT_SDC=constraints/sdm_cluster.sdc FLAT_MODE=$$mode \
 	      $(call flat_timing_run,$$corner,$$report) || status=1; \
 	    if [ -s $$report ]; then cat $$report; else tail -5 $$report.log; fi; \
@@ -452,7 +463,7 @@ flat-timing:
 	done; \
 	exit $$status
 measure-targets:
-	python3 scripts/measure_targets.py --tile-run $(SIGNOFF_OUT)/sdm_tile --top-run $(SIGNOFF_OUT)/sdm_cluster
+	python3 scripts/measure_targets.py --tile-run $(SIGNOFF_OUT)/sdm_tile --top-run $(TOP_RUN)
 
 # HAND-OFF
 # The views of one build of both levels, checked against the commit and the cluster's read back through its LEF
@@ -460,14 +471,15 @@ measure-targets:
 HANDOFF_DIR ?= build/handoff
 .PHONY: handoff
 handoff: all
-	python3 scripts/handoff.py --tile $(sdm_tile_BUILD) --cluster $(CLUSTER_BUILD) --out $(HANDOFF_DIR) \
+	python3 scripts/handoff.py --tile $(sdm_tile_BUILD) --cluster $(CLUSTER_BUILD) --eco $(RELEASE_CLUSTER_BUILD) \
+	  --out $(HANDOFF_DIR) \
 	  --session "$(PNR_TOOL) -no_init -no_splash -threads 4 -exit"
 
 # BOUNDARY FIGURES
 # Budgets, port slack, insertion delay at the port registers and power for chip integration, from the sign-off
 # runs of both levels, as a table fragment for doc/integration.rst. The sessions run in the sign-off's own timer,
 # so that every slack equals the run's.
-BOUNDARY_TOP_RUN ?= $(SIGNOFF_OUT)/sdm_cluster
+BOUNDARY_TOP_RUN ?= $(TOP_RUN)
 BOUNDARY_BLOCK_RUN ?= $(SIGNOFF_OUT)/sdm_tile
 BOUNDARY_DIR ?= build/boundary
 .PHONY: boundary-figures
@@ -499,7 +511,8 @@ path-compare:
 # on the samples that meets hold without them at each corner, and what the clock stage adds at that delay on a copy
 # of the placed database, with the flow's own clock stage at 0 beside it. The power takes the activity of the
 # tile's sign-off run at its sample pins.
-SAMPLE_HOLD_BUILD ?= $(CLUSTER_BUILD)
+SAMPLE_HOLD_BUILD ?= $(RELEASE_CLUSTER_BUILD)
+SAMPLE_HOLD_PLACED ?= $(CLUSTER_BUILD)/3_place.odb
 SAMPLE_HOLD_STAGE ?= 6_final
 SAMPLE_HOLD_ACTIVITY ?= $(SIGNOFF_OUT)/sdm_tile/activity/activity.tcl
 SAMPLE_HOLD_OUT ?= build/sample_hold
@@ -519,7 +532,7 @@ sample-hold:
 	  [ -n "$$delay" ] || { echo "sample-hold: no least delay at the $$corner corner"; exit 1; }; \
 	  for stage_delay in $$([ $$corner = fast ] && echo 0) $$delay; do \
 	    scratch=$(SAMPLE_HOLD_OUT)/clock_stage_$$stage_delay; \
-	    mkdir -p $$scratch && cp $(SAMPLE_HOLD_BUILD)/3_place.odb $$scratch/ || exit 1; \
+	    mkdir -p $$scratch && cp $(SAMPLE_HOLD_PLACED) $$scratch/3_place.odb || exit 1; \
 	    $(call sample_hold_run,FLOW_BUILD=$$scratch SAMPLE_HOLD_MIN_DELAY=$$stage_delay,clock_stage_$$stage_delay,\
 	      scripts/sample_hold_repair.tcl); \
 	  done; \
@@ -541,9 +554,6 @@ drc-windows:
 # The release's change on the top's routed database, which stays as it is: eco/NAME/LEVEL.eco joins spares to its
 # logic, and synthesis of rtl/ gives the netlist that the changed layout must equal. eco/NAME/source.patch is the
 # same change in the RTL and bench, from which the base is built.
-ECO_LEVEL := $(basename $(notdir $(wildcard $(ECO_DIR)/*.eco)))
-ECO_BUILD := build/eco/$(ECO)
-ECO_B := $(ECO_BUILD)/$(ECO_LEVEL)
 ECO_DESIGN := designs/$(ECO_LEVEL).json
 eco_sources = $$(tclsh flow/lib/design_files.tcl $(ECO_DESIGN))
 
@@ -575,13 +585,27 @@ $(ECO_BUILD)/hash/gds: $(ECO_B)/6_final.odb flow/lib/gds.py flow/lib/kit.tcl flo
 $(ECO_B)/6_final.gds: $(ECO_BUILD)/hash/gds
 	$(call gds_merge,$(ECO_LEVEL),$(ECO_B)/6_final.def,$@,$(ECO_B)/logs/gds.log)
 
+# Views of the changed layout, one session a corner as the level's own
+$(ECO_BUILD)/hash/views: $(ECO_B)/6_final.odb $($(ECO_LEVEL)_LEVEL_FILES) $(FLOW_COMMON) flow/lib/views.tcl FORCE
+	$(call fingerprint,$@,$(filter-out FORCE,$^))
+$(ECO_B)/views/$(ECO_LEVEL).lef: $(ECO_BUILD)/hash/views
+	for corner in slow typical fast; do \
+	  FLOW_VIEW_CORNER=$$corner FLOW_LEVEL=$(ECO_LEVEL) FLOW_BUILD=$(ECO_B) $(PNR_RUN) \
+	    -log $(ECO_B)/logs/views_$$corner.log flow/lib/views.tcl > /dev/null \
+	    || { tail -20 $(ECO_B)/logs/views_$$corner.log; exit 1; }; \
+	done
+views-eco: $(ECO_B)/views/$(ECO_LEVEL).lef
+
 # The change's sign-off configuration is the level's own with the change's design, files, frozen table and goals
 # from eco/NAME/signoff.toml in place of the level's design and files, so that the two never drift apart.
 ECO_SIGNOFF := $(ECO_BUILD)/$(ECO_LEVEL)-$(ECO).toml
+# Release 1.2 reads apb_pwdata[9], which the base's list of unread inputs names.
+ECO_SIGNOFF_EDIT := 's/"apb_pwdata\[9\]", //'
 $(ECO_SIGNOFF): $(ECO_DIR)/signoff.toml signoff/$(ECO_LEVEL).toml
 	@mkdir -p $(@D)
 	grep -q '^\[\[macro\]\]' signoff/$(ECO_LEVEL).toml
-	{ cat $(ECO_DIR)/signoff.toml; echo; sed -n '/^\[\[macro\]\]/,$$p' signoff/$(ECO_LEVEL).toml; } > $@
+	{ cat $(ECO_DIR)/signoff.toml; echo; sed -n '/^\[\[macro\]\]/,$$p' signoff/$(ECO_LEVEL).toml \
+	  | sed -E $(ECO_SIGNOFF_EDIT); } > $@
 	signoff validate $@
 
 signoff-eco: eco $(ECO_SIGNOFF)

@@ -164,7 +164,7 @@ module sdm_power_seq (
   // OUTPUTS
   assign clamp_enable = scan_mode || (isolation_open_q && supply_good);
   assign state = state_q;
-  assign shut_entry = rst_n && state_next == SHUT && state_q != SHUT;
+  assign shut_entry = state_next == SHUT && state_q != SHUT;
   assign status_enable = isolation_open_q && supply_seen && running_seen;
 
 endmodule

@@ -20,6 +20,7 @@ CLUSTER = "sdm_cluster"
 CORNERS = ["slow", "typical", "fast"]
 READBACK_CORNERS = ["slow", "fast"]
 STAGES = ["synth", "floorplan", "place", "cts", "route", "final", "gds", "views"]
+ECO_STAGES = ["synth", "eco", "gds", "views"]
 # The views must give the cluster's own port slack within this, under the same port constraints.
 READBACK_TOLERANCE_PS = 5.0
 ASYNCHRONOUS = "asynchronous"
@@ -52,12 +53,13 @@ FINGERPRINT = re.compile(r"^([0-9a-f]{64})  (.+)$")
 
 
 def check_build(builds, commit):
+    """builds: (folder, stages) pairs."""
     tracked = set(git("ls-tree", "-r", "--name-only", commit).splitlines())
     blobs = {}
     faults = []
     versions = set()
-    for build in builds:
-        for stage in STAGES:
+    for build, stages in builds:
+        for stage in stages:
             path = os.path.join(build, "hash", stage)
             if not os.path.exists(path):
                 faults.append(f"{path} is missing, so the stage {stage} was never run")
@@ -397,6 +399,7 @@ def main():
     parser = argparse.ArgumentParser(description="Collects the hand-off views of one build, with a manifest.")
     parser.add_argument("--tile", default=f"build/{TILE}", help="build folder of the tile")
     parser.add_argument("--cluster", default=f"build/{CLUSTER}", help="build folder of the cluster")
+    parser.add_argument("--eco", help="build folder of a metal-only change of the cluster, whose views are handed off")
     parser.add_argument("--upf", default=f"upf/{CLUSTER}.upf")
     parser.add_argument("--out", default="build/handoff")
     parser.add_argument("--session", required=True, help="command line of a layout session, without its script")
@@ -404,7 +407,14 @@ def main():
 
     try:
         commit = git("rev-parse", "HEAD").strip()
-        tools = check_build([args.tile, args.cluster], commit)
+        builds = [(args.tile, STAGES), (args.cluster, STAGES)]
+        if args.eco:
+            # The change keeps its stages' digests one folder above its database, and they hold the base's final
+            # database among their inputs, so its views below are those of the change made on this commit's base.
+            builds.append((os.path.dirname(os.path.normpath(args.eco)), ECO_STAGES))
+        tools = check_build(builds, commit)
+        if args.eco:
+            args.cluster = args.eco
         upf_blob = hashlib.sha256(git("show", f"{commit}:{args.upf}", binary=True)).hexdigest()
         if sha256(args.upf) != upf_blob:
             raise HandoffError(f"{args.upf} differs from {commit[:7]}")

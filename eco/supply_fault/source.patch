@@ -89,7 +89,7 @@ index ba2475c..044b7d7 100644
      .pdn_ack(pm_pdn_ack),
      .status_word(status_word),
 diff --git a/rtl/sdm_power_seq.sv b/rtl/sdm_power_seq.sv
-index 105836c..229ce2e 100644
+index 105836c..dd086d2 100644
 --- a/rtl/sdm_power_seq.sv
 +++ b/rtl/sdm_power_seq.sv
 @@ -15,6 +15,7 @@ module sdm_power_seq (
@@ -104,7 +104,7 @@ index 105836c..229ce2e 100644
    // OUTPUTS
    assign clamp_enable = scan_mode || (isolation_open_q && supply_good);
    assign state = state_q;
-+  assign shut_entry = rst_n && state_next == SHUT && state_q != SHUT;
++  assign shut_entry = state_next == SHUT && state_q != SHUT;
    assign status_enable = isolation_open_q && supply_seen && running_seen;
  
  endmodule

@@ -180,10 +180,8 @@ dict for {name net} $eco_nets {
 # The touched nets are routed on M2 to M4 alone, so that the masks above them change only where an old wire is
 # taken away. Given the whole stack, the router took M5 and M6 for them and moved a neighbour's wire on M3 to M5
 # to make way.
-# A clock net that the patch joins keeps to M4 and M5, so that it too leaves M6 and M7 as they are.
 set eco_top_layer M4
-set eco_clock_top_layer M5
-set_routing_layers -signal $design_min_layer-$eco_top_layer -clock $design_min_clock_layer-$eco_clock_top_layer
+set_routing_layers -signal $design_min_layer-$eco_top_layer -clock $design_min_clock_layer-$design_max_layer
 global_route -end_incremental
 set drc_report $build/reports/6_metal_eco.drc.rpt
 detailed_route -output_drc $drc_report

@@ -74,7 +74,7 @@ run() {
     fi
     # Checks, then the first error of each kind
     {
-        grep -E '^(CHECK|BAD INPUT)' "$log"
+        grep -E '^(CHECK|BAD INPUT)' "$log" || true
         awk '/^ERROR [0-9]/ { kind = $0; sub(/^ERROR [^:]*: /, "", kind); sub(/ (at|of|from) .*/, "", kind);
                         if (!(kind in seen) && shown < 6) { seen[kind] = 1; shown++; print } }' "$log"
     } | sed 's/^/      /'

@@ -7,7 +7,8 @@ import sys
 CLAMP = re.compile(r"u_clamp_\w+?_\d+\.gen_bit\[\d+\]\.u_and$")
 TILE_UNITS = ["sdm_pkg", "sdm_slice", "sdm_metric_table", "sdm_pair", "sdm_tracker", "sdm_tile"]
 ISOLATION_NET = "clamp_enable"
-SPARE = re.compile(r"spare_g\d+_\w+")
+SPARE = re.compile(r"spare_g(\d+)_\w+")
+SPARE_TIE = re.compile(r"spare_g\d+_(lo|hi)")
 
 
 def statements(path):
@@ -102,6 +103,24 @@ def sequential_cells(found, kit):
             if kit.get(rvt(cell)) and kit[rvt(cell)]["sequential"]]
 
 
+# SPARE FLOPS
+# A spare flop holds no state while its clock pin sits on its own group's tie-low net: data and clock are tied and
+# nothing reads it, so it keeps whatever value it starts with, or is held cleared. A metal-only change that uses it
+# moves the clock onto a real clock net, and from then on it is a register like any other. A clock on some other
+# tie net is neither, so it stops the run.
+def unused_spare(name, pins):
+    match = SPARE.fullmatch(name)
+    if not match:
+        return False
+    clock = pins.get("CLK", "")
+    if clock == f"spare_g{match.group(1)}_lo":
+        return True
+    if not clock or SPARE_TIE.fullmatch(clock):
+        sys.exit(f"powerdown refs: spare flop {name} has its clock on {clock or 'nothing'}, not on a clock net or "
+                 f"on spare_g{match.group(1)}_lo")
+    return False
+
+
 # TILE STATE FROM THE RTL
 # The register record of a synthesis that keeps every register names each register bit by its source; '/'
 # separates kept modules. A name must be assigned with <= in one of the tile's units, since an alias of a flop
@@ -186,12 +205,11 @@ def main():
     write(os.path.join(args.out_dir, "kit_aliases.v"), [header, aliases])
     write(os.path.join(args.out_dir, "libraries.txt"), kit_files + [os.path.join(args.out_dir, "kit_aliases.v")])
 
-    # Top registers: every sequential cell outside the tiles, by its output pins. Spare flops hold no state of the
-    # design: their clock and data are tied and nothing reads them, so they keep whatever value they start with,
-    # or are held cleared, and are left out here and among the tile's flops.
+    # Top registers: every sequential cell outside the tiles, by its output pins, the used spare flops included
     sequential = sequential_cells(found, kit)
-    spares = [name for _, name, _ in sequential if SPARE.fullmatch(name)]
-    flops = [(name, pin) for cell, name, _ in sequential if not SPARE.fullmatch(name)
+    unused = [name for _, name, pins in sequential if unused_spare(name, pins)]
+    used_spares = [name for _, name, pins in sequential if SPARE.fullmatch(name) and not unused_spare(name, pins)]
+    flops = [(name, pin) for cell, name, pins in sequential if not unused_spare(name, pins)
              for pin in kit[rvt(cell)]["output"]]
     if not flops:
         sys.exit("powerdown refs: the netlist has no sequential cells")
@@ -236,7 +254,8 @@ def main():
         # not change, and any write into the cell models slows the simulator down by orders of magnitude. So the
         # net on every data pin is forced unknown and an edge on the tile clock port loads it; the forces hold
         # the state unknown under any later edge, and after their release it stays so until the tile writes it.
-        registers = [register for register in sequential_cells(tile_found, kit) if not SPARE.fullmatch(register[1])]
+        registers = [register for register in sequential_cells(tile_found, kit)
+                     if not unused_spare(register[1], register[2])]
         clock = "clk"
         if clock not in netlist_ports(args.tile_netlist, "input"):
             sys.exit(f"powerdown refs: the tile netlist has no input {clock}")
@@ -273,7 +292,8 @@ def main():
     write(os.path.join(args.out_dir, "tile_state_count.svh"),
           [header, f"localparam int TILE_STATE = {len(tiles) * len(registers)};"])
 
-    print(f"powerdown refs: {len(flops)} top registers ({len(spares)} spare flops left out), {len(clamps)} clamps, "
+    print(f"powerdown refs: {len(flops)} top registers ({len(used_spares)} used spare flops among them, "
+          f"{len(unused)} unused spare flops left out), {len(clamps)} clamps, "
           f"{len(tiles)} tiles with {len(outputs)} outputs and {len(registers)} {kind} each, {len(used)} cell types")
 
 

@@ -14,6 +14,7 @@ module sdm_powerdown_tb;
   localparam logic [31:0] PWR_ON        = 32'h0000_0033;
   localparam logic [31:0] PWR_OFF       = 32'h0000_0110;
   localparam logic [31:0] PWR_OFF_UNPOWERED = 32'h0000_0100;
+  localparam logic [31:0] SUPPLY_FAULT  = 32'h0000_0200;   // sticky, write 1 to clear
   localparam logic [31:0] STS_INITIAL   = 32'h7050_3010;   // levels 16, 48, 80, 112
   localparam logic [31:0] VER_RUNNING   = 32'h8000_0000;
 
@@ -392,6 +393,35 @@ module sdm_powerdown_tb;
                        $countones(clamp_enable)));
     end
 
+  // SUPPLY FAULT FLAG
+  // Bit 9 of every PWR_STATUS read is compared with the flag that the sequence so far implies. While a fall or
+  // a reset is under way the expected value is unknown and the read is only counted. Only the first wrong read is
+  // an error, so that the explicit checks below stay within the printed errors; the CHECK line counts them all.
+  logic fault_expected = 1'b0;
+  int   fault_reads [2];
+  int   fault_unchecked;
+  int   fault_wrong;
+
+  function automatic logic [31:0] flag_word();
+    return {22'd0, fault_expected, 9'd0};
+  endfunction
+
+  always @(posedge apb_clk) begin
+    #4;
+    if (apb.psel === 1'b1 && apb.penable === 1'b1 && apb.pwrite === 1'b0 && apb.paddr === ADDR_PWR_STATUS) begin
+      if (fault_expected === 1'bx)
+        fault_unchecked++;
+      else begin
+        fault_reads[fault_expected]++;
+        if (apb_prdata[9] !== fault_expected) begin
+          fault_wrong++;
+          if (fault_wrong == 1)
+            fail($sformatf("PWR_STATUS read 0x%08h, supply_fault expected %b", apb_prdata, fault_expected));
+        end
+      end
+    end
+  end
+
   // APB
   task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
     logic [31:0] unused;
@@ -408,14 +438,34 @@ module sdm_powerdown_tb;
                      value));
   endtask
 
+  task automatic status_write(input logic [31:0] data, input string when);
+    logic [31:0] unused;
+    logic slverr;
+    apb.transfer(1'b1, ADDR_PWR_STATUS, data, unused, slverr);
+    if (slverr !== 1'b0)
+      fail($sformatf("%s: write of 0x%08h to PWR_STATUS gave pslverr %b", when, data, slverr));
+  endtask
+
+  task automatic status_read(output logic [31:0] data);
+    logic slverr;
+    apb.transfer(1'b0, ADDR_PWR_STATUS, '0, data, slverr);
+  endtask
+
+  // The poll waits for the state bits alone, so that a wrong supply_fault shows in the read after it and the run
+  // goes on. That read is compared whole.
+  logic [31:0] power_seen;
+
   task automatic wait_power(input logic [31:0] value, input string when);
     logic [31:0] data;
     bit found;
-    apb.poll(ADDR_PWR_STATUS, 32'hFFFF_FFFF, value, 400, data, found);
+    apb.poll(ADDR_PWR_STATUS, ~SUPPLY_FAULT, value & ~SUPPLY_FAULT, 400, data, found);
     if (!found) begin
       fail($sformatf("%s: PWR_STATUS stayed 0x%08h, 0x%08h awaited", when, data, value));
       finish_run();
     end
+    status_read(power_seen);
+    if (power_seen !== value)
+      fail($sformatf("%s: PWR_STATUS read 0x%08h, expected 0x%08h", when, power_seen, value));
   endtask
 
   task automatic apply_segment_settings();
@@ -459,15 +509,21 @@ module sdm_powerdown_tb;
              when, seg_name, sts_mem[0][35:32], sts_mem[7][35:32]);
   endtask
 
-  // Status reads while the tiles are off: OFF with pm_pdn_ack, and every tile reads 0 and not running. The
-  // supply bit of PWR_STATUS is left out, since it follows pm_pwr_good through a synchronizer.
+  // Status reads while the tiles are off: OFF with pm_pdn_ack and the expected supply_fault, and every tile reads
+  // 0 and not running. The supply bit of PWR_STATUS is left out, since it follows pm_pwr_good through a
+  // synchronizer.
+  int off_reads;
+  int off_flag_reads;
+
   task automatic read_while_off(input int rounds, input string when);
     logic [31:0] data;
-    logic slverr;
     for (int round = 0; round < rounds; round++) begin
-      apb.transfer(1'b0, ADDR_PWR_STATUS, '0, data, slverr);
-      if ((data & ~32'h10) !== PWR_OFF_UNPOWERED)
-        fail($sformatf("%s: PWR_STATUS read 0x%08h", when, data));
+      status_read(data);
+      off_reads++;
+      if (data[9] === fault_expected)
+        off_flag_reads++;
+      if ((data & ~32'h10) !== (PWR_OFF_UNPOWERED | flag_word()))
+        fail($sformatf("%s: PWR_STATUS read 0x%08h, expected 0x%08h", when, data, PWR_OFF_UNPOWERED | flag_word()));
       for (int t = 0; t < 8; t++) begin
         reg_expect(ADDR_TILE_STS + 12'(4 * t), '0, when);
         reg_expect(ADDR_TILE_VER + 12'(4 * t), '0, when);
@@ -478,11 +534,15 @@ module sdm_powerdown_tb;
   task automatic hold_off(input string when);
     int last_cycle;
     last_cycle = cyc + OFF_CYCLES;
+    off_reads = 0;
+    off_flag_reads = 0;
     fork
       while (cyc < last_cycle)
         @(negedge clk);
       read_while_off(2, when);
     join
+    $display("CHECK %s: %0d of %0d PWR_STATUS reads while the tiles were off show supply_fault %b", when,
+             off_flag_reads, off_reads, fault_expected);
   endtask
 
   // SEQUENCES
@@ -503,12 +563,12 @@ module sdm_powerdown_tb;
     end
     remove_tile_supply();
     quiet_check = 1'b1;
-    wait_power(PWR_OFF, "power-down");
+    wait_power(PWR_OFF | flag_word(), "power-down");
 
-    // The board removes VDD_SW once pm_pdn_ack is high.
+    // The board removes VDD_SW once pm_pdn_ack is high. The sequencer stays in OFF, so supply_fault stays 0.
     @(posedge apb_clk);
     pm_pwr_good = 1'b0;
-    hold_off("tiles off");
+    hold_off("pm_pwr_good low in OFF");
 
     traffic = 1'b0;
     pm_pwr_good = 1'b1;
@@ -517,21 +577,75 @@ module sdm_powerdown_tb;
     pm_pdn_req = 1'b0;
   endtask
 
-  task automatic supply_fault();
+  task automatic supply_fault(input string when);
     traffic = 1'b1;
     repeat (50) @(negedge clk);
     #0.2;
+    fault_expected = 1'bx;
     pm_pwr_good = 1'b0;
     remove_tile_supply();
     repeat (2) @(negedge clk);
     #0.1;
     quiet_check = 1'b1;
-    wait_power(PWR_OFF_UNPOWERED, "supply fault");
-    hold_off("supply fault");
+    wait_power(PWR_OFF_UNPOWERED | SUPPLY_FAULT, when);
+    $display("CHECK %s: PWR_STATUS 0x%08h in OFF, expected 0x%08h", when, power_seen,
+             PWR_OFF_UNPOWERED | SUPPLY_FAULT);
+    fault_expected = 1'b1;
+    hold_off(when);
 
     traffic = 1'b0;
     pm_pwr_good = 1'b1;
     restore_tile_supply();
+  endtask
+
+  // CLEARING WRITES
+  // A write with every bit but 9 set leaves PWR_STATUS as it was. A write of bit 9 alone clears the flag, which
+  // counts only when the read before it showed the flag set.
+  task automatic check_fault_writes();
+    logic [31:0] held;
+    logic [31:0] cleared;
+    status_write(~SUPPLY_FAULT, "supply_fault held");
+    status_read(held);
+    if (held !== (PWR_ON | SUPPLY_FAULT))
+      fail($sformatf("write of 0x%08h to PWR_STATUS: read 0x%08h after it, expected 0x%08h", ~SUPPLY_FAULT, held,
+                     PWR_ON | SUPPLY_FAULT));
+    fault_expected = 1'b0;
+    status_write(SUPPLY_FAULT, "supply_fault cleared");
+    status_read(cleared);
+    if (held[9] !== 1'b1 || cleared !== PWR_ON)
+      fail($sformatf("write of 0x%08h to PWR_STATUS: read 0x%08h before it and 0x%08h after, expected 0x%08h and 0x%08h",
+                     SUPPLY_FAULT, held, cleared, PWR_ON | SUPPLY_FAULT, PWR_ON));
+    $display("CHECK writes to PWR_STATUS: 0x%08h left 0x%08h, then 0x%08h left 0x%08h", ~SUPPLY_FAULT, held,
+             SUPPLY_FAULT, cleared);
+  endtask
+
+  // SECOND FAULT AND APB RESET
+  // A second fall sets the flag again, and apb_rst_n alone, with rst_n high and the tiles running, clears it. The
+  // power state is kept through that reset, so PWR_STATUS must then read ON with the flag clear.
+  task automatic check_fault_reset();
+    logic [31:0] set_status;
+    logic [31:0] reset_status;
+    supply_fault("second supply fault");
+    wait_power(PWR_ON | SUPPLY_FAULT, "power-up after the second supply fault");
+    quiet_check = 1'b0;
+    set_status = power_seen;
+    if (outputs_forced)
+      fail("power-up after the second supply fault: the tile outputs are still forced");
+    check_initial_status("power-up after the second supply fault");
+
+    @(negedge apb_clk);
+    fault_expected = 1'bx;
+    apb_rst_n = 1'b0;
+    repeat (4) @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+    repeat (4) @(posedge apb_clk);
+    fault_expected = 1'b0;
+    status_read(reset_status);
+    if (set_status[9] !== 1'b1 || reset_status !== PWR_ON)
+      fail($sformatf("apb_rst_n alone: PWR_STATUS 0x%08h before the pulse and 0x%08h after, expected 0x%08h and 0x%08h",
+                     set_status, reset_status, PWR_ON | SUPPLY_FAULT, PWR_ON));
+    $display("CHECK apb_rst_n alone: PWR_STATUS 0x%08h after the second supply fault and power-up, 0x%08h after a pulse of 4 apb_clk cycles",
+             set_status, reset_status);
   endtask
 
   initial begin
@@ -560,21 +674,28 @@ module sdm_powerdown_tb;
 
     // TILES OFF AND BACK
     if (variant == "fault")
-      supply_fault();
+      supply_fault("supply fault");
     else
       power_down();
-    wait_power(PWR_ON, "power-up");
+    wait_power(PWR_ON | flag_word(), "power-up");
+    $display("CHECK PWR_STATUS after the power-up: 0x%08h, expected 0x%08h", power_seen, PWR_ON | flag_word());
     quiet_check = 1'b0;
     if (outputs_forced)
       fail("power-up: the tile outputs are still forced, so the isolation signal never opened");
     check_initial_status("power-up");
     $display("CHECK tiles off: %0d clk cycles quiet, %0d clamp checks, %0d samples of outputs and %0d registers, %0d unknown outputs, %0d unknown register samples",
              quiet_cycles, clamp_checks, samples, TOP_FLOPS, unknown_outputs, unknown_registers);
+    if (variant == "fault")
+      check_fault_writes();
     load_segment(second_segment);
     apply_segment_settings();
     repeat (4) @(negedge clk);
     play_segment({second_segment, " after power-up"});
     check_final_status({second_segment, " after power-up"});
+    if (variant == "fault")
+      check_fault_reset();
+    $display("CHECK supply_fault in every PWR_STATUS read: %0d with bit 9 expected 0, %0d expected 1, %0d unchecked while it changed, %0d wrong",
+             fault_reads[0], fault_reads[1], fault_unchecked, fault_wrong);
     $display("CHECK unknown values: %0d samples in all, %0d of them with isolation asserted, %0d with an unknown output, %0d with an unknown register",
              samples, isolated_samples, unknown_outputs, unknown_registers);
     finish_run();

@@ -42,7 +42,7 @@ connect eco_pwdata9_3 spare_g52_buf/A
 
 # CLEAR
 # A write to PWR_STATUS with bit 9 at 1: the write access (net8548) and bit 9, then the word address 1
-# (net12529 is its complement).
+# (_06198_ is its complement, at the OR gate ahead of its buffers, which keeps its wire on M1 to M3).
 use spare_g50_nand2 as eco_clear_n
 disconnect spare_g50_nand2/A
 connect net8548 spare_g50_nand2/A
@@ -53,7 +53,7 @@ use spare_g49_nor2 as eco_clear
 disconnect spare_g49_nor2/A
 connect eco_clear_n spare_g49_nor2/A
 disconnect spare_g49_nor2/B
-connect net12529 spare_g49_nor2/B
+connect _06198_ spare_g49_nor2/B
 
 # FLAG
 # D = entry | (flag & ~clear), with the flop's inverted output: the OA21 gives (QN | clear) & ~entry, where _09603_
@@ -86,7 +86,7 @@ use spare_g50_nor2 as eco_flag_word1
 disconnect spare_g50_nor2/A
 connect eco_supply_fault_n spare_g50_nor2/A
 disconnect spare_g50_nor2/B
-connect net12529 spare_g50_nor2/B
+connect _06198_ spare_g50_nor2/B
 
 use spare_g51_ao21 as eco_prdata9
 disconnect spare_g51_ao21/A1

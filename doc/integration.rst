@@ -365,7 +365,10 @@ low-power state, VDD_AON feeds the rest and stays on, and VSS is shared. The bum
 sites of the centre row (row E).
 
 The power manager must follow the sequence of ``plan.rst``: raise ``pm_pdn_req`` and wait for ``pm_pdn_ack`` before
-removing VDD_SW, and hold ``pm_pwr_good`` low until VDD_SW is within range again. ``clk`` must run during
+removing VDD_SW, and hold ``pm_pwr_good`` low until VDD_SW is within range again. The handshake is four-phase:
+``pm_pdn_ack`` is also 1 in OFF, WAKE and OPEN, so a request raised during a power-up must see the acknowledge fall
+(in ON) and rise again before VDD_SW goes. A supply removed in WAKE or OPEN is a supply fault, and from release 1.2
+``PWR_STATUS[9]`` records it. ``clk`` must run during
 power-down entry and exit. The power-down simulation of the whole laid-out cluster (``make powerdown-sim-netlist``)
 forces every tile output unknown while isolation is asserted and finds no unknown always-on register or cluster
 output, and after power-up the LLRs and decisions equal the reference model's over three tracking windows.
@@ -445,6 +448,13 @@ about 832 flops each, chains 32 to 35 on ``clk`` in the top and chain 36 on ``ap
 inverts (the kit's scan flop has only QN), so a chain of odd length delivers its input inverted. The reset
 synchronizers, the supply fault flop and the spare flops are the only flops outside the chains. ``scan_out`` is
 valid only in shift.
+
+Release 1.2's ``supply_fault`` flag (``PWR_STATUS[9]``) is the spare flop ``spare_g49_dffr``, so it is outside the
+chains too. In shift it captures whatever the moving state registers give it, so after test mode ``apb_rst_n`` must
+be asserted before the flag is read. Scan neither sets nor observes it: stuck-at faults of the flop and of the nine
+cells that only feed it (the five buffers on ``apb_pwdata[9]``, the NAND2 and NOR2 of the clearing write, the OA21
+and inverter ahead of D) are not detected by the scan patterns, and those of the read path (a NOR2 and an AO21)
+only with the flag held cleared by reset. That is 12 of the top's 24,270 placed cells.
 
 The tester must drive ``scan_en`` like the scan inputs, settled at most 4 ns (40% of the shift period) after each
 rising edge of the test clock and held until the next edge. ``scan_en`` may change between any two edges, so a

@@ -374,10 +374,12 @@ name the same paths and cover the same endpoints, they share a row, and each cov
      - The clear pins of the ``clk`` and power-state reset synchronizers.
    * - ``set_max_delay`` and ``set_false_path -hold`` from ``apb_rst_n`` to asynchronous pins
      - 6
+     - 7
      - 6
      - 6
-     - 6
-     - The clear pins of the ``apb_clk`` and power-state reset synchronizers.
+     - The clear pins of the ``apb_clk`` and power-state reset synchronizers. In ``shift`` also the clear pin of the
+       ``supply_fault`` flag (release 1.2), which ``scan_mode`` connects to the port as it does the register file's
+       reset.
    * - ``set_max_delay`` and ``set_false_path -hold`` from ``pm_pwr_good``
      - 2
      - 2

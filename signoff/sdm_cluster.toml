@@ -47,7 +47,7 @@ reason = "the register file completes every APB transfer without wait states, so
 [[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "registers sit at word addresses, so address bits 1:0 are ignored, and no register has a writable bit above bit 2"
+reason = "registers sit at word addresses, so address bits 1:0 are ignored, and no register has a writable bit above bit 2 (release 1.2 reads bit 9 as the clear of PWR_STATUS[9], and its configuration drops that name)"
 
 # CROSSINGS
 [[crossing]]

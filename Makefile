@@ -608,5 +608,9 @@ $(ECO_SIGNOFF): $(ECO_DIR)/signoff.toml signoff/$(ECO_LEVEL).toml
 	  | sed -E $(ECO_SIGNOFF_EDIT); } > $@
 	signoff validate $@
 
+.PHONY: print-eco-signoff
+print-eco-signoff:
+	@echo $(ECO_SIGNOFF)
+
 signoff-eco: eco $(ECO_SIGNOFF)
 	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) --out build/signoff/eco-$(ECO) $(SIGNOFF_ARGS)

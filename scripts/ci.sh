@@ -39,8 +39,16 @@ signoff_step() {
 step model python3 -m pytest -q model
 
 # FUNCTION
-step function-cluster signoff_step build/ci/function-cluster signoff/sdm_cluster.toml \
-    --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/ci/signoff-cluster
+# The released top's function is that of the change's configuration, which reads rtl/ and tb/ as they stand. The
+# base's configuration names release 1.1's sources, which make gives back from the change's patch.
+function_cluster() {
+    local config
+    config=$(make -s print-eco-signoff) && make "$config" \
+        && signoff_step build/ci/function-cluster "$config" --only lock,design,bench,coverage,mutants -j "$THREADS" \
+            --out build/ci/signoff-cluster
+}
+
+step function-cluster function_cluster
 step function-tile signoff_step build/ci/function-tile signoff/sdm_tile.toml \
     --only lock,design -j "$THREADS" --out build/ci/signoff-tile
 

@@ -275,8 +275,9 @@ Least input delay on the samples
 
 The samples' budget allows the equalizer to change ``eq_smp`` right at the clock edge (``-min 0``), so the clock
 stage pads every first sample register with delay cells. A chip team that can promise a least delay from the
-equalizer saves them. ``make sample-hold`` measured this on the top's final database of release 1.0
-(``runs/2026-12-20-sample-hold.rst``). It removes, in a scratch session, the hold cells between each sample port and
+equalizer saves them. ``make sample-hold`` measured this first on the top's final database of release 1.0
+(``runs/2026-12-20-sample-hold.rst``), and again on release 1.2's (the ECO's ``6_final.odb``, whose sample paths
+are those of release 1.1). The figures below are release 1.2's. It removes, in a scratch session, the hold cells between each sample port and
 its register, keeps the port buffer, and times hold at one corner a session on the wires extracted from the
 routing, with the SDC's 8 ps hold uncertainty. It then sets the least delay on ``eq_smp`` and ``eq_smp_valid`` and
 times again.
@@ -290,20 +291,21 @@ times again.
      - worst slack at it
      - registers failing 1 ps below it
    * - FF
-     - -48.8
-     - 49
-     - +0.2
-     - 42
-   * - SS
-     - -86.4
-     - 87
+     - -43.4
+     - 44
      - +0.6
-     - 3
+     - 5
+   * - SS
+     - -86.6
+     - 87
+     - +0.4
+     - 5
 
 Hold is signed off at both corners, and the slow corner binds. The data path is only the port buffer, while the 5%
 derate spreads the early and late clock arrival by a tenth of the insertion delay: about 50 ps at SS and 27 ps at
 FF. The figure to ask of the equalizer is therefore **87 ps**, as ``set_input_delay -min`` against the same
-reference as the budgets above. At 49 ps the fast corner meets, but the slow corner misses by up to 38 ps.
+reference as the budgets above, as in release 1.0. At 44 ps the fast corner meets, but the slow corner misses by up
+to 43 ps. Release 1.0 read 49 ps at FF, with 42 registers failing 1 ps below it.
 
 .. list-table:: What the hold cells on the sample paths cost
    :header-rows: 1
@@ -312,9 +314,9 @@ reference as the budgets above. At 49 ps the fast corner meets, but the slow cor
      - area
      - power at TT, workload
      - of which leakage
-   * - 2,805 (1,610 HB3xp67, 584 HB4xp67, 502 HB2xp67, 70 BUFx2, 39 HB1xp67)
-     - 244.4 um2
-     - 0.68 mW (0.39 internal, 0.29 switching)
+   * - 2,805 (1,234 HB3xp67, 782 HB4xp67, 701 HB2xp67, 81 HB1xp67, 7 BUFx2)
+     - 244.1 um2
+     - 0.66 mW (0.38 internal, 0.28 switching)
      - 0.06 uW
 
 The power takes, for each port, the toggle rate that the tile's sign-off run counted at the tile pin that the port
@@ -328,33 +330,34 @@ release's own count, which checks the copy.
 
    * - least input delay
      - on the sample paths
+     - their area
      - in the whole top
-     - top cell area after the stage
    * - 0 ps (release)
      - 2,805
-     - 4,188
-     - 66,431.8 um2
-   * - 49 ps
+     - 244.1 um2
+     - 3,330
+   * - 44 ps
      - 1,401
-     - 2,784
-     - 66,302.1 um2
+     - 122.2 um2
+     - 1,926
    * - 87 ps
      - 0
-     - 43
-     - 66,107.7 um2
+     - 0
+     - 207
 
-At 49 ps the stage still pads every sample register with one cell, because it sees the slow corner too. At 87 ps it
-also leaves out 1,340 cells that it puts ahead of the LLR and decision outputs and the return registers when the
-samples start at 0. With all 1,383 hold cells off the sample paths removed from the release database, the outputs
-still meet hold (+15.9 ps at FF, +54.0 ps at SS), and only 10 scan inputs miss, the ones that the 43 cells at 87 ps
-pad. Those cells are therefore padding and not a need. We have not established why the repair adds them.
+At 44 ps the stage still pads every sample register with one cell, because it sees the slow corner too. At 87 ps it
+also leaves out 318 of the 525 cells that it puts elsewhere when the samples start at 0. In release 1.0 (3,330 was
+4,188 there, and 207 was 43) the same comparison left out 1,340, and with all 1,383 hold cells off the sample paths
+removed from that release's database the outputs still met hold (+15.9 ps at FF, +54.0 ps at SS). That check was not
+repeated on release 1.2, and we have not established why the repair adds those cells.
 
 Note the limits of these figures:
 
 - They are read by the layout tool's timer on its own extraction. With the cells in place it reads the samples'
   worst hold 0.3 ps below sign-off's at FF (16.8 against 17.1) and 7.8 ps below at SS (46.3 against 54.1), so
   87 ps errs on the safe side.
-- The copy at 87 ps was not routed, and no sign-off ran on it.
+- The copy at 87 ps was not routed, and no sign-off ran on it. The comparison of the layout tool's reading with
+  sign-off's above is release 1.0's.
 
 Power
 -----

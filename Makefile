@@ -544,11 +544,15 @@ sample-hold:
 # Which windows of a level's die the sign-off DRC runs have checked, from the window layouts that each run leaves;
 # DRC_WINDOW_RUNS names the runs' folders (the default seed and those of --seed). With DRC_MUST_COVER=1 it fails
 # unless every window was checked at least once.
+# DRC_CHANGED names a routed DEF and a list of nets, such as an ECO's 6_final.def and reports/6_metal_eco.nets, whose
+# windows are listed with the runs that checked them.
 DRC_WINDOW_RUNS ?= $(SIGNOFF_OUT)/sdm_tile
 DRC_MUST_COVER ?=
+DRC_CHANGED ?=
 .PHONY: drc-windows
 drc-windows:
-	python3 scripts/drc_windows.py $(if $(DRC_MUST_COVER),--must-cover) $(DRC_WINDOW_RUNS)
+	python3 scripts/drc_windows.py $(if $(DRC_MUST_COVER),--must-cover) \
+	  $(if $(DRC_CHANGED),--changed $(DRC_CHANGED)) $(DRC_WINDOW_RUNS)
 
 # METAL-ONLY ECO
 # The release's change on the top's routed database, which stays as it is: eco/NAME/LEVEL.eco joins spares to its

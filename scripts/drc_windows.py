@@ -3,6 +3,7 @@ import argparse
 import glob
 import math
 import os
+import re
 import sys
 from collections import Counter
 
@@ -44,10 +45,58 @@ def window_of(path, count_x, count_y):
     return window
 
 
+def changed_windows(def_path, nets_path, step_x, step_y):
+    """The windows that hold wire or vias of the nets listed in nets_path, from the routed DEF."""
+    with open(nets_path) as handle:
+        names = {line.strip() for line in handle if line.strip()}
+    if not names:
+        sys.exit(f"drc-windows: {nets_path} lists no nets")
+    windows = {}
+    found = set()
+    units = None
+    name = None
+    in_nets = False
+    point = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+    with open(def_path) as handle:
+        for line in handle:
+            if units is None and line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            if re.match(r"^NETS \d+", line):
+                in_nets = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not in_nets:
+                continue
+            start = re.match(r"^\s*- (\S+)", line)
+            if start:
+                name = start.group(1).replace("\\", "")
+            if name not in names:
+                continue
+            found.add(name)
+            last = None
+            for x, y in point.findall(line):
+                x = last[0] if x == "*" else float(x) / units
+                y = last[1] if y == "*" else float(y) / units
+                ends = [(x, y)] if last is None else [last, (x, y)]
+                for column in range(int(min(e[0] for e in ends) // step_x), int(max(e[0] for e in ends) // step_x) + 1):
+                    for row in range(int(min(e[1] for e in ends) // step_y), int(max(e[1] for e in ends) // step_y) + 1):
+                        windows.setdefault((column, row), set()).add(name)
+                last = (x, y)
+    missing = sorted(names - found)
+    if units is None or missing:
+        sys.exit(f"drc-windows: {def_path} has no units or lacks the nets {missing[:5]}")
+    return windows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="+", help="sign-off output folders of drc runs")
     parser.add_argument("--must-cover", action="store_true", help="fail unless every window was checked")
+    parser.add_argument("--changed", nargs=2, metavar=("DEF", "NETS"),
+                        help="also list the windows that hold wire of the nets in NETS (one a line) in the routed DEF")
+    parser.add_argument("--must-cover-changed", action="store_true",
+                        help="fail unless every window of --changed was checked")
     arguments = parser.parse_args()
 
     covered = {}
@@ -80,6 +129,15 @@ def main():
     missing = [(c, l) for l in range(lines) for c in range(columns) if (c, l) not in covered]
     if missing:
         print("not checked: " + " ".join(f"({c * step_x:.2f},{l * step_y:.2f})" for c, l in missing))
+    if arguments.changed:
+        changed = changed_windows(*arguments.changed, step_x, step_y)
+        unchecked = [window for window in sorted(changed) if window not in covered]
+        print(f"changed nets: wire in {len(changed)} windows, {len(changed) - len(unchecked)} checked")
+        for window in sorted(changed, key=lambda w: (w[1], w[0])):
+            runs = ", ".join(covered.get(window, [])) or "not checked"
+            print(f"  ({window[0] * step_x:.2f},{window[1] * step_y:.2f}) {len(changed[window])} nets: {runs}")
+        if arguments.must_cover_changed and unchecked:
+            sys.exit(f"drc-windows: {len(unchecked)} of {len(changed)} windows with changed wire not checked")
     if arguments.must_cover and missing:
         sys.exit(f"drc-windows: {len(missing)} of {total} windows not checked")
 

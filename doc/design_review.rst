@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by working concrete cases through it: area and pins against the
 floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. A
 second round of cases came later from a reading of the plan and the requirements, and a third (R3) from a reading of
-release 1.0 and its sign-off reports. Each finding below has the test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``) in ``tb/sdm_cluster_tb.sv``.
+release 1.0 and its sign-off reports. For release 1.2, R4-a to R4-k came from one reading of the supply_fault
+change's specification and spare plan, made while the first trial of the change was laid out, and R4-1 to R4-4
+from questions on release 1.1. Each finding below has the test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``) in ``tb/sdm_cluster_tb.sv``.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +158,92 @@ release 1.0 and its sign-off reports. Each finding below has the test or run tha
      - low
      - The README gives the time measured in the release 1.1 run.
      - ``runs/2026-12-20-release-1.1.rst``
+   * - R4-a
+     - The ECO routes every net that it touches anew on M2 to M4. ``net12529`` (word address 1, inverted) had wire
+       on M6 and V5, so its reroute would change layers that the frozen check holds.
+     - high
+     - The patch takes the same signal from ``_06198_``, the OR gate ahead of that buffer, routed on M1 to M3. The
+       first trial failed the frozen check on exactly this net.
+     - sign-off ``frozen`` of the change, 12 of 12
+   * - R4-b
+     - The ``apb_pwdata[9]`` pin lies on M5 at the south-east corner, 400 um from the register file, while the
+       ECO routes signals on M2 to M4, and the east strip is narrow.
+     - high
+     - Five spare buffers carry it, one every 60 to 80 um; the router reaches the pin through M5 and routes all 33
+       nets with no violation. M5 and V4 are among the layers that the change frees.
+     - ``make eco`` (0 violations); sign-off ``routing``, ``drc`` and ``frozen`` of the change
+   * - R4-c
+     - The RTL read by the review still set the flag on the move into SHUT gated by the power reset, which the
+       patch's net ``_09603_`` lacks.
+     - medium
+     - ``shut_entry`` drops the term: the register file's reset holds the flag cleared whenever the power reset is
+       asserted. The RTL and the patch were committed together.
+     - sign-off ``equiv`` and ``rtl`` of the change, with the spare flop matched to the flag
+   * - R4-d
+     - A fall of ``pm_pwr_good`` while ``apb_rst_n`` alone is asserted takes the tiles through SHUT, but the flag is
+       held cleared, so firmware sees no record.
+     - low
+     - Stated in ``interface.rst`` as the specified behaviour; the bench checks it.
+     - ``fault`` (its supply_fault part)
+   * - R4-e
+     - ``pm_pdn_ack`` is 1 in WAKE and OPEN, so a power manager that raises a request during power-up may remove the
+       supply at once, and the flag then reports a fault.
+     - low
+     - ``integration.rst`` states the four-phase handshake and that a supply removed in WAKE or OPEN is a fault.
+     - ``integration.rst``
+   * - R4-f
+     - The ECO routes the whole ``apb_clk`` leaf anew, which moves the latency of its 15 other sinks.
+     - medium
+     - The change's whole sign-off times every mode at SS and FF, and ``make eco-sink`` gives the leaf's arrivals
+       before and after and the skew that the new sink adds.
+     - sign-off ``slack`` and ``clocks`` of the change; ``make eco-sink``
+   * - R4-g
+     - Hold on the flag's short loop (QN through the OA21 and inverter to D) and from the APB ports was not known.
+     - low
+     - Read from the change's sign-off timing; no spare buffer was needed.
+     - ``make eco-sink``
+   * - R4-h
+     - ``apb_rst_n`` reaches one more clear pin in ``shift``, and the reason of the unread-input entry was stale.
+     - low
+     - The exceptions table gives 7 in ``shift``, from ``make exceptions`` on the change's database; the reason
+       names bit 9.
+     - ``make exceptions``
+   * - R4-i
+     - The bench set the flag by falls in OFF, WAKE, ON and DRAIN only, and did not release the two resets in
+       either order with the flag set.
+     - medium
+     - Falls in OPEN and ISOLATE, both release orders, and a fall under ``apb_rst_n`` were added.
+     - ``fault`` (its supply_fault part)
+   * - R4-j
+     - The flag is outside the scan chains: shift leaves it at any value, and scan neither sets nor observes it.
+     - low
+     - ``integration.rst`` asks for ``apb_rst_n`` after test mode and lists the 12 cells that scan does not cover.
+     - ``integration.rst``
+   * - R4-k
+     - Read-then-clear firmware loses a second fault that comes between its read and its clearing write.
+     - low
+     - ``interface.rst`` tells firmware to read ``PWR_STATUS`` again after clearing.
+     - ``interface.rst``
+   * - R4-1
+     - The ID rehearsal could not say whether any sampled DRC window covered the change's wire.
+     - medium
+     - ``make drc-windows DRC_CHANGED=...`` lists the windows that hold the change's new wire with the runs that
+       checked them; further seeds ran on the change's layout.
+     - ``runs/2026-12-21-release-1.2.rst``
+   * - R4-2
+     - Release 1.1's clean run was made at 65fa339, and the power-down check changed after it.
+     - medium
+     - Release 1.2's clean run is made at the released commit; only the README and the run record change after it.
+     - ``runs/2026-12-21-release-1.2.rst``
+   * - R4-3
+     - Top setup fell from +21.1 ps (1.0) to +9.1 ps (1.1), worst path ``eq_smp[116]``.
+     - medium
+     - The port buffer stayed a hold cell (HB1xp67) in 1.1; in 1.0 the route stage's repair had sized it to BUFx2.
+       The base layers are frozen in 1.2, so the fix (every sample port buffer a BUFx2 held through the flow) is an
+       input to the next layout change.
+     - ``make path-compare``; ``runs/2026-12-21-top-setup-margin.rst``
+   * - R4-4
+     - The 87 ps least input delay on the samples was measured on release 1.0's layout.
+     - low
+     - Measured again on release 1.2's: 87 ps at SS, 44 ps at FF.
+     - ``make sample-hold``

@@ -1,5 +1,5 @@
-Top: setup at SS from release 1.0 to 1.1 (R4-3)
-===============================================
+Top setup at SS from release 1.0 to 1.1
+=======================================
 
 The top's worst setup at SS fell from +21.1 ps in release 1.0 (``eq_smp[1187]``) to +9.1 ps in release 1.1
 (``eq_smp[116]``), both to the first sample register. We compared the 1.1 worst path in the two release sign-off

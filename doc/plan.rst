@@ -570,7 +570,13 @@ same lists with release 1.1's testbench. The part covers:
   leave the flag at 0, 1 and 1;
 - the flag kept through a requested power-down and power-up, through ``rst_n`` alone in mid-traffic, and cleared by
   ``apb_rst_n`` alone in mid-traffic, read in the first transfer that takes effect after it;
-- a fall in DRAIN, held there with ``clk`` stopped, where every read that shows SHUT must show the flag.
+- a fall in DRAIN, held there with ``clk`` stopped, where every read that shows SHUT must show the flag;
+- falls in OPEN and in ISOLATE, each held there by a short run of ``clk`` that is then stopped, with the state read
+  in ``PWR_STATUS[2:0]`` before the fall, where the flag must be set with SHUT and kept through the power-up;
+- both resets asserted together with the flag set and released in each order, after which it must read 0, and with
+  ``apb_rst_n`` first the sequencer must wait in WAKE until ``rst_n`` is released;
+- a fall while ``apb_rst_n`` alone is asserted with the tiles on, where ``pm_pdn_ack`` rises as the sequencer goes
+  through SHUT to OFF, but the flag, held clear by the reset, must read 0 after the release.
 
 The earlier parts of ``fault`` clear the flag after each fall, so each fall must set it again.
 

@@ -577,6 +577,10 @@ same lists with release 1.1's testbench. The part covers:
   ``apb_rst_n`` first the sequencer must wait in WAKE until ``rst_n`` is released;
 - a fall while ``apb_rst_n`` alone is asserted with the tiles on, where ``pm_pdn_ack`` rises as the sequencer goes
   through SHUT to OFF, but the flag, held clear by the reset, must read 0 after the release.
+- falls timed so that the entry into SHUT comes two and one edges before, at, and one and two edges after the last
+  edge of the register file's reset (the second rising edge of ``apb_clk`` after ``apb_rst_n`` rises), with ``clk``
+  stopped so that SHUT holds. The first read that takes effect must show SHUT for the first three and ON for the
+  others, with the flag at 0, and the flag must then read 0, 0, 0, 1 and 1.
 
 The earlier parts of ``fault`` clear the flag after each fall, so each fall must set it again.
 

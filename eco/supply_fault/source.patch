@@ -109,10 +109,10 @@ index 105836c..dd086d2 100644
  
  endmodule
 diff --git a/tb/sdm_cluster_tb.sv b/tb/sdm_cluster_tb.sv
-index cec04ca..6ad55ed 100644
+index cec04ca..b5c0401 100644
 --- a/tb/sdm_cluster_tb.sv
 +++ b/tb/sdm_cluster_tb.sv
-@@ -13,22 +13,29 @@ module sdm_cluster_tb;
+@@ -13,22 +13,32 @@ module sdm_cluster_tb;
    localparam logic [11:0] ADDR_TILE_STS      = 12'h040;
    localparam logic [11:0] ADDR_TILE_VER      = 12'h060;
  
@@ -141,10 +141,13 @@ index cec04ca..6ad55ed 100644
 +  // sequencer enters SHUT at the third rising edge of apb_clk after the fall.
 +  localparam int SHUT_EDGE = 3;
 +
++  // apb_rst_n rises 3 ns after this edge in the sweep of the entry into SHUT
++  localparam int RELEASE_EDGE = 4;
++
    localparam int DEC_LATENCY = 5;
    localparam int LLR_LATENCY = 7;
    localparam int MAX_LINES   = 2400;
-@@ -731,6 +738,77 @@ module sdm_cluster_tb;
+@@ -731,6 +741,77 @@ module sdm_cluster_tb;
      reg_expect(ADDR_PWR_STATUS, PWR_ON, when);
    endtask
  
@@ -222,7 +225,7 @@ index cec04ca..6ad55ed 100644
    task automatic start_segment(input string name);
      load_segment(name);
      apply_segment_settings();
-@@ -1095,7 +1173,7 @@ module sdm_cluster_tb;
+@@ -1095,7 +1176,7 @@ module sdm_cluster_tb;
      end_play();
      junk_valid = 1'b1;
      wait_apb(4);
@@ -231,7 +234,7 @@ index cec04ca..6ad55ed 100644
      reg_expect(ADDR_TILE_VER, 32'd0, "pm_pwr_good low");
      wait_apb(20);
      junk_valid = 1'b0;
-@@ -1104,7 +1182,8 @@ module sdm_cluster_tb;
+@@ -1104,7 +1185,8 @@ module sdm_cluster_tb;
      pm_pwr_good = 1'b1;
      wait_ack(1'b0, 300, "power-up after the fall");
      wait_apb(4);
@@ -241,7 +244,7 @@ index cec04ca..6ad55ed 100644
  
      // 6 NS GLITCH BETWEEN TWO APB_CLK EDGES
      load_segment("short");
-@@ -1135,7 +1214,8 @@ module sdm_cluster_tb;
+@@ -1135,7 +1217,8 @@ module sdm_cluster_tb;
        fail("glitch: the sequencer did not go once through OFF and back to ON");
      end_play();
      wait_apb(2);
@@ -251,7 +254,7 @@ index cec04ca..6ad55ed 100644
      play_segment("short after the glitch");
  
      // FALL DURING POWER-UP
-@@ -1154,14 +1234,19 @@ module sdm_cluster_tb;
+@@ -1154,14 +1237,19 @@ module sdm_cluster_tb;
      join
      if (!found)
        fatal($sformatf("power-up: WAKE not seen, PWR_STATUS 0x%08h", state));
@@ -273,7 +276,7 @@ index cec04ca..6ad55ed 100644
      end
      $display("CHECK pm_pwr_good fell in WAKE: states read after the fall%s, tiles never running", states);
      wait_apb(10);
-@@ -1172,6 +1257,7 @@ module sdm_cluster_tb;
+@@ -1172,6 +1260,7 @@ module sdm_cluster_tb;
      wait_play_done();
      report_play("first 100 lines of short after the fall in WAKE", 1'b1);
      end_play();
@@ -281,7 +284,7 @@ index cec04ca..6ad55ed 100644
  
      // FALL IN TEST MODE WITH CLK STOPPED
      // scan_mode = 1 holds the clamps open, so only the clk side can drop the groups in flight. A reset of clk
-@@ -1193,6 +1279,8 @@ module sdm_cluster_tb;
+@@ -1193,6 +1282,8 @@ module sdm_cluster_tb;
      apb.poll(ADDR_PWR_STATUS, 32'h7, 32'(STATE_SHUT), 20, state, found);
      if (!found)
        fatal($sformatf("fall in test mode with clk stopped: PWR_STATUS 0x%08h, expected SHUT", state));
@@ -290,7 +293,7 @@ index cec04ca..6ad55ed 100644
      clk_run = 1'b1;
      wait_ack(1'b1, 300, "fall in test mode");
      wait_cycles(LLR_LATENCY + 2);
-@@ -1212,6 +1300,235 @@ module sdm_cluster_tb;
+@@ -1212,6 +1303,283 @@ module sdm_cluster_tb;
      end_play();
    endtask
  
@@ -300,6 +303,8 @@ index cec04ca..6ad55ed 100644
 +    int edge_offset [3];
 +    logic [31:0] flag_after [3];
 +    logic [31:0] state;
++    logic [31:0] first_read;
++    logic [31:0] shut_flag;
 +    bit found;
 +
 +    reset_all(1'b1);
@@ -439,6 +444,52 @@ index cec04ca..6ad55ed 100644
 +    power_up("power-up after the fall during apb_rst_n");
 +    $display("CHECK pm_pwr_good fell during apb_rst_n alone: the tiles went through SHUT to OFF, supply_fault reads 0 after the release and the power-up");
 +
++    // ENTRY INTO SHUT AROUND THE RELEASE OF APB_RST_N
++    // Rising edges of apb_clk are counted from one falling edge. apb_rst_n rises 3 ns after edge 4, so the register
++    // file is still in reset at edge 6 and out of it from there on. pm_pwr_good falls 2 ns after edge 3 + offset, so
++    // the sequencer enters SHUT at edge 6 + offset. clk is stopped, so SHUT holds until it is read. The first read
++    // that the register file takes ends at edge 7 and shows SHUT for offsets up to 0, and ON for later ones.
++    for (int offset = -2; offset <= 2; offset++) begin
++      tick();
++      clk_run = 1'b0;
++      apb_reset_pulse_start();
++      @(negedge apb_clk);
++      fork
++        begin
++          repeat (RELEASE_EDGE) @(posedge apb_clk);
++          #3;
++          apb_rst_n = 1'b1;
++        end
++        begin
++          repeat (RELEASE_EDGE + 2 + offset - SHUT_EDGE) @(posedge apb_clk);
++          #2;
++          pm_pwr_good = 1'b0;
++        end
++        begin
++          repeat (RELEASE_EDGE) @(posedge apb_clk);
++          apb.transfer(1'b0, ADDR_PWR_STATUS, 32'd0, first_read, apb_error);
++        end
++      join
++      shut_flag = offset > 0 ? SUPPLY_FAULT : 32'd0;
++      if (apb_error !== 1'b0 || first_read[9] !== 1'b0
++          || first_read[2:0] !== (offset > 0 ? 3'd3 : STATE_SHUT))
++        fail($sformatf("entry into SHUT %0d edges after the release of the register file: PWR_STATUS 0x%08h, pslverr %0d at edge 7, expected %s with supply_fault 0",
++                       offset, first_read, apb_error, offset > 0 ? "ON" : "SHUT"));
++      apb.poll(ADDR_PWR_STATUS, 32'h7, 32'(STATE_SHUT), 10, state, found);
++      if (!found)
++        fatal($sformatf("entry into SHUT %0d edges after the release of the register file: PWR_STATUS 0x%08h, expected SHUT",
++                        offset, state));
++      if ((state & SUPPLY_FAULT) !== shut_flag)
++        fail($sformatf("entry into SHUT %0d edges after the release of the register file: PWR_STATUS 0x%08h in SHUT, expected supply_fault %0d",
++                       offset, state, shut_flag[9]));
++      clk_run = 1'b1;
++      recover_from_fall(shut_flag, $sformatf("the entry into SHUT %0d edges after the release of the register file",
++                                             offset));
++      if (shut_flag[9])
++        clear_fault(PWR_ON, $sformatf("after the entry into SHUT %0d edges after the release", offset));
++    end
++    $display("CHECK entries into SHUT 2 and 1 edges before, at, and 1 and 2 edges after the last edge of apb_rst_n in the register file: supply_fault 0, 0, 0, 1 and 1");
++
 +    // FALL IN DRAIN
 +    // With clk stopped the sequencer holds DRAIN, so the fall is sure to meet it there
 +    tick();
@@ -526,7 +577,7 @@ index cec04ca..6ad55ed 100644
    task automatic test_clk_stop();
      int edges;
  
-@@ -1417,7 +1734,11 @@ module sdm_cluster_tb;
+@@ -1417,7 +1785,11 @@ module sdm_cluster_tb;
        "rst_main":   test_rst_main();
        "rst_apb":    test_rst_apb();
        "power":      test_power();

@@ -507,3 +507,12 @@ In the top they lie only in the west and east strips, the channels and the south
 the net on each pin. The spares count in every figure of placed cells, area and leakage. They add 0.52 uW of
 leakage to a tile and 1.4 uW to the top at SS, and nothing else, since they never switch. The spare flops have
 no clock, so the timer reports their clock pins as unclocked until a fix connects them.
+
+Release 1.2 uses 14 of the top's spares, by the patch ``eco/supply_fault/sdm_cluster.eco``: the OA21 and AO21 of
+group 50 for the ID, the buffers of groups 13, 15, 17, 19 and 52 for ``apb_pwdata[9]``, and for the flag the reset
+flop, NOR2, OA21 and first inverter of group 49, the NAND2 and NOR2 of group 50 and the AO21 of group 51. The flag's
+flop takes its clock from the ``apb_clk`` leaf ``clknet_leaf_0_apb_clk`` beside group 49 and its clear from the
+register file's reset. Every other spare is still tied. Groups 49 to 51 lie in the channel beside the register file
+and the sequencer, and they held what this change needed; the one want was a buffer near the ``apb_pwdata[9]`` pin,
+which lies in the south-east corner because release 1.1 left that input unread. A next base should place every
+APB input pin with the bus, whether or not the RTL reads it.

@@ -506,6 +506,20 @@ path-compare:
 	  --to '$(COMPARE_TO)' --mode $(COMPARE_MODE) --corner $(COMPARE_CORNER) --delay $(COMPARE_DELAY) \
 	  --out $(COMPARE_OUT) --session "openroad -no_init -no_splash -threads 2 -exit"
 
+# ECO SINK
+# The clock arrival at the flop that an ECO clocked, the skew of the leaf that it joins before and after the ECO,
+# and the worst slacks into and out of the flop, at the slow and fast corners of the main mode. Each run and corner
+# is read in its own session of the sign-off's timer, which must find that run's own worst slacks.
+ECO_SINK_RUN ?= $(SIGNOFF_OUT)/eco-$(ECO)
+ECO_SINK_BASE ?= $(SIGNOFF_OUT)/sdm_cluster
+ECO_SINK_FLOP ?= spare_g49_dffr
+ECO_SINK_LEAF ?= clknet_leaf_0_apb_clk
+ECO_SINK_OUT ?= build/eco_sink
+.PHONY: eco-sink
+eco-sink:
+	python3 scripts/eco_sink.py --run $(ECO_SINK_RUN) --base $(ECO_SINK_BASE) --flop '$(ECO_SINK_FLOP)' \
+	  --leaf '$(ECO_SINK_LEAF)' --out $(ECO_SINK_OUT) --jobs 2 --session "openroad -no_init -no_splash -threads 2 -exit"
+
 # SAMPLE HOLD
 # The hold cells between the sample ports and their first registers (count, area and power), the least input delay
 # on the samples that meets hold without them at each corner, and what the clock stage adds at that delay on a copy

@@ -1,48 +1,11 @@
-proc need {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        error "$name is not set"
-    }
-    return $::env($name)
-}
-
-proc readable {path} {
-    if {![file readable $path]} {
-        error "no file $path"
-    }
-    return $path
-}
-
-proc emit {channel args} {
-    puts $channel [join $args \t]
-}
-
-# Times in ps: property values come in the command units set below, a path end's own methods in seconds.
-proc in_ps {value} {
-    format %.4f [expr {$value * 1e3}]
-}
-
-proc si_ps {value} {
-    format %.4f [expr {$value * 1e12}]
-}
+source [file join [file dirname [info script]] signoff_inputs.tcl]
 
 if {[catch {
     set out [need PATH_OUT]
     set delay [need PATH_DELAY]
     file mkdir [file dirname $out]
 
-    # SIGN-OFF INPUTS
-    # The run's libraries, database and parasitics, and the constraints as its timer held them, written in ns
-    # and fF. The parasitics are read again behind the constraints, as the run did, because a net's reduced model
-    # is kept from the first arrival that the constraints ask for.
-    foreach lib [need PATH_LIBS] {
-        read_liberty [readable $lib]
-    }
-    read_db [readable [need PATH_ODB]]
-    set spef [readable [need PATH_SPEF]]
-    read_spef $spef
-    set_cmd_units -time ns -capacitance fF -resistance kohm
-    read_sdc [readable [need PATH_SDC]]
-    read_spef $spef
+    read_signoff_inputs [need PATH_LIBS] [need PATH_ODB] [readable [need PATH_SPEF]] [need PATH_SDC]
 
     # THE PATH
     # Any other search frees the path ends found before it, so the worst slack is read first.

@@ -222,12 +222,12 @@ def main():
         lines.append("")
 
         # PATHS INTO AND OUT OF THE FLOP
-        lines.append(f"{'worst path of ' + args.flop:<28}{'corner':<8}{'check':<10}{'slack':>9}   start / end")
+        lines.append(f"{'worst path of ' + args.flop:<36}{'corner':<8}{'check':<14}{'slack':>9}   start / end")
         for label, title in PATHS:
             for delay, corners in (("max", (slow, fast)), ("min", (fast, slow))):
                 for corner in corners:
                     path = sessions[("eco", corner)]["paths"][f"{label} {delay}"]
-                    lines.append(f"{title:<28}{corner:<8}{path['role']:<10}{path['slack']:>9.2f}   "
+                    lines.append(f"{title:<36}{corner:<8}{path['role']:<14}{path['slack']:>9.2f}   "
                                  f"{path['start']} / {path['end']}")
         text = "\n".join(lines) + "\n"
         with open(os.path.join(args.out, "eco_sink.txt"), "w") as handle:

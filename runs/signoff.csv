@@ -15,22 +15,22 @@ sdm_cluster,setup_slack_ns,0.009094
 sdm_cluster,synth_cells,12735
 sdm_cluster,timed_endpoints,37467
 sdm_cluster,wire_length_um,162926
-sdm_cluster-id_revision,bench_decision_latency_cycles,5
-sdm_cluster-id_revision,bench_llr_latency_cycles,7
-sdm_cluster-id_revision,bench_symbols_per_cycle,200
-sdm_cluster-id_revision,cell_area_um2,3037.96
-sdm_cluster-id_revision,core_area_um2,88548
-sdm_cluster-id_revision,die_area_um2,90000
-sdm_cluster-id_revision,excepted_endpoints,17174
-sdm_cluster-id_revision,exceptions,16
-sdm_cluster-id_revision,hold_slack_ns,0.011551
-sdm_cluster-id_revision,max_delays_ns,10.9412
-sdm_cluster-id_revision,period_ns,0.94118
-sdm_cluster-id_revision,power_mw,154.354
-sdm_cluster-id_revision,setup_slack_ns,0.009094
-sdm_cluster-id_revision,synth_cells,12733
-sdm_cluster-id_revision,timed_endpoints,37467
-sdm_cluster-id_revision,wire_length_um,163000
+sdm_cluster-supply_fault,bench_decision_latency_cycles,5
+sdm_cluster-supply_fault,bench_llr_latency_cycles,7
+sdm_cluster-supply_fault,bench_symbols_per_cycle,200
+sdm_cluster-supply_fault,cell_area_um2,3037.96
+sdm_cluster-supply_fault,core_area_um2,88548
+sdm_cluster-supply_fault,die_area_um2,90000
+sdm_cluster-supply_fault,excepted_endpoints,17176
+sdm_cluster-supply_fault,exceptions,16
+sdm_cluster-supply_fault,hold_slack_ns,0.011439
+sdm_cluster-supply_fault,max_delays_ns,10.9412
+sdm_cluster-supply_fault,period_ns,0.94118
+sdm_cluster-supply_fault,power_mw,154.355
+sdm_cluster-supply_fault,setup_slack_ns,0.009005
+sdm_cluster-supply_fault,synth_cells,12737
+sdm_cluster-supply_fault,timed_endpoints,37473
+sdm_cluster-supply_fault,wire_length_um,163672
 sdm_tile,bench_decision_latency_cycles,5
 sdm_tile,bench_llr_latency_cycles,7
 sdm_tile,bench_symbols_per_cycle,200

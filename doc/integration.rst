@@ -3,8 +3,10 @@ Integration notes
 
 The cluster is delivered as one hardened block, ``sdm_cluster``, 200 x 450 um, with the eight ``sdm_tile``
 partitions merged into its GDS. The chip has four copies. This note gives what chip integration needs beyond the
-ports and registers of ``interface.rst``. Its figures come from the release run of commit 65fa339
-(``runs/2026-12-20-release-1.1.rst``), a clean rebuild of both levels followed by the whole sign-off of each.
+ports and registers of ``interface.rst``. Its figures come from the whole sign-off runs of release 1.2's layouts: the tile's
+of release 1.1 (its layout and sources are unchanged), and the top's of the metal-only change, run with ``--record``
+on the build of commit ac9f8e5 before the release, as the source lines give. The release record
+(``runs/2026-12-21-release-1.2.rst``) compares them with the release run's.
 
 Hand-off views
 --------------
@@ -60,7 +62,7 @@ Timing at the boundary
 The port budgets count from the mean clock arrival at the block's registers, so the chip's clock tree should
 deliver ``clk`` and ``apb_clk`` to the block's pins such that the port registers see the insertion delay given
 below. The equalizer drives its tap sum unregistered, so the first sample register sits within 4 um of each pin.
-The tables below were written by ``make boundary-figures`` from the release run, in the sign-off's own timer, and
+The tables below were written by ``make boundary-figures`` from those runs, in the sign-off's own timer, and
 each session reproduced the run's worst slack for its mode and corner.
 
 .. list-table:: Port budgets outside the block, in ps (max / min, by clock)
@@ -122,9 +124,9 @@ each session reproduced the run's worst slack for its mode and corner.
      - 4000 / 0 (``apb_clk``), 4000 / 0 (``clk``)
      - 
 
-Source: ``constraints.sdc`` of the SS sessions in ``build/boundary/timing/MODE/CORNER``, sessions on the database and parasitics of the run ``build/signoff/sdm_cluster/report.json`` of 2026-12-21 00:08 (sha256 ``9c01318e396c``), with ``constraints/sdm_cluster.sdc`` and the tile views that the run read.
+Source: ``constraints.sdc`` of the SS sessions in ``build/boundary/timing/MODE/CORNER``, sessions on the database and parasitics of the run ``build/signoff/eco-supply_fault/report.json`` of 2026-12-21 04:27 (sha256 ``97614e121de2``), with ``constraints/sdm_cluster.sdc`` and the tile views that the run read.
 
-The budgets count from the clock arrival at one register near the mean of each clock: ``apb_clk`` at ``u_status_capture_7.word[29]$_DFFE_PP_/CLK`` (func, lowpower, shift); ``clk`` at ``u_return.fec_llr[434]$_DFF_P_/CLK`` (func, lowpower, shift).
+The budgets count from the clock arrival at one register near the mean of each clock: ``apb_clk`` at ``u_status_capture_7.word[28]$_DFFE_PP_/CLK`` (func, lowpower, shift); ``clk`` at ``u_return.fec_llr[438]$_DFF_P_/CLK`` (func, lowpower, shift).
 
 Ports held by case analysis have no budget: ``scan_en`` at 0 in func, lowpower; ``scan_mode`` at 0 in func, lowpower; ``scan_mode`` at 1 in shift.
 
@@ -139,66 +141,66 @@ Ports held by case analysis have no budget: ``scan_en`` at 0 in func, lowpower; 
      - hold FF
    * - samples
      - func
-     - +9.1 (``eq_smp[116]``)
-     - +47.5 (``eq_smp[768]``)
+     - +9.0 (``eq_smp[116]``)
+     - +47.3 (``eq_smp[768]``)
      - +160.1 (``eq_smp[116]``)
-     - +17.8 (``eq_smp[650]``)
+     - +17.7 (``eq_smp[650]``)
    * - decisions
      - func
-     - +81.4 (``eq_dec[220]``)
-     - +126.4 (``eq_dec[255]``)
+     - +81.2 (``eq_dec[220]``)
+     - +126.3 (``eq_dec[255]``)
      - +202.8 (``eq_dec[202]``)
      - +54.7 (``eq_dec[47]``)
    * - LLRs
      - func
      - +324.4 (``fec_llr[98]``)
-     - +96.6 (``fec_llr[1200]``)
+     - +96.5 (``fec_llr[1200]``)
      - +414.8 (``fec_llr[999]``)
      - +44.7 (``fec_llr[1200]``)
    * - APB
      - func
-     - +610.2 (``apb_paddr[10]``)
+     - +603.8 (``apb_penable``)
      - +308.9 (``apb_prdata[7]``)
-     - +1307.6 (``apb_penable``)
-     - +147.0 (``apb_pwdata[0]``)
+     - +1302.1 (``apb_penable``)
+     - +147.3 (``apb_pwdata[0]``)
    * - APB
      - lowpower
-     - +610.2 (``apb_paddr[10]``)
+     - +603.8 (``apb_penable``)
      - +308.9 (``apb_prdata[7]``)
-     - +1307.6 (``apb_penable``)
-     - +147.0 (``apb_pwdata[0]``)
+     - +1302.1 (``apb_penable``)
+     - +147.3 (``apb_pwdata[0]``)
    * - power handshake
      - func
-     - +483.4 (``pm_pwr_good``)
+     - +481.2 (``pm_pwr_good``)
      - +317.0 (``pm_pdn_ack``)
-     - +708.5 (``pm_pwr_good``)
+     - +707.3 (``pm_pwr_good``)
      - +150.9 (``pm_pdn_req``)
    * - power handshake
      - lowpower
-     - +483.4 (``pm_pwr_good``)
+     - +481.2 (``pm_pwr_good``)
      - +317.0 (``pm_pdn_ack``)
-     - +708.5 (``pm_pwr_good``)
+     - +707.3 (``pm_pwr_good``)
      - +150.9 (``pm_pdn_req``)
    * - resets
      - func
-     - +499.2 (``apb_rst_n``)
+     - +499.3 (``apb_rst_n``)
      - not timed
-     - +712.1 (``apb_rst_n``)
+     - +712.3 (``apb_rst_n``)
      - not timed
    * - resets
      - lowpower
-     - +499.2 (``apb_rst_n``)
+     - +499.3 (``apb_rst_n``)
      - not timed
-     - +712.1 (``apb_rst_n``)
+     - +712.3 (``apb_rst_n``)
      - not timed
    * - scan
      - shift
-     - +3251.1 (``scan_en``)
+     - +3250.9 (``scan_en``)
      - +47.4 (``scan_in[28]``)
-     - +4649.8 (``scan_en``)
+     - +4649.7 (``scan_en``)
      - +13.4 (``scan_in[28]``)
 
-Source: ``slack.tsv`` in ``build/boundary/timing/MODE/CORNER``, sessions on the database and parasitics of the run ``build/signoff/sdm_cluster/report.json`` of 2026-12-21 00:08 (sha256 ``9c01318e396c``), with ``constraints/sdm_cluster.sdc`` and the tile views that the run read. Each session's worst slack equals the run's own figure for its mode and corner.
+Source: ``slack.tsv`` in ``build/boundary/timing/MODE/CORNER``, sessions on the database and parasitics of the run ``build/signoff/eco-supply_fault/report.json`` of 2026-12-21 04:27 (sha256 ``97614e121de2``), with ``constraints/sdm_cluster.sdc`` and the tile views that the run read. Each session's worst slack equals the run's own figure for its mode and corner.
 
 .. list-table:: Clock insertion delay at the port registers, in ps: mean (least to most), and skew
    :header-rows: 1
@@ -215,60 +217,60 @@ Source: ``slack.tsv`` in ``build/boundary/timing/MODE/CORNER``, sessions on the 
      - func
      - ``clk``
      - 1401
-     - 511.5 (500.6 to 521.2)
-     - 20.6
-     - 273.5 (269.0 to 276.9)
+     - 511.9 (501.0 to 521.8)
+     - 20.8
+     - 273.7 (269.2 to 277.1)
      - 7.9
    * - decisions
      - func
      - ``clk``
      - 400
-     - 511.5 (500.8 to 521.2)
-     - 20.3
-     - 273.6 (269.1 to 276.9)
+     - 512.0 (501.2 to 521.8)
+     - 20.6
+     - 273.8 (269.4 to 277.1)
      - 7.7
    * - LLRs
      - func
      - ``clk``
      - 1601
-     - 495.4 (480.8 to 506.0)
-     - 25.2
-     - 269.3 (264.3 to 273.9)
+     - 495.8 (481.2 to 506.5)
+     - 25.3
+     - 269.5 (264.5 to 274.1)
      - 9.7
    * - APB
      - func
      - ``apb_clk``
-     - 311
-     - 275.8 (273.2 to 279.1)
-     - 5.9
-     - 151.4 (148.9 to 154.6)
-     - 5.7
+     - 312
+     - 275.9 (273.5 to 280.1)
+     - 6.6
+     - 151.5 (148.9 to 155.2)
+     - 6.2
    * - power handshake
      - func
      - ``apb_clk``
      - 2
-     - 277.0 (275.0 to 278.9)
+     - 277.1 (275.2 to 279.1)
      - 3.9
-     - 152.0 (149.7 to 154.4)
+     - 152.1 (149.7 to 154.5)
      - 4.7
    * - scan
      - shift
      - ``apb_clk``
      - 358
-     - 276.1 (273.2 to 279.1)
-     - 5.9
-     - 151.7 (148.9 to 154.6)
-     - 5.7
+     - 276.2 (273.5 to 279.9)
+     - 6.4
+     - 151.8 (148.9 to 155.0)
+     - 6.0
    * - scan
      - shift
      - ``clk``
      - 3461
-     - 504.1 (480.8 to 521.2)
-     - 40.4
-     - 271.5 (264.3 to 276.9)
+     - 504.5 (481.2 to 521.8)
+     - 40.6
+     - 271.8 (264.5 to 277.1)
      - 12.6
 
-Source: ``registers.tsv`` in ``build/boundary/timing/MODE/CORNER``, sessions on the database and parasitics of the run ``build/signoff/sdm_cluster/report.json`` of 2026-12-21 00:08 (sha256 ``9c01318e396c``), with ``constraints/sdm_cluster.sdc`` and the tile views that the run read. Each register counts midway between its early and late arrival; the tiles' own registers are not counted.
+Source: ``registers.tsv`` in ``build/boundary/timing/MODE/CORNER``, sessions on the database and parasitics of the run ``build/signoff/eco-supply_fault/report.json`` of 2026-12-21 04:27 (sha256 ``97614e121de2``), with ``constraints/sdm_cluster.sdc`` and the tile views that the run read. Each register counts midway between its early and late arrival; the tiles' own registers are not counted.
 
 Least input delay on the samples
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -396,7 +398,7 @@ output, and after power-up the LLRs and decisions equal the reference model's ov
      - 0.0045
      - leakage of the always-on logic, from the same session
 
-Source: the power checks of ``build/signoff/sdm_cluster/report.json`` of 2026-12-21 00:08 (sha256 ``9c01318e396c``) and ``build/signoff/sdm_tile/report.json`` of 2026-12-20 23:21 (sha256 ``f7dd0dc40d4e``), and ``build/boundary/power``.
+Source: the power checks of ``build/signoff/eco-supply_fault/report.json`` of 2026-12-21 04:27 (sha256 ``97614e121de2``) and ``build/signoff/sdm_tile/report.json`` of 2026-12-20 21:35 (sha256 ``0a71fa1d8cfd``), and ``build/boundary/power``.
 
 The low-power figures are estimates: the always-on logic with no input toggling, the tiles off, and the tiles'
 clock gates not counted; no simulation of the low-power state gave activity for them.
@@ -409,7 +411,7 @@ on each bump's pad) and at the top's strap landings for the tile (128 pin shapes
 current, so ``make ir-summary`` scales each level's figure by 1.25 for the specification's load and sums the two
 levels on the nets that they share.
 
-.. list-table:: Static drop, in percent of 0.7 V, from the release run's ``ir`` checks and ``make ir-summary``
+.. list-table:: Static drop, in percent of 0.7 V, from the sign-off runs' ``ir`` checks and ``make ir-summary``
    :header-rows: 1
 
    * - net
@@ -428,12 +430,12 @@ levels on the nets that they share.
      - 0.380 (2.66 mV at a clock buffer, 46.4, 42.7 um in the tile)
      - 0.943 (6.60 mV at a clock buffer in the west strip, 2.7, 219.8 um)
      - 1.324
-     - 1.654
+     - 1.655
      - 3
    * - VDD_AON
      - 
-     - 1.820 (12.7 mV at a clock buffer in the west strip, 3.2, 415.0 um)
-     - 1.820
+     - 1.821 (12.7 mV at a clock buffer in the west strip, 3.2, 415.0 um)
+     - 1.821
      - 2.276
      - 3
 

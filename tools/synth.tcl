@@ -31,6 +31,9 @@ foreach parameter $parameters {
     lappend options -parameter $parameter
 }
 read_rtl {*}$options {*}$sources
+if {[info exists synth_grade]} {
+    set ::SDM_GRADE $synth_grade
+}
 read_sdc -read_dir /opt/signoff $design_sdc
 
 # WRAPPERS

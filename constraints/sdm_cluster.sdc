@@ -9,9 +9,20 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 set sdc_signoff [expr {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]}]
 
+# GRADE
+# One layout serves both speed grades, 106.25 GBd and 113.4375 GBd. The layout flow reads no grade and closes at
+# the faster one; sign-off names the grade in SDM_GRADE. The neighbours' port delays are the same at both grades.
+set sdc_grade 113gbd
+if {[info exists ::SDM_GRADE]} {
+    set sdc_grade $::SDM_GRADE
+} elseif {[info exists ::env(SDM_GRADE)]} {
+    set sdc_grade $::env(SDM_GRADE)
+}
+set grade_period [dict get {106gbd 941.18 113gbd 881.54} $sdc_grade]
+
 # CLOCKS
 set shift_period 10000.0
-set clk_period [dict get [list func 941.18 shift $shift_period lowpower 941.18] $sdc_mode]
+set clk_period [dict get [list func $grade_period shift $shift_period lowpower $grade_period] $sdc_mode]
 set apb_period 10000.0
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name apb_clk -period $apb_period [get_ports apb_clk]

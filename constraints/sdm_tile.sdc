@@ -8,8 +8,19 @@ if {[info exists ::SIGNOFF_MODE]} {
     set sdc_mode $::env(SIGNOFF_MODE)
 }
 
+# GRADE
+# One layout serves both speed grades, 106.25 GBd and 113.4375 GBd. The layout flow reads no grade and closes at
+# the faster one; sign-off names the grade in SDM_GRADE.
+set sdc_grade 113gbd
+if {[info exists ::SDM_GRADE]} {
+    set sdc_grade $::SDM_GRADE
+} elseif {[info exists ::env(SDM_GRADE)]} {
+    set sdc_grade $::env(SDM_GRADE)
+}
+set grade_period [dict get {106gbd 941.18 113gbd 881.54} $sdc_grade]
+
 # CLOCK clk
-set period [dict get {func 941.18 shift 10000.0} $sdc_mode]
+set period [dict get [list func $grade_period shift 10000.0] $sdc_mode]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

@@ -1,110 +1,17 @@
-include = ["signoff/sdm_cluster.limits.toml", "flow/sdm_cluster/power_sources.toml"]
-design = "build/base/sdm_cluster.json"
-
-[files]
-synth = "build/sdm_cluster/1_synth.v"
-def = "build/sdm_cluster/6_final.def"
-gds = "build/sdm_cluster/6_final.gds"
-
-[[macro]]
-name = "sdm_tile"
-lef = "build/sdm_tile/views/sdm_tile.lef"
-gds = "build/sdm_tile/6_final.gds"
-lib = { slow = "build/sdm_tile/views/sdm_tile_slow.lib", typical = "build/sdm_tile/views/sdm_tile_typical.lib", fast = "build/sdm_tile/views/sdm_tile_fast.lib" }
+include = ["signoff/sdm_cluster.limits.toml", "flow/sdm_cluster/power_sources.toml", "signoff/common/sdm_cluster.toml"]
+design = "designs/sdm_cluster.json"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/sdm_cluster.sdc"]
+vars = { SDM_GRADE = "106gbd" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/sdm_cluster.sdc"]
+vars = { SDM_GRADE = "106gbd" }
 
 [[mode]]
 name = "lowpower"
 sdc = ["constraints/sdm_cluster.sdc"]
-
-# Shift mode times every port at 10 ns; the equalizer, decoder and APB budgets of the specification bind in func and
-# lowpower only, and the tester's ports take the same share of the shift period.
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the top's chains are stitched after the first global placement; the RTL ties their outputs low"
-
-# STRUCTURE
-[[allow]]
-what = "constant_output"
-names = ["apb_pready"]
-reason = "the register file completes every APB transfer without wait states, so PREADY is tied high"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "registers sit at word addresses, so address bits 1:0 are ignored, and no register has a writable bit above bit 2 (release 1.2 reads bit 9 as the clear of PWR_STATUS[9], and its configuration drops that name)"
-
-# CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["pm_pwr_good"]
-to = ["u_power_seq.u_sync_pwr_good.first_stage"]
-reason = "power good from the chip power manager, an outside pin asynchronous to both clocks"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_regs.load_request", "u_power_seq.quiet_request", "u_power_seq.run_request", "u_settings_sync.load_acknowledge", "u_tile_*.sts_toggle", "u_tile_ctrl.report_active", "u_tile_ctrl.report_quiet", "u_tile_ctrl.report_running", "u_tile_ctrl.report_up"]
-reason = "level requests and reports between the sequencer and the clk-side tile control, the four-phase settings handshake, and each tile's status toggle; every one is a single register that holds its value for many cycles of the receiving clock"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_reset_sync_clk.first_stage", "u_reset_sync_clk.second_stage", "u_reset_sync_power_apb.first_stage", "u_reset_sync_power_apb.second_stage", "u_reset_sync_power_clk.first_stage", "u_reset_sync_power_clk.second_stage"]
-reason = "the main reset asserts asynchronously and is released through two-flop synchronizers, alone on clk and with apb_rst_n for the power state"
-
-[[crossing]]
-scheme = "reset"
-from = ["apb_rst_n"]
-to = ["u_reset_sync_apb.first_stage", "u_reset_sync_apb.second_stage", "u_reset_sync_power_apb.first_stage", "u_reset_sync_power_apb.second_stage", "u_reset_sync_power_clk.first_stage", "u_reset_sync_power_clk.second_stage"]
-reason = "the APB reset asserts asynchronously and is released through two-flop synchronizers, alone on apb_clk and with rst_n for the power state"
-
-[[crossing]]
-scheme = "static"
-from = ["rst_n", "apb_rst_n"]
-modes = ["shift"]
-reason = "with scan_mode at 1 the reset synchronizers pass both resets straight to the registers that they reset, so that the tester controls reset; the tester changes them only with both test clocks stopped and holds them through every shift and capture"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_tile_*.sts_word", "u_tile_*.sts_version"]
-to = ["u_status_capture_*.word", "u_status_capture_*.version"]
-reason = "a tile's status word and version change only together with its status toggle and then hold for at least 553 clk cycles; the APB side takes them on a change of the synchronized toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_regs.applied"]
-to = ["u_settings_sync.settings_q"]
-reason = "the applied settings change only while the four-phase request and acknowledge are both low, and the clk side loads them on the synchronized rising request"
-
-[[crossing]]
-scheme = "static"
-from = ["scan_in"]
-to = ["u_tile_*.scan_in"]
-reason = "the tiles' chain inputs carry data only in shift mode; in func and lowpower scan_en is held low and the scan inputs are static"
-
-[[crossing]]
-scheme = "other"
-from = ["pm_pwr_good"]
-to = ["u_power_seq.supply_good"]
-reason = "a supply fault clears this always-on flop asynchronously so that the clamps close at once, however short the fall; the flop is synchronized again before the sequencer reads it"
-
-[[crossing]]
-scheme = "other"
-from = ["u_power_seq.isolation_open_q", "u_power_seq.supply_good"]
-to = ["scan_out", "u_return.eq_dec", "u_return.fec_llr", "u_return.fec_llr_valid"]
-reason = "the clamp enable changes only while the synchronized quiet flag forces the return registers' inputs to 0, except at a supply fault, when the clamps close at once and groups in flight are lost; the scan outputs are read only in shift mode, where the clamps are held open"
+vars = { SDM_GRADE = "106gbd" }

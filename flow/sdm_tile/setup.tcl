@@ -7,6 +7,9 @@ set design_wrappers {sdm_clock_gate sdm_sync sdm_clamp}
 # LIBRARIES
 # RVT comes first, so flops, clock buffers, taps and fill are RVT; SLVT stays out unless paths need it.
 set design_vts {RVT LVT}
+# Synthesis maps for the 106.25 GBd grade. Its netlist sizes the core at 58%, so both grades keep the footprint of
+# release 1.0, and the layout's repair closes the faster grade on placed wires.
+set synth_grade 106gbd
 set design_corners {slow fast}
 
 # SUPPLIES

@@ -53,10 +53,13 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set input_share 0.45
 set output_share 0.45
+# The top's registers and wires give at least 40 ps at 106.25 GBd, and the same share of the cycle at the faster
+# grade, in every mode.
+set least_input_share 0.0425
 
 # WEST samples from the top's input register
 set_input_delay {*}$outside -max [expr {$input_share * $period}] [get_ports {smp_valid smp[*]}]
-set_input_delay {*}$outside -min 40 [get_ports {smp_valid smp[*]}]
+set_input_delay {*}$outside -min [expr {$least_input_share * $grade_period}] [get_ports {smp_valid smp[*]}]
 
 # WEST decisions to the clamps and output register
 set_output_delay {*}$outside -max [expr {$output_share * $period}] [get_ports {dec[*]}]
@@ -68,7 +71,7 @@ set_output_delay {*}$outside -min 0 [get_ports {llr_valid llr[*]}]
 
 # NORTH reset and settings from the top's clk domain
 set_input_delay {*}$outside -max [expr {$input_share * $period}] [get_ports {rst_n cfg_track_en cfg_llr_shift[*]}]
-set_input_delay {*}$outside -min 40 [get_ports {rst_n cfg_track_en cfg_llr_shift[*]}]
+set_input_delay {*}$outside -min [expr {$least_input_share * $grade_period}] [get_ports {rst_n cfg_track_en cfg_llr_shift[*]}]
 
 # NORTH status to the clamps and the toggle synchronizer
 set_output_delay {*}$outside -max [expr {$output_share * $period}] [get_ports {sts_word[*] sts_version[*] sts_toggle}]
@@ -76,6 +79,6 @@ set_output_delay {*}$outside -min 0 [get_ports {sts_word[*] sts_version[*] sts_t
 
 # NORTH scan
 set_input_delay {*}$outside -max [expr {$input_share * $period}] [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 40 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min [expr {$least_input_share * $grade_period}] [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max [expr {$output_share * $period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

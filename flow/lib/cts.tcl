@@ -21,6 +21,9 @@ flow_clock_built
 
 # REPAIR
 estimate_parasitics -placement
+if {[info procs level_tree_built] ne ""} {
+    level_tree_built
+}
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

@@ -24,9 +24,12 @@ extract_parasitics -for_timing -ext_model_file $kit_rcx_rules
 # one end that missed.
 proc hold_misses {margin} {
     set ends {}
-    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 \
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 5000 \
             -endpoint_path_count 1] {
-        lappend ends [get_property $path endpoint]
+        set end [get_property $path endpoint]
+        set net [[sta::sta_to_db_pin $end] getNet]
+        if {$net ne "NULL" && [$net isDoNotTouch]} continue
+        lappend ends $end
     }
     return $ends
 }

@@ -6,6 +6,26 @@ set place_density 0.60
 # Every switching port gets its own buffer, which the edge registers below are traced through.
 buffer_ports -buffer_cell [kit_cell BUFx2 [lindex $design_vts 0]]
 
+# SAMPLE PORT BUFFERS
+# A sample bit has 241.5 ps from its pin to its first register at 113.4375 GBd, so its port buffer is a BUFx2 LVT
+# (about 22 ps at SS) and is held through the flow, with the nets on both sides. Left free, the placement repair made
+# every one the hold cell HB1xp67 (33 ps) and the hold repair put some of its cells ahead of it. The hold stage
+# between buffer and register is designed after the tree.
+set sample_buffer [[ord::get_db] findMaster [kit_cell BUFx2 LVT]]
+set sample_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match {eq_smp*} [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        set buffer [$iterm getInst]
+        $buffer swapMaster $sample_buffer
+        $buffer setDoNotTouch 1
+        [$bterm getNet] setDoNotTouch 1
+        [[$buffer findITerm Y] getNet] setDoNotTouch 1
+        incr sample_buffers
+    }
+}
+puts "place: $sample_buffers sample port buffers held as [$sample_buffer getName]"
+
 # ISOLATION NETS
 # A buffer between a tile output and its clamp would sit on VDD_AON with a floating input while the tile is off, so
 # the nets from the tiles' outputs to the clamps are never buffered or resized.

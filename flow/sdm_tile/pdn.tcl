@@ -19,6 +19,12 @@ set core_width [expr {[$core dx] / double([[ord::get_db_block] getDbUnitsPerMicr
 add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset [expr {$core_width - 1.5}] \
     -number_of_straps 1
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# Likewise the last 3.5 um of rows at the north edge, where the clock leaves stand beside the control pins, were
+# fed only through the M5 straps from the last M6 pair. Both rails dropped most there in release 1.2 (VSS 0.380%,
+# VDD_SW 0.312%, both at clock leaves in the top row), so one more M6 pair stands 1.5 um inside the north edge.
+set core_height [expr {[$core dy] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset [expr {$core_height - 1.5}] \
+    -number_of_straps 1
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
 add_pdn_connect -grid tile -layers {M5 M6}

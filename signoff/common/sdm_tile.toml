@@ -5,7 +5,7 @@ gds = "build/sdm_tile/6_final.gds"
 
 # PORT BUDGETS
 # The top's wires, clamps and registers may take 45% of the cycle outside every tile port.
-# The input minimum of 4.25% is the least input delay of 40 ps in func.
+# The input minimum of 4.25% is the least input delay, 40 ps at 106.25 GBd and 37.5 ps at 113.4375 GBd.
 [[timing.port]]
 name = "*"
 input_pct = [4.25, 45]

@@ -16,18 +16,6 @@ sdm_tile_BUILD ?= build/sdm_tile
 sdm_cluster_BLACKBOX ?= sdm_tile
 sdm_cluster_MACROS ?= $(sdm_tile_BUILD)/views/sdm_tile.lef $(sdm_tile_BUILD)/6_final.gds
 
-# BASE OF THE TOP
-# Release 1.2 changes the top by a metal-only ECO on release 1.1's layout, so the top's own layout is built from the
-# sources of 1.1: rtl/ and tb/ with eco/NAME/source.patch taken back. The tile's sources are the same in both.
-ECO ?= supply_fault
-ECO_DIR := eco/$(ECO)
-ECO_LEVEL := $(basename $(notdir $(wildcard $(ECO_DIR)/*.eco)))
-ECO_BUILD := build/eco/$(ECO)
-ECO_B := $(ECO_BUILD)/$(ECO_LEVEL)
-BASE_BUILD := build/base
-BASE_DESIGN := $(BASE_BUILD)/sdm_cluster.json
-BASE_SOURCES := $(addprefix $(BASE_BUILD)/src/,$(shell tclsh flow/lib/design_files.tcl designs/sdm_cluster.json))
-sdm_cluster_RTL ?= $(BASE_SOURCES)
 define level_defaults
 $(1)_BUILD ?= build/$(1)
 $(1)_RTL ?= $$(if $$(wildcard designs/$(1).json),$$(shell tclsh flow/lib/design_files.tcl designs/$(1).json),\
@@ -40,7 +28,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_defaults,$(level))))
 
 .PHONY: all FORCE
-all: $(foreach level,$(LEVELS),views-$(level) gds-$(level)) eco views-eco
+all: $(foreach level,$(LEVELS),views-$(level) gds-$(level))
 FORCE:
 
 # FINGERPRINTS
@@ -130,15 +118,6 @@ $$($(1)_B)/views/$(1).lef: $$($(1)_B)/hash/views
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-$(BASE_BUILD)/hash/source: $(ECO_DIR)/source.patch $(wildcard rtl/* tb/*) designs/sdm_cluster.json FORCE
-	$(call fingerprint,$@,$(filter-out FORCE,$^))
-$(BASE_SOURCES) $(BASE_DESIGN) &: $(BASE_BUILD)/hash/source
-	rm -rf $(BASE_BUILD)/src
-	mkdir -p $(BASE_BUILD)/src
-	cp -r rtl tb $(BASE_BUILD)/src/
-	patch -R -p1 --fuzz=0 --no-backup-if-mismatch -d $(BASE_BUILD)/src < $(ECO_DIR)/source.patch
-	sed -E 's#"(rtl|tb)/#"$(BASE_BUILD)/src/\1/#' designs/sdm_cluster.json > $(BASE_DESIGN)
-
 # A level may add rules of its own, such as inputs that only its scripts read.
 include $(wildcard $(foreach level,$(LEVELS),flow/$(level)/rules.mk))
 
@@ -183,13 +162,23 @@ rvt_copy = sed -E 's/_ASAP7_75t_S?L\b/_ASAP7_75t_R/g' $(1) > $(2)
 CHECK_TIMEOUT := timeout 900
 TILE_BUILD := $(sdm_tile_BUILD)
 CLUSTER_BUILD := $(or $(sdm_cluster_BUILD),build/sdm_cluster)
-# The released top: the base layout with the ECO, and its whole sign-off run
-RELEASE_CLUSTER_BUILD := $(ECO_B)
-TOP_RUN = $(SIGNOFF_OUT)/eco-$(ECO)
 TILE_FILES = $(shell tclsh flow/lib/design_files.tcl designs/sdm_tile.json)
 CLUSTER_FILES = $(shell tclsh flow/lib/design_files.tcl designs/sdm_cluster.json)
 SCAN_STAGE_sdm_tile ?= 6_final
 SCAN_STAGE_sdm_cluster ?= 6_final
+
+# SPEED GRADES
+# One layout of each level is signed off at every grade. The layout flow sets no grade and closes at the faster one.
+GRADES := 106gbd 113gbd
+LAYOUT_GRADE := 113gbd
+# $(call grade_config,LEVEL,GRADE): the configuration of 106gbd carries the level's name, the others add the grade
+grade_config = $(1)$(if $(filter 106gbd,$(2)),,_$(2))
+SIGNOFF_OUT ?= build/signoff
+$(foreach grade,$(GRADES),\
+  $(eval TILE_RUN_$(grade) ?= $$(SIGNOFF_OUT)/$(call grade_config,sdm_tile,$(grade)))\
+  $(eval TOP_RUN_$(grade) ?= $$(SIGNOFF_OUT)/$(call grade_config,sdm_cluster,$(grade))))
+# Own checks that depend on the clock period
+GRADE_CHECKS := ir-summary flat-timing measure-targets boundary-figures
 
 .PHONY: check-floorplan-sdm_tile check-floorplan-sdm_cluster check-layout-sdm_tile check-layout-sdm_cluster \
 	check-floorplan-mutants-sdm_tile check-floorplan-mutants-sdm_cluster scan-flush-sdm_tile scan-flush-sdm_cluster \
@@ -239,7 +228,7 @@ scan-flush-sdm_tile: check-floorplan-sdm_tile $(TILE_BUILD)/$(SCAN_STAGE_sdm_til
 	grep -E '^scan-flush: [0-9]+ passed, 0 failed$$' $(TILE_BUILD)/checks/scan_flush.log
 
 # The top's chains and, through the tiles' own netlists and the clamps, the 32 tile chains.
-SCAN_NETLIST_sdm_cluster ?= $(RELEASE_CLUSTER_BUILD)/6_final.v
+SCAN_NETLIST_sdm_cluster ?= $(CLUSTER_BUILD)/6_final.v
 scan-flush-sdm_cluster: check-floorplan-sdm_tile check-floorplan-sdm_cluster $(TILE_BUILD)/6_final.odb \
 		$(SCAN_NETLIST_sdm_cluster)
 	mkdir -p $(CLUSTER_BUILD)/checks
@@ -260,7 +249,7 @@ known-outputs-rtl:
 	$(call sim_run,sdm_cluster_known_tb,$(CLUSTER_BUILD)/checks/known_rtl.log,$(KIT_MODELS) $(CLUSTER_FILES) \
 	  tb/sdm_apb_bfm.sv tests/xcheck/sdm_cluster_known_tb.sv,)
 	grep -E '^known-outputs: 1 passed, 0 failed$$' $(CLUSTER_BUILD)/checks/known_rtl.log
-known-outputs-synth: $(RELEASE_CLUSTER_BUILD)/1_synth.v
+known-outputs-synth: $(CLUSTER_BUILD)/1_synth.v
 	mkdir -p $(CLUSTER_BUILD)/checks
 	$(call rvt_copy,$<,$(CLUSTER_BUILD)/checks/known_netlist.v)
 	$(call sim_run,sdm_cluster_known_tb,$(CLUSTER_BUILD)/checks/known_synth.log,$(KIT_MODELS) \
@@ -333,15 +322,22 @@ check-changeover-netlist: $(TILE_BUILD)/6_final.odb
 
 # POWER-DOWN SIMULATION
 # The quick run: the top's netlist with RTL tiles, the final one once it exists.
-POWERDOWN_NETLIST ?= $(RELEASE_CLUSTER_BUILD)/6_final.v
+POWERDOWN_NETLIST ?= $(CLUSTER_BUILD)/6_final.v
 POWERDOWN_OUT ?= build/powerdown
-.PHONY: powerdown-sim powerdown-sim-netlist
+.PHONY: powerdown-sim powerdown-sim-netlist powerdown-damage
 powerdown-sim:
 	SIM_GATE=$(SIM_GATE) REGISTER_RECORD=$(REGISTER_RECORD) SIM_THREADS=$(THREADS) SYNTH_THREADS=$(THREADS) \
 	  scripts/powerdown_sim.sh $(POWERDOWN_NETLIST) $(POWERDOWN_OUT)
 
+# The same run on copies of the top's netlist with one pin of the supply_fault logic moved, each of which must fail
+# the check that it targets.
+POWERDOWN_DAMAGE_OUT ?= build/powerdown_damage
+powerdown-damage:
+	SIM_GATE=$(SIM_GATE) REGISTER_RECORD=$(REGISTER_RECORD) SIM_THREADS=$(THREADS) SYNTH_THREADS=$(THREADS) \
+	  scripts/powerdown_damage.sh $(POWERDOWN_NETLIST) $(POWERDOWN_DAMAGE_OUT)
+
 # The whole cluster as laid out: the top's final netlist with the tile's, which it instantiates eight times.
-POWERDOWN_TOP_NETLIST ?= $(RELEASE_CLUSTER_BUILD)/6_final.v
+POWERDOWN_TOP_NETLIST ?= $(CLUSTER_BUILD)/6_final.v
 POWERDOWN_TILE_NETLIST ?= $(TILE_BUILD)/6_final.v
 POWERDOWN_NETLIST_OUT ?= build/powerdown_netlist
 powerdown-sim-netlist:
@@ -349,27 +345,31 @@ powerdown-sim-netlist:
 	  $(POWERDOWN_NETLIST_OUT) $(POWERDOWN_TILE_NETLIST)
 
 # SIGN-OFF
-# Both levels from RTL to GDS, the whole sign-off of each, the tile first since the top reads its verdict, and the
-# project's own checks. Every step runs even when an earlier one fails, and the target fails if any did.
+# Both levels from RTL to GDS, the whole sign-off of each at every grade, the tile first since the top reads its
+# verdict, and the project's own checks. Every step runs even when an earlier one fails, and the target fails if any
+# did.
 # SIGNOFF_ARGS takes --release and --record for a release run.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 OWN_CHECKS := check-layout-sdm_tile check-layout-sdm_cluster scan-flush-sdm_tile scan-flush-sdm_cluster \
 	check-spares-sdm_tile check-spares-sdm_cluster check-spares-mutants-sdm_tile check-spares-mutants-sdm_cluster \
 	known-outputs check-sim-mutants check-changeover-fault check-changeover-netlist powerdown-sim \
-	powerdown-sim-netlist check-upf exceptions scan-in-paths ir-summary flat-timing measure-targets boundary-figures
-.PHONY: signoff signoff-sdm_tile signoff-sdm_cluster signoff-tops own-checks
-# The base top and the released top read the tile's run and not each other's, so they run side by side.
-signoff-tops:
-	$(MAKE) --no-print-directory -k -j2 signoff-sdm_cluster signoff-eco
+	powerdown-sim-netlist powerdown-damage check-upf exceptions scan-in-paths \
+	$(foreach grade,$(GRADES),$(addsuffix -$(grade),$(GRADE_CHECKS)))
+SIGNOFF_CONFIGS := $(foreach level,$(LEVELS),$(foreach grade,$(GRADES),$(call grade_config,$(level),$(grade))))
+.PHONY: signoff own-checks $(addprefix signoff-,$(SIGNOFF_CONFIGS)) $(addprefix signoff-grades-,$(LEVELS))
 signoff: all
 	@status=0; \
-	for step in signoff-sdm_tile signoff-tops own-checks; do \
+	for step in $(addprefix signoff-grades-,$(LEVELS)) own-checks; do \
 	  $(MAKE) --no-print-directory $$step || { echo "FAILED: $$step"; status=1; }; \
 	done; \
 	exit $$status
-signoff-sdm_cluster: $(BASE_DESIGN)
-signoff-sdm_tile signoff-sdm_cluster: signoff-%:
+
+# The grades of a level read the same layout and not each other's runs, so they run side by side.
+$(addprefix signoff-grades-,$(LEVELS)): signoff-grades-%:
+	$(MAKE) --no-print-directory -k -j$(words $(GRADES)) \
+	  $(foreach grade,$(GRADES),signoff-$(call grade_config,$*,$(grade)))
+$(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$* $(SIGNOFF_ARGS)
 own-checks:
 	@status=0; \
@@ -384,30 +384,31 @@ own-checks:
 UPF := upf/sdm_cluster.upf
 UPF_LEFS = $$(FLOW_LEVEL=sdm_cluster tclsh flow/lib/kit_files.tcl | sed -n "s/^lefs='\(.*\)'$$/\1/p")
 .PHONY: check-upf
-check-upf: $(RELEASE_CLUSTER_BUILD)/6_final.odb
-	mkdir -p $(RELEASE_CLUSTER_BUILD)/checks
-	$(CHECK_TIMEOUT) python3 scripts/check_upf.py $(UPF) --netlist $(RELEASE_CLUSTER_BUILD)/6_final.v --lef $(UPF_LEFS) \
-	  --layout-subset $(RELEASE_CLUSTER_BUILD)/checks/layout.upf
-	$(CHECK_TIMEOUT) python3 tests/checks/upf_damage.py $(UPF) --netlist $(RELEASE_CLUSTER_BUILD)/6_final.v \
-	  --lef $(UPF_LEFS)
-	$(call upf_read,sdm_cluster,$(RELEASE_CLUSTER_BUILD)/6_final.v,$(RELEASE_CLUSTER_BUILD)/checks/layout.upf,\
-	  $(RELEASE_CLUSTER_BUILD)/checks/upf_read.log)
-	grep -E '^upf-read: [0-9]+ passed, 0 failed$$' $(RELEASE_CLUSTER_BUILD)/checks/upf_read.log
+check-upf: $(CLUSTER_BUILD)/6_final.odb
+	mkdir -p $(CLUSTER_BUILD)/checks
+	$(CHECK_TIMEOUT) python3 scripts/check_upf.py $(UPF) --netlist $(CLUSTER_BUILD)/6_final.v --lef $(UPF_LEFS) \
+	  --layout-subset $(CLUSTER_BUILD)/checks/layout.upf
+	$(CHECK_TIMEOUT) python3 tests/checks/upf_damage.py $(UPF) --netlist $(CLUSTER_BUILD)/6_final.v --lef $(UPF_LEFS)
+	$(call upf_read,sdm_cluster,$(CLUSTER_BUILD)/6_final.v,$(CLUSTER_BUILD)/checks/layout.upf,\
+	  $(CLUSTER_BUILD)/checks/upf_read.log)
+	grep -E '^upf-read: [0-9]+ passed, 0 failed$$' $(CLUSTER_BUILD)/checks/upf_read.log
 
 # TIMING EXCEPTIONS
 # The endpoints that each exception of each level's SDC covers, counted on the final database in every sign-off
 # mode and in the layout flow's own reading. It fails on an exception that covers no endpoint in a mode that reads
-# it, and on a count that cannot be made.
+# it, and on a count that cannot be made. Which paths an exception covers does not depend on the clock period, so
+# the modes are read at one grade.
 EXCEPTIONS_OUT ?= build/exceptions
+EXCEPTIONS_GRADE ?= $(LAYOUT_GRADE)
 .PHONY: exceptions
 exceptions:
 	mkdir -p $(EXCEPTIONS_OUT)
 	for level in sdm_tile sdm_cluster; do \
-	  build=$$(if [ $$level = sdm_tile ]; then echo $(TILE_BUILD); else echo $(RELEASE_CLUSTER_BUILD); fi); \
+	  build=$$(if [ $$level = sdm_tile ]; then echo $(TILE_BUILD); else echo $(CLUSTER_BUILD); fi); \
 	  for mode in $$(python3 scripts/exceptions_table.py --modes signoff/$$level.toml) layout; do \
 	    rm -f $(EXCEPTIONS_OUT)/$$level-$$mode.tsv; \
-	    EXCEPTIONS_MODE=$$mode EXCEPTIONS_OUT=$(EXCEPTIONS_OUT)/$$level-$$mode.tsv FLOW_LEVEL=$$level \
-	      FLOW_BUILD=$$build SDM_TILE_VIEWS=$(TILE_BUILD)/views \
+	    EXCEPTIONS_MODE=$$mode SDM_GRADE=$(EXCEPTIONS_GRADE) EXCEPTIONS_OUT=$(EXCEPTIONS_OUT)/$$level-$$mode.tsv \
+	      FLOW_LEVEL=$$level FLOW_BUILD=$$build SDM_TILE_VIEWS=$(TILE_BUILD)/views \
 	      $(PNR_RUN) -log $(EXCEPTIONS_OUT)/$$level-$$mode.log scripts/exceptions.tcl > /dev/null \
 	      || { tail -5 $(EXCEPTIONS_OUT)/$$level-$$mode.log; exit 1; }; \
 	  done; \
@@ -419,17 +420,18 @@ exceptions:
 # The proof of the false path from scan_in: each level's final database in every mode that holds scan_en at 0, read
 # without that exception. Every scan multiplexer must select its data input, and no path from scan_in may reach a
 # register or an output. At the top the paths end at the tile pins, whose inside the tile's run covers. The same
-# run with scan_en left free must fail at both levels.
+# run with scan_en left free must fail at both levels. As with the exceptions, one grade serves.
 SCAN_IN_OUT ?= build/scan_in_paths
+SCAN_IN_GRADE ?= $(LAYOUT_GRADE)
 scan_in_run = SCAN_IN_MODE=$(2) SCAN_IN_ENABLE=$(4) SCAN_IN_OUT=$(SCAN_IN_OUT)/$(1)-$(2)-$(4).txt FLOW_LEVEL=$(1) \
-	FLOW_BUILD=$(3) SDM_TILE_VIEWS=$(TILE_BUILD)/views \
+	FLOW_BUILD=$(3) SDM_GRADE=$(SCAN_IN_GRADE) SDM_TILE_VIEWS=$(TILE_BUILD)/views \
 	$(PNR_RUN) -log $(SCAN_IN_OUT)/$(1)-$(2)-$(4).log scripts/scan_in_paths.tcl > /dev/null
 .PHONY: scan-in-paths
-scan-in-paths: $(TILE_BUILD)/6_final.odb $(RELEASE_CLUSTER_BUILD)/6_final.odb
+scan-in-paths: $(TILE_BUILD)/6_final.odb $(CLUSTER_BUILD)/6_final.odb
 	rm -rf $(SCAN_IN_OUT)
 	mkdir -p $(SCAN_IN_OUT)
 	for level in sdm_tile sdm_cluster; do \
-	  build=$$(if [ $$level = sdm_tile ]; then echo $(TILE_BUILD); else echo $(RELEASE_CLUSTER_BUILD); fi); \
+	  build=$$(if [ $$level = sdm_tile ]; then echo $(TILE_BUILD); else echo $(CLUSTER_BUILD); fi); \
 	  for mode in $$(python3 scripts/exceptions_table.py --modes signoff/$$level.toml); do \
 	    [ $$mode = shift ] && continue; \
 	    $(call scan_in_run,$$level,$$mode,$$build,0) \
@@ -442,56 +444,64 @@ scan-in-paths: $(TILE_BUILD)/6_final.odb $(RELEASE_CLUSTER_BUILD)/6_final.odb
 	@echo "scan-in-paths: every level passed with scan_en at 0 and failed with it free"
 
 # CROSS-LEVEL CHECKS
-# Each reads the whole sign-off runs of both levels, so it runs after them. Flat timing covers the modes in which
-# the tiles run; in lowpower their arcs are disabled.
-SIGNOFF_OUT ?= build/signoff
-.PHONY: ir-summary flat-timing measure-targets
-ir-summary:
-	python3 scripts/ir_summary.py --tile $(SIGNOFF_OUT)/sdm_tile --top $(TOP_RUN)
-flat-timing:
-	mkdir -p build/flat_timing
+# Each reads the whole sign-off runs of both levels at one grade (TILE_RUN_113gbd and TOP_RUN_113gbd for
+# ir-summary-113gbd), so it runs after them. Without the grade, a check runs at every grade. Flat timing covers the
+# modes in which the tiles run; in lowpower their arcs are disabled.
+.PHONY: $(GRADE_CHECKS) $(foreach check,$(GRADE_CHECKS),$(addprefix $(check)-,$(GRADES)))
+$(foreach check,$(GRADE_CHECKS),$(eval $(check): $(addprefix $(check)-,$(GRADES))))
+
+$(addprefix ir-summary-,$(GRADES)): ir-summary-%:
+	python3 scripts/ir_summary.py --grade $* --tile $(TILE_RUN_$*) --top $(TOP_RUN_$*)
+
+FLAT_TIMING_OUT ?= build/flat_timing
+$(addprefix flat-timing-,$(GRADES)): flat-timing-%:
+	mkdir -p $(FLAT_TIMING_OUT)/$*
 	status=0; \
 	for mode in func shift; do \
 	  for corner in SS FF; do \
-	    report=build/flat_timing/$$mode-$$corner.txt; \
+	    report=$(FLAT_TIMING_OUT)/$*/$$mode-$$corner.txt; \
 	    rm -f $$report; \
-	    FLAT_TOP_RUN=$(TOP_RUN) FLAT_BLOCK_RUN=$(SIGNOFF_OUT)/sdm_tile \
+	    SDM_GRADE=$* FLAT_TOP_RUN=$(TOP_RUN_$*) FLAT_BLOCK_RUN=$(TILE_RUN_$*) \
 	      FLAT_SDC=constraints/sdm_cluster.sdc FLAT_MODE=$$mode \
 	      $(call flat_timing_run,$$corner,$$report) || status=1; \
 	    if [ -s $$report ]; then cat $$report; else tail -5 $$report.log; fi; \
 	  done; \
 	done; \
 	exit $$status
-measure-targets:
-	python3 scripts/measure_targets.py --tile-run $(SIGNOFF_OUT)/sdm_tile --top-run $(TOP_RUN)
+
+$(addprefix measure-targets-,$(GRADES)): measure-targets-%:
+	python3 scripts/measure_targets.py --grade $* --tile-build $(TILE_BUILD) --top-build $(CLUSTER_BUILD) \
+	  --tile-run $(TILE_RUN_$*) --top-run $(TOP_RUN_$*) \
+	  --tile-limits signoff/$(call grade_config,sdm_tile,$*).limits.toml \
+	  --top-limits signoff/$(call grade_config,sdm_cluster,$*).limits.toml
 
 # HAND-OFF
 # The views of one build of both levels, checked against the commit and the cluster's read back through its LEF
-# and Liberty, collected with a manifest.
+# and Liberty, collected with a manifest. The cluster's SDC of each mode is resolved at every grade from the modes
+# of that grade's sign-off configuration.
 HANDOFF_DIR ?= build/handoff
 .PHONY: handoff
 handoff: all
-	python3 scripts/handoff.py --tile $(sdm_tile_BUILD) --cluster $(CLUSTER_BUILD) --eco $(RELEASE_CLUSTER_BUILD) \
-	  --out $(HANDOFF_DIR) \
-	  --session "$(PNR_TOOL) -no_init -no_splash -threads 4 -exit"
+	python3 scripts/handoff.py --tile $(sdm_tile_BUILD) --cluster $(CLUSTER_BUILD) \
+	  $(foreach grade,$(GRADES),--config signoff/$(call grade_config,sdm_cluster,$(grade)).toml) \
+	  --out $(HANDOFF_DIR) --session "$(PNR_TOOL) -no_init -no_splash -threads 4 -exit"
 
 # BOUNDARY FIGURES
 # Budgets, port slack, insertion delay at the port registers and power for chip integration, from the sign-off
-# runs of both levels, as a table fragment for doc/integration.rst. The sessions run in the sign-off's own timer,
-# so that every slack equals the run's.
-BOUNDARY_TOP_RUN ?= $(TOP_RUN)
-BOUNDARY_BLOCK_RUN ?= $(SIGNOFF_OUT)/sdm_tile
+# runs of both levels at one grade, as a table fragment for doc/integration.rst in BOUNDARY_DIR/GRADE. The sessions
+# run in the sign-off's own timer, so that every slack equals the run's.
 BOUNDARY_DIR ?= build/boundary
-.PHONY: boundary-figures
-boundary-figures:
-	python3 scripts/boundary.py --top-run $(BOUNDARY_TOP_RUN) --block-run $(BOUNDARY_BLOCK_RUN) --out $(BOUNDARY_DIR) \
-	  --session "openroad -no_init -no_splash -threads 1 -exit" --jobs 4
+$(addprefix boundary-figures-,$(GRADES)): boundary-figures-%:
+	python3 scripts/boundary.py --grade $* --top-run $(TOP_RUN_$*) --block-run $(TILE_RUN_$*) \
+	  --out $(BOUNDARY_DIR)/$* --session "openroad -no_init -no_splash -threads 1 -exit" --jobs 4
 
 # PATH COMPARISON
 # One path of the top in two of its sign-off runs, stage by stage, each read in the sign-off's own timer with the
-# constraints as that run held them. COMPARE_BASE, the earlier run, must be given. The path is the later run's worst
-# unless COMPARE_FROM names its input port (and COMPARE_TO its end pin).
-COMPARE_RUN ?= $(SIGNOFF_OUT)/sdm_cluster
+# constraints as that run held them. COMPARE_BASE, the earlier run, must be given, at any grade. The later run is the
+# top's at COMPARE_GRADE. The path is the later run's worst unless COMPARE_FROM names its input port (and COMPARE_TO
+# its end pin).
+COMPARE_GRADE ?= $(LAYOUT_GRADE)
+COMPARE_RUN ?= $(TOP_RUN_$(COMPARE_GRADE))
 COMPARE_BASE ?=
 COMPARE_FROM ?=
 COMPARE_TO ?=
@@ -502,33 +512,19 @@ COMPARE_OUT ?= build/path_compare
 .PHONY: path-compare
 path-compare:
 	@test -n "$(COMPARE_BASE)" || { echo "path-compare: give the earlier run as COMPARE_BASE=FOLDER"; exit 1; }
-	python3 scripts/path_compare.py --base $(COMPARE_BASE) --run $(COMPARE_RUN) --from '$(COMPARE_FROM)' \
-	  --to '$(COMPARE_TO)' --mode $(COMPARE_MODE) --corner $(COMPARE_CORNER) --delay $(COMPARE_DELAY) \
-	  --out $(COMPARE_OUT) --session "openroad -no_init -no_splash -threads 2 -exit"
-
-# ECO SINK
-# The clock arrival at the flop that an ECO clocked, the skew of the leaf that it joins before and after the ECO,
-# and the worst slacks into and out of the flop, at the slow and fast corners of the main mode. Each run and corner
-# is read in its own session of the sign-off's timer, which must find that run's own worst slacks.
-ECO_SINK_RUN ?= $(SIGNOFF_OUT)/eco-$(ECO)
-ECO_SINK_BASE ?= $(SIGNOFF_OUT)/sdm_cluster
-ECO_SINK_FLOP ?= spare_g49_dffr
-ECO_SINK_LEAF ?= clknet_leaf_0_apb_clk
-ECO_SINK_OUT ?= build/eco_sink
-.PHONY: eco-sink
-eco-sink:
-	python3 scripts/eco_sink.py --run $(ECO_SINK_RUN) --base $(ECO_SINK_BASE) --flop '$(ECO_SINK_FLOP)' \
-	  --leaf '$(ECO_SINK_LEAF)' --out $(ECO_SINK_OUT) --jobs 2 --session "openroad -no_init -no_splash -threads 2 -exit"
+	python3 scripts/path_compare.py --base $(COMPARE_BASE) --run $(COMPARE_RUN) --grade $(COMPARE_GRADE) \
+	  --from '$(COMPARE_FROM)' --to '$(COMPARE_TO)' --mode $(COMPARE_MODE) --corner $(COMPARE_CORNER) \
+	  --delay $(COMPARE_DELAY) --out $(COMPARE_OUT) --session "openroad -no_init -no_splash -threads 2 -exit"
 
 # SAMPLE HOLD
 # The hold cells between the sample ports and their first registers (count, area and power), the least input delay
 # on the samples that meets hold without them at each corner, and what the clock stage adds at that delay on a copy
 # of the placed database, with the flow's own clock stage at 0 beside it. The power takes the activity of the
-# tile's sign-off run at its sample pins.
-SAMPLE_HOLD_BUILD ?= $(RELEASE_CLUSTER_BUILD)
+# tile's sign-off run at its sample pins, at the grade that the layout flow times.
+SAMPLE_HOLD_BUILD ?= $(CLUSTER_BUILD)
 SAMPLE_HOLD_PLACED ?= $(CLUSTER_BUILD)/3_place.odb
 SAMPLE_HOLD_STAGE ?= 6_final
-SAMPLE_HOLD_ACTIVITY ?= $(SIGNOFF_OUT)/sdm_tile/activity/activity.tcl
+SAMPLE_HOLD_ACTIVITY ?= $(TILE_RUN_$(LAYOUT_GRADE))/activity/activity.tcl
 SAMPLE_HOLD_OUT ?= build/sample_hold
 # $(call sample_hold_run,ENVIRONMENT,LOG,SCRIPT)
 sample_hold_run = FLOW_LEVEL=sdm_cluster SAMPLE_HOLD_OUT=$(SAMPLE_HOLD_OUT) $(1) \
@@ -558,8 +554,8 @@ sample-hold:
 # Which windows of a level's die the sign-off DRC runs have checked, from the window layouts that each run leaves;
 # DRC_WINDOW_RUNS names the runs' folders (the default seed and those of --seed). With DRC_MUST_COVER=1 it fails
 # unless every window was checked at least once.
-# DRC_CHANGED names a routed DEF and a list of nets, such as an ECO's 6_final.def and reports/6_metal_eco.nets, whose
-# windows are listed with the runs that checked them.
+# DRC_CHANGED names a routed DEF and a file of net names, one a line, whose windows are listed with the runs that
+# checked them.
 DRC_WINDOW_RUNS ?= $(SIGNOFF_OUT)/sdm_tile
 DRC_MUST_COVER ?=
 DRC_CHANGED ?=
@@ -567,68 +563,3 @@ DRC_CHANGED ?=
 drc-windows:
 	python3 scripts/drc_windows.py $(if $(DRC_MUST_COVER),--must-cover) \
 	  $(if $(DRC_CHANGED),--changed $(DRC_CHANGED)) $(DRC_WINDOW_RUNS)
-
-# METAL-ONLY ECO
-# The release's change on the top's routed database, which stays as it is: eco/NAME/LEVEL.eco joins spares to its
-# logic, and synthesis of rtl/ gives the netlist that the changed layout must equal. eco/NAME/source.patch is the
-# same change in the RTL and bench, from which the base is built.
-ECO_DESIGN := designs/$(ECO_LEVEL).json
-eco_sources = $$(tclsh flow/lib/design_files.tcl $(ECO_DESIGN))
-
-.PHONY: eco signoff-eco views-eco
-eco: $(ECO_B)/1_synth.v $(ECO_B)/6_final.gds
-
-# Synthesis of the release's RTL
-$(ECO_BUILD)/hash/synth: $(ECO_DESIGN) $($(ECO_LEVEL)_LEVEL_FILES) tools/synth.tcl flow/lib/kit.tcl FORCE
-	$(call fingerprint,$@,$(filter-out FORCE,$^) $(eco_sources),$($(ECO_LEVEL)_BLACKBOX) $($(ECO_LEVEL)_PARAMETERS))
-$(ECO_B)/1_synth.v: $(ECO_BUILD)/hash/synth
-	@mkdir -p $(@D)/logs
-	FLOW_LEVEL=$(ECO_LEVEL) FLOW_BUILD=$(@D) SYNTH_SOURCES="$(eco_sources)" SYNTH_BLACKBOX="$($(ECO_LEVEL)_BLACKBOX)" \
-	  SYNTH_PARAMETERS="$($(ECO_LEVEL)_PARAMETERS)" \
-	  $(SYNTH_RUN) > $(@D)/logs/synth.log 2>&1 || { tail -20 $(@D)/logs/synth.log; exit 1; }
-
-# Spares joined on a copy of the final database, then its GDS
-$(ECO_BUILD)/hash/eco: $($(ECO_LEVEL)_BUILD)/6_final.odb $(ECO_DIR)/$(ECO_LEVEL).eco $($(ECO_LEVEL)_LEVEL_FILES) \
-		$(FLOW_COMMON) flow/lib/spares.tcl flow/lib/metal_eco.tcl FORCE
-	$(call fingerprint,$@,$(filter-out FORCE,$^))
-$(ECO_B)/6_final.odb: $(ECO_BUILD)/hash/eco
-	@mkdir -p $(@D)/logs
-	for corner in slow fast; do \
-	  FLOW_ECO_CORNER=$$corner FLOW_ECO_BASE=$($(ECO_LEVEL)_BUILD)/6_final.odb FLOW_ECO_PATCH=$(ECO_DIR)/$(ECO_LEVEL).eco \
-	    FLOW_LEVEL=$(ECO_LEVEL) FLOW_BUILD=$(@D) $(PNR_RUN) -log $(@D)/logs/6_metal_eco_$$corner.log \
-	    flow/lib/metal_eco.tcl > /dev/null || { tail -20 $(@D)/logs/6_metal_eco_$$corner.log; exit 1; }; \
-	done
-$(ECO_BUILD)/hash/gds: $(ECO_B)/6_final.odb flow/lib/gds.py flow/lib/kit.tcl flow/$(ECO_LEVEL)/setup.tcl FORCE
-	$(call fingerprint,$@,$(filter-out FORCE,$^) $(ECO_B)/6_final.def)
-$(ECO_B)/6_final.gds: $(ECO_BUILD)/hash/gds
-	$(call gds_merge,$(ECO_LEVEL),$(ECO_B)/6_final.def,$@,$(ECO_B)/logs/gds.log)
-
-# Views of the changed layout, one session a corner as the level's own
-$(ECO_BUILD)/hash/views: $(ECO_B)/6_final.odb $($(ECO_LEVEL)_LEVEL_FILES) $(FLOW_COMMON) flow/lib/views.tcl FORCE
-	$(call fingerprint,$@,$(filter-out FORCE,$^))
-$(ECO_B)/views/$(ECO_LEVEL).lef: $(ECO_BUILD)/hash/views
-	for corner in slow typical fast; do \
-	  FLOW_VIEW_CORNER=$$corner FLOW_LEVEL=$(ECO_LEVEL) FLOW_BUILD=$(ECO_B) $(PNR_RUN) \
-	    -log $(ECO_B)/logs/views_$$corner.log flow/lib/views.tcl > /dev/null \
-	    || { tail -20 $(ECO_B)/logs/views_$$corner.log; exit 1; }; \
-	done
-views-eco: $(ECO_B)/views/$(ECO_LEVEL).lef
-
-# The change's sign-off configuration is the level's own with the change's design, files, frozen table and goals
-# from eco/NAME/signoff.toml in place of the level's design and files, so that the two never drift apart.
-ECO_SIGNOFF := $(ECO_BUILD)/$(ECO_LEVEL)-$(ECO).toml
-# Release 1.2 reads apb_pwdata[9], which the base's list of unread inputs names.
-ECO_SIGNOFF_EDIT := 's/"apb_pwdata\[9\]", //'
-$(ECO_SIGNOFF): $(ECO_DIR)/signoff.toml signoff/$(ECO_LEVEL).toml
-	@mkdir -p $(@D)
-	grep -q '^\[\[macro\]\]' signoff/$(ECO_LEVEL).toml
-	{ cat $(ECO_DIR)/signoff.toml; echo; sed -n '/^\[\[macro\]\]/,$$p' signoff/$(ECO_LEVEL).toml \
-	  | sed -E $(ECO_SIGNOFF_EDIT); } > $@
-	signoff validate $@
-
-.PHONY: print-eco-signoff
-print-eco-signoff:
-	@echo $(ECO_SIGNOFF)
-
-signoff-eco: eco $(ECO_SIGNOFF)
-	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) --out build/signoff/eco-$(ECO) $(SIGNOFF_ARGS)

@@ -170,17 +170,18 @@ def budget_text(entries, kind):
 
 def main():
     parser = argparse.ArgumentParser(description="Boundary figures of the top for chip integration.")
-    parser.add_argument("--top-run", default="build/signoff/sdm_cluster", help="sign-off output folder of the top")
-    parser.add_argument("--block-run", default="build/signoff/sdm_tile", help="sign-off output folder of the tile")
+    parser.add_argument("--grade", required=True, help="speed grade of both runs, at which the SDC is read")
+    parser.add_argument("--top-run", required=True, help="sign-off output folder of the top at the grade")
+    parser.add_argument("--block-run", required=True, help="sign-off output folder of the tile at the grade")
     parser.add_argument("--sdc", default="constraints/sdm_cluster.sdc")
-    parser.add_argument("--out", default="build/boundary")
+    parser.add_argument("--out", required=True)
     parser.add_argument("--session", required=True, help="command line of a timing session, without its script")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
     try:
-        top = read_run(args.top_run, "top")
-        block = read_run(args.block_run, "tile")
+        top = read_run(args.top_run, "top", args.grade)
+        block = read_run(args.block_run, "tile", args.grade)
         for run in (top, block):
             if run["changed"]:
                 raise FigureError(f"the layout changed since the run {run['folder']}: {', '.join(run['changed'])}")
@@ -208,12 +209,13 @@ def main():
                     out = os.path.join(args.out, "timing", mode, corner)
                     environment = {"BOUNDARY_RUN": args.top_run, "BOUNDARY_CORNER": corner, "BOUNDARY_MODE": mode,
                                    "BOUNDARY_OUT": out, "BOUNDARY_SDC": args.sdc, "BOUNDARY_GROUPS": groups_file,
-                                   "BOUNDARY_MACRO_LIBS": views[LIBRARY_CORNER[corner]]}
+                                   "BOUNDARY_MACRO_LIBS": views[LIBRARY_CORNER[corner]], "SDM_GRADE": args.grade}
                     jobs[(mode, corner)] = pool.submit(run_session, args.session, "scripts/boundary_timing.tcl",
                                                        environment, os.path.join(out, "session.log"))
             power_out = os.path.join(args.out, "power")
             environment = {"BOUNDARY_RUN": args.top_run, "BOUNDARY_CORNER": POWER_CORNER, "BOUNDARY_OUT": power_out,
-                           "BOUNDARY_SDC": args.sdc, "BOUNDARY_MACRO_LIBS": views[LIBRARY_CORNER[POWER_CORNER]]}
+                           "BOUNDARY_SDC": args.sdc, "BOUNDARY_MACRO_LIBS": views[LIBRARY_CORNER[POWER_CORNER]],
+                           "SDM_GRADE": args.grade}
             jobs["power"] = pool.submit(run_session, args.session, "scripts/boundary_power.tcl", environment,
                                         os.path.join(power_out, "session.log"))
             for job in jobs.values():
@@ -326,9 +328,11 @@ def main():
         def run_text(run):
             return f"``{run['path']}`` of {run['date']} (sha256 ``{sha256(run['path'])[:12]}``)"
         sessions_text = (f"``{args.out}/timing/MODE/CORNER``, sessions on the database and parasitics of the run "
-                         f"{run_text(top)}, with ``{args.sdc}`` and the tile views that the run read")
+                         f"{run_text(top)}, with ``{args.sdc}`` at ``SDM_GRADE={args.grade}`` and the tile views that "
+                         f"the run read")
+        grade = f"at {args.grade} (``clk`` {top['period_ps']:.2f} ps)"
         lines = []
-        lines += list_table("Port budgets outside the block, in ps (max / min, by clock)",
+        lines += list_table(f"Port budgets outside the block {grade}, in ps (max / min, by clock)",
                             ["port group", "mode", "inputs", "outputs", "asynchronous bound"], budget_rows,
                             f"``constraints.sdc`` of the SS sessions in {sessions_text}.")
         counted = {}
@@ -342,16 +346,17 @@ def main():
             lines += ["Ports held by case analysis have no budget: "
                       + "; ".join(f"``{port}`` at {value} in {', '.join(sorted(set(used)))}"
                                   for (port, value), used in sorted(held.items())) + ".", ""]
-        lines += list_table("Worst slack at the ports, in ps, with the port of each",
+        lines += list_table(f"Worst slack at the ports {grade}, in ps, with the port of each",
                             ["port group", "mode", "setup SS", "hold SS", "setup FF", "hold FF"], slack_rows,
                             f"``slack.tsv`` in {sessions_text}. Each session's worst slack equals the run's own "
                             f"figure for its mode and corner.")
-        lines += list_table("Clock insertion delay at the port registers, in ps: mean (least to most), and skew",
+        lines += list_table(f"Clock insertion delay at the port registers {grade}, in ps: mean (least to most), "
+                            "and skew",
                             ["port group", "mode", "clock", "registers", "SS", "skew SS", "FF", "skew FF"],
                             arrival_rows,
                             f"``registers.tsv`` in {sessions_text}. Each register counts midway between its early "
                             f"and late arrival; the tiles' own registers are not counted.")
-        lines += list_table("Power at the typical corner", ["case", "corner", "mW", "source"], power_rows,
+        lines += list_table(f"Power at the typical corner {grade}", ["case", "corner", "mW", "source"], power_rows,
                             f"the power checks of {run_text(top)} and {run_text(block)}, and ``{power_out}``.")
         os.makedirs(args.out, exist_ok=True)
         fragment = os.path.join(args.out, "boundary.rst")
@@ -359,14 +364,14 @@ def main():
             handle.write("\n".join(lines))
     except (FigureError, RunError, PortError, OSError, KeyError, ValueError, json.JSONDecodeError,
             subprocess.TimeoutExpired) as error:
-        print(f"boundary figures cannot be written: {type(error).__name__}: {error}")
+        print(f"boundary figures at {args.grade} cannot be written: {type(error).__name__}: {error}")
         return 1
 
     print("\n".join(lines))
     print()
     print(describe(top))
     print(describe(block))
-    print(f"boundary figures: {fragment}")
+    print(f"boundary figures at {args.grade}: {fragment}")
     return 0
 
 

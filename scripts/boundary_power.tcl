@@ -1,5 +1,6 @@
 # INPUTS
-# BOUNDARY_RUN is the top's sign-off output folder, read at BOUNDARY_CORNER in the low-power mode.
+# BOUNDARY_RUN is the top's sign-off output folder, read at BOUNDARY_CORNER in the low-power mode with the SDC at
+# the grade in SDM_GRADE.
 source scripts/boundary_session.tcl
 
 if {[catch {
@@ -8,6 +9,7 @@ if {[catch {
     boundary_read_run [need BOUNDARY_RUN] [need BOUNDARY_CORNER] [need BOUNDARY_MACRO_LIBS]
     set ::env(SIGNOFF_MODE) lowpower
     set ::clock_tree_built 1
+    need SDM_GRADE
     read_sdc [readable [need BOUNDARY_SDC]]
     set_propagated_clock [all_clocks]
 

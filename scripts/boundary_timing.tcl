@@ -1,7 +1,7 @@
 # INPUTS
-# BOUNDARY_RUN is the top's sign-off output folder, read at BOUNDARY_CORNER in BOUNDARY_MODE. BOUNDARY_MACRO_LIBS
-# are the hardened block's views for the corner, which the driver has checked against the run's record of its
-# inputs.
+# BOUNDARY_RUN is the top's sign-off output folder, read at BOUNDARY_CORNER in BOUNDARY_MODE with the SDC at the grade
+# in SDM_GRADE. BOUNDARY_MACRO_LIBS are the hardened block's views for the corner, which the driver has checked
+# against the run's record of its inputs.
 source scripts/boundary_session.tcl
 
 proc emit {channel args} {
@@ -28,6 +28,7 @@ if {[catch {
     # CONSTRAINTS OF THE MODE
     set ::env(SIGNOFF_MODE) $mode
     set ::clock_tree_built 1
+    need SDM_GRADE
     read_sdc [readable [need BOUNDARY_SDC]]
     set_propagated_clock [all_clocks]
     write_sdc -digits 6 $out/constraints.sdc

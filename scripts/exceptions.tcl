@@ -1,7 +1,7 @@
 # INPUTS
 # FLOW_LEVEL and FLOW_BUILD name the level and the folder of its final database. EXCEPTIONS_MODE is a sign-off mode,
-# or layout for the flow's own reading of the SDC with no mode set. EXCEPTIONS_OUT is the table written, and
-# EXCEPTIONS_SDC may name another copy of the level's SDC.
+# read at the speed grade in SDM_GRADE, or layout for the flow's own reading of the SDC with no mode or grade set.
+# EXCEPTIONS_OUT is the table written, and EXCEPTIONS_SDC may name another copy of the level's SDC.
 proc need {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "$name is not set"
@@ -95,6 +95,7 @@ proc exception_state {file} {
 
 if {[catch {
     set mode [need EXCEPTIONS_MODE]
+    set grade [need SDM_GRADE]
     set out [need EXCEPTIONS_OUT]
     file mkdir [file dirname $out]
     set build [need FLOW_BUILD]
@@ -113,9 +114,12 @@ if {[catch {
 
     # CONSTRAINTS
     # The SDC is sourced rather than read, so that each command knows its line.
-    unset -nocomplain ::env(SIGNOFF_MODE)
-    if {$mode ne "layout"} {
+    unset -nocomplain ::env(SIGNOFF_MODE) ::env(SDM_GRADE)
+    if {$mode eq "layout"} {
+        set grade none
+    } else {
         set ::env(SIGNOFF_MODE) $mode
+        set ::env(SDM_GRADE) $grade
     }
     set ::clock_tree_built 1
     set recorded {}
@@ -156,7 +160,7 @@ if {[catch {
     # COUNT
     set state_file $out.sdc
     set state [exception_state $state_file]
-    set lines [list [join [list mode $mode $timed] \t]]
+    set lines [list [join [list mode $mode $timed] \t] [join [list grade $grade] \t]]
     set excepted [dict create]
     foreach entry $recorded {
         lassign $entry command where words
@@ -195,5 +199,5 @@ if {[catch {
     puts "Error: the exception count cannot run: $error"
     exit 1
 }
-puts "exceptions-$mode: [llength [lsearch -all $lines exception\t*]] exceptions, $timed endpoints timed"
+puts "exceptions-$mode: grade $grade, [llength [lsearch -all $lines exception\t*]] exceptions, $timed endpoints timed"
 exit 0

@@ -1,10 +1,14 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 import tomllib
 from collections import Counter
 from pathlib import Path
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from signoff_run import read_config
 
 EXCEPTION = re.compile(r"^\s*(set_false_path|set_multicycle_path|set_max_delay|set_min_delay|set_clock_groups)\b")
 
@@ -40,6 +44,7 @@ def read_counts(path):
     if not lines or lines[-1] != "done":
         raise ValueError(f"{path} is not complete")
     mode = None
+    grade = None
     modifiers = []
     rows = {}
     endpoints = {}
@@ -57,21 +62,22 @@ def read_counts(path):
             endpoints[fields[1]].append(fields[2])
         elif kind == "modifier" and len(fields) == 3:
             modifiers.append(f"{fields[1]} {fields[2]}")
+        elif kind == "grade" and len(fields) == 2:
+            grade = fields[1]
         elif kind == "excepted" and len(fields) == 3:
             pass
         else:
             raise ValueError(f"{path}: unread line: {line}")
-    if mode is None:
-        raise ValueError(f"{path} names no mode")
+    if mode is None or grade is None:
+        raise ValueError(f"{path} names no mode or no grade")
     for where, (command, side, count, checked) in rows.items():
         if len(endpoints[where]) != count:
             raise ValueError(f"{path}: {where} counts {count} endpoints but lists {len(endpoints[where])}")
-    return mode, timed, rows, endpoints, modifiers
+    return mode, timed, rows, endpoints, modifiers, grade
 
 
 def signoff_modes(config):
-    with open(config, "rb") as handle:
-        modes = [mode["name"] for mode in tomllib.load(handle).get("mode", [])]
+    modes = [mode["name"] for mode in read_config(config).get("mode", [])]
     return modes or ["func"]
 
 
@@ -141,8 +147,9 @@ def main():
                 print(f"  {'':<20} not timed without it in: " + ", ".join(unchecked))
         if lines:
             print("  " + "endpoints timed".ljust(43) + "".join(f" {timed:>9}" for _, timed, _, _ in modes))
-        for mode, *_, modifiers in read:
-            print(f"  case analysis and disabled arcs before the exceptions in {mode}: {', '.join(modifiers) or 'none'}")
+        for mode, _, _, _, modifiers, grade in read:
+            print(f"  case analysis and disabled arcs before the exceptions in {mode} (grade {grade}): "
+                  f"{', '.join(modifiers) or 'none'}")
     print("sum over exceptions in the sign-off modes: " + ", ".join(f"{mode} {count}" for mode, count in total.items())
           + f", together {sum(total.values())}")
     for failure in failures:

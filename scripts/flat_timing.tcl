@@ -1,5 +1,6 @@
 # INPUTS
-# FLAT_TOP_RUN and FLAT_BLOCK_RUN are the sign-off output folders of the top and of its hardened block.
+# FLAT_TOP_RUN and FLAT_BLOCK_RUN are the sign-off output folders of the top and of its hardened block, both at the
+# speed grade in SDM_GRADE, at which the SDC is read.
 proc need {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "$name is not set"
@@ -48,6 +49,27 @@ proc run_date {run} {
     clock format [file mtime [readable $run/report.json]] -format "%Y-%m-%d %H:%M"
 }
 
+# Clock periods in ns and their ports, as the run's timer held them in the mode and corner.
+proc run_clocks {run} {
+    set file [readable $run/timing/$::mode/$::corner/effective.sdc]
+    set clocks [dict create]
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        if {[string match "create_clock *" $line]} {
+            if {![regexp -- {-name (\S+)} $line -> name] || ![regexp -- {-period ([0-9.eE+-]+)} $line -> period]
+                || ![regexp {\[get_ports \{?([^\]\}]+)\}?\]} $line -> port]} {
+                error "unread clock in $file: $line"
+            }
+            dict set clocks $name [list $period $port]
+        }
+    }
+    close $channel
+    if {![dict size $clocks]} {
+        error "$file creates no clock"
+    }
+    return $clocks
+}
+
 proc level_of {name} {
     expr {[lsearch -exact $::copies [lindex [split $name /] 0]] >= 0 ? "block" : "top"}
 }
@@ -59,6 +81,7 @@ if {[catch {
     set sdc [readable [need FLAT_SDC]]
     set report_file [need FLAT_REPORT]
     file mkdir [file dirname $report_file]
+    set grade [need SDM_GRADE]
     set mode [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : "func"}]
     set top [report_value $top_run {"top":\s*"([^"]+)"} "top name"]
     set block [report_value $block_run {"top":\s*"([^"]+)"} "top name"]
@@ -162,17 +185,7 @@ if {[catch {
     # The top's sign-off takes the mean clock arrival over the top's own registers, because the copies are macros
     # there. So the clock into every copy is cut while the SDC picks its reference pins, and port budgets count from
     # the same registers as at sign-off.
-    set block_clocks {}
-    set channel [open [readable $block_run/timing/$mode/$corner/effective.sdc]]
-    foreach line [split [read $channel] \n] {
-        if {[regexp {^create_clock .*\[get_ports \{?([^\]\}]+)\}?\]} $line -> port]} {
-            lappend block_clocks $port
-        }
-    }
-    close $channel
-    if {$block_clocks eq ""} {
-        error "the sign-off constraints of $block create no clock"
-    }
+    set block_clocks [lmap entry [dict values [run_clocks $block_run]] { lindex $entry 1 }]
     set clock_drivers {}
     foreach copy $copies {
         foreach port $block_clocks {
@@ -203,9 +216,28 @@ if {[catch {
     }
     set_propagated_clock [all_clocks]
 
-    # SLACK BY LEVEL
     # Every figure below is in ps, whatever the time unit of the libraries.
     set ps [expr {[sta::time_ui_sta 1.0] / 1e-12}]
+
+    # GRADE
+    # The SDC at the grade must give every clock the period that each run timed, or a run is of another grade.
+    foreach run [list $top_run $block_run] {
+        dict for {name entry} [run_clocks $run] {
+            set clock [get_clocks -quiet $name]
+            if {$clock eq ""} {
+                error "the SDC at $grade creates no clock $name, which $run timed"
+            }
+            set period [expr {$ps * [get_property $clock period]}]
+            set timed [expr {1000.0 * [lindex $entry 0]}]
+            if {abs($period - $timed) > 0.01} {
+                error "the SDC at $grade sets $name to [format %.2f $period] ps, $run timed it at\
+                    [format %.2f $timed] ps"
+            }
+        }
+    }
+    set grade_period [expr {$ps * [get_property [get_clocks clk] period]}]
+
+    # SLACK BY LEVEL
     set setup_wns [expr {$ps * [worst_slack -max]}]
     set setup_tns [expr {$ps * [total_negative_slack -max]}]
     set hold_wns [expr {$ps * [worst_slack -min]}]
@@ -259,7 +291,8 @@ if {[catch {
 
     # REPORT
     set lines {}
-    lappend lines "Flat timing of $top with [llength $copies] copies of $block, mode $mode, corner $corner"
+    lappend lines "Flat timing of $top with [llength $copies] copies of $block at the $grade grade, mode $mode\
+        (clk [format %.2f $grade_period] ps), corner $corner"
     lappend lines "  top:   $top_run (report.json of [run_date $top_run])"
     lappend lines "  block: $block_run (report.json of [run_date $block_run])"
     lappend lines ""
@@ -300,7 +333,7 @@ foreach {check wns} [list setup $setup_wns hold $hold_wns] {
         lappend lines [format "FAIL  %-6s %.1f ps, paths in %s.%s" $check $wns $report_file $check]
     }
 }
-lappend lines "flat-timing-$corner: $passed passed, $failed failed"
+lappend lines "flat-timing-$grade-$mode-$corner: $passed passed, $failed failed"
 set channel [open $report_file w]
 foreach line $lines {
     puts $line

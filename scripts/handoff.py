@@ -13,14 +13,13 @@ import tomllib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from boundary_ports import GROUP_MODES, GROUPS, PortError, bus_sort_key, group_of
-from signoff_run import sha256
+from signoff_run import RunError, grade_periods, read_config, sha256
 
 TILE = "sdm_tile"
 CLUSTER = "sdm_cluster"
 CORNERS = ["slow", "typical", "fast"]
 READBACK_CORNERS = ["slow", "fast"]
 STAGES = ["synth", "floorplan", "place", "cts", "route", "final", "gds", "views"]
-ECO_STAGES = ["synth", "eco", "gds", "views"]
 # The views must give the cluster's own port slack within this, under the same port constraints.
 READBACK_TOLERANCE_PS = 5.0
 ASYNCHRONOUS = "asynchronous"
@@ -395,11 +394,37 @@ def read_slack(path):
     return worst
 
 
+# GRADES
+def config_grades(configs):
+    """{grade: [mode]} from the cluster's sign-off configurations, one for each grade, each of whose modes names
+    its grade in SDM_GRADE."""
+    grades = {}
+    for config in configs:
+        modes = read_config(config).get("mode", [])
+        found = {mode.get("vars", {}).get("SDM_GRADE") for mode in modes}
+        if not modes or len(found) != 1 or None in found:
+            raise HandoffError(f"{config} does not give one SDM_GRADE to all of its modes: {sorted(map(str, found))}")
+        grade = found.pop()
+        if grade in grades:
+            raise HandoffError(f"two configurations are at the grade {grade}")
+        grades[grade] = [mode["name"] for mode in modes]
+    return grades
+
+
+def sdc_clock_ps(path, clock):
+    periods = [float(re.search(r"-period (\S+)", line).group(1)) for line in statements(path)
+               if line.startswith("create_clock") and re.search(rf"-name {re.escape(clock)}\s", line)]
+    if len(periods) != 1:
+        raise HandoffError(f"{path} creates {clock} {len(periods)} times")
+    return periods[0]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Collects the hand-off views of one build, with a manifest.")
     parser.add_argument("--tile", default=f"build/{TILE}", help="build folder of the tile")
     parser.add_argument("--cluster", default=f"build/{CLUSTER}", help="build folder of the cluster")
-    parser.add_argument("--eco", help="build folder of a metal-only change of the cluster, whose views are handed off")
+    parser.add_argument("--config", action="append", required=True,
+                        help="a sign-off configuration of the cluster; one for each grade, whose modes give its SDCs")
     parser.add_argument("--upf", default=f"upf/{CLUSTER}.upf")
     parser.add_argument("--out", default="build/handoff")
     parser.add_argument("--session", required=True, help="command line of a layout session, without its script")
@@ -407,56 +432,63 @@ def main():
 
     try:
         commit = git("rev-parse", "HEAD").strip()
-        builds = [(args.tile, STAGES), (args.cluster, STAGES)]
-        if args.eco:
-            # The change keeps its stages' digests one folder above its database, and they hold the base's final
-            # database among their inputs, so its views below are those of the change made on this commit's base.
-            builds.append((os.path.dirname(os.path.normpath(args.eco)), ECO_STAGES))
-        tools = check_build(builds, commit)
-        if args.eco:
-            args.cluster = args.eco
+        tools = check_build([(args.tile, STAGES), (args.cluster, STAGES)], commit)
         upf_blob = hashlib.sha256(git("show", f"{commit}:{args.upf}", binary=True)).hexdigest()
         if sha256(args.upf) != upf_blob:
             raise HandoffError(f"{args.upf} differs from {commit[:7]}")
-        with open(f"signoff/{CLUSTER}.toml", "rb") as handle:
-            modes = [mode["name"] for mode in tomllib.load(handle).get("mode", [])]
-        if not modes:
-            raise HandoffError(f"signoff/{CLUSTER}.toml names no mode")
+        grades = config_grades(args.config)
+        with open(f"flow/{CLUSTER}/setup.tcl") as handle:
+            flow_sdc = re.search(r"^set design_sdc (\S+)$", handle.read(), re.M)
+        if not flow_sdc:
+            raise HandoffError(f"flow/{CLUSTER}/setup.tcl names no SDC")
+        periods = grade_periods(flow_sdc.group(1))
+        unknown = sorted(set(grades) - set(periods))
+        if unknown:
+            raise HandoffError(f"{flow_sdc.group(1)} has no grade {', '.join(unknown)}")
 
         shutil.rmtree(args.out, ignore_errors=True)
         checks = os.path.join(args.out, "checks")
         os.makedirs(checks)
         report = [f"commit {commit}", f"tools {tools}"]
 
-        # Constraints of each mode, resolved on the cluster's final database.
+        # Constraints of each grade and mode, resolved on the cluster's final database.
         cluster_out = os.path.join(args.out, CLUSTER)
         flow = {"FLOW_LEVEL": CLUSTER, "FLOW_BUILD": args.cluster}
-        for mode in modes:
-            run_session(args.session, "scripts/handoff_sdc.tcl",
-                        {**flow, "HANDOFF_MODE": mode, "HANDOFF_OUT": cluster_out},
-                        os.path.join(checks, f"sdc_{mode}.log"))
-            os.replace(os.path.join(cluster_out, f"reference_{mode}.tsv"),
-                       os.path.join(checks, f"reference_{mode}.tsv"))
-            # The writer names the slow corner's library in each driving cell, which no other corner loads, so the
-            # library is dropped and the cell found by name, as the source constraints find it.
-            path = os.path.join(cluster_out, f"{CLUSTER}_{mode}.sdc")
-            with open(path) as handle:
-                text = handle.read()
-            with open(path, "w") as handle:
-                handle.write(re.sub(r"^set_driving_cell -library \S+ ", "set_driving_cell ", text, flags=re.M))
-            written = statements(path)
-            if any("-library" in line for line in written):
-                raise HandoffError(f"{path} still names a library")
-            clocks = {re.search(r"-name (\S+)", line).group(1) for line in written if line.startswith("create_clock")}
-            if clocks != {"clk", "apb_clk"} or any(re.match(r"^(source|at_mean_arrival)\b", line) for line in written):
-                raise HandoffError(f"the {mode} constraints are not resolved, or lack a clock: {sorted(clocks)}")
-            report.append(f"{CLUSTER}_{mode}.sdc: {len(written)} constraints")
         held = None
-        for mode in modes:
-            constant = {re.search(r"\[get_ports \{([^}]+)\}\]", line).group(1)
-                        for line in statements(os.path.join(cluster_out, f"{CLUSTER}_{mode}.sdc"))
-                        if line.startswith("set_case_analysis")}
-            held = constant if held is None else held & constant
+        for grade, modes in grades.items():
+            for mode in modes:
+                name = f"{grade}_{mode}"
+                run_session(args.session, "scripts/handoff_sdc.tcl",
+                            {**flow, "HANDOFF_MODE": mode, "SDM_GRADE": grade, "HANDOFF_OUT": cluster_out},
+                            os.path.join(checks, f"sdc_{name}.log"))
+                os.replace(os.path.join(cluster_out, f"reference_{name}.tsv"),
+                           os.path.join(checks, f"reference_{name}.tsv"))
+                # The writer names the slow corner's library in each driving cell, which no other corner loads, so
+                # the library is dropped and the cell found by name, as the source constraints find it.
+                path = os.path.join(cluster_out, f"{CLUSTER}_{name}.sdc")
+                with open(path) as handle:
+                    text = handle.read()
+                with open(path, "w") as handle:
+                    handle.write(re.sub(r"^set_driving_cell -library \S+ ", "set_driving_cell ", text, flags=re.M))
+                written = statements(path)
+                if any("-library" in line for line in written):
+                    raise HandoffError(f"{path} still names a library")
+                clocks = {re.search(r"-name (\S+)", line).group(1) for line in written
+                          if line.startswith("create_clock")}
+                if clocks != {"clk", "apb_clk"} or any(re.match(r"^(source|at_mean_arrival)\b", line)
+                                                       for line in written):
+                    raise HandoffError(f"the {name} constraints are not resolved, or lack a clock: {sorted(clocks)}")
+                constant = {re.search(r"\[get_ports \{([^}]+)\}\]", line).group(1)
+                            for line in written if line.startswith("set_case_analysis")}
+                held = constant if held is None else held & constant
+                report.append(f"{CLUSTER}_{name}.sdc: {len(written)} constraints")
+
+            # The main mode runs clk at the grade's period.
+            main_sdc = os.path.join(cluster_out, f"{CLUSTER}_{grade}_{modes[0]}.sdc")
+            period = sdc_clock_ps(main_sdc, "clk")
+            if abs(period - 1000 * periods[grade]) > 0.01:
+                raise HandoffError(f"{main_sdc} runs clk at {period} ps, not at the {grade} grade's "
+                                   f"{1000 * periods[grade]:.2f} ps")
 
         # Netlists and views of both levels.
         tile_netlist = read_netlist(os.path.join(args.tile, "6_final.v"), TILE)
@@ -469,9 +501,8 @@ def main():
                 (TILE, args.tile, tile_netlist, {"clk"}, {"VDD_SW": "POWER", "VSS": "GROUND"}),
                 (CLUSTER, args.cluster, cluster_netlist, {"clk", "apb_clk"},
                  {"VDD_AON": "POWER", "VDD_SW": "POWER", "VSS": "GROUND"})):
-            with open(f"signoff/{level}.toml", "rb") as handle:
-                allowed = {name for entry in tomllib.load(handle).get("allow", [])
-                           if entry.get("what") in ("constant_output", "unread_input") for name in entry["names"]}
+            allowed = {name for entry in read_config(f"signoff/{level}.toml").get("allow", [])
+                       if entry.get("what") in ("constant_output", "unread_input") for name in entry["names"]}
             exempt = allowed | (held if level == CLUSTER else set())
             report.append(check_views(level, build, netlist, clocks, exempt, supplies, points))
         report.append(check_gds(os.path.join(args.tile, "6_final.gds"), TILE, None, 0,
@@ -492,7 +523,8 @@ def main():
             (f"{CLUSTER}/{CLUSTER}.v", f"{args.cluster}/6_final.v"),
             *[(f"{CLUSTER}/{CLUSTER}_{corner}.spef", f"{args.cluster}/views/{CLUSTER}_{corner}.spef")
               for corner in CORNERS],
-            *[(f"{CLUSTER}/{CLUSTER}_{mode}.sdc", f"resolved on {args.cluster}/6_final.odb") for mode in modes],
+            *[(f"{CLUSTER}/{CLUSTER}_{grade}_{mode}.sdc", f"resolved at {grade} on {args.cluster}/6_final.odb")
+              for grade, modes in grades.items() for mode in modes],
             (f"upf/{os.path.basename(args.upf)}", args.upf),
         ]
         for target, source in files:
@@ -505,61 +537,62 @@ def main():
 
         # READ-BACK
         # The cluster's ports timed through its collected LEF and Liberty in a harness, against its own netlist and
-        # parasitics, both under the same port constraints at each corner.
+        # parasitics, both under the same port constraints at each grade and corner.
         # Inputs bounded by set_max_delay alone are compared apart: the views turn the bound into a setup check
         # that counts the clock latency, which the bound ignores.
-        resolved = os.path.join(cluster_out, f"{CLUSTER}_func.sdc")
-        bounded = {port for line in statements(resolved) if line.startswith("set_max_delay")
-                   for port in re.findall(r"\[get_ports \{([^}]+)\}\]", line.split(" -to ")[0])}
-        groups_file = os.path.join(checks, "groups.tsv")
-        names = [name for name, _, _ in GROUPS if "func" in GROUP_MODES.get(name, [])] + [ASYNCHRONOUS]
-        members = {name: [] for name in names}
-        for port in sorted(cluster_netlist["ports"], key=bus_sort_key):
-            group = ASYNCHRONOUS if port in bounded else group_of(port)
-            if group in members:
-                members[group].append(port)
-        with open(groups_file, "w") as handle:
-            for name in names:
-                if members[name]:
-                    handle.write("\t".join([name] + members[name]) + "\n")
-        arrivals = {}
-        with open(os.path.join(checks, "reference_func.tsv")) as handle:
-            for line in handle:
-                clock, corner, _, early, late = line.rstrip("\n").split("\t")
-                arrivals.setdefault(corner, {})[clock] = (float(early), float(late))
         harness = os.path.join(checks, f"{CLUSTER}_harness.v")
         harness_netlist(harness, CLUSTER, cluster_netlist["declarations"])
+        names = [name for name, _, _ in GROUPS if "func" in GROUP_MODES.get(name, [])] + [ASYNCHRONOUS]
         rows = []
         faults = []
-        for corner in READBACK_CORNERS:
-            results = {}
-            sdc = os.path.join(checks, f"readback_{corner}.sdc")
-            with open(sdc, "w") as handle:
-                handle.write(harness_constraints(resolved, arrivals[corner]))
-            for design in ("netlist", "model"):
-                out = os.path.join(checks, f"readback_{corner}_{design}.tsv")
-                run_session(args.session, "scripts/handoff_readback.tcl",
-                            {**flow, "HANDOFF_DESIGN": design, "HANDOFF_CORNER": corner, "HANDOFF_SDC": sdc,
-                             "HANDOFF_GROUPS": groups_file, "HANDOFF_OUT": out, "HANDOFF_NETLIST": harness,
-                             "HANDOFF_LEF": os.path.join(cluster_out, f"{CLUSTER}.lef"),
-                             "HANDOFF_LIB": os.path.join(cluster_out, f"{CLUSTER}_{corner}.lib")},
-                            os.path.join(checks, f"readback_{corner}_{design}.log"))
-                results[design] = read_slack(out)
-            for key in sorted(set(results["netlist"]) | set(results["model"]),
-                              key=lambda key: (names.index(key[0]), key[1])):
-                own = results["netlist"].get(key)
-                model = results["model"].get(key)
-                if own is None or model is None:
-                    faults.append(f"{key[0]} {key[1]} at {corner} is timed only in the "
-                                  f"{'netlist' if model is None else 'views'}")
-                    continue
-                difference = model[0] - own[0]
-                rows.append(f"{corner:<6} {key[0]:<16} {key[1]:<6} {own[0]:9.1f} {own[1]:<18} {model[0]:9.1f} "
-                            f"{model[1]:<18} {difference:+7.1f}")
-                if abs(difference) > READBACK_TOLERANCE_PS and key[0] != ASYNCHRONOUS:
-                    faults.append(f"{key[0]} {key[1]} at {corner}: views {model[0]:.1f} ps, netlist {own[0]:.1f} ps")
+        for grade in grades:
+            resolved = os.path.join(cluster_out, f"{CLUSTER}_{grade}_func.sdc")
+            bounded = {port for line in statements(resolved) if line.startswith("set_max_delay")
+                       for port in re.findall(r"\[get_ports \{([^}]+)\}\]", line.split(" -to ")[0])}
+            groups_file = os.path.join(checks, f"groups_{grade}.tsv")
+            members = {name: [] for name in names}
+            for port in sorted(cluster_netlist["ports"], key=bus_sort_key):
+                group = ASYNCHRONOUS if port in bounded else group_of(port)
+                if group in members:
+                    members[group].append(port)
+            with open(groups_file, "w") as handle:
+                for name in names:
+                    if members[name]:
+                        handle.write("\t".join([name] + members[name]) + "\n")
+            arrivals = {}
+            with open(os.path.join(checks, f"reference_{grade}_func.tsv")) as handle:
+                for line in handle:
+                    clock, corner, _, early, late = line.rstrip("\n").split("\t")
+                    arrivals.setdefault(corner, {})[clock] = (float(early), float(late))
+            for corner in READBACK_CORNERS:
+                results = {}
+                sdc = os.path.join(checks, f"readback_{grade}_{corner}.sdc")
+                with open(sdc, "w") as handle:
+                    handle.write(harness_constraints(resolved, arrivals[corner]))
+                for design in ("netlist", "model"):
+                    out = os.path.join(checks, f"readback_{grade}_{corner}_{design}.tsv")
+                    run_session(args.session, "scripts/handoff_readback.tcl",
+                                {**flow, "HANDOFF_DESIGN": design, "HANDOFF_CORNER": corner, "HANDOFF_SDC": sdc,
+                                 "HANDOFF_GROUPS": groups_file, "HANDOFF_OUT": out, "HANDOFF_NETLIST": harness,
+                                 "HANDOFF_LEF": os.path.join(cluster_out, f"{CLUSTER}.lef"),
+                                 "HANDOFF_LIB": os.path.join(cluster_out, f"{CLUSTER}_{corner}.lib")},
+                                os.path.join(checks, f"readback_{grade}_{corner}_{design}.log"))
+                    results[design] = read_slack(out)
+                for key in sorted(set(results["netlist"]) | set(results["model"]),
+                                  key=lambda key: (names.index(key[0]), key[1])):
+                    own = results["netlist"].get(key)
+                    model = results["model"].get(key)
+                    where = f"{key[0]} {key[1]} at {grade} {corner}"
+                    if own is None or model is None:
+                        faults.append(f"{where} is timed only in the {'netlist' if model is None else 'views'}")
+                        continue
+                    difference = model[0] - own[0]
+                    rows.append(f"{grade:<7} {corner:<6} {key[0]:<16} {key[1]:<6} {own[0]:9.1f} {own[1]:<18} "
+                                f"{model[0]:9.1f} {model[1]:<18} {difference:+7.1f}")
+                    if abs(difference) > READBACK_TOLERANCE_PS and key[0] != ASYNCHRONOUS:
+                        faults.append(f"{where}: views {model[0]:.1f} ps, netlist {own[0]:.1f} ps")
         with open(os.path.join(checks, "readback.txt"), "w") as handle:
-            handle.write(f"{'corner':<6} {'port group':<16} {'check':<6} {'netlist':>9} {'port':<18} "
+            handle.write(f"{'grade':<7} {'corner':<6} {'port group':<16} {'check':<6} {'netlist':>9} {'port':<18} "
                          f"{'views':>9} {'port':<18} {'views-netlist':>7}\n")
             handle.write("\n".join(rows) + "\n")
         report.append(f"read-back: {len(rows)} group slacks from the views, against the netlist, in "
@@ -574,7 +607,7 @@ def main():
             for target, source in files:
                 path = os.path.join(args.out, target)
                 handle.write(f"{target}\t{os.path.getsize(path)}\t{sha256(path)}\t{commit[:12]}\t{source}\n")
-    except (HandoffError, PortError, OSError, KeyError, ValueError, TypeError, AttributeError,
+    except (HandoffError, PortError, RunError, OSError, KeyError, ValueError, TypeError, AttributeError,
             tomllib.TOMLDecodeError, subprocess.TimeoutExpired) as error:
         print(f"handoff cannot be collected: {type(error).__name__}: {error}")
         return 1

@@ -4,6 +4,7 @@ set flow_corners {slow typical fast}
 source flow/lib/setup.tcl
 
 set mode $::env(HANDOFF_MODE)
+set grade $::env(SDM_GRADE)
 set out $::env(HANDOFF_OUT)
 file mkdir $out
 
@@ -16,11 +17,11 @@ set ::env(SIGNOFF_MODE) $mode
 set clock_tree_built 1
 check_read_sdc $design_sdc
 set_propagated_clock [all_clocks]
-write_sdc $out/${design_top}_$mode.sdc
+write_sdc $out/${design_top}_${grade}_$mode.sdc
 
 # REFERENCE ARRIVALS
 # The early and late arrival at each budget's reference register, by corner, for the read-back harness.
-set channel [open $out/reference_$mode.tsv w]
+set channel [open $out/reference_${grade}_$mode.tsv w]
 foreach clock $design_clocks {
     set reference [at_mean_arrival $clock]
     set at [lsearch -exact $reference -reference_pin]

@@ -75,13 +75,15 @@ def check_tile_current(top, top_drops, macro_power):
 
 def main():
     parser = argparse.ArgumentParser(description="Static IR drop of the tile and the top, summed and scaled.")
-    parser.add_argument("--tile", default="build/signoff/sdm_tile", help="sign-off output folder of the tile")
-    parser.add_argument("--top", default="build/signoff/sdm_cluster", help="sign-off output folder of the top")
+    parser.add_argument("--grade", required=True, help="speed grade of both runs, such as 106gbd")
+    parser.add_argument("--tile", required=True, help="sign-off output folder of the tile at the grade")
+    parser.add_argument("--top", required=True, help="sign-off output folder of the top at the grade")
     args = parser.parse_args()
+    check_name = f"ir-summary-{args.grade}"
 
     try:
-        tile = read_run(args.tile, "tile")
-        top = read_run(args.top, "top")
+        tile = read_run(args.tile, "tile", args.grade)
+        top = read_run(args.top, "top", args.grade)
         tile_drops, tile_power, _ = read_drops(tile)
         top_drops, top_power, macro_power = read_drops(top)
         missing = [f"tile {net}" for net in SUMMED if net not in tile_drops]
@@ -90,11 +92,12 @@ def main():
             raise RunError(f"no drop for {', '.join(missing)}")
         check_tile_current(top, top_drops, macro_power)
     except (RunError, OSError, ValueError) as error:
-        print(f"ir-summary cannot run: {error}")
-        print("ir-summary: 0 passed, 1 failed")
+        print(f"{check_name} cannot run: {error}")
+        print(f"{check_name}: 0 passed, 1 failed")
         return 1
 
-    print(f"Static IR drop at the workload's power and at {LOAD_SCALE} times it, tile and top summed")
+    print(f"Static IR drop at the {args.grade} grade, at the workload's power and at {LOAD_SCALE} times it, "
+          f"tile and top summed")
     print(f"{'net':<9}{'tile %':>8}{'top %':>8}{'total %':>9}{f'at {LOAD_SCALE}x %':>12}{'limit %':>9}  result")
     passed = failed = 0
     stale = tile["changed"] or top["changed"]
@@ -112,7 +115,7 @@ def main():
     print()
     print(f"{describe(tile)}, workload power {tile_power:.2f} mW")
     print(f"{describe(top)}, workload power {top_power:.2f} mW and {macro_power:.2f} mW in the tiles")
-    print(f"ir-summary: {passed} passed, {failed} failed")
+    print(f"{check_name}: {passed} passed, {failed} failed")
     return 1 if failed else 0
 
 

@@ -127,11 +127,11 @@ def layer_span(order, layers):
     return f"{ordered[0]}-{ordered[-1]}" if ordered else "none"
 
 
-def measure_layers(table, level, design, library, def_path):
-    with open(f"signoff/{level}.limits.toml", "rb") as handle:
+def measure_layers(table, level, design, library, def_path, limits):
+    with open(limits, "rb") as handle:
         routing = tomllib.load(handle).get("routing", {})
     if "top_layer" not in routing:
-        raise ReadError(f"signoff/{level}.limits.toml sets no [routing] top_layer")
+        raise ReadError(f"{limits} sets no [routing] top_layer")
     # The kit's technology LEF states TYPE ROUTING twice for M7, so each layer is kept once.
     order = list(dict.fromkeys(library.routing_layers))
     top = order.index(routing["top_layer"])
@@ -168,17 +168,22 @@ def measure_layers(table, level, design, library, def_path):
 
 def main():
     parser = argparse.ArgumentParser(description="The targets that the sign-off command does not measure.")
+    parser.add_argument("--grade", required=True, help="speed grade of both runs, such as 106gbd")
     parser.add_argument("--tile-build", default="build/sdm_tile")
     parser.add_argument("--top-build", default="build/sdm_cluster")
-    parser.add_argument("--tile-run", default="build/signoff/sdm_tile", help="sign-off output folder of the tile")
-    parser.add_argument("--top-run", default="build/signoff/sdm_cluster", help="sign-off output folder of the top")
+    parser.add_argument("--tile-run", required=True, help="sign-off output folder of the tile at the grade")
+    parser.add_argument("--top-run", required=True, help="sign-off output folder of the top at the grade")
+    parser.add_argument("--tile-limits", default="signoff/sdm_tile.limits.toml", help="the tile's limits at the grade")
+    parser.add_argument("--top-limits", default="signoff/sdm_cluster.limits.toml", help="the top's limits at the grade")
     args = parser.parse_args()
+    check_name = f"measure-targets-{args.grade}"
 
     table = Table()
     runs = []
     try:
-        for level, build, run_folder, label in (("sdm_tile", args.tile_build, args.tile_run, "tile"),
-                                                 ("sdm_cluster", args.top_build, args.top_run, "top")):
+        for level, build, run_folder, label, limits in (
+                ("sdm_tile", args.tile_build, args.tile_run, "tile", args.tile_limits),
+                ("sdm_cluster", args.top_build, args.top_run, "top", args.top_limits)):
             library = read_lef(kit_lef_files(level))
             def_path = f"{build}/6_final.def"
             design = read_def(def_path, library, wires=True)
@@ -187,7 +192,7 @@ def main():
             unknown = sorted({c.master for c in design.components.values() if c.master not in library.masters})
             if unknown:
                 raise ReadError(f"{def_path}: masters in no LEF: {', '.join(unknown[:5])}")
-            run = read_run(run_folder, label)
+            run = read_run(run_folder, label, args.grade)
             runs.append(run)
 
             measure_slvt(table, level, design, library)
@@ -196,20 +201,21 @@ def main():
             if "tiles" in TARGETS[level]:
                 measure_channels(table, level, design, library)
             measure_clocks(table, level, run)
-            measure_layers(table, level, design, library, def_path)
+            measure_layers(table, level, design, library, def_path, limits)
     except (ReadError, RunError, OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
         table.print()
-        print(f"measure cannot run: {type(error).__name__}: {error}")
+        print(f"{check_name} cannot run: {type(error).__name__}: {error}")
         passed, failed = table.counts()
-        print(f"measure: {passed} passed, {failed + 1} failed")
+        print(f"{check_name}: {passed} passed, {failed + 1} failed")
         return 1
 
+    print(f"Targets at the {args.grade} grade that the sign-off command does not measure")
     table.print()
     print()
     for run in runs:
         print(describe(run))
     passed, failed = table.counts()
-    print(f"measure: {passed} passed, {failed} failed")
+    print(f"{check_name}: {passed} passed, {failed} failed")
     return 1 if failed or not passed else 0
 
 

@@ -8,7 +8,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from signoff_run import RunError, read_run, sha256
+from signoff_run import RunError, grade_text, read_run, sha256
 
 CHECKS = {"max": "setup", "min": "hold"}
 # The sessions must find the run's own slack, or they did not read what the run read.
@@ -150,6 +150,7 @@ def main():
     parser = argparse.ArgumentParser(description="One path of the top in two sign-off runs, stage by stage.")
     parser.add_argument("--base", required=True, help="sign-off output folder of the earlier run")
     parser.add_argument("--run", required=True, help="sign-off output folder of the later run")
+    parser.add_argument("--grade", required=True, help="speed grade of the later run; the earlier may have any")
     parser.add_argument("--from", dest="start", default="", help="input port; default the later run's worst path")
     parser.add_argument("--to", default="", help="end pin; default the end of the path from the port")
     parser.add_argument("--mode", default="func")
@@ -160,7 +161,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        runs = {"base": read_run(args.base, "base"), "run": read_run(args.run, "run")}
+        runs = {"base": read_run(args.base, "base"), "run": read_run(args.run, "run", args.grade)}
         folders = {side: timing_folder(run, args.mode, args.corner) for side, run in runs.items()}
         recorded = {side: run_slacks(folders[side], args.delay) for side in runs}
 
@@ -257,8 +258,8 @@ def main():
 
         lines = [f"path-compare: {start} to {later['values']['end']}, {CHECKS[args.delay]} in {args.mode} at "
                  f"{args.corner}, times in ps",
-                 f"  base {args.base} (report.json of {base['run']['date']})",
-                 f"  run  {args.run} (report.json of {later['run']['date']})",
+                 f"  base {args.base}, {grade_text(base['run'])}, report.json of {base['run']['date']}",
+                 f"  run  {args.run}, {grade_text(later['run'])}, report.json of {later['run']['date']}",
                  "  each slack equals the one the run recorded in its sta.tsv", ""]
         lines.append(f"{'stage':<40}{'base':>10}{'run':>10}{'slack':>9}   base detail / run detail")
         for label, first, second, effect, first_note, second_note in rows:

@@ -1,7 +1,7 @@
 # INPUTS
 # FLOW_LEVEL and FLOW_BUILD name the level and the folder of its final database. SCAN_IN_MODE is the sign-off mode
-# whose constraints are read, SCAN_IN_OUT the report written. SCAN_IN_ENABLE is the value held on scan_en, 0 unless
-# a damaged run leaves it free.
+# whose constraints are read at the speed grade in SDM_GRADE, SCAN_IN_OUT the report written. SCAN_IN_ENABLE is the
+# value held on scan_en, 0 unless a damaged run leaves it free.
 proc need {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "$name is not set"
@@ -16,6 +16,7 @@ proc scan_in_ports {objects} {
 
 if {[catch {
     set mode [need SCAN_IN_MODE]
+    set grade [need SDM_GRADE]
     set out [need SCAN_IN_OUT]
     set enable [need SCAN_IN_ENABLE]
     if {$enable ni {0 free}} {
@@ -98,7 +99,7 @@ if {[catch {
     }
 
     # REPORT
-    set lines [list "mode $mode, scan_en [expr {$enable eq "0" ? "held at 0" : "free"}]"]
+    set lines [list "mode $mode at grade $grade, scan_en [expr {$enable eq "0" ? "held at 0" : "free"}]"]
     lappend lines "exceptions left out: [llength $::skipped]"
     foreach entry $::skipped {
         lappend lines "  $entry"

@@ -23,6 +23,9 @@ spare_groups_add
 # apb_paddr[6] to [8] at the top. Every port must keep its buffer, so the nets between ports and their buffers are
 # held while it runs.
 set port_nets {}
+if {[info exists scan_enable_leaf_loads]} {
+    scan_enable_tree $scan_enable_leaf_loads $scan_enable_leaf_span
+}
 foreach port [[ord::get_db_block] getBTerms] {
     set net [$port getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {

@@ -217,3 +217,103 @@ proc scan_drop_dead {block net} {
     }
     odb::dbNet_destroy $net
 }
+
+# SCAN ENABLE TREE
+# The scan enable reaches every scan flop, the clock gates and the blocks' own enables. Left to the repair it became
+# chains of up to 45 buffers. Here its loads are split four ways, twice across the longer side, until a group has at
+# most leaf_loads of them within leaf_span um (width and height added), and each group gets a buffer at the load
+# nearest its centre, so that the net becomes a tree of fanout four with one level per split. It is built after the first placement, which gives the loads their places.
+# Leaves are BUFx4 and the inner nodes, whose wires cross the die, BUFx12.
+proc scan_enable_tree {leaf_loads leaf_span} {
+    set block [ord::get_db_block]
+    set port_net [scan_port_net $block $::design_scan_enable]
+    set buffers [lmap iterm [$port_net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+    if {[llength $buffers] != 1} {
+        error "scan: $::design_scan_enable drives [llength $buffers] cells, not its port buffer alone"
+    }
+    set trunk [[[lindex $buffers 0] findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$trunk getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [$iterm getBBox]
+        lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+    set ::scan_tree_count 0
+    set ::scan_tree_leaf [[ord::get_db] findMaster [kit_cell BUFx4 [lindex $::design_vts 0]]]
+    set ::scan_tree_inner [[ord::get_db] findMaster [kit_cell BUFx12 [lindex $::design_vts 0]]]
+    foreach load $loads {
+        [lindex $load 2] disconnect
+    }
+    set root [scan_tree_node $loads $leaf_loads [expr {round($leaf_span * [$block getDbUnitsPerMicron])}]]
+    [$root findITerm A] connect $trunk
+    global_connect
+    puts "scan: $::design_scan_enable reaches [llength $loads] loads through a tree of $::scan_tree_count buffers"
+
+    # The tree's nets are held for the rest of the flow. Left free, the repairs cut every long branch into a chain of
+    # buffers again (26 deep), although the tree's own buffers keep its slews within the limits.
+    $trunk setDoNotTouch 1
+    for {set index 1} {$index <= $::scan_tree_count} {incr index} {
+        [$block findNet scan_enable_tree_${index}_net] setDoNotTouch 1
+        [$block findInst scan_enable_tree_$index] setDoNotTouch 1
+    }
+}
+
+# Halves a group at the median of its longer side.
+proc scan_tree_halves {loads} {
+    set xs [lmap load $loads { lindex $load 0 }]
+    set ys [lmap load $loads { lindex $load 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+}
+
+proc scan_tree_span {loads} {
+    set xs [lmap load $loads { lindex $load 0 }]
+    set ys [lmap load $loads { lindex $load 1 }]
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+proc scan_tree_node {loads leaf_loads leaf_span} {
+    set block [ord::get_db_block]
+    set name scan_enable_tree_[incr ::scan_tree_count]
+    set net [odb::dbNet_create $block ${name}_net]
+    if {[llength $loads] <= $leaf_loads && ([llength $loads] == 1 || [scan_tree_span $loads] <= $leaf_span)} {
+        set inst [odb::dbInst_create $block $::scan_tree_leaf $name]
+        foreach load $loads {
+            [lindex $load 2] connect $net
+        }
+        set places $loads
+    } else {
+        set inst [odb::dbInst_create $block $::scan_tree_inner $name]
+        set places {}
+        foreach side [scan_tree_halves $loads] {
+            foreach group [expr {[llength $side] > 1 ? [scan_tree_halves $side] : [list $side]}] {
+                if {![llength $group]} continue
+                set child [scan_tree_node $group $leaf_loads $leaf_span]
+                [$child findITerm A] connect $net
+                lappend places {*}$group
+            }
+        }
+    }
+    [$inst findITerm Y] connect $net
+
+    # At the cell load nearest the group's centre, a place in a row
+    set x [expr {[tcl::mathop::+ {*}[lmap load $places { lindex $load 0 }]] / [llength $places]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $places { lindex $load 1 }]] / [llength $places]}]
+    set nearest ""
+    foreach load $places {
+        if {[[[[lindex $load 2] getInst] getMaster] isBlock]} continue
+        set distance [expr {abs([lindex $load 0] - $x) + abs([lindex $load 1] - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance [lindex $load 0] [lindex $load 1]]
+        }
+    }
+    if {$nearest eq ""} {
+        set nearest [list 0 $x $y]
+    }
+    $inst setLocation [lindex $nearest 1] [lindex $nearest 2]
+    $inst setPlacementStatus PLACED
+    return $inst
+}

@@ -105,17 +105,19 @@ proc sample_hold_stage {} {
             }
         }
         lassign $best cells setup hold
-        if {[llength $cells] == 0} {
-            error "sample hold stage: [$bterm getName] meets hold with no pad; the stage expects every bit to need one"
-        }
 
         # The choice kept and held
-        if {[llength $cells] == 1} {
+        if {[llength $cells] == 0} {
+            bypass_pad $second
+            bypass_pad $first
+            set pads {}
+        } elseif {[llength $cells] == 1} {
             bypass_pad $second
             set pads [list $first]
         } else {
             set pads [list $first $second]
         }
+        [[sta::sta_to_db_pin $end] getNet] setDoNotTouch 1
         foreach pad $pads cell $cells {
             $pad swapMaster [$db findMaster $cell]
             $pad setDoNotTouch 1
@@ -125,8 +127,9 @@ proc sample_hold_stage {} {
                 }
             }
         }
-        dict incr counts [join $cells +]
-        puts $report [format "%s\t%s\t%.1f\t%.1f" [$bterm getName] [join $cells +] $setup $hold]
+        dict incr counts [expr {[llength $cells] ? [join $cells +] : "none"}]
+        puts $report [format "%s\t%s\t%.1f\t%.1f" [$bterm getName] [expr {[llength $cells] ? [join $cells +] : "none"}] \
+            $setup $hold]
     }
     close $report
     set_dont_use [get_lib_cells $::sample_pad_cells]

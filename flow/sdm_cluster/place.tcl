@@ -204,6 +204,12 @@ foreach tile $tiles {
 }
 puts "place: $edge_registers edge registers, $clamps clamps and $clock_gates clock gates held at their pins"
 
+# SCAN ENABLE TREE
+# scan_en reaches about 3,800 scan flops, the tile clock gates and the eight tiles. A leaf takes up to 48 of them
+# within 40 um, which keeps its BUFx4 well inside the slew limit.
+set scan_enable_leaf_loads 48
+set scan_enable_leaf_span 40.0
+
 # SPARE CELLS
 # The top's rows form two strips the height of the core beside the tile column, and bands the width of the core
 # in each channel and in the south strip. Each gets its own grid of groups, so here the reach sets the count, not

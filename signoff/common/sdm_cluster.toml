@@ -3,12 +3,6 @@ synth = "build/sdm_cluster/1_synth.v"
 def = "build/sdm_cluster/6_final.def"
 gds = "build/sdm_cluster/6_final.gds"
 
-[[macro]]
-name = "sdm_tile"
-lef = "build/sdm_tile/views/sdm_tile.lef"
-gds = "build/sdm_tile/6_final.gds"
-lib = { slow = "build/sdm_tile/views/sdm_tile_slow.lib", typical = "build/sdm_tile/views/sdm_tile_typical.lib", fast = "build/sdm_tile/views/sdm_tile_fast.lib" }
-
 # Shift mode times every port at 10 ns; the equalizer, decoder and APB budgets of the specification bind in func and
 # lowpower only, and the tester's ports take the same share of the shift period.
 [[timing.port]]

@@ -6,7 +6,10 @@ floorplan, timing budgets across boundaries and corners, clock and power plans, 
 second round of cases came later from a reading of the plan and the requirements, and a third (R3) from a reading of
 release 1.0 and its sign-off reports. For release 1.2, R4-a to R4-k came from one reading of the supply_fault
 change's specification and spare plan, made while the first trial of the change was laid out, and R4-1 to R4-4
-from questions on release 1.1. Each finding below has the test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``) in ``tb/sdm_cluster_tb.sv``.
+from questions on release 1.1. For release 1.3, G-1 to G-3 came from a review of the plan for the 113.4375 GBd
+grade, before its first layout, G-4 and G-5 from a reading of the grade's derivation and closure plan against the
+first trial layouts, and R5-1 to R5-5 from questions on release 1.2. Each finding below has the test or
+run that covers it. Bench runs are named by their plusargs (``+test=NAME``) in ``tb/sdm_cluster_tb.sv``.
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +250,79 @@ from questions on release 1.1. Each finding below has the test or run that cover
      - low
      - Measured again on release 1.2's: 87 ps at SS, 44 ps at FF.
      - ``make sample-hold``
+   * - G-1
+     - The draft limits of the grade held ``eq_*`` at 65.025% and ``fec_*`` at 44.625% of the cycle, the first
+       grade's 612 and 420 ps as shares. At 881.54 ps that is 573.2 and 393.4 ps, while the equalizer and the
+       decoder still need 612 and 420 ps. The limits would pass ``eq_dec`` 38.8 ps and ``fec_llr`` 26.6 ps later
+       than the neighbours can take them, and the worst sample path (``eq_smp[116]``) would read -11.8 ps where it
+       is -50.5 ps.
+     - high
+     - The grade's limits keep 612 ps on ``eq_*`` in and out and 420 ps on ``fec_*``, least delay 0. The plan
+       derives 241.5 ps inside the block on the west edge and 433.5 ps on the east.
+     - sign-off ``sdc`` and ``slack`` of ``sdm_cluster_113gbd``; ``make boundary-figures`` at both grades
+   * - G-2
+     - At 881.54 ps release 1.2's worst sample path costs 292.1 ps against the 241.5 ps that the west edge leaves:
+       clock 63.7, port driver and wires 2.4, port buffer 33.1 (HB1xp67), two hold cells 169.9, setup 23.0. The
+       slack is -50.5 ps, and a BUFx2 port buffer (22.5 ps) alone leaves -39.9 ps.
+     - high
+     - The plan budgets the path stage by stage: a BUFx2 port buffer held through the flow, one sized and held hold
+       stage of at most 129.9 ps at SS, and a clock that costs at most release 1.2's 63.7 ps.
+     - ``make path-compare`` of the worst sample path against release 1.2, at placement, after the clock stage and
+       at sign-off
+   * - G-3
+     - The size check allows ``size_ratio`` times ``cells``, 1.5 unless set. ``cells`` of 50,000 then lets a tile
+       synthesize to 75,000 cells and 34,000 lets the top reach 51,000, three times the estimates of 25,000 and
+       17,000.
+     - medium
+     - ``size_ratio = 1.0`` in all four limits files, so 50,000 and 34,000 are ceilings.
+     - the size check of ``sdm_tile``, ``sdm_tile_113gbd``, ``sdm_cluster`` and ``sdm_cluster_113gbd``
+   * - G-4
+     - The top's configurations set no power window, so the workload's power was averaged over the whole run of
+       2,018.7 ns, of which samples are valid for 74.7%. Release 1.2's top read 13.11 mW so. If all but the clock's
+       1.99 mW follows the traffic, full load is about 16.9 mW, and VDD_AON, at 1.821% in release 1.2 and about
+       1.94% at 113.4375 GBd by the plan's estimate, could pass 2.0%.
+     - high
+     - Both top configurations count power from 500 to 1,990 ns at 106.25 GBd and from 470 to 1,860 ns at
+       113.4375 GBd, as the tile's do, so the drop is read at full load.
+     - the ``power`` and ``ir`` checks of ``sdm_cluster`` and ``sdm_cluster_113gbd``; ``make ir-summary`` at both
+       grades
+   * - G-5
+     - The sample hold stage chose each bit's pads in a session with both corners loaded, where the port budgets
+       count from one reference register for both. Sign-off takes one a corner. On a trial layout the FF hold of
+       the 1,401 sample ends moved by -4.25 to +5.60 ps from the stage's figures, and 23 bits were left under
+       5 ps. A held end that then missed hold was skipped by the final hold round without an error.
+     - medium
+     - The stage times every choice in a session of one corner each, as sign-off does, and aims hold 4 ps above
+       zero. The final stage stops when an end behind a held stage misses hold.
+     - ``4_cts.sample_hold.txt`` against the sign-off ``slack`` of both top configurations
+   * - R5-1
+     - CI took 27 min 39 s at 4 threads, beside other runs, against its aim of about 20 minutes.
+     - medium
+     - CI runs its independent steps side by side and drops no check. Its time is measured on an idle machine at
+       its pinned thread count.
+     - the CI log of the release
+   * - R5-2
+     - The three copies of release 1.2's change with one pin moved each, on which the power-down check must fail,
+       were made by hand, so no run made them or showed them failing.
+     - medium
+     - ``scripts/powerdown_damage.sh`` makes the copies, and each must fail its check.
+     - ``make powerdown-damage`` in the release run
+   * - R5-3
+     - The top's DRC had been checked on 257 of its 900 windows.
+     - medium
+     - Further seeds run on the new layouts of both levels, the sample ports, the clock tree's new buffers and the
+       grid changes first, and the windows checked are counted for each level.
+     - ``make drc-windows``
+   * - R5-4
+     - The ``rst_apb`` run names a transfer "edge 3" whose setup phase starts at edge 2 after ``apb_rst_n`` rises and
+       whose access phase ends at edge 4, so that run does not check the first edge at which a transfer takes
+       effect.
+     - low
+     - Open, because the testbench is locked for this release. The specification now states the edge (access phase
+       ending at edge 3) and which ends each run checks.
+     - ``rst_apb`` (ends at edges 1, 2 and 4); ``fault``, its ``supply_fault`` part (first read ending at edge 3)
+   * - R5-5
+     - The README's picture shows release 1.1's top.
+     - low
+     - Pictures of the release 1.3 tile and top.
+     - ``make images`` on the release layouts

@@ -6,7 +6,9 @@ partitions merged into its GDS. The chip has four copies. This note gives what c
 ports and registers of ``interface.rst``. Its figures come from the whole sign-off runs of release 1.2's layouts: the tile's
 of release 1.1 (its layout and sources are unchanged), and the top's of the metal-only change, run with ``--record``
 on the build of commit ac9f8e5 before the release, as the source lines give. The release record
-(``runs/2026-12-21-release-1.2.rst``) compares them with the release run's.
+(``runs/2026-12-21-release-1.2.rst``) compares them with the release run's. Release 1.3 has new layouts of both
+levels. Until their sign-off at both grades replaces them, the figures of this note stay release 1.2's, at the
+106.25 GBd grade, and each table of them is marked so.
 
 Hand-off views
 --------------
@@ -47,6 +49,21 @@ reads the cluster's LEF and Liberty back and times its ports against the cluster
 - The Liberty is the func view. Scan shift must be timed with ``sdm_cluster_shift.sdc`` on the netlist and
   parasitics, and the Liberty's area is the cells' area; the outline is in the LEF.
 
+Speed grades
+------------
+
+From release 1.3 the cluster is signed off at two grades, 106.25 GBd with ``clk`` at 941.18 ps and 113.4375 GBd
+with ``clk`` at 881.54 ps. One layout of each level serves both, so the GDS, the LEF, the Liberty views, the netlists
+and the SPEF are the same files at both grades. Only the constraints differ, and the hand-off has an SDC for each
+grade. Each is written from the level's one constraints file, which takes the grade from ``SDM_GRADE``
+(``106gbd`` or ``113gbd``). A chip flow that reads that file itself chooses the grade by setting the variable.
+With none set it reads the faster grade, as our layout flow does.
+
+The budgets of the equalizer and the decoder are the same at both grades: 612 ps on ``eq_smp``, ``eq_smp_valid`` and
+``eq_dec``, 420 ps on ``fec_llr`` and ``fec_llr_valid``, and a least delay of 0. So are the APB, power handshake and
+scan budgets. Besides the ``clk`` period, only the bounds of one ``clk`` period change with the grade (941.18 or
+881.54 ps). They apply to ``rst_n``, ``apb_rst_n`` and ``pm_pwr_good`` and to the crossings between the two clocks.
+
 Placement and pins
 ------------------
 
@@ -65,7 +82,7 @@ below. The equalizer drives its tap sum unregistered, so the first sample regist
 The tables below were written by ``make boundary-figures`` from those runs, in the sign-off's own timer, and
 each session reproduced the run's worst slack for its mode and corner.
 
-.. list-table:: Port budgets outside the block, in ps (max / min, by clock)
+.. list-table:: Port budgets outside the block, in ps (max / min, by clock), release 1.2 at 106.25 GBd
    :header-rows: 1
 
    * - port group
@@ -130,7 +147,7 @@ The budgets count from the clock arrival at one register near the mean of each c
 
 Ports held by case analysis have no budget: ``scan_en`` at 0 in func, lowpower; ``scan_mode`` at 0 in func, lowpower; ``scan_mode`` at 1 in shift.
 
-.. list-table:: Worst slack at the ports, in ps, with the port of each
+.. list-table:: Worst slack at the ports, in ps, with the port of each, release 1.2 at 106.25 GBd
    :header-rows: 1
 
    * - port group
@@ -202,7 +219,7 @@ Ports held by case analysis have no budget: ``scan_en`` at 0 in func, lowpower; 
 
 Source: ``slack.tsv`` in ``build/boundary/timing/MODE/CORNER``, sessions on the database and parasitics of the run ``build/signoff/eco-supply_fault/report.json`` of 2026-12-21 04:27 (sha256 ``97614e121de2``), with ``constraints/sdm_cluster.sdc`` and the tile views that the run read. Each session's worst slack equals the run's own figure for its mode and corner.
 
-.. list-table:: Clock insertion delay at the port registers, in ps: mean (least to most), and skew
+.. list-table:: Clock insertion delay at the port registers, in ps: mean (least to most), and skew, release 1.2
    :header-rows: 1
 
    * - port group
@@ -284,7 +301,7 @@ its register, keeps the port buffer, and times hold at one corner a session on t
 routing, with the SDC's 8 ps hold uncertainty. It then sets the least delay on ``eq_smp`` and ``eq_smp_valid`` and
 times again.
 
-.. list-table:: Hold at the 1,401 first sample registers without their hold cells, in ps
+.. list-table:: Hold at the 1,401 first sample registers without their hold cells, in ps, release 1.2
    :header-rows: 1
 
    * - corner
@@ -309,7 +326,7 @@ FF. The figure to ask of the equalizer is therefore **87 ps**, as ``set_input_de
 reference as the budgets above, as in release 1.0. At 44 ps the fast corner meets, but the slow corner misses by up
 to 43 ps. Release 1.0 read 49 ps at FF, with 42 registers failing 1 ps below it.
 
-.. list-table:: What the hold cells on the sample paths cost
+.. list-table:: What the hold cells on the sample paths cost, release 1.2
    :header-rows: 1
 
    * - cells
@@ -327,7 +344,7 @@ feeds, which carries the same sample one cycle later. It is 5% of the top's own 
 The clock stage was also run again on a copy of the placed database with each least delay. At 0 it gives the
 release's own count, which checks the copy.
 
-.. list-table:: Hold cells that the clock stage adds, by least input delay on the samples
+.. list-table:: Hold cells that the clock stage adds, by least input delay on the samples, release 1.2
    :header-rows: 1
 
    * - least input delay
@@ -378,7 +395,7 @@ power-down entry and exit. The power-down simulation of the whole laid-out clust
 forces every tile output unknown while isolation is asserted and finds no unknown always-on register or cluster
 output, and after power-up the LLRs and decisions equal the reference model's over three tracking windows.
 
-.. list-table:: Power at the typical corner
+.. list-table:: Power at the typical corner, release 1.2 at 106.25 GBd
    :header-rows: 1
 
    * - case
@@ -411,7 +428,7 @@ on each bump's pad) and at the top's strap landings for the tile (128 pin shapes
 current, so ``make ir-summary`` scales each level's figure by 1.25 for the specification's load and sums the two
 levels on the nets that they share.
 
-.. list-table:: Static drop, in percent of 0.7 V, from the sign-off runs' ``ir`` checks and ``make ir-summary``
+.. list-table:: Static drop, in percent of 0.7 V, from the sign-off runs' ``ir`` checks and ``make ir-summary``, release 1.2
    :header-rows: 1
 
    * - net
@@ -498,7 +515,8 @@ is open. The spares are FIXED and dont_touch, and a fix must leave the unused on
      - 949 (VDD_AON)
      - 19.9 um
 
-Spares are found by name, in the netlist, the DEF and the database alike:
+The figures of the table are release 1.2's. Spares are found by name, in the netlist, the DEF and the database
+alike:
 
 - ``spare_gNN_KIND`` for a spare, with NN the group number (two digits or more) and KIND one of ``nand2``,
   ``nor2``, ``inv0``, ``inv1``, ``buf``, ``ao21``, ``oa21``, ``mux``, ``xor2``, ``dff`` and ``dffr``;

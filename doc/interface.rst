@@ -9,6 +9,26 @@ and registers, fully enough to verify from. The function behind it is in ``plan.
 Cycles of ``clk`` are numbered by rising edge. A value "in cycle k" is stable between edge k and edge k+1 and is
 sampled at edge k+1.
 
+From release 1.3 the cluster has two speed grades, which differ only in the period of ``clk``. A valid group on
+``eq_smp`` in cycle k has its decisions on ``eq_dec`` in cycle k+5 and its LLRs on ``fec_llr`` in cycle k+7 at both
+grades, so the latencies in ns shorten with the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk``
+     - decisions, 5 cycles
+     - LLRs, 7 cycles
+   * - 106.25 GBd
+     - 1.0625 GHz, 941.18 ps
+     - 4.706 ns
+     - 6.588 ns
+   * - 113.4375 GBd
+     - 1.134375 GHz, 881.54 ps
+     - 4.408 ns
+     - 6.171 ns
+
 Top ports
 ---------
 
@@ -25,7 +45,7 @@ Top ports
      - in
      - 1
      - west
-     - main clock, 941.18 ps
+     - main clock, 941.18 ps at the 106.25 GBd grade, 881.54 ps at the 113.4375 GBd grade
    * - ``rst_n``
      - in
      - 1

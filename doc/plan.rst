@@ -11,6 +11,9 @@ VDD_AON. Tile t = 4 x lane + quarter takes symbols 25q to 25q+24 of its lane, pl
 holds the distribution and return pipelines, the clamps, the APB register file, the power sequencer, the reset
 synchronizers and the tile clock gates. Ports and registers are listed in ``interface.rst``.
 
+From release 1.3 the same layout also serves lanes at 113.4375 GBd, with ``clk`` at 1.134375 GHz. The two grades
+differ only in the clock period (see Speed grades).
+
 Symbols and levels
 ------------------
 
@@ -184,6 +187,20 @@ apply. That reload is a load in flight, so ``APPLY`` bit 0 reads 1 until it comp
 ``apb_clk`` cycles of the release. A transfer whose access phase ends at or after the third rising edge of ``apb_clk``
 after ``apb_rst_n`` rises takes effect; earlier transfers are ignored and read 0.
 
+The first access after the release is timed as follows. Edge 1 is the first rising edge of ``apb_clk`` after ``apb_rst_n``
+rises, and the register file's synchronized reset is released at edge 2. An access phase ends at the edge at which
+the register file samples ``apb_psel`` and ``apb_penable`` both at 1. The first transfer that takes effect has its
+setup phase from edge 1 to edge 2 and its access phase from edge 2 to edge 3. Its write is taken at edge 3, and a
+read returns its data during that access phase. A transfer whose access phase ends at edge 1 or 2 completes without
+error, writes nothing and reads 0.
+
+The testbench checks this edge from both sides. ``rst_apb`` runs transfers whose access phases end at edges 1 and 2,
+which must be ignored, and one that must take effect, with its setup phase from edge 2 and its access phase ending at
+edge 4. Its messages call the last one "edge 3", the edge at which its access phase begins, so ``rst_apb`` alone
+does not check edge 3. The end at edge 3 is checked in the ``supply_fault`` part of ``fault``. There ``apb_rst_n``
+alone is released with ``clk`` stopped, and the first read, whose access phase ends at edge 3, must show the
+sequencer's state (SHUT or ON) and not 0.
+
 Each clock must run for at least three cycles while its resets are asserted.
 
 Settings
@@ -303,6 +320,217 @@ since both rails are up, and the reset synchronizers pass their reset inputs str
 ``shift``. The reset synchronizers, the supply fault flop and the ``supply_fault`` flag are the only flops with an
 asynchronous reset, and stay out of the chains.
 Clock gates take ``scan_en`` on their test enable.
+
+Speed grades
+------------
+
+Release 1.3 offers the cluster at two grades, for lanes at 106.25 GBd and at 113.4375 GBd. ``clk`` runs at one
+hundredth of the symbol rate, so its period is 941.18 ps at the first grade and 881.54 ps at the second. Function,
+pipeline, ports and registers are the same at both. We close one layout of each level at the faster clock and sign
+that one layout off at both grades, so both grades share one footprint, bump map and set of views.
+
+The equalizer and the inner decoder are finished neighbours, and their interface logic does not speed up with our
+clock. Their delays therefore stay at 612 ps on ``eq_*`` (samples in, decisions out) and 420 ps on ``fec_*``, with a
+least delay of 0, and the whole of the shorter period is taken inside the block. The west edge leaves
+881.54 - 612 - 28 = 241.5 ps from the pin to the setup of the first sample register, 59.6 ps less than the 301.2 ps
+of the first grade, and the same from the decision register to its pin. The east edge leaves
+881.54 - 420 - 28 = 433.5 ps (493.2 ps at the first grade) from the LLR register to its pin.
+
+Budgets that are shares of the ``clk`` period scale with the grade. The tile's ports have 45% of the period outside
+the tile on each side, which is 423.5 ps at the first grade and 396.7 ps at the second, and the tile keeps
+55% of the period less the uncertainty, 489.6 and 456.8 ps, for its own path to or from a port. The bounds on the
+asynchronous inputs and the clock crossings are one ``clk`` period. The APB and shift clocks stay at 10 ns, so
+their budgets do not change.
+
+.. list-table:: Targets and budgets at the two grades (ps unless a unit is given)
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - item
+     - 106.25 GBd
+     - 113.4375 GBd
+     - set by
+   * - ``clk``
+     - 1.0625 GHz, 941.18
+     - 1.134375 GHz, 881.54
+     - symbol rate / 100
+   * - corner
+     - SS 0.63 V 100 C, hold also at FF
+     - the same
+     -
+   * - clock uncertainty, setup and hold
+     - 28 and 8
+     - 28 and 8
+     -
+   * - OCV
+     - 5%, early and late
+     - 5%, early and late
+     -
+   * - ``eq_smp``, ``eq_smp_valid`` input delay, max / min
+     - 612 / 0
+     - 612 / 0
+     - the equalizer
+   * - ``eq_dec`` output delay, max / min
+     - 612 / 0
+     - 612 / 0
+     - the equalizer
+   * - ``fec_llr``, ``fec_llr_valid`` output delay, max / min
+     - 420 / 0
+     - 420 / 0
+     - the decoder
+   * - west edge inside the block, pin to first sample register and decision register to pin
+     - 301.2
+     - 241.5
+     - period - 612 - 28
+   * - east edge inside the block, LLR register to pin
+     - 493.2
+     - 433.5
+     - period - 420 - 28
+   * - tile ports, outside the tile on each side
+     - 423.5
+     - 396.7
+     - 45% of the period
+   * - bound on ``rst_n``, ``apb_rst_n``, ``pm_pwr_good`` and the clock crossings
+     - 941.18
+     - 881.54
+     - one ``clk`` period
+   * - APB and power handshake, input and output delay
+     - 4,000 / 0
+     - 4,000 / 0
+     - 40% of 10 ns
+   * - scan shift
+     - both clocks at 10 ns, 4,000 / 0 at the top's scan ports
+     - the same
+     - 40% of 10 ns
+   * - static IR drop at the workload's power
+     - 0.4% tile, 2.0% top
+     - 0.4% tile, 2.0% top
+     - 3% summed at 1.25 times the power
+   * - synthesized cells, ceiling
+     - 50,000 tile, 34,000 top
+     - 50,000 tile, 34,000 top
+     - twice the estimate, size ratio 1.0
+   * - routing layers
+     - tile M1 to M6, top signals to M7, M8 and M9 power
+     - the same
+     -
+   * - outline
+     - tile 180.144 x 44.010 um, top 200 x 450 um
+     - the same
+     - bump map and floorplan
+   * - throughput
+     - 200 symbols a cycle, 212.5 Gsymbol/s
+     - 200 symbols a cycle, 226.875 Gsymbol/s
+     - two lanes
+   * - decision latency (limit 6 cycles)
+     - 5 cycles, 4.706 ns (limit 5.647 ns)
+     - 5 cycles, 4.408 ns (limit 5.289 ns)
+     - the pipeline
+   * - LLR latency (limit 13 cycles)
+     - 7 cycles, 6.588 ns (limit 12.235 ns)
+     - 7 cycles, 6.171 ns (limit 11.460 ns)
+     - the pipeline
+
+Each level has one constraints file, which takes the grade from ``SDM_GRADE`` (``106gbd`` or ``113gbd``) and sets the
+``clk`` period and the bounds of one period from it. Each level has a sign-off configuration for each grade,
+``sdm_tile`` and ``sdm_cluster`` at 106.25 GBd and ``sdm_tile_113gbd`` and ``sdm_cluster_113gbd`` at 113.4375 GBd.
+Every mode of a configuration names its grade, and both configurations of a level read the same build. The testbench
+runs at the period of each configuration's grade.
+
+The layout flow sets no grade, so the constraints read the faster one, and placement, the clock tree, routing and
+their repairs all work at 881.54 ps. The first grade's sign-off then times the same layout with a ``clk`` period
+59.6 ps longer.
+
+Synthesis of the tile is the exception. It maps at the 106.25 GBd grade (``synth_grade`` in the tile's flow setup),
+so that its netlist sizes the core at 58% in the 155 rows of the present outline, and the layout's repair closes the
+faster grade on placed wires. A trial synthesis at 881.54 ps needed 159 rows, a tile 45.09 um tall. Eight such tiles
+with their channels, the south strip of at least 27 um and the core margins would need
+8 x (45.09 + 7.56) + 27 + 2 x 1.08 = 450.4 um, more than the nine bump rows of the die. The top's synthesis maps at
+the faster grade, like the rest of its flow.
+
+West input path at 881.54 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The path from a sample pin to its first register is the tightest in the top at both grades. Release 1.2 keeps
+release 1.1's sample paths, and ``make path-compare`` recorded the worst of them, ``eq_smp[116]``, at +9.1 ps
+(+9.0 ps in release 1.2's own sign-off). The same costs at 881.54 ps sum to 292.1 ps against 241.5 ps, a slack of
+-50.5 ps, and a BUFx2 port buffer alone would still leave -39.9 ps. We therefore budget the path stage by stage.
+The planned column is a plan and not a result. The 1.3 layout's figures come from its sign-off and from
+``make path-compare`` against release 1.2 at placement, after the clock stage and at sign-off.
+
+.. list-table:: Worst sample path at SS, in ps
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - stage
+     - release 1.2 at 941.18 (result)
+     - plan at 881.54
+   * - input delay
+     - 612.0
+     - 612.0
+   * - setup uncertainty
+     - 28.0
+     - 28.0
+   * - clock: the budget's reference register late against the sample register early
+     - 63.7 (537.3 against 473.6)
+     - 63.7 at most
+   * - port driver and wires
+     - 2.4
+     - 2.4
+   * - port buffer
+     - 33.1 (HB1xp67 left by placement repair)
+     - 22.5 (BUFx2, held through the flow)
+   * - hold padding
+     - 169.9 (two HB3xp67)
+     - 129.9 at most, one stage
+   * - setup time of the sample register
+     - 23.0
+     - 23.0
+   * - slack
+     - +9.1
+     - 0 with the most padding
+
+The clock costs 63.7 ps because the port budget counts from the mean arrival, with the reference register late
+and the sample register early. The 5% OCV on about 512 ps of insertion delay gives about 51 ps of that, and the
+two registers' own arrivals differ by about 13 ps. The timer gives a port's launch through the reference pin no
+reconvergence credit: release 1.2's worst sample path shares two root buffers with its reference and shows 0 ps of
+it. A tree path shared with the reference therefore buys nothing here, and only a shorter tree would. The top's
+registers are balanced against the tiles' own registers, which sit about 250 ps behind the tile clock pin, so the
+insertion cannot fall much below that of release 1.2 without moving the tile boundary's budgets.
+
+The padding stays because hold does not scale with the period and the samples may change at the clock edge. On
+release 1.2's tree the sample registers need about 87 ps of data delay at SS for hold and 44 ps at FF, measured
+with the HB1xp67 port buffer (the integration notes, least input delay on the samples), so both corners bind hold.
+What a pad costs at SS for the delay it gives at FF is the lever. In release 1.2's sign-off the RVT hold cells on
+``eq_smp[116]`` took 2.5 to 2.6 times as long at SS as at FF, with the 5% derates on both. From the kit's tables,
+at 20 ps input slew and 1 fF, the ratio is 2.0 for RVT HB3xp67 and 1.8 for LVT HB4xp67, before the derates.
+
+Closure plan at 881.54 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Tile. Synthesis maps at 106.25 GBd and the layout's repairs work at 881.54 ps with RVT and LVT, as at the first
+grade. SLVT is not used unless a path needs it, and at most 28% of cells may be SLVT. Paths that still miss are
+read by group and fixed at their cause.
+
+Top clock. The tree is built as in release 1.2: one tree from the ``clk`` pin, sinks clustered by 16 within 40 um,
+the levels behind the tile clock gates balanced, and the gates placed in the channels over the tile clock pins.
+The gain on the west edge comes from the data side.
+
+Top input stage. Each sample port buffer is a BUFx2 LVT, sized right after ``buffer_ports`` and held with the nets
+on both sides for the whole flow. After the tree, each sample bit gets its own hold stage: one LVT hold cell, or an
+HB4xp67 with a smaller one behind it. The flow tries each choice in place with both corners loaded and keeps the one
+that leaves the larger margin, with setup counted once and hold twice, since a picosecond of hold at FF costs about
+two at SS. The stage is then held, and the final hold round leaves it alone. Hold cells elsewhere are still placed by
+the repairs.
+
+Top scan enable. ``scan_en`` drives a buffer tree of fanout four, built after the first placement from its loads'
+places and held, instead of the chains of up to 45 buffers that the repairs made.
+
+Power and drop. Dynamic power rises with the clock by about 941.18 / 881.54 = 1.068, and leakage is small at TT
+(13 uW of the tile's 17.66 mW in release 1.2). Release 1.2's tile VSS drop of 0.380% would become about 0.406%,
+over its 0.4% share. Its worst points were clock leaves in the tile's top rows, 3.5 um beyond the last M6 supply
+pair, so the tile gets a fourth M6 pair 1.5 um inside its north edge. The top's VDD_AON drop of 1.821% would
+become about 1.94% of its 2.0%, and is read again on the new layout.
 
 Constraints
 -----------
@@ -543,7 +771,7 @@ simulation together. The tile's design file runs the same twelve with ``dut.u_ti
    * - ``rst_main``
      - ``rst_n`` alone in mid-traffic, the first group accepted at edge 24, status during and after the reset
    * - ``rst_apb``
-     - ``apb_rst_n`` alone, transfers ending at edges 1 to 3, the reload behind a load in flight
+     - ``apb_rst_n`` alone, transfers ending at edges 1, 2 and 4 (see Resets), the reload behind a load in flight
    * - ``power``
      - power-down in mid-traffic, a request raised during power-up and one withdrawn during power-down
    * - ``fault``
@@ -569,7 +797,7 @@ same lists with release 1.1's testbench. The part covers:
 - a clearing write whose access phase ends one edge after, one edge before and at the entry into SHUT, which must
   leave the flag at 0, 1 and 1;
 - the flag kept through a requested power-down and power-up, through ``rst_n`` alone in mid-traffic, and cleared by
-  ``apb_rst_n`` alone in mid-traffic, read in the first transfer that takes effect after it;
+  ``apb_rst_n`` alone in mid-traffic, read in a transfer whose access phase ends at edge 4 after it;
 - a fall in DRAIN, held there with ``clk`` stopped, where every read that shows SHUT must show the flag;
 - falls in OPEN and in ISOLATE, each held there by a short run of ``clk`` that is then stopped, with the state read
   in ``PWR_STATUS[2:0]`` before the fall, where the flag must be set with SHUT and kept through the power-up;

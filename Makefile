@@ -44,7 +44,7 @@ endef
 FLOW_COMMON := flow/lib/setup.tcl flow/lib/kit.tcl flow/lib/report.tcl flow/lib/checks.tcl
 
 # $(call pnr_stage,LEVEL,SCRIPT,LOG[,ENVIRONMENT])
-pnr_stage = mkdir -p $($(1)_BUILD)/logs && $(4) FLOW_LEVEL=$(1) FLOW_BUILD=$($(1)_BUILD) \
+pnr_stage = mkdir -p $($(1)_BUILD)/logs && $(4) FLOW_LEVEL=$(1) FLOW_BUILD=$($(1)_BUILD) FLOW_SESSION="$(PNR_RUN)" \
 	$(PNR_RUN) -log $($(1)_BUILD)/logs/$(3).log flow/lib/$(2).tcl > /dev/null \
 	|| { tail -20 $($(1)_BUILD)/logs/$(3).log; exit 1; }
 
@@ -85,7 +85,7 @@ $$($(1)_B)/3_place.odb: $$($(1)_B)/hash/place
 	$$(call pnr_stage,$(1),place,3_place)
 
 $$($(1)_B)/hash/cts: $$($(1)_B)/3_place.odb $$($(1)_LEVEL_FILES) $(FLOW_COMMON) flow/lib/cts.tcl \
-		flow/lib/spares.tcl $$(wildcard flow/$(1)/clock.tcl) FORCE
+		flow/lib/spares.tcl flow/lib/sample_stage.tcl $$(wildcard flow/$(1)/clock.tcl) FORCE
 	$$(call fingerprint,$$@,$$(filter-out FORCE,$$^))
 $$($(1)_B)/4_cts.odb: $$($(1)_B)/hash/cts
 	$$(call pnr_stage,$(1),cts,4_cts)

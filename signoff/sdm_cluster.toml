@@ -23,3 +23,12 @@ vars = { SDM_GRADE = "106gbd" }
 name = "lowpower"
 sdc = ["constraints/sdm_cluster.sdc"]
 vars = { SDM_GRADE = "106gbd" }
+
+# POWER
+# As in the tile's configuration, power is counted while the workload runs at full load, from its first group
+# (cycle 520, about 489 ns) to its
+# last LLR word (about 2000 ns), so the power-up before it is left out.
+[power]
+workload = "test=workload"
+from_ns = 500
+to_ns = 1990

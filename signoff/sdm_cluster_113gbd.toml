@@ -23,3 +23,12 @@ vars = { SDM_GRADE = "113gbd" }
 name = "lowpower"
 sdc = ["constraints/sdm_cluster.sdc"]
 vars = { SDM_GRADE = "113gbd" }
+
+# POWER
+# As in the tile's configuration, power is counted while the workload runs at full load, from its first group
+# (cycle 520, about 458 ns) to its
+# last LLR word (about 1870 ns), so the power-up before it is left out.
+[power]
+workload = "test=workload"
+from_ns = 470
+to_ns = 1860

@@ -17,6 +17,11 @@ flow_level_source eco
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -for_timing -ext_model_file $kit_rcx_rules
 
+# A level's own stage on the routed layout: its setup session writes what its hold session needs.
+if {$eco_hold && [info procs level_final_hold] ne ""} {
+    level_final_hold
+}
+
 # ECO ROUND
 # Setup is repaired in the slow corner's session and hold in the fast corner's, on the extracted wires, and only
 # the touched nets are routed again. Each end that misses hold gets delay cells ahead of it alone, one a round:
@@ -45,14 +50,14 @@ if {$eco_needed && $eco_hold} {
     if {![info exists design_hold_cells]} {
         error "final: hold misses at the fast corner, and the level names no hold cells"
     }
-    set hold_cell [kit_cell [lindex $design_hold_cells 0] [lindex $design_vts 0]]
+    set hold_cell [kit_cell [lindex $design_hold_cells 0] [design_hold_vt]]
     set added 0
     for {set round 1} {$round <= 3} {incr round} {
         set ends [hold_misses $eco_hold_margin]
         if {![llength $ends]} {
             break
         }
-        if {[llength $ends] > 50} {
+        if {[llength $ends] > 200} {
             error "final: [llength $ends] ends miss hold, too many for delay cells at each end"
         }
         global_route -start_incremental
@@ -75,6 +80,23 @@ if {$eco_needed && !$eco_hold} {
     global_route -end_incremental
     detailed_route -output_drc $build/reports/6_eco_setup.drc.rpt
     extract_parasitics -for_timing -ext_model_file $kit_rcx_rules
+}
+# An end behind a held stage that still misses hold stops the flow, since no round here repairs it.
+if {$eco_hold} {
+    set held_misses {}
+    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+        set end [get_property $path endpoint]
+        set net [[sta::sta_to_db_pin $end] getNet]
+        if {$net ne "NULL" && [$net isDoNotTouch]} {
+            lappend held_misses "[get_full_name $end] [format %.1f [get_property $path slack]]"
+        }
+    }
+    if {[llength $held_misses]} {
+        error "final: [llength $held_misses] ends behind held stages miss hold: [lrange $held_misses 0 9]"
+    }
+}
+if {!$eco_hold && [info procs level_final_setup] ne ""} {
+    level_final_setup
 }
 if {!$eco_hold} {
     flow_report 6_eco

@@ -52,8 +52,13 @@ proc flow_constraints {} {
     set_wire_rc -clock -layer M5
     set_dont_use [concat $::kit_dont_use [kit_later_vt_sequential $::design_vts]]
     if {[info exists ::design_hold_cells]} {
-        unset_dont_use [get_lib_cells [lmap cell $::design_hold_cells { kit_cell $cell [lindex $::design_vts 0] }]]
+        unset_dont_use [get_lib_cells [lmap cell $::design_hold_cells { kit_cell $cell [design_hold_vt] }]]
     }
+}
+
+# Hold cells come from the level's design_hold_vt, else from the first Vt.
+proc design_hold_vt {} {
+    expr {[info exists ::design_hold_vt] ? $::design_hold_vt : [lindex $::design_vts 0]}
 }
 
 proc flow_clock_built {} {

@@ -10,8 +10,11 @@ set design_async_inputs {rst_n apb_rst_n pm_pwr_good}
 set design_vts {RVT LVT}
 set design_corners {slow fast}
 # The samples have no minimum input delay, so each of the 1,400 first registers needs about 50 ps of padding at
-# the fast corner; the kit's delay cells give it in fewer cells than buffers do.
+# the fast corner; the kit's delay cells give it in fewer cells than buffers do. The decisions out to the equalizer
+# need hold padding too, and at 881.54 ps their setup is as tight as the samples'. LVT hold cells are about 1.9 times
+# slower at SS than at FF against 2.2 to 2.5 for RVT, so they pay for hold with less setup.
 set design_hold_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+set design_hold_vt LVT
 
 # TILE VIEWS
 # The tile's abstract and its timing at each corner, written by the tile's own flow.

@@ -33,9 +33,10 @@ TARGETS = {
         "chains": {"clk": 4, "apb_clk": 1},
         "tiles": {"master": "sdm_tile", "count": 8, "chains": 4, "channel_max": 12.0,
                   "clamp": "u_clamp_scan_*"},
-        # Both keep an asynchronous reset, which no scan flop of the kit has.
+        # These keep an asynchronous reset, which no scan flop of the kit has.
         "excluded": {"u_reset_sync_*": "reset synchronizer",
                      "u_power_seq.supply_good*": "supply fault flop, cleared by pm_pwr_good",
+                     "u_apb_regs.supply_fault_q*": "supply_fault flag, cleared by the APB reset",
                      "spare_g*_dff*": "spare flop, tied off"},
     },
 }

@@ -1,10 +1,13 @@
 # MESH
-# M8 and M9 take the three supplies in turn, alike on both layers.
+# M8 and M9 take the three supplies in turn, alike on both layers, at one centre every third of a pitch.
+# VDD_AON is fed only at the four bumps of the centre row and carries the top's current up to 225 um to the die's
+# ends, while VDD_SW and VSS alternate on every other bump. So VDD_AON gets the widest strap that the layers allow,
+# 2.0 um, and the others 1.5 um, which keeps every pair of neighbours at least 1.0 um apart (1.028 um). With all
+# three at 1.75 um the top's VDD_AON dropped 2.14% at full load and 113.4375 GBd, against its 2.0%.
 set mesh_nets {VDD_SW VSS VDD_AON}
-set mesh_width 1.75                 ;# M8 and M9 straps from 1.0 um wide keep 1.0 um apart, here 1.028 um
+set mesh_widths {VDD_SW 1.5 VSS 1.5 VDD_AON 2.0}
 set mesh_pitch [expr {50.0 / 6}]    ;# six repeats a bump pitch, so every pad sees the same pattern
 set mesh_step [expr {$mesh_pitch / [llength $mesh_nets]}]
-set mesh_spacing [expr {floor(($mesh_step - $mesh_width) * 1000) / 1000}]   ;# on the grid, so that three fit a pitch
 set mesh_first [expr {$mesh_pitch / 2}]   ;# first VDD_SW centre; puts two straps of each supply under every pad
 set pad_width 16.0
 set feed_spacing 3.0                ;# between feed points along a strap under a pad
@@ -37,7 +40,7 @@ proc mesh_lines {net length} {
 # Feed points on the M9 straps of the bump's net that lie wholly under its pad, five along each.
 proc feed_points {bump length} {
     lassign $bump site x y net
-    set reach [expr {($::pad_width - $::mesh_width) / 2.0}]
+    set reach [expr {($::pad_width - [dict get $::mesh_widths $net]) / 2.0}]
     set points {}
     foreach line [mesh_lines $net $length] {
         if {abs($line - $x) > $reach} continue

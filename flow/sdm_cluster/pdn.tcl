@@ -47,10 +47,13 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2 - 
     -offset $m7_offset -nets $always_on
 
 # MESH
-# Offsets count from the core edge, the mesh geometry from the die edge.
+# Offsets count from the core edge, the mesh geometry from the die edge. The straps are laid at the narrowest
+# width of the three nets and widened below, since pdngen keeps one stripe pattern a layer.
+set narrowest [tcl::mathfunc::min {*}[dict values $mesh_widths]]
+set mesh_spacing [expr {floor(($mesh_step - $narrowest) * 1000) / 1000}]   ;# on the grid, so that three fit a pitch
 foreach {layer origin} [list M8 [$core yMin] M9 [$core xMin]] {
-    add_pdn_stripe -grid top -layer $layer -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
-        -offset [expr {$mesh_first - $origin / double($dbu)}] -nets $mesh_nets -extend_to_boundary
+    add_pdn_stripe -grid top -layer $layer -width $narrowest -spacing $mesh_spacing \
+        -pitch $mesh_pitch -offset [expr {$mesh_first - $origin / double($dbu)}] -nets $mesh_nets -extend_to_boundary
 }
 
 add_pdn_connect -grid top -layers {M1 M2}
@@ -72,6 +75,34 @@ add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid tile -layers {M7 M8}
 
 pdngen
+
+# WIDER MESH STRAPS
+# Each net's M8 and M9 straps take their own width about the same centre line.
+set widened 0
+foreach net $mesh_nets {
+    set half [expr {round([dict get $mesh_widths $net] * $dbu / 2)}]
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} continue
+            set layer [[$wire getTechLayer] getName]
+            if {$layer ni {M8 M9}} continue
+            set narrow [expr {$layer eq "M8" ? [$wire dy] : [$wire dx]}]
+            if {$narrow != round($narrowest * $dbu)} continue
+            if {$layer eq "M8"} {
+                set centre [expr {([$wire yMin] + [$wire yMax]) / 2}]
+                set box [list [$wire xMin] [expr {$centre - $half}] [$wire xMax] [expr {$centre + $half}]]
+            } else {
+                set centre [expr {([$wire xMin] + [$wire xMax]) / 2}]
+                set box [list [expr {$centre - $half}] [$wire yMin] [expr {$centre + $half}] [$wire yMax]]
+            }
+            if {$half * 2 == $narrow} continue
+            odb::dbSBox_create $swire [$wire getTechLayer] {*}$box STRIPE
+            odb::dbSBox_destroy $wire
+            incr widened
+        }
+    }
+}
+puts "pdn: $widened mesh straps widened"
 
 # TILE PINS UNDER THE STRAPS
 # Every pin shape of every tile must have an M7 strap of its net over it, or that landing carries no current.

@@ -346,24 +346,30 @@ powerdown-sim-netlist:
 
 # SIGN-OFF
 # Both levels from RTL to GDS, the whole sign-off of each at every grade, the tile first since the top reads its
-# verdict, and the project's own checks. Every step runs even when an earlier one fails, and the target fails if any
-# did.
+# verdict, and the project's own checks. The checks of the layouts run beside the top's sign-off, on fewer threads,
+# and those that read the sign-off runs after it. Every step runs even when an earlier one fails, and the target
+# fails if any did.
 # SIGNOFF_ARGS takes --release and --record for a release run.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
-OWN_CHECKS := check-layout-sdm_tile check-layout-sdm_cluster scan-flush-sdm_tile scan-flush-sdm_cluster \
+LAYOUT_CHECKS := check-layout-sdm_tile check-layout-sdm_cluster scan-flush-sdm_tile scan-flush-sdm_cluster \
 	check-spares-sdm_tile check-spares-sdm_cluster check-spares-mutants-sdm_tile check-spares-mutants-sdm_cluster \
 	known-outputs check-sim-mutants check-changeover-fault check-changeover-netlist powerdown-sim \
-	powerdown-sim-netlist powerdown-damage check-upf exceptions scan-in-paths \
-	$(foreach grade,$(GRADES),$(addsuffix -$(grade),$(GRADE_CHECKS)))
+	powerdown-sim-netlist powerdown-damage check-upf exceptions scan-in-paths
+RUN_CHECKS := $(foreach grade,$(GRADES),$(addsuffix -$(grade),$(GRADE_CHECKS)))
+OWN_CHECKS := $(LAYOUT_CHECKS) $(RUN_CHECKS)
+LAYOUT_CHECK_THREADS ?= 3
 SIGNOFF_CONFIGS := $(foreach level,$(LEVELS),$(foreach grade,$(GRADES),$(call grade_config,$(level),$(grade))))
-.PHONY: signoff own-checks $(addprefix signoff-,$(SIGNOFF_CONFIGS)) $(addprefix signoff-grades-,$(LEVELS))
+.PHONY: signoff own-checks layout-checks run-checks signoff-top-and-layout-checks \
+	$(addprefix signoff-,$(SIGNOFF_CONFIGS)) $(addprefix signoff-grades-,$(LEVELS))
 signoff: all
 	@status=0; \
-	for step in $(addprefix signoff-grades-,$(LEVELS)) own-checks; do \
+	for step in signoff-grades-sdm_tile signoff-top-and-layout-checks run-checks; do \
 	  $(MAKE) --no-print-directory $$step || { echo "FAILED: $$step"; status=1; }; \
 	done; \
 	exit $$status
+signoff-top-and-layout-checks:
+	$(MAKE) --no-print-directory -k -j2 signoff-grades-sdm_cluster layout-checks THREADS=$(LAYOUT_CHECK_THREADS)
 
 # The grades of a level read the same layout and not each other's runs, so they run side by side.
 $(addprefix signoff-grades-,$(LEVELS)): signoff-grades-%:
@@ -371,9 +377,10 @@ $(addprefix signoff-grades-,$(LEVELS)): signoff-grades-%:
 	  $(foreach grade,$(GRADES),signoff-$(call grade_config,$*,$(grade)))
 $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$* $(SIGNOFF_ARGS)
-own-checks:
+own-checks: layout-checks run-checks
+layout-checks run-checks:
 	@status=0; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(if $(filter layout-checks,$@),$(LAYOUT_CHECKS),$(RUN_CHECKS)); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status

@@ -48,14 +48,19 @@ the number of bump rows is odd so that a centre row exists for VDD_AON.
   its area.
 - Height: eight tiles with their channels take 8 x (44.01 + 7.56) = 412.6 um. With a south strip of at least
   27 um and the margins, 441.7 um is needed, which fits nine rows (450 um). Eight rows would have no centre row.
+- The tile keeps this outline at both grades because synthesis maps it for 106.25 GBd (``synth_grade`` in
+  ``flow/sdm_tile/setup.tcl``), and the layout's repairs close 113.4375 GBd on placed wires. Mapped at 881.54 ps
+  the tile took 4,405 um2 and 159 rows (45.09 um), and eight of them would need
+  8 x (45.09 + 7.56) + 27 + 2 x 1.08 = 450.4 um.
 
 Strips and channels
 -------------------
 
-The west edge leaves 941 - 612 - 28 = 301 ps from the pin to the setup of the first register of each sample bit,
-and the east edge 941 - 420 - 28 = 493 ps from the LLR register to the pin. The first register of every sample bit
-and both output registers are therefore placed in the row of their pin before global placement, at the outer edge of
-the strip, and every clamp is placed beside the tile pin that it isolates. On the first placement the farthest
+The layout closes at 113.4375 GBd, where the west edge leaves 881.54 - 612 - 28 = 241.5 ps from the pin to the
+setup of the first register of each sample bit (301 ps at 106.25 GBd), and the east edge 881.54 - 420 - 28 =
+433.5 ps from the LLR register to the pin (493 ps). The first register of every sample bit and both output
+registers are therefore placed in the row of their pin before global placement, at the outer edge of the strip,
+and every clamp is placed beside the tile pin that it isolates. On the first placement the farthest
 sample register lies 4.0 um from its pin, and the path from pin to register takes 29 ps at SS (placement with a
 stand-in tile of the expected size, before the clock tree).
 
@@ -63,8 +68,35 @@ Per tile band of 51.6 um, the west strip holds 175 input registers, 50 decision 
 gating and the port buffers, about 140 um2 of cells in 960 um2 of rows, and the east strip about as much for the
 200 LLR bits. The rows stay sparse so that hold buffers and the port buffers fit beside the fixed registers.
 
+The samples may change at the clock edge, so each sample bit needs hold padding at both corners, and at SS that
+padding comes out of the 241.5 ps. From release 1.3 the input stage of each of the 1,401 bits (``eq_smp`` and
+``eq_smp_valid``) is built for it:
+
+- The port buffer is a BUFx2 LVT, swapped in after the port buffers are inserted and held with its nets on both
+  sides through the flow (``flow/sdm_cluster/place.tcl``). Left free, the placement repair made each one an
+  HB1xp67, 33 ps at SS against about 22 ps.
+- After the tree, a pair of LVT hold cells goes between buffer and register, the first at least as large as the
+  second (``flow/sdm_cluster/clock.tcl``). Each of the ten pairs is timed in place, one corner a session. The
+  pair kept is the one whose smaller of setup - 6 ps and 2 x (hold - 4 ps) is largest, with setup at SS and hold
+  at the worse corner. The pair and its nets are then held, so no repair moves the balance.
+- The final stage makes the choice again on the routed and extracted layout (``flow/sdm_cluster/eco.tcl``),
+  because the routes move each sample register's clock arrival. The slow corner's session writes the slacks of
+  every pair, and the fast corner's session adds its own, chooses by the same rule, changes the cells that differ
+  and routes them again. The choice is written to ``reports/6_final.sample_hold.txt``.
+
+The top's other hold repairs take LVT hold cells too.
+
 A channel needs room only for one clock gate, 41 clamps and a few setting buffers, under 10 um2 in 630 um2 of rows,
 and it is 7.56 um tall because the halos take 4 um of it. The plan allows up to 12 um.
+
+``scan_en`` reaches 3,835 loads (the scan flops, the tile clock gates and the eight tiles) through a tree that is
+built after the first global placement from the loads' places (``scan_enable_tree`` in ``flow/lib/scan.tcl``).
+Each node halves its loads twice at the median of the longer side, until a group holds at most 48 loads within
+40 um, width and height added. A leaf is a BUFx4 and an inner node a BUFx12, each placed at the load nearest its
+group's centre, and the tree's cells and nets are held. The floorplan check counts at most 8 buffers from the pin
+to a scan flop, the port buffer included. The span limit keeps a leaf from running along a whole channel. In a
+trial with leaves of up to 64 loads, one leaf spanned the die's width and broke the slew limit at the status
+registers in the channels.
 
 Pins
 ----
@@ -75,7 +107,9 @@ on the same layer, so every tile faces its own bits and the wires through the st
 is 0.24 um, five M4 tracks or almost four M6 tracks, and the script keeps at least two tracks between pins of one
 layer. ``clk``, ``rst_n`` and ``eq_smp_valid`` enter the west edge at mid-height, in the channel between the two
 lanes, and ``fec_llr_valid`` leaves the east edge there. The 162 APB, power manager and scan pins share the south
-edge on M5.
+edge on M5. The pin placer sets them at the floorplan from the synthesized netlist and puts the inputs that nothing
+reads at the two ends of the edge, so they move when the logic behind them changes. The integration notes list
+the moves of release 1.3.
 
 Power grid and bumps
 --------------------
@@ -110,7 +144,7 @@ VDD_SW, 16 of each.
      - over each tile, onto its M6 pins
    * - M8, M9
      - VDD_SW, VSS, VDD_AON in turn
-     - 1.6 um at 8.333 um
+     - 1.5, 1.5 and 2.0 um at 8.333 um
      - whole die
 
 The mesh repeats six times a bump pitch (8.333 um), with the first VDD_SW strap 4.17 um from the die edge. Every
@@ -118,6 +152,22 @@ pad then sees the same pattern, and two M9 straps of each supply lie wholly unde
 at five points, 3 um apart, along each such strap, ten points a bump, since one point a bump reads far more drop on
 the thin M9 (0.4 ohm a square). The grid script checks that every feed point lies on the centre line of a strap of
 its net.
+
+Release 1.3 changed the grid in two places, both for the higher power at 113.4375 GBd:
+
+- The mesh straps of VDD_AON are 2.0 um wide and those of VDD_SW and VSS 1.5 um, on the centre lines of release
+  1.2's 1.75 um straps (``flow/sdm_cluster/mesh.tcl`` and ``pdn.tcl``). VDD_AON is fed only at the four bumps of
+  the centre row and carries the top's current up to 225 um to the die's ends, while VDD_SW and VSS alternate on
+  every other bump. With 1.75 um straps VDD_AON dropped 2.14% at the workload's power and 113.4375 GBd, against
+  its 2.0%, with the worst point at the die's north end and the rise spread over the whole height, so the mesh
+  carried the loss. Neighbouring straps stay at least 1.027 um apart, as before. The grid tool lays one stripe
+  pattern a layer, so the script lays every strap at 1.5 um and widens the VDD_AON straps about their centres.
+- Inside the tile, VDD_SW and VSS run on M6 pairs at 5.4 um, and the top's M7 straps land on them. A ninth pair
+  stands 1.5 um inside the core's north edge (``flow/sdm_tile/pdn.tcl``). The last 3.5 um of rows there, where the
+  clock leaves stand beside the control pins, were fed only through the M5 straps from the eighth pair. Release
+  1.2's tile dropped 0.380% on VSS there, at clock leaves in the top rows, against its 0.4% share, and dynamic
+  power rises about 7% at 113.4375 GBd. The pair adds 16 landings a net, so the tile's supply pins grew from 128
+  to 144 shapes a net.
 
 IR budget
 ---------
@@ -148,9 +198,10 @@ is measured.
      - 151 mA
      - 9 mA
 
-Each supply owns one 1.6 um strap in 8.33 um on M8 and on M9, about 2 ohm a square per layer. Spread from a pad over
-the 5,000 um2 that a VDD_SW or VSS bump serves, this gives about 2 mV (0.3%). VDD_AON has its bumps in the centre
-row only, so its current runs up to 200 um north and south along the whole mesh and the M7 straps of the strips.
+Each supply owns one strap in 8.33 um on M8 and on M9 (1.6 um wide in this estimate), about 2 ohm a square per
+layer. Spread from a pad over the 5,000 um2 that a VDD_SW or VSS bump serves, this gives about 2 mV (0.3%). VDD_AON
+has its bumps in the centre row only, so its current runs up to 200 um north and south along the whole mesh and the
+M7 straps of the strips.
 Half of it each way over 200 um of the die-wide mesh gives about 14 mV (2.0%), the whole of the top's share.
 These are hand estimates. The sign-off drop at the workload's power replaces them.
 
@@ -226,12 +277,12 @@ then moved to the nearest free sites of the rows, clear of the cells already fix
    * - ``sdm_tile``
      - 27
      - 351
-     - 0.98% of 35,802
+     - 0.97% of 36,314
      - 12.1 um
    * - ``sdm_cluster``
      - 73
      - 949
-     - 3.9% of 24,262
+     - 4.0% of 23,971
      - 19.9 um
 
 In the tile the groups sit on the VDD_SW rows. In the top they sit on the VDD_AON rows of the strips, the

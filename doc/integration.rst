@@ -7,8 +7,9 @@ ports and registers of ``interface.rst``. Its figures come from the whole sign-o
 of release 1.1 (its layout and sources are unchanged), and the top's of the metal-only change, run with ``--record``
 on the build of commit ac9f8e5 before the release, as the source lines give. The release record
 (``runs/2026-12-21-release-1.2.rst``) compares them with the release run's. Release 1.3 has new layouts of both
-levels. Until their sign-off at both grades replaces them, the figures of this note stay release 1.2's, at the
-106.25 GBd grade, and each table of them is marked so.
+levels. Until their sign-off at both grades replaces them, the timing, power and drop figures of this note stay
+release 1.2's, at the 106.25 GBd grade, and each table of them is marked so. The pins, the scan coverage and the
+spare cells are release 1.3's, read from its final layouts.
 
 Hand-off views
 --------------
@@ -72,6 +73,90 @@ The data flows west to east. ``eq_smp`` and ``eq_dec`` pins lie on the west edge
 ``eq_smp_valid`` enter the west edge at mid-height. The equalizer should sit west of the cluster and the inner decoder
 east of it, so that the 1,400 sample bits and the 1,600 LLR bits run straight. Signals use M1 to M7; M8 and M9 are
 the power mesh, and the block owns them over its whole outline.
+
+Pins moved in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every pin on the west and east edges is where release 1.2 put it, and so is every one of the tile's 485 signal
+pins. The pin placer sets the 162 south pins at the floorplan, by the cells that each one connects to in the
+synthesized netlist, and it puts the inputs that nothing reads at the two ends of the edge. Release 1.3's netlist
+is a new synthesis, so 97 south pins moved. Every one stays on M5 on the south edge. A chip that routes to them
+must take their places from release 1.3's LEF.
+
+.. list-table:: South pins moved in release 1.3, against release 1.2's top
+   :header-rows: 1
+
+   * - group
+     - pins
+     - moved
+     - along the edge (um)
+   * - ``apb_paddr``
+     - 12
+     - 10
+     - 0.4 to 9.5
+   * - ``apb_prdata``
+     - 32
+     - 32
+     - 0.1 to 19.6
+   * - ``apb_pwdata``
+     - 32
+     - 9
+     - 0.1 to 2.9, and bits 4 and 9 (below)
+   * - ``apb_clk``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_rst_n``, ``apb_pready``, ``apb_pslverr``
+     - 7
+     - 7
+     - 0.3 to 4.7
+   * - ``pm_pdn_req``, ``pm_pdn_ack``, ``pm_pwr_good``
+     - 3
+     - 3
+     - 0.9 to 14.4
+   * - ``scan_out``
+     - 37
+     - 35
+     - 0.1 to 1.6
+   * - ``scan_in``, ``scan_en``, ``scan_mode``
+     - 39
+     - 1 (``scan_mode``)
+     - 0.2
+
+Of the 97, 95 moved by 0.1 to 19.6 um as the placer's assignment changed. ``apb_pwdata[9]`` moved from the
+south-east corner to the bus because release 1.3's RTL reads it (the write that clears the ``supply_fault`` flag).
+``apb_pwdata[4]``, which nothing reads, moved from the south-west end of the edge to the south-east end. The pins
+that moved more than 5 um are listed below, with the x of their centre on the south edge.
+
+.. list-table:: South pins moved more than 5 um
+   :header-rows: 1
+
+   * - pin
+     - release 1.2 (um)
+     - release 1.3 (um)
+   * - ``apb_pwdata[9]``
+     - 198.780
+     - 81.756
+   * - ``apb_pwdata[4]``
+     - 3.132
+     - 198.396
+   * - ``apb_prdata[8]``
+     - 102.204
+     - 82.620
+   * - ``pm_pdn_ack``
+     - 96.828
+     - 82.428
+   * - ``apb_prdata[4]``
+     - 92.700
+     - 82.332
+   * - ``apb_paddr[2]``
+     - 80.316
+     - 89.820
+   * - ``apb_prdata[3]``
+     - 81.756
+     - 89.724
+   * - ``apb_prdata[9]``
+     - 108.348
+     - 101.244
+
+The tile's supply pins grew from 128 to 144 shapes a net. The 16 new shapes of each net are the landings of the
+top's M7 straps on the M6 pair that release 1.3 adds at the tile's north edge.
 
 Timing at the boundary
 ----------------------
@@ -468,15 +553,41 @@ Both rails must be up in test. ``scan_mode`` = 1 opens the clamps and bypasses t
 at 10 ns on both clocks. There are 37 chains: ``scan_in[4t+i]`` to ``scan_out[4t+i]`` for the four chains of tile t,
 about 832 flops each, chains 32 to 35 on ``clk`` in the top and chain 36 on ``apb_clk``. Every stage of a chain
 inverts (the kit's scan flop has only QN), so a chain of odd length delivers its input inverted. The reset
-synchronizers, the supply fault flop and the spare flops are the only flops outside the chains. ``scan_out`` is
-valid only in shift.
+synchronizers, the sequencer's supply fault flop, the ``supply_fault`` flag and the spare flops are the only flops
+outside the chains. ``scan_out`` is valid only in shift.
 
-Release 1.2's ``supply_fault`` flag (``PWR_STATUS[9]``) is the spare flop ``spare_g49_dffr``, so it is outside the
-chains too. In shift it captures whatever the moving state registers give it, so after test mode ``apb_rst_n`` must
-be asserted before the flag is read. Scan neither sets nor observes it: stuck-at faults of the flop and of the nine
-cells that only feed it (the five buffers on ``apb_pwdata[9]``, the NAND2 and NOR2 of the clearing write, the OA21
-and inverter ahead of D) are not detected by the scan patterns, and those of the read path (a NOR2 and an AO21)
-only with the flag held cleared by reset. That is 12 of the top's 24,270 placed cells.
+The ``supply_fault`` flag (``PWR_STATUS[9]``) is the register ``u_apb_regs.supply_fault_q``, a DFFASRHQNx1 that
+``apb_rst_n`` clears asynchronously. No scan flop of the kit has such a clear, so the flag stays outside the
+chains. In shift it captures whatever the moving state registers give it, so after test mode ``apb_rst_n`` must be
+asserted before the flag is read. Scan neither sets nor observes the flag. It is known only while ``apb_rst_n``
+holds it cleared, and the same reset then holds every APB read at 0, so no pattern observes its read path either.
+Stuck-at faults on the cells below are therefore not detected by the scan patterns.
+
+.. list-table:: Cells that scan does not test around the ``supply_fault`` flag, release 1.3
+   :header-rows: 1
+
+   * - cells
+     - count
+     - faults not detected
+   * - the flag and the TIEHI on its set pin
+     - 2
+     - all
+   * - used only by the flag's D: the port buffer and five slew buffers of ``apb_pwdata[9]``, the AO32 of the
+       clearing write and the flag's own state, and the NAND2 ahead of D
+     - 8
+     - all
+   * - the read path: two buffers that carry only the flag
+     - 2
+     - all
+   * - the OA332 where the flag meets bit 9 of the tile status words
+     - 1
+     - those on its inputs C1 (the flag) and C2, the term that the flag enters
+   * - in all
+     - 13 of the top's 23,971 placed cells (0.05%), one of them in part
+     -
+
+Past the OA332 the read carries the status words too, which are scan flops, so the patterns test the rest of the
+path to ``apb_prdata[9]``.
 
 The tester must drive ``scan_en`` like the scan inputs, settled at most 4 ns (40% of the shift period) after each
 rising edge of the test clock and held until the next edge. ``scan_en`` may change between any two edges, so a
@@ -515,8 +626,8 @@ is open. The spares are FIXED and dont_touch, and a fix must leave the unused on
      - 949 (VDD_AON)
      - 19.9 um
 
-The figures of the table are release 1.2's. Spares are found by name, in the netlist, the DEF and the database
-alike:
+The figures of the table are release 1.3's, from each level's spare report and spare check. Spares are found by
+name, in the netlist, the DEF and the database alike:
 
 - ``spare_gNN_KIND`` for a spare, with NN the group number (two digits or more) and KIND one of ``nand2``,
   ``nor2``, ``inv0``, ``inv1``, ``buf``, ``ao21``, ``oa21``, ``mux``, ``xor2``, ``dff`` and ``dffr``;
@@ -528,11 +639,5 @@ the net on each pin. The spares count in every figure of placed cells, area and 
 leakage to a tile and 1.4 uW to the top at SS, and nothing else, since they never switch. The spare flops have
 no clock, so the timer reports their clock pins as unclocked until a fix connects them.
 
-Release 1.2 uses 14 of the top's spares, by the patch ``eco/supply_fault/sdm_cluster.eco``: the OA21 and AO21 of
-group 50 for the ID, the buffers of groups 13, 15, 17, 19 and 52 for ``apb_pwdata[9]``, and for the flag the reset
-flop, NOR2, OA21 and first inverter of group 49, the NAND2 and NOR2 of group 50 and the AO21 of group 51. The flag's
-flop takes its clock from the ``apb_clk`` leaf ``clknet_leaf_0_apb_clk`` beside group 49 and its clear from the
-register file's reset. Every other spare is still tied. Groups 49 to 51 lie in the channel beside the register file
-and the sequencer, and they held what this change needed; the one want was a buffer near the ``apb_pwdata[9]`` pin,
-which lies in the south-east corner because release 1.1 left that input unread. A next base should place every
-APB input pin with the bus, whether or not the RTL reads it.
+Release 1.2 used 14 of the top's spares for the ``supply_fault`` flag by a metal-only change, and release 1.3,
+which implements the flag in the RTL, has every spare tied again.

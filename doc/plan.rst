@@ -529,7 +529,7 @@ places and held, instead of the chains of up to 45 buffers that the repairs made
 Power and drop. Dynamic power rises with the clock by about 941.18 / 881.54 = 1.068, and leakage is small at TT
 (13 uW of the tile's 17.66 mW in release 1.2). Release 1.2's tile VSS drop of 0.380% would become about 0.406%,
 over its 0.4% share. Its worst points were clock leaves in the tile's top rows, 3.5 um beyond the last M6 supply
-pair, so the tile gets a fourth M6 pair 1.5 um inside its north edge. The top's VDD_AON drop of 1.821% would
+pair, so the tile gets one more M6 pair, the ninth, 1.5 um inside its north edge. The top's VDD_AON drop of 1.821% would
 become about 1.94% of its 2.0%, and is read again on the new layout.
 
 Constraints

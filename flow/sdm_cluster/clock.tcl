@@ -11,8 +11,8 @@ set hold_buffer_percent 60
 
 # SAMPLE HOLD STAGE
 # The samples may change at the clock edge, so each first register needs padding for hold at both corners, and what
-# the padding costs at SS comes out of the 241.5 ps that the west edge leaves. The pad is one hold cell a bit, or one
-# of the two largest with a smaller one behind it, from the level's LVT hold cells. Every choice is tried in place,
+# the padding costs at SS comes out of the 241.5 ps that the west edge leaves. The pad is a pair of the level's LVT
+# hold cells a bit, the first the larger, ten choices in all. Every choice is tried in place,
 # and the one kept leaves the larger of the two margins with setup counted once and hold twice. Cells and nets are
 # then held, so no later repair moves the balance.
 # The choices are timed one corner a session, as sign-off times them. With both corners loaded the port budgets

@@ -7,9 +7,10 @@ ports and registers of ``interface.rst``. Its figures come from the whole sign-o
 of release 1.1 (its layout and sources are unchanged), and the top's of the metal-only change, run with ``--record``
 on the build of commit ac9f8e5 before the release, as the source lines give. The release record
 (``runs/2026-12-21-release-1.2.rst``) compares them with the release run's. Release 1.3 has new layouts of both
-levels. Until their sign-off at both grades replaces them, the timing, power and drop figures of this note stay
-release 1.2's, at the 106.25 GBd grade, and each table of them is marked so. The pins, the scan coverage and the
-spare cells are release 1.3's, read from its final layouts.
+levels. The timing, power and drop tables of this note stay release 1.2's, at the 106.25 GBd grade, and each is
+marked so. Release 1.3's, at both grades, are the boundary figures (``make boundary-figures``) and the summed drop
+(``make ir-summary``) of its release run, kept in its release record (``runs/2026-12-21-release-1.3.rst``). The pins,
+the scan coverage and the spare cells below are release 1.3's, read from its final layouts.
 
 Hand-off views
 --------------

@@ -61,3 +61,12 @@ release-1.1-top,2026-12-20,65fa339,sdm_cluster,signoff --release,9.1,0.0,11.6,,0
 release-1.1-flat,2026-12-20,65fa339,both,flat timing,9.2,0.0,11.5,,,,,"func and shift: setup +9.2 ps SS, hold +11.5 ps FF"
 drc-seeds-1.1-tile,2026-12-20,379f6af,sdm_tile,signoff --only drc --seed 2..7,,,,,0,,,"all pass; with the default seed every one of the 95 windows checked"
 drc-seeds-1.0-tile,2026-12-20,7b63752,sdm_tile,signoff --only drc --seed 2..6,,,,,0,,,"all pass; with the default seed 93 of 95 windows checked"
+grade-tile-881,2026-12-21,95b471d,sdm_tile,route,11.3,0.0,12.1,,0,5088.3,37339,"synthesis at 881.54 ps: 159 rows, a taller tile than the outline allows"
+grade-tile-941,2026-12-21,95b471d,sdm_tile,final,11.2,0.0,11.6,,0,,36789,"synthesis at 941.18 ps, 155 rows; sign-off slack at 113.4375 GBd +16.2 ps, hold +11.0 ps"
+grade-top-c1,2026-12-21,95b471d,sdm_cluster,final,0.9,,,,0,,24042,"release 1.2's flow at 881.54 ps: over 1,000 sample ends within the 12 ps hold margin, final stage stopped"
+grade-top-c3,2026-12-21,4239f75,sdm_cluster,final,,,-4.9,,0,,22679,"held BUFx2 LVT port buffers, one LVT HB4xp67 a bit"
+grade-top-c4,2026-12-21,4239f75,sdm_cluster,signoff --only slack,15.3,0.0,2.9,,0,,23900,"LVT pairs chosen with both corners in one session; sign-off at 113.4375 GBd"
+grade-top-cb5,2026-12-21,ce2f9c7,sdm_cluster,signoff --only slack,-10.3,,8.3,,0,,23906,"scan enable tree; pairs timed one corner a session on placed wires"
+grade-top-cb6,2026-12-21,ce2f9c7,sdm_cluster,signoff --only slack,5.0,0.0,6.9,,0,,23974,"pairs chosen again on the routed layout"
+grade-top-f29963a,2026-12-21,f29963a,sdm_cluster,signoff,7.7,0.0,8.0,,,,23981,"setup aimed 6 ps; VDD_AON dropped 2.14% at full load, over its 2.0%"
+grade-tile-signoff,2026-12-21,4239f75,sdm_tile,signoff 113gbd,17.7,0.0,12.4,,0,5009.2,36314,"every check but the record passes; VSS 0.36%, VDD_SW 0.36%"

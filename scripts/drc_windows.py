@@ -24,6 +24,9 @@ def window_of(path, count_x, count_y):
     # Wires are cut at the window and its margin, while cells near it are kept whole, so only the layers whose
     # extent ends exactly on a window's margin say where the window lies.
     votes = {"x": Counter(), "y": Counter()}
+    # Where no layer ends on a margin, as in a window at the die's edge whose wires stop short of its margin, the
+    # part that every layer covers lies inside the window.
+    common = {"x": (0.0, die.width()), "y": (0.0, die.height())}
     for index in layout.layer_indexes():
         box = db.Region(top.begin_shapes_rec(index)).bbox().to_dtype(layout.dbu)
         if box.empty():
@@ -33,8 +36,13 @@ def window_of(path, count_x, count_y):
                 place = edge / step
                 if abs(place - round(place)) * step < TOLERANCE_UM:
                     votes[axis][round(place) - offset] += 1
+            common[axis] = (max(common[axis][0], low), min(common[axis][1], high))
     window = []
     for axis in ("x", "y"):
+        low, high = common[axis]
+        if not votes[axis] and high > low:
+            step = step_x if axis == "x" else step_y
+            votes[axis][int((low + high) / 2 // step)] += 1
         if not votes[axis]:
             raise ValueError(f"{path}: no layer ends on a window margin in {axis}")
         (place, count), *others = votes[axis].most_common()

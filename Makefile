@@ -516,12 +516,22 @@ COMPARE_MODE ?= func
 COMPARE_CORNER ?= SS
 COMPARE_DELAY ?= max
 COMPARE_OUT ?= build/path_compare
+# With COMPARE_STAGE (placed or clocked), the two layouts are timed at that stage instead, from
+# COMPARE_BASE_BUILD/STAGE.odb and the top's own, with the runs' libraries and constraints and estimated wires, in
+# the layout tool's timer, which reads the flow's databases.
+COMPARE_STAGE ?=
+COMPARE_BASE_BUILD ?=
+compare_odb = $(1)/$(if $(filter placed,$(COMPARE_STAGE)),3_place,4_cts).odb
 .PHONY: path-compare
 path-compare:
 	@test -n "$(COMPARE_BASE)" || { echo "path-compare: give the earlier run as COMPARE_BASE=FOLDER"; exit 1; }
 	python3 scripts/path_compare.py --base $(COMPARE_BASE) --run $(COMPARE_RUN) --grade $(COMPARE_GRADE) \
 	  --from '$(COMPARE_FROM)' --to '$(COMPARE_TO)' --mode $(COMPARE_MODE) --corner $(COMPARE_CORNER) \
-	  --delay $(COMPARE_DELAY) --out $(COMPARE_OUT) --session "openroad -no_init -no_splash -threads 2 -exit"
+	  --delay $(COMPARE_DELAY) --out $(COMPARE_OUT) \
+	  --session "$(if $(COMPARE_STAGE),$(PNR_TOOL),openroad) -no_init -no_splash -threads 2 -exit" \
+	  $(if $(COMPARE_STAGE),--stage $(COMPARE_STAGE) --base-odb $(call compare_odb,$(COMPARE_BASE_BUILD)) \
+	    --run-odb $(call compare_odb,$(CLUSTER_BUILD)) \
+	    --rc-script $$(FLOW_LEVEL=sdm_cluster tclsh flow/lib/kit_files.tcl | sed -n "s/^rc='\(.*\)'$$/\1/p"))
 
 # SAMPLE HOLD
 # The hold cells between the sample ports and their first registers (count, area and power), the least input delay

@@ -158,9 +158,17 @@ def main():
     parser.add_argument("--delay", choices=sorted(CHECKS), default="max")
     parser.add_argument("--out", default="build/path_compare")
     parser.add_argument("--session", required=True, help="command line of a timing session, without its script")
+    parser.add_argument("--stage", choices=["placed", "clocked"], default="",
+                        help="time the two layouts before routing, with the runs' libraries and constraints")
+    parser.add_argument("--base-odb", default="", help="with --stage: the earlier layout's database at that stage")
+    parser.add_argument("--run-odb", default="", help="with --stage: the later layout's database at that stage")
+    parser.add_argument("--rc-script", default="", help="with --stage: the kit's wire resistance and capacitance")
     args = parser.parse_args()
 
     try:
+        if args.stage and not (args.base_odb and args.run_odb and args.rc_script):
+            raise CompareError("--stage needs --base-odb, --run-odb and --rc-script")
+        stage_odbs = {"base": args.base_odb, "run": args.run_odb}
         runs = {"base": read_run(args.base, "base"), "run": read_run(args.run, "run", args.grade)}
         folders = {side: timing_folder(run, args.mode, args.corner) for side, run in runs.items()}
         recorded = {side: run_slacks(folders[side], args.delay) for side in runs}
@@ -180,6 +188,9 @@ def main():
                                "PATH_SDC": os.path.join(folders[side], "effective.sdc"), "PATH_FROM": start,
                                "PATH_TO": end, "PATH_DELAY": args.delay,
                                "PATH_OUT": os.path.join(args.out, f"{side}.tsv")}
+                if args.stage:
+                    environment.update({"PATH_STAGE": args.stage, "PATH_ODB": stage_odbs[side],
+                                        "PATH_RC_SCRIPT": args.rc_script})
                 jobs[side] = pool.submit(run_session, args.session, environment,
                                          os.path.join(args.out, f"{side}.log"))
             for job in jobs.values():
@@ -190,14 +201,17 @@ def main():
             values, steps = read_path(os.path.join(args.out, f"{side}.tsv"))
             slack = float(values["slack"])
             key = (values["end"], start)
-            if key not in recorded[side]:
+            if args.stage:
+                # Before routing there is no figure of the run to meet: the slack is that stage's estimate.
+                pass
+            elif key not in recorded[side]:
                 raise CompareError(f"the run {run['folder']} recorded no {args.delay} slack from {start} to "
                                    f"{values['end']}")
-            if abs(slack - recorded[side][key]) > SLACK_TOLERANCE_PS:
+            elif abs(slack - recorded[side][key]) > SLACK_TOLERANCE_PS:
                 raise CompareError(f"{side}: the session reads {slack:.3f} ps from {start}, the run recorded "
                                    f"{recorded[side][key]:.3f} ps")
             figure = f"{CHECKS[args.delay]}_slack_{args.mode}_{args.corner}_ns"
-            if figure in run["report"].get("figures", {}):
+            if figure in run["report"].get("figures", {}) and not args.stage:
                 worst = 1000.0 * float(run["report"]["figures"][figure])
                 if abs(float(values["worst"]) - worst) > SLACK_TOLERANCE_PS:
                     raise CompareError(f"{side}: the session's worst slack is {values['worst']} ps, the run's "
@@ -260,7 +274,10 @@ def main():
                  f"{args.corner}, times in ps",
                  f"  base {args.base}, {grade_text(base['run'])}, report.json of {base['run']['date']}",
                  f"  run  {args.run}, {grade_text(later['run'])}, report.json of {later['run']['date']}",
-                 "  each slack equals the one the run recorded in its sta.tsv", ""]
+                 (f"  both layouts at the {args.stage} stage ({args.base_odb}, {args.run_odb}), wires estimated "
+                  f"from the placement{', clock ideal' if args.stage == 'placed' else ''}, with each run's libraries "
+                  f"and constraints; slacks are estimates, not the runs'" if args.stage else
+                  "  each slack equals the one the run recorded in its sta.tsv"), ""]
         lines.append(f"{'stage':<40}{'base':>10}{'run':>10}{'slack':>9}   base detail / run detail")
         for label, first, second, effect, first_note, second_note in rows:
             detail = f"{first_note} / {second_note}" if first_note or second_note else ""

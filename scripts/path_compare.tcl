@@ -5,7 +5,24 @@ if {[catch {
     set delay [need PATH_DELAY]
     file mkdir [file dirname $out]
 
-    read_signoff_inputs [need PATH_LIBS] [need PATH_ODB] [readable [need PATH_SPEF]] [need PATH_SDC]
+    if {[info exists ::env(PATH_STAGE)] && $::env(PATH_STAGE) ne ""} {
+        # A layout stage before routing, timed as the flow times it there: the run's libraries and constraints,
+        # wires estimated from the placement with the clock on M5, and an ideal clock until the tree is built.
+        foreach lib [need PATH_LIBS] {
+            read_liberty [readable $lib]
+        }
+        read_db [readable [need PATH_ODB]]
+        set_cmd_units -time ns -capacitance fF -resistance kohm
+        read_sdc [readable [need PATH_SDC]]
+        source [readable [need PATH_RC_SCRIPT]]
+        set_wire_rc -clock -layer M5
+        if {[need PATH_STAGE] eq "placed"} {
+            unset_propagated_clock [all_clocks]
+        }
+        estimate_parasitics -placement
+    } else {
+        read_signoff_inputs [need PATH_LIBS] [need PATH_ODB] [readable [need PATH_SPEF]] [need PATH_SDC]
+    }
 
     # THE PATH
     # Any other search frees the path ends found before it, so the worst slack is read first.

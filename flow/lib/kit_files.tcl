@@ -7,3 +7,4 @@ set macro_lefs [expr {[info exists design_macro_lefs] ? [lmap path $design_macro
 set macro_gds [expr {[info exists design_macro_gds] ? [lmap path $design_macro_gds { file normalize $path }] : ""}]
 puts "lefs='[join [concat [list $kit_tech_lef] [kit_cell_lefs $design_vts] $macro_lefs]]'"
 puts "gds='[join [concat [kit_gds $design_vts] $macro_gds]]'"
+puts "rc='$kit_rc_script'"

@@ -70,3 +70,11 @@ grade-top-cb5,2026-12-21,ce2f9c7,sdm_cluster,signoff --only slack,-10.3,,8.3,,0,
 grade-top-cb6,2026-12-21,ce2f9c7,sdm_cluster,signoff --only slack,5.0,0.0,6.9,,0,,23974,"pairs chosen again on the routed layout"
 grade-top-f29963a,2026-12-21,f29963a,sdm_cluster,signoff,7.7,0.0,8.0,,,,23981,"setup aimed 6 ps; VDD_AON dropped 2.14% at full load, over its 2.0%"
 grade-tile-signoff,2026-12-21,4239f75,sdm_tile,signoff 113gbd,17.7,0.0,12.4,,0,5009.2,36314,"every check but the record passes; VSS 0.36%, VDD_SW 0.36%"
+release-1.3-tile,2026-12-21,2921373,sdm_tile,signoff --release,70.6,0.0,12.4,,0,5009.2,36314,"clean clone; 106.25 GBd; SIGNOFF PASS, 28 checks with the record"
+release-1.3-tile-113gbd,2026-12-21,2921373,sdm_tile,signoff --release,17.7,0.0,12.4,,0,5009.2,36314,"clean clone; 113.4375 GBd; SIGNOFF PASS, 28 checks with the record"
+release-1.3-top,2026-12-21,2921373,sdm_cluster,signoff --release,66.6,0.0,7.5,,0,3072.1,23963,"clean clone; 106.25 GBd; SIGNOFF PASS, 30 checks with levels and the record"
+release-1.3-top-113gbd,2026-12-21,2921373,sdm_cluster,signoff --release,6.9,0.0,7.5,,0,3072.1,23963,"clean clone; 113.4375 GBd; SIGNOFF PASS, 30 checks with levels and the record"
+release-1.3-flat-106gbd,2026-12-21,2921373,both,flat timing,66.3,0.0,7.5,,,,,"func and shift at 106.25 GBd: setup +66.3 ps SS, hold +7.5 ps FF"
+release-1.3-flat-113gbd,2026-12-21,2921373,both,flat timing,6.7,0.0,7.5,,,,,"func and shift at 113.4375 GBd: setup +6.7 ps SS, hold +7.5 ps FF"
+drc-seeds-1.3-tile,2026-12-21,2921373,sdm_tile,signoff --only drc --seed 2..7,,,,,0,,,"all pass; with the release run's default seed all 95 windows checked"
+drc-seeds-1.3-top,2026-12-21,2921373,sdm_cluster,signoff --only drc --seed 2..9,,,,,0,,,"all pass; with the release run's default seed 514 of 900 windows checked, 223 of the 291 with the new sample stage's or scan enable tree's wire"

@@ -6,6 +6,7 @@
   "rtl/sdm_metric_table.sv",
   "rtl/sdm_pair.sv",
   "rtl/sdm_tracker.sv",
+  "rtl/sdm_clock_gate.sv",
   "rtl/sdm_tile.sv"
  ],
  "inc": [],
@@ -25,7 +26,6 @@
   "top": "sdm_cluster_tb",
   "files": [
    "rtl/sdm_clamp.sv",
-   "rtl/sdm_clock_gate.sv",
    "rtl/sdm_sync.sv",
    "rtl/sdm_reset_sync.sv",
    "rtl/sdm_distribution.sv",

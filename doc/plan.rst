@@ -233,8 +233,9 @@ Power
 In the module's low-power state the board removes VDD_SW, which feeds all eight tiles, while VDD_AON and the APB
 side stay on. Every tile output (decisions, LLRs, status and scan outputs) passes an AND2 clamp in the top, forced to
 0 while isolation is asserted. The clamp enable comes from always-on APB-domain logic, so it holds with ``clk``
-stopped. The return registers stay clocked; a quiet flag, synchronized into ``clk``, forces their inputs to 0 from
-before isolation is asserted until after it is released, so no stale word leaves with valid high.
+stopped. A quiet flag, synchronized into ``clk``, forces the return registers' inputs to 0 from before isolation is
+asserted until after it is released, so no stale word leaves with valid high. The return registers are clocked
+while the tiles are, and hold 0 while their clock is gated (see Clock gating).
 
 The sequencer runs on ``apb_clk``:
 
@@ -689,6 +690,139 @@ The layout flow's 10 ns bound from ``scan_en`` stays. It is 4 ns looser than the
 the change of ``scan_en`` at every enable of both levels. Counting the tester's share in the flow as well gave the
 same check, but moved the top's timing-driven placement and left its hold at FF at 5.4 ps instead of 8.4 ps, for
 paths that already had 3.2 ns of setup slack.
+
+Clock gating
+------------
+
+Release 1.4 gates the clock of the registers that load only now and then. Every gate is an ``sdm_clock_gate``
+(ICGx1, latch on the low phase, ``scan_en`` on its test enable), so a gated register loads exactly where the
+RTL's enable is 1 and shifts whenever ``scan_en`` is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - flops
+     - enable
+   * - ``u_table.g_level[j].u_gate_shadow``
+     - shadow row of level j, bin select kept
+     - 4 x 96
+     - ``update_step_q`` = ROW and ``update_level_q`` = j
+   * - ``u_table.u_gate_live``
+     - live table, hold select removed
+     - 384
+     - ``table_copy_q`` or not ``rst_n``
+   * - ``u_tracker.u_gate_window``
+     - ``count_q``, ``sum_q``, ``error_sum_q``, hold select removed
+     - 180
+     - ``group_take_q``
+   * - ``u_tracker.u_gate_result``
+     - ``level_next_q``, ``error_q``, ``gain_q``
+     - 71
+     - ``update_step_q`` = ENTRY, ``divide_done_q``, or not ``rst_n``
+   * - ``u_tracker.u_gate_row``
+     - ``row_value_q``, ``row_step_q``, ``row_bin_q``
+     - 49
+     - ``update_step_q`` = ROW or ``divide_done_q``
+   * - ``u_tracker.u_gate_divide``
+     - ``quotient_q``, ``remainder_q``, ``divisor_q``, ``divide_step_q``
+     - 45
+     - ``divide_busy_q``, ``divide_done_q`` or ``update_step_q`` = ENTRY
+   * - ``u_settings_sync.u_gate_settings`` (top)
+     - settings in use on ``clk``
+     - 6
+     - a load, or not the reset
+   * - ``u_clock_gate_datapath`` (top)
+     - distribution and return registers
+     - 3,416
+     - ``datapath_open`` or not ``clk_rst_n``
+
+Each enable is a decode of registers and, where the registers behind it have a reset, the reset itself.
+
+- A gate whose registers are reset takes its reset term from the reset pin or net, never through a flop. The tile's
+  reset is synchronous, and a registered term would still be 1 at the first edge after ``rst_n`` rises, so the live
+  table would load the shadow copy, which is unknown after power-up and not written before the 41st group.
+- ``level_q`` stays ungated. It launches the tile's worst path at 881.54 ps, which has no room for a gate's delay.
+- ``version_q``, ``waiting_q`` and ``update_step_q`` stay as they are, with their enables, because the testbench's
+  netlist changeover check reads them by their synthesized names. ``make check-bound-names`` fails when a netlist
+  lacks one of those names.
+- ``group_count_q``, ``group_sum_q`` and ``group_error_q`` load only with a taken group but capture the tile's
+  longest paths, from the slices' distance stage. Behind a gate on a trial layout they were clocked 36 ps earlier
+  than the slices at SS after extraction, and the paths missed by 0.7 ps, so they stay ungated.
+- ``changeover_count_q``, ``window_groups_q``, the divider's busy and done flags, ``update_level_q`` and the slice,
+  lookup and pair registers load in most cycles and stay ungated.
+
+The tile's tree balances the levels behind its gates against the free ones, so a gated register launches no later
+than before. We compare the live table into the metric lookup and the tracker into the slices with release 1.3 after
+the clock stage and at sign-off (``make path-compare``).
+
+Datapath clock in the low-power state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the tiles off, the top's distribution and return registers have nothing to do, and in release 1.3 they and
+their tree were most of what the cluster drew in the low-power state. They now sit behind one clock gate.
+``datapath_open`` is a register of the tile control with the same next state as the tile clock enables, so the gate
+opens at the edge at which the tile clocks are enabled on wake, 18 edges before the first group is accepted. It
+closes at the edge at which the tile clocks are gated, after HALT has held the return registers' inputs at 0 for at
+least four clocked edges, so they hold 0 while it is closed. Its enable also takes ``clk_rst_n`` low, so the
+synchronous resets of these registers take effect during ``rst_n``. After ``rst_n`` alone the gate is closed from
+the release of ``clk_rst_n`` until the tile control leaves STOP, and the distribution and return registers hold
+their reset values. The sequencer's clk side, the reset synchronizers, the tile clock gates and the tile control stay
+on the free ``clk``.
+
+The budget's reference register of the west inputs, ``u_return.fec_llr[218]``, is behind the same gate as the sample
+registers, so the gate adds the same delay to both. At SS with 5% OCV either way, a rise of d in their common insertion
+delay costs about 0.1 d of the west input path's margin. The gate therefore belongs in the tree, not as a stage in
+front of it.
+
+Power targets
+~~~~~~~~~~~~~
+
+The targets are at TT over the workload's full-load window, as sign-off's ``power`` measures it, and for the
+low-power state with both clocks running and the tiles off, from a simulation of that state on the final netlist
+(``make lowpower-power``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - target
+   * - tile, 106.25 / 113.4375 GBd
+     - 18.22 / 19.44 mW
+     - at most 17.13 / 18.27 mW
+   * - cluster with its tiles, 106.25 / 113.4375 GBd
+     - 160.35 / 170.99 mW
+     - at most 152.3 / 162.4 mW
+   * - low-power state, both clocks running, tiles off
+     - 6.15 / 6.56 mW (estimate)
+     - at most 0.5 mW at each grade
+
+The derivation starts from release 1.3's sign-off power of the tile at 106.25 GBd (``power/instances.tsv``). A tile
+draws 18.22 mW, of which 1.92 mW is its clock tree (158 buffers), 6.64 mW its 3,330 flops and 9.66 mW its logic. A
+flop that loads rarely (table, tracker) draws about 1.24 uW, nearly all of it on its clock pin, against 2.4 uW for one
+that toggles every cycle. The tree adds about 0.58 uW a flop (1.92 mW over 3,330 flops).
+
+- The table's live and shadow flops draw 0.95 mW and the tracker's newly gated flops about 0.45 mW, 1,116 flops and
+  1.40 mW in all. Behind their gates their leaf buffers stop too, about 0.45 to 0.65 mW more at 0.4 to 0.58 uW a
+  flop.
+- Gated flops still load when their enable is 1. The shadow rows load 16 cycles a level and a tracking period, the
+  window accumulators 41 cycles in about 553, the divider about 300. Weighted by these, gating keeps about 85% of
+  the 1.85 to 2.05 mW, 1.6 to 1.75 mW.
+- Nine gates and their enables cost about 0.05 mW. Removing the live table's and the accumulators' hold selects
+  (about 560 cells) saves a little logic power, which we do not count.
+
+That gives about 1.5 mW, 8% of a tile, against the 6% target (1.09 mW). The same shares hold at 113.4375 GBd
+(19.44 mW, target 18.27 mW). Eight tiles then give about 12 mW against the cluster's 8.05 mW at 106.25 GBd. The
+top's datapath gate is open at full load and saves nothing there. Sizing down off the critical paths and the tree's
+settings are held in reserve for a tile that misses.
+
+In the low-power state the top's distribution and return registers (3,416 flops) and their part of the tree stop.
+What keeps running on ``clk`` is the sequencer's clk side, the tile control, the reset synchronizers, the settings
+in use behind their gate, the ten clock gates of the top and the part of the tree that feeds them, about 60 flops and a few
+tens of buffers. At about 1.76 uW a flop with its tree, the flops give about 0.1 mW. The APB side at 100 MHz, about
+1,000 flops that are idle, and the clock tree above the gates are measured, not estimated, by ``make lowpower-power``.
 
 Sizing
 ------

@@ -46,6 +46,9 @@ module sdm_cluster (
   logic [7:0] tile_reset_n;
   logic       accept;
   logic       return_enable;
+  logic       datapath_open;
+  logic       datapath_enable;
+  logic       datapath_clk;
   logic       tiles_up;
   logic       tiles_quiet;
   logic       tiles_active;
@@ -147,6 +150,7 @@ module sdm_cluster (
     .tile_reset_n(tile_reset_n),
     .accept(accept),
     .return_enable(return_enable),
+    .datapath_open(datapath_open),
     .report_up(tiles_up),
     .report_quiet(tiles_quiet),
     .report_active(tiles_active),
@@ -182,6 +186,7 @@ module sdm_cluster (
   sdm_settings_sync u_settings_sync (
     .clk(clk),
     .rst_n(clk_power_rst_n),
+    .test_enable(scan_en),
     .load_request(load_request),
     .applied(applied),
     .load_acknowledge(load_acknowledge),
@@ -189,9 +194,22 @@ module sdm_cluster (
     .lane_llr_shift(lane_llr_shift)
   );
 
+  // DATAPATH CLOCK
+  // The distribution and return registers stop while the tiles are off. The gate opens with the tile clocks and
+  // closes with them, after HALT has held the return registers at zero, and it also passes the clock while
+  // clk_rst_n is asserted, since their resets are synchronous.
+  assign datapath_enable = datapath_open || !clk_rst_n;
+
+  sdm_clock_gate u_clock_gate_datapath (
+    .clk(clk),
+    .enable(datapath_enable),
+    .test_enable(scan_en),
+    .gated_clk(datapath_clk)
+  );
+
   // DISTRIBUTION
   sdm_distribution u_distribution (
-    .clk(clk),
+    .clk(datapath_clk),
     .rst_n(clk_rst_n),
     .accept(accept),
     .eq_smp_valid(eq_smp_valid),
@@ -202,7 +220,7 @@ module sdm_cluster (
 
   // RETURN
   sdm_return u_return (
-    .clk(clk),
+    .clk(datapath_clk),
     .rst_n(clk_rst_n),
     .enable(return_enable),
     .tile_dec(clamped_dec),

@@ -8,6 +8,7 @@ module sdm_metric_table
 ) (
   input  logic                                                    clk,
   input  logic                                                    rst_n,
+  input  logic                                                    test_enable,
   input  logic                                                    write_enable,
   input  logic [LEVEL_INDEX_WIDTH-1:0]                            write_level,
   input  logic [BIN_WIDTH-1:0]                                    write_bin,
@@ -19,27 +20,59 @@ module sdm_metric_table
 );
 
   logic [LEVELS-1:0][BINS-1:0][METRIC_WIDTH-1:0] live_q;
-  logic [LEVELS-1:0][BINS-1:0][METRIC_WIDTH-1:0] shadow_q;
+  logic [LEVELS-1:0][BINS-1:0][METRIC_WIDTH-1:0] shadow;
   logic [SLICES-1:0][CANDIDATES-1:0][METRIC_WIDTH-1:0] metric;
 
   // SHADOW TABLE
-  // Every rewrite fills all 64 entries before the copy, so the shadow needs no reset.
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < LEVELS; j++) begin
-      for (int b = 0; b < BINS; b++) begin
-        if (write_enable && write_level == LEVEL_INDEX_WIDTH'(j) && write_bin == BIN_WIDTH'(b)) begin
-          shadow_q[j][b] <= write_metric;
+  // Each level is clocked only in the cycles that write one of its bins. Every rewrite fills all 64 entries
+  // before the copy, so the shadow needs no reset.
+  generate
+    for (genvar j = 0; j < LEVELS; j++) begin : g_level
+      logic                                 row_write;
+      logic                                 row_clk;
+      logic [BINS-1:0][METRIC_WIDTH-1:0]    row_q;
+
+      assign row_write = write_enable && write_level == LEVEL_INDEX_WIDTH'(j);
+
+      sdm_clock_gate u_gate_shadow (
+        .clk         (clk),
+        .enable      (row_write),
+        .test_enable (test_enable),
+        .gated_clk   (row_clk)
+      );
+
+      always_ff @(posedge row_clk) begin
+        for (int b = 0; b < BINS; b++) begin
+          if (write_bin == BIN_WIDTH'(b)) begin
+            row_q[b] <= write_metric;
+          end
         end
       end
+
+      assign shadow[j] = row_q;
     end
-  end
+  endgenerate
 
   // LIVE TABLE
-  always_ff @(posedge clk) begin
+  // Clocked on the copy and while rst_n is asserted. The reset term comes straight from the pin, since a
+  // registered one would let the first edge after reset load the shadow, which is unknown after power-up.
+  logic live_load;
+  logic live_clk;
+
+  assign live_load = copy || !rst_n;
+
+  sdm_clock_gate u_gate_live (
+    .clk         (clk),
+    .enable      (live_load),
+    .test_enable (test_enable),
+    .gated_clk   (live_clk)
+  );
+
+  always_ff @(posedge live_clk) begin
     if (!rst_n) begin
       live_q <= {LEVELS{INITIAL_ROW}};
-    end else if (copy) begin
-      live_q <= shadow_q;
+    end else begin
+      live_q <= shadow;
     end
   end
 

@@ -2,6 +2,7 @@
 module sdm_settings_sync (
   input  logic            clk,
   input  logic            rst_n,             // both resets asserted
+  input  logic            test_enable,
   input  logic            load_request,      // apb_clk domain
   input  logic [1:0][2:0] applied,           // apb_clk domain, held while a load is requested
   output logic            load_acknowledge,
@@ -23,12 +24,30 @@ module sdm_settings_sync (
   );
 
   // FOUR-PHASE LOAD
-  always_ff @(posedge clk) begin
+  logic settings_load;
+  logic settings_clk;
+
+  assign settings_load = (request_seen && !load_acknowledge) || !rst_n;
+
+  sdm_clock_gate u_gate_settings (
+    .clk         (clk),
+    .enable      (settings_load),
+    .test_enable (test_enable),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
     if (!rst_n) begin
       settings_q <= {SETTINGS_RESET, SETTINGS_RESET};
+    end else begin
+      settings_q <= applied;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       load_acknowledge <= 1'b0;
     end else if (request_seen && !load_acknowledge) begin
-      settings_q <= applied;
       load_acknowledge <= 1'b1;
     end else if (!request_seen && load_acknowledge) begin
       load_acknowledge <= 1'b0;

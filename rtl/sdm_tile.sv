@@ -86,6 +86,7 @@ module sdm_tile
   sdm_tracker u_tracker (
     .clk                (clk),
     .rst_n              (rst_n),
+    .test_enable        (scan_en),
     .group_valid        (input_valid_q),
     .track_enable       (cfg_track_en),
     .decision           (slice_decision[SLICES-1:1]),
@@ -110,6 +111,7 @@ module sdm_tile
   ) u_table (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (scan_en),
     .write_enable (table_write_enable),
     .write_level  (table_write_level),
     .write_bin    (table_write_bin),
@@ -190,9 +192,9 @@ module sdm_tile
   assign llr_valid = llr_valid_q;
 
   // SCAN
-  // Chains are stitched in the layout, so the RTL only ties the outputs low.
+  // Chains are stitched in the layout, so the RTL only ties the outputs low. The clock gates take scan_en.
   logic scan_unused;
-  assign scan_unused = ^{scan_en, scan_in};
+  assign scan_unused = ^scan_in;
   assign scan_out = '0;
 
 endmodule

@@ -10,6 +10,7 @@ module sdm_tile_ctrl #(
   output logic [TILES-1:0] tile_reset_n,
   output logic             accept,             // distribution takes groups
   output logic             return_enable,      // return registers take tile outputs
+  output logic             datapath_open,      // distribution and return registers clocked
   output logic             report_up,
   output logic             report_quiet,
   output logic             report_active,
@@ -119,6 +120,7 @@ module sdm_tile_ctrl #(
       count_q <= '0;
       drain_q <= '0;
       tile_clock_enable <= '0;
+      datapath_open <= 1'b0;
       tile_reset_n <= '0;
       accept <= 1'b0;
       return_enable <= 1'b0;
@@ -127,6 +129,7 @@ module sdm_tile_ctrl #(
       count_q <= count_next;
       drain_q <= drain_next;
       tile_clock_enable <= {TILES{clock_enable_next}};
+      datapath_open <= clock_enable_next;
       tile_reset_n <= {TILES{reset_release_next}};
       accept <= accept_next;
       return_enable <= return_enable_next;

@@ -4,6 +4,7 @@ module sdm_tracker
 (
   input  logic                                          clk,
   input  logic                                          rst_n,
+  input  logic                                          test_enable,
   input  logic                                          group_valid,          // group in the tile input register
   input  logic                                          track_enable,
   input  logic [OWN_SYMBOLS-1:0][LEVEL_INDEX_WIDTH-1:0] decision,             // distance stage
@@ -157,6 +158,7 @@ module sdm_tracker
     end
   end
 
+  // These capture the tile's longest paths, from the slices' distance stage, so they stay on the free clock.
   always_ff @(posedge clk) begin
     group_first_q <= first_q;
     group_last_q <= last_q;
@@ -171,19 +173,25 @@ module sdm_tracker
   logic [LEVELS-1:0][SUM_WIDTH-1:0]   sum_q;
   logic [LEVELS-1:0][SUM_WIDTH-1:0]   error_sum_q;
   logic                               update_start;
+  logic                               window_clk;
 
-  always_ff @(posedge clk) begin
-    if (group_take_q) begin
-      for (int j = 0; j < LEVELS; j++) begin
-        if (group_first_q) begin
-          count_q[j] <= COUNT_WIDTH'(group_count_q[j]);
-          sum_q[j] <= SUM_WIDTH'(group_sum_q[j]);
-          error_sum_q[j] <= SUM_WIDTH'(group_error_q[j]);
-        end else begin
-          count_q[j] <= count_q[j] + COUNT_WIDTH'(group_count_q[j]);
-          sum_q[j] <= sum_q[j] + SUM_WIDTH'(group_sum_q[j]);
-          error_sum_q[j] <= error_sum_q[j] + SUM_WIDTH'(group_error_q[j]);
-        end
+  sdm_clock_gate u_gate_window (
+    .clk         (clk),
+    .enable      (group_take_q),
+    .test_enable (test_enable),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    for (int j = 0; j < LEVELS; j++) begin
+      if (group_first_q) begin
+        count_q[j] <= COUNT_WIDTH'(group_count_q[j]);
+        sum_q[j] <= SUM_WIDTH'(group_sum_q[j]);
+        error_sum_q[j] <= SUM_WIDTH'(group_error_q[j]);
+      end else begin
+        count_q[j] <= count_q[j] + COUNT_WIDTH'(group_count_q[j]);
+        sum_q[j] <= sum_q[j] + SUM_WIDTH'(group_sum_q[j]);
+        error_sum_q[j] <= error_sum_q[j] + SUM_WIDTH'(group_error_q[j]);
       end
     end
   end
@@ -210,7 +218,20 @@ module sdm_tracker
   assign trial = {1'b0, partial} - {1'b0, divisor_q};
   assign divide_last_step = divide_busy_q && divide_step_q == DIVIDE_STEP_WIDTH'(DIVIDEND_WIDTH - 1);
 
-  always_ff @(posedge clk) begin
+  // Clocked while a division runs and in the cycles that can start one.
+  logic divide_load;
+  logic divide_clk;
+
+  assign divide_load = divide_busy_q || divide_done_q || update_step_q == UPDATE_ENTRY;
+
+  sdm_clock_gate u_gate_divide (
+    .clk         (clk),
+    .enable      (divide_load),
+    .test_enable (test_enable),
+    .gated_clk   (divide_clk)
+  );
+
+  always_ff @(posedge divide_clk) begin
     if (divide_start) begin
       quotient_q <= divide_dividend;
       remainder_q <= '0;
@@ -362,8 +383,33 @@ module sdm_tracker
     end
   end
 
+  // RESULT AND ROW CLOCKS
+  // Results load only at an entry or when a division ends, the row registers only then and while the row is
+  // written. error_q has a reset, which is taken from the pin and not from a register.
+  logic result_load;
+  logic result_clk;
+  logic row_load;
+  logic row_clk;
+
+  assign result_load = update_step_q == UPDATE_ENTRY || divide_done_q || !rst_n;
+  assign row_load = update_step_q == UPDATE_ROW || divide_done_q;
+
+  sdm_clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (test_enable),
+    .gated_clk   (result_clk)
+  );
+
+  sdm_clock_gate u_gate_row (
+    .clk         (clk),
+    .enable      (row_load),
+    .test_enable (test_enable),
+    .gated_clk   (row_clk)
+  );
+
   // new levels and errors
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (update_step_q == UPDATE_ENTRY && !enough) begin
       level_next_q[update_level_q] <= level_q[update_level_q];
     end else if (update_step_q == UPDATE_MEAN && divide_done_q) begin
@@ -371,7 +417,7 @@ module sdm_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (!rst_n) begin
       error_q <= {LEVELS{INITIAL_ERROR}};
     end else if (update_step_q == UPDATE_SCALE && divide_done_q) begin
@@ -379,11 +425,16 @@ module sdm_tracker
     end
   end
 
-  // table row by running sums
-  // (4(b+1) + 1)^2 - (4b + 1)^2 = 8 x (4b + 3), so the step is kept in eighths and grows by 4G a bin.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (update_step_q == UPDATE_GAIN_AGAIN && divide_done_q) begin
       gain_q <= quotient_q[GAIN_WIDTH-1:0];
+    end
+  end
+
+  // table row by running sums
+  // (4(b+1) + 1)^2 - (4b + 1)^2 = 8 x (4b + 3), so the step is kept in eighths and grows by 4G a bin.
+  always_ff @(posedge row_clk) begin
+    if (update_step_q == UPDATE_GAIN_AGAIN && divide_done_q) begin
       row_value_q <= ROW_VALUE_WIDTH'(quotient_q[GAIN_WIDTH-1:0]);
       row_step_q <= (ROW_STEP_WIDTH'(quotient_q[GAIN_WIDTH-1:0]) << 1) + ROW_STEP_WIDTH'(quotient_q[GAIN_WIDTH-1:0]);
       row_bin_q <= '0;

@@ -164,6 +164,8 @@ TILE_BUILD := $(sdm_tile_BUILD)
 CLUSTER_BUILD := $(or $(sdm_cluster_BUILD),build/sdm_cluster)
 TILE_FILES = $(shell tclsh flow/lib/design_files.tcl designs/sdm_tile.json)
 CLUSTER_FILES = $(shell tclsh flow/lib/design_files.tcl designs/sdm_cluster.json)
+# The clock gate wrapper serves both levels.
+TILE_OWN_FILES = $(filter-out rtl/sdm_clock_gate.sv,$(TILE_FILES))
 SCAN_STAGE_sdm_tile ?= 6_final
 SCAN_STAGE_sdm_cluster ?= 6_final
 
@@ -301,10 +303,20 @@ check-changeover-fault:
 	  tb/sdm_apb_bfm.sv tb/sdm_port_checker.sv tb/sdm_cluster_tb.sv,+test=workload)
 	grep -m1 -A1 '^ERROR' $(CLUSTER_BUILD)/checks/changeover_early.log | grep 'Scope: .*\.changeover_on_time$$'
 
+# Every register that the netlist changeover check binds by its synthesized name must exist in the tile's netlists.
+# A copy with one of them renamed must fail.
+.PHONY: check-bound-names
+check-bound-names: $(TILE_BUILD)/1_synth.v $(TILE_BUILD)/6_final.odb
+	mkdir -p $(TILE_BUILD)/checks
+	python3 scripts/check_bound_names.py tb/sdm_tracker_netlist_check.sv $(TILE_BUILD)/1_synth.v $(TILE_BUILD)/6_final.v
+	python3 tests/checks/damage.py $(TILE_BUILD)/1_synth.v $(TILE_BUILD)/checks/bound_names_cut.v \
+	  'u_tracker\.version_q\[3\]\$$_SDFFE_PP0P_' 'u_tracker.version_q[3]$$_DFF_P_'
+	! python3 scripts/check_bound_names.py tb/sdm_tracker_netlist_check.sv $(TILE_BUILD)/checks/bound_names_cut.v
+
 # The same check on the tile's final netlist, where synthesis has dropped the assertion: a bind onto the tracker's
 # registers by their netlist names, in the workload run with all eight tiles as that netlist. A copy whose
 # changeover count keeps bit 0 at 1, and so counts by twos, must fail on it.
-CHANGEOVER_NETLIST_FILES = $(KIT_MODELS) rtl/sdm_pkg.sv $(filter-out $(TILE_FILES),$(CLUSTER_FILES)) \
+CHANGEOVER_NETLIST_FILES = $(KIT_MODELS) rtl/sdm_pkg.sv $(filter-out $(TILE_OWN_FILES),$(CLUSTER_FILES)) \
 	tb/sdm_apb_bfm.sv tb/sdm_port_checker.sv tb/sdm_cluster_tb.sv tb/sdm_tracker_netlist_check.sv
 .PHONY: check-changeover-netlist
 check-changeover-netlist: $(TILE_BUILD)/6_final.odb
@@ -354,7 +366,7 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 LAYOUT_CHECKS := check-layout-sdm_tile check-layout-sdm_cluster scan-flush-sdm_tile scan-flush-sdm_cluster \
 	check-spares-sdm_tile check-spares-sdm_cluster check-spares-mutants-sdm_tile check-spares-mutants-sdm_cluster \
-	known-outputs check-sim-mutants check-changeover-fault check-changeover-netlist powerdown-sim \
+	known-outputs check-sim-mutants check-changeover-fault check-changeover-netlist check-bound-names powerdown-sim \
 	powerdown-sim-netlist powerdown-damage check-upf exceptions scan-in-paths
 RUN_CHECKS := $(foreach grade,$(GRADES),$(addsuffix -$(grade),$(GRADE_CHECKS)))
 OWN_CHECKS := $(LAYOUT_CHECKS) $(RUN_CHECKS)

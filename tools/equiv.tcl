@@ -13,6 +13,10 @@ file mkdir $inputs
 # REFERENCE
 # Scan outputs are taken off both sides: the RTL ties them low, the layout drives them from the chains.
 set options [list --top $design_top --remove-port $design_scan_out --threads $threads]
+# The RTL instantiates kit cells (the clock gates), which the reference takes from the libraries.
+foreach library [kit_libs slow $design_vts] {
+    lappend options --lib $library
+}
 foreach box [expr {[info exists ::env(SYNTH_BLACKBOX)] ? $::env(SYNTH_BLACKBOX) : ""}] {
     lappend options --blackbox $box
 }

@@ -47,7 +47,10 @@ reads the cluster's LEF and Liberty back and times its ports against the cluster
 - The views' setup and hold checks carry the 5% derate, but their delay arcs are nominal. The chip must apply its
   own 5% OCV derate to the cluster's arcs; with it, every synchronous port group agrees within 1.1 ps.
 - ``rst_n``, ``apb_rst_n`` and ``pm_pwr_good`` must be timed by the bound in the SDC, not by the Liberty, which
-  turns the bound into a setup check that counts the clock insertion delay.
+  turns the bound into a setup check that counts the clock insertion delay. From release 1.4 none of them has an
+  arc to an output, so bounding them to every end, as the read-back does, adds no path to those that our
+  constraints bound. Release 1.3 had arcs from ``apb_rst_n`` to ``apb_prdata`` and ``apb_pslverr`` through the
+  reset synchronizer's test multiplexer (``runs/2026-12-21-reset-arc.rst``).
 - The Liberty is the func view. Scan shift must be timed with ``sdm_cluster_shift.sdc`` on the netlist and
   parasitics, and the Liberty's area is the cells' area; the outline is in the LEF.
 

@@ -8,6 +8,7 @@ module sdm_reset_sync (
 
   logic first_stage;
   logic second_stage;
+  logic functional_mode;
 
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
@@ -19,7 +20,18 @@ module sdm_reset_sync (
     end
   end
 
-  // In test the reset comes straight from its port, so scan capture controls it.
-  assign rst_out_n = scan_mode ? rst_in_n : second_stage;
+  // TEST BYPASS
+  // In test the reset comes straight from its port, so scan capture controls it. Left to synthesis, the select
+  // became an OA222 whose consensus term also read rst_in_n with scan_mode at 0, which gave the raw reset a timing
+  // arc into every path of the synchronized reset. A kit AO22, kept as written, has no such term.
+  assign functional_mode = !scan_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1(scan_mode),
+    .A2(rst_in_n),
+    .B1(functional_mode),
+    .B2(second_stage),
+    .Y(rst_out_n)
+  );
 
 endmodule

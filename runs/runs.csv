@@ -78,3 +78,4 @@ release-1.3-flat-106gbd,2026-12-21,2921373,both,flat timing,66.3,0.0,7.5,,,,,"fu
 release-1.3-flat-113gbd,2026-12-21,2921373,both,flat timing,6.7,0.0,7.5,,,,,"func and shift at 113.4375 GBd: setup +6.7 ps SS, hold +7.5 ps FF"
 drc-seeds-1.3-tile,2026-12-21,2921373,sdm_tile,signoff --only drc --seed 2..7,,,,,0,,,"all pass; with the release run's default seed all 95 windows checked"
 drc-seeds-1.3-top,2026-12-21,2921373,sdm_cluster,signoff --only drc --seed 2..9,,,,,0,,,"all pass; with the release run's default seed 514 of 900 windows checked, 223 of the 291 with the new sample stage's or scan enable tree's wire"
+reset-bypass-trial-top,2026-12-21,69d090f,sdm_cluster,final,5.6,0.0,7.3,,,,23739,"the new rtl/sdm_reset_sync.sv on release 1.3's RTL and tile views, flow at 113.4375 GBd; hand-off read-back passes on all 44 groups, against 8 below zero in release 1.3"

@@ -394,6 +394,73 @@ def read_slack(path):
     return worst
 
 
+def readback(session, flow, cluster_out, checks, netlist, grades):
+    """The cluster's ports timed through its collected LEF and Liberty in a harness, against its own netlist and
+    parasitics, both under the same port constraints at each grade and corner. Returns the table's rows and the
+    faults: a group that either side times below zero, one that the views and the netlist give apart, or one that
+    only one side times. Inputs bounded by set_max_delay alone are compared apart, because the views turn the bound
+    into a setup check that counts the clock latency, which the bound ignores."""
+    harness = os.path.join(checks, f"{CLUSTER}_harness.v")
+    harness_netlist(harness, CLUSTER, netlist["declarations"])
+    names = [name for name, _, _ in GROUPS if "func" in GROUP_MODES.get(name, [])] + [ASYNCHRONOUS]
+    rows = []
+    faults = []
+    for grade in grades:
+        resolved = os.path.join(cluster_out, f"{CLUSTER}_{grade}_func.sdc")
+        bounded = {port for line in statements(resolved) if line.startswith("set_max_delay")
+                   for port in re.findall(r"\[get_ports \{([^}]+)\}\]", line.split(" -to ")[0])}
+        groups_file = os.path.join(checks, f"groups_{grade}.tsv")
+        members = {name: [] for name in names}
+        for port in sorted(netlist["ports"], key=bus_sort_key):
+            group = ASYNCHRONOUS if port in bounded else group_of(port)
+            if group in members:
+                members[group].append(port)
+        with open(groups_file, "w") as handle:
+            for name in names:
+                if members[name]:
+                    handle.write("\t".join([name] + members[name]) + "\n")
+        arrivals = {}
+        with open(os.path.join(checks, f"reference_{grade}_func.tsv")) as handle:
+            for line in handle:
+                clock, corner, _, early, late = line.rstrip("\n").split("\t")
+                arrivals.setdefault(corner, {})[clock] = (float(early), float(late))
+        for corner in READBACK_CORNERS:
+            results = {}
+            sdc = os.path.join(checks, f"readback_{grade}_{corner}.sdc")
+            with open(sdc, "w") as handle:
+                handle.write(harness_constraints(resolved, arrivals[corner]))
+            for design in ("netlist", "model"):
+                out = os.path.join(checks, f"readback_{grade}_{corner}_{design}.tsv")
+                run_session(session, "scripts/handoff_readback.tcl",
+                            {**flow, "HANDOFF_DESIGN": design, "HANDOFF_CORNER": corner, "HANDOFF_SDC": sdc,
+                             "HANDOFF_GROUPS": groups_file, "HANDOFF_OUT": out, "HANDOFF_NETLIST": harness,
+                             "HANDOFF_LEF": os.path.join(cluster_out, f"{CLUSTER}.lef"),
+                             "HANDOFF_LIB": os.path.join(cluster_out, f"{CLUSTER}_{corner}.lib")},
+                            os.path.join(checks, f"readback_{grade}_{corner}_{design}.log"))
+                results[design] = read_slack(out)
+            for key in sorted(set(results["netlist"]) | set(results["model"]),
+                              key=lambda key: (names.index(key[0]), key[1])):
+                own = results["netlist"].get(key)
+                model = results["model"].get(key)
+                where = f"{key[0]} {key[1]} at {grade} {corner}"
+                if own is None or model is None:
+                    faults.append(f"{where} is timed only in the {'netlist' if model is None else 'views'}")
+                    continue
+                difference = model[0] - own[0]
+                rows.append(f"{grade:<7} {corner:<6} {key[0]:<16} {key[1]:<6} {own[0]:9.1f} {own[1]:<18} "
+                            f"{model[0]:9.1f} {model[1]:<18} {difference:+7.1f}")
+                if min(own[0], model[0]) < 0:
+                    worst = own if own[0] <= model[0] else model
+                    faults.append(f"{where} misses by {-worst[0]:.1f} ps at {worst[1]}")
+                if abs(difference) > READBACK_TOLERANCE_PS and key[0] != ASYNCHRONOUS:
+                    faults.append(f"{where}: views {model[0]:.1f} ps, netlist {own[0]:.1f} ps")
+    with open(os.path.join(checks, "readback.txt"), "w") as handle:
+        handle.write(f"{'grade':<7} {'corner':<6} {'port group':<16} {'check':<6} {'netlist':>9} {'port':<18} "
+                     f"{'views':>9} {'port':<18} {'views-netlist':>7}\n")
+        handle.write("\n".join(rows) + "\n")
+    return rows, faults
+
+
 # GRADES
 def config_grades(configs):
     """{grade: [mode]} from the cluster's sign-off configurations, one for each grade, each of whose modes names
@@ -536,69 +603,11 @@ def main():
         report.append(f"{CLUSTER}_*.spef: {nets} nets at each corner")
 
         # READ-BACK
-        # The cluster's ports timed through its collected LEF and Liberty in a harness, against its own netlist and
-        # parasitics, both under the same port constraints at each grade and corner.
-        # Inputs bounded by set_max_delay alone are compared apart: the views turn the bound into a setup check
-        # that counts the clock latency, which the bound ignores.
-        harness = os.path.join(checks, f"{CLUSTER}_harness.v")
-        harness_netlist(harness, CLUSTER, cluster_netlist["declarations"])
-        names = [name for name, _, _ in GROUPS if "func" in GROUP_MODES.get(name, [])] + [ASYNCHRONOUS]
-        rows = []
-        faults = []
-        for grade in grades:
-            resolved = os.path.join(cluster_out, f"{CLUSTER}_{grade}_func.sdc")
-            bounded = {port for line in statements(resolved) if line.startswith("set_max_delay")
-                       for port in re.findall(r"\[get_ports \{([^}]+)\}\]", line.split(" -to ")[0])}
-            groups_file = os.path.join(checks, f"groups_{grade}.tsv")
-            members = {name: [] for name in names}
-            for port in sorted(cluster_netlist["ports"], key=bus_sort_key):
-                group = ASYNCHRONOUS if port in bounded else group_of(port)
-                if group in members:
-                    members[group].append(port)
-            with open(groups_file, "w") as handle:
-                for name in names:
-                    if members[name]:
-                        handle.write("\t".join([name] + members[name]) + "\n")
-            arrivals = {}
-            with open(os.path.join(checks, f"reference_{grade}_func.tsv")) as handle:
-                for line in handle:
-                    clock, corner, _, early, late = line.rstrip("\n").split("\t")
-                    arrivals.setdefault(corner, {})[clock] = (float(early), float(late))
-            for corner in READBACK_CORNERS:
-                results = {}
-                sdc = os.path.join(checks, f"readback_{grade}_{corner}.sdc")
-                with open(sdc, "w") as handle:
-                    handle.write(harness_constraints(resolved, arrivals[corner]))
-                for design in ("netlist", "model"):
-                    out = os.path.join(checks, f"readback_{grade}_{corner}_{design}.tsv")
-                    run_session(args.session, "scripts/handoff_readback.tcl",
-                                {**flow, "HANDOFF_DESIGN": design, "HANDOFF_CORNER": corner, "HANDOFF_SDC": sdc,
-                                 "HANDOFF_GROUPS": groups_file, "HANDOFF_OUT": out, "HANDOFF_NETLIST": harness,
-                                 "HANDOFF_LEF": os.path.join(cluster_out, f"{CLUSTER}.lef"),
-                                 "HANDOFF_LIB": os.path.join(cluster_out, f"{CLUSTER}_{corner}.lib")},
-                                os.path.join(checks, f"readback_{grade}_{corner}_{design}.log"))
-                    results[design] = read_slack(out)
-                for key in sorted(set(results["netlist"]) | set(results["model"]),
-                                  key=lambda key: (names.index(key[0]), key[1])):
-                    own = results["netlist"].get(key)
-                    model = results["model"].get(key)
-                    where = f"{key[0]} {key[1]} at {grade} {corner}"
-                    if own is None or model is None:
-                        faults.append(f"{where} is timed only in the {'netlist' if model is None else 'views'}")
-                        continue
-                    difference = model[0] - own[0]
-                    rows.append(f"{grade:<7} {corner:<6} {key[0]:<16} {key[1]:<6} {own[0]:9.1f} {own[1]:<18} "
-                                f"{model[0]:9.1f} {model[1]:<18} {difference:+7.1f}")
-                    if abs(difference) > READBACK_TOLERANCE_PS and key[0] != ASYNCHRONOUS:
-                        faults.append(f"{where}: views {model[0]:.1f} ps, netlist {own[0]:.1f} ps")
-        with open(os.path.join(checks, "readback.txt"), "w") as handle:
-            handle.write(f"{'grade':<7} {'corner':<6} {'port group':<16} {'check':<6} {'netlist':>9} {'port':<18} "
-                         f"{'views':>9} {'port':<18} {'views-netlist':>7}\n")
-            handle.write("\n".join(rows) + "\n")
+        rows, faults = readback(args.session, flow, cluster_out, checks, cluster_netlist, grades)
         report.append(f"read-back: {len(rows)} group slacks from the views, against the netlist, in "
                       f"{os.path.join(checks, 'readback.txt')}")
         if faults:
-            raise HandoffError("the views do not give the cluster's own port timing: " + "; ".join(faults))
+            raise HandoffError("the read-back fails: " + "; ".join(faults))
 
         # MANIFEST
         with open(os.path.join(args.out, "MANIFEST.tsv"), "w") as handle:

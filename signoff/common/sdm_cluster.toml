@@ -53,13 +53,6 @@ to = ["u_reset_sync_apb.first_stage", "u_reset_sync_apb.second_stage", "u_reset_
 reason = "the APB reset asserts asynchronously and is released through two-flop synchronizers, alone on apb_clk and with rst_n for the power state"
 
 [[crossing]]
-scheme = "other"
-from = ["apb_rst_n"]
-to = ["u_apb_regs.applied", "u_apb_regs.load_request", "u_apb_regs.pending_q", "u_apb_regs.reload_q", "u_apb_regs.supply_fault_q", "u_apb_regs.written_q", "u_status_capture_*.armed_q", "u_status_capture_*.reference_q", "u_status_capture_*.u_sync_toggle.first_stage", "u_status_capture_*.u_sync_toggle.second_stage", "u_status_capture_*.version", "u_status_capture_*.word"]
-modes = ["func", "lowpower"]
-reason = "synthesis maps the test multiplexer of the APB reset synchronizer as an OA222 with a consensus term that also reads the raw apb_rst_n; with scan_mode at 0 its output equals the second stage, which the raw reset clears at once, so the raw reset only asserts the registers' reset, as it is meant to, and their release still waits for the synchronizer's second edge"
-
-[[crossing]]
 scheme = "static"
 from = ["rst_n", "apb_rst_n"]
 modes = ["shift"]

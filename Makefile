@@ -579,6 +579,18 @@ sample-hold:
 	@grep -H . $(SAMPLE_HOLD_OUT)/slow.txt $(SAMPLE_HOLD_OUT)/fast.txt $(SAMPLE_HOLD_OUT)/typical.txt \
 	  $(SAMPLE_HOLD_OUT)/clock_stage_*.txt
 
+# SAMPLE AIM
+# Each sample bit's slack as the final stage chose its pads (setup at the slow corner, hold at the fast) against
+# sign-off's at the same end, in the top's run at the grade that the layout flow closes at, with the aims of the
+# hold stage that the spread supports.
+SAMPLE_AIM_BUILD ?= $(CLUSTER_BUILD)
+SAMPLE_AIM_RUN ?= $(TOP_RUN_$(LAYOUT_GRADE))
+SAMPLE_AIM_OUT ?= build/sample_aim
+.PHONY: sample-aim
+sample-aim:
+	python3 scripts/sample_aim.py --build $(SAMPLE_AIM_BUILD) --run $(SAMPLE_AIM_RUN) --grade $(LAYOUT_GRADE) \
+	  --out $(SAMPLE_AIM_OUT)
+
 # DRC WINDOWS
 # Which windows of a level's die the sign-off DRC runs have checked, from the window layouts that each run leaves;
 # DRC_WINDOW_RUNS names the runs' folders (the default seed and those of --seed). With DRC_MUST_COVER=1 it fails

@@ -55,6 +55,10 @@ puts $channel "coarse_cells: true"
 puts $channel "clock: \[[join $clocks {, }]\]"
 puts $channel "hints: \['in/stages'\]"
 puts $channel "constants: {$design_scan_enable: 0}"
+# With several clocks the control rule stops at the crossings, which the sign-off crossings check covers instead.
+if {[llength $design_clocks] > 1} {
+    puts $channel "control_rule: off"
+}
 puts $channel "budget_wall_s: 1800"
 puts $channel "threads: $threads"
 puts $channel "report_json: 'report.json'"

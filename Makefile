@@ -150,6 +150,12 @@ ci-tile: place-sdm_tile equiv-sdm_tile
 equiv-sdm_tile: $(sdm_tile_BUILD)/3_place.odb
 	$(call equiv_run,sdm_tile,$(sdm_tile_BUILD),$(sdm_tile_BUILD)/3_place.v,$(sdm_tile_RTL),,$(sdm_tile_PARAMETERS))
 
+# The top's placed netlist against its RTL, the tiles as black boxes.
+.PHONY: equiv-sdm_cluster
+equiv-sdm_cluster: $(sdm_cluster_BUILD)/3_place.odb
+	$(call equiv_run,sdm_cluster,$(sdm_cluster_BUILD),$(sdm_cluster_BUILD)/3_place.v,$(sdm_cluster_RTL),\
+	  $(sdm_cluster_BLACKBOX),$(sdm_cluster_PARAMETERS))
+
 .PHONY: clean-%
 clean-%:
 	rm -rf $($*_BUILD)
@@ -332,6 +338,22 @@ check-changeover-netlist: $(TILE_BUILD)/6_final.odb
 	grep -m1 -A1 '^ERROR' $(TILE_BUILD)/checks/changeover_cut.log | \
 	  grep 'Scope: .*\.u_changeover_check\.changeover_on_time$$'
 
+# LOW-POWER RESET
+# In the low-power state the datapath clock stays stopped with rst_n held low, after the three edges that the
+# synchronous resets need. A copy whose gate passes every edge of rst_n, as a plain reset term would, must fail.
+.PHONY: lowpower-reset
+lowpower-reset:
+	mkdir -p $(CLUSTER_BUILD)/checks
+	$(call sim_run,sdm_lowpower_reset_tb,$(CLUSTER_BUILD)/checks/lowpower_reset.log,$(KIT_MODELS) $(CLUSTER_FILES) \
+	  tests/lowpower/sdm_lowpower_reset_tb.sv,)
+	grep -E '^BENCH PASS$$' $(CLUSTER_BUILD)/checks/lowpower_reset.log
+	python3 tests/checks/damage.py rtl/sdm_cluster.sv $(CLUSTER_BUILD)/checks/sdm_cluster.sv --once \
+	  'assign datapath_enable = .*;' 'assign datapath_enable = datapath_open || !clk_rst_n;'
+	! $(call sim_run,sdm_lowpower_reset_tb,$(CLUSTER_BUILD)/checks/lowpower_reset_cut.log,$(KIT_MODELS) \
+	  $(filter-out rtl/sdm_cluster.sv,$(CLUSTER_FILES)) $(CLUSTER_BUILD)/checks/sdm_cluster.sv \
+	  tests/lowpower/sdm_lowpower_reset_tb.sv,)
+	grep -m1 'rst_n held low: the datapath clock ran' $(CLUSTER_BUILD)/checks/lowpower_reset_cut.log
+
 # POWER-DOWN SIMULATION
 # The quick run: the top's netlist with RTL tiles, the final one once it exists.
 POWERDOWN_NETLIST ?= $(CLUSTER_BUILD)/6_final.v
@@ -366,7 +388,7 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 LAYOUT_CHECKS := check-layout-sdm_tile check-layout-sdm_cluster scan-flush-sdm_tile scan-flush-sdm_cluster \
 	check-spares-sdm_tile check-spares-sdm_cluster check-spares-mutants-sdm_tile check-spares-mutants-sdm_cluster \
-	known-outputs check-sim-mutants check-changeover-fault check-changeover-netlist check-bound-names powerdown-sim \
+	known-outputs check-sim-mutants check-changeover-fault check-changeover-netlist check-bound-names lowpower-reset powerdown-sim \
 	powerdown-sim-netlist powerdown-damage check-upf exceptions scan-in-paths
 RUN_CHECKS := $(foreach grade,$(GRADES),$(addsuffix -$(grade),$(GRADE_CHECKS)))
 OWN_CHECKS := $(LAYOUT_CHECKS) $(RUN_CHECKS)

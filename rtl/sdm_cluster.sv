@@ -48,6 +48,7 @@ module sdm_cluster (
   logic       return_enable;
   logic       datapath_open;
   logic       datapath_enable;
+  logic [1:0] reset_edges_q;      // datapath clock edges passed in a reset of rst_n alone
   logic       datapath_clk;
   logic       tiles_up;
   logic       tiles_quiet;
@@ -196,9 +197,18 @@ module sdm_cluster (
 
   // DATAPATH CLOCK
   // The distribution and return registers stop while the tiles are off. The gate opens with the tile clocks and
-  // closes with them, after HALT has held the return registers at zero, and it also passes the clock while
-  // clk_rst_n is asserted, since their resets are synchronous.
-  assign datapath_enable = datapath_open || !clk_rst_n;
+  // closes with them, after HALT has held the return registers at zero. Their resets are synchronous, so the gate
+  // also passes the first three edges of rst_n, and every edge while both resets are asserted, which makes the
+  // count known. A rst_n held low in the low-power state then keeps the datapath stopped.
+  always_ff @(posedge clk) begin
+    if (clk_rst_n || !clk_power_rst_n) begin
+      reset_edges_q <= '0;
+    end else if (reset_edges_q != 2'd3) begin
+      reset_edges_q <= reset_edges_q + 2'd1;
+    end
+  end
+
+  assign datapath_enable = datapath_open || !clk_power_rst_n || (!clk_rst_n && reset_edges_q != 2'd3);
 
   sdm_clock_gate u_clock_gate_datapath (
     .clk(clk),

@@ -198,6 +198,9 @@ module sdm_tracker
 
   assign update_start = group_take_q && group_last_q;
 
+  // UPDATE STATE
+  update_step_t update_step_q;
+
   // SHARED DIVIDER
   // Restoring division, one quotient bit an edge. The dividend shifts out of quotient_q as the
   // quotient bits shift in, and the result stands there in the cycle that divide_done_q is set.
@@ -265,7 +268,6 @@ module sdm_tracker
 
   // UPDATE SEQUENCE
   // Levels 0 to 3 in turn: mean, mean absolute error, gain G = 333772 / A / A, then the row.
-  update_step_t                         update_step_q;
   logic [LEVEL_INDEX_WIDTH-1:0]         update_level_q;
   logic [LEVELS-1:0][SAMPLE_WIDTH-1:0]  level_next_q;
   logic [LEVELS-1:0][SAMPLE_WIDTH-1:0]  error_q;            // mean absolute error A, quarter LSB

@@ -8,8 +8,11 @@ release 1.0 and its sign-off reports. For release 1.2, R4-a to R4-k came from on
 change's specification and spare plan, made while the first trial of the change was laid out, and R4-1 to R4-4
 from questions on release 1.1. For release 1.3, G-1 to G-3 came from a review of the plan for the 113.4375 GBd
 grade, before its first layout, G-4 and G-5 from a reading of the grade's derivation and closure plan against the
-first trial layouts, and R5-1 to R5-5 from questions on release 1.2. Each finding below has the test or
-run that covers it. Bench runs are named by their plusargs (``+test=NAME``) in ``tb/sdm_cluster_tb.sv``.
+first trial layouts, and R5-1 to R5-5 from questions on release 1.2. For release 1.4, P-1 to P-5 came from a
+review of the power and area recovery plan, P-6 to P-10 from a second reading of the specification's derivation
+of the targets and of the gating plan, made while the first trial layouts of both levels were built, and R6-1 to
+R6-5 from questions on release 1.3. Each finding below has the
+test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``) in ``tb/sdm_cluster_tb.sv``.
 
 .. list-table::
    :header-rows: 1
@@ -326,3 +329,77 @@ run that covers it. Bench runs are named by their plusargs (``+test=NAME``) in `
      - low
      - Pictures of the release 1.3 tile and top.
      - ``make images`` on the release layouts
+   * - P-1
+     - A gate whose enable registers the reset still passes the first edge after ``tile_reset_n`` rises, so the
+       live table, without its hold select, loads the shadow copy, which is unknown after power-up and first
+       written after the 41st group. LLRs then use an unknown table for at least 553 cycles. At the top, a
+       datapath gate without a reset term would leave the return registers unknown until the first wake.
+     - high
+     - Every gate's reset term comes from the reset pin or net without a flop, and only strobe terms come from
+       registers. The top's datapath gate is enabled by ``datapath_open`` or a low ``clk_rst_n``.
+     - ``rst_main`` and ``power`` of the locked testbench, ``make known-outputs``, ``make powerdown-sim-netlist``
+       on the laid-out cluster, and its damaged copy in ``make powerdown-damage``
+   * - P-2
+     - The netlist changeover check binds ``u_tracker.version_q``, ``waiting_q`` and ``update_step_q`` by their
+       synthesized names. Gated without their enables they would map to other cells, the names would vanish and
+       the check would stop on unresolved references, with the testbench locked.
+     - high
+     - These 8 flops keep their enables and stay ungated. A check after synthesis finds every bound name.
+     - ``make check-bound-names`` (fails on a copy with one name changed) and ``make check-changeover-netlist``
+   * - P-3
+     - The tile's worst path at 881.54 ps starts at a tracker level (+17.7 ps in release 1.3). A gate's delay on
+       its launch, in a tree that did not balance the gated branches, would take it to about -10 to -39 ps.
+     - high
+     - ``level_q`` stays ungated and the tile's tree balances the branches behind its gates. On a trial layout the
+       group sums behind a gate were clocked 36 ps early after extraction and missed by 0.7 ps, so they stay
+       ungated as well.
+     - ``make path-compare`` of the tile at the clock stage and at sign-off, and the slack check of
+       ``sdm_tile_113gbd``
+   * - P-4
+     - The power-down check's reference script took every kit cell on a latch model as a register with a D pin,
+       so the first ICG in a tile stopped it, and its unknown forcing never reached a gate's latch.
+     - medium
+     - The script knows the gate cells and forces each tile gate's enable unknown with the clock low while the
+       tiles are off. A damaged tile whose live-table gate leaves out the reset must fail the run.
+     - ``make powerdown-sim-netlist`` and ``make powerdown-damage``
+   * - P-5
+     - The first targets (8% a tile, 7% for the cluster) sat at the ceiling of what gating saves (about 860 flops
+       at 1.76 uW, 8.3%), and the first plan claimed a few percent of tile area.
+     - medium
+     - Targets of 6% a tile and 5% for the cluster, derived in the specification from release 1.3's breakdown,
+       and the area stated as measured.
+     - the release run's power figures against release 1.3's, by ``scripts/power_breakdown.py``
+   * - P-6
+     - The datapath gate's enable took ``clk_rst_n`` low as a plain term, so a chip that holds ``rst_n`` in the
+       low-power state clocked all 3,416 distribution and return flops again (1,999 datapath edges in 2,000
+       cycles), about release 1.3's 6 mW.
+     - medium
+     - The gate passes three edges of a reset of ``rst_n`` alone, counted on the free ``clk``, and every edge while
+       both resets are asserted.
+     - ``make lowpower-reset`` (0, at most 3 and 0 edges; the copy with the plain term fails)
+   * - P-7
+     - The low-power target holds only with static samples: the west input stage ahead of the gate (1,400 port
+       buffers and 2,802 hold cells) draws about 1.18 mW at full-load activity.
+     - medium
+     - The target states that ``eq_smp`` and ``eq_smp_valid`` are static, since the equalizer is off with the DSP
+       datapath, and the measurement reports the toggling case as well.
+     - ``make lowpower-power``
+   * - P-8
+     - The cluster target is met by the tiles alone: with every tile at its target the top's own logic could grow by
+       up to 5.1 mW (35%) and still pass, and the new gates and the sample stage's aim add power at full load.
+     - medium
+     - A target for the top's own full-load power, at most release 1.3's 14.57 and 15.46 mW.
+     - the release run's power of both levels, the top's own taken as the cluster's less eight tiles
+   * - P-9
+     - The low-power derivation counted about 0.1 mW of flops and left out the tree that still reaches the tile
+       gates and the free flops (35 buffers, 0.326 mW in release 1.3's tree), and it misstated the APB side (364
+       flops, not about 1,000). With release 1.3's tree shape the residual is 0.48 and 0.51 mW.
+     - low
+     - The derivation is corrected, and the figure is measured on the final netlist.
+     - ``make lowpower-power``
+   * - P-10
+     - ``sdm_tracker.sv`` used ``update_step_q`` in the divider's enable ahead of its declaration, which a strict
+       reader rejects.
+     - low
+     - The declaration moved ahead of the divider; the tile's netlist is unchanged, byte for byte.
+     - synthesis and the equivalence reference of the tile

@@ -765,10 +765,12 @@ their tree were most of what the cluster drew in the low-power state. They now s
 ``datapath_open`` is a register of the tile control with the same next state as the tile clock enables, so the gate
 opens at the edge at which the tile clocks are enabled on wake, 18 edges before the first group is accepted. It
 closes at the edge at which the tile clocks are gated, after HALT has held the return registers' inputs at 0 for at
-least four clocked edges, so they hold 0 while it is closed. Its enable also takes ``clk_rst_n`` low, so the
-synchronous resets of these registers take effect during ``rst_n``. After ``rst_n`` alone the gate is closed from
-the release of ``clk_rst_n`` until the tile control leaves STOP, and the distribution and return registers hold
-their reset values. The sequencer's clk side, the reset synchronizers, the tile clock gates and the tile control stay
+least four clocked edges, so they hold 0 while it is closed. The resets of these registers are synchronous, so the gate also
+passes the first three edges of a reset of ``rst_n`` alone, and every edge while both resets are asserted. A
+two-bit count of the edges on the free ``clk``, cleared while ``clk_rst_n`` is high or both resets are asserted,
+stops it after three, so a chip that holds ``rst_n`` in the low-power state does not clock the datapath again. After
+``rst_n`` alone the gate is closed from the third edge of the reset until the tile control leaves STOP, and the
+distribution and return registers hold their reset values. The sequencer's clk side, the reset synchronizers, the tile clock gates and the tile control stay
 on the free ``clk``.
 
 The budget's reference register of the west inputs, ``u_return.fec_llr[218]``, is behind the same gate as the sample
@@ -781,7 +783,10 @@ Power targets
 
 The targets are at TT over the workload's full-load window, as sign-off's ``power`` measures it, and for the
 low-power state with both clocks running and the tiles off, from a simulation of that state on the final netlist
-(``make lowpower-power``).
+(``make lowpower-power``). The top's own power is the cluster's less eight tiles. In the low-power state the DSP
+datapath is off, the equalizer with it, so the samples are static; the west input stage (1,400 port buffers and
+2,800 hold cells, about 1.2 mW at full-load activity) sits ahead of the gate and would draw power on toggling
+samples, which ``make lowpower-power`` reports as well.
 
 .. list-table::
    :header-rows: 1
@@ -795,7 +800,10 @@ low-power state with both clocks running and the tiles off, from a simulation of
    * - cluster with its tiles, 106.25 / 113.4375 GBd
      - 160.35 / 170.99 mW
      - at most 152.3 / 162.4 mW
-   * - low-power state, both clocks running, tiles off
+   * - the top's own logic at full load, 106.25 / 113.4375 GBd
+     - 14.57 / 15.46 mW
+     - no more than in release 1.3
+   * - low-power state, both clocks running, tiles off, ``eq_smp`` and ``eq_smp_valid`` static
      - 6.15 / 6.56 mW (estimate)
      - at most 0.5 mW at each grade
 
@@ -820,9 +828,12 @@ settings are held in reserve for a tile that misses.
 
 In the low-power state the top's distribution and return registers (3,416 flops) and their part of the tree stop.
 What keeps running on ``clk`` is the sequencer's clk side, the tile control, the reset synchronizers, the settings
-in use behind their gate, the ten clock gates of the top and the part of the tree that feeds them, about 60 flops and a few
-tens of buffers. At about 1.76 uW a flop with its tree, the flops give about 0.1 mW. The APB side at 100 MHz, about
-1,000 flops that are idle, and the clock tree above the gates are measured, not estimated, by ``make lowpower-power``.
+in use behind their gate and the ten clock gates of the top, 49 flops, and the part of the tree that reaches them.
+Release 1.3's sign-off breakdown puts these at 0.064 mW for the flops and 0.326 mW for the 35 buffers above the 57
+sinks that do not sit behind the datapath gate, 0.09 mW of which feed the tile gates across the die. The APB side
+(364 flops at 100 MHz, 43 uW, and its 33-buffer tree, 30 uW) and leakage (7 uW) add the rest, 0.48 mW at
+106.25 GBd and 0.51 mW at 113.4375 GBd with release 1.3's tree. The target is met only with a lean free branch,
+so it is measured on the final netlist and not derived further.
 
 Sizing
 ------

@@ -20,9 +20,9 @@ set hold_buffer_percent 60
 # fast corner alone.
 set sample_pad_cells [lmap cell $design_hold_cells { kit_cell $cell [design_hold_vt] }]
 set sample_hold_weight 2.0
-# Aims above zero: sign-off read the routed choice's setup 6 ps worse at the median than the final stage did (3 ps
-# either way) and its hold 2 ps better, and the clock stage's choice is routed before the final stage corrects it.
-set sample_setup_aim 6.0
+# Aims above zero: on release 1.3's layout sign-off read each bit's setup 6.4 ps worse at the median than the final
+# stage's choice and up to 11 ps worse, and its hold 1.8 ps better and up to 2.6 ps worse (make sample-aim).
+set sample_setup_aim 11.0
 set sample_hold_aim 4.0
 
 # {port end_pin pads} of every sample bit: the register at the end of a chain of single loads from the port buffer,

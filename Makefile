@@ -378,6 +378,18 @@ powerdown-sim-netlist:
 	SIM_GATE=$(SIM_GATE) SIM_THREADS=$(THREADS) scripts/powerdown_sim.sh $(POWERDOWN_TOP_NETLIST) \
 	  $(POWERDOWN_NETLIST_OUT) $(POWERDOWN_TILE_NETLIST)
 
+# LOW-POWER STATE
+# The top's power with the tiles off and both clocks running, from the power-down bench on the whole cluster as laid
+# out at each grade's clk period, computed with the libraries and parasitics of that grade's sign-off run of the top.
+LOWPOWER_NETLIST ?= $(CLUSTER_BUILD)/6_final.v
+LOWPOWER_TILE_NETLIST ?= $(TILE_BUILD)/6_final.v
+LOWPOWER_RUNS ?= $(foreach grade,$(GRADES),$(TOP_RUN_$(grade)))
+LOWPOWER_OUT ?= build/lowpower
+.PHONY: lowpower-power
+lowpower-power:
+	SIM_GATE=$(SIM_GATE) SIM_THREADS=$(THREADS) python3 scripts/lowpower_power.py --netlist $(LOWPOWER_NETLIST) \
+	  --tile-netlist $(LOWPOWER_TILE_NETLIST) --runs $(LOWPOWER_RUNS) --out $(LOWPOWER_OUT) --session "$(PNR_RUN)"
+
 # SIGN-OFF
 # Both levels from RTL to GDS, the whole sign-off of each at every grade, the tile first since the top reads its
 # verdict, and the project's own checks. The checks of the layouts run beside the top's sign-off, on fewer threads,

@@ -22,6 +22,7 @@ module sdm_powerdown_tb;
   localparam int LLR_LATENCY  = 7;
   localparam int MAX_LINES    = 2400;
   localparam int OFF_CYCLES   = 600;    // clk cycles with the tiles unknown
+  localparam int IDLE_CYCLES  = 100;    // clk cycles of idle inputs before the low-power window
   localparam int PRINT_LIMIT  = 20;
 
   // PORTS
@@ -83,8 +84,26 @@ module sdm_powerdown_tb;
   `include "tile_state_count.svh"
 
   // CLOCKS
-  // apb_clk starts 3.7 ns in, so that its edges never meet those of clk.
-  always #0.47059 clk = ~clk;
+  // apb_clk starts 3.7 ns in, so that its edges never meet those of clk. With +clk_period_ps every edge is placed
+  // on its own multiple of the half period, so that the mean period is exact although each edge is rounded to 1 ps.
+  real clk_period = clock_period();
+  int  clk_edges;
+
+  function automatic real clock_period();
+    real period_ps;
+    if ($value$plusargs("clk_period_ps=%f", period_ps))
+      return period_ps / 1000.0;
+    return 0.0;
+  endfunction
+
+  always begin
+    if (clk_period == 0.0)
+      #0.47059 clk = ~clk;
+    else begin
+      clk_edges++;
+      #(clk_edges * clk_period / 2.0 - $realtime) clk = ~clk;
+    end
+  end
 
   initial begin
     #3.7;
@@ -104,6 +123,8 @@ module sdm_powerdown_tb;
   string first_segment;
   string second_segment;
   bit    clamps_open;
+  int    lowpower_cycles;
+  string activity_file;
 
   task automatic read_options();
     if (!$value$plusargs("variant=%s", variant))
@@ -115,7 +136,11 @@ module sdm_powerdown_tb;
     if (!$value$plusargs("after=%s", second_segment))
       second_segment = "short";
     clamps_open = $test$plusargs("clamps_open");
-    if (variant != "powerdown" && variant != "fault") begin
+    if (!$value$plusargs("lowpower_cycles=%d", lowpower_cycles))
+      lowpower_cycles = 4000;
+    if (!$value$plusargs("activity=%s", activity_file))
+      activity_file = "lowpower.vcd";
+    if (variant != "powerdown" && variant != "fault" && variant != "lowpower") begin
       $display("unknown variant %s", variant);
       errors++;
       finish_run();
@@ -219,6 +244,7 @@ module sdm_powerdown_tb;
   bit  playing;
   int  play_base;
   bit  traffic;
+  bit  inputs_idle;
   int  llr_matched;
   int  dec_matched;
   int  mismatches;
@@ -254,6 +280,9 @@ module sdm_powerdown_tb;
     if (playing && line >= 0 && line < seg_lines) begin
       eq_smp_valid = smp_mem[line][1400];
       eq_smp = smp_mem[line][1399:0];
+    end else if (inputs_idle) begin
+      eq_smp = '0;
+      eq_smp_valid = 1'b0;
     end else begin
       for (int i = 0; i < 44; i++)
         junk[32*i +: 32] = $urandom();
@@ -547,6 +576,12 @@ module sdm_powerdown_tb;
 
   // SEQUENCES
   task automatic power_down();
+    enter_off();
+    hold_off("pm_pwr_good low in OFF");
+    leave_off();
+  endtask
+
+  task automatic enter_off();
     int waited;
 
     traffic = 1'b1;
@@ -568,8 +603,9 @@ module sdm_powerdown_tb;
     // The board removes VDD_SW once pm_pdn_ack is high. The sequencer stays in OFF, so supply_fault stays 0.
     @(posedge apb_clk);
     pm_pwr_good = 1'b0;
-    hold_off("pm_pwr_good low in OFF");
+  endtask
 
+  task automatic leave_off();
     traffic = 1'b0;
     pm_pwr_good = 1'b1;
     repeat (20) @(posedge apb_clk);
@@ -596,6 +632,31 @@ module sdm_powerdown_tb;
     traffic = 1'b0;
     pm_pwr_good = 1'b1;
     restore_tile_supply();
+  endtask
+
+  // LOW-POWER WINDOW
+  // The module's low-power state: tiles off, both clocks running, the equalizer idle and no APB transfer. The
+  // activity of the top's own nets is dumped over a whole number of clk cycles, from a falling edge to a falling
+  // edge, and the run ends there so that nothing after the window reaches the file.
+  task automatic hold_lowpower();
+    logic [31:0] status;
+    realtime first_edge;
+    int first_cycle;
+    traffic = 1'b0;
+    inputs_idle = 1'b1;
+    status_read(status);
+    if (status !== (PWR_OFF_UNPOWERED | flag_word()) || clamp_enable !== '0 || pm_pdn_ack !== 1'b1)
+      fail($sformatf("low power: PWR_STATUS 0x%08h, %0d clamp enables open, pm_pdn_ack %b before the window",
+                     status, $countones(clamp_enable), pm_pdn_ack));
+    repeat (IDLE_CYCLES) @(negedge clk);
+    $dumpfile(activity_file);
+    $dumpvars(1, dut);
+    first_edge = $realtime;
+    first_cycle = cyc;
+    repeat (lowpower_cycles) @(negedge clk);
+    $dumpflush;
+    $display("ACTIVITY %s: %0d clk cycles from %0.3f ns to %0.3f ns, clk period %0.5f ns", activity_file,
+             cyc - first_cycle, first_edge, $realtime, ($realtime - first_edge) / (cyc - first_cycle));
   endtask
 
   // CLEARING WRITES
@@ -671,6 +732,15 @@ module sdm_powerdown_tb;
           fail($sformatf("top register unknown after the first power-up: %s", top_flop_name[i]));
     watching = 1'b1;
     play_segment({first_segment, " after the first power-up"});
+
+    if (variant == "lowpower") begin
+      enter_off();
+      hold_off("pm_pwr_good low in OFF");
+      hold_lowpower();
+      $display("CHECK low power: %0d clk cycles quiet, %0d clamp checks, %0d samples of outputs and %0d registers, %0d unknown outputs, %0d unknown register samples",
+               quiet_cycles, clamp_checks, samples, TOP_FLOPS, unknown_outputs, unknown_registers);
+      finish_run();
+    end
 
     // TILES OFF AND BACK
     if (variant == "fault")

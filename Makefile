@@ -385,10 +385,14 @@ LOWPOWER_NETLIST ?= $(CLUSTER_BUILD)/6_final.v
 LOWPOWER_TILE_NETLIST ?= $(TILE_BUILD)/6_final.v
 LOWPOWER_RUNS ?= $(foreach grade,$(GRADES),$(TOP_RUN_$(grade)))
 LOWPOWER_OUT ?= build/lowpower
+# The target holds with the samples static, as they are with the equalizer off. LOWPOWER_SAMPLES=toggling measures
+# the same state with the equalizer still sending, for the input stage ahead of the gate.
+LOWPOWER_SAMPLES ?= static
 .PHONY: lowpower-power
 lowpower-power:
 	SIM_GATE=$(SIM_GATE) SIM_THREADS=$(THREADS) python3 scripts/lowpower_power.py --netlist $(LOWPOWER_NETLIST) \
-	  --tile-netlist $(LOWPOWER_TILE_NETLIST) --runs $(LOWPOWER_RUNS) --out $(LOWPOWER_OUT) --session "$(PNR_RUN)"
+	  --tile-netlist $(LOWPOWER_TILE_NETLIST) --runs $(LOWPOWER_RUNS) --out $(LOWPOWER_OUT) --session "$(PNR_RUN)" \
+	  --samples $(LOWPOWER_SAMPLES)
 
 # SIGN-OFF
 # Both levels from RTL to GDS, the whole sign-off of each at every grade, the tile first since the top reads its

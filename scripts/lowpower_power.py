@@ -56,7 +56,7 @@ def simulate(args, out, grade, period_ps, refs):
         os.remove(activity)
     command = [args.sim_gate, os.path.join(refs, "libraries.txt"), os.path.join(refs, "sources.txt"), refs, BENCH,
                str(args.seed), "+before=short", "+after=short", "+variant=lowpower", f"+clk_period_ps={period_ps:.3f}",
-               f"+lowpower_cycles={args.cycles}", f"+activity={activity}"]
+               f"+lowpower_cycles={args.cycles}", f"+lowpower_samples={args.samples}", f"+activity={activity}"]
     with open(log, "w") as handle:
         status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=args.timeout).returncode
     with open(log) as handle:
@@ -344,7 +344,8 @@ def measure(args, run, refs):
     lines += summary(design, units, power)
     lines.append("  flop clock pins on a running clk: " + ", ".join(
         f"{cell.split('_ASAP7')[0]} {1e6 * watts:.3f} uW ({count})" for cell, (count, watts) in reference.items()))
-    lines.append(f"FIGURE lowpower_mw {grade} {1000 * top_w:.3f}")
+    figure = "lowpower_mw" if args.samples == "static" else "lowpower_toggling_mw"
+    lines.append(f"FIGURE {figure} {grade} {1000 * top_w:.3f}")
     return lines
 
 
@@ -359,6 +360,8 @@ def main():
     parser.add_argument("--sim-gate", default=os.environ.get("SIM_GATE", "tools/sim_gate.sh"),
                         help="the gate-level simulation hook")
     parser.add_argument("--cycles", type=int, default=4000, help="clk cycles in the measured window")
+    parser.add_argument("--samples", choices=["static", "toggling"], default="static",
+                        help="the equalizer's samples in the window: held, or random groups without valid")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each simulation and session")
     parser.add_argument("--reuse-activity", action="store_true",

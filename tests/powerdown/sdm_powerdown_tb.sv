@@ -124,6 +124,7 @@ module sdm_powerdown_tb;
   string second_segment;
   bit    clamps_open;
   int    lowpower_cycles;
+  string lowpower_samples;
   string activity_file;
 
   task automatic read_options();
@@ -140,6 +141,13 @@ module sdm_powerdown_tb;
       lowpower_cycles = 4000;
     if (!$value$plusargs("activity=%s", activity_file))
       activity_file = "lowpower.vcd";
+    if (!$value$plusargs("lowpower_samples=%s", lowpower_samples))
+      lowpower_samples = "static";
+    if (lowpower_samples != "static" && lowpower_samples != "toggling") begin
+      $display("unknown lowpower_samples %s", lowpower_samples);
+      errors++;
+      finish_run();
+    end
     if (variant != "powerdown" && variant != "fault" && variant != "lowpower") begin
       $display("unknown variant %s", variant);
       errors++;
@@ -642,8 +650,9 @@ module sdm_powerdown_tb;
     logic [31:0] status;
     realtime first_edge;
     int first_cycle;
+    // With toggling samples the equalizer keeps driving random groups without valid.
     traffic = 1'b0;
-    inputs_idle = 1'b1;
+    inputs_idle = lowpower_samples == "static";
     status_read(status);
     if (status !== (PWR_OFF_UNPOWERED | flag_word()) || clamp_enable !== '0 || pm_pdn_ack !== 1'b1)
       fail($sformatf("low power: PWR_STATUS 0x%08h, %0d clamp enables open, pm_pdn_ack %b before the window",

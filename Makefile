@@ -642,3 +642,37 @@ DRC_CHANGED ?=
 drc-windows:
 	python3 scripts/drc_windows.py $(if $(DRC_MUST_COVER),--must-cover) \
 	  $(if $(DRC_CHANGED),--changed $(DRC_CHANGED)) $(DRC_WINDOW_RUNS)
+
+# INTEGRATION FIGURES
+# The figure tables of the integration notes at every grade, in one generated file, from the sign-off runs that
+# TOP_RUN_GRADE and TILE_RUN_GRADE name. The boundary sessions, the summed drop, the own targets and the sample hold
+# stage are run again on those runs into INTEGRATION_OUT, and the low-power state is simulated into LOWPOWER_OUT.
+# Nothing is written unless every figure was read.
+INTEGRATION_FIGURES ?= doc/integration_figures.rst
+INTEGRATION_OUT ?= build/integration
+INTEGRATION_COMMIT ?= $(shell git rev-parse --short HEAD)
+integration_log = $(INTEGRATION_OUT)/logs/$(1).log
+.PHONY: integration-figures $(addprefix integration-runs-,$(GRADES))
+integration-figures:
+	rm -rf $(INTEGRATION_OUT)
+	mkdir -p $(INTEGRATION_OUT)/logs
+	$(MAKE) --no-print-directory lowpower-power LOWPOWER_OUT=$(LOWPOWER_OUT) \
+	  > $(call integration_log,lowpower-power) 2>&1 || { tail -5 $(call integration_log,lowpower-power); \
+	  echo "integration-figures: make lowpower-power left no simulation in $(LOWPOWER_OUT)"; exit 1; }
+	for grade in $(GRADES); do $(MAKE) --no-print-directory integration-runs-$$grade || exit 1; done
+	python3 scripts/integration_figures.py \
+	  $(foreach grade,$(GRADES),--grade $(grade) $(TOP_RUN_$(grade)) $(TILE_RUN_$(grade))) \
+	  --figures $(INTEGRATION_OUT) --lowpower $(LOWPOWER_OUT) --commit $(INTEGRATION_COMMIT) --out $(INTEGRATION_FIGURES)
+
+# The sample hold stage takes its clock period from the grade, and its power from the tile run's activity. The
+# clock stage that it runs on copies of the placed top starts sessions of its own for the corners, which
+# FLOW_SESSION names.
+$(addprefix integration-runs-,$(GRADES)): integration-runs-%:
+	for check in boundary-figures ir-summary measure-targets; do \
+	  $(MAKE) --no-print-directory $$check-$* BOUNDARY_DIR=$(INTEGRATION_OUT)/boundary \
+	    > $(call integration_log,$$check-$*) 2>&1 || { tail -5 $(call integration_log,$$check-$*); exit 1; }; \
+	done
+	SDM_GRADE=$* FLOW_SESSION="$(PNR_RUN)" $(MAKE) --no-print-directory sample-hold \
+	  SAMPLE_HOLD_OUT=$(INTEGRATION_OUT)/sample_hold/$* \
+	  SAMPLE_HOLD_ACTIVITY=$(TILE_RUN_$*)/activity/activity.tcl > $(call integration_log,sample-hold-$*) 2>&1 \
+	  || { tail -5 $(call integration_log,sample-hold-$*); exit 1; }

@@ -138,7 +138,17 @@ if {[catch {
         # WITHOUT THEM
         # remove_buffers strips every buffer of the design, the clock tree too, when it gets no names, so it gets
         # exactly the cells found and nothing else. The nets that it joins lose their routed wires and are timed
-        # with their pin loads alone, which errs towards less hold.
+        # with their pin loads alone, which errs towards less hold. The final stage holds the pads and their nets,
+        # which remove_buffers would skip, so they are freed first.
+        foreach name $cells {
+            set inst [[ord::get_db_block] findInst $name]
+            $inst setDoNotTouch 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL"} {
+                    [$iterm getNet] setDoNotTouch 0
+                }
+            }
+        }
         remove_buffers {*}$cells
         set left [lmap name $cells { expr {[[ord::get_db_block] findInst $name] ne "NULL" ? $name : [continue]} }]
         if {[llength $left]} {

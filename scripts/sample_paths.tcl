@@ -52,7 +52,7 @@ proc sample_paths {ports} {
                         set kept {}
                         foreach name $cells {
                             if {![is_buffer [[[$block findInst $name] getMaster] getName]]} continue
-                            if {[string match hold* $name]} {
+                            if {[string match hold* $name] || [regexp {^pad[0-9]+_} $name]} {
                                 lappend removable $name
                             } else {
                                 lappend kept $name

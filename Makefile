@@ -406,7 +406,8 @@ LAYOUT_CHECKS := check-layout-sdm_tile check-layout-sdm_cluster scan-flush-sdm_t
 	check-spares-sdm_tile check-spares-sdm_cluster check-spares-mutants-sdm_tile check-spares-mutants-sdm_cluster \
 	known-outputs check-sim-mutants check-changeover-fault check-changeover-netlist check-bound-names lowpower-reset powerdown-sim \
 	powerdown-sim-netlist powerdown-damage check-upf exceptions scan-in-paths
-RUN_CHECKS := $(foreach grade,$(GRADES),$(addsuffix -$(grade),$(GRADE_CHECKS)))
+# The low-power measurement reads the top's runs of every grade, and the targets of each grade read it.
+RUN_CHECKS := lowpower-power $(foreach grade,$(GRADES),$(addsuffix -$(grade),$(GRADE_CHECKS)))
 OWN_CHECKS := $(LAYOUT_CHECKS) $(RUN_CHECKS)
 LAYOUT_CHECK_THREADS ?= 3
 SIGNOFF_CONFIGS := $(foreach level,$(LEVELS),$(foreach grade,$(GRADES),$(call grade_config,$(level),$(grade))))
@@ -530,7 +531,7 @@ $(addprefix measure-targets-,$(GRADES)): measure-targets-%:
 	python3 scripts/measure_targets.py --grade $* --tile-build $(TILE_BUILD) --top-build $(CLUSTER_BUILD) \
 	  --tile-run $(TILE_RUN_$*) --top-run $(TOP_RUN_$*) \
 	  --tile-limits signoff/$(call grade_config,sdm_tile,$*).limits.toml \
-	  --top-limits signoff/$(call grade_config,sdm_cluster,$*).limits.toml
+	  --top-limits signoff/$(call grade_config,sdm_cluster,$*).limits.toml --lowpower $(LOWPOWER_OUT)/lowpower.txt
 
 # HAND-OFF
 # The views of one build of both levels, checked against the commit and the cluster's read back through its LEF

@@ -95,6 +95,42 @@ def measure_clocks(table, level, run):
         table.add(level, f"insertion delay, {clock} {corner}", f"{mean:.1f} ps, mean at registers", "-", None)
 
 
+# POWER
+# At TT over the workload's full-load window, against release 1.3 (18.22 / 19.44 mW a tile, 160.35 / 170.99 mW for
+# the cluster, 14.57 / 15.46 mW of it the top's own), and the low-power state from its simulation.
+POWER_TARGETS_MW = {
+    "106gbd": {"tile": 17.13, "cluster": 152.3, "top": 14.57, "lowpower": 0.5},
+    "113gbd": {"tile": 18.27, "cluster": 162.4, "top": 15.46, "lowpower": 0.5},
+}
+TILES = 8
+LOWPOWER_FIGURE = re.compile(r"^FIGURE lowpower_mw (\S+) (\d+(?:\.\d+)?)$", re.M)
+
+
+def run_power(run):
+    power = run["report"].get("figures", {}).get("power_mw")
+    if power is None:
+        raise RunError(f"{run['label']}: {run['path']} has no power_mw")
+    return float(power)
+
+
+def measure_power(table, grade, tile_run, top_run, lowpower_path):
+    targets = POWER_TARGETS_MW[grade]
+    tile = run_power(tile_run)
+    cluster = run_power(top_run)
+    top = cluster - TILES * tile
+    table.add("sdm_tile", "power, workload at TT", f"{tile:.2f} mW", f"{targets['tile']} mW", tile <= targets["tile"])
+    table.add("sdm_cluster", "power with the tiles, workload at TT", f"{cluster:.2f} mW", f"{targets['cluster']} mW",
+              cluster <= targets["cluster"])
+    table.add("sdm_cluster", "power of the top's own logic", f"{top:.2f} mW", f"{targets['top']} mW",
+              top <= targets["top"])
+    with open(lowpower_path) as handle:
+        found = {match[0]: float(match[1]) for match in LOWPOWER_FIGURE.findall(handle.read())}
+    if grade not in found:
+        raise RunError(f"{lowpower_path} has no low-power figure at {grade}")
+    table.add("sdm_cluster", "low-power state, both clocks, TT", f"{found[grade]:.3f} mW (simulated)",
+              f"{targets['lowpower']} mW", found[grade] <= targets["lowpower"])
+
+
 # FLOORPLAN
 def measure_channels(table, level, design, library):
     tiles = TARGETS[level]["tiles"]
@@ -175,6 +211,7 @@ def main():
     parser.add_argument("--top-run", required=True, help="sign-off output folder of the top at the grade")
     parser.add_argument("--tile-limits", default="signoff/sdm_tile.limits.toml", help="the tile's limits at the grade")
     parser.add_argument("--top-limits", default="signoff/sdm_cluster.limits.toml", help="the top's limits at the grade")
+    parser.add_argument("--lowpower", required=True, help="the output of the low-power measurement (lowpower.txt)")
     args = parser.parse_args()
     check_name = f"measure-targets-{args.grade}"
 
@@ -202,6 +239,7 @@ def main():
                 measure_channels(table, level, design, library)
             measure_clocks(table, level, run)
             measure_layers(table, level, design, library, def_path, limits)
+        measure_power(table, args.grade, runs[0], runs[1], args.lowpower)
     except (ReadError, RunError, OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
         table.print()
         print(f"{check_name} cannot run: {type(error).__name__}: {error}")

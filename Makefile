@@ -554,12 +554,14 @@ $(addprefix boundary-figures-,$(GRADES)): boundary-figures-%:
 	  --out $(BOUNDARY_DIR)/$* --session "openroad -no_init -no_splash -threads 1 -exit" --jobs 4
 
 # PATH COMPARISON
-# One path of the top in two of its sign-off runs, stage by stage, each read in the sign-off's own timer with the
+# One path of a level in two of its sign-off runs, stage by stage, each read in the sign-off's own timer with the
 # constraints as that run held them. COMPARE_BASE, the earlier run, must be given, at any grade. The later run is the
-# top's at COMPARE_GRADE. The path is the later run's worst unless COMPARE_FROM names its input port (and COMPARE_TO
-# its end pin).
+# level's at COMPARE_GRADE. The path is the later run's worst unless COMPARE_FROM names its input port or start
+# registers (and COMPARE_TO its end pins or registers). A path from a register is the worst between the two patterns
+# in the later run, and the base run is timed between the same register bits.
+COMPARE_LEVEL ?= sdm_cluster
 COMPARE_GRADE ?= $(LAYOUT_GRADE)
-COMPARE_RUN ?= $(TOP_RUN_$(COMPARE_GRADE))
+COMPARE_RUN ?= $(if $(filter sdm_tile,$(COMPARE_LEVEL)),$(TILE_RUN_$(COMPARE_GRADE)),$(TOP_RUN_$(COMPARE_GRADE)))
 COMPARE_BASE ?=
 COMPARE_FROM ?=
 COMPARE_TO ?=
@@ -568,21 +570,22 @@ COMPARE_CORNER ?= SS
 COMPARE_DELAY ?= max
 COMPARE_OUT ?= build/path_compare
 # With COMPARE_STAGE (placed or clocked), the two layouts are timed at that stage instead, from
-# COMPARE_BASE_BUILD/STAGE.odb and the top's own, with the runs' libraries and constraints and estimated wires, in
-# the layout tool's timer, which reads the flow's databases.
+# COMPARE_BASE_BUILD/STAGE.odb and COMPARE_RUN_BUILD/STAGE.odb, with the runs' libraries and constraints and estimated
+# wires, in the layout tool's timer, which reads the flow's databases.
 COMPARE_STAGE ?=
 COMPARE_BASE_BUILD ?=
+COMPARE_RUN_BUILD ?= $(if $(filter sdm_tile,$(COMPARE_LEVEL)),$(TILE_BUILD),$(CLUSTER_BUILD))
 compare_odb = $(1)/$(if $(filter placed,$(COMPARE_STAGE)),3_place,4_cts).odb
 .PHONY: path-compare
 path-compare:
 	@test -n "$(COMPARE_BASE)" || { echo "path-compare: give the earlier run as COMPARE_BASE=FOLDER"; exit 1; }
 	python3 scripts/path_compare.py --base $(COMPARE_BASE) --run $(COMPARE_RUN) --grade $(COMPARE_GRADE) \
-	  --from '$(COMPARE_FROM)' --to '$(COMPARE_TO)' --mode $(COMPARE_MODE) --corner $(COMPARE_CORNER) \
-	  --delay $(COMPARE_DELAY) --out $(COMPARE_OUT) \
+	  --level $(COMPARE_LEVEL) --from '$(COMPARE_FROM)' --to '$(COMPARE_TO)' --mode $(COMPARE_MODE) \
+	  --corner $(COMPARE_CORNER) --delay $(COMPARE_DELAY) --out $(COMPARE_OUT) \
 	  --session "$(if $(COMPARE_STAGE),$(PNR_TOOL),openroad) -no_init -no_splash -threads 2 -exit" \
 	  $(if $(COMPARE_STAGE),--stage $(COMPARE_STAGE) --base-odb $(call compare_odb,$(COMPARE_BASE_BUILD)) \
-	    --run-odb $(call compare_odb,$(CLUSTER_BUILD)) \
-	    --rc-script $$(FLOW_LEVEL=sdm_cluster tclsh flow/lib/kit_files.tcl | sed -n "s/^rc='\(.*\)'$$/\1/p"))
+	    --run-odb $(call compare_odb,$(COMPARE_RUN_BUILD)) \
+	    --rc-script $$(FLOW_LEVEL=$(COMPARE_LEVEL) tclsh flow/lib/kit_files.tcl | sed -n "s/^rc='\(.*\)'$$/\1/p"))
 
 # SAMPLE HOLD
 # The hold cells between the sample ports and their first registers (count, area and power), the least input delay

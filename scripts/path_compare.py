@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import concurrent.futures
 import os
 import re
 import shlex
@@ -118,8 +117,11 @@ def read_path(path):
                 steps.append({"kind": "cell", "name": fields[1], "master": fields[2], "ps": float(fields[3])})
             else:
                 values[fields[0]] = fields[1]
-    for name in ("end", "slack", "worst", "start_arrival", "arrival", "required", "capture_latency", "capture_edge",
-                 "check_time", "capture_pin"):
+    names = ["kind", "start", "end", "slack", "worst", "start_arrival", "arrival", "required", "capture_latency",
+             "capture_edge", "check_time", "capture_pin"]
+    if values.get("kind") == "register":
+        names += ["launch_edge", "launch_pin", "launch_clock", "start_master", "end_worst", "end_worst_start"]
+    for name in names:
         if name not in values:
             raise CompareError(f"{path} has no {name}")
     if not steps or steps[-1]["kind"] != "wire":
@@ -128,17 +130,82 @@ def read_path(path):
 
 
 def stages(values, steps):
-    """The data path as the port's own step, then each cell with the wire into it, then the wire into the end."""
-    port = steps[0]["ps"]
+    """The data path as its first stage (the port's driver and wire, or the start register's clock to output),
+    then each cell with the wire into it, then the wire into the end."""
+    if values["kind"] == "port":
+        first, body = steps[0]["ps"], steps[1:-1]
+    else:
+        first, body = float(values["start_arrival"]) - float(values["launch_clock"]), steps[:-1]
     cells = []
     wire = 0.0
-    for step in steps[1:-1]:
+    for step in body:
         if step["kind"] == "wire":
             wire = step["ps"]
         else:
             cells.append({"name": step["name"], "master": step["master"], "wire": wire, "cell": step["ps"],
                           "ps": wire + step["ps"]})
-    return port, cells, steps[-1]["ps"]
+            # An arc from one output to another of the same cell (CON to SN of a full adder) has no wire before it.
+            wire = 0.0
+    return first, cells, steps[-1]["ps"]
+
+
+def read_side(args, side, run, folder, recorded, start):
+    """One run's path, held to the run's own record, with its stages."""
+    values, steps = read_path(os.path.join(args.out, f"{side}.tsv"))
+    slack = float(values["slack"])
+    kind = values["kind"]
+    if kind == "port":
+        key = (values["end"], start)
+    else:
+        key = (values["end"], values["start"])
+    if args.stage:
+        # Before routing there is no figure of the run to meet: the slack is that stage's estimate.
+        pass
+    elif kind == "port" and key not in recorded:
+        raise CompareError(f"the run {run['folder']} recorded no {args.delay} slack from {start} to {values['end']}")
+    elif key in recorded and abs(slack - recorded[key]) > SLACK_TOLERANCE_PS:
+        raise CompareError(f"{side}: the session reads {slack:.3f} ps from {key[1]}, the run recorded "
+                           f"{recorded[key]:.3f} ps")
+    elif kind == "register":
+        # The run recorded the worst path of each end only, which may start at another register.
+        end_key = (values["end"], values["end_worst_start"])
+        end_worst = float(values["end_worst"])
+        if end_key not in recorded:
+            raise CompareError(f"the run {run['folder']} recorded no {args.delay} slack from "
+                               f"{values['end_worst_start']} to {values['end']}")
+        if abs(end_worst - recorded[end_key]) > SLACK_TOLERANCE_PS:
+            raise CompareError(f"{side}: the session reads {end_worst:.3f} ps into {values['end']}, the run "
+                               f"recorded {recorded[end_key]:.3f} ps")
+        if slack < end_worst - SLACK_TOLERANCE_PS:
+            raise CompareError(f"{side}: the path has {slack:.3f} ps, less than the worst into its end, "
+                               f"{end_worst:.3f} ps")
+    figure = f"{CHECKS[args.delay]}_slack_{args.mode}_{args.corner}_ns"
+    if figure in run["report"].get("figures", {}) and not args.stage:
+        worst = 1000.0 * float(run["report"]["figures"][figure])
+        if abs(float(values["worst"]) - worst) > SLACK_TOLERANCE_PS:
+            raise CompareError(f"{side}: the session's worst slack is {values['worst']} ps, the run's "
+                               f"{worst:.3f} ps")
+    first, cells, into_end = stages(values, steps)
+    arrival = float(values["start_arrival"]) + sum(step["ps"] for step in steps)
+    if abs(arrival - float(values["arrival"])) > SUM_TOLERANCE_PS:
+        raise CompareError(f"{side}: the steps add up to {arrival:.2f} ps, the path arrives at "
+                           f"{values['arrival']} ps")
+    edge, latency, check = (float(values[name]) for name in ("capture_edge", "capture_latency", "check_time"))
+    required = float(values["required"])
+    remainder = edge + latency - check - required if args.delay == "max" else required - edge - latency - check
+    path = {"run": run, "values": values, "kind": kind, "slack": slack, "first": first, "cells": cells,
+            "into_end": into_end, "edge": edge, "latency": latency, "check": check, "remainder": remainder}
+    if kind == "port":
+        budget, reference = input_budget(folder, start, args.delay)
+        path.update({"budget": budget, "reference": reference,
+                     "origin": float(values["start_arrival"]) - budget})
+    else:
+        launch_edge = float(values["launch_edge"])
+        if first < 0:
+            raise CompareError(f"{side}: the clock reaches {values['launch_pin']} at {values['launch_clock']} ps, "
+                               f"after its output at {values['start_arrival']} ps")
+        path.update({"launch_edge": launch_edge, "launch_latency": float(values["launch_clock"]) - launch_edge})
+    return path
 
 
 # TABLE
@@ -147,12 +214,16 @@ def number(value):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="One path of the top in two sign-off runs, stage by stage.")
+    parser = argparse.ArgumentParser(description="One path of a level in two sign-off runs, stage by stage.")
     parser.add_argument("--base", required=True, help="sign-off output folder of the earlier run")
     parser.add_argument("--run", required=True, help="sign-off output folder of the later run")
     parser.add_argument("--grade", required=True, help="speed grade of the later run; the earlier may have any")
-    parser.add_argument("--from", dest="start", default="", help="input port; default the later run's worst path")
-    parser.add_argument("--to", default="", help="end pin; default the end of the path from the port")
+    parser.add_argument("--level", default="sdm_cluster", help="top module of both runs")
+    parser.add_argument("--from", dest="start", default="",
+                        help="input port, or register instances, clock pins or output pins (a pattern); default "
+                             "the later run's worst path")
+    parser.add_argument("--to", default="", help="end pins or registers (a pattern); default the end of the worst "
+                                                 "path from the start")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--corner", default="SS")
     parser.add_argument("--delay", choices=sorted(CHECKS), default="max")
@@ -170,71 +241,48 @@ def main():
             raise CompareError("--stage needs --base-odb, --run-odb and --rc-script")
         stage_odbs = {"base": args.base_odb, "run": args.run_odb}
         runs = {"base": read_run(args.base, "base"), "run": read_run(args.run, "run", args.grade)}
+        for side, run in runs.items():
+            if run["report"].get("top") != args.level:
+                raise CompareError(f"{side}: {run['path']} signed off {run['report'].get('top')}, not {args.level}")
         folders = {side: timing_folder(run, args.mode, args.corner) for side, run in runs.items()}
         recorded = {side: run_slacks(folders[side], args.delay) for side in runs}
 
-        # The later run's worst path, unless the port is given.
+        # The later run's worst path, unless the start is given.
         start, end = args.start, args.to
         if not start:
             (end, start), _ = min(recorded["run"].items(), key=lambda item: item[1])
 
+        # The later run is timed first. A path from a register is then looked for in the base run between the same
+        # register bits, since the two netlists may map a register to cells of different names.
         os.makedirs(args.out, exist_ok=True)
-        jobs = {}
-        with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
-            for side, run in runs.items():
-                spef = os.path.join(run["folder"], "parasitics", f"{args.corner}.spef")
-                environment = {"PATH_LIBS": " ".join(run_libraries(run, folders[side])),
-                               "PATH_ODB": os.path.join(run["folder"], "layout", "final.odb"), "PATH_SPEF": spef,
-                               "PATH_SDC": os.path.join(folders[side], "effective.sdc"), "PATH_FROM": start,
-                               "PATH_TO": end, "PATH_DELAY": args.delay,
-                               "PATH_OUT": os.path.join(args.out, f"{side}.tsv")}
-                if args.stage:
-                    environment.update({"PATH_STAGE": args.stage, "PATH_ODB": stage_odbs[side],
-                                        "PATH_RC_SCRIPT": args.rc_script})
-                jobs[side] = pool.submit(run_session, args.session, environment,
-                                         os.path.join(args.out, f"{side}.log"))
-            for job in jobs.values():
-                job.result()
-
         paths = {}
-        for side, run in runs.items():
-            values, steps = read_path(os.path.join(args.out, f"{side}.tsv"))
-            slack = float(values["slack"])
-            key = (values["end"], start)
+        for side in ("run", "base"):
+            run = runs[side]
+            spef = os.path.join(run["folder"], "parasitics", f"{args.corner}.spef")
+            environment = {"PATH_LIBS": " ".join(run_libraries(run, folders[side])),
+                           "PATH_ODB": os.path.join(run["folder"], "layout", "final.odb"), "PATH_SPEF": spef,
+                           "PATH_SDC": os.path.join(folders[side], "effective.sdc"), "PATH_FROM": start,
+                           "PATH_TO": end, "PATH_DELAY": args.delay, "PATH_LEVEL": args.level,
+                           "PATH_OUT": os.path.join(args.out, f"{side}.tsv")}
+            if side == "base" and paths["run"]["values"]["kind"] == "register":
+                environment.update({"PATH_FROM": paths["run"]["values"]["start"],
+                                    "PATH_TO": paths["run"]["values"]["end"], "PATH_SAME": "1"})
             if args.stage:
-                # Before routing there is no figure of the run to meet: the slack is that stage's estimate.
-                pass
-            elif key not in recorded[side]:
-                raise CompareError(f"the run {run['folder']} recorded no {args.delay} slack from {start} to "
-                                   f"{values['end']}")
-            elif abs(slack - recorded[side][key]) > SLACK_TOLERANCE_PS:
-                raise CompareError(f"{side}: the session reads {slack:.3f} ps from {start}, the run recorded "
-                                   f"{recorded[side][key]:.3f} ps")
-            figure = f"{CHECKS[args.delay]}_slack_{args.mode}_{args.corner}_ns"
-            if figure in run["report"].get("figures", {}) and not args.stage:
-                worst = 1000.0 * float(run["report"]["figures"][figure])
-                if abs(float(values["worst"]) - worst) > SLACK_TOLERANCE_PS:
-                    raise CompareError(f"{side}: the session's worst slack is {values['worst']} ps, the run's "
-                                       f"{worst:.3f} ps")
-            budget, reference = input_budget(folders[side], start, args.delay)
-            port, cells, into_end = stages(values, steps)
-            arrival = float(values["start_arrival"]) + sum(step["ps"] for step in steps)
-            if abs(arrival - float(values["arrival"])) > SUM_TOLERANCE_PS:
-                raise CompareError(f"{side}: the steps add up to {arrival:.2f} ps, the path arrives at "
-                                   f"{values['arrival']} ps")
-            edge, latency, check = (float(values[name]) for name in ("capture_edge", "capture_latency", "check_time"))
-            required = float(values["required"])
-            remainder = edge + latency - check - required if args.delay == "max" else required - edge - latency - check
-            paths[side] = {"run": run, "values": values, "slack": slack, "budget": budget, "reference": reference,
-                           "origin": float(values["start_arrival"]) - budget, "port": port, "cells": cells,
-                           "into_end": into_end, "edge": edge, "latency": latency, "check": check,
-                           "remainder": remainder}
-        if paths["base"]["values"]["end"] != paths["run"]["values"]["end"]:
+                environment.update({"PATH_STAGE": args.stage, "PATH_ODB": stage_odbs[side],
+                                    "PATH_RC_SCRIPT": args.rc_script})
+            run_session(args.session, environment, os.path.join(args.out, f"{side}.log"))
+            paths[side] = read_side(args, side, run, folders[side], recorded[side], start)
+
+        if paths["base"]["kind"] != paths["run"]["kind"]:
+            raise CompareError(f"the path starts at a {paths['base']['kind']} in the base run and at a "
+                               f"{paths['run']['kind']} in the other")
+        kind = paths["run"]["kind"]
+        if kind == "port" and paths["base"]["values"]["end"] != paths["run"]["values"]["end"]:
             raise CompareError(f"the path from {start} ends at {paths['base']['values']['end']} in the base run and "
                                f"at {paths['run']['values']['end']} in the other; give the end pin")
 
         # Rows of both paths, with what each stage's change did to the slack. A later arrival costs setup and
-        # gains hold, a later capture the other way round. Cells go by their order from the port, since a hold
+        # gains hold, a later capture the other way round. Cells go by their order from the start, since a hold
         # cell can stand ahead of the port buffer.
         late = -1.0 if args.delay == "max" else 1.0
         rows = []
@@ -245,10 +293,17 @@ def main():
             rows.append((label, base, run, effect, base_note, run_note))
 
         base, later = paths["base"], paths["run"]
-        row("launch clock at the budget's reference", base["origin"], later["origin"], late, base["reference"],
-            later["reference"])
-        row("input delay (budget)", base["budget"], later["budget"], late)
-        row("port driver and wire", base["port"], later["port"], late)
+        if kind == "port":
+            row("launch clock at the budget's reference", base["origin"], later["origin"], late, base["reference"],
+                later["reference"])
+            row("input delay (budget)", base["budget"], later["budget"], late)
+            row("port driver and wire", base["first"], later["first"], late)
+        else:
+            row("launch edge", base["launch_edge"], later["launch_edge"], late)
+            row("launch clock latency", base["launch_latency"], later["launch_latency"], late,
+                base["values"]["launch_pin"], later["values"]["launch_pin"])
+            row("clock to output", base["first"], later["first"], late, base["values"]["start_master"],
+                later["values"]["start_master"])
         for index in range(max(len(base["cells"]), len(later["cells"]))):
             pair = [side["cells"][index] if index < len(side["cells"]) else None for side in (base, later)]
             notes = [f"{cell['name']} {cell['master']}, wire {cell['wire']:.2f}" if cell else "" for cell in pair]
@@ -270,14 +325,24 @@ def main():
             raise CompareError(f"the stages account for {explained:+.2f} ps of a change of {change:+.2f} ps")
         rows.append(("slack", base["slack"], later["slack"], change, "", ""))
 
-        lines = [f"path-compare: {start} to {later['values']['end']}, {CHECKS[args.delay]} in {args.mode} at "
-                 f"{args.corner}, times in ps",
+        if kind == "port":
+            title = f"{start} to {later['values']['end']}"
+        else:
+            title = (f"{later['values']['start']} to {later['values']['end']} "
+                     f"(base {base['values']['start']} to {base['values']['end']})")
+        if args.stage:
+            source = (f"  both layouts at the {args.stage} stage ({args.base_odb}, {args.run_odb}), wires estimated "
+                      f"from the placement{', clock ideal' if args.stage == 'placed' else ''}, with each run's "
+                      f"libraries and constraints; slacks are estimates, not the runs'")
+        elif kind == "port":
+            source = "  each slack equals the one the run recorded in its sta.tsv"
+        else:
+            source = ("  each worst slack into the end equals the one the run recorded in its sta.tsv, and so does "
+                      "the path's where the run recorded its start")
+        lines = [f"path-compare: {title}, {CHECKS[args.delay]} in {args.mode} at {args.corner}, times in ps",
                  f"  base {args.base}, {grade_text(base['run'])}, report.json of {base['run']['date']}",
                  f"  run  {args.run}, {grade_text(later['run'])}, report.json of {later['run']['date']}",
-                 (f"  both layouts at the {args.stage} stage ({args.base_odb}, {args.run_odb}), wires estimated "
-                  f"from the placement{', clock ideal' if args.stage == 'placed' else ''}, with each run's libraries "
-                  f"and constraints; slacks are estimates, not the runs'" if args.stage else
-                  "  each slack equals the one the run recorded in its sta.tsv"), ""]
+                 source, ""]
         lines.append(f"{'stage':<40}{'base':>10}{'run':>10}{'slack':>9}   base detail / run detail")
         for label, first, second, effect, first_note, second_note in rows:
             detail = f"{first_note} / {second_note}" if first_note or second_note else ""

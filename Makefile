@@ -363,13 +363,6 @@ powerdown-sim:
 	SIM_GATE=$(SIM_GATE) REGISTER_RECORD=$(REGISTER_RECORD) SIM_THREADS=$(THREADS) SYNTH_THREADS=$(THREADS) \
 	  scripts/powerdown_sim.sh $(POWERDOWN_NETLIST) $(POWERDOWN_OUT)
 
-# The same run on copies of the top's netlist with one pin of the supply_fault logic moved, each of which must fail
-# the check that it targets.
-POWERDOWN_DAMAGE_OUT ?= build/powerdown_damage
-powerdown-damage:
-	SIM_GATE=$(SIM_GATE) REGISTER_RECORD=$(REGISTER_RECORD) SIM_THREADS=$(THREADS) SYNTH_THREADS=$(THREADS) \
-	  scripts/powerdown_damage.sh $(POWERDOWN_NETLIST) $(POWERDOWN_DAMAGE_OUT)
-
 # The whole cluster as laid out: the top's final netlist with the tile's, which it instantiates eight times.
 POWERDOWN_TOP_NETLIST ?= $(CLUSTER_BUILD)/6_final.v
 POWERDOWN_TILE_NETLIST ?= $(TILE_BUILD)/6_final.v
@@ -377,6 +370,14 @@ POWERDOWN_NETLIST_OUT ?= build/powerdown_netlist
 powerdown-sim-netlist:
 	SIM_GATE=$(SIM_GATE) SIM_THREADS=$(THREADS) scripts/powerdown_sim.sh $(POWERDOWN_TOP_NETLIST) \
 	  $(POWERDOWN_NETLIST_OUT) $(POWERDOWN_TILE_NETLIST)
+
+# The same runs on damaged copies, each of which must fail the check that it targets: copies of the top's netlist
+# with one pin of the supply_fault logic moved, and a copy of the tile's netlist whose live table clock gate has
+# lost its reset term, run eight times under the top's netlist.
+POWERDOWN_DAMAGE_OUT ?= build/powerdown_damage
+powerdown-damage:
+	SIM_GATE=$(SIM_GATE) REGISTER_RECORD=$(REGISTER_RECORD) SIM_THREADS=$(THREADS) SYNTH_THREADS=$(THREADS) \
+	  scripts/powerdown_damage.sh $(POWERDOWN_NETLIST) $(POWERDOWN_DAMAGE_OUT) $(POWERDOWN_TILE_NETLIST)
 
 # LOW-POWER STATE
 # The top's power with the tiles off and both clocks running, from the power-down bench on the whole cluster as laid

@@ -9,6 +9,17 @@ seed=${SEED:-1}
 sim_gate=${SIM_GATE:-tools/sim_gate.sh}
 register_record=${REGISTER_RECORD:-tools/register_record.sh}
 kit_verilog=${KIT_VERILOG:-${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell}
+runs=${POWERDOWN_RUNS:-powerdown supply_fault clamps_open}
+
+for name in $runs; do
+    case $name in
+        powerdown | supply_fault | clamps_open) ;;
+        *)
+            echo "powerdown: no run named $name" >&2
+            exit 1
+            ;;
+    esac
+done
 
 for file in "$netlist" ${tile_netlist:+"$tile_netlist"}; do
     if [ ! -s "$file" ]; then
@@ -35,7 +46,7 @@ if [ -n "$tile_netlist" ]; then
     segments=(+before=short +after=workload)
 else
     rtl_files=(rtl/sdm_pkg.sv rtl/sdm_slice.sv rtl/sdm_metric_table.sv rtl/sdm_pair.sv rtl/sdm_tracker.sv
-        rtl/sdm_tile.sv)
+        rtl/sdm_clock_gate.sv rtl/sdm_tile.sv)
     "$register_record" "$out/tile_registers.tsv" sdm_tile "${rtl_files[@]}" > "$out/register_record.log" 2>&1 \
         || { tail -20 "$out/register_record.log"; exit 1; }
     python3 scripts/powerdown_refs.py "$netlist" "$kit_verilog" "$out" --tile-rtl rtl \
@@ -55,6 +66,10 @@ run() {
     local name=$1
     local expect=$2
     shift 2
+    case " $runs " in
+        *" $name "*) ;;
+        *) return 0 ;;
+    esac
     local log=$out/$name.log
     local begin=$SECONDS
     local status=0
@@ -86,4 +101,4 @@ run clamps_open fail +variant=powerdown +clamps_open
 
 echo "power-down simulation of $netlist${tile_netlist:+ with $tile_netlist}, seed $seed, $((SECONDS - start)) s"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]

@@ -11,6 +11,7 @@ set clock_tree_built 1
 flow_constraints
 set eco_setup_margin 0
 set eco_hold_margin 0
+set eco_hold_cells_most 200
 set hold_buffer_percent 20
 flow_level_source eco
 
@@ -57,7 +58,7 @@ if {$eco_needed && $eco_hold} {
         if {![llength $ends]} {
             break
         }
-        if {[llength $ends] > 200} {
+        if {[llength $ends] > $eco_hold_cells_most} {
             error "final: [llength $ends] ends miss hold, too many for delay cells at each end"
         }
         global_route -start_incremental

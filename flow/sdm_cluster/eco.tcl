@@ -4,6 +4,11 @@
 # within 12 ps of the bound get their delay cell.
 set eco_hold_margin 12
 
+# With the ports held at release 1.3's places the datapath registers are clocked a little earlier against the tiles,
+# and a trial read about 640 tile sample inputs within that margin on the extracted layout where the clock stage's
+# estimate had them above its 5 ps. Each gets its delay cell here, where the wires are known.
+set eco_hold_cells_most 1000
+
 # ROUTED SAMPLE STAGE
 # The clock stage's choice of sample pads is made again on the routed layout (flow/sdm_cluster/clock.tcl).
 source $level_dir/clock.tcl

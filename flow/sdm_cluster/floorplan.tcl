@@ -19,7 +19,10 @@ lassign $tile_halo halo_x halo_y
 # Width and height are whole bump pitches, with an odd number of bump rows so that a centre row exists. The
 # strips and channels count from the tile edges, beyond the halo that the rows keep.
 set need_width [expr {$tile_width + 2 * ($strip_least + $halo_x + $core_margin)}]
-set need_height [expr {$tile_count * ($tile_height + $channel_height) + $south_least + 2 * $core_margin}]
+if {$tile_height > $tile_slot_height} {
+    error "floorplan: the tile is $tile_height um tall, more than its slot of $tile_slot_height um"
+}
+set need_height [expr {$tile_count * ($tile_slot_height + $channel_height) + $south_least + 2 * $core_margin}]
 set bump_columns [expr {int(ceil($need_width / $bump_pitch))}]
 set bump_rows [expr {int(ceil($need_height / $bump_pitch))}]
 if {$bump_rows % 2 == 0} {
@@ -39,6 +42,8 @@ puts "floorplan: die $die_width x $die_height um, $bump_columns x $bump_rows bum
 
 # TILE COLUMN
 # Tiles stack north to south in index order, each below its own channel, all in R0 so that pins keep bit order.
+# Each sits in the middle of a slot of release 1.3's tile height, so that the ports, held where they were then,
+# stay level with their tiles' pins.
 # A tile's pins lie on its own tracks, so each tile is put where those tracks fall on the top's: at a common
 # multiple of the track pitches of its pin layers across their direction, and of the site width in x.
 proc gcd {a b} { expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]} }
@@ -66,7 +71,8 @@ for {set index 0} {$index < $tile_count} {incr index} {
     if {$tile eq "NULL" || [[$tile getMaster] getName] ne $tile_master} {
         error "floorplan: u_tile_$index is missing or not a $tile_master"
     }
-    set tile_y [expr {$core_top - ($index + 1) * $channel_height - ($index + 1) * $tile_height}]
+    set tile_y [expr {$core_top - ($index + 1) * ($channel_height + $tile_slot_height) \
+        + ($tile_slot_height - $tile_height) / 2.0}]
     $tile setOrient R0
     $tile setLocation [units $tile_x] [expr {[units $tile_y] / $step_y * $step_y}]
     $tile setPlacementStatus FIRM
@@ -82,81 +88,30 @@ puts "floorplan: rows [format %.2f [expr {$west_strip_right - $core_margin}]] um
 # Rows stop short of the tiles, so the taps that follow find the row ends.
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
-# EDGE PINS
-# Each bit of eq_smp, eq_dec and fec_llr is placed level with the tile pin that it feeds or comes from, on the
-# same layer, and the remaining collisions are pushed to the next free track in bit order.
-proc tile_pin_place {tile pin_name} {
-    set iterm [$tile findITerm $pin_name]
-    if {$iterm eq "NULL"} {
-        error "floorplan: [$tile getName] has no pin $pin_name"
+# PINS
+# Every port keeps the place that it had in release 1.3, so that the chip can take a new layout without moving a
+# wire. There, each bit of eq_smp, eq_dec and fec_llr was placed level with the tile pin that it feeds or comes from,
+# on the same layer and in bit order, clock, reset and sample valid at mid-height in the channel between the lanes,
+# and the south ports by the pin placer. The tiles have since lost two rows, so their pins sit up to 4.3 um from
+# those places, which the routes between take up.
+set port_map flow/sdm_cluster/ports.tsv
+set channel [open $port_map r]
+set placed 0
+foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign [split $line \t] port layer x y width height
+    if {[$block findBTerm $port] eq "NULL"} {
+        error "floorplan: $port_map names $port, which the netlist lacks"
     }
-    set box [$iterm getBBox]
-    set layer M4
-    foreach mpin [[$iterm getMTerm] getMPins] {
-        foreach shape [$mpin getGeometry] {
-            set name [[$shape getTechLayer] getName]
-            if {$name in $::edge_pin_layers} {
-                set layer $name
-            }
-        }
-    }
-    list $layer [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list $width $height] \
+        -force_to_die_boundary
+    incr placed
 }
-
-set west_pins {}
-set east_pins {}
-for {set lane 0} {$lane < 2} {incr lane} {
-    for {set symbol 0} {$symbol < 100} {incr symbol} {
-        set tile [lindex $tiles [expr {4 * $lane + $symbol / 25}]]
-        set own [expr {$symbol % 25}]
-        set bit [expr {100 * $lane + $symbol}]
-        for {set b 0} {$b < 7} {incr b} {
-            lappend west_pins "eq_smp\[[expr {7 * $bit + $b}]\]" {*}[tile_pin_place $tile "smp\[[expr {7 * ($own + 1) + $b}]\]"]
-        }
-        for {set b 0} {$b < 2} {incr b} {
-            lappend west_pins "eq_dec\[[expr {2 * $bit + $b}]\]" {*}[tile_pin_place $tile "dec\[[expr {2 * $own + $b}]\]"]
-        }
-        for {set b 0} {$b < 8} {incr b} {
-            lappend east_pins "fec_llr\[[expr {8 * $bit + $b}]\]" {*}[tile_pin_place $tile "llr\[[expr {8 * $own + $b}]\]"]
-        }
-    }
-}
-
-# Clock, reset and sample valid enter at mid-height, in the channel between the two lanes.
-set middle_tile [lindex $tiles [expr {$tile_count / 2}]]
-set middle_y [expr {[microns [[$middle_tile getBBox] yMax]] + $channel_height / 2.0}]
-set offset -1.0
-foreach port $middle_pins {
-    lappend west_pins $port M4 [expr {$middle_y + $offset}]
-    set offset [expr {$offset + 1.0}]
-}
-lappend east_pins fec_llr_valid M4 $middle_y
-
-proc place_edge_pins {pins x} {
-    set tech [[ord::get_db] getTech]
-    set last {}
-    foreach {port layer y} [lsort -stride 3 -index 2 -real $pins] {
-        set grid [$::block findTrackGrid [$tech findLayer $layer]]
-        set pitch [microns [lindex [$grid getGridPatternY 0] 2]]
-        set origin [microns [lindex [$grid getGridPatternY 0] 0]]
-        set track [expr {round(($y - $origin) / $pitch)}]
-        if {[dict exists $last $layer] && $track < [dict get $last $layer] + 2} {
-            set track [expr {[dict get $last $layer] + 2}]
-        }
-        dict set last $layer $track
-        place_pin -pin_name $port -layer $layer -location [list $x [expr {$origin + $track * $pitch}]] -force_to_die_boundary
-    }
-}
-place_edge_pins $west_pins 0
-place_edge_pins $east_pins $die_width
-
-# SOUTH PINS
-set south_ports {}
+close $channel
 foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[string match apb_* $name] || [string match pm_* $name] || [string match scan_* $name]} {
-        lappend south_ports $name
+    set net [$bterm getNet]
+    if {[$net getSigType] eq "SIGNAL" && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+        error "floorplan: [$bterm getName] has no place in $port_map"
     }
 }
-set_io_pin_constraint -pin_names $south_ports -region bottom:*
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+puts "floorplan: $placed ports at their places in $port_map"

@@ -11,7 +11,7 @@ $(foreach stage,2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb vi
 
 # GRID INPUTS
 # The grid script reads the bump map and the mesh geometry, so a change of either redoes the floorplan.
-$(sdm_cluster_BUILD)/hash/floorplan: flow/sdm_cluster/bumps.csv flow/sdm_cluster/mesh.tcl
+$(sdm_cluster_BUILD)/hash/floorplan: flow/sdm_cluster/bumps.csv flow/sdm_cluster/mesh.tcl flow/sdm_cluster/ports.tsv
 
 # POWER SOURCES
 # The sign-off feed points are generated from the same bump map; check-power-sources fails if the committed

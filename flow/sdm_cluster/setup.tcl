@@ -57,8 +57,7 @@ set core_margin 1.08                ;# die edge to the rows
 set bump_pitch 50.0
 set strip_least 5.4                ;# narrowest row span in the west and east strips
 set south_least 27.0                ;# narrowest south strip
-set channel_height 7.56             ;# the channel north of each tile
+set channel_height 7.56             ;# the channel north of each tile slot
+set tile_slot_height 44.01          ;# release 1.3's tile height, which fixed the ports' places
 set tile_halo {2.0 2.0}             ;# rows kept off the tile edges, as the tap step keeps them
 set tap_distance 25
-set edge_pin_layers {M4 M6}
-set middle_pins {clk rst_n eq_smp_valid}

@@ -403,3 +403,41 @@ test or run that covers it. Bench runs are named by their plusargs (``+test=NAME
      - low
      - The declaration moved ahead of the divider; the tile's netlist is unchanged, byte for byte.
      - synthesis and the equivalence reference of the tile
+   * - R6-1
+     - The tiles had no clock gate of their own: the live and shadow tables (768 of a tile's 3,327 flops) and the
+       tracker's window-rate registers loaded a few tens of cycles in several hundred and were clocked every cycle
+       through hold selects.
+     - medium
+     - The gates of the specification's "Clock gating", with the targets derived beside them.
+     - the release run's power at both grades and ``make measure-targets`` (power items)
+   * - R6-2
+     - The cluster's Liberty carried 66 arcs from ``apb_rst_n`` through the reset synchronizer's test multiplexer
+       (an OA222 with a consensus term on the raw reset) into ``apb_prdata`` and ``apb_pslverr``, which the
+       hand-off read-back saw miss by about 4.7 ns while the constraints bound the reset only to clear pins.
+     - medium
+     - Fixed at its cause: the test multiplexer is a kit AO22 inside the synchronizer's wrapper, so the raw reset
+       has no arc to an output. The crossing entry that listed its assertion goes. The read-back fails any group
+       below zero.
+     - ``make handoff`` (read-back of every group at both grades), the crossings check of both top configurations
+       (runs/2026-12-21-reset-arc.rst)
+   * - R6-3
+     - The final stage aimed each sample bit's hold stage 6 ps above zero in setup on a correlation measured on trial
+       layouts. Per bit on release 1.3's layout at 113.4375 GBd, sign-off read setup up to 10.95 ps worse than the
+       stage (6.4 ps at the median) and hold up to 2.63 ps worse.
+     - medium
+     - Setup is aimed at 11 ps and hold stays at 4 ps.
+     - ``make sample-aim`` on release 1.3 (runs/2026-12-21-sample-aim.rst) and on the released layout
+   * - R6-4
+     - 386 of the top's 900 DRC windows had been checked by no run, 68 of them among the 291 that hold wire of
+       release 1.3's new nets.
+     - medium
+     - Further seeds run on release 1.4's layouts beside the release run, and the windows checked are counted for
+       each level and for the wire of the gates, their enables and the clock trees below them.
+     - ``make drc-windows`` with ``DRC_CHANGED`` (the record of the release run)
+   * - R6-5
+     - The integration notes' timing, power, drop and sample hold tables were release 1.2's at one grade, and the
+       least input delay asked of the equalizer (87 ps) was measured on release 1.2's clock tree.
+     - medium
+     - The tables of both grades are one generated file, ``doc/integration_figures.rst``, written from the
+       release's sign-off runs by ``make integration-figures`` with the simulated low-power figure.
+     - ``make integration-figures`` on the release runs

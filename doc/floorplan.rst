@@ -6,8 +6,9 @@ are stacked north to south in one column, ``u_tile_0`` at the north, each a wide
 A narrow strip on each side holds the registers and clamps of the edge, a channel north of each tile holds that
 tile's clock gate and the clamps of its status and scan outputs, and the south strip holds the APB register file,
 the sequencer, the status capture and the synchronizers. The floorplan script finds every object by query and
-derives the outline from the tile's abstract, so the numbers below follow the tile when its size changes. They are
-given for the tile as built, 180.144 x 44.01 um (core 177.98 x 41.85 um at 58% of 4,296 um2 of synthesized cells).
+derives the outline from the tile's abstract and from a slot of release 1.3's tile height, so the numbers below
+follow the tile when its width changes. They are given for release 1.4's tile, 180.144 x 43.47 um (core
+177.98 x 41.31 um in 153 rows at 58% of 4,259 um2 of synthesized cells), in a slot 44.01 um tall.
 The tile's core width is held at 178 um and its height follows from its area, so that the die keeps four bump
 columns.
 
@@ -29,8 +30,8 @@ columns.
    * - west and east strips
      - 6.42 and 7.23 um of rows
      - what the die width leaves beside the tile
-   * - channel north of each tile
-     - 7.56 um, of which 3.5 um of rows
+   * - channel north of each tile slot
+     - 7.56 um, of which 3.5 um of rows; 7.99 to 8.18 um to the tile
      - the tile's own control cells
    * - south strip
      - 35.0 um
@@ -46,7 +47,7 @@ the number of bump rows is odd so that a centre row exists for VDD_AON.
   port buffers), two halos of 2.0 um and two margins of 1.08 um make 197.1 um, which fits four columns (200 um).
   A tile wider than 183 um would take a fifth column, which is why the tile's width is held and its height follows
   its area.
-- Height: eight tiles with their channels take 8 x (44.01 + 7.56) = 412.6 um. With a south strip of at least
+- Height: eight tile slots with their channels take 8 x (44.01 + 7.56) = 412.6 um. With a south strip of at least
   27 um and the margins, 441.7 um is needed, which fits nine rows (450 um). Eight rows would have no centre row.
 - The tile keeps this outline at both grades because synthesis maps it for 106.25 GBd (``synth_grade`` in
   ``flow/sdm_tile/setup.tcl``), and the layout's repairs close 113.4375 GBd on placed wires. Mapped at 881.54 ps
@@ -87,7 +88,9 @@ padding comes out of the 241.5 ps. From release 1.3 the input stage of each of t
 The top's other hold repairs take LVT hold cells too.
 
 A channel needs room only for one clock gate, 41 clamps and a few setting buffers, under 10 um2 in 630 um2 of rows,
-and it is 7.56 um tall because the halos take 4 um of it. The plan allows up to 12 um.
+and it is 7.56 um tall because the halos take 4 um of it. Release 1.4's tile is 0.54 um shorter than its slot, and
+it sits in the middle of the slot on its pins' track grid, so the channels measure 7.99 to 8.18 um from tile to
+tile. The plan allows up to 12 um.
 
 ``scan_en`` reaches 3,835 loads (the scan flops, the tile clock gates and the eight tiles) through a tree that is
 built after the first global placement from the loads' places (``scan_enable_tree`` in ``flow/lib/scan.tcl``).
@@ -101,15 +104,16 @@ registers in the channels.
 Pins
 ----
 
-Each bit of ``eq_smp``, ``eq_dec`` and ``fec_llr`` is placed level with the tile pin that it feeds or comes from,
-on the same layer, so every tile faces its own bits and the wires through the strips run straight. The tile puts
-233 pins on its west edge and 201 on its east edge, alternately on M4 and M6, at about 0.12 um. On each layer this
-is 0.24 um, five M4 tracks or almost four M6 tracks, and the script keeps at least two tracks between pins of one
-layer. ``clk``, ``rst_n`` and ``eq_smp_valid`` enter the west edge at mid-height, in the channel between the two
-lanes, and ``fec_llr_valid`` leaves the east edge there. The 162 APB, power manager and scan pins share the south
-edge on M5. The pin placer sets them at the floorplan from the synthesized netlist and puts the inputs that nothing
-reads at the two ends of the edge, so they move when the logic behind them changes. The integration notes list
-the moves of release 1.3.
+Every port keeps the place that it had in release 1.3, so that the chip can take a new release without moving a wire.
+The floorplan reads the places from ``flow/sdm_cluster/ports.tsv``, which ``scripts/port_map.py`` wrote from release
+1.3's routed DEF. There, each bit of ``eq_smp``, ``eq_dec`` and ``fec_llr`` had been placed level with the tile pin
+that it feeds or comes from, on the same layer, so every tile faces its own bits and the wires through the strips
+run straight. The tile puts 233 pins on its west edge and 201 on its east edge, alternately on M4 and M6, at about
+0.12 um, and at least two tracks were kept between pins of one layer. ``clk``, ``rst_n`` and ``eq_smp_valid`` enter
+the west edge at mid-height, in the channel between the two lanes, and ``fec_llr_valid`` leaves the east edge there.
+The 162 APB, power manager and scan pins share the south edge on M5, where the pin placer had set them from release
+1.3's netlist. Release 1.4's tile pins lie up to 0.39 um from release 1.3's against the cluster, and the floorplan
+check still finds every bit level with its own tile. The integration notes list the moves of releases 1.3 and 1.4.
 
 Power grid and bumps
 --------------------

@@ -394,13 +394,16 @@ def check_chains(checker, target, design, library, settings):
                   f"{len(members)} of {len(flops)} flops on chains, {len(left)} excluded "
                   f"({'; '.join(f'{count} {reason}' for reason, count in sorted(reasons.items())) or 'none'}); "
                   f"{len(missing)} left off " + " ".join(unescape(n) for n in missing[:3]))
+    # Clock gates must pass the clock while the scan enable is high, so their test enable is held to it as well.
     enable = settings.get("design_scan_enable", "scan_en")
-    sources = {f: netlist.source(netlist.net(f, "SE")) for f in sorted(scan_flops)}
+    gates = {name for name, c in design.components.items() if c.master.startswith("ICG")}
+    sources = {f: netlist.source(netlist.net(f, "SE")) for f in sorted(scan_flops | gates)}
     wrong_enable = [f for f, (port, inverted, _) in sources.items() if (port, inverted) != (enable, 0)]
     deepest = max((depth for _, _, depth in sources.values()), default=0)
     checker.check("scan.enable", not wrong_enable,
-                  f"{len(scan_flops) - len(wrong_enable)} scan flops enabled by {enable}, through up to {deepest} "
-                  f"buffers; {len(wrong_enable)} not " + " ".join(unescape(n) for n in wrong_enable[:3]))
+                  f"{len(scan_flops)} scan flops and {len(gates)} clock gates, {len(sources) - len(wrong_enable)} "
+                  f"enabled by {enable}, through up to {deepest} buffers; {len(wrong_enable)} not "
+                  + " ".join(unescape(n) for n in wrong_enable[:3]))
 
     # TILE CHAINS
     if tiles:

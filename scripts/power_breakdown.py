@@ -12,7 +12,7 @@ import sys
 TILE_UNITS = [
     (r"g_slice\[", "slices"),
     (r"u_table\.live_q\[", "metric table: live table"),
-    (r"u_table\.shadow_q\[", "metric table: shadow table"),
+    (r"u_table\.(shadow_q|g_level\[\d+\]\.row_q)\[", "metric table: shadow table"),
     (r"u_table\.metric_q\[", "metric table: lookup register"),
     (r"u_table\.", "metric table: other"),
     (r"g_pair\[", "pair combiners"),
@@ -37,6 +37,7 @@ TOP_UNITS = [
     (r"u_tile_ctrl\.", "tile control"),
     (r"u_reset_sync_", "reset synchronizers"),
     (r"u_clock_gate_\d+\.", "tile clock gates"),
+    (r"u_clock_gate_datapath\.", "datapath clock gate"),
     (r"u_tile_\d+$", "tiles"),
 ]
 COMMON_UNITS = [

@@ -3,14 +3,14 @@ Integration notes
 
 The cluster is delivered as one hardened block, ``sdm_cluster``, 200 x 450 um, with the eight ``sdm_tile``
 partitions merged into its GDS. The chip has four copies. This note gives what chip integration needs beyond the
-ports and registers of ``interface.rst``. Its figures come from the whole sign-off runs of release 1.2's layouts: the tile's
-of release 1.1 (its layout and sources are unchanged), and the top's of the metal-only change, run with ``--record``
-on the build of commit ac9f8e5 before the release, as the source lines give. The release record
-(``runs/2026-12-21-release-1.2.rst``) compares them with the release run's. Release 1.3 has new layouts of both
-levels. The timing, power and drop tables of this note stay release 1.2's, at the 106.25 GBd grade, and each is
-marked so. Release 1.3's, at both grades, are the boundary figures (``make boundary-figures``) and the summed drop
-(``make ir-summary``) of its release run, kept in its release record (``runs/2026-12-21-release-1.3.rst``). The pins,
-the scan coverage and the spare cells below are release 1.3's, read from its final layouts.
+ports and registers of ``interface.rst``. Its timing, power, drop and sample hold tables are not typed in. They are
+generated at both grades by ``make integration-figures`` from the whole sign-off runs of the released layouts, and
+the file that it writes is included below as it stands. That file names the runs, the sha256 of their reports and
+the commit. The pins, the scan coverage and the spare cells below are release 1.3's, read from its final layouts.
+
+.. include:: integration_figures.rst
+   :start-after: .. part: runs
+   :end-before: .. part: budgets
 
 Hand-off views
 --------------
@@ -77,6 +77,43 @@ The data flows west to east. ``eq_smp`` and ``eq_dec`` pins lie on the west edge
 ``eq_smp_valid`` enter the west edge at mid-height. The equalizer should sit west of the cluster and the inner decoder
 east of it, so that the 1,400 sample bits and the 1,600 LLR bits run straight. Signals use M1 to M7; M8 and M9 are
 the power mesh, and the block owns them over its whole outline.
+
+Pins in release 1.4
+~~~~~~~~~~~~~~~~~~~
+
+No port of the cluster moved. Release 1.4's tile is two rows (0.54 um) shorter, because its clock gates took out
+hold selects and its outline follows its netlist at 58% in whole rows. Its pins follow the shorter edges, so the
+floorplan no longer derives the ports' places from the tiles. It places every port where release 1.3's layout had
+it, from ``flow/sdm_cluster/ports.tsv``, which ``scripts/port_map.py`` wrote from release 1.3's routed DEF, and it
+centres each tile in a slot of release 1.3's tile height, so that every port stays level with its tile's pin. The
+channels grow from 7.45 to 7.64 um in release 1.3 to 7.99 to 8.18 um. The floorplan check confirms that every sample, decision and LLR bit still
+faces its own tile.
+
+The tile's own pins moved, and the chip sees them only through the cluster. They stay on their layers and edges,
+in the same order and at the same x. Against release 1.3's tile LEF:
+
+.. list-table:: Tile pins moved in release 1.4, against release 1.3's tile
+   :header-rows: 1
+
+   * - pins
+     - moved
+     - down, within the tile (um)
+   * - ``clk``, ``rst_n``, ``cfg_*``, ``sts_*``, ``scan_en``, ``scan_in``, ``scan_out`` (north edge)
+     - 47 of 47
+     - 0.54, with the north edge
+   * - ``smp``, ``smp_valid`` (west edge)
+     - 178 of 183
+     - 0.05 to 0.58
+   * - ``dec`` (west edge)
+     - 45 of 50
+     - 0.05 to 0.51
+   * - ``llr``, ``llr_valid`` (east edge)
+     - 192 of 201
+     - 0.05 to 0.58
+
+A tile sits 0.19 or 0.38 um higher than release 1.3's tile did, the middle of its slot on its pins' track grid, so
+against the cluster its north pins moved 0.35 or 0.16 um down and its edge pins by at most 0.39 um either way. The
+hand-off carries release 1.4's tile LEF.
 
 Pins moved in release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -168,304 +205,46 @@ Timing at the boundary
 The port budgets count from the mean clock arrival at the block's registers, so the chip's clock tree should
 deliver ``clk`` and ``apb_clk`` to the block's pins such that the port registers see the insertion delay given
 below. The equalizer drives its tap sum unregistered, so the first sample register sits within 4 um of each pin.
-The tables below were written by ``make boundary-figures`` from those runs, in the sign-off's own timer, and
-each session reproduced the run's worst slack for its mode and corner.
+The budget, slack and insertion delay tables are read in the sign-off's own timer, on the database and parasitics
+of each run, and every session must reproduce the run's worst slack for its mode and corner. Each register counts
+midway between its early and late arrival, and the tiles' own registers are not counted. The last table is
+sign-off's own clocks check, which holds the skew at the port registers to the limit shown.
 
-.. list-table:: Port budgets outside the block, in ps (max / min, by clock), release 1.2 at 106.25 GBd
-   :header-rows: 1
-
-   * - port group
-     - mode
-     - inputs
-     - outputs
-     - asynchronous bound
-   * - samples
-     - func
-     - 612 / 0 (``clk``)
-     - none
-     - 
-   * - decisions
-     - func
-     - none
-     - 612 / 0 (``clk``)
-     - 
-   * - LLRs
-     - func
-     - none
-     - 420 / 0 (``clk``)
-     - 
-   * - APB
-     - func
-     - 4000 / 0 (``apb_clk``)
-     - 4000 / 0 (``apb_clk``)
-     - 
-   * - APB
-     - lowpower
-     - 4000 / 0 (``apb_clk``)
-     - 4000 / 0 (``apb_clk``)
-     - 
-   * - power handshake
-     - func
-     - 4000 / 0 (``apb_clk``)
-     - 4000 / 0 (``apb_clk``)
-     - 941.18
-   * - power handshake
-     - lowpower
-     - 4000 / 0 (``apb_clk``)
-     - 4000 / 0 (``apb_clk``)
-     - 941.18
-   * - resets
-     - func
-     - none
-     - none
-     - 941.18
-   * - resets
-     - lowpower
-     - none
-     - none
-     - 941.18
-   * - scan
-     - shift
-     - 4000 / 0 (``apb_clk``), 4000 / 0 (``clk``)
-     - 4000 / 0 (``apb_clk``), 4000 / 0 (``clk``)
-     - 
-
-Source: ``constraints.sdc`` of the SS sessions in ``build/boundary/timing/MODE/CORNER``, sessions on the database and parasitics of the run ``build/signoff/eco-supply_fault/report.json`` of 2026-12-21 04:27 (sha256 ``97614e121de2``), with ``constraints/sdm_cluster.sdc`` and the tile views that the run read.
-
-The budgets count from the clock arrival at one register near the mean of each clock: ``apb_clk`` at ``u_status_capture_7.word[28]$_DFFE_PP_/CLK`` (func, lowpower, shift); ``clk`` at ``u_return.fec_llr[438]$_DFF_P_/CLK`` (func, lowpower, shift).
-
-Ports held by case analysis have no budget: ``scan_en`` at 0 in func, lowpower; ``scan_mode`` at 0 in func, lowpower; ``scan_mode`` at 1 in shift.
-
-.. list-table:: Worst slack at the ports, in ps, with the port of each, release 1.2 at 106.25 GBd
-   :header-rows: 1
-
-   * - port group
-     - mode
-     - setup SS
-     - hold SS
-     - setup FF
-     - hold FF
-   * - samples
-     - func
-     - +9.0 (``eq_smp[116]``)
-     - +47.3 (``eq_smp[768]``)
-     - +160.1 (``eq_smp[116]``)
-     - +17.7 (``eq_smp[650]``)
-   * - decisions
-     - func
-     - +81.2 (``eq_dec[220]``)
-     - +126.3 (``eq_dec[255]``)
-     - +202.8 (``eq_dec[202]``)
-     - +54.7 (``eq_dec[47]``)
-   * - LLRs
-     - func
-     - +324.4 (``fec_llr[98]``)
-     - +96.5 (``fec_llr[1200]``)
-     - +414.8 (``fec_llr[999]``)
-     - +44.7 (``fec_llr[1200]``)
-   * - APB
-     - func
-     - +603.8 (``apb_penable``)
-     - +308.9 (``apb_prdata[7]``)
-     - +1302.1 (``apb_penable``)
-     - +147.3 (``apb_pwdata[0]``)
-   * - APB
-     - lowpower
-     - +603.8 (``apb_penable``)
-     - +308.9 (``apb_prdata[7]``)
-     - +1302.1 (``apb_penable``)
-     - +147.3 (``apb_pwdata[0]``)
-   * - power handshake
-     - func
-     - +481.2 (``pm_pwr_good``)
-     - +317.0 (``pm_pdn_ack``)
-     - +707.3 (``pm_pwr_good``)
-     - +150.9 (``pm_pdn_req``)
-   * - power handshake
-     - lowpower
-     - +481.2 (``pm_pwr_good``)
-     - +317.0 (``pm_pdn_ack``)
-     - +707.3 (``pm_pwr_good``)
-     - +150.9 (``pm_pdn_req``)
-   * - resets
-     - func
-     - +499.3 (``apb_rst_n``)
-     - not timed
-     - +712.3 (``apb_rst_n``)
-     - not timed
-   * - resets
-     - lowpower
-     - +499.3 (``apb_rst_n``)
-     - not timed
-     - +712.3 (``apb_rst_n``)
-     - not timed
-   * - scan
-     - shift
-     - +3250.9 (``scan_en``)
-     - +47.4 (``scan_in[28]``)
-     - +4649.7 (``scan_en``)
-     - +13.4 (``scan_in[28]``)
-
-Source: ``slack.tsv`` in ``build/boundary/timing/MODE/CORNER``, sessions on the database and parasitics of the run ``build/signoff/eco-supply_fault/report.json`` of 2026-12-21 04:27 (sha256 ``97614e121de2``), with ``constraints/sdm_cluster.sdc`` and the tile views that the run read. Each session's worst slack equals the run's own figure for its mode and corner.
-
-.. list-table:: Clock insertion delay at the port registers, in ps: mean (least to most), and skew, release 1.2
-   :header-rows: 1
-
-   * - port group
-     - mode
-     - clock
-     - registers
-     - SS
-     - skew SS
-     - FF
-     - skew FF
-   * - samples
-     - func
-     - ``clk``
-     - 1401
-     - 511.9 (501.0 to 521.8)
-     - 20.8
-     - 273.7 (269.2 to 277.1)
-     - 7.9
-   * - decisions
-     - func
-     - ``clk``
-     - 400
-     - 512.0 (501.2 to 521.8)
-     - 20.6
-     - 273.8 (269.4 to 277.1)
-     - 7.7
-   * - LLRs
-     - func
-     - ``clk``
-     - 1601
-     - 495.8 (481.2 to 506.5)
-     - 25.3
-     - 269.5 (264.5 to 274.1)
-     - 9.7
-   * - APB
-     - func
-     - ``apb_clk``
-     - 312
-     - 275.9 (273.5 to 280.1)
-     - 6.6
-     - 151.5 (148.9 to 155.2)
-     - 6.2
-   * - power handshake
-     - func
-     - ``apb_clk``
-     - 2
-     - 277.1 (275.2 to 279.1)
-     - 3.9
-     - 152.1 (149.7 to 154.5)
-     - 4.7
-   * - scan
-     - shift
-     - ``apb_clk``
-     - 358
-     - 276.2 (273.5 to 279.9)
-     - 6.4
-     - 151.8 (148.9 to 155.0)
-     - 6.0
-   * - scan
-     - shift
-     - ``clk``
-     - 3461
-     - 504.5 (481.2 to 521.8)
-     - 40.6
-     - 271.8 (264.5 to 277.1)
-     - 12.6
-
-Source: ``registers.tsv`` in ``build/boundary/timing/MODE/CORNER``, sessions on the database and parasitics of the run ``build/signoff/eco-supply_fault/report.json`` of 2026-12-21 04:27 (sha256 ``97614e121de2``), with ``constraints/sdm_cluster.sdc`` and the tile views that the run read. Each register counts midway between its early and late arrival; the tiles' own registers are not counted.
+.. include:: integration_figures.rst
+   :start-after: .. part: budgets
+   :end-before: .. part: power
 
 Least input delay on the samples
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The samples' budget allows the equalizer to change ``eq_smp`` right at the clock edge (``-min 0``), so the clock
-stage pads every first sample register with delay cells. A chip team that can promise a least delay from the
-equalizer saves them. ``make sample-hold`` measured this first on the top's final database of release 1.0
-(``runs/2026-12-20-sample-hold.rst``), and again on release 1.2's (the ECO's ``6_final.odb``, whose sample paths
-are those of release 1.1). The figures below are release 1.2's. It removes, in a scratch session, the hold cells between each sample port and
-its register, keeps the port buffer, and times hold at one corner a session on the wires extracted from the
-routing, with the SDC's 8 ps hold uncertainty. It then sets the least delay on ``eq_smp`` and ``eq_smp_valid`` and
-times again.
+stage puts a hold stage of two delay cells ahead of every first sample register. A chip team that can promise a
+least delay from the equalizer saves them. ``make sample-hold`` removes, in a scratch session, the hold cells between
+each sample port and its register, keeps the port buffer, and times hold in one session a corner, on the wires
+extracted from the routing and with the SDC's 8 ps hold uncertainty. It then sets the least delay on ``eq_smp`` and ``eq_smp_valid`` and
+times again. The clock stage is also run again on a copy of the placed database with each least delay. At 0 it
+gives the release's own count, which checks the copy. The hold stage places two cells a bit and chooses only their
+sizes, so a least delay changes their sizes and the repair's cells elsewhere, not their count.
 
-.. list-table:: Hold at the 1,401 first sample registers without their hold cells, in ps, release 1.2
-   :header-rows: 1
+Hold is signed off at both corners. The data path is only the port buffer, while the 5% derate spreads the early
+and late clock arrival by a tenth of the insertion delay, about twice as far at SS as at FF. The figure to ask of
+the equalizer is the larger of the two corners' least input delays below, as ``set_input_delay -min`` against the
+same reference as the budgets above. Hold does not depend on the clock period, so the grades differ in the setup
+margin and in the power of the hold cells, not in the least delay.
 
-   * - corner
-     - worst slack at ``-min 0``
-     - least input delay
-     - worst slack at it
-     - registers failing 1 ps below it
-   * - FF
-     - -43.4
-     - 44
-     - +0.6
-     - 5
-   * - SS
-     - -86.6
-     - 87
-     - +0.4
-     - 5
+.. include:: integration_figures.rst
+   :start-after: .. part: sample-hold
+   :end-before: .. part: end
 
-Hold is signed off at both corners, and the slow corner binds. The data path is only the port buffer, while the 5%
-derate spreads the early and late clock arrival by a tenth of the insertion delay: about 50 ps at SS and 27 ps at
-FF. The figure to ask of the equalizer is therefore **87 ps**, as ``set_input_delay -min`` against the same
-reference as the budgets above, as in release 1.0. At 44 ps the fast corner meets, but the slow corner misses by up
-to 43 ps. Release 1.0 read 49 ps at FF, with 42 registers failing 1 ps below it.
-
-.. list-table:: What the hold cells on the sample paths cost, release 1.2
-   :header-rows: 1
-
-   * - cells
-     - area
-     - power at TT, workload
-     - of which leakage
-   * - 2,805 (1,234 HB3xp67, 782 HB4xp67, 701 HB2xp67, 81 HB1xp67, 7 BUFx2)
-     - 244.1 um2
-     - 0.66 mW (0.38 internal, 0.28 switching)
-     - 0.06 uW
-
-The power takes, for each port, the toggle rate that the tile's sign-off run counted at the tile pin that the port
-feeds, which carries the same sample one cycle later. It is 5% of the top's own 13.42 mW.
-
-The clock stage was also run again on a copy of the placed database with each least delay. At 0 it gives the
-release's own count, which checks the copy.
-
-.. list-table:: Hold cells that the clock stage adds, by least input delay on the samples, release 1.2
-   :header-rows: 1
-
-   * - least input delay
-     - on the sample paths
-     - their area
-     - in the whole top
-   * - 0 ps (release)
-     - 2,805
-     - 244.1 um2
-     - 3,330
-   * - 44 ps
-     - 1,401
-     - 122.2 um2
-     - 1,926
-   * - 87 ps
-     - 0
-     - 0
-     - 207
-
-At 44 ps the stage still pads every sample register with one cell, because it sees the slow corner too. At 87 ps it
-also leaves out 318 of the 525 cells that it puts elsewhere when the samples start at 0. In release 1.0 (3,330 was
-4,188 there, and 207 was 43) the same comparison left out 1,340, and with all 1,383 hold cells off the sample paths
-removed from that release's database the outputs still met hold (+15.9 ps at FF, +54.0 ps at SS). That check was not
-repeated on release 1.2, and we have not established why the repair adds those cells.
+The power of the hold cells takes, for each port, the toggle rate that the tile's sign-off run at the same grade
+counted at the tile pin that the port feeds, which carries the same sample one cycle later.
 
 Note the limits of these figures:
 
-- They are read by the layout tool's timer on its own extraction. With the cells in place it reads the samples'
-  worst hold 0.3 ps below sign-off's at FF (16.8 against 17.1) and 7.8 ps below at SS (46.3 against 54.1), so
-  87 ps errs on the safe side.
-- The copy at 87 ps was not routed, and no sign-off ran on it. The comparison of the layout tool's reading with
-  sign-off's above is release 1.0's.
+- They are read by the layout tool's timer on its own extraction. Its worst hold slack with the cells in place can
+  be compared with sign-off's for the samples in the slack table above. Where the layout tool reads more slack than
+  sign-off, the least delay must be raised by the difference.
+- The copies of the clock stage were not routed, and no sign-off ran on them.
 
 Power
 -----
@@ -484,71 +263,34 @@ power-down entry and exit. The power-down simulation of the whole laid-out clust
 forces every tile output unknown while isolation is asserted and finds no unknown always-on register or cluster
 output, and after power-up the LLRs and decisions equal the reference model's over three tracking windows.
 
-.. list-table:: Power at the typical corner, release 1.2 at 106.25 GBd
-   :header-rows: 1
+The power of the low-power state with both clocks running comes from a simulation of that state on the final
+netlist (``make lowpower-power``) and is no longer an estimate. From release 1.4 the distribution
+and return registers are clocked only while the tiles run. Their clock gate opens at the edge at which the tile
+clocks are enabled on wake, 18 edges before the first group is accepted, and closes at the edge at which the tile
+clocks are gated, after the quiet flag has held the return registers' inputs at 0. While it is closed the return
+registers hold 0. A chip that holds ``rst_n`` low in the low-power state clocks them for the first three edges of
+the reset only. The leakage with both clocks stopped is read in a timing session of the always-on logic with the
+tiles off.
 
-   * - case
-     - corner
-     - mW
-     - source
-   * - workload (test=workload), mode func, whole cluster
-     - TT
-     - 154.35
-     - top 13.11 mW and 8 tiles of 17.66 mW, from each level's run
-   * - low-power state, ``clk`` and ``apb_clk`` running
-     - TT
-     - 6.06
-     - always-on logic with no input toggling and the tiles off, on the top's run
-   * - low-power state, both clocks stopped
-     - TT
-     - 0.0045
-     - leakage of the always-on logic, from the same session
-
-Source: the power checks of ``build/signoff/eco-supply_fault/report.json`` of 2026-12-21 04:27 (sha256 ``97614e121de2``) and ``build/signoff/sdm_tile/report.json`` of 2026-12-20 21:35 (sha256 ``0a71fa1d8cfd``), and ``build/boundary/power``.
-
-The low-power figures are estimates: the always-on logic with no input toggling, the tiles off, and the tiles'
-clock gates not counted; no simulation of the low-power state gave activity for them.
+.. include:: integration_figures.rst
+   :start-after: .. part: power
+   :end-before: .. part: drop
 
 Static IR drop
 --------------
 
 Each level's drop is sign-off's own ``ir`` check at the workload's power, fed at the bumps for the top (16 points
-on each bump's pad) and at the top's strap landings for the tile (128 pin shapes a net). Drop is linear in the
-current, so ``make ir-summary`` scales each level's figure by 1.25 for the specification's load and sums the two
-levels on the nets that they share.
+on each bump's pad) and at the top's strap landings for the tile. Drop is linear in the current, so
+``make ir-summary`` scales each level's figure by 1.25 for the specification's load and sums the two levels on the
+nets that they share.
 
-.. list-table:: Static drop, in percent of 0.7 V, from the sign-off runs' ``ir`` checks and ``make ir-summary``, release 1.2
-   :header-rows: 1
-
-   * - net
-     - tile at 17.66 mW (worst point)
-     - top at 154.35 mW with the tiles (worst point)
-     - levels summed
-     - summed at 1.25 times the workload
-     - limit
-   * - VDD_SW
-     - 0.312 (2.19 mV at a clock buffer, 112.8, 42.4 um in the tile)
-     - 0.665 (4.65 mV in ``u_tile_4``, 97.6, 211.7 um)
-     - 0.977
-     - 1.222
-     - 3
-   * - VSS
-     - 0.380 (2.66 mV at a clock buffer, 46.4, 42.7 um in the tile)
-     - 0.943 (6.60 mV at a clock buffer in the west strip, 2.7, 219.8 um)
-     - 1.324
-     - 1.655
-     - 3
-   * - VDD_AON
-     - 
-     - 1.821 (12.7 mV at a clock buffer in the west strip, 3.2, 415.0 um)
-     - 1.821
-     - 2.276
-     - 3
+.. include:: integration_figures.rst
+   :start-after: .. part: drop
+   :end-before: .. part: sample-hold
 
 The levels' own limits are 0.4% for the tile and 2.0% for the top at the workload's power. The tile's worst
-points lie in its own coordinates; the top's worst VDD_SW point is inside a tile because the top's run draws each
-tile's current at the tile's pin shapes. The worst VDD_AON and VSS points are clock buffers in the west strip,
-beside the sample registers, between the bump columns. The tile's worst points are clock buffers at its north edge.
+points lie in its own coordinates. The top's worst VDD_SW point is inside a tile, because the top's run draws each
+tile's current at the tile's pin shapes.
 
 Test
 ----

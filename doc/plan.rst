@@ -1072,3 +1072,28 @@ taken exactly 40 such additions, 40,960 in all, which is 0 modulo 2,048. The upd
 between the last group of a window and the first group of the next, which overwrites it, and a window cut short
 by a reset or by ``track_en`` is overwritten in the same way. This holds for a window in which one level takes
 all 1,024 symbols as well, which ``hold`` runs.
+
+Release 1.4's gated RTL draws other mutants. In its record runs the tile's check catches 26 of 30 (one more proved
+equivalent) and 18 of 20 in control logic, and the top's 26 of 30 (one more proved equivalent, one set aside by
+rule) and 20 of 20. The testbench is locked for this release, so no run was added for the survivors:
+
+- The count adder's bit 10 inverted, in the tile again: unobservable, as above.
+- Bit 5 of level 1, bin 2 of the shadow table stuck at 0 (tile), and bit 1 of level 2, bin 0 and bit 3 of level 2,
+  bin 1 of the live table stuck at 0 (tile 5 at the top): unobservable. A written entry of bin b is
+  floor((4b + 1)^2 G / 65,536) with G at most 20,860, so bin 0 is always 0, bin 1 at most 7 and bin 2 at most 25,
+  and the reset row has the same bits at 0.
+- The clock of level 0's shadow gate inverted (tile): the row loads on the falling edge of the cycle in which its
+  enable holds, with the same data, and nothing reads the shadow table before the next rising edge. It is a timing
+  fault, which no cycle-level simulation can see.
+- Bit 0 of level 2, bin 12 of the shadow table inverted (tile), and bit 3 of level 3, bin 6 of the live table stuck
+  at 0 (tile 2 at the top, 4 in place of 12 in the reset row): observable in principle. No run reads an LLR that
+  turns on these entries, since a sample must fall 24 or 12 codes from that level with it among its candidates and
+  the LLR unsaturated.
+- ``input_valid_q`` without its reset (tile control): unobservable in the cluster, where the top holds
+  ``smp_valid`` at 0 while a tile is in reset, so the register loads 0 at the first edge of the reset anyway.
+- ``toggle_q`` without its reset (tile control): the APB side clears its reference while a tile is in reset and
+  takes the first change of the toggle after it, whatever the toggle's value. No run distinguishes the two.
+- ``scan_mode`` inverted at the bypass of the power state's reset synchronizer (top): with ``scan_mode`` at 0 the
+  power state then leaves its reset when both resets rise, two edges earlier than through the synchronizer. The
+  runs release the resets with the clocks running and check the outcome, not the edge, so this is a timing hazard
+  that no run sees.

@@ -79,3 +79,21 @@ release-1.3-flat-113gbd,2026-12-21,2921373,both,flat timing,6.7,0.0,7.5,,,,,"fun
 drc-seeds-1.3-tile,2026-12-21,2921373,sdm_tile,signoff --only drc --seed 2..7,,,,,0,,,"all pass; with the release run's default seed all 95 windows checked"
 drc-seeds-1.3-top,2026-12-21,2921373,sdm_cluster,signoff --only drc --seed 2..9,,,,,0,,,"all pass; with the release run's default seed 514 of 900 windows checked, 223 of the 291 with the new sample stage's or scan enable tree's wire"
 reset-bypass-trial-top,2026-12-21,69d090f,sdm_cluster,final,5.6,0.0,7.3,,,,23739,"the new rtl/sdm_reset_sync.sv on release 1.3's RTL and tile views, flow at 113.4375 GBd; hand-off read-back passes on all 44 groups, against 8 below zero in release 1.3"
+gating-tile-1,2026-12-21,bb701e0,sdm_tile,final,-0.6,-1.1,10.6,,0,5002.3,36605,"first gated tile at 881.54 ps: the group sums behind a gate clocked 36 ps early after extraction, setup -0.7 ps into them in the flow"
+gating-tile-2,2026-12-21,bb701e0,sdm_tile,signoff --only slack power,22.2,0.0,10.0,,0,4994.9,36592,"group sums on the free clock; 16.58 / 17.69 mW against 18.22 / 19.44 mW"
+gating-top-1,2026-12-21,bb701e0,sdm_cluster,final,,,,,,,24597,"datapath gate held at the clock pin: 250 ps of tree latency spread, 225 ends over the final hold limit, stopped"
+gating-top-2,2026-12-21,bb701e0,sdm_cluster,signoff --only slack,11.1,0.0,7.8,,0,,23871,"datapath gate placed by the placer; sign-off at 113.4375 GBd"
+gating-top-aim11,2026-12-21,ab0d6e8,sdm_cluster,signoff --only slack,16.0,0.0,6.6,,0,,23646,"sample aim 11 ps and the reset-edge count; 3,501 ports moved with the shorter tiles"
+ports-held-top,2026-12-21,03a21fe,sdm_cluster,final,12.5,0.0,7.6,,0,,24288,"ports at release 1.3's places, tiles centred in their slots, 702 final delay cells"
+record-1.4-tile,2026-12-21,5decc3e,sdm_tile,signoff --record,61.5,0.0,10.0,,0,4994.9,36592,"SIGNOFF PASS, 27 checks; figures recorded"
+record-1.4-tile-113gbd,2026-12-21,5decc3e,sdm_tile,signoff --record,22.2,0.0,10.0,,0,4994.9,36592,"SIGNOFF PASS, 27 checks; figures recorded"
+record-1.4-top,2026-12-21,5decc3e,sdm_cluster,signoff --record,87.3,0.0,7.4,,0,3062.4,24280,"SIGNOFF PASS, 29 checks; figures recorded"
+record-1.4-top-113gbd,2026-12-21,5decc3e,sdm_cluster,signoff --record,27.7,0.0,7.4,,0,3062.4,24280,"SIGNOFF PASS, 29 checks; figures recorded"
+release-1.4-tile,2026-12-21,76f695d,sdm_tile,signoff --release,61.5,0.0,10.0,,0,4994.9,36592,"clean clone; 106.25 GBd; SIGNOFF PASS, 28 checks with the record; 16.58 mW"
+release-1.4-tile-113gbd,2026-12-21,76f695d,sdm_tile,signoff --release,22.2,0.0,10.0,,0,4994.9,36592,"clean clone; 113.4375 GBd; SIGNOFF PASS, 28 checks with the record; 17.69 mW"
+release-1.4-top,2026-12-21,76f695d,sdm_cluster,signoff --release,87.3,0.0,7.4,,0,3062.4,24280,"clean clone; 106.25 GBd; SIGNOFF PASS, 30 checks with levels and the record; 147.15 mW with the tiles, low-power state 0.331 mW"
+release-1.4-top-113gbd,2026-12-21,76f695d,sdm_cluster,signoff --release,27.7,0.0,7.4,,0,3062.4,24280,"clean clone; 113.4375 GBd; SIGNOFF PASS, 30 checks with levels and the record; 156.93 mW with the tiles, low-power state 0.348 mW"
+release-1.4-flat-106gbd,2026-12-21,76f695d,both,flat timing,79.4,0.0,7.5,,,,,"func and shift at 106.25 GBd: setup +79.4 ps SS, hold +7.5 ps FF"
+release-1.4-flat-113gbd,2026-12-21,76f695d,both,flat timing,19.7,0.0,7.5,,,,,"func and shift at 113.4375 GBd: setup +19.7 ps SS, hold +7.5 ps FF"
+drc-seeds-1.4-tile,2026-12-21,76f695d,sdm_tile,signoff --only drc --seed 2..7,,,,,0,,,"all pass; with the default seed all 95 windows checked, all 93 with wire of the gates or the clock tree"
+drc-seeds-1.4-top,2026-12-21,76f695d,sdm_cluster,signoff --only drc --seed 2..3,,,,,0,,,"all pass; with the release run's default seed 317 of 900 windows checked, 135 of the 216 with wire of the clock trees and their gates"

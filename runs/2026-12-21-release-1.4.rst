@@ -4,7 +4,7 @@ Release 1.4 run
 Release 1.4 recovers power at both grades with clock gates inside the tiles and a gate on the top's datapath in the
 low-power state, on one new layout of each level, signed off at 106.25 and 113.4375 GBd with the testbench locked.
 Function, latencies, throughput, the cluster's outline, bump map, port places and views stay. The release run was
-made at the released commit, f9063b6, from a fresh clone with an empty ``build/`` (a link to an empty folder), on the
+made at the released commit, 76f695d, from a fresh clone with an empty ``build/`` (a link to an empty folder), on the
 machine's 15 cores, with DRC seeds of the same layouts running beside it at low priority in another checkout:
 
 .. code-block:: text
@@ -13,7 +13,9 @@ machine's 15 cores, with DRC seeds of the same layouts running beside it at low 
    make signoff SIGNOFF_JOBS=6 SIGNOFF_ARGS=--release
    make handoff
 
-Its figures were recorded before it, at 5decc3e, by whole ``--record`` runs of the four configurations on a build of
+A first start of the same run at f9063b6, one commit earlier, was stopped during ``make`` so that the release would
+hold the pictures of its layouts and the specification's account of its mutants. Its figures were recorded before
+it, at 5decc3e, by whole ``--record`` runs of the four configurations on a build of
 the same layouts (``runs/signoff.csv``), and the integration notes' tables were generated from those runs
 (``make integration-figures``).
 

@@ -194,12 +194,22 @@ setup phase from edge 1 to edge 2 and its access phase from edge 2 to edge 3. It
 read returns its data during that access phase. A transfer whose access phase ends at edge 1 or 2 completes without
 error, writes nothing and reads 0.
 
-The testbench checks this edge from both sides. ``rst_apb`` runs transfers whose access phases end at edges 1 and 2,
-which must be ignored, and one that must take effect, with its setup phase from edge 2 and its access phase ending at
-edge 4. Its messages call the last one "edge 3", the edge at which its access phase begins, so ``rst_apb`` alone
-does not check edge 3. The end at edge 3 is checked in the ``supply_fault`` part of ``fault``. There ``apb_rst_n``
-alone is released with ``clk`` stopped, and the first read, whose access phase ends at edge 3, must show the
-sequencer's state (SHUT or ON) and not 0.
+The power state has a two-flop synchronizer of its own on each clock, whose input is asserted while both ``rst_n`` and
+``apb_rst_n`` are. Like the other two, it asserts at once, releases on the second rising edge of its clock after the
+first of the two resets rises, and is bypassed by ``scan_mode``. With ``apb_rst_n`` released first, ``pm_pwr_good`` at
+1 and ``pm_pdn_req`` at 0, the sequencer passes ``pm_pwr_good`` through its synchronizer at edges 3 and 4, sets its
+supply fault flop at edge 5, sees it at edge 7 and leaves OFF at edge 8. ``PWR_STATUS`` reads 0x100 in transfers whose
+access phases end at edges 3 to 7, 0x110 (bit 4 set) at edge 8 and 0x111 (WAKE) from edge 9. If ``clk`` is stopped at
+that release, the clk side acknowledges the reload at its fifth rising edge: edges 1 and 2 release its reset, edges 3
+and 4 pass the request through its synchronizer and edge 5 loads the settings.
+
+The testbench checks these edges from both sides. ``rst_apb`` runs writes and reads whose access phases end at edges
+1 and 2, which must be ignored and complete without ``apb_pslverr``, and at edges 3 and 4, which must take effect. A
+read of an unmapped address completes without error at edge 2 and gives ``apb_pslverr`` at edge 3. Its last part,
+``power_reset``, which also runs alone as ``+test=power_reset``, releases ``apb_rst_n`` first with ``clk`` stopped,
+twice, and reads ``PWR_STATUS`` at every edge from 3 to 10 over the two releases. It then runs ``clk`` for 4 and 3
+edges, after which the reload must still be in flight, and for 5 and 3, after which it must be done. The
+``supply_fault`` part of ``fault`` also reads at edge 3, with ``apb_rst_n`` alone released and ``clk`` stopped.
 
 Each clock must run for at least three cycles while its resets are asserted.
 
@@ -916,7 +926,9 @@ simulation together. The tile's design file runs the same twelve with ``dut.u_ti
    * - ``rst_main``
      - ``rst_n`` alone in mid-traffic, the first group accepted at edge 24, status during and after the reset
    * - ``rst_apb``
-     - ``apb_rst_n`` alone, transfers ending at edges 1, 2 and 4 (see Resets), the reload behind a load in flight
+     - ``apb_rst_n`` alone, transfers ending at edges 1 to 4 (see Resets), the reload behind a load in flight,
+       then ``power_reset``: both resets released, ``apb_rst_n`` first with ``clk`` stopped, and the edge at which
+       the power state leaves its reset on each clock
    * - ``power``
      - power-down in mid-traffic, a request raised during power-up and one withdrawn during power-down
    * - ``fault``

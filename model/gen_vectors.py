@@ -187,6 +187,96 @@ def hold():
                                    f"then random codes")
 
 
+# One window of nominal levels, then sample pairs aimed at one table entry of each version: level 3, bin 6 of
+# the reset row while the tracker waits for its changeover, and level 2, bin 12 of the row that the window wrote
+# after it. The noisy level 2 keeps that entry below 63, and the quiet level 3 brings its bin 4 close to it, so
+# that both LLRs of a pair stay inside the range of lane 0's shift of 2.
+TABLE_SIGMA = (2.0, 2.0, 5.5, 2.0)
+TABLE_SHIFTS = (2, 3)
+RESET_ENTRY = (3, 6)
+WRITTEN_ENTRY = (2, 12)
+TABLE_PROBE_GROUPS = 32
+
+
+def signed_llr(nibble):
+    return nibble - 16 if nibble & 8 else nibble
+
+
+# Pairs (previous, current) whose LLR byte moves when the entry moves by one, listed by the direction of that
+# move. The current sample falls in the entry's bin with the entry's level among its candidates, and every LLR
+# that moves is unsaturated in the model's own byte.
+def entry_pairs(version, entry, shift):
+    level, entry_bin = entry
+    codes = range(sdm.SAMPLE_MAX + 1)
+    currents = [x for x in codes
+                if level in version.slices[x].candidates
+                and min(abs(x - version.levels[level]) >> 1, sdm.BINS - 1) == entry_bin]
+    pairs = {}
+    for step in (-1, 1):
+        value = version.table[level][entry_bin] + step
+        if not 0 <= value <= sdm.METRIC_MAX:
+            continue
+        rows = [list(row) for row in version.table]
+        rows[level][entry_bin] = value
+        slices = [sdm.slice_sample(x, version.levels, rows, version.k) for x in codes]
+        found = []
+        for current in currents:
+            for previous in codes:
+                expected = version.llr(previous, current, shift)
+                changed = sdm.llr_byte(slices[previous], slices[current], shift)
+                moved = [n for n in (4, 0) if (expected ^ changed) >> n & 0xF]
+                if moved and all(abs(signed_llr(expected >> n & 0xF)) < sdm.LLR_MAX for n in moved):
+                    found.append((previous, current))
+        if not found:
+            raise SystemExit(f"table: no pair reads level {level}, bin {entry_bin} with a step of {step:+d} "
+                             f"at shift {shift}, levels {version.levels}, errors {version.errors}")
+        pairs[step] = found
+    return pairs
+
+
+# The aimed samples sit on odd lane symbols in even groups and on even ones in odd groups, each behind its own
+# previous sample, so that every own symbol of a tile takes them in turn. Own symbol 0 of quarter 0 is the
+# exception, because its previous sample ends the group before. Symbols left over take random codes.
+def aimed_lane(rng, group, pairs_of_tile):
+    lane = [rng.randint(0, sdm.SAMPLE_MAX) for _ in range(sdm.LANE_SYMBOLS)]
+    parity = 1 - group % 2
+    for slot, symbol in enumerate(range(2 - parity, sdm.LANE_SYMBOLS, 2)):
+        pairs = pairs_of_tile[symbol // sdm.TILE_SYMBOLS]
+        steps = sorted(pairs)
+        lane[symbol - 1], lane[symbol] = rng.choice(pairs[steps[slot % len(steps)]])
+    return lane
+
+
+def table():
+    config = (1, TABLE_SHIFTS[0], 1, TABLE_SHIFTS[1])
+    traffic = build_traffic(91, sdm.WINDOW_GROUPS, lambda rng, c: 1,
+                            lambda lane, c: ("signal", NOMINAL, TABLE_SIGMA))
+
+    # versions in use before and after the changeover
+    cluster = sdm.Cluster(track_en=(1, 1), llr_shift=TABLE_SHIFTS)
+    for valid, samples in traffic:
+        cluster.step(valid, samples)
+    phases = (
+        (sdm.CHANGEOVER_DELAY - 1, RESET_ENTRY, [tile.version for tile in cluster.tiles]),
+        (TABLE_PROBE_GROUPS, WRITTEN_ENTRY, [tile.pending[1] for tile in cluster.tiles]),
+    )
+
+    rng = random.Random(92)
+    for groups, entry, versions in phases:
+        pairs = [[entry_pairs(versions[sdm.QUARTERS * lane + q], entry, TABLE_SHIFTS[lane])
+                  for q in range(sdm.QUARTERS)] for lane in range(sdm.LANES)]
+        for _ in range(groups):
+            group = len(traffic)
+            traffic.append((1, aimed_lane(rng, group, pairs[0]) + aimed_lane(rng, group, pairs[1])))
+
+    sigma = " ".join(f"{s:g}" for s in TABLE_SIGMA)
+    return config, traffic, (f"every cycle valid, one window of levels 16 48 80 112 with sigma {sigma} LSB, "
+                             f"then pairs that read level {RESET_ENTRY[0]}, bin {RESET_ENTRY[1]} of the reset row "
+                             f"until the changeover and level {WRITTEN_ENTRY[0]}, bin {WRITTEN_ENTRY[1]} of the "
+                             f"rewritten row for {TABLE_PROBE_GROUPS} groups after it, each with an unsaturated "
+                             f"LLR that a step of 1 in that entry moves")
+
+
 SEGMENTS = {
     "workload": workload,
     "gaps": gaps,
@@ -196,6 +286,7 @@ SEGMENTS = {
     "unequal": unequal,
     "climb": climb,
     "hold": hold,
+    "table": table,
 }
 
 
@@ -279,6 +370,13 @@ def check(name, cluster):
             first = tile.log[0]
             if first.counts != (whole, 0, 0, 0) or first.levels != (HOLD_CODE,) + sdm.INITIAL_LEVELS[1:]:
                 raise SystemExit(f"hold: the first window of tile {tile.index} is {first.counts} {first.levels}")
+    if name == "table":
+        for tile in cluster.tiles:
+            if [change.effective for change in tile.log] != [WINDOW_PERIOD]:
+                raise SystemExit(f"table: tile {tile.index} does not change over once, at cycle {WINDOW_PERIOD}")
+        if cluster.cycle != WINDOW_PERIOD + TABLE_PROBE_GROUPS:
+            raise SystemExit(f"table: {cluster.cycle} cycles, the rewritten row is read for fewer than "
+                             f"{TABLE_PROBE_GROUPS} groups")
 
 
 def histogram(results):

@@ -545,6 +545,16 @@ handoff: all
 	  $(foreach grade,$(GRADES),--config signoff/$(call grade_config,sdm_cluster,$(grade)).toml) \
 	  --out $(HANDOFF_DIR) --session "$(PNR_TOOL) -no_init -no_splash -threads 4 -exit"
 
+# VIEWS AGAINST AN EARLIER RELEASE
+# The hand-off's files by content against the digests of an earlier hand-off: a GDS is compared with its time stamps
+# set to zero, every other view byte for byte. HANDOFF_DIGESTS writes this hand-off's digests for a later release.
+HANDOFF_BASE ?= runs/handoff-1.4.tsv
+HANDOFF_DIGESTS ?=
+.PHONY: handoff-compare
+handoff-compare:
+	python3 scripts/view_digest.py $(HANDOFF_DIR) --against $(HANDOFF_BASE) \
+	  $(if $(HANDOFF_DIGESTS),--write $(HANDOFF_DIGESTS))
+
 # BOUNDARY FIGURES
 # Budgets, port slack, insertion delay at the port registers and power for chip integration, from the sign-off
 # runs of both levels at one grade, as a table fragment for doc/integration.rst in BOUNDARY_DIR/GRADE. The sessions

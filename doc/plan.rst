@@ -170,7 +170,7 @@ Resets
 
 ``rst_n`` and ``apb_rst_n`` each have a two-flop synchronizer that asserts at once and releases on the second
 rising edge of its clock. The power state (sequencer state, isolation, tile clock enables, tile reset request,
-``pm_pdn_ack``) and the applied settings are reset only while both resets are asserted.
+``pm_pdn_ack``), the applied settings and the status captures are reset only while both resets are asserted.
 
 ``rst_n`` alone, with the tiles on, resets the clk domain of the top and the tiles: the pipelines empty, the tiles
 return to the initial levels and table, version 0, and the tracker starts a new window. The settings in use are
@@ -178,14 +178,15 @@ kept. The power state is kept. Counting the first rising edge of ``clk`` after `
 group accepted is the one sampled at edge 24 (on ``eq_smp`` in cycle 23); groups of earlier cycles are dropped.
 The register file reads the tiles as not running and their status as 0 until they run again.
 
-``apb_rst_n`` alone resets the register file (``LANEn_CFG`` to its defaults) and the status capture. The datapath
-runs on undisturbed, with the settings in use and the power state kept. After its release the register file performs
-one load of the applied settings into the datapath, the same as an apply without new values, so an apply in flight at
-the reset completes. If a load is in flight when ``apb_rst_n`` is released, the reload waits for it like a pending
-apply. That reload is a load in flight, so ``APPLY`` bit 0 reads 1 until it completes, a few
-``apb_clk`` cycles with ``clk`` running. The status capture takes the current word of each running tile within four
-``apb_clk`` cycles of the release. A transfer whose access phase ends at or after the third rising edge of ``apb_clk``
-after ``apb_rst_n`` rises takes effect; earlier transfers are ignored and read 0.
+``apb_rst_n`` alone resets the register file (``LANEn_CFG`` to its defaults). The datapath runs on undisturbed, with
+the settings in use, the power state and the status captures kept. After its release the register file performs one
+load of the applied settings into the datapath, the same as an apply without new values, so an apply in flight at the
+reset completes. If a load is in flight when ``apb_rst_n`` is released, the reload waits for it like a pending apply.
+That reload is a load in flight, so ``APPLY`` bit 0 reads 1 until it completes, a few ``apb_clk`` cycles with ``clk``
+running. The status captures follow the tiles through the reset, so the first read that takes effect returns the
+captured word and version, and a changeover shows after its toggle has passed the synchronizer, as at any other time.
+A transfer whose access phase ends at or after the third rising edge of ``apb_clk`` after ``apb_rst_n`` rises takes
+effect; earlier transfers are ignored and read 0.
 
 The first access after the release is timed as follows. Edge 1 is the first rising edge of ``apb_clk`` after ``apb_rst_n``
 rises, and the register file's synchronized reset is released at edge 2. An access phase ends at the edge at which
@@ -920,6 +921,15 @@ simulation together. The tile's design file runs the same twelve with ``dut.u_ti
      - full rate, latency and symbols per cycle
    * - ``gaps``, ``drift``, ``saturation``, ``unequal``
      - the segment's valid pattern, level drift, loss of signal or unequal noise, and the status after it
+   * - ``status_release`` (part of ``drift``)
+     - ``unequal`` twice, the second time after ``rst_n`` alone, with ``apb_rst_n`` alone released so that each of
+       tile 0's two changeovers falls between edges 4 and 5 after the release, with the tile's toggle at 1 and at 0;
+       back-to-back reads of ``TILE_VER[0]``, then ``TILE_STS[0]``, must show the old value in the first
+       ``apb_clk`` cycle after the changeover; also alone as ``+test=status_release``
+   * - ``table`` (part of ``unequal``)
+     - the ``table`` segment after both resets: one tracked window, then sample pairs whose unsaturated LLR moves
+       with a step of 1 in level 3, bin 6 of the reset row until the changeover, and in level 2, bin 12 of the
+       rewritten row for 32 groups after it; also alone as ``+test=table``
    * - ``hold``
      - ``climb``, which raises the levels to 64, 95, 119 and 127 in three windows, then ``rst_n`` alone and
        ``hold``: both lanes held at code 32 for a whole window, impulses to code 0 from level 0 at 32, random codes
@@ -1087,7 +1097,8 @@ all 1,024 symbols as well, which ``hold`` runs.
 
 Release 1.4's gated RTL draws other mutants. In its record runs the tile's check catches 26 of 30 (one more proved
 equivalent) and 18 of 20 in control logic, and the top's 26 of 30 (one more proved equivalent, one set aside by
-rule) and 20 of 20. The testbench is locked for this release, so no run was added for the survivors:
+rule) and 20 of 20. The testbench was locked for that release. Release 1.4.1 frees it, and the same default draw at
+113.4375 GBd then gives these outcomes for the survivors:
 
 - The count adder's bit 10 inverted, in the tile again: unobservable, as above.
 - Bit 5 of level 1, bin 2 of the shadow table stuck at 0 (tile), and bit 1 of level 2, bin 0 and bit 3 of level 2,
@@ -1097,15 +1108,32 @@ rule) and 20 of 20. The testbench is locked for this release, so no run was adde
 - The clock of level 0's shadow gate inverted (tile): the row loads on the falling edge of the cycle in which its
   enable holds, with the same data, and nothing reads the shadow table before the next rising edge. It is a timing
   fault, which no cycle-level simulation can see.
-- Bit 0 of level 2, bin 12 of the shadow table inverted (tile), and bit 3 of level 3, bin 6 of the live table stuck
-  at 0 (tile 2 at the top, 4 in place of 12 in the reset row): observable in principle. No run reads an LLR that
-  turns on these entries, since a sample must fall 24 or 12 codes from that level with it among its candidates and
-  the LLR unsaturated.
+- Bit 3 of level 3, bin 6 of the live table stuck at 0 (tile 2 at the top, 4 in place of 12 in the reset row):
+  caught by the ``table`` part of ``unequal``. Its samples fall 12 and 13 codes from level 3, with level 3 among
+  the candidates, while the reset row is in use, and lane 0 runs at ``llr_shift`` 2, so the LLR is unsaturated.
+- Bit 0 of level 2, bin 12 of the shadow table inverted at the flop's output (tile): unobservable, although the
+  release 1.4 list took it as observable in principle. The shadow flops have no load enable of their own, so on
+  every edge of its level's gated clock a bin that is not written loads its own output back, and the inverted bit
+  flips on each edge of level 2's row after the one that writes bin 12. A row takes exactly 16 edges, one a bin, so
+  bins 13 to 15 give three flips and the output shows the written value again when the row ends. A row cut short by
+  a tile reset is never copied, since the reset also cancels the changeover, and the next copy follows a whole row.
+  The ``table`` part reads this entry after a rewrite all the same (samples 24 and 25 codes from level 2 with lane 1
+  at ``llr_shift`` 3), and a copy of the RTL that inverts the written bit instead fails it.
 - ``input_valid_q`` without its reset (tile control): unobservable in the cluster, where the top holds
   ``smp_valid`` at 0 while a tile is in reset, so the register loads 0 at the first edge of the reset anyway.
-- ``toggle_q`` without its reset (tile control): the APB side clears its reference while a tile is in reset and
-  takes the first change of the toggle after it, whatever the toggle's value. No run distinguishes the two.
-- ``scan_mode`` inverted at the bypass of the power state's reset synchronizer (top): with ``scan_mode`` at 0 the
-  power state then leaves its reset when both resets rise, two edges earlier than through the synchronizer. The
-  runs release the resets with the clocks running and check the outcome, not the edge, so this is a timing hazard
-  that no run sees.
+- ``toggle_q`` without its reset (tile control): observable on release 1.4's RTL and unobservable on release 1.5's.
+  In release 1.4 ``apb_rst_n`` alone reset the status captures, whose toggle synchronizers restarted at 0 while the
+  tiles ran on. A toggle at 1 then took the word a second time at edge 5 without synchronization, and a changeover
+  between edges 4 and 5 showed in the first ``apb_clk`` cycle after it. The toggle's parity decided whether that
+  happened, and ``status_release`` (part of ``drift``) failed on that RTL. Release 1.5 resets the captures only with
+  the power state. A capture compares its synchronized toggle only with a reference that it loads from the same
+  synchronizer when it arms. It arms only when ``status_enable`` rises, and ``status_enable`` falls in every tile
+  reset, while the synchronizer restarts only when both resets are asserted, with the tiles in reset as well. A
+  toggle inverted from a tile reset on therefore changes neither the edges at which a capture takes the word nor the
+  word it takes. An extra capture may follow the arming, but it takes the same initial status, because the first
+  changeover comes a whole window later.
+- ``scan_mode`` inverted at the bypass of the clk side's power-state reset synchronizer (top): the clk side of the
+  power state then leaves its reset as soon as the first reset rises, two edges early. With the clocks running this
+  is long before any request comes from the APB side, so ``power_reset`` (part of ``rst_apb``) releases
+  ``apb_rst_n`` with ``clk`` stopped and runs ``clk`` edge by edge; the mutant acknowledges the reload at edge 3 of
+  ``clk`` in place of edge 5, and ``APPLY`` reads idle too early. Caught by ``rst_apb``.

@@ -102,7 +102,9 @@ module sdm_cluster (
     .rst_out_n(apb_domain_rst_n)
   );
 
-  // The power state and the settings in use survive a reset of either domain alone.
+  // The power state, the settings in use and the status captures survive a reset of either domain alone. A capture
+  // reset by apb_rst_n alone would restart its toggle synchronizer at 0 while the tile runs on, and a toggle at 1
+  // coming through would then take the tile's word without synchronization.
   assign both_rst_in_n = rst_n || apb_rst_n;
 
   sdm_reset_sync u_reset_sync_power_clk (
@@ -293,7 +295,7 @@ module sdm_cluster (
 
   sdm_status_capture u_status_capture_0 (
     .apb_clk(apb_clk),
-    .rst_n(apb_domain_rst_n),
+    .rst_n(apb_power_rst_n),
     .enable(status_enable),
     .word_in(clamped_status_word[0]),
     .version_in(clamped_status_version[0]),
@@ -354,7 +356,7 @@ module sdm_cluster (
 
   sdm_status_capture u_status_capture_1 (
     .apb_clk(apb_clk),
-    .rst_n(apb_domain_rst_n),
+    .rst_n(apb_power_rst_n),
     .enable(status_enable),
     .word_in(clamped_status_word[1]),
     .version_in(clamped_status_version[1]),
@@ -415,7 +417,7 @@ module sdm_cluster (
 
   sdm_status_capture u_status_capture_2 (
     .apb_clk(apb_clk),
-    .rst_n(apb_domain_rst_n),
+    .rst_n(apb_power_rst_n),
     .enable(status_enable),
     .word_in(clamped_status_word[2]),
     .version_in(clamped_status_version[2]),
@@ -476,7 +478,7 @@ module sdm_cluster (
 
   sdm_status_capture u_status_capture_3 (
     .apb_clk(apb_clk),
-    .rst_n(apb_domain_rst_n),
+    .rst_n(apb_power_rst_n),
     .enable(status_enable),
     .word_in(clamped_status_word[3]),
     .version_in(clamped_status_version[3]),
@@ -537,7 +539,7 @@ module sdm_cluster (
 
   sdm_status_capture u_status_capture_4 (
     .apb_clk(apb_clk),
-    .rst_n(apb_domain_rst_n),
+    .rst_n(apb_power_rst_n),
     .enable(status_enable),
     .word_in(clamped_status_word[4]),
     .version_in(clamped_status_version[4]),
@@ -598,7 +600,7 @@ module sdm_cluster (
 
   sdm_status_capture u_status_capture_5 (
     .apb_clk(apb_clk),
-    .rst_n(apb_domain_rst_n),
+    .rst_n(apb_power_rst_n),
     .enable(status_enable),
     .word_in(clamped_status_word[5]),
     .version_in(clamped_status_version[5]),
@@ -659,7 +661,7 @@ module sdm_cluster (
 
   sdm_status_capture u_status_capture_6 (
     .apb_clk(apb_clk),
-    .rst_n(apb_domain_rst_n),
+    .rst_n(apb_power_rst_n),
     .enable(status_enable),
     .word_in(clamped_status_word[6]),
     .version_in(clamped_status_version[6]),
@@ -720,7 +722,7 @@ module sdm_cluster (
 
   sdm_status_capture u_status_capture_7 (
     .apb_clk(apb_clk),
-    .rst_n(apb_domain_rst_n),
+    .rst_n(apb_power_rst_n),
     .enable(status_enable),
     .word_in(clamped_status_word[7]),
     .version_in(clamped_status_version[7]),

@@ -11,7 +11,10 @@ grade, before its first layout, G-4 and G-5 from a reading of the grade's deriva
 first trial layouts, and R5-1 to R5-5 from questions on release 1.2. For release 1.4, P-1 to P-5 came from a
 review of the power and area recovery plan, P-6 to P-10 from a second reading of the specification's derivation
 of the targets and of the gating plan, made while the first trial layouts of both levels were built, and R6-1 to
-R6-5 from questions on release 1.3. Each finding below has the
+R6-5 from questions on release 1.3. For release 1.5, which began as release 1.4.1 to bring the test evidence of
+release 1.4's layouts up to a hand-off, T-1 to T-5 came from a review of the test readiness plan, and T-6 from the
+first run of its new bench, which found a fault in release 1.4's status capture. T-7 to T-11 came from a review of
+the fix, made by reading the change and running the testbench on copies of the RTL. Each finding below has the
 test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``) in ``tb/sdm_cluster_tb.sv``.
 
 .. list-table::
@@ -321,9 +324,10 @@ test or run that covers it. Bench runs are named by their plusargs (``+test=NAME
        whose access phase ends at edge 4, so that run does not check the first edge at which a transfer takes
        effect.
      - low
-     - Open, because the testbench is locked for this release. The specification now states the edge (access phase
-       ending at edge 3) and which ends each run checks.
-     - ``rst_apb`` (ends at edges 1, 2 and 4); ``fault``, its ``supply_fault`` part (first read ending at edge 3)
+     - Closed in release 1.5, with the testbench freed: ``rst_apb`` names each transfer by the edge at which its
+       access phase ends, and checks writes and reads ending at edges 1 to 4, an unmapped read at edges 2 and 3,
+       and, in its ``power_reset`` part, the edge at which the power state leaves its reset on each clock.
+     - ``rst_apb`` (ends at edges 1 to 4); ``fault``, its ``supply_fault`` part (first read ending at edge 3)
    * - R5-5
      - The README's picture shows release 1.1's top.
      - low
@@ -441,3 +445,91 @@ test or run that covers it. Bench runs are named by their plusargs (``+test=NAME
      - The tables of both grades are one generated file, ``doc/integration_figures.rst``, written from the
        release's sign-off runs by ``make integration-figures`` with the simulated low-power figure.
      - ``make integration-figures`` on the release runs
+   * - T-1
+     - Every configuration lists twelve runs, sign-off's most, so a thirteenth fails the design check at all four
+       configurations. An assertion in the RTL kills no mutant, and the testbench may not reach inside the design.
+     - high
+     - Each new check is a named part of an existing run, driven and read at the ports, never a part of
+       ``workload``, and also runs alone: ``table`` in ``unequal``, ``status_release`` in ``drift``,
+       ``power_reset`` in ``rst_apb``. A mutant counts as caught only where the mutants report shows it.
+     - the design check at all four configurations; the mutants reports of the release run and the further draws
+   * - T-2
+     - The DRC campaign was sized for a uniform draw. Sign-off draws a fifth of the windows a seed, weighted to
+       windows with more wire, so the least-wired windows come last, and about 90 top seeds are needed, not 30.
+       Seeds run side by side in one folder collide, and a run empties its folder.
+     - high
+     - Seeds run at low priority, each with its own folder (``make drc-seed-LEVEL-N``), and are counted after
+       each batch. The windows of every passing run are kept in ``runs/drc-windows-LEVEL.tsv`` by the content of
+       the layout's GDS, so the count goes on across sessions and rebuilds of the same layout.
+     - ``make drc-windows`` with ``DRC_RECORD`` and ``DRC_MUST_COVER=1`` at each level
+   * - T-3
+     - A new part that fails on the released RTL stops the mutants check and the gate-level runs, so no kill can
+       be shown until the RTL is fixed, and the fix redraws mutants in the edited expressions.
+     - high
+     - The aimed parts and ``rst_apb``'s edge checks land first. ``status_release`` failed on release 1.4's RTL
+       (T-6) and was listed in ``tb/pending`` with the checks it stopped. The fix makes release 1.5, and the
+       further draws and the DRC campaign run on release 1.5's RTL and layouts.
+     - ``tb/pending`` at the merge of ``status_release`` (commit 334aeb0), the whole sign-off of the four
+       configurations on release 1.5
+   * - T-4
+     - Sign-off's bench limit of 40 s is the RTL runs' ``rtl_simulation_s``, and CI repeats every run for each
+       mutant, so a long new part can take CI past its 20 minutes.
+     - medium
+     - Each part's seconds and ``rtl_simulation_s`` of every configuration are recorded, and CI is timed from a
+       fresh clone on an otherwise idle machine.
+     - the release record's bench and CI times
+   * - T-5
+     - ``toggle_q`` without its reset was taken as unobservable at the ports: the capture takes the first enabled
+       word after a clear whatever the toggle's parity, and ``status_enable`` falls in every tile reset.
+     - medium
+     - The reading missed ``apb_rst_n`` alone, which cleared the capture without a tile reset (T-6). On release
+       1.4's RTL the mutant is observable. On release 1.5's, whose captures survive ``apb_rst_n`` alone, the
+       argument holds, and its written proof is in the specification's list of mutants.
+     - ``status_release`` (part of ``drift``); the mutants check of the release run
+   * - T-6
+     - ``apb_rst_n`` alone, with tile 0 running and its toggle at 1: the capture took the old word at edge 3, and
+       its toggle synchronizer, restarted at 0, showed the 1 at edge 5, so the capture took the word again without
+       synchronization. A changeover between edges 4 and 5 then showed in ``TILE_STS`` and ``TILE_VER`` in the
+       first ``apb_clk`` cycle after it, against the specification, and a word changing at that edge could be
+       taken half old and half new.
+     - medium
+     - The status captures take the power state's reset, so they survive ``apb_rst_n`` alone as the power state
+       and the settings in use do (release 1.5). The specification's Resets section says so.
+     - ``status_release`` (part of ``drift``), which fails on release 1.4's RTL and passes on release 1.5's
+   * - T-7
+     - ``rst_n`` alone falling just after tile 0's changeover to version 2, with the changeover's toggle passing the
+       synchronizer: the tile's first reset edge sets the initial status ahead of the capture edge that the toggle
+       triggers, and before ``status_enable`` falls, so the capture takes the initial status as running (a read
+       returns ``TILE_VER`` 0x8000_0000), or mixed bits if the two edges meet. The crossing's written reason said
+       that the word changes only with its toggle. The case is older than release 1.5, which leaves it.
+     - medium
+     - Open. The specification (Status) and the interface state the window, and the crossing's reason names the
+       exception. A copy of each tile's status in the top, on ``clk`` and loaded only with a change of its toggle,
+       would remove it.
+     - none yet; the specification's Status section and the README list it
+   * - T-8
+     - ``status_release`` read tile 0 alone, so a copy of the RTL with one other capture still reset by
+       ``apb_rst_n`` alone passed every run.
+     - medium
+     - ``status_release`` also reads a tile of lane 1.
+     - ``status_release`` (part of ``drift``) against that copy of the RTL, which fails it
+   * - T-9
+     - The specification says that the first read after ``apb_rst_n`` alone (access phase ending at edge 3) returns
+       the captured word and version, and no run read them at edge 3, so captures cleared by ``apb_rst_n`` alone
+       passed every run.
+     - low
+     - Reads of ``TILE_STS`` and ``TILE_VER`` ending at edge 3.
+     - the testbench against a copy of the RTL whose captures clear on ``apb_rst_n`` alone, which fails it
+   * - T-10
+     - The specification's Resets section put the tile clock enables and the tile reset request in the power state,
+       reset only with both resets, but the tile control on ``clk`` resets them with ``rst_n``, and the written proof
+       for ``toggle_q`` leant on that.
+     - low
+     - Resets names the tile control as reset with ``rst_n``, and the proof rests on ``status_enable`` falling at the
+       capture's clearing edge.
+     - the specification
+   * - T-11
+     - The interface did not say what the resets do to ``TILE_STS`` and ``TILE_VER``.
+     - low
+     - The interface states it, with the edge of the first read after ``apb_rst_n`` alone and the window of T-7.
+     - ``doc/interface.rst``

@@ -283,6 +283,14 @@ register is ignored without error.
 
 Sequencer states in ``PWR_STATUS[2:0]``: 0 OFF, 1 WAKE, 2 OPEN, 3 ON, 4 DRAIN, 5 ISOLATE, 6 SHUT.
 
+``TILE_STS[t]`` and ``TILE_VER[t]`` show a tile's word and version as the APB side last captured them. A changeover
+shows only after its toggle has passed the two-flop synchronizer, so a read in the first ``apb_clk`` cycle after it
+returns the previous values. Both registers are cleared once the tile's stop (isolation or ``rst_n``) has passed the
+synchronizer of its running flag, and take the tile's first status once its start has. ``apb_rst_n`` alone does not
+clear them: the first read that takes effect after it, whose access phase ends at edge 3, returns the captured
+values. Between ``rst_n`` falling and the clear, a read can return the tile's initial status as running, or a word
+taken while it changes (see the specification's Status section).
+
 ``PWR_STATUS[9]`` (``supply_fault``) records that the tiles lost their supply. It is set on every entry of the
 sequencer into SHUT, in the same ``apb_clk`` edge at which ``PWR_STATUS[2:0]`` becomes 6, and then holds through OFF,
 the next power-up and any number of power-downs. A write to 0x004 with bit 9 at 1 clears it; a write with bit 9 at 0

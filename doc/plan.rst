@@ -169,8 +169,9 @@ Resets
 ------
 
 ``rst_n`` and ``apb_rst_n`` each have a two-flop synchronizer that asserts at once and releases on the second
-rising edge of its clock. The power state (sequencer state, isolation, tile clock enables, tile reset request,
-``pm_pdn_ack``), the applied settings and the status captures are reset only while both resets are asserted.
+rising edge of its clock. The power state on the APB side (sequencer state, isolation, ``pm_pdn_ack``), the applied
+settings and the status captures are reset only while both resets are asserted. The tile control on ``clk`` (tile
+clock enables and tile reset request) is reset with ``rst_n``.
 
 ``rst_n`` alone, with the tiles on, resets the clk domain of the top and the tiles: the pipelines empty, the tiles
 return to the initial levels and table, version 0, and the tracker starts a new window. The settings in use are
@@ -237,6 +238,13 @@ each toggle, and on a change captures the word and version of that tile. While a
 its captured word, version and toggle reference are cleared, so ``TILE_STS`` reads 0 and ``TILE_VER`` shows it not
 running. A changeover shows in ``TILE_STS`` and ``TILE_VER`` only after its toggle has passed the synchronizer,
 so a read in the first ``apb_clk`` cycle after it returns the previous values.
+
+A tile's reset changes its word and version to the initial status, with its toggle at 0, while the capture is
+cleared only when the tile's stop has passed the synchronizer that gives ``status_enable``, up to four ``apb_clk``
+cycles later. If ``rst_n`` falls just after a changeover whose toggle is passing the synchronizer, the capture can
+take the word at the edge at which the reset changes it, so a read in those cycles can return the initial status as
+running, or a word of mixed bits. The clear follows within the same four cycles. A copy of each tile's status in the
+top, on ``clk`` and loaded only with a change of its toggle, would remove this case. It is not in release 1.5.
 
 Power
 -----
@@ -922,10 +930,13 @@ simulation together. The tile's design file runs the same twelve with ``dut.u_ti
    * - ``gaps``, ``drift``, ``saturation``, ``unequal``
      - the segment's valid pattern, level drift, loss of signal or unequal noise, and the status after it
    * - ``status_release`` (part of ``drift``)
-     - ``unequal`` twice, the second time after ``rst_n`` alone, with ``apb_rst_n`` alone released so that each of
-       tile 0's two changeovers falls between edges 4 and 5 after the release, with the tile's toggle at 1 and at 0;
-       back-to-back reads of ``TILE_VER[0]``, then ``TILE_STS[0]``, must show the old value in the first
-       ``apb_clk`` cycle after the changeover; also alone as ``+test=status_release``
+     - ``unequal`` three times, the second and third after ``rst_n`` alone, with ``apb_rst_n`` alone released so
+       that each changeover of the watched tile falls between edges 4 and 5 after the release, with the tile's
+       toggle at 1 and at 0; the passes watch ``TILE_VER[0]``, then ``TILE_STS[0]``, then tile 5 of lane 1, and
+       back-to-back reads ending at edges 4 and 6 must show the old value, the new one following within eight reads;
+       then one ``apb_rst_n`` pulse for each ``TILE_STS[t]`` and ``TILE_VER[t]`` of the eight tiles, read in the
+       transfer whose access phase ends at edge 3, which must return the captured word and version; also alone as
+       ``+test=status_release``
    * - ``table`` (part of ``unequal``)
      - the ``table`` segment after both resets: one tracked window, then sample pairs whose unsaturated LLR moves
        with a step of 1 in level 3, bin 6 of the reset row until the changeover, and in level 2, bin 12 of the
@@ -1128,7 +1139,8 @@ rule) and 20 of 20. The testbench was locked for that release. Release 1.4.1 fre
   happened, and ``status_release`` (part of ``drift``) failed on that RTL. Release 1.5 resets the captures only with
   the power state. A capture compares its synchronized toggle only with a reference that it loads from the same
   synchronizer when it arms. It arms only when ``status_enable`` rises, and ``status_enable`` falls in every tile
-  reset, while the synchronizer restarts only when both resets are asserted, with the tiles in reset as well. A
+  stop, by ``rst_n`` or by isolation, at the same edge at which the capture clears. The synchronizer restarts only
+  when both resets are asserted, which clears the capture and drops ``status_enable`` at that edge as well. A
   toggle inverted from a tile reset on therefore changes neither the edges at which a capture takes the word nor the
   word it takes. An extra capture may follow the arming, but it takes the same initial status, because the first
   changeover comes a whole window later.

@@ -62,7 +62,7 @@ reason = "with scan_mode at 1 the reset synchronizers pass both resets straight 
 scheme = "qualified"
 from = ["u_tile_*.sts_word", "u_tile_*.sts_version"]
 to = ["u_status_capture_*.word", "u_status_capture_*.version"]
-reason = "a tile's status word and version change only together with its status toggle and then hold for at least 553 clk cycles; the APB side takes them on a change of the synchronized toggle"
+reason = "a tile's status word and version change together with its status toggle and then hold for at least 553 clk cycles, and the APB side takes them on a change of the synchronized toggle; the one exception is a tile reset, which sets the initial status before the capture is cleared through the running flag's synchronizer, so a read within that window can return the initial status or mixed bits (the specification's Status section)"
 
 [[crossing]]
 scheme = "qualified"

@@ -650,13 +650,29 @@ sample-aim:
 # unless every window was checked at least once.
 # DRC_CHANGED names a routed DEF and a file of net names, one a line, whose windows are listed with the runs that
 # checked them.
+# DRC_RECORD keeps the windows of every run by the content of the layout's GDS (DRC_LAYOUT), so that the count goes
+# on across sessions and rebuilds of the same layout; the runs named are added to it, and each must have passed.
 DRC_WINDOW_RUNS ?= $(SIGNOFF_OUT)/sdm_tile
 DRC_MUST_COVER ?=
 DRC_CHANGED ?=
+DRC_RECORD ?=
+DRC_LAYOUT ?=
 .PHONY: drc-windows
 drc-windows:
 	python3 scripts/drc_windows.py $(if $(DRC_MUST_COVER),--must-cover) \
-	  $(if $(DRC_CHANGED),--changed $(DRC_CHANGED)) $(DRC_WINDOW_RUNS)
+	  $(if $(DRC_CHANGED),--changed $(DRC_CHANGED)) $(if $(DRC_RECORD),--record $(DRC_RECORD) --layout $(DRC_LAYOUT)) \
+	  $(DRC_WINDOW_RUNS)
+
+# DRC SEEDS
+# Further draws of a level's sign-off DRC at low priority, each in a folder of its own under DRC_SEED_OUT, kept for
+# the count above: make -j6 drc-seed-sdm_cluster-4 drc-seed-sdm_cluster-5 ...
+DRC_SEED_OUT ?= build/drc_seeds
+DRC_SEED_JOBS ?= 2
+drc-seed-%:
+	mkdir -p $(DRC_SEED_OUT); level=$$(echo $* | sed 's/-[0-9]*$$//'); seed=$$(echo $* | sed 's/.*-//'); \
+	nice -n 19 signoff run signoff/$$level.toml --only drc --seed $$seed -j $(DRC_SEED_JOBS) \
+	  --out $(DRC_SEED_OUT)/$$level-seed-$$seed > $(DRC_SEED_OUT)/$$level-seed-$$seed.log 2>&1 \
+	  || { tail -5 $(DRC_SEED_OUT)/$$level-seed-$$seed.log; exit 1; }
 
 # INTEGRATION FIGURES
 # The figure tables of the integration notes at every grade, in one generated file, from the sign-off runs that

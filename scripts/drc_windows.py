@@ -1,6 +1,9 @@
 """Which 10 um windows of a die the sign-off DRC runs checked, from the window layouts that each run leaves."""
 import argparse
+import csv
 import glob
+import hashlib
+import json
 import math
 import os
 import re
@@ -8,6 +11,9 @@ import sys
 from collections import Counter
 
 import klayout.db as db
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from view_digest import gds_content
 
 WINDOW_UM = 10.0
 MARGIN_UM = 0.6
@@ -97,34 +103,120 @@ def changed_windows(def_path, nets_path, step_x, step_y):
     return windows
 
 
+def layout_digests(path):
+    """The GDS's bytes as a run's report names them, and its content with the time stamps set to zero."""
+    with open(path, "rb") as handle:
+        data = handle.read()
+    return hashlib.sha256(data).hexdigest(), hashlib.sha256(gds_content(data)[0]).hexdigest()
+
+
+def run_gds(run):
+    """The byte digest of the GDS that a sign-off run read, from its report, whose drc check must have passed."""
+    path = os.path.join(run, "report.json")
+    if not os.path.exists(path):
+        sys.exit(f"drc-windows: {run} has no report.json")
+    with open(path) as handle:
+        report = json.load(handle)
+    status = report.get("checks", {}).get("drc", {}).get("status")
+    if status != "pass":
+        sys.exit(f"drc-windows: {run}'s drc check reads {status!r}, not 'pass'")
+    inputs = report.get("inputs", {})
+    found = [digest for name, digest in inputs.items() if name.endswith(".gds")]
+    if len(found) != 1:
+        sys.exit(f"drc-windows: {run}'s report names {len(found)} GDS inputs, not one")
+    return found[0]
+
+
+def read_record(path):
+    if not os.path.exists(path):
+        return []
+    with open(path) as handle:
+        rows = list(csv.DictReader((line for line in handle if not line.startswith("#")), delimiter="\t"))
+    for row in rows:
+        if set(row) != {"run", "column", "line", "layout"} or not all(row.values()):
+            sys.exit(f"drc-windows: {path} has a row that does not read: {row}")
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("runs", nargs="+", help="sign-off output folders of drc runs")
+    parser.add_argument("runs", nargs="*", help="sign-off output folders of drc runs")
     parser.add_argument("--must-cover", action="store_true", help="fail unless every window was checked")
     parser.add_argument("--changed", nargs=2, metavar=("DEF", "NETS"),
                         help="also list the windows that hold wire of the nets in NETS (one a line) in the routed DEF")
     parser.add_argument("--must-cover-changed", action="store_true",
                         help="fail unless every window of --changed was checked")
+    parser.add_argument("--record", help="windows of earlier runs, kept by the layout's content; the runs given "
+                        "are added to it")
+    parser.add_argument("--layout", help="with --record: the GDS that the runs checked")
     arguments = parser.parse_args()
 
     covered = {}
-    for run in arguments.runs:
+    recorded = []
+    if arguments.record:
+        if not arguments.layout:
+            sys.exit("drc-windows: --record needs --layout")
+        layout_bytes, layout_content = layout_digests(arguments.layout)
+        recorded = read_record(arguments.record)
+        other = {row["run"] for row in recorded if row["layout"] != layout_content}
+        if other:
+            print(f"{arguments.record}: runs on another layout, not counted: {' '.join(sorted(other))}")
+        mine = [row for row in recorded if row["layout"] == layout_content]
+        names = {os.path.basename(os.path.normpath(run)) for run in arguments.runs}
+        for row in mine:
+            if row["run"] not in names:
+                covered.setdefault((int(row["column"]), int(row["line"])), []).append(row["run"])
+        print(f"{arguments.record}: {len({row['run'] for row in mine} - names)} runs on this layout, "
+              f"{len({(row['column'], row['line']) for row in mine})} windows")
+        recorded = [row for row in recorded if row["layout"] != layout_content or row["run"] not in names]
+
+    runs = arguments.runs
+    grid = None
+    if arguments.layout:
+        layout = db.Layout()
+        layout.read(arguments.layout)
+        grid = layout.top_cell().dbbox()
+    for run in runs:
+        if arguments.record and run_gds(run) != layout_bytes:
+            sys.exit(f"drc-windows: {run} checked another GDS than {arguments.layout}")
         files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
         if not files:
             sys.exit(f"drc-windows: {run} has no window layouts")
         layout = db.Layout()
         layout.read(files[0])
         die = layout.top_cell().dbbox()
+        if grid is None:
+            grid = die
+        elif abs(die.width() - grid.width()) > TOLERANCE_UM or abs(die.height() - grid.height()) > TOLERANCE_UM:
+            sys.exit(f"drc-windows: {run} has a die of {die.width():.3f} x {die.height():.3f} um, "
+                     f"not {grid.width():.3f} x {grid.height():.3f} um")
         columns = math.ceil(die.width() / WINDOW_UM)
         lines = math.ceil(die.height() / WINDOW_UM)
-        total = columns * lines
-        step_x, step_y = die.width() / columns, die.height() / lines
         found = {window_of(path, columns, lines) for path in files}
         if len(found) != len(files):
             sys.exit(f"drc-windows: {run} has {len(files)} window layouts but {len(found)} places")
         for window in found:
             covered.setdefault(window, []).append(os.path.basename(os.path.normpath(run)))
+            recorded.append({"run": os.path.basename(os.path.normpath(run)), "column": str(window[0]),
+                             "line": str(window[1]), "layout": layout_content if arguments.record else ""})
         print(f"{run}: {len(files)} windows")
+
+    if not covered or grid is None:
+        sys.exit("drc-windows: no run and no recorded window")
+    die = grid
+    columns = math.ceil(die.width() / WINDOW_UM)
+    lines = math.ceil(die.height() / WINDOW_UM)
+    total = columns * lines
+    step_x, step_y = die.width() / columns, die.height() / lines
+    if arguments.record and runs:
+        with open(arguments.record, "w", newline="") as handle:
+            handle.write("# generated by scripts/drc_windows.py (make drc-windows with DRC_RECORD): the 10 um windows that "
+                         "each sign-off DRC run checked, by the content digest of the layout's GDS\n")
+            writer = csv.DictWriter(handle, fieldnames=["run", "column", "line", "layout"], delimiter="\t",
+                                    lineterminator="\n")
+            writer.writeheader()
+            writer.writerows(sorted(recorded, key=lambda row: (row["layout"], row["run"], int(row["line"]),
+                                                                int(row["column"]))))
 
     outside = [w for w in covered if not (0 <= w[0] < columns and 0 <= w[1] < lines)]
     if outside:

@@ -277,6 +277,25 @@ def table():
                              f"LLR that a step of 1 in that entry moves")
 
 
+# Each division of the update takes 20 cycles and a level's update 97 cycles, or 57 without enough symbols, so
+# the next update starts at a fixed phase modulo 20 from the first update's last row. At full rate that is a
+# whole number of divisions. The idle cycles at the start of the second window move it to 18 cycles past, the
+# cycle in which a division begun with that row, and repeated, would take its last step.
+PHASE_IDLE = 18
+PHASE_PROBE_GROUPS = 32
+
+
+def update_phase():
+    second_start = WINDOW_PERIOD
+    second_end = second_start + PHASE_IDLE + sdm.WINDOW_GROUPS - 1
+    cycles = second_end + sdm.CHANGEOVER_DELAY + PHASE_PROBE_GROUPS
+    traffic = build_traffic(101, cycles, lambda rng, c: int(not second_start <= c < second_start + PHASE_IDLE),
+                            lambda lane, c: ("signal", NOMINAL, 4.0))
+    return (1, 1, 1, 2), traffic, (f"every cycle valid but cycles {second_start} to {second_start + PHASE_IDLE - 1}, "
+                                   f"at the start of the second window, nominal levels, sigma 4 LSB, "
+                                   f"{PHASE_PROBE_GROUPS} groups after the second changeover")
+
+
 SEGMENTS = {
     "workload": workload,
     "gaps": gaps,
@@ -287,6 +306,7 @@ SEGMENTS = {
     "climb": climb,
     "hold": hold,
     "table": table,
+    "update_phase": update_phase,
 }
 
 
@@ -377,6 +397,16 @@ def check(name, cluster):
         if cluster.cycle != WINDOW_PERIOD + TABLE_PROBE_GROUPS:
             raise SystemExit(f"table: {cluster.cycle} cycles, the rewritten row is read for fewer than "
                              f"{TABLE_PROBE_GROUPS} groups")
+
+
+    if name == "update_phase":
+        second_end = WINDOW_PERIOD + PHASE_IDLE + sdm.WINDOW_GROUPS - 1
+        for tile in cluster.tiles:
+            ends = [change.window_end for change in tile.log]
+            if ends != [sdm.WINDOW_GROUPS - 1, second_end]:
+                raise SystemExit(f"update_phase: tile {tile.index} closes windows at {ends}")
+            if min(tile.log[1].counts) < sdm.MIN_COUNT:
+                raise SystemExit(f"update_phase: tile {tile.index} counts {tile.log[1].counts} in its second window")
 
 
 def histogram(results):

@@ -941,6 +941,10 @@ simulation together. The tile's design file runs the same twelve with ``dut.u_ti
      - the ``table`` segment after both resets: one tracked window, then sample pairs whose unsaturated LLR moves
        with a step of 1 in level 3, bin 6 of the reset row until the changeover, and in level 2, bin 12 of the
        rewritten row for 32 groups after it; also alone as ``+test=table``
+   * - ``update_phase`` (part of ``gaps``)
+     - the ``update_phase`` segment after both resets: one window at full rate, then 18 idle cycles at the start
+       of the second window, so that its update starts 18 cycles past a whole number of divisions from the first
+       update's last row, its changeover and every tile's status after it; also alone as ``+test=update_phase``
    * - ``hold``
      - ``climb``, which raises the levels to 64, 95, 119 and 127 in three windows, then ``rst_n`` alone and
        ``hold``: both lanes held at code 32 for a whole window, impulses to code 0 from level 0 at 32, random codes
@@ -1149,3 +1153,34 @@ rule) and 20 of 20. The testbench was locked for that release. Release 1.4.1 fre
   is long before any request comes from the APB side, so ``power_reset`` (part of ``rst_apb``) releases
   ``apb_rst_n`` with ``clk`` stopped and runs ``clk`` edge by edge; the mutant acknowledges the reload at edge 3 of
   ``clk`` in place of edge 5, and ``APPLY`` reads idle too early. Caught by ``rst_apb``.
+
+Two further draws of the tile's check at 113.4375 GBd (``--seed 2`` and ``--seed 3``) on release 1.5's RTL leave
+these survivors among others:
+
+- The case match of UPDATE_GAIN stuck at 1 in the divider's start (tile, seed 3): in IDLE, GAIN_AGAIN and ROW a
+  division then starts whenever ``divide_done_q`` is 1. The division that ends the last level's gain starts
+  another with the row, and while the tracker is idle it repeats every 20 cycles. When the next update enters in
+  the cycle of such a division's last step, the step after the entry takes that end as its own, and a level with
+  enough symbols takes the low 7 bits of its dividend as the new level. A division takes 20 cycles and a level's
+  update 97, or 57 without enough symbols, so at full rate the next update always enters a whole number of
+  divisions after that row. The ``update_phase`` segment starts its second window after 18 idle cycles. Caught by
+  ``gaps`` (its ``update_phase`` part), which sees the wrong decisions from the second changeover on.
+- Bit 3 of the write bin stuck at 1 in the select of level 2, bin 14 of the shadow table (tile, seed 2):
+  unobservable. The select then matches bins 6 and 14, so the row writes the metric of bin 6 into bin 14 as well,
+  and the write of bin 14 itself follows 8 edges later in the same row. A shadow row is clocked only while the
+  update writes its level, with ``scan_en`` at 0 as in every function run. The live table copies the shadow only
+  at a changeover, which comes after a whole update, and a tile reset cancels both the update and the changeover.
+  Every copy therefore takes bin 14 as its own write left it.
+- The divider's busy flag reset to 1 (tile, seed 2): unobservable. After each tile reset the divider runs one
+  division of nothing. ``divide_step_q`` has no reset and counts from any value until it reaches 18, so the flag
+  falls at most 32 edges after the release and ``divide_done_q`` pulses once. In IDLE no register takes the
+  divider's results, because the update's results and row registers load only in the update's own steps and
+  ``divide_start`` is 0 there. The first update cannot enter before 41 groups have passed the input register
+  after the release and two more stages, 43 edges at the least, and its entry restarts the divider as in the RTL.
+- ``take_q`` without its reset (tile, seed 2): unobservable. ``take_q`` loads ``group_taken``, which needs the
+  input register's valid flag, and that flag has a reset. A tile reset lasts at least 4 clocked edges in HALT and
+  18 in START, and ``rst_n`` alone gates the tile clock at the edge at which the tile reset falls, so the tile
+  sees no edge of that reset before START. The valid flag is 0 from the first clocked edge of a reset on, and
+  ``take_q`` from the second. Until then the reset holds ``group_take_q``, the only register that takes
+  ``take_q``, at 0. The group sums that ``take_q`` feeds load every edge and are read only with
+  ``group_take_q``, so at the release the tile is in the same state as with the reset.

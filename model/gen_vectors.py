@@ -277,6 +277,55 @@ def table():
                              f"LLR that a step of 1 in that entry moves")
 
 
+# Every window of this segment gives each level of each tile its reset value back, so every version equals the
+# reset version and the bench can replay the segment after each changeover with the same LLRs. The counted symbols
+# of one level in one tile take their offsets from the level in blocks whose mean is 0 and whose mean distance is
+# exactly 4 codes: +a, -a, +b, -b with a + b = 8, or +c, -c and c / 2 - 2 zeros, the signs drawn. A window's mean
+# then rounds to the level and 4 e / n floors to 16 at any count above 80. The wide blocks put samples 10 to 14
+# codes from their level, where the LLRs are not saturated. The symbols that the 41st group leaves uncounted take
+# random codes, and symbol 99 takes 0, so that a replay pairs with 0 as after a reset.
+STEADY_SHIFTS = (3, 2)
+STEADY_REPLAYS = 9
+
+
+def steady_offsets(rng):
+    if rng.random() < 0.5:
+        a = rng.randint(4, 7)
+        first = rng.choice((-1, 1)) * a
+        second = rng.choice((-1, 1)) * (8 - a)
+        return [first, -first, second, -second]
+    held = rng.randint(3, 5)
+    wide = rng.choice((-1, 1)) * 2 * (held + 2)
+    return [wide, -wide] + [0] * held
+
+
+def steady():
+    rng = random.Random(101)
+    previous = [0] * sdm.LANES
+    offsets = {}
+    traffic = []
+    for group in range(sdm.WINDOW_GROUPS):
+        samples = []
+        for lane in range(sdm.LANES):
+            for symbol in range(sdm.LANE_SYMBOLS):
+                v = rng.randrange(sdm.LEVELS)
+                y = (v - previous[lane]) % sdm.LEVELS
+                previous[lane] = y
+                own = symbol % sdm.TILE_SYMBOLS
+                if group == sdm.WINDOW_GROUPS - 1 and own >= sdm.LAST_GROUP_SYMBOLS:
+                    samples.append(0 if symbol == sdm.LANE_SYMBOLS - 1 else rng.randint(0, sdm.SAMPLE_MAX))
+                    continue
+                key = (lane, symbol // sdm.TILE_SYMBOLS, y)
+                if not offsets.get(key):
+                    offsets[key] = steady_offsets(rng)
+                samples.append(NOMINAL[y] + offsets[key].pop(0))
+        traffic.append((1, samples))
+    config = (1, STEADY_SHIFTS[0], 1, STEADY_SHIFTS[1])
+    return config, traffic, ("every cycle valid for one window, nominal levels with offsets of up to 14 codes in "
+                             "blocks that give every level its reset mean and A = 16, so that every version equals "
+                             f"the reset version, replayed every {WINDOW_PERIOD} cycles")
+
+
 SEGMENTS = {
     "workload": workload,
     "gaps": gaps,
@@ -287,6 +336,7 @@ SEGMENTS = {
     "climb": climb,
     "hold": hold,
     "table": table,
+    "steady": steady,
 }
 
 
@@ -377,7 +427,28 @@ def check(name, cluster):
         if cluster.cycle != WINDOW_PERIOD + TABLE_PROBE_GROUPS:
             raise SystemExit(f"table: {cluster.cycle} cycles, the rewritten row is read for fewer than "
                              f"{TABLE_PROBE_GROUPS} groups")
-
+    if name == "steady":
+        # the bench's replays, each starting on the cycle of the changeover before it
+        _, traffic, _ = steady()
+        replay = sdm.Cluster(track_en=(1, 1), llr_shift=STEADY_SHIFTS)
+        first = None
+        for play in range(STEADY_REPLAYS):
+            results = [replay.step(valid, samples) for valid, samples in traffic]
+            for _ in range(WINDOW_PERIOD - len(traffic)):
+                replay.step(0, None)
+            outputs = [(r.valid, r.decisions, r.llrs) for r in results]
+            if first is None:
+                first = outputs
+            elif outputs != first:
+                raise SystemExit(f"steady: replay {play} gives other decisions or LLRs than the first")
+        for tile in replay.tiles:
+            effective = [change.effective for change in tile.log]
+            if effective != [WINDOW_PERIOD * (play + 1) for play in range(STEADY_REPLAYS)]:
+                raise SystemExit(f"steady: tile {tile.index} changes over at cycles {effective}")
+            for change in tile.log:
+                if change.levels != sdm.INITIAL_LEVELS or change.mean_errors != (sdm.INITIAL_ERROR,) * sdm.LEVELS:
+                    raise SystemExit(f"steady: tile {tile.index} version {change.version} has levels "
+                                     f"{change.levels} and errors {change.mean_errors}")
 
 def histogram(results):
     counts = Counter()

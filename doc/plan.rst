@@ -941,6 +941,12 @@ simulation together. The tile's design file runs the same twelve with ``dut.u_ti
      - the ``table`` segment after both resets: one tracked window, then sample pairs whose unsaturated LLR moves
        with a step of 1 in level 3, bin 6 of the reset row until the changeover, and in level 2, bin 12 of the
        rewritten row for 32 groups after it; also alone as ``+test=table``
+   * - ``version_count`` (part of ``regs``)
+     - the ``steady`` segment, one window that gives every level its reset mean and error back, replayed from the
+       first cycle on each new version, so tile 0 changes over eight times without a tile reset; at each changeover
+       ``TILE_VER[0]`` must show the old version in the first ``apb_clk`` cycle and the new one, 8 included, within
+       eight reads, ``TILE_STS[0]`` the initial levels and the other tiles the same version; also alone as
+       ``+test=version_count``
    * - ``update_phase`` (part of ``gaps``)
      - the ``update_phase`` segment after both resets: one window at full rate, then 18 idle cycles at the start
        of the second window, so that its update starts 18 cycles past a whole number of divisions from the first
@@ -1184,3 +1190,17 @@ these survivors among others:
   ``take_q`` from the second. Until then the reset holds ``group_take_q``, the only register that takes
   ``take_q``, at 0. The group sums that ``take_q`` feeds load every edge and are read only with
   ``group_take_q``, so at the release the tile is in the same state as with the reset.
+- Bit 3 of ``version_q + 1`` stuck at 0 (tile, seed 2): the version wraps from 7 to 0, and no other run makes eight
+  changeovers in a tile without a reset. Caught by ``regs`` (its ``version_count`` part), whose eighth changeover
+  must read 8.
+- Bit 0 of a candidate level stuck at 1 in ``sample >= candidate_level[k]`` (slice 21, tile, seed 3): equivalent,
+  although the proof of the mutants check did not finish within its time. The comparison changes only for an even
+  level L and a sample equal to L, and there both arms of the distance give 0 (L - sample and sample - L). Every
+  other sample falls on the same side of L and of L + 1.
+- The clock of the window accumulators' gate inverted (tile 2 at the top, seed 2): a timing fault, as the shadow
+  gate's above. The gate's latch then takes ``group_take_q`` while ``clk`` is high, and the accumulators load on
+  the falling edge of the cycle in which a group is taken, half a cycle early, with the same data, since every
+  input of theirs changes only at rising edges. The accumulators have no reset and are read only by the update:
+  its entry follows the edge of the window's last load, and its first division takes the level's sums at the edge
+  after that. No group is taken again before the update and its changeover have finished, so every read at a
+  rising edge finds the value that the gate's own clock gives.

@@ -296,6 +296,25 @@ def update_phase():
                                    f"{PHASE_PROBE_GROUPS} groups after the second changeover")
 
 
+# A division ends with its busy flag falling, while the step count of the divider, five bits wide, would run on and
+# reach its last step every 32 cycles. The first update ends its last division 18 cycles before it returns to idle,
+# so at full rate the second update enters 182 cycles after that step. Ten idle cycles at the start of the second
+# window move the entry to 192 cycles, six whole turns of the step count.
+WRAP_IDLE = 10
+WRAP_PROBE_GROUPS = 32
+
+
+def divider_wrap():
+    second_start = WINDOW_PERIOD
+    second_end = second_start + WRAP_IDLE + sdm.WINDOW_GROUPS - 1
+    cycles = second_end + sdm.CHANGEOVER_DELAY + WRAP_PROBE_GROUPS
+    traffic = build_traffic(111, cycles, lambda rng, c: int(not second_start <= c < second_start + WRAP_IDLE),
+                            lambda lane, c: ("signal", NOMINAL, 4.0))
+    return (1, 2, 1, 1), traffic, (f"every cycle valid but cycles {second_start} to {second_start + WRAP_IDLE - 1}, "
+                                   f"at the start of the second window, nominal levels, sigma 4 LSB, "
+                                   f"{WRAP_PROBE_GROUPS} groups after the second changeover")
+
+
 SEGMENTS = {
     "workload": workload,
     "gaps": gaps,
@@ -307,6 +326,7 @@ SEGMENTS = {
     "hold": hold,
     "table": table,
     "update_phase": update_phase,
+    "divider_wrap": divider_wrap,
 }
 
 
@@ -407,6 +427,17 @@ def check(name, cluster):
                 raise SystemExit(f"update_phase: tile {tile.index} closes windows at {ends}")
             if min(tile.log[1].counts) < sdm.MIN_COUNT:
                 raise SystemExit(f"update_phase: tile {tile.index} counts {tile.log[1].counts} in its second window")
+
+    # Every level of the first window must have enough symbols, which makes the first update 388 cycles long.
+    if name == "divider_wrap":
+        second_end = WINDOW_PERIOD + WRAP_IDLE + sdm.WINDOW_GROUPS - 1
+        for tile in cluster.tiles:
+            ends = [change.window_end for change in tile.log]
+            if ends != [sdm.WINDOW_GROUPS - 1, second_end]:
+                raise SystemExit(f"divider_wrap: tile {tile.index} closes windows at {ends}")
+            for change in tile.log:
+                if min(change.counts) < sdm.MIN_COUNT:
+                    raise SystemExit(f"divider_wrap: tile {tile.index} counts {change.counts} in a window")
 
 
 def histogram(results):

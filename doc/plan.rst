@@ -945,6 +945,11 @@ simulation together. The tile's design file runs the same twelve with ``dut.u_ti
      - the ``update_phase`` segment after both resets: one window at full rate, then 18 idle cycles at the start
        of the second window, so that its update starts 18 cycles past a whole number of divisions from the first
        update's last row, its changeover and every tile's status after it; also alone as ``+test=update_phase``
+   * - ``divider_wrap`` (part of ``saturation``)
+     - the ``divider_wrap`` segment after both resets: one window at full rate, then 10 idle cycles at the start of
+       the second window, so that its update enters 192 cycles after the first update's last division, six turns of
+       the divider's five-bit step count; its changeover and every tile's status after it; also alone as
+       ``+test=divider_wrap``
    * - ``hold``
      - ``climb``, which raises the levels to 64, 95, 119 and 127 in three windows, then ``rst_n`` alone and
        ``hold``: both lanes held at code 32 for a whole window, impulses to code 0 from level 0 at 32, random codes
@@ -1184,3 +1189,32 @@ these survivors among others:
   ``take_q`` from the second. Until then the reset holds ``group_take_q``, the only register that takes
   ``take_q``, at 0. The group sums that ``take_q`` feeds load every edge and are read only with
   ``group_take_q``, so at the release the tile is in the same state as with the reset.
+
+The top's check at ``--seed 3`` (113.4375 GBd, release 1.5's RTL) leaves two survivors in the tiles' trackers:
+
+- The divider's busy flag set to 1 where it falls after the last step (tile 3, control logic): observable. The flag
+  then stays set after every division, and the step count, five bits wide, runs on and reaches step 18 again every
+  32 cycles. Within an update each division starts on the end of the one before, and the next level enters 18
+  cycles after the gain's last step, so the update runs as in the RTL. After the last level the count runs free
+  while the tracker is idle. When the next update enters in a cycle in which the count takes step 18,
+  ``divide_done_q`` is set in the following cycle, and a level with enough symbols takes the low 7 bits of its
+  dividend as the new level. An update with enough symbols on every level takes 388 cycles and its last division
+  ends 18 cycles before it returns to idle, so at full rate the next update enters 182 cycles after that step, 22
+  modulo 32. The ``divider_wrap`` segment starts its second window after 10 idle cycles, which makes it 192.
+  Caught by ``saturation`` (its ``divider_wrap`` part), which sees wrong decisions and LLRs from the second
+  changeover on.
+- Bit 3 of the row value stuck at 1 after the row step (tile 5): unobservable in function, with ``scan_en`` at 0.
+  The row loads the gain G at the end of the gain's division without this term, and every later bin adds 8 times
+  the step to it, so the true value V of bin b is (4b + 1)^2 G and its bits 0 to 2 stay those of G. Setting bit 3
+  after each step adds at most 8 to the difference, so the mutant's value of bin b lies between V and V + 8b, at most
+  120 above it in bin 15. The metric is bits 16 to 21 of the value, 63 when any higher bit is set. The gain is
+  floor(333,772 / A^2) with A from 4 to 127, 108 different values from 20 to 20,860, and for each of them every
+  bin whose value lies below 2^22 lies at least 193 below the next multiple of 65,536 (least at A = 8, bin 4). No
+  written metric changes, and a saturated bin stays saturated. The value stays below 2^27, 3,721 x 20,860 + 120 at
+  most, so no sum wraps. The row registers reload before every row, so a row cut short by a tile reset leaves no
+  trace. The difference does reach the metric after the last bin, where the row value takes one more step with
+  the write enable low and the bin count wrapped to 0 (with A = 103 the metric of that 17th value is 2 in place of
+  1). With ``scan_en`` at 1 in the RTL the shadow gates would open, and after the last level's row bin 0 of level 0
+  would take that metric and keep it until the changeover copies it. ``scan_en`` is the scan shift enable, and
+  every function run holds it at 0 because on the netlist it shifts the chains. A copy of the RTL with this
+  mutation, driven with every error from 4 to 127, wrote the same 1,984 table entries as the RTL.

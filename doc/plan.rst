@@ -956,6 +956,10 @@ simulation together. The tile's design file runs the same twelve with ``dut.u_ti
        the power state leaves its reset on each clock
    * - ``power``
      - power-down in mid-traffic, a request raised during power-up and one withdrawn during power-down
+   * - ``drain`` (part of ``power``)
+     - three power-downs in mid-traffic at full rate (``short``), each request 3.1 ns later against ``apb_clk``
+       than the one before; every group whose decisions leave must also leave with its LLRs, so ``fec_llr`` falls
+       quiet exactly two cycles after ``eq_dec``; also alone as ``+test=drain``
    * - ``fault``
      - ``pm_pwr_good`` falling while on, as a 6 ns glitch, in WAKE, and with ``scan_mode`` = 1 and ``clk`` stopped,
        then the ``supply_fault`` flag (below)
@@ -1184,3 +1188,33 @@ these survivors among others:
   ``take_q`` from the second. Until then the reset holds ``group_take_q``, the only register that takes
   ``take_q``, at 0. The group sums that ``take_q`` feeds load every edge and are read only with
   ``group_take_q``, so at the release the tile is in the same state as with the reset.
+
+Two further draws of the top's check at 113.4375 GBd (``--seed 2`` and ``--seed 3``) on release 1.5's RTL leave
+these survivors in the top's control logic:
+
+- Bit 0 of the drain count stuck at 0 (``sdm_tile_ctrl``, seed 2): after the quiet request the count runs 6, 4, 2
+  and 0 instead of counting down by one, so the return registers close three cycles early. The last accepted group
+  then loses its decisions and LLRs, and the two before it lose their LLRs, although every accepted group must
+  leave with both. The power-down of ``power`` lets the outputs fall quiet in any cycle, because the request
+  crosses into ``clk`` at no known edge. At full rate the last group whose decisions leave is the last one
+  accepted, which the ``drain`` part uses. Caught by ``power`` (its ``drain`` part), which sees ``fec_llr`` fall
+  quiet in the same cycle as ``eq_dec``, with two more decision words than LLR words.
+- ``!load_acknowledge`` inverted in the load enable of the settings in use (``sdm_settings_sync``, seed 3): the
+  settings then load from the edge after the acknowledge until the request falls, instead of at the acknowledge.
+  The APB side holds the applied copy until the acknowledge has fallen, so every one of these loads takes the
+  same value, one ``clk`` cycle later than the RTL. The acknowledge keeps its edge, and so does ``APPLY``. At the
+  ports the change shows only in the group that samples its lane's ``llr_shift`` or ``track_en`` in that one
+  cycle. That group is inside a tile when the settings change, and the Settings section lets it use the old or
+  the new value, so no part is aimed at this mutant. A copy of the RTL with the change, run with ``clk`` stopped
+  through an apply of a new ``llr_shift``, gave exactly one LLR word that differs from the RTL. A part could
+  catch it only if the Settings section fixed the edge at which a load takes effect.
+- ``clk_rst_n`` stuck at 0 in the reset term of the datapath clock gate's enable (``sdm_cluster``, seed 3):
+  unobservable. The count of reset edges is 0 whenever ``clk_rst_n`` is high, so the gate then stays open while
+  the tile control is in STOP, where the RTL closes it. In STOP ``accept`` and ``return_enable`` are 0, so the
+  distribution's valid flag and symbol 99 registers and the return registers load 0, which they already hold when
+  the gate closes after HALT or after the third edge of a reset. Only the input register, which has no reset and no
+  enable, takes other samples. The gate opens at the edge that enables the tile clocks, so at their first edge the
+  tiles' input registers take samples that differ from the RTL's, and from the second edge on the same ones. The
+  tile reset holds for the 18 edges of START, which keeps the input register's valid flag at 0, and the return
+  registers take 0 until RUN. The samples pass every stage of the tiles before the first group is accepted, and no
+  register keeps a sample without a valid group. The only difference is the clock power of the low-power state.

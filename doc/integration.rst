@@ -78,6 +78,16 @@ The data flows west to east. ``eq_smp`` and ``eq_dec`` pins lie on the west edge
 east of it, so that the 1,400 sample bits and the 1,600 LLR bits run straight. Signals use M1 to M7; M8 and M9 are
 the power mesh, and the block owns them over its whole outline.
 
+Views in release 1.5
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 changes one connection of the top's RTL: the eight APB-side status captures take the power state's reset,
+so ``apb_rst_n`` alone no longer clears ``TILE_STS`` and ``TILE_VER`` (``doc/interface.rst``). The tile is release
+1.4's. Against release 1.4's hand-off (``make handoff-compare HANDOFF_BASE=runs/handoff-1.4.tsv``) the tile's views,
+the cluster's LEF and the UPF are the same, so no pin, blockage or power intent moved, and the cluster's GDS,
+Liberty, netlist, SPEF and SDC are new. The cluster's timing and power figures are in
+``doc/integration_figures.rst``.
+
 Pins in release 1.4
 ~~~~~~~~~~~~~~~~~~~
 

@@ -1186,12 +1186,11 @@ these survivors among others:
   update writes its level, with ``scan_en`` at 0 as in every function run. The live table copies the shadow only
   at a changeover, which comes after a whole update, and a tile reset cancels both the update and the changeover.
   Every copy therefore takes bin 14 as its own write left it.
-- The divider's busy flag reset to 1 (tile, seed 2): unobservable. After each tile reset the divider runs one
-  division of nothing. ``divide_step_q`` has no reset and counts from any value until it reaches 18, so the flag
-  falls at most 32 edges after the release and ``divide_done_q`` pulses once. In IDLE no register takes the
-  divider's results, because the update's results and row registers load only in the update's own steps and
-  ``divide_start`` is 0 there. The first update cannot enter before 41 groups have passed the input register
-  after the release and two more stages, 43 edges at the least, and its entry restarts the divider as in the RTL.
+- The divider's busy flag reset to 1 (tile, seed 2): caught by ``saturation`` (its ``divider_wrap`` part) in the
+  draw at the release commit, which sees wrong decisions from the second changeover on, as with the busy flag held
+  after the last step (below). A first reading had taken this mutant as unobservable, since the division that the
+  reset starts ends at most 32 edges after the release and the first update enters 43 edges after it at the
+  earliest. That reading is withdrawn; the path from the reset value to the second update was not traced.
 - ``take_q`` without its reset (tile, seed 2): unobservable. ``take_q`` loads ``group_taken``, which needs the
   input register's valid flag, and that flag has a reset. A tile reset lasts at least 4 clocked edges in HALT and
   18 in START, and ``rst_n`` alone gates the tile clock at the edge at which the tile reset falls, so the tile

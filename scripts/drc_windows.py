@@ -111,7 +111,8 @@ def layout_digests(path):
 
 
 def run_gds(run):
-    """The byte digest of the GDS that a sign-off run read, from its report, whose drc check must have passed."""
+    """The byte digests of the GDS files that a sign-off run read (a top reads its blocks' as well), from its report,
+    whose drc check must have passed."""
     path = os.path.join(run, "report.json")
     if not os.path.exists(path):
         sys.exit(f"drc-windows: {run} has no report.json")
@@ -121,10 +122,10 @@ def run_gds(run):
     if status != "pass":
         sys.exit(f"drc-windows: {run}'s drc check reads {status!r}, not 'pass'")
     inputs = report.get("inputs", {})
-    found = [digest for name, digest in inputs.items() if name.endswith(".gds")]
-    if len(found) != 1:
-        sys.exit(f"drc-windows: {run}'s report names {len(found)} GDS inputs, not one")
-    return found[0]
+    found = {digest for name, digest in inputs.items() if name.endswith(".gds")}
+    if not found:
+        sys.exit(f"drc-windows: {run}'s report names no GDS input")
+    return found
 
 
 def read_record(path):
@@ -177,7 +178,7 @@ def main():
         layout.read(arguments.layout)
         grid = layout.top_cell().dbbox()
     for run in runs:
-        if arguments.record and run_gds(run) != layout_bytes:
+        if arguments.record and layout_bytes not in run_gds(run):
             sys.exit(f"drc-windows: {run} checked another GDS than {arguments.layout}")
         files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
         if not files:

@@ -97,3 +97,16 @@ release-1.4-flat-106gbd,2026-12-21,76f695d,both,flat timing,79.4,0.0,7.5,,,,,"fu
 release-1.4-flat-113gbd,2026-12-21,76f695d,both,flat timing,19.7,0.0,7.5,,,,,"func and shift at 113.4375 GBd: setup +19.7 ps SS, hold +7.5 ps FF"
 drc-seeds-1.4-tile,2026-12-21,76f695d,sdm_tile,signoff --only drc --seed 2..7,,,,,0,,,"all pass; with the default seed all 95 windows checked, all 93 with wire of the gates or the clock tree"
 drc-seeds-1.4-top,2026-12-21,76f695d,sdm_cluster,signoff --only drc --seed 2..3,,,,,0,,,"all pass; with the release run's default seed 317 of 900 windows checked, 135 of the 216 with wire of the clock trees and their gates"
+status-fault-1.4,2026-12-21,334aeb0,both,signoff --only design bench,,,,,,,,"release 1.4's RTL with the status_release part of drift: bench fails (TILE_VER[0] and TILE_STS[0] read the new value in the first apb_clk cycle after a changeover); listed in tb/pending"
+record-1.5-tile,2026-12-22,bb64c15,sdm_tile,signoff --record,61.5,0.0,10.0,,0,4994.9,36592,"SIGNOFF PASS, 27 checks; the tile's figures unchanged from release 1.4"
+record-1.5-tile-113gbd,2026-12-22,bb64c15,sdm_tile,signoff --record,22.2,0.0,10.0,,0,4994.9,36592,"SIGNOFF PASS, 27 checks; the tile's figures unchanged from release 1.4"
+record-1.5-top,2026-12-22,bb64c15,sdm_cluster,signoff --record,75.6,0.0,9.1,,0,3030.6,23637,"SIGNOFF PASS, 29 checks; status captures on the power state's reset; figures recorded"
+record-1.5-top-113gbd,2026-12-22,bb64c15,sdm_cluster,signoff --record,16.0,0.0,9.1,,0,3030.6,23637,"SIGNOFF PASS, 29 checks; status captures on the power state's reset; figures recorded"
+release-1.5-tile,2026-12-22,68ced9d,sdm_tile,signoff --release,61.5,0.0,10.0,,0,4994.9,36592,"clean clone; 106.25 GBd; SIGNOFF PASS, 28 checks with the record; 16.58 mW"
+release-1.5-tile-113gbd,2026-12-22,68ced9d,sdm_tile,signoff --release,22.2,0.0,10.0,,0,4994.9,36592,"clean clone; 113.4375 GBd; SIGNOFF PASS, 28 checks with the record; 17.69 mW"
+release-1.5-top,2026-12-22,68ced9d,sdm_cluster,signoff --release,75.6,0.0,9.1,,0,3030.6,23637,"clean clone; 106.25 GBd; SIGNOFF PASS, 30 checks with levels and the record; 146.99 mW with the tiles, low-power state 0.324 mW"
+release-1.5-top-113gbd,2026-12-22,68ced9d,sdm_cluster,signoff --release,16.0,0.0,9.1,,0,3030.6,23637,"clean clone; 113.4375 GBd; SIGNOFF PASS, 30 checks with levels and the record; 156.76 mW with the tiles, low-power state 0.340 mW"
+release-1.5-flat-106gbd,2026-12-22,68ced9d,both,flat timing,75.7,0.0,9.3,,,,,"func and shift at 106.25 GBd: setup +75.7 ps SS, hold +9.3 ps FF"
+release-1.5-flat-113gbd,2026-12-22,68ced9d,both,flat timing,16.1,0.0,9.3,,,,,"func and shift at 113.4375 GBd: setup +16.1 ps SS, hold +9.3 ps FF"
+drc-seeds-1.5-tile,2026-12-22,bb64c15,sdm_tile,signoff --only drc --seed 2..7,,,,,0,,,"all pass; with the default seed all 95 windows checked (runs/drc-windows-sdm_tile.tsv)"
+drc-seeds-1.5-top,2026-12-22,bb64c15,sdm_cluster,signoff --only drc --seed 2..4,,,,,,,,"stopped at 85 to 87 of 180 windows each for CI timing and the release run; with the default seed 180 of 900 windows checked (runs/drc-windows-sdm_cluster.tsv)"

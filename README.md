@@ -7,23 +7,24 @@ two 4-bit LLRs a symbol to the extended Hamming (128,120) inner decoder. It is b
 grades from one layout of each level: 106.25 GBd lanes with `clk` at 1.0625 GHz (941.18 ps) and 113.4375 GBd lanes
 with `clk` at 1.134375 GHz (881.54 ps).
 
-<img src="doc/images/sdm_cluster.png" alt="Routed cluster of release 1.4: eight tiles stacked north to south" width="150">
-<img src="doc/images/sdm_tile.png" alt="Routed tile of release 1.4" width="400">
+<img src="doc/images/sdm_cluster.png" alt="Routed cluster of release 1.5: eight tiles stacked north to south" width="150">
+<img src="doc/images/sdm_tile.png" alt="Routed tile of release 1.5 (release 1.4's)" width="400">
 
-The pictures are release 1.4's routed top and tile (`make images`).
+The pictures are release 1.5's routed top and tile (`make images`).
 
-**Release 1.4 is commit 76f695d.** It recovers power at both grades: the tiles gate the clocks of their metric
-tables and of the tracker's window-rate registers, and the top stops its distribution and return registers behind
-one clock gate in the low-power state. A tile draws 9.0% less at full load, the cluster 8.2% less, and the
-low-power state 0.33 mW in place of 6.6 mW. Function, latencies, throughput, the cluster's outline, bump map, port
-places and views are as in release 1.3, and the testbench is locked as at release 1.2. One clean rebuild at the
-released commit gives SIGNOFF PASS with the release bars for `sdm_tile`, `sdm_tile_113gbd`, `sdm_cluster` and
-`sdm_cluster_113gbd`, flat timing passes at both grades, the project's own checks pass, every power target is met,
-and nothing is listed as open in [tb/pending](tb/pending)
-([runs/2026-12-21-release-1.4.rst](runs/2026-12-21-release-1.4.rst)).
+**Release 1.5 is commit 68ced9d.** It brings the test evidence of release 1.4's design up to a hand-off. The
+testbench, locked since release 1.2, grows by eight parts of its existing runs: R5-4 is closed, and the survivors of
+three draws of the mutants check at each level are caught or shown unobservable, but for one, which is listed below.
+One new part found a fault in release 1.4's status capture: after `apb_rst_n` alone a tile's changeover could show in
+`TILE_STS` and `TILE_VER` in the first `apb_clk` cycle after it, taken without synchronization. The captures now take
+the power state's reset, so the top's layout was rebuilt and closed at both grades; the tile is release 1.4's, view
+for view, and the cluster's LEF and UPF are unchanged. One clean rebuild at the released commit gives SIGNOFF PASS
+with the release bars for `sdm_tile`, `sdm_tile_113gbd`, `sdm_cluster` and `sdm_cluster_113gbd`, flat timing passes
+at both grades, the project's own checks pass, every power target is met, and nothing is listed as open in
+[tb/pending](tb/pending) ([runs/2026-12-22-release-1.5.rst](runs/2026-12-22-release-1.5.rst)).
 
-Earlier releases build from their own checkouts (`git checkout COMMIT`, then `make signoff`): release 1.3 is commit
-2921373 (both grades), release 1.2 commit 9fb368b, release 1.1 commit a2ff550 and release 1.0 commit 7b63752 (each
+Earlier releases build from their own checkouts (`git checkout COMMIT`, then `make signoff`): release 1.4 is commit
+76f695d and release 1.3 commit 2921373 (both grades), release 1.2 commit 9fb368b, release 1.1 commit a2ff550 and release 1.0 commit 7b63752 (each
 signed off at 106.25 GBd only).
 
 The specification is [doc/plan.rst](doc/plan.rst) (the grades under "Speed grades", the gates, the power targets
@@ -32,102 +33,106 @@ the floorplan derivation and the spare cells in [doc/floorplan.rst](doc/floorpla
 their covering runs in [doc/design_review.rst](doc/design_review.rst), and what chip integration needs in
 [doc/integration.rst](doc/integration.rst), whose figure tables are generated into
 [doc/integration_figures.rst](doc/integration_figures.rst). The run records are in [runs/](runs/); the release run
-is [runs/2026-12-21-release-1.4.rst](runs/2026-12-21-release-1.4.rst). The tools and which step each runs are in
+is [runs/2026-12-22-release-1.5.rst](runs/2026-12-22-release-1.5.rst). The tools and which step each runs are in
 [tools/README.rst](tools/README.rst).
 
 ## Status
 
 | item | state |
 |---|---|
-| specification, interface, design review (doc/) | written; release 1.4 adds the clock gates, the datapath gate of the low-power state and the power targets with their derivation from release 1.3's measured breakdown ([doc/plan.rst](doc/plan.rst), "Clock gating"), and the findings P-1 to P-10 and R6-1 to R6-5 with their covering runs ([doc/design_review.rst](doc/design_review.rst)) |
-| reference model and vectors | bit-exact, eight segments under tests/cases |
-| testbench | locked as at release 1.2; it runs at each configuration's period; 12 runs pass at both grades; coverage 99.1% of lines and 98.7% of branches at the top; mutants 26 of 30 and 20 of 20 in control logic at the top, 26 of 30 and 18 of 20 in the tile; of the ten left, five are shown unobservable and one is a timing fault, and four have no run while the bench is locked ([doc/plan.rst](doc/plan.rst), "Mutants") |
-| tile `sdm_tile`, 106.25 GBd | **SIGNOFF PASS** with `--release` (release run of 76f695d) |
-| tile `sdm_tile_113gbd`, 113.4375 GBd | **SIGNOFF PASS** with `--release` (release run of 76f695d) |
-| top `sdm_cluster`, 106.25 GBd | **SIGNOFF PASS** with `--release` (release run of 76f695d) |
-| top `sdm_cluster_113gbd`, 113.4375 GBd | **SIGNOFF PASS** with `--release` (release run of 76f695d) |
+| specification, interface, design review (doc/) | written; release 1.5 states what each reset does to the status registers and the edge at which the power state leaves its reset, answers every mutant of its draws ([doc/plan.rst](doc/plan.rst), "Resets", "Status", "Mutants"), and adds the findings T-1 to T-11 with their covering runs, T-7 open ([doc/design_review.rst](doc/design_review.rst)) |
+| reference model and vectors | bit-exact, twelve segments under tests/cases, generated by model/gen_vectors.py |
+| testbench | 12 runs, which pass at both grades, with eight new parts of release 1.5 (`power_reset`, `table`, `status_release`, `update_phase`, `version_count`, `divider_wrap`, `drain` and the edge checks of `rst_apb`); coverage 99.1% of lines and 98.7% of branches at the top, 99.4% and 98.5% in the tile; mutants at the default draw 28 of 30 and 20 of 20 at the top and 26 of 30 and 18 of 20 in control logic in the tile, and at seeds 2 and 3 (113.4375 GBd) 29 and 27 of 30 at the top, 28 and 29 in the tile, 20 of 20 in control logic at each; every survivor but one is shown unobservable or a timing fault ([doc/plan.rst](doc/plan.rst), "Mutants") |
+| tile `sdm_tile`, 106.25 GBd | **SIGNOFF PASS** with `--release` (release run of 68ced9d) |
+| tile `sdm_tile_113gbd`, 113.4375 GBd | **SIGNOFF PASS** with `--release` (release run of 68ced9d) |
+| top `sdm_cluster`, 106.25 GBd | **SIGNOFF PASS** with `--release` (release run of 68ced9d) |
+| top `sdm_cluster_113gbd`, 113.4375 GBd | **SIGNOFF PASS** with `--release` (release run of 68ced9d) |
 | flat timing across the hierarchy | met at both grades, at SS and FF, in func and shift (`make flat-timing`, release run) |
 | power targets (`make measure-targets`, `make lowpower-power`) | all met at both grades (table below) |
 | own checks (`make signoff`) | all pass on the release build: floorplan and scan targets, spare cells and their mutants, scan flush of all 37 top and 4 tile chains, known outputs after reset, simulation mutants, the changeover fault on RTL and netlist, the names that the netlist changeover check binds, the datapath clock with `rst_n` held in the low-power state, power-down on the top netlist and on the whole laid-out cluster, the power-down check's four scripted damaged copies (each fails), UPF, exceptions, scan input paths, the simulated low-power state, and at each grade summed IR, flat timing, measured targets (the power targets among them) and boundary figures |
-| hand-off (`make handoff`) | 22 files with a manifest from the release build: one set of views for both grades and an SDC of each mode for each grade; the cluster's LEF and Liberty read back pass every port group at both grades and agree with its netlist within 1.1 ps on the synchronous groups; release 1.4's tile LEF, whose pins moved with its two rows ([doc/integration.rst](doc/integration.rst)) |
-| CI (`bash .ci/run`) | 12 passed, 0 failed, 8 min 15 s from a fresh clone of 76f695d with an empty `HOME`, the machine otherwise idle |
+| hand-off (`make handoff`) | 22 files with a manifest from the release build: one set of views for both grades and an SDC of each mode for each grade; the cluster's LEF and Liberty read back pass every port group at both grades (44 group slacks against the netlist); by content (`make handoff-compare`) every view equals the record build's, and against release 1.4 the tile's views, the cluster's LEF and the UPF are the same and the cluster's GDS, Liberty, netlist, SPEF and SDC are new ([doc/integration.rst](doc/integration.rst)) |
+| CI (`bash .ci/run`) | 12 passed, 0 failed, 12 min 30 s from a fresh clone of 914a905 (the release less a DRC count script that CI does not run) with an empty `HOME`, the machine otherwise idle |
 
 Weak points:
 
-- The top's hold at FF is +7.4 ps at both grades, on a sample end (`eq_smp[1013]`), and the tile's +10.0 ps
-  (+12.4 ps in release 1.3). With the ports held at release 1.3's places the datapath registers are clocked a
-  little earlier against the tiles, and the final stage adds 702 delay cells ahead of tile sample inputs that came
-  within its 12 ps hold margin on the extracted layout.
-- The top's VDD_AON drop is 1.968% of its own share of 2.0% at 113.4375 GBd (1.851% at 106.25 GBd); summed at 1.25
-  times the power it is 2.460% of 3%. The top's own power at full load is 14.49 mW against its target of 14.57 mW
-  (release 1.3's).
+- The top's hold at FF is +9.1 ps at both grades (+7.4 ps in release 1.4), on a sample end, and the tile's
+  +10.0 ps. With the ports held at release 1.3's places the datapath registers are clocked a little earlier
+  against the tiles, and the final stage adds 227 delay cells (702 in release 1.4) ahead of tile sample inputs that
+  came within its 12 ps hold margin on the extracted layout.
+- The top's VDD_AON drop is 1.902% of its own share of 2.0% at 113.4375 GBd (1.789% at 106.25 GBd); summed at 1.25
+  times the power it is 2.377% of 3%. The top's own power at full load is 14.33 / 15.22 mW against its targets of
+  14.57 / 15.46 mW (release 1.3's).
 - The low-power target holds with the samples static, as they are with the equalizer off. If the equalizer keeps
-  sending, the input stage ahead of the datapath gate (port buffers and hold cells) raises the state to 1.855 mW at
-  106.25 GBd and 1.975 mW at 113.4375 GBd (`make lowpower-power LOWPOWER_SAMPLES=toggling`).
-- The mutants check passes, but ten mutants of the gated RTL survive (four at each level and two in the tile's
-  control): five are shown unobservable, one is a timing fault, and the two table bits, the power synchronizer's
-  inverted bypass and the tile's status toggle without reset have no run while the bench is locked
+  sending, the input stage ahead of the datapath gate (port buffers and hold cells) raised the state to 1.855 mW at
+  106.25 GBd and 1.975 mW at 113.4375 GBd on release 1.4's layout (`make lowpower-power
+  LOWPOWER_SAMPLES=toggling`); that case was not simulated again on release 1.5's.
+- One mutant of the further draws survives without a part or a proof: `!load_acknowledge` inverted in the settings
+  load (top, seed 3) loads the applied settings one `clk` cycle late, which shows only in a group that the
+  specification lets use the old or the new settings. Fourteen other survivors rest on written arguments (two of them
+  timing faults), and one of those, bit 3 of the row value, holds only with `scan_en` at 0. The divider's busy flag
+  set at reset had been argued unobservable and is caught; that argument is withdrawn and its path was not traced
   ([doc/plan.rst](doc/plan.rst), "Mutants").
-- Sign-off's DRC runs on a sample of windows. The release run and further seeds, all passing, have checked all 95
-  of the tile's windows but only 317 of the top's 900; of the 216 top windows that hold wire of the clock trees and
-  their gates, 81 were checked by no run ([runs/2026-12-21-release-1.4.rst](runs/2026-12-21-release-1.4.rst)).
+- A tile reset by `rst_n` alone that falls just after a changeover's toggle has passed the synchronizer can be
+  captured before `status_enable` falls, so a read in those few `apb_clk` cycles can return the tile's initial status
+  as running, or mixed bits (T-7 in [doc/design_review.rst](doc/design_review.rst)). The case is older than this
+  release; a copy of each tile's status in the top, on `clk`, would remove it.
+- Sign-off's DRC runs on a sample of windows, weighted to windows with more wire. On release 1.5's layouts the runs
+  so far, all passing, have checked all 95 of the tile's windows (`DRC_MUST_COVER=1` passes) but only 180 of the
+  top's 900, those of the default seed; the campaign to check every top window goes on ([runs/2026-12-22-release-1.5.rst](runs/2026-12-22-release-1.5.rst), `runs/drc-windows-*.tsv`).
   Markers of the rules that stock blocks also break are not judged.
 - The sample hold stage's aims (11 ps setup, 4 ps hold) come from release 1.3's layout, where sign-off read setup
-  up to 11 ps worse than the final stage; on release 1.4's layout it reads setup 9.8 ps better at the median, so
-  the aims are conservative here ([runs/2026-12-21-release-1.4.rst](runs/2026-12-21-release-1.4.rst)).
+  up to 11 ps worse than the final stage; on release 1.4's layout it read setup 9.8 ps better at the median, so the
+  aims are conservative there ([runs/2026-12-21-release-1.4.rst](runs/2026-12-21-release-1.4.rst)); `make
+  sample-aim` was not run again on release 1.5's top.
 - The `supply_fault` flag is a synthesized flop outside the scan chains: scan neither sets nor observes it; `apb_rst_n`
   must follow test mode ([doc/integration.rst](doc/integration.rst)). The flag records no fault that happens while
   `apb_rst_n` is asserted, and firmware must read `PWR_STATUS` again after clearing it
   ([doc/interface.rst](doc/interface.rst)).
-- R5-4 is open: the `rst_apb` run names a transfer "edge 3" that ends at edge 4, so the bench does not check the
-  first edge at which a transfer after `apb_rst_n` takes effect in that run; the bench is locked. The specification
-  states the edge, and the `supply_fault` part of `fault` reads at it.
 - The false path to `scan_out` outside shift has a written proof from the traced wiring and the tester rule, but no
   assertion ([doc/plan.rst](doc/plan.rst), constraints); the tester must change the resets only with both test
   clocks stopped.
 - Every sample bit is padded with two LVT hold cells (2,802 at the top), since the samples may change at the clock
   edge; a least input delay from the equalizer would save them ([doc/integration.rst](doc/integration.rst)).
 - The planned size was about 217,000 placed cells; the tile came out at 36,592 placed cells against 25,000 planned,
-  so the cluster has 317,016 ([runs/2026-12-20-first-synthesis.rst](runs/2026-12-20-first-synthesis.rst)).
+  so the cluster has 316,373 ([runs/2026-12-20-first-synthesis.rst](runs/2026-12-20-first-synthesis.rst)).
 - The cluster's Liberty carries nominal delay arcs; the chip must apply its own OCV derate. UPF option tables in
   `scripts/check_upf.py` are written from knowledge of IEEE 1801 without a copy of the standard.
 
 ## Targets and results
 
-Figures are from the release run of commit 76f695d: a clean rebuild, the whole sign-off of the four configurations
+Figures are from the release run of commit 68ced9d: a clean rebuild, the whole sign-off of the four configurations
 against the figures recorded in `runs/signoff.csv`, and the project's scripts named in the table, run on those
 layouts. One layout of each level serves both grades.
 
 | target | limit, 106.25 / 113.4375 GBd | tile, 106.25 GBd | tile, 113.4375 GBd | top, 106.25 GBd | top, 113.4375 GBd |
 |---|---|---|---|---|---|
-| clock `clk` at SS 0.63 V 100 C, 28 ps uncertainty, 5% OCV | 941.18 / 881.54 ps | setup +61.5 ps | setup +22.2 ps | setup +87.3 ps | setup +27.7 ps |
-| hold at FF, 8 ps uncertainty | >= 0 | +10.0 ps | +10.0 ps | +7.4 ps | +7.4 ps |
-| shift at 10 ns, `scan_en` free with 4 ns (tile 4.5 ns) | >= 0 | setup +5,044 ps, hold +10.0 ps | the same | setup +794 ps, hold +7.4 ps | the same |
-| flat timing across the hierarchy, func and shift (`make flat-timing`) | >= 0 | | | setup +79.4 ps at SS, hold +7.5 ps at FF | setup +19.7 ps at SS, hold +7.5 ps at FF |
+| clock `clk` at SS 0.63 V 100 C, 28 ps uncertainty, 5% OCV | 941.18 / 881.54 ps | setup +61.5 ps | setup +22.2 ps | setup +75.6 ps | setup +16.0 ps |
+| hold at FF, 8 ps uncertainty | >= 0 | +10.0 ps | +10.0 ps | +9.1 ps | +9.1 ps |
+| shift at 10 ns, `scan_en` free with 4 ns (tile 4.5 ns) | >= 0 | setup +5,044 ps, hold +10.0 ps | the same | setup +796 ps, hold +9.1 ps | the same |
+| flat timing across the hierarchy, func and shift (`make flat-timing`) | >= 0 | | | setup +75.7 ps at SS, hold +9.3 ps at FF | setup +16.1 ps at SS, hold +9.3 ps at FF |
 | input budget on `eq_smp`, output budget on `eq_dec` / `fec_llr` outside the block | 612 / 612 / 420 ps, least 0 | | | met (boundary figures) | met (boundary figures) |
 | symbols per cycle (bench, at the ports) | 200 | | | 200 | 200 |
 | decision latency | <= 6 cycles | | | 5 (4.706 ns) | 5 (4.408 ns) |
 | LLR latency | <= 13 cycles | | | 7 (6.588 ns) | 7 (6.171 ns) |
-| power at TT, workload at full load (sign-off `power`) | tile 17.13 / 18.27 mW, cluster 152.3 / 162.4 mW | 16.58 mW (18.22 in 1.3) | 17.69 mW (19.44) | 147.15 mW with the tiles (160.35), 14.49 mW own (14.57) | 156.93 mW with the tiles (170.99), 15.39 mW own (15.46) |
-| low-power state, both clocks running, tiles off, samples static (`make lowpower-power`, simulated) | 0.5 mW | | | 0.331 mW (6.575 in 1.3) | 0.348 mW (7.014 in 1.3) |
-| cells, synthesized (`size`, ratio 1.0) | 50,000 tile, 34,000 top | 31,990 | 31,990 | 12,733 own | 12,733 own |
-| placed cells | about 217,000 planned | 36,592 (364 spare) | the same | 24,280 own (949 spare), 317,016 all levels | the same |
+| power at TT, workload at full load (sign-off `power`) | tile 17.13 / 18.27 mW, cluster 152.3 / 162.4 mW | 16.58 mW (the same in 1.4) | 17.69 mW (the same) | 146.99 mW with the tiles (147.15 in 1.4), 14.33 mW own (14.49) | 156.76 mW with the tiles (156.93), 15.22 mW own (15.39) |
+| low-power state, both clocks running, tiles off, samples static (`make lowpower-power`, simulated) | 0.5 mW | | | 0.324 mW (0.331 in 1.4) | 0.340 mW (0.348 in 1.4) |
+| cells, synthesized (`size`, ratio 1.0) | 50,000 tile, 34,000 top | 31,990 | 31,990 | 12,751 own | 12,751 own |
+| placed cells | about 217,000 planned | 36,592 (364 spare) | the same | 23,637 own (949 spare), 316,373 all levels | the same |
 | utilization | 58% at the start | 57.9% at the start in 153 rows, 68.3% final | the same | 74.4% of the strips and channels | the same |
 | SLVT share (`make measure-targets`) | <= 28% | 0% | 0% | 0% | 0% |
 | channels between tiles | <= 12 um | | | 7.99 to 8.18 um | the same |
-| `clk` insertion delay and skew at SS | | 218.8 ps, 19.1 ps | the same | 422.1 ps, 33.9 ps | the same |
-| port-register skew at SS (sign-off) | 47.1 / 44.1 ps | 9.5 ps | 9.5 ps | 13.7 ps | 13.7 ps |
-| static IR at workload power, own share | 0.4% tile, 2.0% top | VDD_SW 0.282%, VSS 0.287% | VDD_SW 0.301%, VSS 0.307% | VDD_AON 1.851%, VDD_SW 0.736%, VSS 1.173% | VDD_AON 1.968%, VDD_SW 0.786%, VSS 1.251% |
-| static IR, levels summed, at 1.25 x workload (`make ir-summary`) | 3% | | | VDD_SW 1.272%, VSS 1.826%, VDD_AON 2.313% | VDD_SW 1.358%, VSS 1.948%, VDD_AON 2.460% |
+| `clk` insertion delay and skew at SS | | 218.8 ps, 19.1 ps | the same | 409.1 ps, 36.4 ps | the same |
+| port-register skew at SS (sign-off) | 47.1 / 44.1 ps | 9.5 ps | 9.5 ps | 8.0 ps | 8.0 ps |
+| static IR at workload power, own share | 0.4% tile, 2.0% top | VDD_SW 0.282%, VSS 0.287% | VDD_SW 0.301%, VSS 0.307% | VDD_AON 1.789%, VDD_SW 0.736%, VSS 1.163% | VDD_AON 1.902%, VDD_SW 0.786%, VSS 1.237% |
+| static IR, levels summed, at 1.25 x workload (`make ir-summary`) | 3% | | | VDD_SW 1.272%, VSS 1.813%, VDD_AON 2.237% | VDD_SW 1.358%, VSS 1.930%, VDD_AON 2.377% |
 | router violations, DRC, LVS | 0 | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass |
 | die | 50 um bump grid | 180.144 x 43.470 um | the same | 200 x 450 um, 4 x 9 bumps | the same |
 
-Against release 1.3 the tile draws 9.0% less at both grades, the cluster 8.2% less and the low-power state 95%
-less; the top's setup at 113.4375 GBd rose from +6.9 to +27.7 ps, mostly on smaller second pads of the sample hold
-stage, and the tile's from +17.7 to +22.2 ps ([runs/2026-12-21-release-1.4.rst](runs/2026-12-21-release-1.4.rst),
-with the whole before-and-after table and the power by unit).
+Against release 1.4 the tile is the same, and the top's rebuilt layout reads setup 11.7 ps lower at both grades
+(another sample bit), hold 1.7 ps higher with 227 final delay cells in place of 702, and 0.16 mW less of its own
+power ([runs/2026-12-22-release-1.5.rst](runs/2026-12-22-release-1.5.rst), with the whole before-and-after table).
 
-Sign-off excerpts (the whole lists are in [runs/2026-12-21-release-1.4.rst](runs/2026-12-21-release-1.4.rst)):
+Sign-off excerpts (the whole lists are in [runs/2026-12-22-release-1.5.rst](runs/2026-12-22-release-1.5.rst)):
 
 ```
 SIGNOFF PASS sdm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
@@ -139,9 +144,9 @@ SIGNOFF PASS sdm_cluster_113gbd: 30 passed; not applicable: frozen, antenna, reb
 
 measure-targets-113gbd
 sdm_tile     power, workload at TT                17.69 mW       18.27 mW         PASS
-sdm_cluster  power with the tiles, workload at TT 156.93 mW      162.4 mW         PASS
-sdm_cluster  power of the top's own logic         15.39 mW       15.46 mW         PASS
-sdm_cluster  low-power state, both clocks, TT     0.348 mW (simulated)   0.5 mW   PASS
+sdm_cluster  power with the tiles, workload at TT 156.76 mW      162.4 mW         PASS
+sdm_cluster  power of the top's own logic         15.22 mW       15.46 mW         PASS
+sdm_cluster  low-power state, both clocks, TT     0.340 mW (simulated)   0.5 mW   PASS
 ```
 
 ## Building and testing

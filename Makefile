@@ -250,23 +250,26 @@ scan-flush-sdm_cluster: check-floorplan-sdm_tile check-floorplan-sdm_cluster $(T
 	grep -E '^scan-flush: [0-9]+ passed, 0 failed$$' $(CLUSTER_BUILD)/checks/scan_flush.log
 
 # No control output of the top unknown once reset has acted, on the RTL and on the top's synthesized netlist
-# with the tiles as RTL.
+# with the tiles as RTL. The bench counts nine checks (the unknown samples, the LLR words, three reads, three waits
+# for a power state and the unmapped read), and every one must pass.
 known-outputs: known-outputs-rtl known-outputs-synth
 known-outputs-rtl:
 	mkdir -p $(CLUSTER_BUILD)/checks
 	$(call sim_run,sdm_cluster_known_tb,$(CLUSTER_BUILD)/checks/known_rtl.log,$(KIT_MODELS) $(CLUSTER_FILES) \
 	  tb/sdm_apb_bfm.sv tests/xcheck/sdm_cluster_known_tb.sv,)
-	grep -E '^known-outputs: 1 passed, 0 failed$$' $(CLUSTER_BUILD)/checks/known_rtl.log
+	grep -E '^known-outputs: 9 passed, 0 failed$$' $(CLUSTER_BUILD)/checks/known_rtl.log
 known-outputs-synth: $(CLUSTER_BUILD)/1_synth.v
 	mkdir -p $(CLUSTER_BUILD)/checks
 	$(call rvt_copy,$<,$(CLUSTER_BUILD)/checks/known_netlist.v)
 	$(call sim_run,sdm_cluster_known_tb,$(CLUSTER_BUILD)/checks/known_synth.log,$(KIT_MODELS) \
 	  $(CLUSTER_BUILD)/checks/known_netlist.v $(TILE_FILES) tb/sdm_apb_bfm.sv tests/xcheck/sdm_cluster_known_tb.sv,\
 	  $(SIM_NETLIST))
-	grep -E '^known-outputs: 1 passed, 0 failed$$' $(CLUSTER_BUILD)/checks/known_synth.log
+	grep -E '^known-outputs: 9 passed, 0 failed$$' $(CLUSTER_BUILD)/checks/known_synth.log
 
 # The simulations on damaged inputs, each of which must fail for its own reason: a chain cut at one flop, the
 # reset value of pm_pdn_ack taken out of the RTL, and a floating input on the flop that drives pm_pdn_ack.
+# The floating input also leaves bit 8 of PWR_STATUS unknown, so that copy fails the power waits and the
+# PWR_STATUS read as well.
 check-sim-mutants: scan-flush-sdm_tile known-outputs-synth
 	python3 tests/checks/damage.py $(TILE_BUILD)/checks/scan_netlist.v $(TILE_BUILD)/checks/scan_cut.v \
 	  '\.SI\([^)]*\)' ".SI(1'b1)" --nth 1000
@@ -285,7 +288,8 @@ check-sim-mutants: scan-flush-sdm_tile known-outputs-synth
 	! $(call sim_run,sdm_cluster_known_tb,$(CLUSTER_BUILD)/checks/known_synth_cut.log,$(KIT_MODELS) \
 	  $(CLUSTER_BUILD)/checks/known_cut.v $(TILE_FILES) tb/sdm_apb_bfm.sv tests/xcheck/sdm_cluster_known_tb.sv,\
 	  $(SIM_NETLIST))
-	grep -E '^known-outputs: 0 passed, 1 failed$$' $(CLUSTER_BUILD)/checks/known_synth_cut.log
+	grep -m1 -E '^known outputs: pm_pdn_ack is' $(CLUSTER_BUILD)/checks/known_synth_cut.log
+	grep -E '^known-outputs: 4 passed, 5 failed$$' $(CLUSTER_BUILD)/checks/known_synth_cut.log
 	python3 tests/checks/damage.py rtl/sdm_apb_regs.sv $(CLUSTER_BUILD)/checks/sdm_apb_regs.sv \
 	  'else if \(shut_entry\)' 'else if (shut_entry && !fault_clear)'
 	$(call sim_run,sdm_cluster_tb,$(CLUSTER_BUILD)/checks/fault_clear_wins.log,$(KIT_MODELS) \

@@ -1,3 +1,4 @@
+// Control outputs and register reads of the top after each reset, in four states.
 module sdm_cluster_known_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -13,6 +14,8 @@ module sdm_cluster_known_tb;
   localparam logic [11:0] ADDR_UNMAPPED   = 12'h7F0;
   localparam logic [31:0] PWR_ON          = 32'h0000_0033;
   localparam logic [31:0] PWR_OFF         = 32'h0000_0110;
+  localparam logic [31:0] ID_VALUE        = 32'h5D40_0002;
+  localparam logic [31:0] INITIAL_LEVELS  = 32'h7050_3010;  // 16, 48, 80 and 112
 
   // PORTS
   logic          clk = 1'b0;
@@ -99,6 +102,23 @@ module sdm_cluster_known_tb;
     judge("apb_prdata", apb_prdata, $isunknown(apb_prdata));
   end
 
+  // VERDICT
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit good, input string message);
+    if (good) begin
+      passed++;
+    end else begin
+      failed++;
+      $error("known outputs: %s", message);
+    end
+  endtask
+
+  function automatic void verdict();
+    $display("known-outputs: %0d passed, %0d failed", passed, failed);
+  endfunction
+
   // STIMULUS
   task automatic groups(input int count);
     for (int cycle = 0; cycle < count; cycle++) begin
@@ -115,16 +135,14 @@ module sdm_cluster_known_tb;
     logic [31:0] data;
     logic        error;
     apb.transfer(1'b0, addr, '0, data, error);
-    if ((data & mask) !== value)
-      $display("known outputs: read %h gave %h, expected %h under %h", addr, data, value, mask);
+    check((data & mask) === value, $sformatf("read %h gave %h, expected %h under %h", addr, data, value, mask));
   endtask
 
   task automatic wait_power(input logic [31:0] value);
     logic [31:0] data;
     bit          found;
     apb.poll(ADDR_PWR_STATUS, 32'hFFFF_FFFF, value, 400, data, found);
-    if (!found)
-      $error("known outputs: PWR_STATUS stayed at %h, %h awaited", data, value);
+    check(found, $sformatf("PWR_STATUS stayed at %h, %h awaited", data, value));
   endtask
 
   logic [31:0] data;
@@ -147,14 +165,15 @@ module sdm_cluster_known_tb;
 
     // POWER-UP AND TRAFFIC
     wait_power(PWR_ON);
-    expect_read(ADDR_ID, 32'hFFFF_FFFF, 32'h5D40_0001);
+    expect_read(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE);
+
+    // Tile 0 has had 27 valid groups, too few for a window, so it still shows the levels of its reset.
     groups(40);
-    expect_read(ADDR_TILE_STS, 32'h0000_0000, 32'h0000_0000);
+    expect_read(ADDR_TILE_STS, 32'hFFFF_FFFF, INITIAL_LEVELS);
     apb.transfer(1'b1, ADDR_LANE0_CFG, 32'h0000_0005, data, error);
     apb.transfer(1'b1, ADDR_APPLY, 32'h0000_0001, data, error);
     apb.transfer(1'b0, ADDR_UNMAPPED, '0, data, error);
-    if (error !== 1'b1)
-      $error("known outputs: an unmapped read gave pslverr %b", error);
+    check(error === 1'b1, $sformatf("an unmapped read gave pslverr %b", error));
     groups(40);
 
     // EACH RESET ALONE, IN TRAFFIC
@@ -190,17 +209,16 @@ module sdm_cluster_known_tb;
 
     // A run in which no LLR word left has not exercised the return path.
     $display("known outputs: %0d samples up to %0t ps, %0d unknown, %0d LLR words", samples, $time, unknown, words);
-    if (unknown != 0)
-      $error("known outputs: %0d samples of control outputs were unknown after reset", unknown);
-    if (words < 100)
-      $error("known outputs: only %0d LLR words left the cluster", words);
-    $display("known-outputs: %0d passed, %0d failed", unknown == 0 && words >= 100, unknown != 0 || words < 100);
+    check(unknown == 0, $sformatf("%0d samples of control outputs were unknown after reset", unknown));
+    check(words >= 100, $sformatf("only %0d LLR words left the cluster", words));
+    verdict();
     $finish;
   end
 
   initial begin
     #100us;
-    $error("known outputs: watchdog");
+    check(1'b0, "watchdog");
+    verdict();
     $finish;
   end
 

@@ -267,7 +267,8 @@ known-outputs-synth: $(CLUSTER_BUILD)/1_synth.v
 	grep -E '^known-outputs: 9 passed, 0 failed$$' $(CLUSTER_BUILD)/checks/known_synth.log
 
 # The simulations on damaged inputs, each of which must fail for its own reason: a chain cut at one flop, the
-# reset value of pm_pdn_ack taken out of the RTL, and a floating input on the flop that drives pm_pdn_ack.
+# reset value of pm_pdn_ack taken out of the RTL, a floating input on the flop that drives pm_pdn_ack, the ID of
+# release 1.1 in the register file, and a supply fault that loses to a clearing write in the same cycle.
 # The floating input also leaves bit 8 of PWR_STATUS unknown, so that copy fails the power waits and the
 # PWR_STATUS read as well.
 check-sim-mutants: scan-flush-sdm_tile known-outputs-synth
@@ -290,6 +291,14 @@ check-sim-mutants: scan-flush-sdm_tile known-outputs-synth
 	  $(SIM_NETLIST))
 	grep -m1 -E '^known outputs: pm_pdn_ack is' $(CLUSTER_BUILD)/checks/known_synth_cut.log
 	grep -E '^known-outputs: 4 passed, 5 failed$$' $(CLUSTER_BUILD)/checks/known_synth_cut.log
+	python3 tests/checks/damage.py rtl/sdm_apb_regs.sv $(CLUSTER_BUILD)/checks/sdm_apb_regs_id.sv --once \
+	  "ID_VALUE = 32'h5D40_0002;" "ID_VALUE = 32'h5D40_0001;"
+	! $(call sim_run,sdm_cluster_known_tb,$(CLUSTER_BUILD)/checks/known_rtl_id.log,$(KIT_MODELS) \
+	  $(filter-out rtl/sdm_apb_regs.sv,$(CLUSTER_FILES)) $(CLUSTER_BUILD)/checks/sdm_apb_regs_id.sv \
+	  tb/sdm_apb_bfm.sv tests/xcheck/sdm_cluster_known_tb.sv,)
+	grep -m1 -E '^ERROR: .* known outputs: read 000 gave 5d400001, expected 5d400002 under ffffffff$$' \
+	  $(CLUSTER_BUILD)/checks/known_rtl_id.log
+	grep -E '^known-outputs: 8 passed, 1 failed$$' $(CLUSTER_BUILD)/checks/known_rtl_id.log
 	python3 tests/checks/damage.py rtl/sdm_apb_regs.sv $(CLUSTER_BUILD)/checks/sdm_apb_regs.sv \
 	  'else if \(shut_entry\)' 'else if (shut_entry && !fault_clear)'
 	$(call sim_run,sdm_cluster_tb,$(CLUSTER_BUILD)/checks/fault_clear_wins.log,$(KIT_MODELS) \
@@ -298,7 +307,7 @@ check-sim-mutants: scan-flush-sdm_tile known-outputs-synth
 	grep -m1 '^ERROR.* with a clearing write ending at its edge 3: PWR_STATUS read' \
 	  $(CLUSTER_BUILD)/checks/fault_clear_wins.log
 	grep -E '^BENCH FAIL$$' $(CLUSTER_BUILD)/checks/fault_clear_wins.log
-	@echo 'simulation-mutants: 4 passed, 0 failed'
+	@echo 'simulation-mutants: 5 passed, 0 failed'
 
 # The tracker's changeover assertion on a copy of the RTL whose changeover comes one cycle early. The workload run
 # must fail, and first on that assertion, ahead of the port comparison that the moved table also upsets.

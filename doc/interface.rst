@@ -125,7 +125,8 @@ Top ports
      - out
      - 1
      - south
-     - 1 while the tiles are isolated and may lose VDD_SW
+     - 1 in the sequencer states OFF, WAKE and OPEN. Four-phase with ``pm_pdn_req``: VDD_SW may be removed once it
+       rises after a request raised while it was 0
    * - ``pm_pwr_good``
      - in
      - 1

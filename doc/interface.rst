@@ -302,7 +302,7 @@ off. A fall of ``pm_pwr_good`` in OFF, where the sequencer does not move, does n
 1.2 from earlier ones by ``ID``: in 1.1 and 1.0 bit 9 reads 0 and a write to 0x004 is ignored.
 
 The flag records only entries into SHUT that happen while the register file is out of reset. The sequencer keeps
-running through ``apb_rst_n`` alone, so a fall of ``pm_pwr_good`` while ``apb_rst_n`` is asserted, or in the two
-``apb_clk`` edges of its release, takes the tiles through SHUT without setting the flag. Firmware that clears the
+running through ``apb_rst_n`` alone, and an entry into SHUT at or before edge 2 after ``apb_rst_n`` rises (SHUT comes
+at the third ``apb_clk`` edge after a fall of ``pm_pwr_good``) does not set the flag. Firmware that clears the
 flag should read ``PWR_STATUS`` again after the clearing write: a fault between its read and its write sets the flag
 before the write and is cleared with it, and only the state bits and bit 4 then show it.

@@ -251,8 +251,10 @@ register is ignored without error.
    * - 0x004
      - ``PWR_STATUS``
      - RO, bit 9 W1C
-     - bits 2:0 the sequencer state (table below); bit 4 the supply fault flop as seen by the sequencer (0 from a fall of ``pm_pwr_good`` until it is set again in OFF); bit 5 tiles
-       running (datapath accepts groups); bit 8 ``pm_pdn_ack``; bit 9 ``supply_fault``, sticky (below)
+     - bits 2:0 the sequencer state (table below); bit 4 the supply fault flop as seen by the sequencer (0 from a fall
+       of ``pm_pwr_good`` until it is set again in OFF); bit 5 the datapath accepts groups (see the specification's
+       Accepting groups), seen through a two-flop synchronizer, so with ``clk`` running it lags the sequencer state by
+       up to three ``apb_clk`` cycles; bit 8 ``pm_pdn_ack``; bit 9 ``supply_fault``, sticky (below)
    * - 0x010
      - ``LANE0_CFG``
      - RW

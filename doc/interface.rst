@@ -266,7 +266,9 @@ register is ignored without error.
    * - 0x018
      - ``LANE0_APPLIED``
      - RO
-     - the lane 0 settings last applied (the datapath uses these once the apply completes)
+     - the lane 0 settings last applied, in the layout of ``LANE0_CFG`` (the datapath uses these once the apply
+       completes). Reset 3 (``track_en`` 1, ``llr_shift`` 1) while both resets are asserted, and the datapath uses
+       the same after them
    * - 0x01C
      - ``LANE1_APPLIED``
      - RO

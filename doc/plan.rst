@@ -209,9 +209,13 @@ The testbench checks these edges from both sides. ``rst_apb`` runs writes and re
 1 and 2, which must be ignored and complete without ``apb_pslverr``, and at edges 3 and 4, which must take effect. A
 read of an unmapped address completes without error at edge 2 and gives ``apb_pslverr`` at edge 3. Its last part,
 ``power_reset``, which also runs alone as ``+test=power_reset``, releases ``apb_rst_n`` first with ``clk`` stopped,
-twice, and reads ``PWR_STATUS`` at every edge from 3 to 10 over the two releases. It then runs ``clk`` for 4 and 3
-edges, after which the reload must still be in flight, and for 5 and 3, after which it must be done. The
-``supply_fault`` part of ``fault`` also reads at edge 3, with ``apb_rst_n`` alone released and ``clk`` stopped.
+twice, and reads ``PWR_STATUS`` at every edge from 3 to 10 over the two releases. After each release it then runs
+a burst of ``clk`` edges (4 after the first release, 5 after the second), waits 6 ``apb_clk`` cycles with ``clk``
+stopped, runs a burst of 3 more ``clk`` edges and reads ``APPLY`` 4 ``apb_clk`` cycles later. With 4 and then 3
+edges the acknowledge rises at ``clk`` edge 5, the first of the second burst, and ``clk`` stops before the request
+falls, so the reload must still be in flight. With 5 and then 3 it rises at the end of the first burst and falls at
+the last edge of the second, so the reload must be done. The ``supply_fault`` part of ``fault`` also reads at edge 3,
+with ``apb_rst_n`` alone released and ``clk`` stopped.
 
 Each clock must run for at least three cycles while its resets are asserted.
 
@@ -224,7 +228,9 @@ applied copy and requests a load. The clk side loads the applied copy into the d
 acknowledges it (a four-phase handshake through two-flop synchronizers), so the applied copy is stable while the clk
 side reads it. An apply written while a load is in flight stays pending, at most one, and takes the written settings
 as they are when it starts. ``APPLY`` completes without wait states; its busy bit is 1 while an apply is pending or a
-load is in flight. With ``clk`` stopped a load waits, and so does a pending apply.
+load is in flight. A load is in flight until the APB side has seen the acknowledge fall, which the clk side lowers
+three ``clk`` edges after the request falls. With ``clk`` stopped a load waits, and so does a pending apply, so busy
+stays 1.
 
 A load changes the settings between two cycles. A group that is inside a tile when its lane's settings change may
 use the old or the new ``llr_shift`` and ``track_en``, so software applies new settings with traffic stopped when

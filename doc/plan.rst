@@ -230,7 +230,8 @@ side reads it. An apply written while a load is in flight stays pending, at most
 as they are when it starts. ``APPLY`` completes without wait states; its busy bit is 1 while an apply is pending or a
 load is in flight. A load is in flight until the APB side has seen the acknowledge fall, which the clk side lowers
 three ``clk`` edges after the request falls. With ``clk`` stopped a load waits, and so does a pending apply, so busy
-stays 1.
+stays 1. With ``clk`` running, a load completes within 12 ``apb_clk`` cycles of the ``APPLY`` write that starts it,
+or of the end of the load that it waited for.
 
 A load changes the settings between two cycles. A group that is inside a tile when its lane's settings change may
 use the old or the new ``llr_shift`` and ``track_en``, so software applies new settings with traffic stopped when
@@ -243,7 +244,8 @@ Each tile holds its status word and version and changes ``sts_toggle`` when they
 each toggle, and on a change captures the word and version of that tile. While a tile is isolated or not running,
 its captured word, version and toggle reference are cleared, so ``TILE_STS`` reads 0 and ``TILE_VER`` shows it not
 running. A changeover shows in ``TILE_STS`` and ``TILE_VER`` only after its toggle has passed the synchronizer,
-so a read in the first ``apb_clk`` cycle after it returns the previous values.
+so a read in the first ``apb_clk`` cycle after it returns the previous values. A changeover shows within 4
+``apb_clk`` cycles.
 
 A tile's reset changes its word and version to the initial status, with its toggle at 0, while the capture is
 cleared only when the tile's stop has passed the synchronizer that gives ``status_enable``, up to four ``apb_clk``
@@ -318,11 +320,14 @@ The sequencer runs on ``apb_clk``:
 
 The clk side holds the tile reset for at least 16 clocked edges before it reports the tiles running, and after the
 request to stop it asserts the tile reset for 4 clocked edges before it gates the clocks. With ``clk`` stopped the
-sequence waits. A request withdrawn or raised part-way finishes the sequence under way first.
+sequence waits. A request withdrawn or raised part-way finishes the sequence under way first. With ``clk`` running,
+a power-down from ON reaches OFF within 12 ``apb_clk`` cycles of the request, and a power-up from OFF with power good
+reaches ON within 14 of the request's fall.
 
-When quiet is requested the datapath stops accepting groups at once, and the return registers take the tile outputs
-for six more cycles, so every accepted group leaves with its decisions and LLRs. They are then forced to 0 until
-quiet is released. Groups in flight at ``rst_n`` or at a supply fault are lost.
+When quiet is requested the datapath stops accepting groups, within 4 ``apb_clk`` cycles and 4 ``clk`` cycles of a
+power-down request raised in ON, and the return registers take the tile outputs for six more cycles, so every
+accepted group leaves with its decisions and LLRs. They are then forced to 0 until quiet is released. Groups in
+flight at ``rst_n`` or at a supply fault are lost.
 
 ``pm_pwr_good`` falling is a supply fault. It clears an always-on flop asynchronously, which closes the clamps at once
 and keeps them closed, however short the fall. The sequencer sees the flop through a synchronizer and from any state

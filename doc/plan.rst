@@ -177,7 +177,9 @@ clock enables and tile reset request) is reset with ``rst_n``.
 return to the initial levels and table, version 0, and the tracker starts a new window. The settings in use are
 kept. The power state is kept. Counting the first rising edge of ``clk`` after ``rst_n`` rises as edge 1, the first
 group accepted is the one sampled at edge 24 (on ``eq_smp`` in cycle 23); groups of earlier cycles are dropped.
-The register file reads the tiles as not running and their status as 0 until they run again.
+The register file reads the tiles as not running and their status as 0 until they run again. With ``rst_n`` held, a
+power-down still runs to OFF, and a power-up waits in WAKE or OPEN until ``rst_n`` is released, because the tile
+control held in reset reports the tiles stopped and quiet.
 
 ``apb_rst_n`` alone resets the register file (``LANEn_CFG`` to its defaults). The datapath runs on undisturbed, with
 the settings in use, the power state and the status captures kept. After its release the register file performs one

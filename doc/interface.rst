@@ -176,7 +176,8 @@ The tile ``sdm_tile`` has eight copies, ``u_tile_0`` to ``u_tile_7``. Tile t ser
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset, active low
+     - synchronous reset, active low. The first ``clk`` edge that samples it low clears ``dec``, ``llr`` and
+       ``llr_valid``, and groups in flight are lost
    * - ``smp_valid``
      - in
      - 1

@@ -217,7 +217,8 @@ The tile ``sdm_tile`` has eight copies, ``u_tile_0`` to ``u_tile_7``. Tile t ser
    * - ``sts_toggle``
      - out
      - 1
-     - changes once after reset and once at every changeover, when ``sts_word`` and ``sts_version`` change
+     - changes once after reset, at the first edge that samples ``rst_n`` high, and once at every changeover, when
+       ``sts_word`` and ``sts_version`` change
    * - ``scan_en``
      - in
      - 1

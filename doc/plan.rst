@@ -123,8 +123,12 @@ the shadow one cycle later, so a group never mixes versions. The computation tak
 same changeover ``sts_word`` takes the new levels, ``sts_version`` counts up by one and ``sts_toggle`` changes. The
 next window starts with the first valid group of cycle w + 512 or later.
 
-The table version after reset is 0, with the initial levels, and ``sts_toggle`` changes once in the first cycle
-after the tile leaves reset so that the register file captures the initial status.
+At the tile's ports, with w the tile cycle of the window's last group on ``smp``, ``sts_word``, ``sts_version`` and
+``sts_toggle`` change together at tile edge w + 513. That is the edge at which a group on ``smp`` in cycle w + 512
+enters the input register, with or without a group.
+
+The table version after reset is 0, with the initial levels, and ``sts_toggle`` changes once at the first edge that
+samples the tile's ``rst_n`` high, so that the register file captures the initial status.
 
 Distribution and latency
 ------------------------

@@ -125,7 +125,8 @@ Top ports
      - out
      - 1
      - south
-     - 1 while the tiles are isolated and may lose VDD_SW
+     - 1 in the sequencer states OFF, WAKE and OPEN. Four-phase with ``pm_pdn_req``: VDD_SW may be removed once it
+       rises after a request raised while it was 0
    * - ``pm_pwr_good``
      - in
      - 1
@@ -175,7 +176,8 @@ The tile ``sdm_tile`` has eight copies, ``u_tile_0`` to ``u_tile_7``. Tile t ser
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset, active low
+     - synchronous reset, active low. The first ``clk`` edge that samples it low clears ``dec``, ``llr`` and
+       ``llr_valid``, and groups in flight are lost
    * - ``smp_valid``
      - in
      - 1
@@ -215,7 +217,8 @@ The tile ``sdm_tile`` has eight copies, ``u_tile_0`` to ``u_tile_7``. Tile t ser
    * - ``sts_toggle``
      - out
      - 1
-     - changes once after reset and once at every changeover, when ``sts_word`` and ``sts_version`` change
+     - changes once after reset, at the first edge that samples ``rst_n`` high, and once at every changeover, when
+       ``sts_word`` and ``sts_version`` change
    * - ``scan_en``
      - in
      - 1
@@ -250,8 +253,10 @@ register is ignored without error.
    * - 0x004
      - ``PWR_STATUS``
      - RO, bit 9 W1C
-     - bits 2:0 the sequencer state (table below); bit 4 the supply fault flop as seen by the sequencer (0 from a fall of ``pm_pwr_good`` until it is set again in OFF); bit 5 tiles
-       running (datapath accepts groups); bit 8 ``pm_pdn_ack``; bit 9 ``supply_fault``, sticky (below)
+     - bits 2:0 the sequencer state (table below); bit 4 the supply fault flop as seen by the sequencer (0 from a fall
+       of ``pm_pwr_good`` until it is set again in OFF); bit 5 the datapath accepts groups (see the specification's
+       Accepting groups), seen through a two-flop synchronizer, so with ``clk`` running it lags the sequencer state by
+       up to three ``apb_clk`` cycles; bit 8 ``pm_pdn_ack``; bit 9 ``supply_fault``, sticky (below)
    * - 0x010
      - ``LANE0_CFG``
      - RW
@@ -263,7 +268,9 @@ register is ignored without error.
    * - 0x018
      - ``LANE0_APPLIED``
      - RO
-     - the lane 0 settings last applied (the datapath uses these once the apply completes)
+     - the lane 0 settings last applied, in the layout of ``LANE0_CFG`` (the datapath uses these once the apply
+       completes). Reset 3 (``track_en`` 1, ``llr_shift`` 1) while both resets are asserted, and the datapath uses
+       the same after them
    * - 0x01C
      - ``LANE1_APPLIED``
      - RO
@@ -301,7 +308,7 @@ off. A fall of ``pm_pwr_good`` in OFF, where the sequencer does not move, does n
 1.2 from earlier ones by ``ID``: in 1.1 and 1.0 bit 9 reads 0 and a write to 0x004 is ignored.
 
 The flag records only entries into SHUT that happen while the register file is out of reset. The sequencer keeps
-running through ``apb_rst_n`` alone, so a fall of ``pm_pwr_good`` while ``apb_rst_n`` is asserted, or in the two
-``apb_clk`` edges of its release, takes the tiles through SHUT without setting the flag. Firmware that clears the
+running through ``apb_rst_n`` alone, and an entry into SHUT at or before edge 2 after ``apb_rst_n`` rises (SHUT comes
+at the third ``apb_clk`` edge after a fall of ``pm_pwr_good``) does not set the flag. Firmware that clears the
 flag should read ``PWR_STATUS`` again after the clearing write: a fault between its read and its write sets the flag
 before the write and is cleared with it, and only the state bits and bit 4 then show it.

@@ -123,8 +123,12 @@ the shadow one cycle later, so a group never mixes versions. The computation tak
 same changeover ``sts_word`` takes the new levels, ``sts_version`` counts up by one and ``sts_toggle`` changes. The
 next window starts with the first valid group of cycle w + 512 or later.
 
-The table version after reset is 0, with the initial levels, and ``sts_toggle`` changes once in the first cycle
-after the tile leaves reset so that the register file captures the initial status.
+At the tile's ports, with w the tile cycle of the window's last group on ``smp``, ``sts_word``, ``sts_version`` and
+``sts_toggle`` change together at tile edge w + 513. That is the edge at which a group on ``smp`` in cycle w + 512
+enters the input register, with or without a group.
+
+The table version after reset is 0, with the initial levels, and ``sts_toggle`` changes once at the first edge that
+samples the tile's ``rst_n`` high, so that the register file captures the initial status.
 
 Distribution and latency
 ------------------------
@@ -177,7 +181,9 @@ clock enables and tile reset request) is reset with ``rst_n``.
 return to the initial levels and table, version 0, and the tracker starts a new window. The settings in use are
 kept. The power state is kept. Counting the first rising edge of ``clk`` after ``rst_n`` rises as edge 1, the first
 group accepted is the one sampled at edge 24 (on ``eq_smp`` in cycle 23); groups of earlier cycles are dropped.
-The register file reads the tiles as not running and their status as 0 until they run again.
+The register file reads the tiles as not running and their status as 0 until they run again. With ``rst_n`` held, a
+power-down still runs to OFF, and a power-up waits in WAKE or OPEN until ``rst_n`` is released, because the tile
+control held in reset reports the tiles stopped and quiet.
 
 ``apb_rst_n`` alone resets the register file (``LANEn_CFG`` to its defaults). The datapath runs on undisturbed, with
 the settings in use, the power state and the status captures kept. After its release the register file performs one
@@ -209,9 +215,13 @@ The testbench checks these edges from both sides. ``rst_apb`` runs writes and re
 1 and 2, which must be ignored and complete without ``apb_pslverr``, and at edges 3 and 4, which must take effect. A
 read of an unmapped address completes without error at edge 2 and gives ``apb_pslverr`` at edge 3. Its last part,
 ``power_reset``, which also runs alone as ``+test=power_reset``, releases ``apb_rst_n`` first with ``clk`` stopped,
-twice, and reads ``PWR_STATUS`` at every edge from 3 to 10 over the two releases. It then runs ``clk`` for 4 and 3
-edges, after which the reload must still be in flight, and for 5 and 3, after which it must be done. The
-``supply_fault`` part of ``fault`` also reads at edge 3, with ``apb_rst_n`` alone released and ``clk`` stopped.
+twice, and reads ``PWR_STATUS`` at every edge from 3 to 10 over the two releases. After each release it then runs
+a burst of ``clk`` edges (4 after the first release, 5 after the second), waits 6 ``apb_clk`` cycles with ``clk``
+stopped, runs a burst of 3 more ``clk`` edges and reads ``APPLY`` 4 ``apb_clk`` cycles later. With 4 and then 3
+edges the acknowledge rises at ``clk`` edge 5, the first of the second burst, and ``clk`` stops before the request
+falls, so the reload must still be in flight. With 5 and then 3 it rises at the end of the first burst and falls at
+the last edge of the second, so the reload must be done. The ``supply_fault`` part of ``fault`` also reads at edge 3,
+with ``apb_rst_n`` alone released and ``clk`` stopped.
 
 Each clock must run for at least three cycles while its resets are asserted.
 
@@ -224,7 +234,10 @@ applied copy and requests a load. The clk side loads the applied copy into the d
 acknowledges it (a four-phase handshake through two-flop synchronizers), so the applied copy is stable while the clk
 side reads it. An apply written while a load is in flight stays pending, at most one, and takes the written settings
 as they are when it starts. ``APPLY`` completes without wait states; its busy bit is 1 while an apply is pending or a
-load is in flight. With ``clk`` stopped a load waits, and so does a pending apply.
+load is in flight. A load is in flight until the APB side has seen the acknowledge fall, which the clk side lowers
+three ``clk`` edges after the request falls. With ``clk`` stopped a load waits, and so does a pending apply, so busy
+stays 1. With ``clk`` running, a load completes within 12 ``apb_clk`` cycles of the ``APPLY`` write that starts it,
+or of the end of the load that it waited for.
 
 A load changes the settings between two cycles. A group that is inside a tile when its lane's settings change may
 use the old or the new ``llr_shift`` and ``track_en``, so software applies new settings with traffic stopped when
@@ -237,7 +250,8 @@ Each tile holds its status word and version and changes ``sts_toggle`` when they
 each toggle, and on a change captures the word and version of that tile. While a tile is isolated or not running,
 its captured word, version and toggle reference are cleared, so ``TILE_STS`` reads 0 and ``TILE_VER`` shows it not
 running. A changeover shows in ``TILE_STS`` and ``TILE_VER`` only after its toggle has passed the synchronizer,
-so a read in the first ``apb_clk`` cycle after it returns the previous values.
+so a read in the first ``apb_clk`` cycle after it returns the previous values. A changeover shows within 4
+``apb_clk`` cycles.
 
 A tile's reset changes its word and version to the initial status, with its toggle at 0, while the capture is
 cleared only when the tile's stop has passed the synchronizer that gives ``status_enable``, up to four ``apb_clk``
@@ -312,11 +326,14 @@ The sequencer runs on ``apb_clk``:
 
 The clk side holds the tile reset for at least 16 clocked edges before it reports the tiles running, and after the
 request to stop it asserts the tile reset for 4 clocked edges before it gates the clocks. With ``clk`` stopped the
-sequence waits. A request withdrawn or raised part-way finishes the sequence under way first.
+sequence waits. A request withdrawn or raised part-way finishes the sequence under way first. With ``clk`` running,
+a power-down from ON reaches OFF within 12 ``apb_clk`` cycles of the request, and a power-up from OFF with power good
+reaches ON within 14 of the request's fall.
 
-When quiet is requested the datapath stops accepting groups at once, and the return registers take the tile outputs
-for six more cycles, so every accepted group leaves with its decisions and LLRs. They are then forced to 0 until
-quiet is released. Groups in flight at ``rst_n`` or at a supply fault are lost.
+When quiet is requested the datapath stops accepting groups, within 4 ``apb_clk`` cycles and 4 ``clk`` cycles of a
+power-down request raised in ON, and the return registers take the tile outputs for six more cycles, so every
+accepted group leaves with its decisions and LLRs. They are then forced to 0 until quiet is released. Groups in
+flight at ``rst_n`` or at a supply fault are lost.
 
 ``pm_pwr_good`` falling is a supply fault. It clears an always-on flop asynchronously, which closes the clamps at once
 and keeps them closed, however short the fall. The sequencer sees the flop through a synchronizer and from any state

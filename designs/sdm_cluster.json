@@ -16,6 +16,7 @@
   "rtl/sdm_apb_regs.sv",
   "rtl/sdm_settings_sync.sv",
   "rtl/sdm_status_capture.sv",
+  "rtl/sdm_status_copy.sv",
   "rtl/sdm_power_seq.sv",
   "rtl/sdm_tile_ctrl.sv",
   "rtl/sdm_cluster.sv"

@@ -18,6 +18,7 @@ module sdm_apb_regs (
   input  logic             pdn_ack,
   input  logic [7:0][31:0] status_word,
   input  logic [7:0][3:0]  status_version,
+  input  logic [7:0]       status_running,
   output logic             load_request,
   output logic [1:0][2:0]  applied,
   input  logic             load_acknowledge     // clk domain
@@ -82,7 +83,7 @@ module sdm_apb_regs (
         if (word_address[9:3] == ADDR_TILE_STS[9:3]) begin
           read_value = status_word[word_address[2:0]];
         end else if (word_address[9:3] == ADDR_TILE_VER[9:3]) begin
-          read_value = {running_seen, 27'd0, status_version[word_address[2:0]]};
+          read_value = {status_running[word_address[2:0]], 27'd0, status_version[word_address[2:0]]};
         end else begin
           mapped = 1'b0;
         end

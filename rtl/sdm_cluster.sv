@@ -35,6 +35,8 @@ module sdm_cluster (
 
   // POWER CONTROL
   (* keep *) logic clamp_enable;   // named in the UPF as the isolation signal
+  logic       isolation_open;
+  logic       isolation_open_seen;
   logic       run_request;
   logic       quiet_request;
   logic [2:0] power_state;
@@ -48,7 +50,7 @@ module sdm_cluster (
   logic       return_enable;
   logic       datapath_open;
   logic       datapath_enable;
-  logic [1:0] reset_edges_q;      // datapath clock edges passed in a reset of rst_n alone
+  logic       clk_rst_seen;       // clk_rst_n through a synchronizer
   logic       datapath_clk;
   logic       tiles_up;
   logic       tiles_quiet;
@@ -83,9 +85,16 @@ module sdm_cluster (
   logic [7:0]         clamped_status_toggle;
   logic [7:0][3:0]    clamped_scan_out;
 
+  // HELD STATUS
+  logic [7:0][31:0]   copy_word;
+  logic [7:0][3:0]    copy_version;
+  logic [7:0]         copy_toggle;
+  logic [7:0]         copy_start;
+
   // CAPTURED STATUS
   logic [7:0][31:0]   status_word;
   logic [7:0][3:0]    status_version;
+  logic [7:0]         status_running;
 
   // RESET SYNCHRONIZERS
   sdm_reset_sync u_reset_sync_clk (
@@ -95,16 +104,18 @@ module sdm_cluster (
     .rst_out_n(clk_rst_n)
   );
 
-  sdm_reset_sync u_reset_sync_apb (
+  // The register file's reset reaches the start of an apply, which loads registers of the power state, so it
+  // asserts on an apb_clk edge.
+  sdm_reset_sync #(.ASYNC_ASSERT(1'b0)) u_reset_sync_apb (
     .clk(apb_clk),
     .rst_in_n(apb_rst_n),
     .scan_mode(scan_mode),
     .rst_out_n(apb_domain_rst_n)
   );
 
-  // The power state, the settings in use and the status captures survive a reset of either domain alone. A capture
-  // reset by apb_rst_n alone would restart its toggle synchronizer at 0 while the tile runs on, and a toggle at 1
-  // coming through would then take the tile's word without synchronization.
+  // The power state, the settings in use and the status copies and captures survive a reset of either domain alone.
+  // A capture reset by apb_rst_n alone would restart its toggle synchronizer at 0 while the copy runs on, and a
+  // toggle at 1 coming through would then take the copy without synchronization.
   assign both_rst_in_n = rst_n || apb_rst_n;
 
   sdm_reset_sync u_reset_sync_power_clk (
@@ -133,6 +144,7 @@ module sdm_cluster (
     .tiles_active(tiles_active),
     .tiles_running(tiles_running),
     .clamp_enable(clamp_enable),
+    .isolation_open(isolation_open),
     .run_request(run_request),
     .quiet_request(quiet_request),
     .pm_pdn_ack(pm_pdn_ack),
@@ -141,6 +153,14 @@ module sdm_cluster (
     .shut_entry(shut_entry),
     .running_seen(running_seen),
     .status_enable(status_enable)
+  );
+
+  // ISOLATION ON clk
+  sdm_sync #(.RESET_VALUE(1'b0)) u_sync_isolation (
+    .clk(clk),
+    .rst_n(clk_power_rst_n),
+    .data_in(isolation_open),
+    .data_out(isolation_open_seen)
   );
 
   // TILE CONTROL
@@ -180,6 +200,7 @@ module sdm_cluster (
     .pdn_ack(pm_pdn_ack),
     .status_word(status_word),
     .status_version(status_version),
+    .status_running(status_running),
     .load_request(load_request),
     .applied(applied),
     .load_acknowledge(load_acknowledge)
@@ -200,17 +221,17 @@ module sdm_cluster (
   // DATAPATH CLOCK
   // The distribution and return registers stop while the tiles are off. The gate opens with the tile clocks and
   // closes with them, after HALT has held the return registers at zero. Their resets are synchronous, so the gate
-  // also passes the first three edges of rst_n, and every edge while both resets are asserted, which makes the
-  // count known. A rst_n held low in the low-power state then keeps the datapath stopped.
-  always_ff @(posedge clk) begin
-    if (clk_rst_n || !clk_power_rst_n) begin
-      reset_edges_q <= '0;
-    end else if (reset_edges_q != 2'd3) begin
-      reset_edges_q <= reset_edges_q + 2'd1;
-    end
-  end
+  // also passes every edge while both resets are asserted, and the edges of a reset of rst_n alone until its
+  // synchronizer has seen it, which makes them known. A rst_n held low in the low-power state then keeps the
+  // datapath stopped.
+  sdm_sync #(.RESET_VALUE(1'b0)) u_sync_reset_clk (
+    .clk(clk),
+    .rst_n(clk_power_rst_n),
+    .data_in(clk_rst_n),
+    .data_out(clk_rst_seen)
+  );
 
-  assign datapath_enable = datapath_open || !clk_power_rst_n || (!clk_rst_n && reset_edges_q != 2'd3);
+  assign datapath_enable = datapath_open || !clk_power_rst_n || (!clk_rst_n && clk_rst_seen);
 
   sdm_clock_gate u_clock_gate_datapath (
     .clk(clk),
@@ -293,15 +314,32 @@ module sdm_cluster (
     .data_out(clamped_scan_out[0])
   );
 
+  sdm_status_copy u_status_copy_0 (
+    .clk(clk),
+    .rst_n(clk_power_rst_n),
+    .test_enable(scan_en),
+    .running(tile_reset_n[0]),
+    .isolation_open(isolation_open_seen),
+    .word_in(clamped_status_word[0]),
+    .version_in(clamped_status_version[0]),
+    .toggle_in(clamped_status_toggle[0]),
+    .word(copy_word[0]),
+    .version(copy_version[0]),
+    .toggle(copy_toggle[0]),
+    .start(copy_start[0])
+  );
+
   sdm_status_capture u_status_capture_0 (
     .apb_clk(apb_clk),
     .rst_n(apb_power_rst_n),
     .enable(status_enable),
-    .word_in(clamped_status_word[0]),
-    .version_in(clamped_status_version[0]),
-    .toggle_in(clamped_status_toggle[0]),
+    .word_in(copy_word[0]),
+    .version_in(copy_version[0]),
+    .start_in(copy_start[0]),
+    .toggle_in(copy_toggle[0]),
     .word(status_word[0]),
-    .version(status_version[0])
+    .version(status_version[0]),
+    .armed(status_running[0])
   );
 
   // TILE 1, LANE 0 QUARTER 1
@@ -354,15 +392,32 @@ module sdm_cluster (
     .data_out(clamped_scan_out[1])
   );
 
+  sdm_status_copy u_status_copy_1 (
+    .clk(clk),
+    .rst_n(clk_power_rst_n),
+    .test_enable(scan_en),
+    .running(tile_reset_n[1]),
+    .isolation_open(isolation_open_seen),
+    .word_in(clamped_status_word[1]),
+    .version_in(clamped_status_version[1]),
+    .toggle_in(clamped_status_toggle[1]),
+    .word(copy_word[1]),
+    .version(copy_version[1]),
+    .toggle(copy_toggle[1]),
+    .start(copy_start[1])
+  );
+
   sdm_status_capture u_status_capture_1 (
     .apb_clk(apb_clk),
     .rst_n(apb_power_rst_n),
     .enable(status_enable),
-    .word_in(clamped_status_word[1]),
-    .version_in(clamped_status_version[1]),
-    .toggle_in(clamped_status_toggle[1]),
+    .word_in(copy_word[1]),
+    .version_in(copy_version[1]),
+    .start_in(copy_start[1]),
+    .toggle_in(copy_toggle[1]),
     .word(status_word[1]),
-    .version(status_version[1])
+    .version(status_version[1]),
+    .armed(status_running[1])
   );
 
   // TILE 2, LANE 0 QUARTER 2
@@ -415,15 +470,32 @@ module sdm_cluster (
     .data_out(clamped_scan_out[2])
   );
 
+  sdm_status_copy u_status_copy_2 (
+    .clk(clk),
+    .rst_n(clk_power_rst_n),
+    .test_enable(scan_en),
+    .running(tile_reset_n[2]),
+    .isolation_open(isolation_open_seen),
+    .word_in(clamped_status_word[2]),
+    .version_in(clamped_status_version[2]),
+    .toggle_in(clamped_status_toggle[2]),
+    .word(copy_word[2]),
+    .version(copy_version[2]),
+    .toggle(copy_toggle[2]),
+    .start(copy_start[2])
+  );
+
   sdm_status_capture u_status_capture_2 (
     .apb_clk(apb_clk),
     .rst_n(apb_power_rst_n),
     .enable(status_enable),
-    .word_in(clamped_status_word[2]),
-    .version_in(clamped_status_version[2]),
-    .toggle_in(clamped_status_toggle[2]),
+    .word_in(copy_word[2]),
+    .version_in(copy_version[2]),
+    .start_in(copy_start[2]),
+    .toggle_in(copy_toggle[2]),
     .word(status_word[2]),
-    .version(status_version[2])
+    .version(status_version[2]),
+    .armed(status_running[2])
   );
 
   // TILE 3, LANE 0 QUARTER 3
@@ -476,15 +548,32 @@ module sdm_cluster (
     .data_out(clamped_scan_out[3])
   );
 
+  sdm_status_copy u_status_copy_3 (
+    .clk(clk),
+    .rst_n(clk_power_rst_n),
+    .test_enable(scan_en),
+    .running(tile_reset_n[3]),
+    .isolation_open(isolation_open_seen),
+    .word_in(clamped_status_word[3]),
+    .version_in(clamped_status_version[3]),
+    .toggle_in(clamped_status_toggle[3]),
+    .word(copy_word[3]),
+    .version(copy_version[3]),
+    .toggle(copy_toggle[3]),
+    .start(copy_start[3])
+  );
+
   sdm_status_capture u_status_capture_3 (
     .apb_clk(apb_clk),
     .rst_n(apb_power_rst_n),
     .enable(status_enable),
-    .word_in(clamped_status_word[3]),
-    .version_in(clamped_status_version[3]),
-    .toggle_in(clamped_status_toggle[3]),
+    .word_in(copy_word[3]),
+    .version_in(copy_version[3]),
+    .start_in(copy_start[3]),
+    .toggle_in(copy_toggle[3]),
     .word(status_word[3]),
-    .version(status_version[3])
+    .version(status_version[3]),
+    .armed(status_running[3])
   );
 
   // TILE 4, LANE 1 QUARTER 0
@@ -537,15 +626,32 @@ module sdm_cluster (
     .data_out(clamped_scan_out[4])
   );
 
+  sdm_status_copy u_status_copy_4 (
+    .clk(clk),
+    .rst_n(clk_power_rst_n),
+    .test_enable(scan_en),
+    .running(tile_reset_n[4]),
+    .isolation_open(isolation_open_seen),
+    .word_in(clamped_status_word[4]),
+    .version_in(clamped_status_version[4]),
+    .toggle_in(clamped_status_toggle[4]),
+    .word(copy_word[4]),
+    .version(copy_version[4]),
+    .toggle(copy_toggle[4]),
+    .start(copy_start[4])
+  );
+
   sdm_status_capture u_status_capture_4 (
     .apb_clk(apb_clk),
     .rst_n(apb_power_rst_n),
     .enable(status_enable),
-    .word_in(clamped_status_word[4]),
-    .version_in(clamped_status_version[4]),
-    .toggle_in(clamped_status_toggle[4]),
+    .word_in(copy_word[4]),
+    .version_in(copy_version[4]),
+    .start_in(copy_start[4]),
+    .toggle_in(copy_toggle[4]),
     .word(status_word[4]),
-    .version(status_version[4])
+    .version(status_version[4]),
+    .armed(status_running[4])
   );
 
   // TILE 5, LANE 1 QUARTER 1
@@ -598,15 +704,32 @@ module sdm_cluster (
     .data_out(clamped_scan_out[5])
   );
 
+  sdm_status_copy u_status_copy_5 (
+    .clk(clk),
+    .rst_n(clk_power_rst_n),
+    .test_enable(scan_en),
+    .running(tile_reset_n[5]),
+    .isolation_open(isolation_open_seen),
+    .word_in(clamped_status_word[5]),
+    .version_in(clamped_status_version[5]),
+    .toggle_in(clamped_status_toggle[5]),
+    .word(copy_word[5]),
+    .version(copy_version[5]),
+    .toggle(copy_toggle[5]),
+    .start(copy_start[5])
+  );
+
   sdm_status_capture u_status_capture_5 (
     .apb_clk(apb_clk),
     .rst_n(apb_power_rst_n),
     .enable(status_enable),
-    .word_in(clamped_status_word[5]),
-    .version_in(clamped_status_version[5]),
-    .toggle_in(clamped_status_toggle[5]),
+    .word_in(copy_word[5]),
+    .version_in(copy_version[5]),
+    .start_in(copy_start[5]),
+    .toggle_in(copy_toggle[5]),
     .word(status_word[5]),
-    .version(status_version[5])
+    .version(status_version[5]),
+    .armed(status_running[5])
   );
 
   // TILE 6, LANE 1 QUARTER 2
@@ -659,15 +782,32 @@ module sdm_cluster (
     .data_out(clamped_scan_out[6])
   );
 
+  sdm_status_copy u_status_copy_6 (
+    .clk(clk),
+    .rst_n(clk_power_rst_n),
+    .test_enable(scan_en),
+    .running(tile_reset_n[6]),
+    .isolation_open(isolation_open_seen),
+    .word_in(clamped_status_word[6]),
+    .version_in(clamped_status_version[6]),
+    .toggle_in(clamped_status_toggle[6]),
+    .word(copy_word[6]),
+    .version(copy_version[6]),
+    .toggle(copy_toggle[6]),
+    .start(copy_start[6])
+  );
+
   sdm_status_capture u_status_capture_6 (
     .apb_clk(apb_clk),
     .rst_n(apb_power_rst_n),
     .enable(status_enable),
-    .word_in(clamped_status_word[6]),
-    .version_in(clamped_status_version[6]),
-    .toggle_in(clamped_status_toggle[6]),
+    .word_in(copy_word[6]),
+    .version_in(copy_version[6]),
+    .start_in(copy_start[6]),
+    .toggle_in(copy_toggle[6]),
     .word(status_word[6]),
-    .version(status_version[6])
+    .version(status_version[6]),
+    .armed(status_running[6])
   );
 
   // TILE 7, LANE 1 QUARTER 3
@@ -720,15 +860,32 @@ module sdm_cluster (
     .data_out(clamped_scan_out[7])
   );
 
+  sdm_status_copy u_status_copy_7 (
+    .clk(clk),
+    .rst_n(clk_power_rst_n),
+    .test_enable(scan_en),
+    .running(tile_reset_n[7]),
+    .isolation_open(isolation_open_seen),
+    .word_in(clamped_status_word[7]),
+    .version_in(clamped_status_version[7]),
+    .toggle_in(clamped_status_toggle[7]),
+    .word(copy_word[7]),
+    .version(copy_version[7]),
+    .toggle(copy_toggle[7]),
+    .start(copy_start[7])
+  );
+
   sdm_status_capture u_status_capture_7 (
     .apb_clk(apb_clk),
     .rst_n(apb_power_rst_n),
     .enable(status_enable),
-    .word_in(clamped_status_word[7]),
-    .version_in(clamped_status_version[7]),
-    .toggle_in(clamped_status_toggle[7]),
+    .word_in(copy_word[7]),
+    .version_in(copy_version[7]),
+    .start_in(copy_start[7]),
+    .toggle_in(copy_toggle[7]),
     .word(status_word[7]),
-    .version(status_version[7])
+    .version(status_version[7]),
+    .armed(status_running[7])
   );
 
   // SCAN OUTPUTS

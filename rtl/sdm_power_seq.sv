@@ -10,6 +10,7 @@ module sdm_power_seq (
   input  logic       tiles_active,     // clk domain
   input  logic       tiles_running,    // clk domain
   output logic       clamp_enable,
+  output logic       isolation_open,
   output logic       run_request,
   output logic       quiet_request,
   output logic       pm_pdn_ack,
@@ -163,6 +164,7 @@ module sdm_power_seq (
 
   // OUTPUTS
   assign clamp_enable = scan_mode || (isolation_open_q && supply_good);
+  assign isolation_open = isolation_open_q;
   assign state = state_q;
   assign shut_entry = state_next == SHUT && state_q != SHUT;
   assign status_enable = isolation_open_q && supply_seen && running_seen;

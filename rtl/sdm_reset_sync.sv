@@ -1,5 +1,7 @@
-// Reset synchronizer that asserts at once and releases on the second clock edge.
-module sdm_reset_sync (
+// Reset synchronizer that releases on the second clock edge and asserts at once or on a later edge.
+module sdm_reset_sync #(
+  parameter bit ASYNC_ASSERT = 1'b1
+) (
   input  logic clk,
   input  logic rst_in_n,
   input  logic scan_mode,
@@ -8,8 +10,10 @@ module sdm_reset_sync (
 
   logic first_stage;
   logic second_stage;
+  logic synchronized;
   logic functional_mode;
 
+  // STAGES
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
       first_stage <= 1'b0;
@@ -18,6 +22,24 @@ module sdm_reset_sync (
       first_stage <= 1'b1;
       second_stage <= first_stage;
     end
+  end
+
+  // ASSERTION ON AN EDGE
+  // A reset that reaches the D logic of registers outside its own domain must assert on a clock edge, so that
+  // every register samples it on the same side of that edge. Its assertion then passes two more stages, while the
+  // release still comes from the second stage.
+  if (ASYNC_ASSERT) begin : gen_async
+    assign synchronized = second_stage;
+  end else begin : gen_clocked
+    logic assert_first_stage;
+    logic assert_second_stage;
+
+    always_ff @(posedge clk) begin
+      assert_first_stage <= second_stage;
+      assert_second_stage <= assert_first_stage;
+    end
+
+    assign synchronized = second_stage || assert_second_stage;
   end
 
   // TEST BYPASS
@@ -30,7 +52,7 @@ module sdm_reset_sync (
     .A1(scan_mode),
     .A2(rst_in_n),
     .B1(functional_mode),
-    .B2(second_stage),
+    .B2(synchronized),
     .Y(rst_out_n)
   );
 

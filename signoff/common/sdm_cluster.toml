@@ -37,8 +37,20 @@ reason = "power good from the chip power manager, an outside pin asynchronous to
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.load_request", "u_power_seq.quiet_request", "u_power_seq.run_request", "u_settings_sync.load_acknowledge", "u_tile_*.sts_toggle", "u_tile_ctrl.report_active", "u_tile_ctrl.report_quiet", "u_tile_ctrl.report_running", "u_tile_ctrl.report_up"]
-reason = "level requests and reports between the sequencer and the clk-side tile control, the four-phase settings handshake, and each tile's status toggle; every one is a single register that holds its value for many cycles of the receiving clock"
+from = ["u_apb_regs.load_request", "u_power_seq.quiet_request", "u_power_seq.run_request", "u_settings_sync.load_acknowledge", "u_tile_ctrl.report_active", "u_tile_ctrl.report_quiet", "u_tile_ctrl.report_running", "u_tile_ctrl.report_up"]
+reason = "level requests and reports between the sequencer and the clk-side tile control, and the four-phase settings handshake; every one is a single register that holds its value for many cycles of the receiving clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_power_seq.isolation_open_q"]
+to = ["u_sync_isolation.first_stage"]
+reason = "the isolation state for the clk-side status copies, a single register that holds its value for many cycles of clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status_copy_*.toggle"]
+stages = 3
+reason = "each held status copy's toggle, a single register that changes once a load; the third stage lets the synchronized supply flag clear the capture before a load made as the clamps close at a supply fault arrives"
 
 [[crossing]]
 scheme = "reset"
@@ -60,9 +72,9 @@ reason = "with scan_mode at 1 the reset synchronizers pass both resets straight 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_tile_*.sts_word", "u_tile_*.sts_version"]
-to = ["u_status_capture_*.word", "u_status_capture_*.version"]
-reason = "a tile's status word and version change together with its status toggle and then hold for at least 553 clk cycles, and the APB side takes them on a change of the synchronized toggle; the one exception is a tile reset, which sets the initial status before the capture is cleared through the running flag's synchronizer, so a read within that window can return the initial status or mixed bits (the specification's Status section)"
+from = ["u_status_copy_*.word", "u_status_copy_*.version", "u_status_copy_*.start"]
+to = ["u_status_capture_*.word", "u_status_capture_*.version", "u_status_capture_*.start_q"]
+reason = "a held copy changes only with its toggle, at most once in 553 clk cycles while the tile runs and once at each start, and the APB side takes it on a change of the synchronized toggle, or in the first enabled cycle after a clear, which comes at least two apb_clk cycles after the start's load through the running flag's synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -87,3 +99,15 @@ scheme = "other"
 from = ["u_power_seq.isolation_open_q", "u_power_seq.supply_good"]
 to = ["scan_out", "u_return.eq_dec", "u_return.fec_llr", "u_return.fec_llr_valid"]
 reason = "the clamp enable changes only while the synchronized quiet flag forces the return registers' inputs to 0, except at a supply fault, when the clamps close at once and groups in flight are lost; the scan outputs are read only in shift mode, where the clamps are held open"
+
+[[crossing]]
+scheme = "other"
+from = ["u_power_seq.isolation_open_q", "u_power_seq.supply_good"]
+to = ["u_status_copy_*.word", "u_status_copy_*.version", "u_status_copy_*.reference_q", "u_status_copy_*.toggle", "u_status_copy_*.u_gate_copy.u_icg.ENA"]
+reason = "a status copy loads only after the isolation state has been open through its synchronizer for a cycle, so never while the clamps open; when they close, by isolation or at a supply fault, a load may take clamped or mixed bits, which the APB side never takes, because its enable falls first (in the same apb_clk edge for isolation, through a two-flop synchronizer against the copy toggle's three at a fault), and the tile's next start loads the copy again"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tile_*.sts_word"]
+to = ["u_status_copy_*.word"]
+reason = "bits 7, 15, 23 and 31 of a tile's status word are tied to 0 inside the tile, so its timing views give them no arc and they are taken as asynchronous; the other bits are timed on clk"

@@ -78,14 +78,16 @@ The data flows west to east. ``eq_smp`` and ``eq_dec`` pins lie on the west edge
 east of it, so that the 1,400 sample bits and the 1,600 LLR bits run straight. Signals use M1 to M7; M8 and M9 are
 the power mesh, and the block owns them over its whole outline.
 
-Views in release 1.5
+Views in release 1.6
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 1.5 changes one connection of the top's RTL: the eight APB-side status captures take the power state's reset,
-so ``apb_rst_n`` alone no longer clears ``TILE_STS`` and ``TILE_VER`` (``doc/interface.rst``). The tile is release
-1.4's. Against release 1.4's hand-off (``make handoff-compare HANDOFF_BASE=runs/handoff-1.4.tsv``) the tile's views,
-the cluster's LEF and the UPF are the same, so no pin, blockage or power intent moved, and the cluster's GDS,
-Liberty, netlist, SPEF and SDC are new. The cluster's timing and power figures are in
+Release 1.6 changes the top's APB-side logic. Each tile's status passes a copy in the top on ``clk`` before the
+APB side takes it, bit 31 of ``TILE_VER`` comes from the status capture, and the register file's reset asserts at
+the third ``apb_clk`` edge after ``apb_rst_n`` falls (``doc/interface.rst``). Firmware sees a changeover in
+``TILE_STS`` and ``TILE_VER`` up to two ``apb_clk`` cycles later than before, and never the initial status of a tile
+that ``rst_n`` is resetting. The tile is release 1.4's. Against release 1.5's hand-off (``make handoff-compare
+HANDOFF_BASE=runs/handoff-1.5.tsv``) the tile's views are the same, and the cluster's GDS, Liberty, netlist, SPEF
+and SDC are new. The cluster's timing and power figures are in
 ``doc/integration_figures.rst``.
 
 Pins in release 1.4
@@ -278,8 +280,8 @@ netlist (``make lowpower-power``) and is no longer an estimate. From release 1.4
 and return registers are clocked only while the tiles run. Their clock gate opens at the edge at which the tile
 clocks are enabled on wake, 18 edges before the first group is accepted, and closes at the edge at which the tile
 clocks are gated, after the quiet flag has held the return registers' inputs at 0. While it is closed the return
-registers hold 0. A chip that holds ``rst_n`` low in the low-power state clocks them for the first three edges of
-the reset only. The leakage with both clocks stopped is read in a timing session of the always-on logic with the
+registers hold 0. A chip that holds ``rst_n`` low in the low-power state clocks them only until a synchronizer has
+seen the reset, for at most three edges. The leakage with both clocks stopped is read in a timing session of the always-on logic with the
 tiles off.
 
 .. include:: integration_figures.rst
@@ -309,11 +311,11 @@ Both rails must be up in test. ``scan_mode`` = 1 opens the clamps and bypasses t
 at 10 ns on both clocks. There are 37 chains: ``scan_in[4t+i]`` to ``scan_out[4t+i]`` for the four chains of tile t,
 about 832 flops each, chains 32 to 35 on ``clk`` in the top and chain 36 on ``apb_clk``. Every stage of a chain
 inverts (the kit's scan flop has only QN), so a chain of odd length delivers its input inverted. The reset
-synchronizers, the sequencer's supply fault flop, the ``supply_fault`` flag and the spare flops are the only flops
-outside the chains. ``scan_out`` is valid only in shift.
+synchronizers' two cleared stages, the sequencer's supply fault flop, the ``supply_fault`` flag and the spare flops
+are the only flops outside the chains. ``scan_out`` is valid only in shift.
 
 The ``supply_fault`` flag (``PWR_STATUS[9]``) is the register ``u_apb_regs.supply_fault_q``, a DFFASRHQNx1 that
-``apb_rst_n`` clears asynchronously. No scan flop of the kit has such a clear, so the flag stays outside the
+the register file's reset clears asynchronously. No scan flop of the kit has such a clear, so the flag stays outside the
 chains. In shift it captures whatever the moving state registers give it, so after test mode ``apb_rst_n`` must be
 asserted before the flag is read. Scan neither sets nor observes the flag. It is known only while ``apb_rst_n``
 holds it cleared, and the same reset then holds every APB read at 0, so no pattern observes its read path either.

@@ -85,7 +85,8 @@ Top ports
      - in
      - 1
      - south
-     - APB reset (PRESETn), active low, asserted asynchronously
+     - APB reset (PRESETn), active low, asserted asynchronously; the register file takes it at the third
+       ``apb_clk`` edge after the fall (the fourth if the fall meets the first edge's setup time)
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
      - in
      - 1
@@ -286,23 +287,25 @@ register is ignored without error.
    * - 0x060 + 4t
      - ``TILE_VER[t]``
      - RO
-     - bits 3:0 the tile's table version as last captured; bit 31 the tile is running
+     - bits 3:0 the tile's table version as last captured; bit 31 the tile is running, set with the first status
+       captured after its start and cleared with the word and version
 
 Sequencer states in ``PWR_STATUS[2:0]``: 0 OFF, 1 WAKE, 2 OPEN, 3 ON, 4 DRAIN, 5 ISOLATE, 6 SHUT.
 
 ``TILE_STS[t]`` and ``TILE_VER[t]`` show a tile's word and version as the APB side last captured them. A changeover
-shows only after its toggle has passed the two-flop synchronizer, so a read in the first ``apb_clk`` cycle after it
-returns the previous values. Both registers are cleared once the tile's stop (isolation or ``rst_n``) has passed the
-synchronizer of its running flag, and take the tile's first status once its start has. ``apb_rst_n`` alone does not
-clear them: the first read that takes effect after it, whose access phase ends at edge 3, returns the captured
-values. Between ``rst_n`` falling and the clear, a read can return the tile's initial status as running, or a word
-taken while it changes (see the specification's Status section).
+shows only after the top's copy of the tile's status has loaded it and its toggle has passed a three-flop
+synchronizer, so reads whose access phases end at the first four ``apb_clk`` edges after it return the previous
+values, and a changeover shows within 6 ``apb_clk`` cycles. Both registers, bit 31 included, are cleared at one edge
+once the tile's stop (isolation or ``rst_n``) has passed the synchronizer of its running flag, and take the tile's
+first status once its start has. Until the clear they show the last status from before the stop. ``apb_rst_n``
+alone does not clear them: the first read that takes effect after it, whose access phase ends at edge 3, returns the
+captured values.
 
 ``PWR_STATUS[9]`` (``supply_fault``) records that the tiles lost their supply. It is set on every entry of the
 sequencer into SHUT, in the same ``apb_clk`` edge at which ``PWR_STATUS[2:0]`` becomes 6, and then holds through OFF,
 the next power-up and any number of power-downs. A write to 0x004 with bit 9 at 1 clears it; a write with bit 9 at 0
 changes nothing, and the other bits of ``PWR_STATUS`` stay read-only. If an entry into SHUT and a clearing write fall
-in the same cycle, the flag is set. ``apb_rst_n`` clears it (asynchronously, released with the register file), and
+in the same cycle, the flag is set. ``apb_rst_n`` clears it with the register file, at the third ``apb_clk`` edge after the fall, and
 ``rst_n`` alone does not. The flag is an always-on flop in the top on VDD_AON, so it keeps its value while VDD_SW is
 off. A fall of ``pm_pwr_good`` in OFF, where the sequencer does not move, does not set it. Firmware tells release
 1.2 from earlier ones by ``ID``: in 1.1 and 1.0 bit 9 reads 0 and a write to 0x004 is ignored.

@@ -172,9 +172,13 @@ word. The equalizer can start traffic once ``pm_pdn_ack`` is 0, or count cycles 
 Resets
 ------
 
-``rst_n`` and ``apb_rst_n`` each have a two-flop synchronizer that asserts at once and releases on the second
-rising edge of its clock. The power state on the APB side (sequencer state, isolation, ``pm_pdn_ack``), the applied
-settings and the status captures are reset only while both resets are asserted. The tile control on ``clk`` (tile
+``rst_n`` and ``apb_rst_n`` each have a two-flop synchronizer that releases on the second rising edge of its
+clock. The one of ``rst_n`` asserts at once. The register file's reset reaches the start of an apply, which loads
+registers of the power state, so it must assert on an edge of ``apb_clk``: the fall of ``apb_rst_n`` passes two more
+stages, and the register file takes its reset at the third rising edge of ``apb_clk`` after the fall (the fourth if
+the fall meets the first edge's setup time). The power state on the APB side (sequencer state, isolation,
+``pm_pdn_ack``), the applied settings and the status copies and captures are reset only while both resets are
+asserted. The tile control on ``clk`` (tile
 clock enables and tile reset request) is reset with ``rst_n``.
 
 ``rst_n`` alone, with the tiles on, resets the clk domain of the top and the tiles: the pipelines empty, the tiles
@@ -186,9 +190,10 @@ power-down still runs to OFF, and a power-up waits in WAKE or OPEN until ``rst_n
 control held in reset reports the tiles stopped and quiet.
 
 ``apb_rst_n`` alone resets the register file (``LANEn_CFG`` to its defaults). The datapath runs on undisturbed, with
-the settings in use, the power state and the status captures kept. After its release the register file performs one
-load of the applied settings into the datapath, the same as an apply without new values, so an apply in flight at the
-reset completes. If a load is in flight when ``apb_rst_n`` is released, the reload waits for it like a pending apply.
+the settings in use, the power state and the status captures kept. Transfers whose access phases end at the first
+or second edge after the fall still take effect. An apply that starts by the second edge completes, and one still
+pending at the third is lost. After the release the register file performs one load of the applied settings into
+the datapath, the same as an apply without new values, so an apply in flight at the reset completes. If a load is in flight when ``apb_rst_n`` is released, the reload waits for it like a pending apply.
 That reload is a load in flight, so ``APPLY`` bit 0 reads 1 until it completes, a few ``apb_clk`` cycles with ``clk``
 running. The status captures follow the tiles through the reset, so the first read that takes effect returns the
 captured word and version, and a changeover shows after its toggle has passed the synchronizer, as at any other time.
@@ -246,19 +251,24 @@ it needs every LLR of a known scale.
 Status
 ------
 
-Each tile holds its status word and version and changes ``sts_toggle`` when they change. The APB side synchronizes
-each toggle, and on a change captures the word and version of that tile. While a tile is isolated or not running,
-its captured word, version and toggle reference are cleared, so ``TILE_STS`` reads 0 and ``TILE_VER`` shows it not
-running. A changeover shows in ``TILE_STS`` and ``TILE_VER`` only after its toggle has passed the synchronizer,
-so a read in the first ``apb_clk`` cycle after it returns the previous values. A changeover shows within 4
-``apb_clk`` cycles.
+Each tile holds its status word and version and changes ``sts_toggle`` when they change. The top keeps a copy of
+each tile's status on ``clk``, which loads the word and version at the edge after the toggle changes. It loads only
+while the tile is out of reset and its isolation has been open for a cycle through a synchronizer, because during a
+reset or while the clamps open the tile's status can change at any edge. The first load after each stop takes the
+status whatever the toggle and is marked as a new start. The copy has a toggle of its own, which changes with every
+load.
 
-A tile's reset changes its word and version to the initial status, with its toggle at 0, while the capture is
-cleared only when the tile's stop has passed the synchronizer that gives ``status_enable``, up to four ``apb_clk``
-cycles later. If ``rst_n`` falls just after a changeover whose toggle is passing the synchronizer, the capture can
-take the word at the edge at which the reset changes it, so a read in those cycles can return the initial status as
-running, or a word of mixed bits. The clear follows within the same four cycles. A copy of each tile's status in the
-top, on ``clk`` and loaded only with a change of its toggle, would remove this case. It is not in release 1.5.
+The APB side passes each copy's toggle through a three-flop synchronizer and captures the copy on a change. While
+a tile is isolated or not running, its captured word, version and toggle reference are cleared, so ``TILE_STS``
+reads 0 and ``TILE_VER`` shows it not running. The first enabled cycle after a clear takes the copy whatever the
+toggle, and later changes are taken only from the same start. A tile that restarts before its stop has cleared the
+capture therefore shows its old status until the clear, and its initial status only once its start has passed the
+running flag's synchronizer. The third stage makes a load that the clamps cause when they close at a supply fault
+arrive after the two-flop supply flag has lowered the enable.
+
+A changeover shows in ``TILE_STS`` and ``TILE_VER`` only after the copy has loaded it and its toggle has passed the
+synchronizer, so reads whose access phases end at the first four ``apb_clk`` edges after it return the previous
+values. A changeover shows within 6 ``apb_clk`` cycles.
 
 Power
 -----
@@ -802,11 +812,11 @@ their tree were most of what the cluster drew in the low-power state. They now s
 opens at the edge at which the tile clocks are enabled on wake, 18 edges before the first group is accepted. It
 closes at the edge at which the tile clocks are gated, after HALT has held the return registers' inputs at 0 for at
 least four clocked edges, so they hold 0 while it is closed. The resets of these registers are synchronous, so the gate also
-passes the first three edges of a reset of ``rst_n`` alone, and every edge while both resets are asserted. A
-two-bit count of the edges on the free ``clk``, cleared while ``clk_rst_n`` is high or both resets are asserted,
-stops it after three, so a chip that holds ``rst_n`` in the low-power state does not clock the datapath again. After
-``rst_n`` alone the gate is closed from the third edge of the reset until the tile control leaves STOP, and the
-distribution and return registers hold their reset values. The sequencer's clk side, the reset synchronizers, the tile clock gates and the tile control stay
+passes every edge while both resets are asserted, and the edges of a reset of ``rst_n`` alone until a two-flop
+synchronizer of ``clk_rst_n`` on the free ``clk`` has seen it (the first one to three edges). A chip that holds
+``rst_n`` in the low-power state therefore does not clock the datapath again. After ``rst_n`` alone the gate is
+closed from then until the tile control leaves STOP, and the distribution and return registers hold their reset
+values. The sequencer's clk side, the reset synchronizers, the tile clock gates and the tile control stay
 on the free ``clk``.
 
 The budget's reference register of the west inputs, ``u_return.fec_llr[218]``, is behind the same gate as the sample
@@ -1168,18 +1178,11 @@ rule) and 20 of 20. The testbench was locked for that release. Release 1.4.1 fre
   at ``llr_shift`` 3), and a copy of the RTL that inverts the written bit instead fails it.
 - ``input_valid_q`` without its reset (tile control): unobservable in the cluster, where the top holds
   ``smp_valid`` at 0 while a tile is in reset, so the register loads 0 at the first edge of the reset anyway.
-- ``toggle_q`` without its reset (tile control): observable on release 1.4's RTL and unobservable on release 1.5's.
-  In release 1.4 ``apb_rst_n`` alone reset the status captures, whose toggle synchronizers restarted at 0 while the
-  tiles ran on. A toggle at 1 then took the word a second time at edge 5 without synchronization, and a changeover
-  between edges 4 and 5 showed in the first ``apb_clk`` cycle after it. The toggle's parity decided whether that
-  happened, and ``status_release`` (part of ``drift``) failed on that RTL. Release 1.5 resets the captures only with
-  the power state. A capture compares its synchronized toggle only with a reference that it loads from the same
-  synchronizer when it arms. It arms only when ``status_enable`` rises, and ``status_enable`` falls in every tile
-  stop, by ``rst_n`` or by isolation, at the same edge at which the capture clears. The synchronizer restarts only
-  when both resets are asserted, which clears the capture and drops ``status_enable`` at that edge as well. A
-  toggle inverted from a tile reset on therefore changes neither the edges at which a capture takes the word nor the
-  word it takes. An extra capture may follow the arming, but it takes the same initial status, because the first
-  changeover comes a whole window later.
+- ``toggle_q`` without its reset (tile control): unobservable at the ports. The top's copy of a tile's status takes
+  the tile's toggle into its reference at every edge while the tile is in reset or clamped, and its first load after
+  each start takes the status whatever the toggle. From then on it compares the toggle only with that reference, so
+  a toggle inverted from a tile reset on changes neither the edges at which the copy loads nor what it loads. The
+  APB side sees only the copy's own toggle, which the copy's reset clears.
 - ``scan_mode`` inverted at the bypass of the clk side's power-state reset synchronizer (top): the clk side of the
   power state then leaves its reset as soon as the first reset rises, two edges early. With the clocks running this
   is long before any request comes from the APB side, so ``power_reset`` (part of ``rst_apb``) releases

@@ -1,4 +1,4 @@
-# Kit files of a level for the GDS merge, printed as shell assignments.
+# Kit files of a level, printed as shell assignments.
 source flow/lib/kit.tcl
 source flow/$::env(FLOW_LEVEL)/setup.tcl
 puts "tech='$kit_layer_map'"
@@ -8,3 +8,5 @@ set macro_gds [expr {[info exists design_macro_gds] ? [lmap path $design_macro_g
 puts "lefs='[join [concat [list $kit_tech_lef] [kit_cell_lefs $design_vts] $macro_lefs]]'"
 puts "gds='[join [concat [kit_gds $design_vts] $macro_gds]]'"
 puts "rc='$kit_rc_script'"
+# Cell functions are the same at every corner, so the first one serves.
+puts "libs='[join [kit_libs [lindex $design_corners 0] $design_vts]]'"

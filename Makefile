@@ -338,6 +338,27 @@ check-changeover-netlist: $(TILE_BUILD)/6_final.odb
 	grep -m1 -A1 '^ERROR' $(TILE_BUILD)/checks/changeover_cut.log | \
 	  grep 'Scope: .*\.u_changeover_check\.changeover_on_time$$'
 
+# RESET DOMAINS
+# No register of the top may take into its D logic a reset that asserts asynchronously unless that reset also resets
+# it, since a fall close to a clock edge could then reach some of its bits and not others. Read from the synthesized
+# netlist with the cells' functions from the kit's Liberty files, in functional mode.
+RESET_LIBS = $$(FLOW_LEVEL=sdm_cluster tclsh flow/lib/kit_files.tcl | sed -n "s/^libs='\(.*\)'$$/\1/p")
+reset_domains = $(CHECK_TIMEOUT) python3 scripts/check_reset_domains.py $(1) --liberty $(RESET_LIBS) \
+	--synchronizer 'u_reset_sync_*' --blackbox $(sdm_cluster_BLACKBOX) --constant scan_mode=0 --constant scan_en=0
+.PHONY: check-reset-domains check-reset-domains-damage
+check-reset-domains: $(CLUSTER_BUILD)/1_synth.v
+	$(call reset_domains,$<)
+
+# A copy whose first applied settings flop also takes apb_rst_n through an OR gate must fail on that flop.
+check-reset-domains-damage: $(CLUSTER_BUILD)/1_synth.v
+	mkdir -p $(CLUSTER_BUILD)/checks
+	python3 tests/checks/damage.py $< $(CLUSTER_BUILD)/checks/reset_domains_cut.v --once \
+	  '(\\u_apb_regs\.applied\[0\]\S*\s*\([^;]*?)\.D\(([^)]*)\)([^;]*;)' \
+	  '\1.D(reset_cut)\3 OR2x2_ASAP7_75t_R reset_cut_or (.Y(reset_cut), .A(\2), .B(apb_rst_n));'
+	! $(call reset_domains,$(CLUSTER_BUILD)/checks/reset_domains_cut.v) > $(CLUSTER_BUILD)/checks/reset_domains_cut.log
+	grep -E '^violation: u_apb_regs\.applied\[0\]\S*: reset apb_rst_n \(net apb_rst_n\) is in its D logic' \
+	  $(CLUSTER_BUILD)/checks/reset_domains_cut.log
+
 # LOW-POWER RESET
 # In the low-power state the datapath clock stays stopped with rst_n held low, after the three edges that the
 # synchronous resets need. A copy whose gate passes every edge of rst_n, as a plain reset term would, must fail.
@@ -406,7 +427,8 @@ SIGNOFF_ARGS ?=
 LAYOUT_CHECKS := check-layout-sdm_tile check-layout-sdm_cluster scan-flush-sdm_tile scan-flush-sdm_cluster \
 	check-spares-sdm_tile check-spares-sdm_cluster check-spares-mutants-sdm_tile check-spares-mutants-sdm_cluster \
 	known-outputs check-sim-mutants check-changeover-fault check-changeover-netlist check-bound-names lowpower-reset powerdown-sim \
-	powerdown-sim-netlist powerdown-damage check-upf exceptions scan-in-paths
+	powerdown-sim-netlist powerdown-damage check-upf exceptions scan-in-paths check-reset-domains \
+	check-reset-domains-damage
 # The low-power measurement reads the top's runs of every grade, and the targets of each grade read it.
 RUN_CHECKS := lowpower-power $(foreach grade,$(GRADES),$(addsuffix -$(grade),$(GRADE_CHECKS)))
 OWN_CHECKS := $(LAYOUT_CHECKS) $(RUN_CHECKS)

@@ -215,6 +215,10 @@ edges, after which the reload must still be in flight, and for 5 and 3, after wh
 
 Each clock must run for at least three cycles while its resets are asserted.
 
+No register may take into its D logic a reset that asserts at once unless that reset also resets it, since a fall
+close to a clock edge could then reach some of its bits and not others. ``make check-reset-domains`` checks this on
+the top's synthesized netlist.
+
 Settings
 --------
 

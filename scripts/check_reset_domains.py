@@ -815,10 +815,10 @@ def find_resets(design, pattern, constants):
                     asserted.setdefault(stage, set()).add(key)
             if not asserted:
                 continue
-            if set(asserted) != set(stages) or any(len(keys) > 1 for keys in asserted.values()):
-                raise CheckError(f"synchronizer {group}: its last stages are not all cleared or set alone with "
+            if any(len(keys) > 1 for keys in asserted.values()):
+                raise CheckError(f"synchronizer {group}: a last stage is both cleared and set with "
                                  f"{combination_text(ports, combination)}")
-            # The last stages as their clear or preset leaves them.
+            # The last stages as their clear or preset leaves them, the others unknown.
             for stage, keys in asserted.items():
                 cell = design.master[stage]
                 state = 1 if keys == {"preset"} else 0
@@ -828,14 +828,17 @@ def find_resets(design, pattern, constants):
                     if pin in design.pins[stage]:
                         fixed[design.pins[stage][pin]] = ternary(node, values)
             level = Scenario(design, fixed).value(output)
-            if level == X or reset.level not in (None, level):
-                raise CheckError(f"synchronizer {group}: its output {output} is not one known level while it is "
-                                 f"asserted with {combination_text(ports, combination)}")
+            if level == X:
+                continue
+            if reset.level not in (None, level):
+                raise CheckError(f"synchronizer {group}: its output {output} is asserted at both levels")
             reset.level = level
             reset.combinations.add(combination)
-        if not reset.combinations:
-            raise CheckError(f"synchronizer {group}: no combination of {', '.join(ports)} asserts it")
-        synchronized.append(reset)
+        # Stages without a clear can hold the output until a clock edge.
+        if reset.combinations:
+            synchronized.append(reset)
+        else:
+            edge_resets.append(group)
 
     # A reset port is itself a reset that asserts asynchronously, at the level that it has whenever some
     # synchronizer is asserted.
@@ -1113,8 +1116,8 @@ def main():
             constants[port] = int(value)
         resets, ports, edge_resets = find_resets(design, args.synchronizer, constants)
         for group in edge_resets:
-            print(f"reset {group}: its last stage has no asynchronous clear, so it asserts at a clock edge "
-                  f"and is not checked")
+            print(f"reset {group}: no asynchronous clear of its stages reaches its output, so it asserts at a "
+                  f"clock edge and is not checked")
         for reset in resets:
             implied = ", ".join(other.name for other in reset.implies) or "no other reset"
             where = f"net {reset.net} on {reset.clock}" if reset.clock else "port"

@@ -194,11 +194,12 @@ def read_liberty(paths, wanted):
                 text = handle.read().replace("\\\n", " ")
         except OSError as error:
             raise CheckError(f"cannot read {path}: {error}")
+        text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
         stack = []
         cell = None
         for line in text.splitlines():
             line = line.strip()
-            if not line or line.startswith("/*") or line.startswith("*"):
+            if not line:
                 continue
             if "{" not in line and "}" not in line and (cell is None or len(stack) > 3):
                 continue
@@ -216,6 +217,8 @@ def read_liberty(paths, wanted):
                     if kind == "pin":
                         cell.pin_attributes[argument] = {}
                     elif kind == "ff":
+                        if cell.state:
+                            cell.fault = "it has two ff groups"
                         cell.state = {"variables": [name.strip() for name in argument.split(",")]}
                     elif kind == "latch":
                         cell.latch = True
@@ -243,12 +246,16 @@ def read_liberty(paths, wanted):
                 if len(stack) == 2:
                     cell = None
                 stack.pop()
+        if stack:
+            raise CheckError(f"{path}: unbalanced braces")
     for cell in cells.values():
         classify(cell)
     return cells
 
 
 def classify(cell):
+    if cell.fault:
+        return
     for pin, attributes in cell.pin_attributes.items():
         direction = attributes.get("direction")
         if direction in ("input", "output"):

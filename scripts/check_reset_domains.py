@@ -551,6 +551,8 @@ class Design:
                         self.box_pins.setdefault(net, []).append((name, pin))
                 continue
             cell = cells.get(master)
+            if cell is None and not any(pins.values()):
+                continue
             if cell is None:
                 raise CheckError(f"{name}: cell {master} is in no Liberty file read")
             if cell.fault:
@@ -641,6 +643,7 @@ class Scenario:
         self.design = design
         self.fixed = dict(fixed)
         self.values = {}
+        self.sensitivity = {}
 
     def value(self, net):
         if net in self.fixed:
@@ -678,6 +681,25 @@ class Scenario:
         values = {pin: X if pin in cell.state["variables"] else self.value(self.design.net(name, pin))
                   for pin in function_pins(node)}
         return ternary(node, values)
+
+    def passes(self, name, pin):
+        """Whether a pin can change its cell's outputs, or a flop's next state, clear or preset, given the known nets."""
+        key = (name, pin)
+        if key not in self.sensitivity:
+            cell = self.design.master[name]
+            if cell.kind == "logic":
+                nodes = list(cell.functions.values())
+            elif cell.kind == "flop":
+                nodes = [cell.state[part] for part in ("next_state", "clear", "preset") if part in cell.state]
+            else:
+                nodes = []
+            variables = cell.state["variables"] if cell.kind == "flop" else []
+            values = {}
+            for node in nodes:
+                for node_pin in function_pins(node):
+                    values[node_pin] = X if node_pin in variables else self.value(self.design.net(name, node_pin))
+            self.sensitivity[key] = any(pin in function_pins(node) and sensitive(node, pin, values) for node in nodes)
+        return self.sensitivity[key]
 
     def gate_value(self, name):
         cell = self.design.master[name]
@@ -769,10 +791,11 @@ def find_resets(design, pattern, constants):
             if name not in design.master:
                 continue
             for pin, net in design.pins[name].items():
-                if design.master[name].directions[pin] != "output":
+                if design.master[name].directions[pin] != "output" or quiet.value(net) != X:
                     continue
                 for load in design.loads.get(net, []):
-                    if load[0] != "cell" or load[1] not in inside:
+                    if load[0] != "cell" or load[1] not in inside and (design.kind(load[1]) == "gate"
+                                                                        or quiet.passes(load[1], load[2])):
                         outputs.add(net)
         if len(outputs) != 1:
             raise CheckError(f"synchronizer {group} has {len(outputs)} outputs, one expected")
@@ -889,30 +912,10 @@ class Checker:
         self.constants = constants
         self.reset_nets = {reset.net for reset in resets}
         self.quiet = Scenario(design, constants)
-        self.sensitivity = {}
         self.checked = set()
         self.violations = []
         self.notes = []
         self.reset_in_cone = {}
-
-    def passes(self, name, pin):
-        """Whether a pin can change its cell's outputs, or a flop's next state, in functional mode."""
-        key = (name, pin)
-        if key not in self.sensitivity:
-            cell = self.design.master[name]
-            if cell.kind == "logic":
-                nodes = list(cell.functions.values())
-            elif cell.kind == "flop":
-                nodes = [cell.state[part] for part in ("next_state", "clear", "preset") if part in cell.state]
-            else:
-                nodes = []
-            variables = cell.state["variables"] if cell.kind == "flop" else []
-            values = {}
-            for node in nodes:
-                for node_pin in function_pins(node):
-                    values[node_pin] = X if node_pin in variables else self.quiet.value(self.design.net(name, node_pin))
-            self.sensitivity[key] = any(pin in function_pins(node) and sensitive(node, pin, values) for node in nodes)
-        return self.sensitivity[key]
 
     def reach(self, start, fixed):
         """Register, clock gate and black box pins that start reaches through logic, along sensitive pins."""
@@ -935,7 +938,7 @@ class Checker:
                     if kind != "logic":
                         reached.setdefault((kind, name), set()).add(pin)
                         continue
-                    if not self.passes(name, pin):
+                    if not self.quiet.passes(name, pin):
                         continue
                     targets = [net for out, net in self.design.pins[name].items()
                                if self.design.master[name].directions[out] == "output"]
@@ -980,7 +983,7 @@ class Checker:
         """A flop whose data pins come from the reset through buffers and inverters alone samples it as data."""
         cell = self.design.master[name]
         pins = [pin for pin in function_pins(cell.state["next_state"]) - set(cell.state["variables"])
-                if self.passes(name, pin)]
+                if self.quiet.passes(name, pin)]
         if not pins:
             return False
         for pin in pins:
@@ -1050,7 +1053,7 @@ class Checker:
                     continue
                 # A reset that reaches only the clear or preset of a flop is part of a reset tree, not of D logic.
                 next_state = function_pins(cell.state["next_state"])
-                if not any(pin in next_state and self.passes(name, pin) for pin in pins):
+                if not any(pin in next_state and self.quiet.passes(name, pin) for pin in pins):
                     continue
                 self.checked.add(name)
                 if self.samples_reset(name, reset):

@@ -86,8 +86,8 @@ APB side takes it, bit 31 of ``TILE_VER`` comes from the status capture, and the
 the third ``apb_clk`` edge after ``apb_rst_n`` falls (``doc/interface.rst``). Firmware sees a changeover in
 ``TILE_STS`` and ``TILE_VER`` up to two ``apb_clk`` cycles later than before, and never the initial status of a tile
 that ``rst_n`` is resetting. The tile is release 1.4's. Against release 1.5's hand-off (``make handoff-compare
-HANDOFF_BASE=runs/handoff-1.5.tsv``) the tile's views are the same, and the cluster's GDS, Liberty, netlist, SPEF
-and SDC are new. The cluster's timing and power figures are in
+HANDOFF_BASE=runs/handoff-1.5.tsv``) the tile's views, the cluster's LEF and the UPF are the same, so no pin,
+blockage or power intent moved, and the cluster's GDS, Liberty, netlist, SPEF and SDC are new. The cluster's timing and power figures are in
 ``doc/integration_figures.rst``.
 
 Pins in release 1.4

@@ -1287,10 +1287,10 @@ these survivors in the top's control logic:
   catch it only if the Settings section fixed the edge at which a load takes effect. It stays a survivor in
   release 1.5, neither caught nor shown unobservable.
 - ``clk_rst_n`` stuck at 0 in the reset term of the datapath clock gate's enable (``sdm_cluster``, seed 3):
-  unobservable. The count of reset edges is 0 whenever ``clk_rst_n`` is high, so the gate then stays open while
-  the tile control is in STOP, where the RTL closes it. In STOP ``accept`` and ``return_enable`` are 0, so the
+  unobservable. The synchronizer of ``clk_rst_n`` gives 1 whenever ``clk_rst_n`` has been high for two edges, so the
+  gate then stays open while the tile control is in STOP, where the RTL closes it. In STOP ``accept`` and ``return_enable`` are 0, so the
   distribution's valid flag and symbol 99 registers and the return registers load 0, which they already hold when
-  the gate closes after HALT or after the third edge of a reset. Only the input register, which has no reset and no
+  the gate closes after HALT or once the synchronizer has seen a reset. Only the input register, which has no reset and no
   enable, takes other samples. The gate opens at the edge that enables the tile clocks, so at their first edge the
   tiles' input registers take samples that differ from the RTL's, and from the second edge on the same ones. The
   tile reset holds for the 18 edges of START, which keeps the input register's valid flag at 0, and the return

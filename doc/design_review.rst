@@ -14,7 +14,8 @@ of the targets and of the gating plan, made while the first trial layouts of bot
 R6-5 from questions on release 1.3. For release 1.5, which began as release 1.4.1 to bring the test evidence of
 release 1.4's layouts up to a hand-off, T-1 to T-5 came from a review of the test readiness plan, and T-6 from the
 first run of its new bench, which found a fault in release 1.4's status capture. T-7 to T-11 came from a review of
-the fix, made by reading the change and running the testbench on copies of the RTL. Each finding below has the
+the fix, made by reading the change and running the testbench on copies of the RTL. For release 1.6, T-12 and T-13
+came from a reading of release 1.5's APB-side logic, which also found T-7 still a fault. Each finding below has the
 test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``) in ``tb/sdm_cluster_tb.sv``.
 
 .. list-table::
@@ -501,12 +502,13 @@ test or run that covers it. Bench runs are named by their plusargs (``+test=NAME
        synchronizer: the tile's first reset edge sets the initial status ahead of the capture edge that the toggle
        triggers, and before ``status_enable`` falls, so the capture takes the initial status as running (a read
        returns ``TILE_VER`` 0x8000_0000), or mixed bits if the two edges meet. The crossing's written reason said
-       that the word changes only with its toggle. The case is older than release 1.5, which leaves it.
+       that the word changes only with its toggle.
      - medium
-     - Open. The specification (Status) and the interface state the window, and the crossing's reason names the
-       exception. A copy of each tile's status in the top, on ``clk`` and loaded only with a change of its toggle,
-       would remove it.
-     - none yet; the specification's Status section and the README list it
+     - Each tile's status passes a copy in the top on ``clk``, which holds while the tile is in reset or clamped and
+       marks its first load after a stop as a new start, which a capture enabled from before the stop does not take
+       (release 1.6, the specification's Status section).
+     - ``status_restart`` (part of ``rst_main``), which sweeps the fall of ``rst_n`` across tile 0's second
+       changeover and fails on release 1.5's RTL
    * - T-8
      - ``status_release`` read tile 0 alone, so a copy of the RTL with one other capture still reset by
        ``apb_rst_n`` alone passed every run.
@@ -531,5 +533,24 @@ test or run that covers it. Bench runs are named by their plusargs (``+test=NAME
    * - T-11
      - The interface did not say what the resets do to ``TILE_STS`` and ``TILE_VER``.
      - low
-     - The interface states it, with the edge of the first read after ``apb_rst_n`` alone and the window of T-7.
+     - The interface states it, with the edge of the first read after ``apb_rst_n`` alone.
      - ``doc/interface.rst``
+   * - T-12
+     - ``TILE_VER`` bit 31 was the sequencer's synchronized running flag, which the eight tiles share, while bits 3:0
+       and ``TILE_STS`` came from the tile's capture, which clears one edge after ``status_enable`` falls. After
+       ``rst_n`` a read returned 0x0000_0001 with the old word, and after a supply fault 0x8000_0000 with
+       ``TILE_STS`` at 0 while the tile was isolated.
+     - medium
+     - Bit 31 is the capture's armed flag, set and cleared at the same edges as the word and version (release 1.6).
+     - ``status_clear`` (part of ``power``), which fails on release 1.5's RTL
+   * - T-13
+     - ``apb_rst_n`` falling at the edge at which an apply starts: the register file's reset, which asserted at once,
+       was in the D logic of the applied settings and ``load_request`` through ``start_apply``, and only the power
+       state's reset clears them, so each flop could sample the start on either side of the fall and the applied
+       settings could be torn. The count of the datapath gate's reset edges took ``clk_rst_n`` in the same way.
+     - medium
+     - The register file's reset asserts on an ``apb_clk`` edge, and the gate's count is replaced by a
+       synchronizer of ``clk_rst_n`` (release 1.6). The specification's Resets section states the rule and what
+       happens to an apply when ``apb_rst_n`` falls.
+     - ``make check-reset-domains`` on the top's synthesized netlist (9 violations on release 1.5's, none on
+       release 1.6's, and its damaged copy fails)

@@ -39,6 +39,9 @@ class LaneSource:
     def held(self, code):
         return [code] * sdm.LANE_SYMBOLS
 
+    def cycled(self, codes):
+        return [codes[symbol % len(codes)] for symbol in range(sdm.LANE_SYMBOLS)]
+
     def impulses(self, levels, sigma, rate):
         return [0 if self.rng.random() < rate else x for x in self.signal(levels, sigma)]
 
@@ -364,6 +367,29 @@ def divider_wrap():
                                    f"{WRAP_PROBE_GROUPS} groups after the second changeover")
 
 
+# Every symbol of both lanes is an exact code, the four codes of its window in turn, so each window moves every
+# level of every tile to its code and the status words are known in advance. The second window starts after the
+# first changeover, and the segment ends with its last group, so the second changeover comes after the segment.
+EXACT_CODES = ((20, 50, 84, 110), (18, 46, 78, 108))
+EXACT_SECOND_START = 600
+
+
+def exact_codes():
+    starts = (0, EXACT_SECOND_START)
+    cycles = EXACT_SECOND_START + sdm.WINDOW_GROUPS
+
+    def valid(rng, cycle):
+        return int(any(start <= cycle < start + sdm.WINDOW_GROUPS for start in starts))
+
+    def plan(lane, cycle):
+        return "cycled", EXACT_CODES[int(cycle >= EXACT_SECOND_START)]
+
+    traffic = build_traffic(121, cycles, valid, plan)
+    codes = ", then ".join(" ".join(map(str, window)) for window in EXACT_CODES)
+    return (1, 1, 1, 1), traffic, (f"one window at full rate from cycle 0 and one from cycle {EXACT_SECOND_START}, "
+                                   f"every symbol an exact code taken in turn from {codes}")
+
+
 SEGMENTS = {
     "workload": workload,
     "gaps": gaps,
@@ -377,6 +403,7 @@ SEGMENTS = {
     "update_phase": update_phase,
     "steady": steady,
     "divider_wrap": divider_wrap,
+    "exact_codes": exact_codes,
 }
 
 
@@ -497,6 +524,15 @@ def check(name, cluster):
                 raise SystemExit(f"update_phase: tile {tile.index} closes windows at {ends}")
             if min(tile.log[1].counts) < sdm.MIN_COUNT:
                 raise SystemExit(f"update_phase: tile {tile.index} counts {tile.log[1].counts} in its second window")
+
+    if name == "exact_codes":
+        second_end = EXACT_SECOND_START + sdm.WINDOW_GROUPS - 1
+        expected = [(sdm.WINDOW_GROUPS - 1 + sdm.CHANGEOVER_DELAY, 1, EXACT_CODES[0]),
+                    (second_end + sdm.CHANGEOVER_DELAY, 2, EXACT_CODES[1])]
+        for tile in cluster.tiles:
+            seen = [(change.effective, change.version, change.levels) for change in tile.log]
+            if seen != expected:
+                raise SystemExit(f"exact_codes: tile {tile.index} changes over as {seen}")
 
     # Every level of the first window must have enough symbols, which makes the first update 388 cycles long.
     if name == "divider_wrap":

@@ -250,23 +250,27 @@ scan-flush-sdm_cluster: check-floorplan-sdm_tile check-floorplan-sdm_cluster $(T
 	grep -E '^scan-flush: [0-9]+ passed, 0 failed$$' $(CLUSTER_BUILD)/checks/scan_flush.log
 
 # No control output of the top unknown once reset has acted, on the RTL and on the top's synthesized netlist
-# with the tiles as RTL.
+# with the tiles as RTL. The bench counts nine checks (the unknown samples, the LLR words, three reads, three waits
+# for a power state and the unmapped read), and every one must pass.
 known-outputs: known-outputs-rtl known-outputs-synth
 known-outputs-rtl:
 	mkdir -p $(CLUSTER_BUILD)/checks
 	$(call sim_run,sdm_cluster_known_tb,$(CLUSTER_BUILD)/checks/known_rtl.log,$(KIT_MODELS) $(CLUSTER_FILES) \
 	  tb/sdm_apb_bfm.sv tests/xcheck/sdm_cluster_known_tb.sv,)
-	grep -E '^known-outputs: 1 passed, 0 failed$$' $(CLUSTER_BUILD)/checks/known_rtl.log
+	grep -E '^known-outputs: 9 passed, 0 failed$$' $(CLUSTER_BUILD)/checks/known_rtl.log
 known-outputs-synth: $(CLUSTER_BUILD)/1_synth.v
 	mkdir -p $(CLUSTER_BUILD)/checks
 	$(call rvt_copy,$<,$(CLUSTER_BUILD)/checks/known_netlist.v)
 	$(call sim_run,sdm_cluster_known_tb,$(CLUSTER_BUILD)/checks/known_synth.log,$(KIT_MODELS) \
 	  $(CLUSTER_BUILD)/checks/known_netlist.v $(TILE_FILES) tb/sdm_apb_bfm.sv tests/xcheck/sdm_cluster_known_tb.sv,\
 	  $(SIM_NETLIST))
-	grep -E '^known-outputs: 1 passed, 0 failed$$' $(CLUSTER_BUILD)/checks/known_synth.log
+	grep -E '^known-outputs: 9 passed, 0 failed$$' $(CLUSTER_BUILD)/checks/known_synth.log
 
 # The simulations on damaged inputs, each of which must fail for its own reason: a chain cut at one flop, the
-# reset value of pm_pdn_ack taken out of the RTL, and a floating input on the flop that drives pm_pdn_ack.
+# reset value of pm_pdn_ack taken out of the RTL, a floating input on the flop that drives pm_pdn_ack, the ID of
+# release 1.1 in the register file, and a supply fault that loses to a clearing write in the same cycle.
+# The floating input also leaves bit 8 of PWR_STATUS unknown, so that copy fails the power waits and the
+# PWR_STATUS read as well.
 check-sim-mutants: scan-flush-sdm_tile known-outputs-synth
 	python3 tests/checks/damage.py $(TILE_BUILD)/checks/scan_netlist.v $(TILE_BUILD)/checks/scan_cut.v \
 	  '\.SI\([^)]*\)' ".SI(1'b1)" --nth 1000
@@ -285,7 +289,16 @@ check-sim-mutants: scan-flush-sdm_tile known-outputs-synth
 	! $(call sim_run,sdm_cluster_known_tb,$(CLUSTER_BUILD)/checks/known_synth_cut.log,$(KIT_MODELS) \
 	  $(CLUSTER_BUILD)/checks/known_cut.v $(TILE_FILES) tb/sdm_apb_bfm.sv tests/xcheck/sdm_cluster_known_tb.sv,\
 	  $(SIM_NETLIST))
-	grep -E '^known-outputs: 0 passed, 1 failed$$' $(CLUSTER_BUILD)/checks/known_synth_cut.log
+	grep -m1 -E '^known outputs: pm_pdn_ack is' $(CLUSTER_BUILD)/checks/known_synth_cut.log
+	grep -E '^known-outputs: 4 passed, 5 failed$$' $(CLUSTER_BUILD)/checks/known_synth_cut.log
+	python3 tests/checks/damage.py rtl/sdm_apb_regs.sv $(CLUSTER_BUILD)/checks/sdm_apb_regs_id.sv --once \
+	  "ID_VALUE = 32'h5D40_0002;" "ID_VALUE = 32'h5D40_0001;"
+	! $(call sim_run,sdm_cluster_known_tb,$(CLUSTER_BUILD)/checks/known_rtl_id.log,$(KIT_MODELS) \
+	  $(filter-out rtl/sdm_apb_regs.sv,$(CLUSTER_FILES)) $(CLUSTER_BUILD)/checks/sdm_apb_regs_id.sv \
+	  tb/sdm_apb_bfm.sv tests/xcheck/sdm_cluster_known_tb.sv,)
+	grep -m1 -E '^ERROR: .* known outputs: read 000 gave 5d400001, expected 5d400002 under ffffffff$$' \
+	  $(CLUSTER_BUILD)/checks/known_rtl_id.log
+	grep -E '^known-outputs: 8 passed, 1 failed$$' $(CLUSTER_BUILD)/checks/known_rtl_id.log
 	python3 tests/checks/damage.py rtl/sdm_apb_regs.sv $(CLUSTER_BUILD)/checks/sdm_apb_regs.sv \
 	  'else if \(shut_entry\)' 'else if (shut_entry && !fault_clear)'
 	$(call sim_run,sdm_cluster_tb,$(CLUSTER_BUILD)/checks/fault_clear_wins.log,$(KIT_MODELS) \
@@ -294,7 +307,7 @@ check-sim-mutants: scan-flush-sdm_tile known-outputs-synth
 	grep -m1 '^ERROR.* with a clearing write ending at its edge 3: PWR_STATUS read' \
 	  $(CLUSTER_BUILD)/checks/fault_clear_wins.log
 	grep -E '^BENCH FAIL$$' $(CLUSTER_BUILD)/checks/fault_clear_wins.log
-	@echo 'simulation-mutants: 4 passed, 0 failed'
+	@echo 'simulation-mutants: 5 passed, 0 failed'
 
 # The tracker's changeover assertion on a copy of the RTL whose changeover comes one cycle early. The workload run
 # must fail, and first on that assertion, ahead of the port comparison that the moved table also upsets.
@@ -337,6 +350,27 @@ check-changeover-netlist: $(TILE_BUILD)/6_final.odb
 	  $(TILE_BUILD)/checks/changeover_cut.v,$(SIM_NETLIST) $(call sim_two_state,sdm_tile) +test=workload)
 	grep -m1 -A1 '^ERROR' $(TILE_BUILD)/checks/changeover_cut.log | \
 	  grep 'Scope: .*\.u_changeover_check\.changeover_on_time$$'
+
+# RESET DOMAINS
+# No register of the top may take into its D logic a reset that asserts asynchronously unless that reset also resets
+# it, since a fall close to a clock edge could then reach some of its bits and not others. Read from the synthesized
+# netlist with the cells' functions from the kit's Liberty files, in functional mode.
+RESET_LIBS = $$(FLOW_LEVEL=sdm_cluster tclsh flow/lib/kit_files.tcl | sed -n "s/^libs='\(.*\)'$$/\1/p")
+reset_domains = $(CHECK_TIMEOUT) python3 scripts/check_reset_domains.py $(1) --liberty $(RESET_LIBS) \
+	--synchronizer 'u_reset_sync_*' --blackbox $(sdm_cluster_BLACKBOX) --constant scan_mode=0 --constant scan_en=0
+.PHONY: check-reset-domains check-reset-domains-damage
+check-reset-domains: $(CLUSTER_BUILD)/1_synth.v
+	$(call reset_domains,$<)
+
+# A copy whose first applied settings flop also takes apb_rst_n through an OR gate must fail on that flop.
+check-reset-domains-damage: $(CLUSTER_BUILD)/1_synth.v
+	mkdir -p $(CLUSTER_BUILD)/checks
+	python3 tests/checks/damage.py $< $(CLUSTER_BUILD)/checks/reset_domains_cut.v --once \
+	  '(\\u_apb_regs\.applied\[0\]\S*\s*\([^;]*?)\.D\(([^)]*)\)([^;]*;)' \
+	  '\1.D(reset_cut)\3 OR2x2_ASAP7_75t_R reset_cut_or (.Y(reset_cut), .A(\2), .B(apb_rst_n));'
+	! $(call reset_domains,$(CLUSTER_BUILD)/checks/reset_domains_cut.v) > $(CLUSTER_BUILD)/checks/reset_domains_cut.log
+	grep -E '^violation: u_apb_regs\.applied\[0\]\S*: reset apb_rst_n \(net apb_rst_n\) is in its D logic' \
+	  $(CLUSTER_BUILD)/checks/reset_domains_cut.log
 
 # LOW-POWER RESET
 # In the low-power state the datapath clock stays stopped with rst_n held low, after the three edges that the
@@ -406,7 +440,8 @@ SIGNOFF_ARGS ?=
 LAYOUT_CHECKS := check-layout-sdm_tile check-layout-sdm_cluster scan-flush-sdm_tile scan-flush-sdm_cluster \
 	check-spares-sdm_tile check-spares-sdm_cluster check-spares-mutants-sdm_tile check-spares-mutants-sdm_cluster \
 	known-outputs check-sim-mutants check-changeover-fault check-changeover-netlist check-bound-names lowpower-reset powerdown-sim \
-	powerdown-sim-netlist powerdown-damage check-upf exceptions scan-in-paths
+	powerdown-sim-netlist powerdown-damage check-upf exceptions scan-in-paths check-reset-domains \
+	check-reset-domains-damage
 # The low-power measurement reads the top's runs of every grade, and the targets of each grade read it.
 RUN_CHECKS := lowpower-power $(foreach grade,$(GRADES),$(addsuffix -$(grade),$(GRADE_CHECKS)))
 OWN_CHECKS := $(LAYOUT_CHECKS) $(RUN_CHECKS)
@@ -548,7 +583,7 @@ handoff: all
 # VIEWS AGAINST AN EARLIER RELEASE
 # The hand-off's files by content against the digests of an earlier hand-off: a GDS is compared with its time stamps
 # set to zero, every other view byte for byte. HANDOFF_DIGESTS writes this hand-off's digests for a later release.
-HANDOFF_BASE ?= runs/handoff-1.5.tsv
+HANDOFF_BASE ?= runs/handoff-1.6.tsv
 HANDOFF_DIGESTS ?=
 .PHONY: handoff-compare
 handoff-compare:

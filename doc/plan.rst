@@ -948,7 +948,7 @@ Test plan
 The testbench ``tb/sdm_cluster_tb.sv`` is written from this specification and ``interface.rst``. It drives the
 cluster's ports from the model's segments in ``tests/cases`` and compares ``eq_dec`` and ``fec_llr`` with them in
 every cycle, and a port checker holds the outputs known and the APB free of wait states. The twelve runs of
-``designs/sdm_cluster.json`` run in Verilator under the sign-off command and in the simulator, in about 7 s of
+``designs/sdm_cluster.json`` run in Verilator under the sign-off command and in the simulator, in about 17 s of
 simulation together. The tile's design file runs the same twelve with ``dut.u_tile_0`` as the tile.
 
 .. list-table::
@@ -992,6 +992,11 @@ simulation together. The tile's design file runs the same twelve with ``dut.u_ti
        ``hold``: both lanes held at code 32 for a whole window, impulses to code 0 from level 0 at 32, random codes
    * - ``rst_main``
      - ``rst_n`` alone in mid-traffic, the first group accepted at edge 24, status during and after the reset
+   * - ``status_restart`` (part of ``rst_main``)
+     - the ``exact_codes`` segment 36 times, with ``rst_n`` falling -2 to 33 cycles after tile 0's second
+       changeover and ``TILE_STS[0]`` and ``TILE_VER[0]`` read in turn: versions 1 and 2, then 0, then the initial
+       status, which must not show before 16 ``clk`` cycles and one ``apb_clk`` cycle after ``rst_n`` rises and must
+       show from 24 cycles and three ``apb_clk`` cycles after it; also alone as ``+test=status_restart``
    * - ``rst_apb``
      - ``apb_rst_n`` alone, transfers ending at edges 1 to 4 (see Resets), the reload behind a load in flight,
        then ``power_reset``: both resets released, ``apb_rst_n`` first with ``clk`` stopped, and the edge at which
@@ -1002,6 +1007,12 @@ simulation together. The tile's design file runs the same twelve with ``dut.u_ti
      - three power-downs in mid-traffic at full rate (``short``), each request 3.1 ns later against ``apb_clk``
        than the one before; every group whose decisions leave must also leave with its LLRs, so ``fec_llr`` falls
        quiet exactly two cycles after ``eq_dec``; also alone as ``+test=drain``
+   * - ``status_clear`` (part of ``power``)
+     - tile 0 at version 1 of ``exact_codes``, then ``rst_n`` or ``pm_pwr_good`` low for 4 cycles and one read of
+       ``TILE_VER[0]`` or ``TILE_STS[0]`` ending at each ``apb_clk`` edge 1 to 7 after the fall: the two reads of an
+       edge show version 1, both 0 (by edge 5 after ``rst_n``, 7 after ``pm_pwr_good``) or the restarted tile, in
+       that order; then ``TILE_VER[0]`` read back to back through a power-down; also alone as
+       ``+test=status_clear``
    * - ``fault``
      - ``pm_pwr_good`` falling while on, as a 6 ns glitch, in WAKE, and with ``scan_mode`` = 1 and ``clk`` stopped,
        then the ``supply_fault`` flag (below)

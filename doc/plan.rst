@@ -1307,3 +1307,26 @@ these survivors in the top's control logic:
   tile reset holds for the 18 edges of START, which keeps the input register's valid flag at 0, and the return
   registers take 0 until RUN. The samples pass every stage of the tiles before the first group is accepted, and no
   register keeps a sample without a valid group. The only difference is the clock power of the low-power state.
+
+The default draw of the top's check at 113.4375 GBd on release 1.6's RTL keeps the two bits of tile 5's live table
+above, which are unobservable, and leaves five survivors in the new APB-side logic:
+
+- The first assertion stage of the register file's reset synchronizer stuck at 0: the register file then takes
+  ``apb_rst_n`` at the first edge after its fall, as in release 1.5, in place of the third. It is observable, since
+  a transfer or an apply that ends at the first or second edge after the fall must still take effect (Resets), but
+  no part of release 1.6 makes such a transfer. It stays a survivor, neither caught nor shown unobservable.
+- Bit 20 of the copy inverted in a capture's first cycle after a clear (tile 7): observable in principle as a
+  wrong ``TILE_STS[7]`` between the arming and a later take of the same word. No part of release 1.6 reads every
+  tile back to back across a start. It stays a survivor, neither caught nor shown unobservable.
+- A status copy's start flag stuck at 0 (tile 2), and the load condition inverted where it sets that flag (tile 6,
+  which also leaves it at 0): unobservable with the interface's clocks. The flag matters only when a capture that
+  is still enabled from before a stop sees a load of the next start. After ``rst_n`` falls, the tile control's
+  running report falls at the next ``clk`` edge, and the capture clears at most four ``apb_clk`` cycles (40 ns)
+  later. The next start's first load comes at least 26 ``clk`` edges after that edge (the release through the
+  synchronizer, the run request's synchronizer, the step from STOP to START, the 18 edges of START and the copy's
+  own two edges), 22.9 ns at 113.4375 GBd, and its toggle then needs three synchronizer stages and the capture's
+  own edge, at least 30 ns more. The capture is therefore always cleared first, and an isolation stops a tile for
+  far longer. The flag keeps the order should the ratio of the clocks change.
+- The copy's toggle without its reset (tile 2): unobservable, as ``toggle_q`` without its reset. A capture loads
+  its reference from its synchronizer when it arms and takes the copy at the arming whatever the toggle, so the
+  toggle's parity after both resets changes neither the edges at which it takes the copy nor what it takes.

@@ -268,7 +268,8 @@ known-outputs-synth: $(CLUSTER_BUILD)/1_synth.v
 
 # The simulations on damaged inputs, each of which must fail for its own reason: a chain cut at one flop, the
 # reset value of pm_pdn_ack taken out of the RTL, a floating input on the flop that drives pm_pdn_ack, the ID of
-# release 1.1 in the register file, and a supply fault that loses to a clearing write in the same cycle.
+# release 1.1 in the register file, a supply fault that loses to a clearing write in the same cycle, a register file
+# reset that asserts at once, and a status capture whose first cycle after a clear takes bit 20 of the word inverted.
 # The floating input also leaves bit 8 of PWR_STATUS unknown, so that copy fails the power waits and the
 # PWR_STATUS read as well.
 check-sim-mutants: scan-flush-sdm_tile known-outputs-synth
@@ -307,7 +308,23 @@ check-sim-mutants: scan-flush-sdm_tile known-outputs-synth
 	grep -m1 '^ERROR.* with a clearing write ending at its edge 3: PWR_STATUS read' \
 	  $(CLUSTER_BUILD)/checks/fault_clear_wins.log
 	grep -E '^BENCH FAIL$$' $(CLUSTER_BUILD)/checks/fault_clear_wins.log
-	@echo 'simulation-mutants: 5 passed, 0 failed'
+	python3 tests/checks/damage.py rtl/sdm_reset_sync.sv $(CLUSTER_BUILD)/checks/sdm_reset_sync.sv --once \
+	  'assign synchronized = second_stage \|\| assert_second_stage;' 'assign synchronized = second_stage;'
+	$(call sim_run,sdm_cluster_tb,$(CLUSTER_BUILD)/checks/reset_at_once.log,$(KIT_MODELS) \
+	  $(filter-out rtl/sdm_reset_sync.sv,$(CLUSTER_FILES)) $(CLUSTER_BUILD)/checks/sdm_reset_sync.sv \
+	  tb/sdm_apb_bfm.sv tb/sdm_port_checker.sv tb/sdm_cluster_tb.sv,+test=apb_reset_fall)
+	grep -m1 '^ERROR.* apply written at edge 0: read of LANE0_CFG ending at edge 2 gave 0x00000000' \
+	  $(CLUSTER_BUILD)/checks/reset_at_once.log
+	grep -E '^BENCH FAIL$$' $(CLUSTER_BUILD)/checks/reset_at_once.log
+	python3 tests/checks/damage.py rtl/sdm_status_capture.sv $(CLUSTER_BUILD)/checks/sdm_status_capture.sv \
+	  '(end else if \(!armed\) begin\n(?:.*\n)*?\s*)word <= word_in;' "\1word <= word_in ^ 32'h0010_0000;"
+	$(call sim_run,sdm_cluster_tb,$(CLUSTER_BUILD)/checks/first_capture.log,$(KIT_MODELS) \
+	  $(filter-out rtl/sdm_status_capture.sv,$(CLUSTER_FILES)) $(CLUSTER_BUILD)/checks/sdm_status_capture.sv \
+	  tb/sdm_apb_bfm.sv tb/sdm_port_checker.sv tb/sdm_cluster_tb.sv,+test=status_start)
+	grep -m1 '^ERROR.* first cycles of tile 0, parity [01]: TILE_STS\[0\] read 0x70403010' \
+	  $(CLUSTER_BUILD)/checks/first_capture.log
+	grep -E '^BENCH FAIL$$' $(CLUSTER_BUILD)/checks/first_capture.log
+	@echo 'simulation-mutants: 7 passed, 0 failed'
 
 # The tracker's changeover assertion on a copy of the RTL whose changeover comes one cycle early. The workload run
 # must fail, and first on that assertion, ahead of the port comparison that the moved table also upsets.

@@ -996,12 +996,23 @@ simulation together. The tile's design file runs the same twelve with ``dut.u_ti
      - ``apb_rst_n`` alone, transfers ending at edges 1 to 4 (see Resets), the reload behind a load in flight,
        then ``power_reset``: both resets released, ``apb_rst_n`` first with ``clk`` stopped, and the edge at which
        the power state leaves its reset on each clock
+   * - ``apb_reset_fall`` (part of ``rst_apb``)
+     - ``apb_rst_n`` alone falling 3 ns after an ``apb_clk`` edge with ``clk`` running and the tiles off: applies
+       written in transfers ending at edges 0 and 1 after the fall must complete, one written at edge 2 behind a load
+       started at edge -1 must be lost, reads ending at edges 1 and 2 must return the register and those at edges 4
+       to 7 must read 0; also alone as ``+test=apb_reset_fall``
    * - ``power``
      - power-down in mid-traffic, a request raised during power-up and one withdrawn during power-down
    * - ``drain`` (part of ``power``)
      - three power-downs in mid-traffic at full rate (``short``), each request 3.1 ns later against ``apb_clk``
        than the one before; every group whose decisions leave must also leave with its LLRs, so ``fec_llr`` falls
        quiet exactly two cycles after ``eq_dec``; also alone as ``+test=drain``
+   * - ``status_start`` (part of ``power``)
+     - back-to-back reads of every ``TILE_STS`` and ``TILE_VER`` across a power-up from OFF and a restart after
+       ``rst_n`` alone, with no traffic, each of which must read 0 or the start value and go from 0 to it once; then
+       two restarts a tile with ``rst_n`` released so that ``clk`` edge 24 falls mid-way between ``apb_clk`` edges,
+       reading that tile's ``TILE_STS`` at every even and then every odd edge around its start; also alone as
+       ``+test=status_start``
    * - ``fault``
      - ``pm_pwr_good`` falling while on, as a 6 ns glitch, in WAKE, and with ``scan_mode`` = 1 and ``clk`` stopped,
        then the ``supply_fault`` flag (below)

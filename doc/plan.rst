@@ -1001,6 +1001,11 @@ simulation together. The tile's design file runs the same twelve with ``dut.u_ti
      - ``apb_rst_n`` alone, transfers ending at edges 1 to 4 (see Resets), the reload behind a load in flight,
        then ``power_reset``: both resets released, ``apb_rst_n`` first with ``clk`` stopped, and the edge at which
        the power state leaves its reset on each clock
+   * - ``apb_reset_fall`` (part of ``rst_apb``)
+     - ``apb_rst_n`` alone falling 3 ns after an ``apb_clk`` edge with ``clk`` running and the tiles off: applies
+       written in transfers ending at edges 0 and 1 after the fall must complete, one written at edge 2 behind a load
+       started at edge -1 must be lost, reads ending at edges 1 and 2 must return the register and those at edges 4
+       to 7 must read 0; also alone as ``+test=apb_reset_fall``
    * - ``power``
      - power-down in mid-traffic, a request raised during power-up and one withdrawn during power-down
    * - ``drain`` (part of ``power``)
@@ -1013,6 +1018,12 @@ simulation together. The tile's design file runs the same twelve with ``dut.u_ti
        edge show version 1, both 0 (by edge 5 after ``rst_n``, 7 after ``pm_pwr_good``) or the restarted tile, in
        that order; then ``TILE_VER[0]`` read back to back through a power-down; also alone as
        ``+test=status_clear``
+   * - ``status_start`` (part of ``power``)
+     - back-to-back reads of every ``TILE_STS`` and ``TILE_VER`` across a power-up from OFF and a restart after
+       ``rst_n`` alone, with no traffic, each of which must read 0 or the start value and go from 0 to it once; then
+       two restarts a tile with ``rst_n`` released so that ``clk`` edge 24 falls mid-way between ``apb_clk`` edges,
+       reading that tile's ``TILE_STS`` at every even and then every odd edge around its start; also alone as
+       ``+test=status_start``
    * - ``fault``
      - ``pm_pwr_good`` falling while on, as a 6 ns glitch, in WAKE, and with ``scan_mode`` = 1 and ``clk`` stopped,
        then the ``supply_fault`` flag (below)

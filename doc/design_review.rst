@@ -553,4 +553,5 @@ test or run that covers it. Bench runs are named by their plusargs (``+test=NAME
        synchronizer of ``clk_rst_n`` (release 1.6). The specification's Resets section states the rule and what
        happens to an apply when ``apb_rst_n`` falls.
      - ``make check-reset-domains`` on the top's synthesized netlist (9 violations on release 1.5's, none on
-       release 1.6's, and its damaged copy fails)
+       release 1.6's, and its damaged copy fails), and ``apb_reset_fall`` (part of ``rst_apb``), which fails on a
+       copy of the RTL whose register file reset asserts at once

@@ -1320,15 +1320,18 @@ these survivors in the top's control logic:
   register keeps a sample without a valid group. The only difference is the clock power of the low-power state.
 
 The default draw of the top's check at 113.4375 GBd on release 1.6's RTL keeps the two bits of tile 5's live table
-above, which are unobservable, and leaves five survivors in the new APB-side logic:
+above, which are unobservable, and leaves five survivors in the new APB-side logic with release 1.6's testbench.
+Two of them are caught by parts added after it:
 
 - The first assertion stage of the register file's reset synchronizer stuck at 0: the register file then takes
-  ``apb_rst_n`` at the first edge after its fall, as in release 1.5, in place of the third. It is observable, since
-  a transfer or an apply that ends at the first or second edge after the fall must still take effect (Resets), but
-  no part of release 1.6 makes such a transfer. It stays a survivor, neither caught nor shown unobservable.
-- Bit 20 of the copy inverted in a capture's first cycle after a clear (tile 7): observable in principle as a
-  wrong ``TILE_STS[7]`` between the arming and a later take of the same word. No part of release 1.6 reads every
-  tile back to back across a start. It stays a survivor, neither caught nor shown unobservable.
+  ``apb_rst_n`` at the first edge after its fall, as in release 1.5, in place of the third. Caught by ``rst_apb``
+  (its ``apb_reset_fall`` part), whose apply written at edge 0 is lost and whose read ending at edge 2 returns 0.
+- Bit 20 of the copy inverted in a capture's first cycle after a clear (tile 7): a wrong ``TILE_STS[7]`` between
+  the arming and a later take of the same word. Caught by ``power`` (its ``status_start`` part), which reads every
+  tile's ``TILE_STS`` back to back across a start.
+
+The other three are unobservable:
+
 - A status copy's start flag stuck at 0 (tile 2), and the load condition inverted where it sets that flag (tile 6,
   which also leaves it at 0): unobservable with the interface's clocks. The flag matters only when a capture that
   is still enabled from before a stop sees a load of the next start. After ``rst_n`` falls, the tile control's

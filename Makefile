@@ -734,6 +734,8 @@ drc-seed-%:
 INTEGRATION_FIGURES ?= doc/integration_figures.rst
 INTEGRATION_OUT ?= build/integration
 INTEGRATION_COMMIT ?= $(shell git rev-parse --short HEAD)
+# An own target that the build misses, as measure-targets names it, goes into the figures as not met.
+INTEGRATION_MISSED ?=
 integration_log = $(INTEGRATION_OUT)/logs/$(1).log
 .PHONY: integration-figures $(addprefix integration-runs-,$(GRADES))
 integration-figures:
@@ -745,7 +747,8 @@ integration-figures:
 	for grade in $(GRADES); do $(MAKE) --no-print-directory integration-runs-$$grade || exit 1; done
 	python3 scripts/integration_figures.py \
 	  $(foreach grade,$(GRADES),--grade $(grade) $(TOP_RUN_$(grade)) $(TILE_RUN_$(grade))) \
-	  --figures $(INTEGRATION_OUT) --lowpower $(LOWPOWER_OUT) --commit $(INTEGRATION_COMMIT) --out $(INTEGRATION_FIGURES)
+	  --figures $(INTEGRATION_OUT) --lowpower $(LOWPOWER_OUT) --commit $(INTEGRATION_COMMIT) --out $(INTEGRATION_FIGURES) \
+	  $(if $(INTEGRATION_MISSED),--missed "$(INTEGRATION_MISSED)")
 
 # The sample hold stage takes its clock period from the grade, and its power from the tile run's activity. The
 # clock stage that it runs on copies of the placed top starts sessions of its own for the corners, which
@@ -753,7 +756,8 @@ integration-figures:
 $(addprefix integration-runs-,$(GRADES)): integration-runs-%:
 	for check in boundary-figures ir-summary measure-targets; do \
 	  $(MAKE) --no-print-directory $$check-$* BOUNDARY_DIR=$(INTEGRATION_OUT)/boundary \
-	    > $(call integration_log,$$check-$*) 2>&1 || { tail -5 $(call integration_log,$$check-$*); exit 1; }; \
+	    > $(call integration_log,$$check-$*) 2>&1 || [ $$check = measure-targets -a -n "$(INTEGRATION_MISSED)" ] \
+	    || { tail -5 $(call integration_log,$$check-$*); exit 1; }; \
 	done
 	SDM_GRADE=$* FLOW_SESSION="$(PNR_RUN)" $(MAKE) --no-print-directory sample-hold \
 	  SAMPLE_HOLD_OUT=$(INTEGRATION_OUT)/sample_hold/$* \

@@ -149,10 +149,30 @@ def worst_points(run):
 
 
 # CLOCKS AT THE PORT REGISTERS
-def read_targets(log, grade, runs):
+def read_targets(log, grade, runs, missed):
     text = read_text(log)
-    if not re.search(rf"^measure-targets-{grade}: [1-9]\d* passed, 0 failed$", text, re.M):
-        raise FigureError(f"{log}: the own targets at {grade} did not pass")
+    verdict = re.search(rf"^measure-targets-{grade}: [1-9]\d* passed, (\d+) failed$", text, re.M)
+    if not verdict:
+        raise FigureError(f"{log}: no verdict of the own targets at {grade}")
+
+    # MISSED TARGETS
+    # A target that is not met is written into the figures only where --missed names it, and a name that matches
+    # no failing row stops the figures, so that it cannot outlive the miss.
+    failing = []
+    for line in text.splitlines():
+        if re.search(r"\sFAIL$", line):
+            columns = re.split(r"\s{2,}", line.strip())
+            if len(columns) != 5:
+                raise FigureError(f"{log}: unread row {line.strip()!r}")
+            failing.append(columns)
+    if len(failing) != int(verdict.group(1)):
+        raise FigureError(f"{log}: {verdict.group(1)} failed, {len(failing)} rows marked FAIL")
+    for columns in failing:
+        if not any(name == columns[1] or columns[1].startswith(name + ",") for name in missed):
+            raise FigureError(f"{log}: the own target {columns[1]!r} of {columns[0]} at {grade} did not pass")
+    for name in missed:
+        if not any(name == columns[1] or columns[1].startswith(name + ",") for columns in failing):
+            raise FigureError(f"{log}: --missed {name!r} names no failing target at {grade}")
     for run in runs:
         if not re.search(rf"^{run['label']}\s+{re.escape(run['folder'])}, grade {grade} .*layout as built$", text,
                          re.M):
@@ -168,7 +188,7 @@ def read_targets(log, grade, runs):
                 entry["limit"] = limit
     if not clocks or any(set(entry) != {"skew", "mean", "limit"} for entry in clocks.values()):
         raise FigureError(f"{log}: no complete port-register skew and insertion delay rows")
-    return clocks
+    return clocks, failing
 
 
 # SAMPLE HOLD
@@ -275,6 +295,8 @@ def main():
     parser.add_argument("--grade", nargs=3, action="append", required=True, metavar=("GRADE", "TOP_RUN", "TILE_RUN"))
     parser.add_argument("--figures", required=True, help="folder of the boundary, drop, target and sample runs")
     parser.add_argument("--lowpower", required=True, help="output folder of the low-power simulation")
+    parser.add_argument("--missed", action="append", default=[],
+                        help="an own target that is not met, as measure-targets names it")
     parser.add_argument("--commit", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -299,9 +321,11 @@ def main():
                 "power": boundary_power(tables["power"], fragment),
                 "drops": read_drops(os.path.join(logs, f"ir-summary-{grade}.log"), grade, tile, top),
                 "points": {"tile": worst_points(tile), "top": worst_points(top)},
-                "clocks": read_targets(os.path.join(logs, f"measure-targets-{grade}.log"), grade, [tile, top]),
+                "targets": read_targets(os.path.join(logs, f"measure-targets-{grade}.log"), grade, [tile, top],
+                                        args.missed),
                 "sample": read_sample_hold(os.path.join(args.figures, "sample_hold", grade), tile, top),
             }
+            figures[grade]["clocks"], figures[grade]["missed"] = figures[grade]["targets"]
             power = figures[grade]["power"]
             if abs(power["tile"] - tile["report"]["figures"]["power_mw"]) > 0.01:
                 raise FigureError(f"{fragment}: a tile of {power['tile']} mW, its run {tile['path']} another")
@@ -368,6 +392,10 @@ def main():
         lines += ["The workload rows come from the two levels' sign-off power checks. The low-power state with both "
                   "clocks running is the simulation's figure, and the leakage comes from a timing session on the "
                   "top's run with the tiles off.", ""]
+        misses = [f"{columns[1]} of ``{columns[0]}`` at {grade_title(grade)}: {columns[2]} against {columns[3]}"
+                  for grade, item in figures.items() for columns in item["missed"]]
+        if misses:
+            lines += ["Not met at this commit: " + "; ".join(misses) + ".", ""]
 
         # DROP
         lines += part("drop")

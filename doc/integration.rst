@@ -88,7 +88,8 @@ the third ``apb_clk`` edge after ``apb_rst_n`` falls (``doc/interface.rst``). Fi
 that ``rst_n`` is resetting. The tile is release 1.4's. Against release 1.5's hand-off (``make handoff-compare
 HANDOFF_BASE=runs/handoff-1.5.tsv``) the tile's views, the cluster's LEF and the UPF are the same, so no pin,
 blockage or power intent moved, and the cluster's GDS, Liberty, netlist, SPEF and SDC are new. The cluster's timing and power figures are in
-``doc/integration_figures.rst``.
+``doc/integration_figures.rst``. The status copies run on the free branch of the ``clk`` tree, and the low-power state
+with both clocks running draws 0.511 mW at 106.25 GBd and 0.540 mW at 113.4375 GBd, above the specification's 0.5 mW.
 
 Pins in release 1.4
 ~~~~~~~~~~~~~~~~~~~

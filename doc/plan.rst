@@ -883,7 +883,10 @@ Release 1.3's sign-off breakdown puts these at 0.064 mW for the flops and 0.326 
 sinks that do not sit behind the datapath gate, 0.09 mW of which feed the tile gates across the die. The APB side
 (364 flops at 100 MHz, 43 uW, and its 33-buffer tree, 30 uW) and leakage (7 uW) add the rest, 0.48 mW at
 106.25 GBd and 0.51 mW at 113.4375 GBd with release 1.3's tree. The target is met only with a lean free branch,
-so it is measured on the final netlist and not derived further.
+so it is measured on the final netlist and not derived further. The eight status copies also run on the free
+branch, each with five control flops and the clock pin of its word's gate beside its tile, so the free branch
+reaches the whole height of the die. With them the state measures 0.511 mW at 106.25 GBd and 0.540 mW at
+113.4375 GBd, above the target.
 
 Sizing
 ------

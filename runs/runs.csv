@@ -110,3 +110,7 @@ release-1.5-flat-106gbd,2026-12-22,68ced9d,both,flat timing,75.7,0.0,9.3,,,,,"fu
 release-1.5-flat-113gbd,2026-12-22,68ced9d,both,flat timing,16.1,0.0,9.3,,,,,"func and shift at 113.4375 GBd: setup +16.1 ps SS, hold +9.3 ps FF"
 drc-seeds-1.5-tile,2026-12-22,bb64c15,sdm_tile,signoff --only drc --seed 2..7,,,,,0,,,"all pass; with the default seed all 95 windows checked (runs/drc-windows-sdm_tile.tsv)"
 drc-seeds-1.5-top,2026-12-22,bb64c15,sdm_cluster,signoff --only drc --seed 2..4,,,,,,,,"stopped at 85 to 87 of 180 windows each for CI timing and the release run; with the default seed 180 of 900 windows checked (runs/drc-windows-sdm_cluster.tsv)"
+release-1.6-top,2026-12-22,ab6a96b,sdm_cluster,signoff --release,80.5,0.0,3.6,,0,3250.7,25110,"clean clone; 106.25 GBd; SIGNOFF PASS, 30 checks with levels and the record; 147.13 mW with the tiles; low-power state 0.511 mW against 0.5 mW, not met (measure-targets fails)"
+release-1.6-top-113gbd,2026-12-22,ab6a96b,sdm_cluster,signoff --release,20.9,0.0,3.6,,0,3250.7,25110,"clean clone; 113.4375 GBd; SIGNOFF PASS, 30 checks with levels and the record; 156.90 mW with the tiles; low-power state 0.540 mW against 0.5 mW, not met (measure-targets fails)"
+release-1.6-flat-106gbd,2026-12-22,ab6a96b,both,flat timing,79.4,0.0,4.0,,,,,"func and shift at 106.25 GBd: setup +79.4 ps SS, hold +4.0 ps FF"
+release-1.6-flat-113gbd,2026-12-22,ab6a96b,both,flat timing,19.7,0.0,4.0,,,,,"func and shift at 113.4375 GBd: setup +19.7 ps SS, hold +4.0 ps FF"

@@ -7,25 +7,34 @@ two 4-bit LLRs a symbol to the extended Hamming (128,120) inner decoder. It is b
 grades from one layout of each level: 106.25 GBd lanes with `clk` at 1.0625 GHz (941.18 ps) and 113.4375 GBd lanes
 with `clk` at 1.134375 GHz (881.54 ps).
 
-<img src="doc/images/sdm_cluster.png" alt="Routed cluster of release 1.5: eight tiles stacked north to south" width="150">
-<img src="doc/images/sdm_tile.png" alt="Routed tile of release 1.5 (release 1.4's)" width="400">
+<img src="doc/images/sdm_cluster.png" alt="Routed cluster of release 1.6: eight tiles stacked north to south" width="150">
+<img src="doc/images/sdm_tile.png" alt="Routed tile of release 1.6 (release 1.4's)" width="400">
 
-The pictures are release 1.5's routed top and tile (`make images`).
+The pictures are release 1.6's routed top and tile (`make images`).
 
-**Release 1.5 is commit 68ced9d.** It brings the test evidence of release 1.4's design up to a hand-off. The
-testbench, locked since release 1.2, grows by eight parts of its existing runs: R5-4 is closed, and the survivors of
-three draws of the mutants check at each level are caught or shown unobservable, but for one, which is listed below.
-One new part found a fault in release 1.4's status capture: after `apb_rst_n` alone a tile's changeover could show in
-`TILE_STS` and `TILE_VER` in the first `apb_clk` cycle after it, taken without synchronization. The captures now take
-the power state's reset, so the top's layout was rebuilt and closed at both grades; the tile is release 1.4's, view
-for view, and the cluster's LEF and UPF are unchanged. One clean rebuild at the released commit gives SIGNOFF PASS
-with the release bars for `sdm_tile`, `sdm_tile_113gbd`, `sdm_cluster` and `sdm_cluster_113gbd`, flat timing passes
-at both grades, the project's own checks pass, every power target is met, and nothing is listed as open in
-[tb/pending](tb/pending) ([runs/2026-12-22-release-1.5.rst](runs/2026-12-22-release-1.5.rst)).
+**Release 1.6 is commit ab6a96b, and it is not signed off in full: its low-power state misses the 0.5 mW target.**
+It mends three faults in the top's APB-side logic of release 1.5. `TILE_VER` bit 31 cleared at other edges than
+its word and `TILE_STS`; a status capture could take a tile's word while `rst_n` alone was resetting the tile
+(T-7); and `apb_rst_n`, which asserted at once, reached the D logic of the applied settings, so a fall at the edge
+at which an apply started could tear them. Each tile's status now passes a copy in the top on `clk`, `TILE_VER`
+bit 31 is the capture's own flag, and the register file's reset asserts on an `apb_clk` edge. The top was laid out
+once from the mended RTL; the tile is release 1.4's, view for view, and the cluster's LEF and UPF are unchanged.
+One clean rebuild at the released commit gives SIGNOFF PASS with the release bars for `sdm_tile`,
+`sdm_tile_113gbd`, `sdm_cluster` and `sdm_cluster_113gbd`, flat timing passes at both grades, and every own check
+passes but one: the simulated low-power state takes 0.511 mW at 106.25 GBd and 0.540 mW at 113.4375 GBd, because
+the eight status copies keep their control flops on the ungated `clk` beside the tiles. The miss stands in
+[signoff/pending](signoff/pending) ([runs/2026-12-22-release-1.6.rst](runs/2026-12-22-release-1.6.rst)).
+Release 1.5, commit 68ced9d, is the last release that is signed off in full.
 
-Earlier releases build from their own checkouts (`git checkout COMMIT`, then `make signoff`): release 1.4 is commit
-76f695d and release 1.3 commit 2921373 (both grades), release 1.2 commit 9fb368b, release 1.1 commit a2ff550 and release 1.0 commit 7b63752 (each
-signed off at 106.25 GBd only).
+After the release commit, `main` adds two parts of the testbench that catch the two mutant survivors that release
+1.6 left open (`apb_reset_fall` in `rst_apb` and `status_start` in `power`), and keeps the metal-only ECO scripts
+and patches of releases 1.1 and 1.2 in the tree (`eco/`, `flow/lib/metal_eco.tcl`, `scripts/eco_sink.*`), outside
+the build and CI. They run only at their own release commits, a2ff550 and 9fb368b, through the `eco` targets of
+those Makefiles. The RTL and the layout scripts are the release's.
+
+Earlier releases build from their own checkouts (`git checkout COMMIT`, then `make signoff`): release 1.5 is commit
+68ced9d, release 1.4 commit 76f695d and release 1.3 commit 2921373 (all at both grades), release 1.2 commit 9fb368b,
+release 1.1 commit a2ff550 and release 1.0 commit 7b63752 (each signed off at 106.25 GBd only).
 
 The specification is [doc/plan.rst](doc/plan.rst) (the grades under "Speed grades", the gates, the power targets
 and their derivation under "Clock gating"), the ports and registers are in [doc/interface.rst](doc/interface.rst),
@@ -33,57 +42,59 @@ the floorplan derivation and the spare cells in [doc/floorplan.rst](doc/floorpla
 their covering runs in [doc/design_review.rst](doc/design_review.rst), and what chip integration needs in
 [doc/integration.rst](doc/integration.rst), whose figure tables are generated into
 [doc/integration_figures.rst](doc/integration_figures.rst). The run records are in [runs/](runs/); the release run
-is [runs/2026-12-22-release-1.5.rst](runs/2026-12-22-release-1.5.rst). The tools and which step each runs are in
+is [runs/2026-12-22-release-1.6.rst](runs/2026-12-22-release-1.6.rst). The tools and which step each runs are in
 [tools/README.rst](tools/README.rst).
 
 ## Status
 
 | item | state |
 |---|---|
-| specification, interface, design review (doc/) | written; release 1.5 states what each reset does to the status registers and the edge at which the power state leaves its reset, answers every mutant of its draws ([doc/plan.rst](doc/plan.rst), "Resets", "Status", "Mutants"), and adds the findings T-1 to T-11 with their covering runs, T-7 open ([doc/design_review.rst](doc/design_review.rst)) |
-| reference model and vectors | bit-exact, twelve segments under tests/cases, generated by model/gen_vectors.py |
-| testbench | 12 runs, which pass at both grades, with eight new parts of release 1.5 (`power_reset`, `table`, `status_release`, `update_phase`, `version_count`, `divider_wrap`, `drain` and the edge checks of `rst_apb`); coverage 99.1% of lines and 98.7% of branches at the top, 99.4% and 98.5% in the tile; mutants at the default draw 28 of 30 and 20 of 20 at the top and 26 of 30 and 18 of 20 in control logic in the tile, and at seeds 2 and 3 (113.4375 GBd) 29 and 27 of 30 at the top, 28 and 29 in the tile, 20 of 20 in control logic at each; every survivor but one is shown unobservable or a timing fault ([doc/plan.rst](doc/plan.rst), "Mutants") |
-| tile `sdm_tile`, 106.25 GBd | **SIGNOFF PASS** with `--release` (release run of 68ced9d) |
-| tile `sdm_tile_113gbd`, 113.4375 GBd | **SIGNOFF PASS** with `--release` (release run of 68ced9d) |
-| top `sdm_cluster`, 106.25 GBd | **SIGNOFF PASS** with `--release` (release run of 68ced9d) |
-| top `sdm_cluster_113gbd`, 113.4375 GBd | **SIGNOFF PASS** with `--release` (release run of 68ced9d) |
+| specification, interface, design review (doc/) | written; release 1.6 states the status copies, the edges at which `TILE_STS` and `TILE_VER` clear and take a start, the register file's reset at the third `apb_clk` edge and what an apply does when `apb_rst_n` falls, and closes T-7, T-12 and T-13 with their tests ([doc/design_review.rst](doc/design_review.rst)); every mutant survivor of the draws has an outcome in [doc/plan.rst](doc/plan.rst), "Mutants" |
+| reference model and vectors | bit-exact, thirteen segments under tests/cases, generated by model/gen_vectors.py |
+| testbench | 12 runs, which pass at both grades; release 1.6 adds `status_clear` (`power`) and `status_restart` (`rst_main`), which fail on release 1.5's RTL, and `main` adds `apb_reset_fall` (`rst_apb`) and `status_start` (`power`); coverage 99.2% of lines and 98.4% of branches at the top, 99.4% and 98.5% in the tile; mutants at the default draw: the top 26 of 30 and 17 of 20 in control logic at the release, 28 of 30 and 17 of 20 on `main` (04b2880, 113.4375 GBd), the tile 26 and 18 |
+| tile `sdm_tile`, 106.25 GBd | **SIGNOFF PASS** with `--release` (release run of ab6a96b) |
+| tile `sdm_tile_113gbd`, 113.4375 GBd | **SIGNOFF PASS** with `--release` (release run of ab6a96b) |
+| top `sdm_cluster`, 106.25 GBd | **SIGNOFF PASS** with `--release` (release run of ab6a96b) |
+| top `sdm_cluster_113gbd`, 113.4375 GBd | **SIGNOFF PASS** with `--release` (release run of ab6a96b) |
 | flat timing across the hierarchy | met at both grades, at SS and FF, in func and shift (`make flat-timing`, release run) |
-| power targets (`make measure-targets`, `make lowpower-power`) | all met at both grades (table below) |
-| own checks (`make signoff`) | all pass on the release build: floorplan and scan targets, spare cells and their mutants, scan flush of all 37 top and 4 tile chains, known outputs after reset, simulation mutants, the changeover fault on RTL and netlist, the names that the netlist changeover check binds, the datapath clock with `rst_n` held in the low-power state, power-down on the top netlist and on the whole laid-out cluster, the power-down check's four scripted damaged copies (each fails), UPF, exceptions, scan input paths, the simulated low-power state, and at each grade summed IR, flat timing, measured targets (the power targets among them) and boundary figures. |
-| hand-off (`make handoff`) | 22 files with a manifest from the release build: one set of views for both grades and an SDC of each mode for each grade; the cluster's LEF and Liberty read back pass every port group at both grades (44 group slacks against the netlist); by content (`make handoff-compare`) every view equals the record build's, and against release 1.4 the tile's views, the cluster's LEF and the UPF are the same and the cluster's GDS, Liberty, netlist, SPEF and SDC are new ([doc/integration.rst](doc/integration.rst)) |
-| CI (`bash .ci/run`) | 12 passed, 0 failed, 12 min 30 s from a fresh clone of 914a905 (the release less a DRC count script that CI does not run) with an empty `HOME`, the machine otherwise idle |
+| power targets (`make measure-targets`, `make lowpower-power`) | **low-power state not met** at either grade (0.511 / 0.540 mW against 0.5 mW, [signoff/pending](signoff/pending)); the workload and the top's own power are met (table below) |
+| own checks (`make signoff`) | all pass on the release build but `measure-targets` at each grade (the low-power state): floorplan and scan targets, spare cells and their mutants, scan flush of all 37 top and 4 tile chains, known outputs after reset, simulation mutants, the changeover fault on RTL and netlist, the names that the netlist changeover check binds, the datapath clock with `rst_n` held in the low-power state, power-down on the top netlist and on the whole laid-out cluster, the power-down check's four scripted damaged copies (each fails), UPF, exceptions, scan input paths, the reset domains (0 violations in 2,771 registers), and at each grade summed IR, flat timing and boundary figures. |
+| hand-off (`make handoff`) | 22 files with a manifest from the release build: one set of views for both grades and an SDC of each mode for each grade; by content (`make handoff-compare`) every view equals `runs/handoff-1.6.tsv`, and against release 1.5 the tile's views, the cluster's LEF and the UPF are the same and the cluster's GDS, Liberty, netlist, SPEF and SDC are new ([doc/integration.rst](doc/integration.rst)) |
+| CI (`bash .ci/run`) | 12 passed, 0 failed, 18 min 0 s from a fresh clone of 04b2880 (the release with the two later parts) with an empty `HOME`, beside the release run's sign-off |
 
 Weak points:
 
-- The top's hold at FF is +9.1 ps at both grades (+7.4 ps in release 1.4), on a sample end, and the tile's
-  +10.0 ps. With the ports held at release 1.3's places the datapath registers are clocked a little earlier
-  against the tiles, and the final stage adds 227 delay cells (702 in release 1.4) ahead of tile sample inputs that
-  came within its 12 ps hold margin on the extracted layout.
-- The top's VDD_AON drop is 1.902% of its own share of 2.0% at 113.4375 GBd (1.789% at 106.25 GBd); summed at 1.25
-  times the power it is 2.377% of 3%. The top's own power at full load is 14.33 / 15.22 mW against its targets of
+- The low-power state misses its target (above). In that state the datapath gate is closed and the tiles are off,
+  but each status copy clocks five control flops and a clock gate on the ungated `clk` next to its tile, so the
+  `clk` tree still reaches the whole height of the die: 0.304 mW in the `clk` tree and 0.052 mW in the copies'
+  flops at 106.25 GBd. A trial layout with one clock gate for all eight copies, which stops them once each has seen
+  the isolation close, read 0.419 mW at 113.4375 GBd, but its new placement raised the top's own power at full
+  load to 15.25 / 16.19 mW, past its targets; the next layout needs both
+  ([runs/2026-12-22-release-1.6.rst](runs/2026-12-22-release-1.6.rst)).
+- The top's hold at FF is +3.6 ps at both grades (+9.1 ps in release 1.5), on a sample input (`eq_smp[456]`), and
+  the tile's +10.0 ps. The final stage adds 55 delay cells ahead of the ends that come within its 12 ps hold margin
+  on the extracted layout.
+- The top's VDD_AON drop is 1.942% of its own share of 2.0% at 113.4375 GBd (1.825% at 106.25 GBd); summed at 1.25
+  times the power it is 2.427% of 3%. The top's own power at full load is 14.47 / 15.36 mW against its targets of
   14.57 / 15.46 mW (release 1.3's).
-- The low-power target holds with the samples static, as they are with the equalizer off. If the equalizer keeps
-  sending, the input stage ahead of the datapath gate (port buffers and hold cells) raised the state to 1.855 mW at
-  106.25 GBd and 1.975 mW at 113.4375 GBd on release 1.4's layout (`make lowpower-power
-  LOWPOWER_SAMPLES=toggling`); that case was not simulated again on release 1.5's.
-- One mutant of the further draws survives without a part or a proof: `!load_acknowledge` inverted in the settings
-  load (top, seed 3) loads the applied settings one `clk` cycle late, which shows only in a group that the
-  specification lets use the old or the new settings. Fourteen other survivors rest on written arguments (two of them
-  timing faults), and one of those, bit 3 of the row value, holds only with `scan_en` at 0. The divider's busy flag
-  set at reset had been argued unobservable and is caught; that argument is withdrawn and its path was not traced
-  ([doc/plan.rst](doc/plan.rst), "Mutants").
-- A tile reset by `rst_n` alone that falls just after a changeover's toggle has passed the synchronizer can be
-  captured before `status_enable` falls, so a read in those few `apb_clk` cycles can return the tile's initial status
-  as running, or mixed bits (T-7 in [doc/design_review.rst](doc/design_review.rst)). The case is older than this
-  release; a copy of each tile's status in the top, on `clk`, would remove it.
-- Sign-off's DRC runs on a sample of windows, weighted to windows with more wire. On release 1.5's layouts the runs
-  so far, all passing, have checked all 95 of the tile's windows (`DRC_MUST_COVER=1` passes) but only 180 of the
-  top's 900, those of the default seed; the campaign to check every top window goes on ([runs/2026-12-22-release-1.5.rst](runs/2026-12-22-release-1.5.rst), `runs/drc-windows-*.tsv`).
-  Markers of the rules that stock blocks also break are not judged.
+- The low-power figure is taken with the samples static, as they are with the equalizer off. If the equalizer
+  keeps sending, the input stage ahead of the datapath gate raised the state to 1.855 mW at 106.25 GBd and 1.975 mW
+  at 113.4375 GBd on release 1.4's layout (`make lowpower-power LOWPOWER_SAMPLES=toggling`); that case was not
+  simulated again on release 1.5's or 1.6's.
+- The further mutant draws (`--seed 2` and `--seed 3`) ran on release 1.5's RTL and were not run again on release
+  1.6's. One of their survivors has neither a part nor a proof: `!load_acknowledge` inverted in the settings load
+  (top, seed 3) loads the applied settings one `clk` cycle late, which shows only in a group that the
+  specification lets use the old or the new settings. The release's default draw left two survivors in the new
+  APB-side logic open, which the parts on `main` catch, and three that are argued unobservable; those arguments,
+  and the others in [doc/plan.rst](doc/plan.rst) ("Mutants"), are reasoning from the RTL, not proofs.
+- Sign-off's DRC runs on a sample of windows, weighted to windows with more wire. On release 1.6's layouts the
+  tile's 95 windows have all been checked (its layout is release 1.5's, `DRC_MUST_COVER=1` passes), and the top's
+  only 180 of 900, those of the default seed ([runs/2026-12-22-release-1.6.rst](runs/2026-12-22-release-1.6.rst),
+  `runs/drc-windows-*.tsv`). Markers of the rules that stock blocks also break are not judged.
 - The sample hold stage's aims (11 ps setup, 4 ps hold) come from release 1.3's layout, where sign-off read setup
   up to 11 ps worse than the final stage; on release 1.4's layout it read setup 9.8 ps better at the median, so the
   aims are conservative there ([runs/2026-12-21-release-1.4.rst](runs/2026-12-21-release-1.4.rst)); `make
-  sample-aim` was not run again on release 1.5's top.
+  sample-aim` was not run again on release 1.5's or 1.6's top.
 - The `supply_fault` flag is a synthesized flop outside the scan chains: scan neither sets nor observes it; `apb_rst_n`
   must follow test mode ([doc/integration.rst](doc/integration.rst)). The flag records no fault that happens while
   `apb_rst_n` is asserted, and firmware must read `PWR_STATUS` again after clearing it
@@ -91,62 +102,64 @@ Weak points:
 - The false path to `scan_out` outside shift has a written proof from the traced wiring and the tester rule, but no
   assertion ([doc/plan.rst](doc/plan.rst), constraints); the tester must change the resets only with both test
   clocks stopped.
-- Every sample bit is padded with two LVT hold cells (2,802 at the top), since the samples may change at the clock
-  edge; a least input delay from the equalizer would save them ([doc/integration.rst](doc/integration.rst)).
+- Every sample bit is padded with two LVT hold cells, since the samples may change at the clock edge; a least input
+  delay from the equalizer would save them ([doc/integration.rst](doc/integration.rst)).
 - The planned size was about 217,000 placed cells; the tile came out at 36,592 placed cells against 25,000 planned,
-  so the cluster has 316,373 ([runs/2026-12-20-first-synthesis.rst](runs/2026-12-20-first-synthesis.rst)).
+  so the cluster has 317,846 ([runs/2026-12-20-first-synthesis.rst](runs/2026-12-20-first-synthesis.rst)).
 - The cluster's Liberty carries nominal delay arcs; the chip must apply its own OCV derate. UPF option tables in
   `scripts/check_upf.py` are written from knowledge of IEEE 1801 without a copy of the standard.
 
 ## Targets and results
 
-Figures are from the release run of commit 68ced9d: a clean rebuild, the whole sign-off of the four configurations
+Figures are from the release run of commit ab6a96b: a clean rebuild, the whole sign-off of the four configurations
 against the figures recorded in `runs/signoff.csv`, and the project's scripts named in the table, run on those
 layouts. One layout of each level serves both grades.
 
 | target | limit, 106.25 / 113.4375 GBd | tile, 106.25 GBd | tile, 113.4375 GBd | top, 106.25 GBd | top, 113.4375 GBd |
 |---|---|---|---|---|---|
-| clock `clk` at SS 0.63 V 100 C, 28 ps uncertainty, 5% OCV | 941.18 / 881.54 ps | setup +61.5 ps | setup +22.2 ps | setup +75.6 ps | setup +16.0 ps |
-| hold at FF, 8 ps uncertainty | >= 0 | +10.0 ps | +10.0 ps | +9.1 ps | +9.1 ps |
-| shift at 10 ns, `scan_en` free with 4 ns (tile 4.5 ns) | >= 0 | setup +5,044 ps, hold +10.0 ps | the same | setup +796 ps, hold +9.1 ps | the same |
-| flat timing across the hierarchy, func and shift (`make flat-timing`) | >= 0 | | | setup +75.7 ps at SS, hold +9.3 ps at FF | setup +16.1 ps at SS, hold +9.3 ps at FF |
+| clock `clk` at SS 0.63 V 100 C, 28 ps uncertainty, 5% OCV | 941.18 / 881.54 ps | setup +61.5 ps | setup +22.2 ps | setup +80.5 ps | setup +20.9 ps |
+| hold at FF, 8 ps uncertainty | >= 0 | +10.0 ps | +10.0 ps | +3.6 ps | +3.6 ps |
+| shift at 10 ns, `scan_en` free with 4 ns (tile 4.5 ns) | >= 0 | setup +5,044 ps, hold +10.0 ps | the same | setup +775 ps, hold +3.6 ps | the same |
+| flat timing across the hierarchy, func and shift (`make flat-timing`) | >= 0 | | | setup +79.4 ps at SS, hold +4.0 ps at FF | setup +19.7 ps at SS, hold +4.0 ps at FF |
 | input budget on `eq_smp`, output budget on `eq_dec` / `fec_llr` outside the block | 612 / 612 / 420 ps, least 0 | | | met (boundary figures) | met (boundary figures) |
 | symbols per cycle (bench, at the ports) | 200 | | | 200 | 200 |
 | decision latency | <= 6 cycles | | | 5 (4.706 ns) | 5 (4.408 ns) |
 | LLR latency | <= 13 cycles | | | 7 (6.588 ns) | 7 (6.171 ns) |
-| power at TT, workload at full load (sign-off `power`) | tile 17.13 / 18.27 mW, cluster 152.3 / 162.4 mW | 16.58 mW (the same in 1.4) | 17.69 mW (the same) | 146.99 mW with the tiles (147.15 in 1.4), 14.33 mW own (14.49) | 156.76 mW with the tiles (156.93), 15.22 mW own (15.39) |
-| low-power state, both clocks running, tiles off, samples static (`make lowpower-power`, simulated) | 0.5 mW | | | 0.324 mW (0.331 in 1.4) | 0.340 mW (0.348 in 1.4) |
-| cells, synthesized (`size`, ratio 1.0) | 50,000 tile, 34,000 top | 31,990 | 31,990 | 12,751 own | 12,751 own |
-| placed cells | about 217,000 planned | 36,592 (364 spare) | the same | 23,637 own (949 spare), 316,373 all levels | the same |
-| utilization | 58% at the start | 57.9% at the start in 153 rows, 68.3% final | the same | 74.4% of the strips and channels | the same |
+| power at TT, workload at full load (sign-off `power`) | tile 17.13 / 18.27 mW, cluster 152.3 / 162.4 mW | 16.58 mW | 17.69 mW | 147.13 mW with the tiles, 14.47 mW own | 156.90 mW with the tiles, 15.36 mW own |
+| low-power state, both clocks running, tiles off, samples static (`make lowpower-power`, simulated) | 0.5 mW | | | **0.511 mW, not met** | **0.540 mW, not met** |
+| cells, synthesized (`size`, ratio 1.0) | 50,000 tile, 34,000 top | 31,990 | 31,990 | 13,816 own | 13,816 own |
+| placed cells | about 217,000 planned | 36,592 (364 spare) | the same | 25,110 own (949 spare), 317,846 all levels | the same |
+| utilization | 58% at the start | 57.9% at the start in 153 rows, 68.3% final | the same | 74.7% of the strips and channels | the same |
 | SLVT share (`make measure-targets`) | <= 28% | 0% | 0% | 0% | 0% |
 | channels between tiles | <= 12 um | | | 7.99 to 8.18 um | the same |
-| `clk` insertion delay and skew at SS | | 218.8 ps, 19.1 ps | the same | 409.1 ps, 36.4 ps | the same |
-| port-register skew at SS (sign-off) | 47.1 / 44.1 ps | 9.5 ps | 9.5 ps | 8.0 ps | 8.0 ps |
-| static IR at workload power, own share | 0.4% tile, 2.0% top | VDD_SW 0.282%, VSS 0.287% | VDD_SW 0.301%, VSS 0.307% | VDD_AON 1.789%, VDD_SW 0.736%, VSS 1.163% | VDD_AON 1.902%, VDD_SW 0.786%, VSS 1.237% |
-| static IR, levels summed, at 1.25 x workload (`make ir-summary`) | 3% | | | VDD_SW 1.272%, VSS 1.813%, VDD_AON 2.237% | VDD_SW 1.358%, VSS 1.930%, VDD_AON 2.377% |
+| `clk` insertion delay and skew at SS | | 218.8 ps, 19.1 ps | the same | 432.7 ps, 30.1 ps | the same |
+| port-register skew at SS (`make measure-targets`) | 47.1 / 44.1 ps | 9.5 ps | 9.5 ps | 9.7 ps | 9.7 ps |
+| static IR at workload power, own share | 0.4% tile, 2.0% top | VDD_SW 0.282%, VSS 0.287% | VDD_SW 0.301%, VSS 0.307% | VDD_AON 1.825%, VDD_SW 0.736%, VSS 1.130% | VDD_AON 1.942%, VDD_SW 0.786%, VSS 1.203% |
+| static IR, levels summed, at 1.25 x workload (`make ir-summary`) | 3% | | | VDD_SW 1.272%, VSS 1.772%, VDD_AON 2.281% | VDD_SW 1.358%, VSS 1.887%, VDD_AON 2.427% |
 | router violations, DRC, LVS | 0 | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass |
 | die | 50 um bump grid | 180.144 x 43.470 um | the same | 200 x 450 um, 4 x 9 bumps | the same |
 
-Against release 1.4 the tile is the same, and the top's rebuilt layout reads setup 11.7 ps lower at both grades
-(another sample bit), hold 1.7 ps higher with 227 final delay cells in place of 702, and 0.16 mW less of its own
-power ([runs/2026-12-22-release-1.5.rst](runs/2026-12-22-release-1.5.rst), with the whole before-and-after table).
+Against release 1.5 the tile is the same, and the top's new layout reads setup 4.9 ps higher at both grades, hold
+5.5 ps lower with 55 final delay cells in place of 227, 0.14 mW more of its own power at full load, and 0.187 /
+0.200 mW more in the low-power state ([runs/2026-12-22-release-1.6.rst](runs/2026-12-22-release-1.6.rst), with the
+whole before-and-after table).
 
-Sign-off excerpts (the whole lists are in [runs/2026-12-22-release-1.5.rst](runs/2026-12-22-release-1.5.rst)):
+Sign-off excerpts (the whole lists are in [runs/2026-12-22-release-1.6.rst](runs/2026-12-22-release-1.6.rst)):
 
 ```
-SIGNOFF PASS sdm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 SIGNOFF PASS sdm_tile_113gbd: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+SIGNOFF PASS sdm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 PASS  levels       1 of 1 items passed
 PASS  record       18 of 18 items passed
-SIGNOFF PASS sdm_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 SIGNOFF PASS sdm_cluster_113gbd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+SIGNOFF PASS sdm_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 measure-targets-113gbd
 sdm_tile     power, workload at TT                17.69 mW       18.27 mW         PASS
-sdm_cluster  power with the tiles, workload at TT 156.76 mW      162.4 mW         PASS
-sdm_cluster  power of the top's own logic         15.22 mW       15.46 mW         PASS
-sdm_cluster  low-power state, both clocks, TT     0.340 mW (simulated)   0.5 mW   PASS
+sdm_cluster  power with the tiles, workload at TT 156.90 mW      162.4 mW         PASS
+sdm_cluster  power of the top's own logic         15.36 mW       15.46 mW         PASS
+sdm_cluster  low-power state, both clocks, TT     0.540 mW (simulated)   0.5 mW   FAIL
+measure-targets-113gbd: 21 passed, 1 failed
 ```
 
 ## Building and testing
@@ -160,7 +173,7 @@ read where they are installed (`$FLOW_HOME/platforms/asap7`).
 |---|---|
 | `bash .ci/run` | the test command: model checks, the lock and design checks of all four configurations, the testbench with coverage and mutants at 113.4375 GBd, the tile through placement proved equal to its RTL, early sign-off of both levels at both grades, and the floorplan and scan targets, in four jobs side by side |
 | `make` | both levels from RTL to GDS, LEF and Liberty views, closed at 881.54 ps |
-| `make signoff` | the whole sign-off of the tile at both grades side by side, then of the top at both grades beside the project's layout checks, then the checks that read the sign-off runs, once per grade (1 h 16 min on 15 cores in the release run) |
+| `make signoff` | the whole sign-off of the tile at both grades side by side, then of the top at both grades beside the project's layout checks, then the checks that read the sign-off runs, once per grade (2 h 6 min on 15 cores in the release run, with two CI runs beside it for 35 minutes) |
 | `make handoff` | the hand-off views with a manifest in `build/handoff`: one GDS, LEF, Liberty, netlist and SPEF set for both grades, and an SDC of each mode for each grade |
 | `make ir-summary`, `make flat-timing`, `make measure-targets`, `make boundary-figures`, `make lowpower-power` | the checks that read the sign-off runs, for both grades (or one, as `flat-timing-113gbd`), and the low-power state simulated on the final netlists |
 | `make integration-figures` | the figure tables of the integration notes, written into doc/integration_figures.rst from the sign-off runs |

@@ -79,9 +79,10 @@ Weak points:
   times the power it is 2.427% of 3%. The top's own power at full load is 14.47 / 15.36 mW against its targets of
   14.57 / 15.46 mW (release 1.3's).
 - The low-power figure is taken with the samples static, as they are with the equalizer off. If the equalizer
-  keeps sending, the input stage ahead of the datapath gate raised the state to 1.855 mW at 106.25 GBd and 1.975 mW
-  at 113.4375 GBd on release 1.4's layout (`make lowpower-power LOWPOWER_SAMPLES=toggling`); that case was not
-  simulated again on release 1.5's or 1.6's.
+  keeps sending, the input stage ahead of the datapath gate (port buffers, hold cells and the input register)
+  raises the state to 2.035 mW at 106.25 GBd and 2.167 mW at 113.4375 GBd on release 1.6's layout (`make
+  lowpower-power LOWPOWER_SAMPLES=toggling`, on the release build after the release run; 1.855 / 1.975 mW on
+  release 1.4's).
 - The further mutant draws (`--seed 2` and `--seed 3`) ran on release 1.5's RTL and were not run again on release
   1.6's. One of their survivors has neither a part nor a proof: `!load_acknowledge` inverted in the settings load
   (top, seed 3) loads the applied settings one `clk` cycle late, which shows only in a group that the

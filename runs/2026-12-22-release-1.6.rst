@@ -350,6 +350,7 @@ What was not run
 - ``make sample-aim`` and ``make path-compare`` were not run on release 1.6's top. The low-power state with
   toggling samples was simulated on the release build after the release run (``make lowpower-power
   LOWPOWER_SAMPLES=toggling``): 2.035 mW at 106.25 GBd and 2.167 mW at 113.4375 GBd (release 1.4: 1.855 / 1.975 mW),
-  the distribution's input register taking 0.377 mW of it at 106.25 GBd.
+  the distribution's 1,415 flops, whose data inputs toggle behind the closed gate, taking 0.377 mW of it at
+  106.25 GBd.
 - The arguments for the unobservable survivors are reasoning from the RTL, each checked by runs on a copy of the
   RTL with the mutation where the specification says so; none is a formal proof.

@@ -79,7 +79,7 @@ Weak points:
   times the power it is 2.427% of 3%. The top's own power at full load is 14.47 / 15.36 mW against its targets of
   14.57 / 15.46 mW (release 1.3's).
 - The low-power figure is taken with the samples static, as they are with the equalizer off. If the equalizer
-  keeps sending, the input stage ahead of the datapath gate (port buffers, hold cells and the input register)
+  keeps sending, the input stage ahead of the datapath gate (port buffers, hold cells and the data inputs of the distribution's flops)
   raises the state to 2.035 mW at 106.25 GBd and 2.167 mW at 113.4375 GBd on release 1.6's layout (`make
   lowpower-power LOWPOWER_SAMPLES=toggling`, on the release build after the release run; 1.855 / 1.975 mW on
   release 1.4's).

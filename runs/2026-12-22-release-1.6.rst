@@ -128,14 +128,40 @@ and a sign-off run of power and slack at 113.4375 GBd and of power at 106.25 GBd
      - 147.89 / 157.71 mW
    * - top's own power at full load (targets 14.57 / 15.46 mW)
      - 14.47 / 15.36 mW
-     - **15.25 / 16.19 mW, not met**
+     - **15.24 / 16.19 mW, not met**
 
-The gate removes the miss at 113.4375 GBd with 0.08 mW to spare, and so at 106.25 GBd too, whose clock is slower
-(not simulated). The new layout, though, moved the top's own power at full load past its target, which release 1.6
-meets by only 0.10 mW: the final stage placed 204 hold delay cells and changed the sample stage's pads, and these
-toggle with the samples. The bench, the mutants and the rest of sign-off were not run on the trial, and its RTL is
-not in the tree. A next layout needs both the gate and a way to hold the full-load power, for example the sample
-stage's choice of pads, so the fix is left to it rather than made as a second layout of this release.
+The gate removes the miss at 113.4375 GBd with 0.08 mW to spare. At 106.25 GBd, whose clock is slower, the state
+should read less, but that grade was not simulated. The new layout, though, moved the top's own power at full load
+past its target, which release 1.6 meets by only 0.10 mW. ``scripts/power_breakdown.py`` on the two runs at
+106.25 GBd (the trial laid out again at three threads gave the same layout, 147.89 mW and 204 delay cells) puts the
+rise in the output port logic, not in the gate or the sample stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit, 106.25 GBd full load
+     - release 1.6
+     - trial
+   * - port logic (``fec_llr``)
+     - 1,601 cells, 0.141 mW
+     - 2,977 cells, 0.791 mW
+   * - port logic (``eq_dec``)
+     - 400 cells, 0.050 mW
+     - 751 cells, 0.310 mW
+   * - port buffers (inputs)
+     - 3,522 cells, 1.890 mW
+     - 3,441 cells, 1.649 mW
+   * - sample hold stage
+     - 2,803 cells, 0.613 mW
+     - 2,806 cells, 0.617 mW
+   * - the top's own logic
+     - 14.47 mW
+     - 15.24 mW
+
+The trial's flow put about 1,700 more cells between the return registers and the ``fec_llr`` and ``eq_dec`` ports,
+which toggle with every group. Which stage added them was not traced. The bench, the mutants and the rest of sign-off
+were not run on the trial, and its RTL is not in the tree. A next layout needs both the gate and output port logic
+held to release 1.6's, so the fix is left to it rather than made as a second layout of this release.
 
 The miss stands in ``signoff/pending``. ``doc/integration_figures.rst`` is written from the release build's runs
 with the miss named (``scripts/integration_figures.py --missed "low-power state"``, the step that ``make

@@ -69,8 +69,9 @@ Weak points:
   but each status copy clocks five control flops and a clock gate on the ungated `clk` next to its tile, so the
   `clk` tree still reaches the whole height of the die: 0.304 mW in the `clk` tree and 0.052 mW in the copies'
   flops at 106.25 GBd. A trial layout with one clock gate for all eight copies, which stops them once each has seen
-  the isolation close, read 0.419 mW at 113.4375 GBd, but its new placement raised the top's own power at full
-  load to 15.25 / 16.19 mW, past its targets; the next layout needs both
+  the isolation close, read 0.419 mW at 113.4375 GBd, but its new layout put about 1,700 more cells on the
+  `fec_llr` and `eq_dec` outputs and raised the top's own power at full load to 15.24 / 16.19 mW, past its
+  targets; the next layout needs the gate with release 1.6's output port logic
   ([runs/2026-12-22-release-1.6.rst](runs/2026-12-22-release-1.6.rst)).
 - The top's hold at FF is +3.6 ps at both grades (+9.1 ps in release 1.5), on a sample input (`eq_smp[456]`), and
   the tile's +10.0 ps. The final stage adds 55 delay cells ahead of the ends that come within its 12 ps hold margin

@@ -353,7 +353,7 @@ CI
 ``bash .ci/run`` from fresh clones with an empty ``HOME``, beside the release run's sign-off: at b5e8e1f 11 passed
 and 1 failed in 16 min 36 s (``apb_reset_fall`` in ``rst_apb``, above), and at 04b2880 12 passed, 0 failed, in
 18 min 0 s, of which the function step (bench, coverage and the mutants check at 113.4375 GBd) took 1,080 s.
-At 4c57b16, which adds this record and differs from the final commit only in the README and this record, with
+At 4c57b16, which differs from the final commit only in the README, this record and the pending row's text, with
 nothing else running: 12 passed, 0 failed, in 16 min 30 s (the function step 990 s, the same survivors). A first try at ae13135 stopped every sign-off step at
 once, because ``tb/pending`` (empty) and ``signoff/pending`` both stood in the tree; sign-off reads one list, and
 ``tb/pending`` went.

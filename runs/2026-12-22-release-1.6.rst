@@ -308,8 +308,10 @@ DRC windows
 Sign-off's DRC draws a fifth of a die's 10 um windows a seed, weighted to windows with more wire, and passed at
 both levels and grades. ``make drc-windows`` with ``DRC_RECORD`` adds the release run's windows to
 ``runs/drc-windows-*.tsv`` by the content of each layout's GDS. The tile's layout is release 1.5's, so with the
-earlier seeds all 95 of its windows are checked (``DRC_MUST_COVER=1`` passes). The top's layout is new, and its
-default seed checked 180 of 900 windows, the same 180 at both grades; no further top seed was run.
+earlier seeds all 95 of its windows are checked (``DRC_MUST_COVER=1`` passes). The top's layout is new. Its default
+seed checked 180 of 900 windows, the same 180 at both grades, and after the release run seeds 2 to 5 ran side by
+side on the release build, three threads each, beside the trial layout and a simulation (``make drc-seed-sdm_cluster-N DRC_SEED_JOBS=3``,
+about 90 minutes each). All passed, and together they have checked 387 of the 900 windows.
 
 The views against release 1.5
 -----------------------------
@@ -353,7 +355,8 @@ CI
 ``bash .ci/run`` from fresh clones with an empty ``HOME``, beside the release run's sign-off: at b5e8e1f 11 passed
 and 1 failed in 16 min 36 s (``apb_reset_fall`` in ``rst_apb``, above), and at 04b2880 12 passed, 0 failed, in
 18 min 0 s, of which the function step (bench, coverage and the mutants check at 113.4375 GBd) took 1,080 s.
-At 4c57b16, which differs from the final commit only in the README, this record and the pending row's text, with
+At 4c57b16, which differs from the final commit only in the README, this record, the pending row's text and the DRC
+windows record, with
 nothing else running: 12 passed, 0 failed, in 16 min 30 s (the function step 990 s, the same survivors). A first try at ae13135 stopped every sign-off step at
 once, because ``tb/pending`` (empty) and ``signoff/pending`` both stood in the tree; sign-off reads one list, and
 ``tb/pending`` went.
@@ -370,7 +373,7 @@ What was not run
 
 - ``make lowpower-power`` was not part of the pre-release record runs, which let the low-power miss reach the
   release run.
-- The DRC campaign on the top covers 180 of 900 windows of release 1.6's layout.
+- The DRC campaign on the top covers 387 of 900 windows of release 1.6's layout.
 - The further mutant draws were not run on release 1.6's RTL; the settings load survivor of release 1.5's seed 3
   draw has neither a part nor a proof.
 - ``make sample-aim`` and ``make path-compare`` were not run on release 1.6's top. The low-power state with

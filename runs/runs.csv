@@ -114,3 +114,4 @@ release-1.6-top,2026-12-22,ab6a96b,sdm_cluster,signoff --release,80.5,0.0,3.6,,0
 release-1.6-top-113gbd,2026-12-22,ab6a96b,sdm_cluster,signoff --release,20.9,0.0,3.6,,0,3250.7,25110,"clean clone; 113.4375 GBd; SIGNOFF PASS, 30 checks with levels and the record; 156.90 mW with the tiles; low-power state 0.540 mW against 0.5 mW, not met (measure-targets fails)"
 release-1.6-flat-106gbd,2026-12-22,ab6a96b,both,flat timing,79.4,0.0,4.0,,,,,"func and shift at 106.25 GBd: setup +79.4 ps SS, hold +4.0 ps FF"
 release-1.6-flat-113gbd,2026-12-22,ab6a96b,both,flat timing,19.7,0.0,4.0,,,,,"func and shift at 113.4375 GBd: setup +19.7 ps SS, hold +4.0 ps FF"
+drc-seeds-1.6-top,2026-12-23,ab6a96b,sdm_cluster,signoff --only drc --seed 2..5,,,,,0,,,"all pass; with the default seed 387 of 900 windows of release 1.6's top checked (runs/drc-windows-sdm_cluster.tsv)"

@@ -61,7 +61,7 @@ is [runs/2026-12-22-release-1.6.rst](runs/2026-12-22-release-1.6.rst). The tools
 | power targets (`make measure-targets`, `make lowpower-power`) | **low-power state not met** at either grade (0.511 / 0.540 mW against 0.5 mW, [signoff/pending](signoff/pending)); the workload and the top's own power are met (table below) |
 | own checks (`make signoff`) | all pass on the release build but `measure-targets` at each grade (the low-power state): floorplan and scan targets, spare cells and their mutants, scan flush of all 37 top and 4 tile chains, known outputs after reset, simulation mutants, the changeover fault on RTL and netlist, the names that the netlist changeover check binds, the datapath clock with `rst_n` held in the low-power state, power-down on the top netlist and on the whole laid-out cluster, the power-down check's four scripted damaged copies (each fails), UPF, exceptions, scan input paths, the reset domains (0 violations in 2,771 registers), and at each grade summed IR, flat timing and boundary figures. |
 | hand-off (`make handoff`) | 22 files with a manifest from the release build: one set of views for both grades and an SDC of each mode for each grade; by content (`make handoff-compare`) every view equals `runs/handoff-1.6.tsv`, and against release 1.5 the tile's views, the cluster's LEF and the UPF are the same and the cluster's GDS, Liberty, netlist, SPEF and SDC are new ([doc/integration.rst](doc/integration.rst)) |
-| CI (`bash .ci/run`) | 12 passed, 0 failed, 16 min 30 s from a fresh clone of 4c57b16 (the release with the two later parts; later commits change only the README, the run record and the pending row's text) with an empty `HOME`, the machine otherwise idle |
+| CI (`bash .ci/run`) | 12 passed, 0 failed, 16 min 30 s from a fresh clone of 4c57b16 (the release with the two later parts; later commits change only the README, the run record, the pending row's text and the DRC windows record) with an empty `HOME`, the machine otherwise idle |
 
 Weak points:
 
@@ -92,7 +92,7 @@ Weak points:
   and the others in [doc/plan.rst](doc/plan.rst) ("Mutants"), are reasoning from the RTL, not proofs.
 - Sign-off's DRC runs on a sample of windows, weighted to windows with more wire. On release 1.6's layouts the
   tile's 95 windows have all been checked (its layout is release 1.5's, `DRC_MUST_COVER=1` passes), and the top's
-  only 180 of 900, those of the default seed ([runs/2026-12-22-release-1.6.rst](runs/2026-12-22-release-1.6.rst),
+  387 of 900, by the default seed and seeds 2 to 5, all passing ([runs/2026-12-22-release-1.6.rst](runs/2026-12-22-release-1.6.rst),
   `runs/drc-windows-*.tsv`). Markers of the rules that stock blocks also break are not judged.
 - The sample hold stage's aims (11 ps setup, 4 ps hold) come from release 1.3's layout, where sign-off read setup
   up to 11 ps worse than the final stage; on release 1.4's layout it read setup 9.8 ps better at the median, so the

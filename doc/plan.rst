@@ -260,7 +260,10 @@ each tile's status on ``clk``, which loads the word and version at the edge afte
 while the tile is out of reset and its isolation has been open for a cycle through a synchronizer, because during a
 reset or while the clamps open the tile's status can change at any edge. The first load after each stop takes the
 status whatever the toggle and is marked as a new start. The copy has a toggle of its own, which changes with every
-load.
+load. The eight copies share one clock gate, which is open while the isolation is seen open, while any copy is
+still live or has not yet marked its restart, and while both resets are asserted, so with the tiles isolated every
+copy stops once it has seen the isolation close; the word and version of each copy sit behind a second gate that
+opens for a load.
 
 The APB side passes each copy's toggle through a three-flop synchronizer and captures the copy on a change. While
 a tile is isolated or not running, its captured word, version and toggle reference are cleared, so ``TILE_STS``
@@ -787,6 +790,14 @@ RTL's enable is 1 and shifts whenever ``scan_en`` is 1.
      - distribution and return registers
      - 3,416
      - ``datapath_open`` or not ``clk_rst_n``
+   * - ``u_clock_gate_status_copy`` (top)
+     - the status copies' control flops and word gates
+     - 8 x 5
+     - ``isolation_open_seen``, a copy's ``live_q`` or not its ``restart_q``, or not ``clk_power_rst_n``
+   * - ``u_status_copy_t.u_gate_copy`` (top, behind the gate above)
+     - word and version of the copy of tile t
+     - 8 x 36
+     - a load, or not ``clk_power_rst_n``
 
 Each enable is a decode of registers and, where the registers behind it have a reset, the reset itself.
 
@@ -820,11 +831,13 @@ passes every edge while both resets are asserted, and the edges of a reset of ``
 synchronizer of ``clk_rst_n`` on the free ``clk`` has seen it (the first one to three edges). A chip that holds
 ``rst_n`` in the low-power state therefore does not clock the datapath again. After ``rst_n`` alone the gate is
 closed from then until the tile control leaves STOP, and the distribution and return registers hold their reset
-values. The sequencer's clk side, the reset synchronizers, the tile clock gates and the tile control stay
-on the free ``clk``.
+values. The sequencer's clk side, the reset synchronizers, the tile clock gates, the tile control and the status
+copies' gate stay on the free ``clk``.
 
-The budget's reference register of the west inputs, ``u_return.fec_llr[218]``, is behind the same gate as the sample
-registers, so the gate adds the same delay to both. At SS with 5% OCV either way, a rise of d in their common insertion
+The budgets' reference register, the register nearest the mean clock arrival at each corner, is a distribution or
+return register on release 1.7's layout at every corner (``u_distribution.sample_q[506]`` at SS,
+``u_return.fec_llr[934]`` at FF, at 113.4375 GBd), behind the same gate as the sample registers, so the gate adds
+the same delay to both. At SS with 5% OCV either way, a rise of d in their common insertion
 delay costs about 0.1 d of the west input path's margin. The gate therefore belongs in the tree, not as a stage in
 front of it.
 
@@ -883,10 +896,10 @@ Release 1.3's sign-off breakdown puts these at 0.064 mW for the flops and 0.326 
 sinks that do not sit behind the datapath gate, 0.09 mW of which feed the tile gates across the die. The APB side
 (364 flops at 100 MHz, 43 uW, and its 33-buffer tree, 30 uW) and leakage (7 uW) add the rest, 0.48 mW at
 106.25 GBd and 0.51 mW at 113.4375 GBd with release 1.3's tree. The target is met only with a lean free branch,
-so it is measured on the final netlist and not derived further. The eight status copies also run on the free
-branch, each with five control flops and the clock pin of its word's gate beside its tile, so the free branch
-reaches the whole height of the die. With them the state measures 0.511 mW at 106.25 GBd and 0.540 mW at
-113.4375 GBd, above the target.
+so it is measured on the final netlist and not derived further. The eight status copies lie beside their tiles,
+over the whole height of the die. On the free branch, with five control flops and the clock pin of the word's gate
+each, they took the state to 0.511 mW at 106.25 GBd and 0.540 mW at 113.4375 GBd. Behind their shared gate they
+stop in this state, and the free branch reaches only that gate among them.
 
 Sizing
 ------

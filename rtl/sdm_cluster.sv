@@ -231,6 +231,21 @@ module sdm_cluster (
     .data_out(clk_rst_seen)
   );
 
+  // STATUS COPY CLOCK
+  // The copies hold while the isolation is closed, so their clock stops once each has seen it.
+  logic [7:0] copy_active;
+  logic       status_copy_enable;
+  logic       status_copy_clk;
+
+  assign status_copy_enable = isolation_open_seen || (|copy_active) || !clk_power_rst_n;
+
+  sdm_clock_gate u_clock_gate_status_copy (
+    .clk(clk),
+    .enable(status_copy_enable),
+    .test_enable(scan_en),
+    .gated_clk(status_copy_clk)
+  );
+
   assign datapath_enable = datapath_open || !clk_power_rst_n || (!clk_rst_n && clk_rst_seen);
 
   sdm_clock_gate u_clock_gate_datapath (
@@ -315,7 +330,7 @@ module sdm_cluster (
   );
 
   sdm_status_copy u_status_copy_0 (
-    .clk(clk),
+    .clk(status_copy_clk),
     .rst_n(clk_power_rst_n),
     .test_enable(scan_en),
     .running(tile_reset_n[0]),
@@ -326,7 +341,8 @@ module sdm_cluster (
     .word(copy_word[0]),
     .version(copy_version[0]),
     .toggle(copy_toggle[0]),
-    .start(copy_start[0])
+    .start(copy_start[0]),
+    .active(copy_active[0])
   );
 
   sdm_status_capture u_status_capture_0 (
@@ -393,7 +409,7 @@ module sdm_cluster (
   );
 
   sdm_status_copy u_status_copy_1 (
-    .clk(clk),
+    .clk(status_copy_clk),
     .rst_n(clk_power_rst_n),
     .test_enable(scan_en),
     .running(tile_reset_n[1]),
@@ -404,7 +420,8 @@ module sdm_cluster (
     .word(copy_word[1]),
     .version(copy_version[1]),
     .toggle(copy_toggle[1]),
-    .start(copy_start[1])
+    .start(copy_start[1]),
+    .active(copy_active[1])
   );
 
   sdm_status_capture u_status_capture_1 (
@@ -471,7 +488,7 @@ module sdm_cluster (
   );
 
   sdm_status_copy u_status_copy_2 (
-    .clk(clk),
+    .clk(status_copy_clk),
     .rst_n(clk_power_rst_n),
     .test_enable(scan_en),
     .running(tile_reset_n[2]),
@@ -482,7 +499,8 @@ module sdm_cluster (
     .word(copy_word[2]),
     .version(copy_version[2]),
     .toggle(copy_toggle[2]),
-    .start(copy_start[2])
+    .start(copy_start[2]),
+    .active(copy_active[2])
   );
 
   sdm_status_capture u_status_capture_2 (
@@ -549,7 +567,7 @@ module sdm_cluster (
   );
 
   sdm_status_copy u_status_copy_3 (
-    .clk(clk),
+    .clk(status_copy_clk),
     .rst_n(clk_power_rst_n),
     .test_enable(scan_en),
     .running(tile_reset_n[3]),
@@ -560,7 +578,8 @@ module sdm_cluster (
     .word(copy_word[3]),
     .version(copy_version[3]),
     .toggle(copy_toggle[3]),
-    .start(copy_start[3])
+    .start(copy_start[3]),
+    .active(copy_active[3])
   );
 
   sdm_status_capture u_status_capture_3 (
@@ -627,7 +646,7 @@ module sdm_cluster (
   );
 
   sdm_status_copy u_status_copy_4 (
-    .clk(clk),
+    .clk(status_copy_clk),
     .rst_n(clk_power_rst_n),
     .test_enable(scan_en),
     .running(tile_reset_n[4]),
@@ -638,7 +657,8 @@ module sdm_cluster (
     .word(copy_word[4]),
     .version(copy_version[4]),
     .toggle(copy_toggle[4]),
-    .start(copy_start[4])
+    .start(copy_start[4]),
+    .active(copy_active[4])
   );
 
   sdm_status_capture u_status_capture_4 (
@@ -705,7 +725,7 @@ module sdm_cluster (
   );
 
   sdm_status_copy u_status_copy_5 (
-    .clk(clk),
+    .clk(status_copy_clk),
     .rst_n(clk_power_rst_n),
     .test_enable(scan_en),
     .running(tile_reset_n[5]),
@@ -716,7 +736,8 @@ module sdm_cluster (
     .word(copy_word[5]),
     .version(copy_version[5]),
     .toggle(copy_toggle[5]),
-    .start(copy_start[5])
+    .start(copy_start[5]),
+    .active(copy_active[5])
   );
 
   sdm_status_capture u_status_capture_5 (
@@ -783,7 +804,7 @@ module sdm_cluster (
   );
 
   sdm_status_copy u_status_copy_6 (
-    .clk(clk),
+    .clk(status_copy_clk),
     .rst_n(clk_power_rst_n),
     .test_enable(scan_en),
     .running(tile_reset_n[6]),
@@ -794,7 +815,8 @@ module sdm_cluster (
     .word(copy_word[6]),
     .version(copy_version[6]),
     .toggle(copy_toggle[6]),
-    .start(copy_start[6])
+    .start(copy_start[6]),
+    .active(copy_active[6])
   );
 
   sdm_status_capture u_status_capture_6 (
@@ -861,7 +883,7 @@ module sdm_cluster (
   );
 
   sdm_status_copy u_status_copy_7 (
-    .clk(clk),
+    .clk(status_copy_clk),
     .rst_n(clk_power_rst_n),
     .test_enable(scan_en),
     .running(tile_reset_n[7]),
@@ -872,7 +894,8 @@ module sdm_cluster (
     .word(copy_word[7]),
     .version(copy_version[7]),
     .toggle(copy_toggle[7]),
-    .start(copy_start[7])
+    .start(copy_start[7]),
+    .active(copy_active[7])
   );
 
   sdm_status_capture u_status_capture_7 (

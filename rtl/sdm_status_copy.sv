@@ -11,7 +11,8 @@ module sdm_status_copy (
   output logic [31:0] word,
   output logic [3:0]  version,
   output logic        toggle,
-  output logic        start               // changes with the first load after each start
+  output logic        start,              // changes with the first load after each start
+  output logic        active              // needs its clock
 );
 
   logic live_q;
@@ -47,6 +48,8 @@ module sdm_status_copy (
       end
     end
   end
+
+  assign active = live_q || !restart_q;
 
   // HELD WORD
   logic copy_enable;

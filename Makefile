@@ -85,19 +85,19 @@ $$($(1)_B)/3_place.odb: $$($(1)_B)/hash/place
 	$$(call pnr_stage,$(1),place,3_place)
 
 $$($(1)_B)/hash/cts: $$($(1)_B)/3_place.odb $$($(1)_LEVEL_FILES) $(FLOW_COMMON) flow/lib/cts.tcl \
-		flow/lib/spares.tcl flow/lib/sample_stage.tcl $$(wildcard flow/$(1)/clock.tcl) FORCE
+		flow/lib/spares.tcl flow/lib/sample_stage.tcl $$(wildcard flow/$(1)/clock.tcl flow/$(1)/output_hold.tcl) FORCE
 	$$(call fingerprint,$$@,$$(filter-out FORCE,$$^))
 $$($(1)_B)/4_cts.odb: $$($(1)_B)/hash/cts
 	$$(call pnr_stage,$(1),cts,4_cts)
 
 $$($(1)_B)/hash/route: $$($(1)_B)/4_cts.odb $$($(1)_LEVEL_FILES) $(FLOW_COMMON) flow/lib/route.tcl \
-		$$(wildcard flow/$(1)/route.tcl) FORCE
+		$$(wildcard flow/$(1)/route.tcl flow/$(1)/output_hold.tcl) FORCE
 	$$(call fingerprint,$$@,$$(filter-out FORCE,$$^))
 $$($(1)_B)/5_route.odb: $$($(1)_B)/hash/route
 	$$(call pnr_stage,$(1),route,5_route)
 
 $$($(1)_B)/hash/final: $$($(1)_B)/5_route.odb $$($(1)_LEVEL_FILES) $(FLOW_COMMON) flow/lib/final.tcl \
-		flow/lib/spares.tcl $$(wildcard flow/$(1)/eco.tcl) FORCE
+		flow/lib/spares.tcl $$(wildcard flow/$(1)/eco.tcl flow/$(1)/output_hold.tcl) FORCE
 	$$(call fingerprint,$$@,$$(filter-out FORCE,$$^))
 $$($(1)_B)/6_final.odb: $$($(1)_B)/hash/final
 	for corner in slow fast; do \

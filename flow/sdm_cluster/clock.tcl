@@ -8,6 +8,7 @@ set cts_options {-sink_clustering_enable -sink_clustering_size 16 -sink_clusteri
 # margin also covers the tile's hold, which reads a little worse in flat timing.
 set hold_margin 5
 set hold_buffer_percent 60
+source $level_dir/output_hold.tcl
 
 # SAMPLE HOLD STAGE
 # The samples may change at the clock edge, so each first register needs padding for hold at both corners, and what

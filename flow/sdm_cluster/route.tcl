@@ -7,3 +7,4 @@ set route_adjustment 0.25
 # meets hold narrowly, which took about 3,900 cells on the sample and return registers.
 set hold_margin -0.1
 set hold_buffer_percent 60
+source $level_dir/output_hold.tcl

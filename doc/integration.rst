@@ -78,18 +78,21 @@ The data flows west to east. ``eq_smp`` and ``eq_dec`` pins lie on the west edge
 east of it, so that the 1,400 sample bits and the 1,600 LLR bits run straight. Signals use M1 to M7; M8 and M9 are
 the power mesh, and the block owns them over its whole outline.
 
-Views in release 1.6
+Views in release 1.7
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 1.6 changes the top's APB-side logic. Each tile's status passes a copy in the top on ``clk`` before the
+Release 1.7 puts the eight status copies of release 1.6 behind one clock gate, which closes once every copy has
+seen the tiles' isolation close, and lays the top out again. Nothing that firmware sees changes. The tile is
+release 1.4's. Against release 1.6's hand-off (``make handoff-compare HANDOFF_BASE=runs/handoff-1.6.tsv``) the
+tile's views, the cluster's LEF and the UPF are the same, so no pin, blockage or power intent moved, and the
+cluster's GDS, Liberty, netlist, SPEF and SDC are new. The cluster's timing and power figures are in
+``doc/integration_figures.rst``.
+
+Release 1.6 changed the top's APB-side logic. Each tile's status passes a copy in the top on ``clk`` before the
 APB side takes it, bit 31 of ``TILE_VER`` comes from the status capture, and the register file's reset asserts at
 the third ``apb_clk`` edge after ``apb_rst_n`` falls (``doc/interface.rst``). Firmware sees a changeover in
-``TILE_STS`` and ``TILE_VER`` up to two ``apb_clk`` cycles later than before, and never the initial status of a tile
-that ``rst_n`` is resetting. The tile is release 1.4's. Against release 1.5's hand-off (``make handoff-compare
-HANDOFF_BASE=runs/handoff-1.5.tsv``) the tile's views, the cluster's LEF and the UPF are the same, so no pin,
-blockage or power intent moved, and the cluster's GDS, Liberty, netlist, SPEF and SDC are new. The cluster's timing and power figures are in
-``doc/integration_figures.rst``. The status copies run on the free branch of the ``clk`` tree, and the low-power state
-with both clocks running draws 0.511 mW at 106.25 GBd and 0.540 mW at 113.4375 GBd, above the specification's 0.5 mW.
+``TILE_STS`` and ``TILE_VER`` up to two ``apb_clk`` cycles later than in release 1.5, and never the initial status
+of a tile that ``rst_n`` is resetting.
 
 Pins in release 1.4
 ~~~~~~~~~~~~~~~~~~~

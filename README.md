@@ -22,11 +22,17 @@ once from the mended RTL; the tile is release 1.4's, view for view, and the clus
 One clean rebuild at the released commit gives SIGNOFF PASS with the release bars for `sdm_tile`,
 `sdm_tile_113gbd`, `sdm_cluster` and `sdm_cluster_113gbd`, flat timing passes at both grades, and every own check
 passes but one: the simulated low-power state takes 0.511 mW at 106.25 GBd and 0.540 mW at 113.4375 GBd, because
-the eight status copies keep their control flops on the ungated `clk` beside the tiles. The miss stands in
-[signoff/pending](signoff/pending) ([runs/2026-12-22-release-1.6.rst](runs/2026-12-22-release-1.6.rst)).
+the eight status copies keep their control flops on the ungated `clk` beside the tiles. The miss stood in
+`signoff/pending` until the mend below ([runs/2026-12-22-release-1.6.rst](runs/2026-12-22-release-1.6.rst)).
 Release 1.5, commit 68ced9d, is the last release that is signed off in full.
 
-After the release commit, `main` adds two parts of the testbench that catch the two mutant survivors that release
+After release 1.6, `main` puts the eight status copies behind one clock gate, which closes once each copy has seen
+the tiles' isolation close, and its top flow leaves the hold of `eq_dec` and `fec_llr` to the final stage, whose
+fast-corner session times it on the extracted layout; the top is laid out again from them as release 1.7, whose
+release run is not yet recorded here. The sign-off figures of that layout recorded in `runs/signoff.csv` come from
+`--record` runs of the top at both grades.
+
+After the release 1.6 commit, `main` adds two parts of the testbench that catch the two mutant survivors that release
 1.6 left open (`apb_reset_fall` in `rst_apb` and `status_start` in `power`), and keeps the metal-only ECO scripts
 and patches of releases 1.1 and 1.2 in the tree (`eco/`, `flow/lib/metal_eco.tcl`, `scripts/eco_sink.*`), outside
 the build and CI. They run only at their own release commits, a2ff550 and 9fb368b, through the `eco` targets of
@@ -58,7 +64,7 @@ is [runs/2026-12-22-release-1.6.rst](runs/2026-12-22-release-1.6.rst). The tools
 | top `sdm_cluster`, 106.25 GBd | **SIGNOFF PASS** with `--release` (release run of ab6a96b) |
 | top `sdm_cluster_113gbd`, 113.4375 GBd | **SIGNOFF PASS** with `--release` (release run of ab6a96b) |
 | flat timing across the hierarchy | met at both grades, at SS and FF, in func and shift (`make flat-timing`, release run) |
-| power targets (`make measure-targets`, `make lowpower-power`) | **low-power state not met** at either grade (0.511 / 0.540 mW against 0.5 mW, [signoff/pending](signoff/pending)); the workload and the top's own power are met (table below) |
+| power targets (`make measure-targets`, `make lowpower-power`) | **low-power state not met** at either grade (0.511 / 0.540 mW against 0.5 mW; mended on `main`, above); the workload and the top's own power are met (table below) |
 | own checks (`make signoff`) | all pass on the release build but `measure-targets` at each grade (the low-power state): floorplan and scan targets, spare cells and their mutants, scan flush of all 37 top and 4 tile chains, known outputs after reset, simulation mutants, the changeover fault on RTL and netlist, the names that the netlist changeover check binds, the datapath clock with `rst_n` held in the low-power state, power-down on the top netlist and on the whole laid-out cluster, the power-down check's four scripted damaged copies (each fails), UPF, exceptions, scan input paths, the reset domains (0 violations in 2,771 registers), and at each grade summed IR, flat timing and boundary figures. |
 | hand-off (`make handoff`) | 22 files with a manifest from the release build: one set of views for both grades and an SDC of each mode for each grade; by content (`make handoff-compare`) every view equals `runs/handoff-1.6.tsv`, and against release 1.5 the tile's views, the cluster's LEF and the UPF are the same and the cluster's GDS, Liberty, netlist, SPEF and SDC are new ([doc/integration.rst](doc/integration.rst)) |
 | CI (`bash .ci/run`) | 12 passed, 0 failed, 16 min 30 s from a fresh clone of 4c57b16 (the release with the two later parts; later commits change only the README, the run record, the pending row's text and the DRC windows record) with an empty `HOME`, the machine otherwise idle |

@@ -15,7 +15,8 @@ R6-5 from questions on release 1.3. For release 1.5, which began as release 1.4.
 release 1.4's layouts up to a hand-off, T-1 to T-5 came from a review of the test readiness plan, and T-6 from the
 first run of its new bench, which found a fault in release 1.4's status capture. T-7 to T-11 came from a review of
 the fix, made by reading the change and running the testbench on copies of the RTL. For release 1.6, T-12 and T-13
-came from a reading of release 1.5's APB-side logic, which also found T-7 still a fault. Each finding below has the
+came from a reading of release 1.5's APB-side logic, which also found T-7 still a fault. For release 1.7, T-14 came from
+release 1.6's release run. Each finding below has the
 test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``) in ``tb/sdm_cluster_tb.sv``.
 
 .. list-table::
@@ -555,3 +556,11 @@ test or run that covers it. Bench runs are named by their plusargs (``+test=NAME
      - ``make check-reset-domains`` on the top's synthesized netlist (9 violations on release 1.5's, none on
        release 1.6's, and its damaged copy fails), and ``apb_reset_fall`` (part of ``rst_apb``), which fails on a
        copy of the RTL whose register file reset asserts at once
+   * - T-14
+     - Release 1.6's release run: the eight status copies kept five control flops and their word gate's clock pin
+       each on the free ``clk`` beside their tiles, so in the low-power state the ``clk`` tree still reached the
+       whole height of the die, and the state read 0.511 / 0.540 mW against 0.5 mW.
+     - medium
+     - One clock gate for the eight copies, which closes once each has seen the isolation close (release 1.7,
+       the specification's Status and Clock gating sections).
+     - ``make lowpower-power`` (0.395 / 0.416 mW on release 1.7's layout) and ``make measure-targets``

@@ -899,7 +899,8 @@ sinks that do not sit behind the datapath gate, 0.09 mW of which feed the tile g
 so it is measured on the final netlist and not derived further. The eight status copies lie beside their tiles,
 over the whole height of the die. On the free branch, with five control flops and the clock pin of the word's gate
 each, they took the state to 0.511 mW at 106.25 GBd and 0.540 mW at 113.4375 GBd. Behind their shared gate they
-stop in this state, and the free branch reaches only that gate among them.
+stop in this state, and the free branch reaches only that gate among them. Release 1.7's layout measures 0.395 mW at
+106.25 GBd and 0.416 mW at 113.4375 GBd.
 
 Sizing
 ------
@@ -1360,3 +1361,7 @@ The other three are unobservable:
 - The copy's toggle without its reset (tile 2): unobservable, as ``toggle_q`` without its reset. A capture loads
   its reference from its synchronizer when it arms and takes the copy at the arming whatever the toggle, so the
   toggle's parity after both resets changes neither the edges at which it takes the copy nor what it takes.
+
+On release 1.7's RTL, with the copies' shared clock gate, the default draw of the top's check at both grades picks
+no mutant in the gate or its enable and keeps five survivors: the two bits of tile 5's live table and the three
+status copy mutants above. It catches 28 of 30 and 17 of 20 in control logic.

@@ -115,3 +115,11 @@ release-1.6-top-113gbd,2026-12-22,ab6a96b,sdm_cluster,signoff --release,20.9,0.0
 release-1.6-flat-106gbd,2026-12-22,ab6a96b,both,flat timing,79.4,0.0,4.0,,,,,"func and shift at 106.25 GBd: setup +79.4 ps SS, hold +4.0 ps FF"
 release-1.6-flat-113gbd,2026-12-22,ab6a96b,both,flat timing,19.7,0.0,4.0,,,,,"func and shift at 113.4375 GBd: setup +19.7 ps SS, hold +4.0 ps FF"
 drc-seeds-1.6-top,2026-12-23,ab6a96b,sdm_cluster,signoff --only drc --seed 2..5,,,,,0,,,"all pass; with the default seed 387 of 900 windows of release 1.6's top checked (runs/drc-windows-sdm_cluster.tsv)"
+gate-old-flow-top,2026-12-23,49f770f,sdm_cluster,cts,-5.6,-29.7,5.1,,,,26721,"the RTL of 07a6259 laid out with release 1.6's flow on 49f770f: the clock stage's hold repair put about 1,700 buffers on eq_dec and fec_llr (port logic 0.19 -> 1.10 mW at full load); the placed estimate read the ports' hold at -1.25 ps"
+gate-top,2026-12-23,799c4c5,sdm_cluster,signoff --only power slack,85.2,0.0,3.7,,,3257.3,25313,"the shared gate with the ports' hold left to the final stage; own power 14.49 / 15.38 mW; low-power state 0.395 / 0.416 mW (make lowpower-power); 272 final delay cells, none at a port"
+release-1.7-tile,2026-12-23,5776f4c,sdm_tile,signoff --release,61.5,0.0,10.0,,0,4994.9,36592,"clean clone; 106.25 GBd; SIGNOFF PASS, 28 checks with the record; 16.58 mW; release 1.4's layout"
+release-1.7-tile-113gbd,2026-12-23,5776f4c,sdm_tile,signoff --release,22.2,0.0,10.0,,0,4994.9,36592,"clean clone; 113.4375 GBd; SIGNOFF PASS, 28 checks with the record; 17.69 mW"
+release-1.7-top,2026-12-23,5776f4c,sdm_cluster,signoff --release,85.2,0.0,3.7,,0,3257.3,25313,"clean clone; 106.25 GBd; SIGNOFF PASS, 30 checks with levels and the record; 147.15 mW with the tiles, 14.49 mW own; low-power state 0.395 mW"
+release-1.7-top-113gbd,2026-12-23,5776f4c,sdm_cluster,signoff --release,25.5,0.0,3.7,,0,3257.3,25313,"clean clone; 113.4375 GBd; SIGNOFF PASS, 30 checks with levels and the record; 156.92 mW with the tiles, 15.38 mW own; low-power state 0.416 mW"
+release-1.7-flat-106gbd,2026-12-23,5776f4c,both,flat timing,79.4,0.0,3.6,,,,,"func and shift at 106.25 GBd: setup +79.4 ps SS, hold +3.6 ps FF"
+release-1.7-flat-113gbd,2026-12-23,5776f4c,both,flat timing,19.7,0.0,3.6,,,,,"func and shift at 113.4375 GBd: setup +19.7 ps SS, hold +3.6 ps FF"

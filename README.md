@@ -7,40 +7,34 @@ two 4-bit LLRs a symbol to the extended Hamming (128,120) inner decoder. It is b
 grades from one layout of each level: 106.25 GBd lanes with `clk` at 1.0625 GHz (941.18 ps) and 113.4375 GBd lanes
 with `clk` at 1.134375 GHz (881.54 ps).
 
-<img src="doc/images/sdm_cluster.png" alt="Routed cluster of release 1.6: eight tiles stacked north to south" width="150">
-<img src="doc/images/sdm_tile.png" alt="Routed tile of release 1.6 (release 1.4's)" width="400">
+<img src="doc/images/sdm_cluster.png" alt="Routed cluster of release 1.7: eight tiles stacked north to south" width="150">
+<img src="doc/images/sdm_tile.png" alt="Routed tile of release 1.7 (release 1.4's)" width="400">
 
-The pictures are release 1.6's routed top and tile (`make images`).
+The pictures are release 1.7's routed top and tile (`make images`).
 
-**Release 1.6 is commit ab6a96b, and it is not signed off in full: its low-power state misses the 0.5 mW target.**
-It mends three faults in the top's APB-side logic of release 1.5. `TILE_VER` bit 31 cleared at other edges than
-its word and `TILE_STS`; a status capture could take a tile's word while `rst_n` alone was resetting the tile
-(T-7); and `apb_rst_n`, which asserted at once, reached the D logic of the applied settings, so a fall at the edge
-at which an apply started could tear them. Each tile's status now passes a copy in the top on `clk`, `TILE_VER`
-bit 31 is the capture's own flag, and the register file's reset asserts on an `apb_clk` edge. The top was laid out
-once from the mended RTL; the tile is release 1.4's, view for view, and the cluster's LEF and UPF are unchanged.
-One clean rebuild at the released commit gives SIGNOFF PASS with the release bars for `sdm_tile`,
-`sdm_tile_113gbd`, `sdm_cluster` and `sdm_cluster_113gbd`, flat timing passes at both grades, and every own check
-passes but one: the simulated low-power state takes 0.511 mW at 106.25 GBd and 0.540 mW at 113.4375 GBd, because
-the eight status copies keep their control flops on the ungated `clk` beside the tiles. The miss stood in
-`signoff/pending` until the mend below ([runs/2026-12-22-release-1.6.rst](runs/2026-12-22-release-1.6.rst)).
-Release 1.5, commit 68ced9d, is the last release that is signed off in full.
+**Release 1.7 is commit 5776f4c.** It mends the one target that release 1.6 missed, the low-power state. Release
+1.6's eight status copies kept their control flops on the free `clk` beside the tiles, so with the tiles off the
+`clk` tree still reached the whole height of the die (0.511 / 0.540 mW against 0.5 mW). The copies now share one
+clock gate, which closes once each copy has seen the tiles' isolation close, and the top was laid out once from that
+RTL. Its flow no longer repairs the hold of the `eq_dec` and `fec_llr` ports before the routes, which the placed
+estimate read 12 to 19 ps worse than the extracted layout and which had put about 1,700 buffers on those ports in a
+first layout of the gate; the final stage times them at the fast corner on extracted wires. The tile is release
+1.4's, view for view, and the cluster's LEF and UPF are unchanged. One clean rebuild at the released commit gives
+SIGNOFF PASS with the release bars for `sdm_tile`, `sdm_tile_113gbd`, `sdm_cluster` and `sdm_cluster_113gbd`,
+flat timing passes at both grades, the project's own checks pass, and every power target is met: the low-power
+state takes 0.395 mW at 106.25 GBd and 0.416 mW at 113.4375 GBd against 0.5 mW ([runs/2026-12-23-release-1.7.rst](runs/2026-12-23-release-1.7.rst)). Nothing is listed as
+open.
 
-After release 1.6, `main` puts the eight status copies behind one clock gate, which closes once each copy has seen
-the tiles' isolation close, and its top flow leaves the hold of `eq_dec` and `fec_llr` to the final stage, whose
-fast-corner session times it on the extracted layout; the top is laid out again from them as release 1.7, whose
-release run is not yet recorded here. The sign-off figures of that layout recorded in `runs/signoff.csv` come from
-`--record` runs of the top at both grades.
+Release 1.6, commit ab6a96b, mended three faults in the top's APB-side logic of release 1.5 (`TILE_VER` bit 31
+clearing apart from its word, a status capture racing `rst_n` alone, `apb_rst_n` tearing the applied settings) and
+was signed off but for the low-power state ([runs/2026-12-22-release-1.6.rst](runs/2026-12-22-release-1.6.rst)).
+The testbench parts `apb_reset_fall` (`rst_apb`) and `status_start` (`power`), added after it, and the metal-only
+ECO scripts and patches of releases 1.1 and 1.2 (`eco/`, `flow/lib/metal_eco.tcl`, `scripts/eco_sink.*`) are in
+release 1.7. The ECO scripts stay outside the build and CI, and run only at their own release commits, a2ff550 and
+9fb368b, through the `eco` targets of those Makefiles.
 
-After the release 1.6 commit, `main` adds two parts of the testbench that catch the two mutant survivors that release
-1.6 left open (`apb_reset_fall` in `rst_apb` and `status_start` in `power`), and keeps the metal-only ECO scripts
-and patches of releases 1.1 and 1.2 in the tree (`eco/`, `flow/lib/metal_eco.tcl`, `scripts/eco_sink.*`), outside
-the build and CI. They run only at their own release commits, a2ff550 and 9fb368b, through the `eco` targets of
-those Makefiles. `make integration-figures` can name a missed own target (`INTEGRATION_MISSED`), which the figures
-then state as not met. The RTL and the layout scripts are the release's.
-
-Earlier releases build from their own checkouts (`git checkout COMMIT`, then `make signoff`): release 1.5 is commit
-68ced9d, release 1.4 commit 76f695d and release 1.3 commit 2921373 (all at both grades), release 1.2 commit 9fb368b,
+Earlier releases build from their own checkouts (`git checkout COMMIT`, then `make signoff`): release 1.6 is commit
+ab6a96b (signed off but for the low-power state), release 1.5 commit 68ced9d, release 1.4 commit 76f695d and release 1.3 commit 2921373 (all at both grades), release 1.2 commit 9fb368b,
 release 1.1 commit a2ff550 and release 1.0 commit 7b63752 (each signed off at 106.25 GBd only).
 
 The specification is [doc/plan.rst](doc/plan.rst) (the grades under "Speed grades", the gates, the power targets
@@ -49,61 +43,58 @@ the floorplan derivation and the spare cells in [doc/floorplan.rst](doc/floorpla
 their covering runs in [doc/design_review.rst](doc/design_review.rst), and what chip integration needs in
 [doc/integration.rst](doc/integration.rst), whose figure tables are generated into
 [doc/integration_figures.rst](doc/integration_figures.rst). The run records are in [runs/](runs/); the release run
-is [runs/2026-12-22-release-1.6.rst](runs/2026-12-22-release-1.6.rst). The tools and which step each runs are in
+is [runs/2026-12-23-release-1.7.rst](runs/2026-12-23-release-1.7.rst). The tools and which step each runs are in
 [tools/README.rst](tools/README.rst).
 
 ## Status
 
 | item | state |
 |---|---|
-| specification, interface, design review (doc/) | written; release 1.6 states the status copies, the edges at which `TILE_STS` and `TILE_VER` clear and take a start, the register file's reset at the third `apb_clk` edge and what an apply does when `apb_rst_n` falls, and closes T-7, T-12 and T-13 with their tests ([doc/design_review.rst](doc/design_review.rst)); every mutant survivor of the draws has an outcome in [doc/plan.rst](doc/plan.rst), "Mutants" |
+| specification, interface, design review (doc/) | written; release 1.7 states the status copies' shared clock gate (Status, Clock gating, Power targets); release 1.6 states the status copies, the edges at which `TILE_STS` and `TILE_VER` clear and take a start, the register file's reset at the third `apb_clk` edge and what an apply does when `apb_rst_n` falls, and closes T-7, T-12 and T-13 with their tests ([doc/design_review.rst](doc/design_review.rst)); every mutant survivor of the draws has an outcome in [doc/plan.rst](doc/plan.rst), "Mutants" |
 | reference model and vectors | bit-exact, thirteen segments under tests/cases, generated by model/gen_vectors.py |
-| testbench | 12 runs, which pass at both grades; release 1.6 adds `status_clear` (`power`) and `status_restart` (`rst_main`), which fail on release 1.5's RTL, and `main` adds `apb_reset_fall` (`rst_apb`) and `status_start` (`power`); coverage 99.2% of lines and 98.4% of branches at the top, 99.4% and 98.5% in the tile; mutants at the default draw: the top 26 of 30 and 17 of 20 in control logic at the release, 28 of 30 and 17 of 20 on `main` (04b2880, 113.4375 GBd), the tile 26 and 18 |
-| tile `sdm_tile`, 106.25 GBd | **SIGNOFF PASS** with `--release` (release run of ab6a96b) |
-| tile `sdm_tile_113gbd`, 113.4375 GBd | **SIGNOFF PASS** with `--release` (release run of ab6a96b) |
-| top `sdm_cluster`, 106.25 GBd | **SIGNOFF PASS** with `--release` (release run of ab6a96b) |
-| top `sdm_cluster_113gbd`, 113.4375 GBd | **SIGNOFF PASS** with `--release` (release run of ab6a96b) |
+| testbench | 12 runs, which pass at both grades; release 1.6 added `status_clear` (`power`) and `status_restart` (`rst_main`), which fail on release 1.5's RTL, and release 1.7 has `apb_reset_fall` (`rst_apb`) and `status_start` (`power`), which catch the two survivors that release 1.6 left open; coverage 99.2% of lines and 98.4% of branches at the top, 99.4% and 98.5% in the tile; mutants at the default draw: the top 28 of 30 and 17 of 20 in control logic, the tile 26 and 18 (release run) |
+| tile `sdm_tile`, 106.25 GBd | **SIGNOFF PASS** with `--release` (release run of 5776f4c) |
+| tile `sdm_tile_113gbd`, 113.4375 GBd | **SIGNOFF PASS** with `--release` (release run of 5776f4c) |
+| top `sdm_cluster`, 106.25 GBd | **SIGNOFF PASS** with `--release` (release run of 5776f4c) |
+| top `sdm_cluster_113gbd`, 113.4375 GBd | **SIGNOFF PASS** with `--release` (release run of 5776f4c) |
 | flat timing across the hierarchy | met at both grades, at SS and FF, in func and shift (`make flat-timing`, release run) |
-| power targets (`make measure-targets`, `make lowpower-power`) | **low-power state not met** at either grade (0.511 / 0.540 mW against 0.5 mW; mended on `main`, above); the workload and the top's own power are met (table below) |
-| own checks (`make signoff`) | all pass on the release build but `measure-targets` at each grade (the low-power state): floorplan and scan targets, spare cells and their mutants, scan flush of all 37 top and 4 tile chains, known outputs after reset, simulation mutants, the changeover fault on RTL and netlist, the names that the netlist changeover check binds, the datapath clock with `rst_n` held in the low-power state, power-down on the top netlist and on the whole laid-out cluster, the power-down check's four scripted damaged copies (each fails), UPF, exceptions, scan input paths, the reset domains (0 violations in 2,771 registers), and at each grade summed IR, flat timing and boundary figures. |
-| hand-off (`make handoff`) | 22 files with a manifest from the release build: one set of views for both grades and an SDC of each mode for each grade; by content (`make handoff-compare`) every view equals `runs/handoff-1.6.tsv`, and against release 1.5 the tile's views, the cluster's LEF and the UPF are the same and the cluster's GDS, Liberty, netlist, SPEF and SDC are new ([doc/integration.rst](doc/integration.rst)) |
-| CI (`bash .ci/run`) | 12 passed, 0 failed, 16 min 30 s from a fresh clone of 4c57b16 (the release with the two later parts; later commits change only the README, the run record, the pending row's text and the DRC windows record) with an empty `HOME`, the machine otherwise idle |
+| power targets (`make measure-targets`, `make lowpower-power`) | met at both grades: the tile, the cluster, the top's own power at full load and the low-power state (table below) |
+| own checks (`make signoff`) | all pass on the release build: floorplan and scan targets, spare cells and their mutants, scan flush of all 37 top and 4 tile chains, known outputs after reset, simulation mutants, the changeover fault on RTL and netlist, the names that the netlist changeover check binds, the datapath clock with `rst_n` held in the low-power state, power-down on the top netlist and on the whole laid-out cluster, the power-down check's four scripted damaged copies (each fails), UPF, exceptions, scan input paths, the reset domains (0 violations in 2,772 registers), and at each grade summed IR, flat timing and boundary figures. |
+| hand-off (`make handoff`) | 22 files with a manifest from the release build: one set of views for both grades and an SDC of each mode for each grade; by content (`make handoff-compare`) every view equals `runs/handoff-1.7.tsv`, and against release 1.6 the tile's views, the cluster's LEF and the UPF are the same and the cluster's GDS, Liberty, netlist, SPEF and SDC are new ([doc/integration.rst](doc/integration.rst)) |
+| CI (`bash .ci/run`) | 12 passed, 0 failed, 18 min 21 s from a fresh clone of the release commit 5776f4c with an empty `HOME`, beside the release run's sign-off (later commits change only the README, the run record, the DRC windows record and the integration figures) |
 
 Weak points:
 
-- The low-power state misses its target (above). In that state the datapath gate is closed and the tiles are off,
-  but each status copy clocks five control flops and a clock gate on the ungated `clk` next to its tile, so the
-  `clk` tree still reaches the whole height of the die: 0.304 mW in the `clk` tree and 0.052 mW in the copies'
-  flops at 106.25 GBd. A trial layout with one clock gate for all eight copies, which stops them once each has seen
-  the isolation close, read 0.419 mW at 113.4375 GBd, but its new layout put about 1,700 more cells on the
-  `fec_llr` and `eq_dec` outputs and raised the top's own power at full load to 15.24 / 16.19 mW, past its
-  targets; the next layout needs the gate with release 1.6's output port logic
-  ([runs/2026-12-22-release-1.6.rst](runs/2026-12-22-release-1.6.rst)).
-- The top's hold at FF is +3.6 ps at both grades (+9.1 ps in release 1.5), on a sample input (`eq_smp[456]`), and
-  the tile's +10.0 ps. The final stage adds 55 delay cells ahead of the ends that come within its 12 ps hold margin
-  on the extracted layout.
-- The top's VDD_AON drop is 1.942% of its own share of 2.0% at 113.4375 GBd (1.825% at 106.25 GBd); summed at 1.25
-  times the power it is 2.427% of 3%. The top's own power at full load is 14.47 / 15.36 mW against its targets of
-  14.57 / 15.46 mW (release 1.3's).
+- The top's hold at FF is +3.7 ps at both grades (+3.6 ps in release 1.6), on a sample input (`eq_smp[563]`), and
+  the tile's +10.0 ps. The final stage adds 272 delay cells (release 1.6: 55) ahead of the ends that come within its
+  12 ps hold margin on the extracted layout, 208 of them at tile input pins; why the new tree leaves more tile
+  inputs within that margin was not traced.
+- The top's flow leaves the hold of the `eq_dec` and `fec_llr` ports to the final stage, which times it on the
+  extracted layout at the fast corner alone (sign-off reads +44.6 ps there). The layout tool's setup repair also
+  pads hold where it finds misses, and the ports' lifted delay does not apply to that call: on this layout it padded
+  seven scan inputs with 13 buffers, 12 of which ended between six `fec_llr` port buffers and their ports, and
+  repaired no port's own hold ([runs/2026-12-23-release-1.7.rst](runs/2026-12-23-release-1.7.rst)).
+- The top's VDD_AON drop is 1.894% of its own share of 2.0% at 113.4375 GBd (1.782% at 106.25 GBd); summed at 1.25
+  times the power it is 2.368% of 3%. The top's own power at full load is 14.49 / 15.38 mW against its targets of
+  14.57 / 15.46 mW (release 1.3's), 0.08 mW from each.
 - The low-power figure is taken with the samples static, as they are with the equalizer off. If the equalizer
   keeps sending, the input stage ahead of the datapath gate (port buffers, hold cells and the data inputs of the distribution's flops)
-  raises the state to 2.035 mW at 106.25 GBd and 2.167 mW at 113.4375 GBd on release 1.6's layout (`make
-  lowpower-power LOWPOWER_SAMPLES=toggling`, on the release build after the release run; 1.855 / 1.975 mW on
-  release 1.4's).
+  raised the state to 2.035 mW at 106.25 GBd and 2.167 mW at 113.4375 GBd on release 1.6's layout (`make
+  lowpower-power LOWPOWER_SAMPLES=toggling`; 1.855 / 1.975 mW on release 1.4's). It was not simulated on release
+  1.7's.
 - The further mutant draws (`--seed 2` and `--seed 3`) ran on release 1.5's RTL and were not run again on release
-  1.6's. One of their survivors has neither a part nor a proof: `!load_acknowledge` inverted in the settings load
+  1.6's or 1.7's. One of their survivors has neither a part nor a proof: `!load_acknowledge` inverted in the settings load
   (top, seed 3) loads the applied settings one `clk` cycle late, which shows only in a group that the
-  specification lets use the old or the new settings. The release's default draw left two survivors in the new
-  APB-side logic open, which the parts on `main` catch, and three that are argued unobservable; those arguments,
+  specification lets use the old or the new settings. Release 1.7's default draw leaves five survivors, all argued
+  unobservable (two bits of a tile's live table and three in the status copies); those arguments,
   and the others in [doc/plan.rst](doc/plan.rst) ("Mutants"), are reasoning from the RTL, not proofs.
-- Sign-off's DRC runs on a sample of windows, weighted to windows with more wire. On release 1.6's layouts the
-  tile's 95 windows have all been checked (its layout is release 1.5's, `DRC_MUST_COVER=1` passes), and the top's
-  387 of 900, by the default seed and seeds 2 to 5, all passing ([runs/2026-12-22-release-1.6.rst](runs/2026-12-22-release-1.6.rst),
-  `runs/drc-windows-*.tsv`). Markers of the rules that stock blocks also break are not judged.
+- Sign-off's DRC runs on a sample of windows, weighted to windows with more wire. On release 1.7's layouts the
+  tile's 95 windows have all been checked (its layout is release 1.4's, `DRC_MUST_COVER=1` passes), and the top's
+  180 of 900 by the default seed, the same at both grades, all passing ([runs/2026-12-23-release-1.7.rst](runs/2026-12-23-release-1.7.rst), `runs/drc-windows-*.tsv`). Markers of the rules that stock blocks also break are not judged.
 - The sample hold stage's aims (11 ps setup, 4 ps hold) come from release 1.3's layout, where sign-off read setup
   up to 11 ps worse than the final stage; on release 1.4's layout it read setup 9.8 ps better at the median, so the
   aims are conservative there ([runs/2026-12-21-release-1.4.rst](runs/2026-12-21-release-1.4.rst)); `make
-  sample-aim` was not run again on release 1.5's or 1.6's top.
+  sample-aim` was not run again on release 1.5's, 1.6's or 1.7's top.
 - The `supply_fault` flag is a synthesized flop outside the scan chains: scan neither sets nor observes it; `apb_rst_n`
   must follow test mode ([doc/integration.rst](doc/integration.rst)). The flag records no fault that happens while
   `apb_rst_n` is asserted, and firmware must read `PWR_STATUS` again after clearing it
@@ -114,46 +105,46 @@ Weak points:
 - Every sample bit is padded with two LVT hold cells, since the samples may change at the clock edge; a least input
   delay from the equalizer would save them ([doc/integration.rst](doc/integration.rst)).
 - The planned size was about 217,000 placed cells; the tile came out at 36,592 placed cells against 25,000 planned,
-  so the cluster has 317,846 ([runs/2026-12-20-first-synthesis.rst](runs/2026-12-20-first-synthesis.rst)).
+  so the cluster has 318,049 ([runs/2026-12-20-first-synthesis.rst](runs/2026-12-20-first-synthesis.rst)).
 - The cluster's Liberty carries nominal delay arcs; the chip must apply its own OCV derate. UPF option tables in
   `scripts/check_upf.py` are written from knowledge of IEEE 1801 without a copy of the standard.
 
 ## Targets and results
 
-Figures are from the release run of commit ab6a96b: a clean rebuild, the whole sign-off of the four configurations
+Figures are from the release run of commit 5776f4c: a clean rebuild, the whole sign-off of the four configurations
 against the figures recorded in `runs/signoff.csv`, and the project's scripts named in the table, run on those
 layouts. One layout of each level serves both grades.
 
 | target | limit, 106.25 / 113.4375 GBd | tile, 106.25 GBd | tile, 113.4375 GBd | top, 106.25 GBd | top, 113.4375 GBd |
 |---|---|---|---|---|---|
-| clock `clk` at SS 0.63 V 100 C, 28 ps uncertainty, 5% OCV | 941.18 / 881.54 ps | setup +61.5 ps | setup +22.2 ps | setup +80.5 ps | setup +20.9 ps |
-| hold at FF, 8 ps uncertainty | >= 0 | +10.0 ps | +10.0 ps | +3.6 ps | +3.6 ps |
-| shift at 10 ns, `scan_en` free with 4 ns (tile 4.5 ns) | >= 0 | setup +5,044 ps, hold +10.0 ps | the same | setup +775 ps, hold +3.6 ps | the same |
-| flat timing across the hierarchy, func and shift (`make flat-timing`) | >= 0 | | | setup +79.4 ps at SS, hold +4.0 ps at FF | setup +19.7 ps at SS, hold +4.0 ps at FF |
+| clock `clk` at SS 0.63 V 100 C, 28 ps uncertainty, 5% OCV | 941.18 / 881.54 ps | setup +61.5 ps | setup +22.2 ps | setup +85.2 ps | setup +25.5 ps |
+| hold at FF, 8 ps uncertainty | >= 0 | +10.0 ps | +10.0 ps | +3.7 ps | +3.7 ps |
+| shift at 10 ns, `scan_en` free with 4 ns (tile 4.5 ns) | >= 0 | setup +5,044 ps, hold +10.0 ps | the same | setup +640 ps, hold +3.7 ps | the same |
+| flat timing across the hierarchy, func and shift (`make flat-timing`) | >= 0 | | | setup +79.4 ps at SS, hold +3.6 ps at FF | setup +19.7 ps at SS, hold +3.6 ps at FF |
 | input budget on `eq_smp`, output budget on `eq_dec` / `fec_llr` outside the block | 612 / 612 / 420 ps, least 0 | | | met (boundary figures) | met (boundary figures) |
 | symbols per cycle (bench, at the ports) | 200 | | | 200 | 200 |
 | decision latency | <= 6 cycles | | | 5 (4.706 ns) | 5 (4.408 ns) |
 | LLR latency | <= 13 cycles | | | 7 (6.588 ns) | 7 (6.171 ns) |
-| power at TT, workload at full load (sign-off `power`) | tile 17.13 / 18.27 mW, cluster 152.3 / 162.4 mW | 16.58 mW | 17.69 mW | 147.13 mW with the tiles, 14.47 mW own | 156.90 mW with the tiles, 15.36 mW own |
-| low-power state, both clocks running, tiles off, samples static (`make lowpower-power`, simulated) | 0.5 mW | | | **0.511 mW, not met** | **0.540 mW, not met** |
-| cells, synthesized (`size`, ratio 1.0) | 50,000 tile, 34,000 top | 31,990 | 31,990 | 13,816 own | 13,816 own |
-| placed cells | about 217,000 planned | 36,592 (364 spare) | the same | 25,110 own (949 spare), 317,846 all levels | the same |
+| power at TT, workload at full load (sign-off `power`) | tile 17.13 / 18.27 mW, cluster 152.3 / 162.4 mW | 16.58 mW | 17.69 mW | 147.15 mW with the tiles, 14.49 mW own | 156.92 mW with the tiles, 15.38 mW own |
+| low-power state, both clocks running, tiles off, samples static (`make lowpower-power`, simulated) | 0.5 mW | | | 0.395 mW | 0.416 mW |
+| cells, synthesized (`size`, ratio 1.0) | 50,000 tile, 34,000 top | 31,990 | 31,990 | 13,832 own | 13,832 own |
+| placed cells | about 217,000 planned | 36,592 (364 spare) | the same | 25,313 own (949 spare), 318,049 all levels | the same |
 | utilization | 58% at the start | 57.9% at the start in 153 rows, 68.3% final | the same | 74.7% of the strips and channels | the same |
 | SLVT share (`make measure-targets`) | <= 28% | 0% | 0% | 0% | 0% |
 | channels between tiles | <= 12 um | | | 7.99 to 8.18 um | the same |
-| `clk` insertion delay and skew at SS | | 218.8 ps, 19.1 ps | the same | 432.7 ps, 30.1 ps | the same |
-| port-register skew at SS (`make measure-targets`) | 47.1 / 44.1 ps | 9.5 ps | 9.5 ps | 9.7 ps | 9.7 ps |
-| static IR at workload power, own share | 0.4% tile, 2.0% top | VDD_SW 0.282%, VSS 0.287% | VDD_SW 0.301%, VSS 0.307% | VDD_AON 1.825%, VDD_SW 0.736%, VSS 1.130% | VDD_AON 1.942%, VDD_SW 0.786%, VSS 1.203% |
-| static IR, levels summed, at 1.25 x workload (`make ir-summary`) | 3% | | | VDD_SW 1.272%, VSS 1.772%, VDD_AON 2.281% | VDD_SW 1.358%, VSS 1.887%, VDD_AON 2.427% |
+| `clk` insertion delay and skew at SS | | 218.8 ps, 19.1 ps | the same | 438.9 ps, 34.0 ps | the same |
+| port-register skew at SS (`make measure-targets`) | 47.1 / 44.1 ps | 9.5 ps | 9.5 ps | 17.2 ps | 17.2 ps |
+| static IR at workload power, own share | 0.4% tile, 2.0% top | VDD_SW 0.282%, VSS 0.287% | VDD_SW 0.301%, VSS 0.307% | VDD_AON 1.782%, VDD_SW 0.736%, VSS 1.141% | VDD_AON 1.894%, VDD_SW 0.786%, VSS 1.213% |
+| static IR, levels summed, at 1.25 x workload (`make ir-summary`) | 3% | | | VDD_SW 1.272%, VSS 1.785%, VDD_AON 2.227% | VDD_SW 1.358%, VSS 1.899%, VDD_AON 2.368% |
 | router violations, DRC, LVS | 0 | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass |
 | die | 50 um bump grid | 180.144 x 43.470 um | the same | 200 x 450 um, 4 x 9 bumps | the same |
 
-Against release 1.5 the tile is the same, and the top's new layout reads setup 4.9 ps higher at both grades, hold
-5.5 ps lower with 55 final delay cells in place of 227, 0.14 mW more of its own power at full load, and 0.187 /
-0.200 mW more in the low-power state ([runs/2026-12-22-release-1.6.rst](runs/2026-12-22-release-1.6.rst), with the
+Against release 1.6 the tile is the same, and the top's new layout reads setup 4.7 ps higher at both grades, hold
+0.1 ps higher with 272 final delay cells in place of 55, 0.02 mW more of its own power at full load, and 0.116 /
+0.124 mW less in the low-power state, now under its target ([runs/2026-12-23-release-1.7.rst](runs/2026-12-23-release-1.7.rst), with the
 whole before-and-after table).
 
-Sign-off excerpts (the whole lists are in [runs/2026-12-22-release-1.6.rst](runs/2026-12-22-release-1.6.rst)):
+Sign-off excerpts (the whole lists are in [runs/2026-12-23-release-1.7.rst](runs/2026-12-23-release-1.7.rst)):
 
 ```
 SIGNOFF PASS sdm_tile_113gbd: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
@@ -165,10 +156,10 @@ SIGNOFF PASS sdm_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, f
 
 measure-targets-113gbd
 sdm_tile     power, workload at TT                17.69 mW       18.27 mW         PASS
-sdm_cluster  power with the tiles, workload at TT 156.90 mW      162.4 mW         PASS
-sdm_cluster  power of the top's own logic         15.36 mW       15.46 mW         PASS
-sdm_cluster  low-power state, both clocks, TT     0.540 mW (simulated)   0.5 mW   FAIL
-measure-targets-113gbd: 21 passed, 1 failed
+sdm_cluster  power with the tiles, workload at TT 156.92 mW      162.4 mW         PASS
+sdm_cluster  power of the top's own logic         15.38 mW       15.46 mW         PASS
+sdm_cluster  low-power state, both clocks, TT     0.416 mW (simulated)   0.5 mW   PASS
+measure-targets-113gbd: 22 passed, 0 failed
 ```
 
 ## Building and testing
@@ -182,7 +173,7 @@ read where they are installed (`$FLOW_HOME/platforms/asap7`).
 |---|---|
 | `bash .ci/run` | the test command: model checks, the lock and design checks of all four configurations, the testbench with coverage and mutants at 113.4375 GBd, the tile through placement proved equal to its RTL, early sign-off of both levels at both grades, and the floorplan and scan targets, in four jobs side by side |
 | `make` | both levels from RTL to GDS, LEF and Liberty views, closed at 881.54 ps |
-| `make signoff` | the whole sign-off of the tile at both grades side by side, then of the top at both grades beside the project's layout checks, then the checks that read the sign-off runs, once per grade (2 h 6 min on 15 cores in the release run, with two CI runs beside it for 35 minutes) |
+| `make signoff` | the whole sign-off of the tile at both grades side by side, then of the top at both grades beside the project's layout checks, then the checks that read the sign-off runs, once per grade (1 h 56 min on 15 cores in the release run, with a CI run beside it for 18 minutes) |
 | `make handoff` | the hand-off views with a manifest in `build/handoff`: one GDS, LEF, Liberty, netlist and SPEF set for both grades, and an SDC of each mode for each grade |
 | `make ir-summary`, `make flat-timing`, `make measure-targets`, `make boundary-figures`, `make lowpower-power` | the checks that read the sign-off runs, for both grades (or one, as `flat-timing-113gbd`), and the low-power state simulated on the final netlists |
 | `make integration-figures` | the figure tables of the integration notes, written into doc/integration_figures.rst from the sign-off runs |

@@ -300,7 +300,9 @@ What was not run
 
 - The further mutant draws were not run on release 1.6's or 1.7's RTL; the settings load survivor of release 1.5's
   seed 3 draw has neither a part nor a proof.
-- ``make sample-aim`` and ``make path-compare`` were not run on release 1.7's top, and the low-power state with
-  toggling samples was not simulated on it (release 1.6: 2.035 / 2.167 mW).
+- ``make sample-aim`` and ``make path-compare`` were not run on release 1.7's top. The low-power state with
+  toggling samples was simulated on the release build after the release run (``make lowpower-power
+  LOWPOWER_SAMPLES=toggling``): 1.903 mW at 106.25 GBd and 2.026 mW at 113.4375 GBd (release 1.6: 2.035 /
+  2.167 mW).
 - The arguments for the unobservable survivors are reasoning from the RTL, each checked by runs on a copy of the
   RTL with the mutation where the specification says so; none is a formal proof.

@@ -79,9 +79,9 @@ Weak points:
   14.57 / 15.46 mW (release 1.3's), 0.08 mW from each.
 - The low-power figure is taken with the samples static, as they are with the equalizer off. If the equalizer
   keeps sending, the input stage ahead of the datapath gate (port buffers, hold cells and the data inputs of the distribution's flops)
-  raised the state to 2.035 mW at 106.25 GBd and 2.167 mW at 113.4375 GBd on release 1.6's layout (`make
-  lowpower-power LOWPOWER_SAMPLES=toggling`; 1.855 / 1.975 mW on release 1.4's). It was not simulated on release
-  1.7's.
+  raises the state to 1.903 mW at 106.25 GBd and 2.026 mW at 113.4375 GBd on release 1.7's layout (`make
+  lowpower-power LOWPOWER_SAMPLES=toggling`, on the release build after the release run; release 1.6: 2.035 /
+  2.167 mW, release 1.4: 1.855 / 1.975 mW).
 - The further mutant draws (`--seed 2` and `--seed 3`) ran on release 1.5's RTL and were not run again on release
   1.6's or 1.7's. One of their survivors has neither a part nor a proof: `!load_acknowledge` inverted in the settings load
   (top, seed 3) loads the applied settings one `clk` cycle late, which shows only in a group that the

@@ -1365,3 +1365,30 @@ The other three are unobservable:
 On release 1.7's RTL, with the copies' shared clock gate, the default draw of the top's check at both grades picks
 no mutant in the gate or its enable and keeps five survivors: the two bits of tile 5's live table and the three
 status copy mutants above. It catches 28 of 30 and 17 of 20 in control logic.
+
+Two further draws of the top's check at 106.25 GBd ran on release 1.7's RTL after its release run. The tile's RTL is
+the one that the tile's further draws above ran on.
+
+- ``--seed 2``: 29 of 30 and 20 of 20. The one survivor is the clock of the window accumulators' gate inverted
+  (tile 2), the timing fault above.
+- ``--seed 3``: 26 of 30 and 18 of 20. Three survivors are those above: ``!load_acknowledge`` inverted in the
+  settings load (neither caught nor shown unobservable), ``clk_rst_n`` stuck at 0 in the datapath gate's enable and
+  bit 3 of the row value stuck at 1 (tile 5), both unobservable. Three are new, in the status path, below.
+
+The three new survivors of ``--seed 3``:
+
+- Bit 1 of the copy's version stuck at 0 where a capture arms (tile 0): unobservable. A capture arms only in the
+  first enabled cycle after a clear, and its enable rises only once the tile control's running report, which
+  follows the release of the tile's reset, has passed a two-flop synchronizer on ``apb_clk``. The copy loads the
+  restarted tile's first status two ``clk`` edges after that release, so the capture takes the tile's reset
+  version, 0. Bit 1 is first set at version 2, after two whole windows of 41 groups and their updates, long
+  after the arming. ``apb_rst_n`` alone keeps the captures and arms none.
+- The copy's toggle inverted while the copy is not live (tile 5): unobservable. The toggle then changes at every
+  edge while the tile is in reset or clamped, but the copy's word and version hold there, and its start flag too, so
+  a capture that sees these changes while still enabled takes the same word and version again, and one that arms
+  after them loads its reference from the synchronizer. Once the copy is live the toggle changes only with a load,
+  as in the RTL, and the first load after a start follows the last change of the dead time by one edge, at least
+  tens of ``clk`` cycles before the tile's first changeover.
+- ``live_q`` without its reset (tile 3): unobservable. While both resets are asserted the tile control holds the
+  tiles in reset, so ``live_q`` loads 0 at the first edge, which the shared gate passes during the reset, and
+  equals its reset value from then on.

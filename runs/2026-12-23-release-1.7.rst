@@ -199,7 +199,7 @@ control logic.
 
 The shared gate's new expressions drew no mutant. The two survivors that release 1.6 left open are caught by
 ``apb_reset_fall`` and ``status_start``, which release 1.7 includes. The further draws (``--seed 2`` and
-``--seed 3``) were not run on release 1.6's or 1.7's RTL.
+``--seed 3``) ran on release 1.7's RTL after the release run (below).
 
 Coverage: the top 99.2% of lines and 98.4% of branches, the tile 99.4% and 98.5%, as in release 1.6. Sign-off's
 ``rtl_simulation_s``, all twelve runs together, is 17.5 s and 17.4 s for the tile at 106.25 and 113.4375 GBd and
@@ -298,8 +298,10 @@ outside the build and CI, and run at their release commits, a2ff550 and 9fb368b.
 What was not run
 ----------------
 
-- The further mutant draws were not run on release 1.6's or 1.7's RTL; the settings load survivor of release 1.5's
-  seed 3 draw has neither a part nor a proof.
+- After the release run, the top's further draws ran on release 1.7's RTL at 106.25 GBd: ``--seed 2`` 29 of 30
+  and 20 of 20, ``--seed 3`` 26 of 30 and 18 of 20. The survivors are in the specification's list of mutants:
+  those of release 1.5's draws, of which the settings load survivor still has neither a part nor a proof, and three
+  new ones in the status path, argued unobservable. They were not run at 113.4375 GBd.
 - ``make sample-aim`` and ``make path-compare`` were not run on release 1.7's top. The low-power state with
   toggling samples was simulated on the release build after the release run (``make lowpower-power
   LOWPOWER_SAMPLES=toggling``): 1.903 mW at 106.25 GBd and 2.026 mW at 113.4375 GBd (release 1.6: 2.035 /

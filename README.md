@@ -82,11 +82,12 @@ Weak points:
   raises the state to 1.903 mW at 106.25 GBd and 2.026 mW at 113.4375 GBd on release 1.7's layout (`make
   lowpower-power LOWPOWER_SAMPLES=toggling`, on the release build after the release run; release 1.6: 2.035 /
   2.167 mW, release 1.4: 1.855 / 1.975 mW).
-- The further mutant draws (`--seed 2` and `--seed 3`) ran on release 1.5's RTL and were not run again on release
-  1.6's or 1.7's. One of their survivors has neither a part nor a proof: `!load_acknowledge` inverted in the settings load
+- The further mutant draws (`--seed 2` and `--seed 3`) ran on the tile's RTL (release 1.4's) and, for the top, on
+  release 1.7's RTL after the release run (29 of 30 and 20 of 20, and 26 of 30 and 18 of 20). One of their survivors has neither a part nor a proof: `!load_acknowledge` inverted in the settings load
   (top, seed 3) loads the applied settings one `clk` cycle late, which shows only in a group that the
   specification lets use the old or the new settings. Release 1.7's default draw leaves five survivors, all argued
-  unobservable (two bits of a tile's live table and three in the status copies); those arguments,
+  unobservable (two bits of a tile's live table and three in the status copies), and its `--seed 3` draw three more
+  in the status path, also argued unobservable; those arguments,
   and the others in [doc/plan.rst](doc/plan.rst) ("Mutants"), are reasoning from the RTL, not proofs.
 - Sign-off's DRC runs on a sample of windows, weighted to windows with more wire. On release 1.7's layouts the
   tile's 95 windows have all been checked (its layout is release 1.4's, `DRC_MUST_COVER=1` passes), and the top's

@@ -1392,3 +1392,6 @@ The three new survivors of ``--seed 3``:
 - ``live_q`` without its reset (tile 3): unobservable. While both resets are asserted the tile control holds the
   tiles in reset, so ``live_q`` loads 0 at the first edge, which the shared gate passes during the reset, and
   equals its reset value from then on.
+
+Copies of release 1.7's RTL with each of these three mutations, made in all eight copies or captures at once, pass
+every run of the testbench at 113.4375 GBd (sign-off's bench step, 16 of 16 items each).

@@ -267,8 +267,9 @@ Sign-off's DRC draws a fifth of a die's 10 um windows a seed, weighted to window
 both levels and grades. ``make drc-windows`` with ``DRC_RECORD`` added the release run's windows to
 ``runs/drc-windows-*.tsv`` by the content of each layout's GDS. The tile's layout is release 1.6's, so all 95 of
 its windows are checked (``DRC_MUST_COVER=1`` passes). The top's layout is new; its default seed checked 180 of 900
-windows, the same 180 at both grades. Further seeds were not run on this layout before
-this record.
+windows, the same 180 at both grades. Seeds 2 to 5 were started on the release build after
+the release run, two threads each, and stopped unfinished after 107 minutes (about 165 of 180 windows each) to
+land the session; their windows are not counted.
 
 The views against release 1.6
 -----------------------------

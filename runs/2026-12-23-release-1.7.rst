@@ -286,8 +286,9 @@ CI
 
 ``bash .ci/run`` from a fresh clone of the release commit with an empty ``HOME``, beside the release run's sign-off:
 12 passed, 0 failed, in 18 min 21 s, of which the function step (bench, coverage and the mutants check at
-113.4375 GBd: 28 of 30, 17 of 20) took 1,101 s. Later commits change only the README, this record, the DRC windows
-record and the integration figures.
+113.4375 GBd: 28 of 30, 17 of 20) took 1,101 s. Later commits change only documents and run records (the README,
+this record, the specification's mutants, the review table, the integration figures and the records under
+``runs/``).
 
 ECO scripts
 -----------

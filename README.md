@@ -61,7 +61,7 @@ is [runs/2026-12-23-release-1.7.rst](runs/2026-12-23-release-1.7.rst). The tools
 | power targets (`make measure-targets`, `make lowpower-power`) | met at both grades: the tile, the cluster, the top's own power at full load and the low-power state (table below) |
 | own checks (`make signoff`) | all pass on the release build: floorplan and scan targets, spare cells and their mutants, scan flush of all 37 top and 4 tile chains, known outputs after reset, simulation mutants, the changeover fault on RTL and netlist, the names that the netlist changeover check binds, the datapath clock with `rst_n` held in the low-power state, power-down on the top netlist and on the whole laid-out cluster, the power-down check's four scripted damaged copies (each fails), UPF, exceptions, scan input paths, the reset domains (0 violations in 2,772 registers), and at each grade summed IR, flat timing and boundary figures. |
 | hand-off (`make handoff`) | 22 files with a manifest from the release build: one set of views for both grades and an SDC of each mode for each grade; by content (`make handoff-compare`) every view equals `runs/handoff-1.7.tsv`, and against release 1.6 the tile's views, the cluster's LEF and the UPF are the same and the cluster's GDS, Liberty, netlist, SPEF and SDC are new ([doc/integration.rst](doc/integration.rst)) |
-| CI (`bash .ci/run`) | 12 passed, 0 failed, 18 min 21 s from a fresh clone of the release commit 5776f4c with an empty `HOME`, beside the release run's sign-off (later commits change only the README, the run record, the DRC windows record and the integration figures) |
+| CI (`bash .ci/run`) | 12 passed, 0 failed, 18 min 21 s from a fresh clone of the release commit 5776f4c with an empty `HOME`, beside the release run's sign-off (later commits change only documents and run records: the README, the specification's mutants, the review table, the integration figures and the records under runs/) |
 
 Weak points:
 

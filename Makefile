@@ -269,7 +269,7 @@ known-outputs-synth: $(CLUSTER_BUILD)/1_synth.v
 # The simulations on damaged inputs, each of which must fail for its own reason: a chain cut at one flop, the
 # reset value of pm_pdn_ack taken out of the RTL, a floating input on the flop that drives pm_pdn_ack, the ID of
 # release 1.1 in the register file, a supply fault that loses to a clearing write in the same cycle, a register file
-# reset that asserts at once, and a status capture whose first cycle after a clear takes bit 20 of the word inverted.
+# reset that asserts at once, and a status capture that arms with bit 20 of the word inverted.
 # The floating input also leaves bit 8 of PWR_STATUS unknown, so that copy fails the power waits and the
 # PWR_STATUS read as well.
 check-sim-mutants: scan-flush-sdm_tile known-outputs-synth
@@ -317,7 +317,7 @@ check-sim-mutants: scan-flush-sdm_tile known-outputs-synth
 	  $(CLUSTER_BUILD)/checks/reset_at_once.log
 	grep -E '^BENCH FAIL$$' $(CLUSTER_BUILD)/checks/reset_at_once.log
 	python3 tests/checks/damage.py rtl/sdm_status_capture.sv $(CLUSTER_BUILD)/checks/sdm_status_capture.sv \
-	  '(end else if \(!armed\) begin\n(?:.*\n)*?\s*)word <= word_in;' "\1word <= word_in ^ 32'h0010_0000;"
+	  '(if \(!armed\) begin\n(?:.*\n)*?\s*)word <= word_in;' "\1word <= word_in ^ 32'h0010_0000;"
 	$(call sim_run,sdm_cluster_tb,$(CLUSTER_BUILD)/checks/first_capture.log,$(KIT_MODELS) \
 	  $(filter-out rtl/sdm_status_capture.sv,$(CLUSTER_FILES)) $(CLUSTER_BUILD)/checks/sdm_status_capture.sv \
 	  tb/sdm_apb_bfm.sv tb/sdm_port_checker.sv tb/sdm_cluster_tb.sv,+test=status_start)

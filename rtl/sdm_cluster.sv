@@ -95,6 +95,7 @@ module sdm_cluster (
   logic [7:0][31:0]   status_word;
   logic [7:0][3:0]    status_version;
   logic [7:0]         status_running;
+  logic [7:0]         status_acknowledge;
 
   // RESET SYNCHRONIZERS
   sdm_reset_sync u_reset_sync_clk (
@@ -232,7 +233,8 @@ module sdm_cluster (
   );
 
   // STATUS COPY CLOCK
-  // The copies hold while the isolation is closed, so their clock stops once each has seen it.
+  // The copies hold while the isolation is closed, so their clock stops once each has seen it and has its last
+  // load acknowledged.
   logic [7:0] copy_active;
   logic       status_copy_enable;
   logic       status_copy_clk;
@@ -338,6 +340,7 @@ module sdm_cluster (
     .word_in(clamped_status_word[0]),
     .version_in(clamped_status_version[0]),
     .toggle_in(clamped_status_toggle[0]),
+    .acknowledge(status_acknowledge[0]),
     .word(copy_word[0]),
     .version(copy_version[0]),
     .toggle(copy_toggle[0]),
@@ -355,7 +358,8 @@ module sdm_cluster (
     .toggle_in(copy_toggle[0]),
     .word(status_word[0]),
     .version(status_version[0]),
-    .armed(status_running[0])
+    .armed(status_running[0]),
+    .acknowledge(status_acknowledge[0])
   );
 
   // TILE 1, LANE 0 QUARTER 1
@@ -417,6 +421,7 @@ module sdm_cluster (
     .word_in(clamped_status_word[1]),
     .version_in(clamped_status_version[1]),
     .toggle_in(clamped_status_toggle[1]),
+    .acknowledge(status_acknowledge[1]),
     .word(copy_word[1]),
     .version(copy_version[1]),
     .toggle(copy_toggle[1]),
@@ -434,7 +439,8 @@ module sdm_cluster (
     .toggle_in(copy_toggle[1]),
     .word(status_word[1]),
     .version(status_version[1]),
-    .armed(status_running[1])
+    .armed(status_running[1]),
+    .acknowledge(status_acknowledge[1])
   );
 
   // TILE 2, LANE 0 QUARTER 2
@@ -496,6 +502,7 @@ module sdm_cluster (
     .word_in(clamped_status_word[2]),
     .version_in(clamped_status_version[2]),
     .toggle_in(clamped_status_toggle[2]),
+    .acknowledge(status_acknowledge[2]),
     .word(copy_word[2]),
     .version(copy_version[2]),
     .toggle(copy_toggle[2]),
@@ -513,7 +520,8 @@ module sdm_cluster (
     .toggle_in(copy_toggle[2]),
     .word(status_word[2]),
     .version(status_version[2]),
-    .armed(status_running[2])
+    .armed(status_running[2]),
+    .acknowledge(status_acknowledge[2])
   );
 
   // TILE 3, LANE 0 QUARTER 3
@@ -575,6 +583,7 @@ module sdm_cluster (
     .word_in(clamped_status_word[3]),
     .version_in(clamped_status_version[3]),
     .toggle_in(clamped_status_toggle[3]),
+    .acknowledge(status_acknowledge[3]),
     .word(copy_word[3]),
     .version(copy_version[3]),
     .toggle(copy_toggle[3]),
@@ -592,7 +601,8 @@ module sdm_cluster (
     .toggle_in(copy_toggle[3]),
     .word(status_word[3]),
     .version(status_version[3]),
-    .armed(status_running[3])
+    .armed(status_running[3]),
+    .acknowledge(status_acknowledge[3])
   );
 
   // TILE 4, LANE 1 QUARTER 0
@@ -654,6 +664,7 @@ module sdm_cluster (
     .word_in(clamped_status_word[4]),
     .version_in(clamped_status_version[4]),
     .toggle_in(clamped_status_toggle[4]),
+    .acknowledge(status_acknowledge[4]),
     .word(copy_word[4]),
     .version(copy_version[4]),
     .toggle(copy_toggle[4]),
@@ -671,7 +682,8 @@ module sdm_cluster (
     .toggle_in(copy_toggle[4]),
     .word(status_word[4]),
     .version(status_version[4]),
-    .armed(status_running[4])
+    .armed(status_running[4]),
+    .acknowledge(status_acknowledge[4])
   );
 
   // TILE 5, LANE 1 QUARTER 1
@@ -733,6 +745,7 @@ module sdm_cluster (
     .word_in(clamped_status_word[5]),
     .version_in(clamped_status_version[5]),
     .toggle_in(clamped_status_toggle[5]),
+    .acknowledge(status_acknowledge[5]),
     .word(copy_word[5]),
     .version(copy_version[5]),
     .toggle(copy_toggle[5]),
@@ -750,7 +763,8 @@ module sdm_cluster (
     .toggle_in(copy_toggle[5]),
     .word(status_word[5]),
     .version(status_version[5]),
-    .armed(status_running[5])
+    .armed(status_running[5]),
+    .acknowledge(status_acknowledge[5])
   );
 
   // TILE 6, LANE 1 QUARTER 2
@@ -812,6 +826,7 @@ module sdm_cluster (
     .word_in(clamped_status_word[6]),
     .version_in(clamped_status_version[6]),
     .toggle_in(clamped_status_toggle[6]),
+    .acknowledge(status_acknowledge[6]),
     .word(copy_word[6]),
     .version(copy_version[6]),
     .toggle(copy_toggle[6]),
@@ -829,7 +844,8 @@ module sdm_cluster (
     .toggle_in(copy_toggle[6]),
     .word(status_word[6]),
     .version(status_version[6]),
-    .armed(status_running[6])
+    .armed(status_running[6]),
+    .acknowledge(status_acknowledge[6])
   );
 
   // TILE 7, LANE 1 QUARTER 3
@@ -891,6 +907,7 @@ module sdm_cluster (
     .word_in(clamped_status_word[7]),
     .version_in(clamped_status_version[7]),
     .toggle_in(clamped_status_toggle[7]),
+    .acknowledge(status_acknowledge[7]),
     .word(copy_word[7]),
     .version(copy_version[7]),
     .toggle(copy_toggle[7]),
@@ -908,7 +925,8 @@ module sdm_cluster (
     .toggle_in(copy_toggle[7]),
     .word(status_word[7]),
     .version(status_version[7]),
-    .armed(status_running[7])
+    .armed(status_running[7]),
+    .acknowledge(status_acknowledge[7])
   );
 
   // SCAN OUTPUTS

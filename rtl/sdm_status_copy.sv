@@ -8,6 +8,7 @@ module sdm_status_copy (
   input  logic [31:0] word_in,           // after the clamp
   input  logic [3:0]  version_in,        // after the clamp
   input  logic        toggle_in,         // after the clamp
+  input  logic        acknowledge,       // apb_clk domain, follows the toggle once the capture has seen it
   output logic [31:0] word,
   output logic [3:0]  version,
   output logic        toggle,
@@ -18,13 +19,25 @@ module sdm_status_copy (
   logic live_q;
   logic reference_q;
   logic restart_q;
+  logic acknowledge_seen;
+  logic held;
   logic load;
+
+  // ACKNOWLEDGE SYNCHRONIZER
+  sdm_sync #(.RESET_VALUE(1'b0)) u_sync_acknowledge (
+    .clk(clk),
+    .rst_n(rst_n),
+    .data_in(acknowledge),
+    .data_out(acknowledge_seen)
+  );
 
   // LOAD
   // While the tile is in reset or clamped its status may change at any edge, so the copy holds and follows only
   // the toggle. The first edge after it runs unclamped again loads the status whatever the toggle, and marks the
-  // load as a new start, which the APB side does not take before it has cleared its own copy.
-  assign load = live_q && (restart_q || toggle_in != reference_q);
+  // load as a new start. A load is held until the APB side acknowledges it, so the capture never takes a copy whose
+  // toggle is still in its synchronizer. A change that comes meanwhile is loaded after the acknowledge.
+  assign held = acknowledge_seen != toggle;
+  assign load = live_q && !held && (restart_q || toggle_in != reference_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -49,7 +62,7 @@ module sdm_status_copy (
     end
   end
 
-  assign active = live_q || !restart_q;
+  assign active = live_q || !restart_q || held;
 
   // HELD WORD
   logic copy_enable;

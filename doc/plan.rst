@@ -260,22 +260,33 @@ each tile's status on ``clk``, which loads the word and version at the edge afte
 while the tile is out of reset and its isolation has been open for a cycle through a synchronizer, because during a
 reset or while the clamps open the tile's status can change at any edge. The first load after each stop takes the
 status whatever the toggle and is marked as a new start. The copy has a toggle of its own, which changes with every
-load. The eight copies share one clock gate, which is open while the isolation is seen open, while any copy is
-still live or has not yet marked its restart, and while both resets are asserted, so with the tiles isolated every
-copy stops once it has seen the isolation close; the word and version of each copy sit behind a second gate that
-opens for a load.
+load. After a load the copy holds until the APB side has acknowledged it, and a change that comes meanwhile is
+loaded once the acknowledge has passed a two-flop synchronizer on ``clk``. The eight copies share one clock gate,
+which is open while the isolation is seen open, while any copy is still live, has not yet marked its restart or
+waits for an acknowledge, and while both resets are asserted, so with the tiles isolated every copy stops once it
+has seen the isolation close. The word and version of each copy sit behind a second gate that opens for a load.
 
-The APB side passes each copy's toggle through a three-flop synchronizer and captures the copy on a change. While
-a tile is isolated or not running, its captured word, version and toggle reference are cleared, so ``TILE_STS``
-reads 0 and ``TILE_VER`` shows it not running. The first enabled cycle after a clear takes the copy whatever the
-toggle, and later changes are taken only from the same start. A tile that restarts before its stop has cleared the
-capture therefore shows its old status until the clear, and its initial status only once its start has passed the
-running flag's synchronizer. The third stage makes a load that the clamps cause when they close at a supply fault
-arrive after the two-flop supply flag has lowered the enable.
+The APB side passes each copy's toggle through a three-flop synchronizer. In the cycle after a change has passed
+it, the capture sets its toggle reference to the new value, which is the acknowledge, and takes the copy if it
+keeps that load. Every load therefore arrives once and in order, and the copy holds it from three ``apb_clk`` edges
+before the take until after the acknowledge. While a tile is isolated or not running, its captured word and version
+are cleared, so ``TILE_STS`` reads 0 and ``TILE_VER`` shows it not running. After a clear the capture keeps only a
+start load, which arms it, and then only loads of the same start. A tile that restarts before its stop has cleared
+the capture therefore shows its old status until the clear.
+
+The clamps can close at a supply fault while a capture is enabled, in any state of the sequencer. A load that they
+cause, with clamped or mixed bits, is made at or after the fall of ``pm_pwr_good``, so its toggle passes the third
+stage no earlier than the two-flop supply flag lowers the enable, and the capture is cleared first. This holds at
+the arming as at any other take. A load made before the fall holds the tile's own status and may be taken.
 
 A changeover shows in ``TILE_STS`` and ``TILE_VER`` only after the copy has loaded it and its toggle has passed the
 synchronizer, so reads whose access phases end at the first four ``apb_clk`` edges after it return the previous
-values. A changeover shows within 6 ``apb_clk`` cycles.
+values. A changeover shows within 6 ``apb_clk`` cycles. At a start the copy loads the tile's status two ``clk``
+edges after the tile's reset is released, one ``clk`` edge after the tile control reports it running, and the
+capture arms two ``apb_clk`` edges after the running flag has passed its synchronizer (three if an ``apb_clk`` edge
+comes between the report and the load). If the copy loaded a
+changeover just before the stop, the start load waits for its acknowledge, which comes within five ``apb_clk``
+cycles and three ``clk`` cycles of that load.
 
 Power
 -----
@@ -791,9 +802,10 @@ RTL's enable is 1 and shifts whenever ``scan_en`` is 1.
      - 3,416
      - ``datapath_open`` or not ``clk_rst_n``
    * - ``u_clock_gate_status_copy`` (top)
-     - the status copies' control flops and word gates
-     - 8 x 5
-     - ``isolation_open_seen``, a copy's ``live_q`` or not its ``restart_q``, or not ``clk_power_rst_n``
+     - the status copies' control flops, acknowledge synchronizers and word gates
+     - 8 x 7
+     - ``isolation_open_seen``, a copy's ``live_q``, not its ``restart_q`` or a load not yet acknowledged, or not
+       ``clk_power_rst_n``
    * - ``u_status_copy_t.u_gate_copy`` (top, behind the gate above)
      - word and version of the copy of tile t
      - 8 x 36

@@ -53,6 +53,12 @@ stages = 3
 reason = "each held status copy's toggle, a single register that changes once a load; the third stage lets the synchronized supply flag clear the capture before a load made as the clamps close at a supply fault arrives"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_status_capture_*.reference_q"]
+to = ["u_status_copy_*.u_sync_acknowledge.first_stage"]
+reason = "each status capture's acknowledge, its toggle reference, a single register that follows the copy's synchronized toggle and changes once a load"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_sync_clk.first_stage", "u_reset_sync_clk.second_stage", "u_reset_sync_power_apb.first_stage", "u_reset_sync_power_apb.second_stage", "u_reset_sync_power_clk.first_stage", "u_reset_sync_power_clk.second_stage"]
@@ -73,8 +79,8 @@ reason = "with scan_mode at 1 the reset synchronizers pass both resets straight 
 [[crossing]]
 scheme = "qualified"
 from = ["u_status_copy_*.word", "u_status_copy_*.version", "u_status_copy_*.start"]
-to = ["u_status_capture_*.word", "u_status_capture_*.version", "u_status_capture_*.start_q"]
-reason = "a held copy changes only with its toggle, at most once in 553 clk cycles while the tile runs and once at each start, and the APB side takes it on a change of the synchronized toggle, or in the first enabled cycle after a clear, which comes at least two apb_clk cycles after the start's load through the running flag's synchronizer"
+to = ["u_status_capture_*.word", "u_status_capture_*.version", "u_status_capture_*.start_q", "u_status_capture_*.last_start_q", "u_status_capture_*.armed"]
+reason = "a held copy changes only with its toggle, and after each load it holds until the APB side's acknowledge has passed two flops on clk; the APB side takes it, and raises that acknowledge, only in the cycle after the load's toggle has passed three flops, so the copy is stable from three apb_clk edges before the take until at least two clk edges after it"
 
 [[crossing]]
 scheme = "qualified"
@@ -104,7 +110,7 @@ reason = "the clamp enable changes only while the synchronized quiet flag forces
 scheme = "other"
 from = ["u_power_seq.isolation_open_q", "u_power_seq.supply_good"]
 to = ["u_status_copy_*.word", "u_status_copy_*.version", "u_status_copy_*.reference_q", "u_status_copy_*.toggle", "u_status_copy_*.u_gate_copy.u_icg.ENA"]
-reason = "a status copy loads only after the isolation state has been open through its synchronizer for a cycle, so never while the clamps open; when they close, by isolation or at a supply fault, a load may take clamped or mixed bits, which the APB side never takes, because its enable falls first (in the same apb_clk edge for isolation, through a two-flop synchronizer against the copy toggle's three at a fault), and the tile's next start loads the copy again"
+reason = "a status copy loads only after the isolation state has been open through its synchronizer for a cycle, so never while the clamps open; when they close, by isolation or at a supply fault, a load may take clamped or mixed bits, and the APB side takes a load only once its toggle has passed three flops, so its enable has fallen first (in the same apb_clk edge for isolation, through the two-flop supply flag at a fault, at the arming too), and the tile's next start loads the copy again"
 
 [[crossing]]
 scheme = "static"

@@ -16,7 +16,8 @@ release 1.4's layouts up to a hand-off, T-1 to T-5 came from a review of the tes
 first run of its new bench, which found a fault in release 1.4's status capture. T-7 to T-11 came from a review of
 the fix, made by reading the change and running the testbench on copies of the RTL. For release 1.6, T-12 and T-13
 came from a reading of release 1.5's APB-side logic, which also found T-7 still a fault. For release 1.7, T-14 came from
-release 1.6's release run. Each finding below has the
+release 1.6's release run. For release 1.8, T-15 came from a sweep of a supply fault across a power-up on release
+1.7's RTL. Each finding below has the
 test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``) in ``tb/sdm_cluster_tb.sv``.
 
 .. list-table::
@@ -564,3 +565,16 @@ test or run that covers it. Bench runs are named by their plusargs (``+test=NAME
      - One clock gate for the eight copies, which closes once each has seen the isolation close (release 1.7,
        the specification's Status and Clock gating sections).
      - ``make lowpower-power`` (0.395 / 0.416 mW on release 1.7's layout) and ``make measure-targets``
+   * - T-15
+     - ``pm_pwr_good`` falling near the edge at which a status capture arms during a power-up: the clamps close and
+       the copy loads their output at the next ``clk`` edge, while the capture's enable sees the fault only through
+       the two-flop supply flag. The capture armed by taking the copy whatever its toggle, so it could show 0x8000_0000
+       with ``TILE_STS`` at 0, and it took its reference from the synchronizer, so the start load's toggle, still in
+       the three stages, triggered a second take of whatever the copy then held. This is also the cause that T-7 left:
+       a take triggered by one toggle used the copy whatever had happened to it since. The written reasons of the
+       crossings from the clamps into the copies and from the copies into the captures were false in these cases.
+     - medium
+     - Each copy holds a load until the capture acknowledges it through a two-flop synchronizer on ``clk``, and a
+       capture takes a copy only in the cycle after that load's toggle has passed its synchronizer, arming on a start
+       load alone (release 1.8, the specification's Status section).
+     - ``status_fault`` (part of ``fault``), which fails on release 1.7's RTL

@@ -78,6 +78,16 @@ The data flows west to east. ``eq_smp`` and ``eq_dec`` pins lie on the west edge
 east of it, so that the 1,400 sample bits and the 1,600 LLR bits run straight. Signals use M1 to M7; M8 and M9 are
 the power mesh, and the block owns them over its whole outline.
 
+Views in release 1.8
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.8 changes the top's status path and lays the top out again. Each status copy holds a load until the APB
+side acknowledges it, and a capture takes a copy only once that load's toggle has passed the synchronizer, so
+``TILE_STS`` and ``TILE_VER`` never show the clamps' output when a supply fault cuts a power-up short. Firmware sees
+a tile's first status after a start one ``apb_clk`` edge later than in release 1.7, and later still if the tile
+loaded a changeover just before its stop (``doc/interface.rst``). A changeover while the tile runs shows at the
+same edges as before. The tile is release 1.4's.
+
 Views in release 1.7
 ~~~~~~~~~~~~~~~~~~~~
 

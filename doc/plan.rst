@@ -977,7 +977,7 @@ Test plan
 The testbench ``tb/sdm_cluster_tb.sv`` is written from this specification and ``interface.rst``. It drives the
 cluster's ports from the model's segments in ``tests/cases`` and compares ``eq_dec`` and ``fec_llr`` with them in
 every cycle, and a port checker holds the outputs known and the APB free of wait states. The twelve runs of
-``designs/sdm_cluster.json`` run in Verilator under the sign-off command and in the simulator, in about 17 s of
+``designs/sdm_cluster.json`` run in Verilator under the sign-off command and in the simulator, in about 20 s of
 simulation together. The tile's design file runs the same twelve with ``dut.u_tile_0`` as the tile.
 
 .. list-table::
@@ -1056,6 +1056,13 @@ simulation together. The tile's design file runs the same twelve with ``dut.u_ti
    * - ``fault``
      - ``pm_pwr_good`` falling while on, as a 6 ns glitch, in WAKE, and with ``scan_mode`` = 1 and ``clk`` stopped,
        then the ``supply_fault`` flag (below)
+   * - ``status_fault`` (part of ``fault``)
+     - ``pm_pwr_good`` falling 20 to 97.5 ns after ``pm_pdn_req`` in a power-up from OFF, in steps of 2.5 ns, and
+       held low until OFF. Each point takes four runs from both resets with ``clk`` at one phase against ``apb_clk``,
+       which read ``TILE_VER[0]`` or ``TILE_STS[0]`` back to back at the even or at the odd edges. Each register must
+       read 0, its start value, then 0, and be 0 once the fault has passed, and the running bit must show at exactly
+       the edges at which the initial status shows. A power-up to ON must then show every tile's start values; also
+       alone as ``+test=status_fault``
    * - ``clk_stop``
      - applies and power-up with ``clk`` stopped, and a power-down with ``clk`` run one edge at a time
    * - ``regs``

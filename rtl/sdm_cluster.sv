@@ -248,6 +248,20 @@ module sdm_cluster (
     .gated_clk(status_copy_clk)
   );
 
+  // ACKNOWLEDGE CLOCK
+  logic [7:0] copy_held;
+  logic       acknowledge_enable;
+  logic       acknowledge_clk;
+
+  assign acknowledge_enable = (|copy_held) || !clk_power_rst_n;
+
+  sdm_clock_gate u_clock_gate_acknowledge (
+    .clk(status_copy_clk),
+    .enable(acknowledge_enable),
+    .test_enable(scan_en),
+    .gated_clk(acknowledge_clk)
+  );
+
   assign datapath_enable = datapath_open || !clk_power_rst_n || (!clk_rst_n && clk_rst_seen);
 
   sdm_clock_gate u_clock_gate_datapath (
@@ -333,6 +347,7 @@ module sdm_cluster (
 
   sdm_status_copy u_status_copy_0 (
     .clk(status_copy_clk),
+    .acknowledge_clk(acknowledge_clk),
     .rst_n(clk_power_rst_n),
     .test_enable(scan_en),
     .running(tile_reset_n[0]),
@@ -345,7 +360,8 @@ module sdm_cluster (
     .version(copy_version[0]),
     .toggle(copy_toggle[0]),
     .start(copy_start[0]),
-    .active(copy_active[0])
+    .active(copy_active[0]),
+    .held(copy_held[0])
   );
 
   sdm_status_capture u_status_capture_0 (
@@ -414,6 +430,7 @@ module sdm_cluster (
 
   sdm_status_copy u_status_copy_1 (
     .clk(status_copy_clk),
+    .acknowledge_clk(acknowledge_clk),
     .rst_n(clk_power_rst_n),
     .test_enable(scan_en),
     .running(tile_reset_n[1]),
@@ -426,7 +443,8 @@ module sdm_cluster (
     .version(copy_version[1]),
     .toggle(copy_toggle[1]),
     .start(copy_start[1]),
-    .active(copy_active[1])
+    .active(copy_active[1]),
+    .held(copy_held[1])
   );
 
   sdm_status_capture u_status_capture_1 (
@@ -495,6 +513,7 @@ module sdm_cluster (
 
   sdm_status_copy u_status_copy_2 (
     .clk(status_copy_clk),
+    .acknowledge_clk(acknowledge_clk),
     .rst_n(clk_power_rst_n),
     .test_enable(scan_en),
     .running(tile_reset_n[2]),
@@ -507,7 +526,8 @@ module sdm_cluster (
     .version(copy_version[2]),
     .toggle(copy_toggle[2]),
     .start(copy_start[2]),
-    .active(copy_active[2])
+    .active(copy_active[2]),
+    .held(copy_held[2])
   );
 
   sdm_status_capture u_status_capture_2 (
@@ -576,6 +596,7 @@ module sdm_cluster (
 
   sdm_status_copy u_status_copy_3 (
     .clk(status_copy_clk),
+    .acknowledge_clk(acknowledge_clk),
     .rst_n(clk_power_rst_n),
     .test_enable(scan_en),
     .running(tile_reset_n[3]),
@@ -588,7 +609,8 @@ module sdm_cluster (
     .version(copy_version[3]),
     .toggle(copy_toggle[3]),
     .start(copy_start[3]),
-    .active(copy_active[3])
+    .active(copy_active[3]),
+    .held(copy_held[3])
   );
 
   sdm_status_capture u_status_capture_3 (
@@ -657,6 +679,7 @@ module sdm_cluster (
 
   sdm_status_copy u_status_copy_4 (
     .clk(status_copy_clk),
+    .acknowledge_clk(acknowledge_clk),
     .rst_n(clk_power_rst_n),
     .test_enable(scan_en),
     .running(tile_reset_n[4]),
@@ -669,7 +692,8 @@ module sdm_cluster (
     .version(copy_version[4]),
     .toggle(copy_toggle[4]),
     .start(copy_start[4]),
-    .active(copy_active[4])
+    .active(copy_active[4]),
+    .held(copy_held[4])
   );
 
   sdm_status_capture u_status_capture_4 (
@@ -738,6 +762,7 @@ module sdm_cluster (
 
   sdm_status_copy u_status_copy_5 (
     .clk(status_copy_clk),
+    .acknowledge_clk(acknowledge_clk),
     .rst_n(clk_power_rst_n),
     .test_enable(scan_en),
     .running(tile_reset_n[5]),
@@ -750,7 +775,8 @@ module sdm_cluster (
     .version(copy_version[5]),
     .toggle(copy_toggle[5]),
     .start(copy_start[5]),
-    .active(copy_active[5])
+    .active(copy_active[5]),
+    .held(copy_held[5])
   );
 
   sdm_status_capture u_status_capture_5 (
@@ -819,6 +845,7 @@ module sdm_cluster (
 
   sdm_status_copy u_status_copy_6 (
     .clk(status_copy_clk),
+    .acknowledge_clk(acknowledge_clk),
     .rst_n(clk_power_rst_n),
     .test_enable(scan_en),
     .running(tile_reset_n[6]),
@@ -831,7 +858,8 @@ module sdm_cluster (
     .version(copy_version[6]),
     .toggle(copy_toggle[6]),
     .start(copy_start[6]),
-    .active(copy_active[6])
+    .active(copy_active[6]),
+    .held(copy_held[6])
   );
 
   sdm_status_capture u_status_capture_6 (
@@ -900,6 +928,7 @@ module sdm_cluster (
 
   sdm_status_copy u_status_copy_7 (
     .clk(status_copy_clk),
+    .acknowledge_clk(acknowledge_clk),
     .rst_n(clk_power_rst_n),
     .test_enable(scan_en),
     .running(tile_reset_n[7]),
@@ -912,7 +941,8 @@ module sdm_cluster (
     .version(copy_version[7]),
     .toggle(copy_toggle[7]),
     .start(copy_start[7]),
-    .active(copy_active[7])
+    .active(copy_active[7]),
+    .held(copy_held[7])
   );
 
   sdm_status_capture u_status_capture_7 (

@@ -1,6 +1,7 @@
 // Clock-side copy of one tile's status, loaded only while the tile runs unclamped.
 module sdm_status_copy (
   input  logic        clk,
+  input  logic        acknowledge_clk,   // clk, gated while no copy holds a load
   input  logic        rst_n,             // both resets asserted
   input  logic        test_enable,
   input  logic        running,           // tile out of reset
@@ -13,19 +14,20 @@ module sdm_status_copy (
   output logic [3:0]  version,
   output logic        toggle,
   output logic        start,              // changes with the first load after each start
-  output logic        active              // needs its clock
+  output logic        active,             // needs its clock
+  output logic        held               // waits for the acknowledge
 );
 
   logic live_q;
   logic reference_q;
   logic restart_q;
   logic acknowledge_seen;
-  logic held;
   logic load;
 
   // ACKNOWLEDGE SYNCHRONIZER
+  // The acknowledge changes only after the toggle has, so the synchronizer needs edges only while a load is held.
   sdm_sync #(.RESET_VALUE(1'b0)) u_sync_acknowledge (
-    .clk(clk),
+    .clk(acknowledge_clk),
     .rst_n(rst_n),
     .data_in(acknowledge),
     .data_out(acknowledge_seen)

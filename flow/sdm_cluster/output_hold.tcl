@@ -7,6 +7,13 @@
 # corner alone on extracted wires, puts its delay cells ahead of the ports that still need them.
 set output_hold_ports {eq_dec[*] fec_llr_valid fec_llr[*]}
 
+# RETURN REGISTER HOLD BEFORE THE ROUTES
+# The return registers take the tiles' outputs through the clamps. The clock stage read their hold from the tiles
+# far worse than sign-off reads it on the extracted layout: on one layout it buffered 26 of their data inputs, which
+# sign-off then timed at +52.6 ps or more (+44.7 ps the least of all 2,001), and on another it buffered 1,286. These
+# inputs switch with every group, so their hold is left to the final stage in the same way.
+set return_hold_cells {u_return.eq_dec* u_return.fec_llr*}
+
 if {[info commands ::output_hold_repair_timing] eq ""} {
     rename ::repair_timing ::output_hold_repair_timing
     proc ::repair_timing {args} {
@@ -14,8 +21,11 @@ if {[info commands ::output_hold_repair_timing] eq ""} {
             return [::output_hold_repair_timing {*}$args]
         }
         set ports [get_ports $::output_hold_ports]
+        set inputs [get_pins -of_objects [get_cells $::return_hold_cells] -filter "lib_pin_name == D"]
         set_output_delay {*}$::clk_outside -min $::clk_period $ports
+        set_false_path -hold -to $inputs
         set failed [catch {::output_hold_repair_timing {*}$args} result options]
+        unset_path_exceptions -hold -to $inputs
         set_output_delay {*}$::clk_outside -min 0 $ports
         return -options $options $result
     }

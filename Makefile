@@ -600,7 +600,7 @@ handoff: all
 # VIEWS AGAINST AN EARLIER RELEASE
 # The hand-off's files by content against the digests of an earlier hand-off: a GDS is compared with its time stamps
 # set to zero, every other view byte for byte. HANDOFF_DIGESTS writes this hand-off's digests for a later release.
-HANDOFF_BASE ?= runs/handoff-1.7.tsv
+HANDOFF_BASE ?= runs/handoff-1.8.tsv
 HANDOFF_DIGESTS ?=
 .PHONY: handoff-compare
 handoff-compare:

@@ -86,7 +86,9 @@ side acknowledges it, and a capture takes a copy only once that load's toggle ha
 ``TILE_STS`` and ``TILE_VER`` never show the clamps' output when a supply fault cuts a power-up short. Firmware sees
 a tile's first status after a start one ``apb_clk`` edge later than in release 1.7, and later still if the tile
 loaded a changeover just before its stop (``doc/interface.rst``). A changeover while the tile runs shows at the
-same edges as before. The tile is release 1.4's.
+same edges as before. The tile is release 1.4's. Against release 1.7's hand-off (``make handoff-compare
+HANDOFF_BASE=runs/handoff-1.7.tsv``) the tile's views, the cluster's LEF and the UPF are the same, so no pin,
+blockage or power intent moved, and the cluster's GDS, Liberty, netlist, SPEF and SDC are new.
 
 Views in release 1.7
 ~~~~~~~~~~~~~~~~~~~~

@@ -264,7 +264,8 @@ load. After a load the copy holds until the APB side has acknowledged it, and a 
 loaded once the acknowledge has passed a two-flop synchronizer on ``clk``. The eight copies share one clock gate,
 which is open while the isolation is seen open, while any copy is still live, has not yet marked its restart or
 waits for an acknowledge, and while both resets are asserted, so with the tiles isolated every copy stops once it
-has seen the isolation close. The word and version of each copy sit behind a second gate that opens for a load.
+has seen the isolation close. The word and version of each copy sit behind a second gate that opens for a load,
+and the acknowledge synchronizers behind one that opens while a copy waits for its acknowledge.
 
 The APB side passes each copy's toggle through a three-flop synchronizer. In the cycle after a change has passed
 it, the capture sets its toggle reference to the new value, which is the acknowledge, and takes the copy if it
@@ -802,10 +803,14 @@ RTL's enable is 1 and shifts whenever ``scan_en`` is 1.
      - 3,416
      - ``datapath_open`` or not ``clk_rst_n``
    * - ``u_clock_gate_status_copy`` (top)
-     - the status copies' control flops, acknowledge synchronizers and word gates
-     - 8 x 7
+     - the status copies' control flops, the gate below and the word gates
+     - 8 x 5
      - ``isolation_open_seen``, a copy's ``live_q``, not its ``restart_q`` or a load not yet acknowledged, or not
        ``clk_power_rst_n``
+   * - ``u_clock_gate_acknowledge`` (top, behind the gate above)
+     - the copies' acknowledge synchronizers
+     - 8 x 2
+     - a copy's load not yet acknowledged, or not ``clk_power_rst_n``
    * - ``u_status_copy_t.u_gate_copy`` (top, behind the gate above)
      - word and version of the copy of tile t
      - 8 x 36

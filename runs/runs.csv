@@ -123,3 +123,6 @@ release-1.7-top,2026-12-23,5776f4c,sdm_cluster,signoff --release,85.2,0.0,3.7,,0
 release-1.7-top-113gbd,2026-12-23,5776f4c,sdm_cluster,signoff --release,25.5,0.0,3.7,,0,3257.3,25313,"clean clone; 113.4375 GBd; SIGNOFF PASS, 30 checks with levels and the record; 156.92 mW with the tiles, 15.38 mW own; low-power state 0.416 mW"
 release-1.7-flat-106gbd,2026-12-23,5776f4c,both,flat timing,79.4,0.0,3.6,,,,,"func and shift at 106.25 GBd: setup +79.4 ps SS, hold +3.6 ps FF"
 release-1.7-flat-113gbd,2026-12-23,5776f4c,both,flat timing,19.7,0.0,3.6,,,,,"func and shift at 113.4375 GBd: setup +19.7 ps SS, hold +3.6 ps FF"
+trial-1.8-first,2026-12-23,81eab81,sdm_cluster,signoff --only,71.7,0.0,5.1,,,3251.0,25233,"first layout of the acknowledged copies, release 1.7's flow; 106.25 GBd (+12.1 ps at 113.4375 GBd); 147.32 mW with the tiles, 14.67 mW own against 14.57 mW; not released"
+trial-1.8-gated,2026-12-23,8fb21ec,sdm_cluster,layout,7.1,,4.7,,,,26677,"gated acknowledge synchronizers, release 1.7's flow; the clock stage inserted 1,681 hold buffers, 1,286 left on the return registers' inputs; slack is the final stage's; not timed at sign-off"
+release-1.8-candidate,2026-12-23,cd3a0bb,sdm_cluster,signoff --only,69.3,0.0,4.1,,,,25037,"layout of the release build (byte-equal DEF); 106.25 GBd (+9.6 ps at 113.4375 GBd); 147.19 / 156.97 mW with the tiles, 14.54 / 15.44 mW own; release run unfinished, sdm_tile failed mutants"

@@ -7,34 +7,37 @@ two 4-bit LLRs a symbol to the extended Hamming (128,120) inner decoder. It is b
 grades from one layout of each level: 106.25 GBd lanes with `clk` at 1.0625 GHz (941.18 ps) and 113.4375 GBd lanes
 with `clk` at 1.134375 GHz (881.54 ps).
 
-<img src="doc/images/sdm_cluster.png" alt="Routed cluster of release 1.7: eight tiles stacked north to south" width="150">
-<img src="doc/images/sdm_tile.png" alt="Routed tile of release 1.7 (release 1.4's)" width="400">
+<img src="doc/images/sdm_cluster.png" alt="Routed cluster of release 1.8: eight tiles stacked north to south" width="150">
+<img src="doc/images/sdm_tile.png" alt="Routed tile of release 1.8 (release 1.4's)" width="400">
 
-The pictures are release 1.7's routed top and tile (`make images`).
+The pictures are release 1.8's routed top and tile (`make images`).
 
-**Release 1.7 is commit 5776f4c.** It mends the one target that release 1.6 missed, the low-power state. Release
-1.6's eight status copies kept their control flops on the free `clk` beside the tiles, so with the tiles off the
-`clk` tree still reached the whole height of the die (0.511 / 0.540 mW against 0.5 mW). The copies now share one
-clock gate, which closes once each copy has seen the tiles' isolation close, and the top was laid out once from that
-RTL. Its flow no longer repairs the hold of the `eq_dec` and `fec_llr` ports before the routes, which the placed
-estimate read 12 to 19 ps worse than the extracted layout and which had put about 1,700 buffers on those ports in a
-first layout of the gate; the final stage times them at the fast corner on extracted wires. The tile is release
-1.4's, view for view, and the cluster's LEF and UPF are unchanged. One clean rebuild at the released commit gives
-SIGNOFF PASS with the release bars for `sdm_tile`, `sdm_tile_113gbd`, `sdm_cluster` and `sdm_cluster_113gbd`,
-flat timing passes at both grades, the project's own checks pass, and every power target is met: the low-power
-state takes 0.395 mW at 106.25 GBd and 0.416 mW at 113.4375 GBd against 0.5 mW ([runs/2026-12-23-release-1.7.rst](runs/2026-12-23-release-1.7.rst)). Nothing is listed as
-open.
+**Release 1.8 is proposed at commit cd3a0bb and is not yet signed off.** It mends the top's status path. In release 1.7 a fall of `pm_pwr_good` close to
+the edge at which a status capture arms during a power-up could show the clamps' output as a running tile's status
+(`TILE_VER` 0x8000_0000 with `TILE_STS` 0), because the capture armed by taking the copy whatever its toggle, and
+a take triggered by one toggle used whatever the copy then held. Each status copy now holds a load until the APB
+side acknowledges it, and a capture takes a copy only once that load's toggle has passed its synchronizer, arming
+on a start load alone. The testbench part `status_fault` (`fault`) sweeps the fault across a power-up and fails on
+release 1.7's RTL. The top was laid out once more from that RTL, with its flow leaving the return registers' hold
+from the tiles to the final stage, which the clock stage had read far too pessimistically. The tile is release
+1.4's, view for view, and the cluster's LEF and UPF are unchanged. On the release layout the top meets timing at
+both grades (setup +69.3 / +9.6 ps, hold +4.1 ps) and its own power targets (14.54 / 15.44 mW against 14.57 /
+15.46 mW). The release run from a clean clone gave SIGNOFF PASS for `sdm_tile_113gbd` and SIGNOFF FAIL for
+`sdm_tile` on mutants alone (24 of 30 against 85%: the testbench no longer sees a tile toggle that is wrong at its
+start, listed in `signoff/pending`); the top's two sign-off runs, flat timing and the own checks had not finished
+when the session landed, so release 1.8 is open and release 1.7 stays the signed-off release
+([runs/2026-12-23-release-1.8.rst](runs/2026-12-23-release-1.8.rst)).
 
-Release 1.6, commit ab6a96b, mended three faults in the top's APB-side logic of release 1.5 (`TILE_VER` bit 31
-clearing apart from its word, a status capture racing `rst_n` alone, `apb_rst_n` tearing the applied settings) and
-was signed off but for the low-power state ([runs/2026-12-22-release-1.6.rst](runs/2026-12-22-release-1.6.rst)).
-The testbench parts `apb_reset_fall` (`rst_apb`) and `status_start` (`power`), added after it, and the metal-only
-ECO scripts and patches of releases 1.1 and 1.2 (`eco/`, `flow/lib/metal_eco.tcl`, `scripts/eco_sink.*`) are in
-release 1.7. The ECO scripts stay outside the build and CI, and run only at their own release commits, a2ff550 and
+Release 1.7, commit 5776f4c, put the status copies behind one clock gate and met the low-power target
+([runs/2026-12-23-release-1.7.rst](runs/2026-12-23-release-1.7.rst)). Release 1.6, commit ab6a96b, mended three
+faults in the top's APB-side logic of release 1.5 and was signed off but for the low-power state
+([runs/2026-12-22-release-1.6.rst](runs/2026-12-22-release-1.6.rst)). The metal-only ECO scripts and patches of
+releases 1.1 and 1.2 (`eco/`, `flow/lib/metal_eco.tcl`, `scripts/eco_sink.*`) are in release 1.8 and no later
+layout needs them. They stay outside the build and CI, and run only at their own release commits, a2ff550 and
 9fb368b, through the `eco` targets of those Makefiles.
 
-Earlier releases build from their own checkouts (`git checkout COMMIT`, then `make signoff`): release 1.6 is commit
-ab6a96b (signed off but for the low-power state), release 1.5 commit 68ced9d, release 1.4 commit 76f695d and release 1.3 commit 2921373 (all at both grades), release 1.2 commit 9fb368b,
+Earlier releases build from their own checkouts (`git checkout COMMIT`, then `make signoff`): release 1.7 is commit
+5776f4c, release 1.6 commit ab6a96b (signed off but for the low-power state), release 1.5 commit 68ced9d, release 1.4 commit 76f695d and release 1.3 commit 2921373 (all at both grades), release 1.2 commit 9fb368b,
 release 1.1 commit a2ff550 and release 1.0 commit 7b63752 (each signed off at 106.25 GBd only).
 
 The specification is [doc/plan.rst](doc/plan.rst) (the grades under "Speed grades", the gates, the power targets
@@ -43,13 +46,14 @@ the floorplan derivation and the spare cells in [doc/floorplan.rst](doc/floorpla
 their covering runs in [doc/design_review.rst](doc/design_review.rst), and what chip integration needs in
 [doc/integration.rst](doc/integration.rst), whose figure tables are generated into
 [doc/integration_figures.rst](doc/integration_figures.rst). The run records are in [runs/](runs/); the release run
-is [runs/2026-12-23-release-1.7.rst](runs/2026-12-23-release-1.7.rst). The tools and which step each runs are in
+is [runs/2026-12-23-release-1.8.rst](runs/2026-12-23-release-1.8.rst). The tools and which step each runs are in
 [tools/README.rst](tools/README.rst).
 
 ## Status
 
 | item | state |
 |---|---|
+| release 1.8 (cd3a0bb, the mended status path) | **open**: RTL, testbench part `status_fault` and one layout of the top, which meets timing and every power target by sign-off's `slack` and `power` at both grades; release run: `sdm_tile_113gbd` SIGNOFF PASS, `sdm_tile` SIGNOFF FAIL on mutants (`signoff/pending`), the top's runs, flat timing and the own checks not finished at landing; CI 12 passed, 0 failed in 20 min 57 s from a fresh clone of cd3a0bb with an empty `HOME`. The rows below are release 1.7's |
 | specification, interface, design review (doc/) | written; release 1.7 states the status copies' shared clock gate (Status, Clock gating, Power targets); release 1.6 states the status copies, the edges at which `TILE_STS` and `TILE_VER` clear and take a start, the register file's reset at the third `apb_clk` edge and what an apply does when `apb_rst_n` falls, and closes T-7, T-12 and T-13 with their tests ([doc/design_review.rst](doc/design_review.rst)); every mutant survivor of the draws has an outcome in [doc/plan.rst](doc/plan.rst), "Mutants" |
 | reference model and vectors | bit-exact, thirteen segments under tests/cases, generated by model/gen_vectors.py |
 | testbench | 12 runs, which pass at both grades; release 1.6 added `status_clear` (`power`) and `status_restart` (`rst_main`), which fail on release 1.5's RTL, and release 1.7 has `apb_reset_fall` (`rst_apb`) and `status_start` (`power`), which catch the two survivors that release 1.6 left open; coverage 99.2% of lines and 98.4% of branches at the top, 99.4% and 98.5% in the tile; mutants at the default draw: the top 28 of 30 and 17 of 20 in control logic, the tile 26 and 18 (release run) |

@@ -117,8 +117,8 @@ What came out
 -------------
 
 ``make`` built both levels in 289 s, and the top's DEF and netlist equal those of the layout above byte for byte.
-``make signoff`` had run 1 h 42 min when the session landed, with the top's two sign-off runs, flat timing and the
-own checks still running, so they are not reported here.
+``make signoff`` had run 1 h 50 min when the session landed. The top's two sign-off runs had ended, flat timing and
+the own checks were still running and are not reported here.
 
 .. code-block:: text
 
@@ -135,6 +135,19 @@ stuck at 0, ``toggle_q`` without its reset). A tile whose toggle is wrong at its
 ports of the cluster, because a copy's first load after a start takes the status whatever the toggle and the
 capture arms on that load. The testbench needs a part that checks the tile's toggle at its start; none was
 written, and the miss is listed in ``signoff/pending``. The draw at 113.4375 GBd passed.
+
+.. code-block:: text
+
+   SIGNOFF FAIL sdm_cluster_113gbd (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL sdm_cluster (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
+   record  fail  20116, recorded as 20114 (within 0.02)
+   levels  fail  build/signoff/sdm_tile/report.json says FAIL
+
+The top failed the record on one figure, its excepted endpoints (20,116 on the release layout, 20,114 recorded on
+the first layout of 81eab81), which the record check holds exactly; a ``--record`` run of the exceptions on the
+release layout would renew it and was not made. At 106.25 GBd the top also failed ``levels``, because the tile's
+run failed. Every other check of the top passed at both grades; its mutants caught 28 of 30 and 19 of 20, and
+coverage was 99.2% of lines and 98.0% of branches.
 
 CI
 --

@@ -84,7 +84,8 @@ Views in release 1.8
 Release 1.8 changes the top's status path and lays the top out again. Each status copy holds a load until the APB
 side acknowledges it, and a capture takes a copy only once that load's toggle has passed the synchronizer, so
 ``TILE_STS`` and ``TILE_VER`` never show the clamps' output when a supply fault cuts a power-up short. Firmware sees
-a tile's first status after a start one ``apb_clk`` edge later than in release 1.7, and later still if the tile
+a tile's first status after a start one ``apb_clk`` edge later than in release 1.7, or two if an ``apb_clk`` edge
+comes between the running report and the load, and later still if the tile
 loaded a changeover just before its stop (``doc/interface.rst``). A changeover while the tile runs shows at the
 same edges as before. The tile is release 1.4's. Against release 1.7's hand-off (``make handoff-compare
 HANDOFF_BASE=runs/handoff-1.7.tsv``) the tile's views, the cluster's LEF and the UPF are the same, so no pin,

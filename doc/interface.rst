@@ -298,9 +298,10 @@ synchronizer, so reads whose access phases end at the first four ``apb_clk`` edg
 values, and a changeover shows within 6 ``apb_clk`` cycles. Both registers, bit 31 included, are cleared at one edge
 once the tile's stop (isolation or ``rst_n``) has passed the synchronizer of its running flag. They take the tile's
 first status at one edge once the copy's load of it at the start has passed the three-flop synchronizer. That is two
-``apb_clk`` edges after the running flag has passed its own (three if an ``apb_clk`` edge comes in the one ``clk``
-cycle between the running report and the load), or later if the copy still waits for the acknowledge of a
-changeover that it loaded just before the stop. Until the clear they show the last status from before the stop.
+``apb_clk`` edges after the running flag has passed its own (three if an ``apb_clk`` edge comes between the running
+report and the load, which are one ``clk`` cycle apart at a power-up and two at a restart after ``rst_n``), or
+later if the copy still waits for the acknowledge of a changeover that it loaded just before the stop. Until the
+clear they show the last status from before the stop.
 They never show the clamps' output, so after a power-up that a supply fault cuts short they read 0, or the tile's
 first status with bit 31 set until the clear. ``apb_rst_n``
 alone does not clear them: the first read that takes effect after it, whose access phase ends at edge 3, returns the

@@ -282,12 +282,12 @@ the arming as at any other take. A load made before the fall holds the tile's ow
 
 A changeover shows in ``TILE_STS`` and ``TILE_VER`` only after the copy has loaded it and its toggle has passed the
 synchronizer, so reads whose access phases end at the first four ``apb_clk`` edges after it return the previous
-values. A changeover shows within 6 ``apb_clk`` cycles. At a start the copy loads the tile's status two ``clk``
-edges after the tile's reset is released, one ``clk`` edge after the tile control reports it running, and the
-capture arms two ``apb_clk`` edges after the running flag has passed its synchronizer (three if an ``apb_clk`` edge
-comes between the report and the load). If the copy loaded a
-changeover just before the stop, the start load waits for its acknowledge, which comes within five ``apb_clk``
-cycles and three ``clk`` cycles of that load.
+values. A changeover shows within 6 ``apb_clk`` cycles. At a start the copy loads the tile's status one ``clk``
+edge after the tile control reports it running at a power-up, and two edges after it at a restart after ``rst_n``,
+where the report comes with the release of the tile's reset. The capture arms two ``apb_clk`` edges after the
+running flag has passed its synchronizer (three if an ``apb_clk`` edge comes between the report and the load). If
+the copy loaded a changeover just before the stop, the start load waits for its acknowledge, which comes within
+five ``apb_clk`` cycles and three ``clk`` cycles of that load.
 
 Power
 -----

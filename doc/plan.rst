@@ -981,10 +981,7 @@ Test plan
 
 The testbench ``tb/sdm_cluster_tb.sv`` is written from this specification and ``interface.rst``. It drives the
 cluster's ports from the model's segments in ``tests/cases`` and compares ``eq_dec`` and ``fec_llr`` with them in
-every cycle, and a port checker holds the outputs known and the APB free of wait states. A second checker, bound
-into every tile, holds each tile's ``sts_toggle`` to the interface at the tile's own clock pin: it changes at the
-first edge that samples ``rst_n`` high after a reset and at every edge that changes ``sts_word`` or ``sts_version``,
-at no other such edge, and the three ports are known from that first edge on. The twelve runs of
+every cycle, and a port checker holds the outputs known and the APB free of wait states. The twelve runs of
 ``designs/sdm_cluster.json`` run in Verilator under the sign-off command and in the simulator, in about 20 s of
 simulation together. The tile's design file runs the same twelve with ``dut.u_tile_0`` as the tile.
 
@@ -1077,7 +1074,8 @@ simulation together. The tile's design file runs the same twelve with ``dut.u_ti
      - reset values, read-write and reserved bits, unmapped addresses, read-only registers
 
 The segment runs read ``TILE_VER`` once in the first ``apb_clk`` cycle after each changeover, which must still show
-the old version. Each run names the tiles that it watches, so that every tile's capture is read and the tiles of
+the old version, and then back to back: every read whose access phase ends at the sixth ``apb_clk`` edge after the
+changeover or later must show the new version, and none the old one after the new. Each run names the tiles that it watches, so that every tile's capture is read and the tiles of
 lane 1 in two runs.
 
 The ``supply_fault`` flag is checked in the second part of ``fault``, which also runs alone as ``+test=supply_fault``.

@@ -1420,3 +1420,36 @@ The three new survivors of ``--seed 3``:
 
 Copies of release 1.7's RTL with each of these three mutations, made in all eight copies or captures at once, pass
 every run of the testbench at 113.4375 GBd (sign-off's bench step, 16 of 16 items each).
+
+On release 1.8's RTL each status copy holds a load until the APB side acknowledges it, and a capture arms only on a
+start load. A tile toggle that changes at every edge then shows neither a wrong word nor a wrong edge at the start:
+the copy loads the same word again after each acknowledge. With the testbench of release 1.7 the default draw of the
+tile's check at 106.25 GBd left four survivors in the tracker's status toggle: ``status_started_q`` inverted,
+``!status_started_q`` inverted in the logic of ``toggle_q``, ``status_started_q`` stuck at 0, and ``toggle_q``
+without its reset (24 of 30). The first three make the toggle change at every edge while the tile runs, so the copy
+is waiting for an acknowledge when most changeovers come and loads them up to one round of the handshake late. The
+changeover watch of the segment runs now holds every changeover to the bound of 6 ``apb_clk`` cycles that the
+Status section gives. Release 1.8's RTL shows the new version in the read that ends at edge 5 or 6 after the
+changeover in all 44 watched changeovers at both grades; copies of the RTL with ``status_started_q`` stuck at 0 and
+with its test inverted show it at edge 7 or 8 and fail ``workload``, ``gaps``, ``drift``, ``saturation``,
+``unequal`` and ``hold`` in the simulator. The default draw catches 26 of 30 and 18 of 20, and its survivors are the
+six above: the clock of level 0's shadow gate inverted, bit 0 of level 2, bin 12 of the shadow table inverted, the
+count adder's bit 10 inverted, bit 5 of level 1, bin 2 stuck at 0, ``input_valid_q`` without its reset and
+``toggle_q`` without its reset. The last stays as argued above in sign-off's two-state runs, which start the toggle
+at a value: the interface gives the toggle's changes, not its value. In the simulator's four states the toggle
+stays unknown and the copy loads no changeover, so the watch fails there.
+
+The default draw of the top's check at both grades on release 1.8's RTL catches 28 of 30 (two more proved
+equivalent) and 19 of 20 in control logic. It keeps the two bits of tile 5's live table above, which are
+unobservable, and one survivor in the status copies:
+
+- The copy's toggle without its reset (tile 2): unobservable. The copy and the capture are reset only while both
+  resets are asserted, and leave it together once either is released. A toggle that comes out of that reset at 1
+  holds the copy (its acknowledge synchronizer is reset to 0) and passes the capture's three stages, which are reset
+  to 0, within four ``apb_clk`` edges of the release. That arrival comes before any start: the sequencer leaves OFF
+  only after the release, and the tile control runs the tiles only once the isolation is open, so the capture is
+  still cleared, and its start reference takes the copy's start flag, which the reset has set to 0, as it was. The
+  capture's reference then acknowledges the toggle, the copy is free two ``clk`` edges later, and from then on its
+  toggle changes only with a load, as in the RTL, with the parity inverted. Every later arrival is the one that the
+  RTL makes, and the copy's start flag, not its toggle, decides what a capture takes. ``rst_n`` or ``apb_rst_n``
+  alone resets neither the copy nor the capture, so the RTL itself runs with either parity after such a reset.

@@ -93,77 +93,124 @@ cells (release 1.7: 272).
 
 The release layout is the third. Its own power is 0.03 mW under each target, less than release 1.7's 0.08 mW.
 
-The release run
----------------
+The first release run, at cd3a0bb
+---------------------------------
 
-The release run was made at the released commit, cd3a0bb, from a fresh clone with an empty ``build/`` (a link to an
-empty folder), on the machine's 15 cores:
-
-.. code-block:: text
-
-   make THREADS=8
-   make signoff SIGNOFF_JOBS=7 SIGNOFF_ARGS=--release
-   make handoff
-   make handoff-compare
-   make handoff-compare HANDOFF_BASE=runs/handoff-1.7.tsv
-
-The recorded figures (``runs/signoff.csv``) come from ``--record`` runs of the top at both grades on the first
-layout of 81eab81 (size, placement, slack, routing, exceptions, constrained, bench and power), which the record
-check holds within 2% (a slack within 2% of the period). The release build's netlists and DEF equal those of the
-build on which the release layout's power and slack were read, byte for byte. A first start of the release run
-stopped in ``make`` when the disk filled; it was started again after old build folders were removed.
-
-What came out
--------------
-
-``make`` built both levels in 289 s, and the top's DEF and netlist equal those of the layout above byte for byte.
-``make signoff`` had run 1 h 50 min when the session landed. The top's two sign-off runs had ended, flat timing and
-the own checks were still running and are not reported here.
+The first release run was made at cd3a0bb from a fresh clone with an empty ``build/``. ``make`` built both levels in
+289 s, with the top's DEF and netlist equal to the layout above byte for byte. The tile's run at 106.25 GBd failed
+its mutants, and the top's runs failed the record:
 
 .. code-block:: text
 
    SIGNOFF FAIL sdm_tile (not signed off): 27 passed; failed: mutants; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS sdm_tile_113gbd: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-   FAIL  mutants      1 of 2 items passed, 2531 s
    fail 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
-   pass 85 % (at least 70), 17 of 20 caught
-
-The tile's RTL is release 1.4's, but its configuration runs the cluster's testbench. The default draw at
-106.25 GBd caught 24 of 30 (release 1.7: 26). Its survivors include four in the tracker's status toggle
-(``status_started_q`` inverted, ``!status_started_q`` inverted in the logic of ``toggle_q``, ``status_started_q``
-stuck at 0, ``toggle_q`` without its reset). A tile whose toggle is wrong at its start no longer shows at the
-ports of the cluster, because a copy's first load after a start takes the status whatever the toggle and the
-capture arms on that load. The testbench needs a part that checks the tile's toggle at its start; none was
-written, and the miss is listed in ``signoff/pending``. The draw at 113.4375 GBd passed.
-
-.. code-block:: text
-
    SIGNOFF FAIL sdm_cluster_113gbd (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
    SIGNOFF FAIL sdm_cluster (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
    record  fail  20116, recorded as 20114 (within 0.02)
-   levels  fail  build/signoff/sdm_tile/report.json says FAIL
 
-The top failed the record on one figure, its excepted endpoints (20,116 on the release layout, 20,114 recorded on
-the first layout of 81eab81), which the record check holds exactly; a ``--record`` run of the exceptions on the
-release layout would renew it and was not made. At 106.25 GBd the top also failed ``levels``, because the tile's
-run failed. Every other check of the top passed at both grades; its mutants caught 28 of 30 and 19 of 20, and
-coverage was 99.2% of lines and 98.0% of branches.
+- The tile's draw left four survivors in the tracker's status toggle (``status_started_q`` inverted,
+  ``!status_started_q`` inverted in the logic of ``toggle_q``, ``status_started_q`` stuck at 0, ``toggle_q`` without
+  its reset). With the acknowledged copies a toggle that changes at every edge no longer shows a wrong word; it only
+  keeps the copy waiting for acknowledges.
+- The record of the top had been taken on the first layout of 81eab81, whose excepted endpoints (20,114) differ from
+  the release layout's (20,116), which the check holds exactly.
+
+That run's flat timing, own checks and hand-off had not finished when an earlier session ended. It is not counted.
+
+Between the two runs
+--------------------
+
+- The changeover watch of the segment runs now holds every changeover to the specification's bound of 6 ``apb_clk``
+  cycles (382cb25). Release 1.8's RTL shows the new version in the read ending at edge 5 or 6 after the changeover in
+  all 44 watched changeovers at both grades. Copies of the RTL with ``status_started_q`` stuck at 0 and with its test
+  inverted show it at edge 7 or 8 and fail ``workload``, ``gaps``, ``drift``, ``saturation``, ``unequal`` and
+  ``hold`` in the simulator. A checker bound into the tiles was tried first (6d7f473, fb9c7ad) and caught them too,
+  but sign-off's ``design`` check refuses a bench that reaches inside the design (``bench/inside``), and a release
+  run started at c986ec8 was stopped on that failure; the checker was taken out again.
+- The top's record was renewed on the release layout at both grades (c986ec8), with ``--record --only
+  size,placement,slack,routing,exceptions,constrained,bench``. The power rows stay those of the first layout of
+  81eab81 (147.32 / 157.11 mW), 0.1% from the release layout's 147.20 / 156.97 mW.
+- The specification, the interface and the integration notes give the start delay after ``rst_n`` alone, where the
+  running report and the copy's start load are two ``clk`` cycles apart (3265f21).
+
+The release run
+---------------
+
+The release run was made at the released commit, 382cb25, from a fresh clone with an empty ``build/`` (a link to an
+empty folder), on the machine's 15 cores, alone on the machine:
+
+.. code-block:: text
+
+   make THREADS=8                                          123 s
+   make signoff SIGNOFF_JOBS=7 SIGNOFF_ARGS=--release      3,445 s, exit 0
+   make handoff                                            33 s
+   make handoff-compare                                    9 s, exit 0
+   make handoff-compare HANDOFF_BASE=runs/handoff-1.7.tsv  9 s, exit 2 (the cluster's views differ)
+
+The top's DEF and netlist equal those of the layout above and of the first release run byte for byte.
+
+What came out
+-------------
+
+.. code-block:: text
+
+   SIGNOFF PASS sdm_tile_113gbd: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sdm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sdm_cluster_113gbd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS sdm_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   sdm_tile     mutants pass all 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+   sdm_tile     mutants pass control 90 % (at least 70), 18 of 20 caught
+   sdm_tile     coverage lines 99.413 %, branches 98.507 %
+   sdm_cluster  mutants pass all 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent, 1 set aside)
+   sdm_cluster  mutants pass control 95 % (at least 70), 19 of 20 caught
+   sdm_cluster  coverage lines 99.183 %, branches 98 %
+   record pass excepted_endpoints 20116, recorded as 20116 (within 0.02)
+   record pass power_mw 147.2, recorded as 147.32 (within 2.95)
+
+   slack pass setup/func/SS 0.069277 ns, eq_smp[570] to u_distribution.sample_q[570]$_DFF_P_/D      (106.25 GBd)
+   slack pass setup/func/SS 0.009637 ns, eq_smp[570] to u_distribution.sample_q[570]$_DFF_P_/D      (113.4375 GBd)
+   slack pass hold/func/FF 0.004088 ns, eq_smp[210] to u_distribution.sample_q[210]$_DFF_P_/D
+
+The survivors of the default draws are those that the specification lists ("Mutants"): in the tile, the clock of
+level 0's shadow gate inverted, two bits of the shadow table, the count adder's bit 10, ``input_valid_q`` and
+``toggle_q`` without their resets; at the top, two bits of tile 5's live table and the copy's toggle without its
+reset (tile 2). The same draws came out at both grades.
+
+The own checks passed, among them (``make signoff``):
+
+.. code-block:: text
+
+   flat timing, func SS, all endpoints: setup WNS  69.2 ps (106.25 GBd),  9.6 ps (113.4375 GBd)
+   flat timing, func FF, all endpoints: hold WNS    4.1 ps at both grades
+   flat timing, shift SS, all endpoints: setup WNS 596.1 ps, hold WNS 25.0 ps
+   ir-summary-106gbd: VDD_SW 0.282 + 0.736 = 1.018% (1.272% at 1.25 x), VSS 1.431% (1.788%), VDD_AON 1.828% (2.285%)
+   ir-summary-113gbd: VDD_SW 0.301 + 0.786 = 1.086% (1.358% at 1.25 x), VSS 1.525% (1.906%), VDD_AON 1.945% (2.431%)
+   sdm_cluster  power of the top's own logic         14.54 mW   14.57 mW   PASS   (106.25 GBd)
+   sdm_cluster  power of the top's own logic         15.44 mW   15.46 mW   PASS   (113.4375 GBd)
+   sdm_cluster  low-power state, both clocks, TT     0.400 mW / 0.422 mW (simulated)   0.5 mW   PASS
+   measure-targets-106gbd: 22 passed, 0 failed
+   measure-targets-113gbd: 22 passed, 0 failed
+   reset-domains: 2797 registers checked, 0 violations
+   simulation-mutants: 7 passed, 0 failed
+   view-digest: all 22 files have the content of runs/handoff-1.8.tsv
+
+Against release 1.7's hand-off the tile's views, the cluster's LEF and the UPF are the same, and the cluster's GDS,
+Liberty, netlist, SPEF and SDC differ. ``make integration-figures`` was run on the release build after the release
+run and wrote ``doc/integration_figures.rst``.
 
 CI
 --
 
-``bash .ci/run`` from a fresh clone of cd3a0bb with an empty ``HOME``, beside the release run: 12 passed, 0 failed,
-in 20 min 57 s.
+``bash .ci/run`` from a fresh clone of 382cb25 with an empty ``HOME``, after the release run, beside ``make
+integration-figures`` for its first six minutes: 12 passed, 0 failed, in 11 min 35 s. At cd3a0bb it had passed 12
+of 12 in 20 min 57 s beside that release run.
 
 What was not run
 ----------------
 
-The release run's top sign-off, flat timing, own checks (low-power state, IR, power-down, UPF and the rest), the
-hand-off and its comparison did not finish. Not run on release 1.8's layout: DRC windows beyond sign-off's default
-seed, ``make sample-aim``, ``path-compare``, the toggling-samples low-power case, the integration figures
-(``doc/integration_figures.rst`` is release 1.7's) and further mutant draws. The specification's list of mutants
-describes the draws on release 1.7's RTL. On 81eab81 the top's default draw at 106.25 GBd caught 28 of 30 and 19 of
-20; its third survivor, the copy's toggle without its reset, has no written argument for the acknowledged copy.
-Coverage on that RTL was 99.2% of lines and 98.0% of branches; the capture's two branches that no run takes are an
-arrival with an unchanged start flag before it arms and an arrival of another start while armed.
-
+Not run on release 1.8's layout: DRC windows beyond sign-off's default seed, ``make sample-aim``, ``path-compare``,
+the toggling-samples low-power case, and further mutant draws (``--seed 2``, ``--seed 3``). The capture's two
+branches that no run takes (an arrival before the arming whose start flag has not changed, and an arrival of another
+start while armed) have no part aimed at them.

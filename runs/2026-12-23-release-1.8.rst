@@ -210,7 +210,10 @@ of 12 in 20 min 57 s beside that release run.
 What was not run
 ----------------
 
-Not run on release 1.8's layout: DRC windows beyond sign-off's default seed, ``make sample-aim``, ``path-compare``,
-the toggling-samples low-power case, and further mutant draws (``--seed 2``, ``--seed 3``). The capture's two
+After the release run, on its build: ``make lowpower-power LOWPOWER_SAMPLES=toggling`` put the low-power state with
+the equalizer still sending at 1.946 mW at 106.25 GBd and 2.071 mW at 113.4375 GBd (release 1.7: 1.903 / 2.026 mW).
+
+Not run on release 1.8's layout: DRC windows beyond sign-off's default seed, ``make sample-aim`` and
+``path-compare``. The capture's two
 branches that no run takes (an arrival before the arming whose start flag has not changed, and an arrival of another
 start while armed) have no part aimed at them.

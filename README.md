@@ -82,8 +82,9 @@ Weak points:
   15.57 mW).
 - The low-power figure is taken with the samples static, as they are with the equalizer off. If the equalizer
   keeps sending, the input stage ahead of the datapath gate (port buffers, hold cells and the data inputs of the
-  distribution's flops) raises the state to 1.903 mW at 106.25 GBd and 2.026 mW at 113.4375 GBd on release 1.7's
-  layout (`make lowpower-power LOWPOWER_SAMPLES=toggling`); that case was not run on release 1.8's layout.
+  distribution's flops) raises the state to 1.946 mW at 106.25 GBd and 2.071 mW at 113.4375 GBd on release 1.8's
+  layout (`make lowpower-power LOWPOWER_SAMPLES=toggling`, on the release build after the release run; release 1.7:
+  1.903 / 2.026 mW).
 - The further mutant draws (`--seed 2` and `--seed 3`) ran on the tile's RTL (release 1.4's) and, for the top, on
   release 1.7's RTL (29 of 30 and 20 of 20, and 26 of 30 and 18 of 20); none ran on release 1.8's RTL. One of their
   survivors has neither a part nor a proof: `!load_acknowledge` inverted in the settings load (top, seed 3) loads the

@@ -1026,6 +1026,9 @@ simulation together. The tile's design file runs the same twelve with ``dut.u_ti
        ``hold``: both lanes held at code 32 for a whole window, impulses to code 0 from level 0 at 32, random codes
    * - ``rst_main``
      - ``rst_n`` alone in mid-traffic, the first group accepted at edge 24, status during and after the reset
+   * - ``status_first_changeovers`` (part of ``rst_main``)
+     - 16 power-ups, each followed by ``climb``, with the first changeover after the power-up watched to the bound
+       of 6 ``apb_clk`` cycles for each tile in turn at two phases of the segment
    * - ``status_restart`` (part of ``rst_main``)
      - the ``exact_codes`` segment 36 times, with ``rst_n`` falling -2 to 33 cycles after tile 0's second
        changeover and ``TILE_STS[0]`` and ``TILE_VER[0]`` read in turn: versions 1 and 2, then 0, then the initial
@@ -1453,3 +1456,31 @@ unobservable, and one survivor in the status copies:
   toggle changes only with a load, as in the RTL, with the parity inverted. Every later arrival is the one that the
   RTL makes, and the copy's start flag, not its toggle, decides what a capture takes. ``rst_n`` or ``apb_rst_n``
   alone resets neither the copy nor the capture, so the RTL itself runs with either parity after such a reset.
+
+Two further draws of the top's check at 106.25 GBd ran on release 1.8's RTL after its release run (``--seed 2`` and
+``--seed 3``). They left these survivors in the status path:
+
+- ``restart_q`` stuck at 0 in the load condition of its own logic (tile 5, seed 2): the copy's restart flag then
+  clears only on a load whose toggle differs from the reference. At a restart after ``rst_n`` the tile's toggle
+  changes at its first edge, so the start load clears the flag as in the RTL. At a power-up the tile's reset was
+  released long before, the start load leaves the flag set, and the copy loads the same word again, with its start
+  flag flipped, after every acknowledge until the tile's first changeover. That changeover then waits for an
+  acknowledge and shows at edge 8 after it in the simulator; by the RTL, a changeover load whose start flag is not
+  the capture's would not show until the next changeover (no run was seen to do so).
+  The only watched first changeover of tile 5 after a power-up, in ``unequal``, fell between two such loads in
+  sign-off's two-state run. Caught by ``status_first_changeovers`` (part of ``rst_main``), which watches every tile's
+  first changeover after a power-up at two phases; a copy of the RTL with the change in tile 5's copy fails it at
+  both.
+- ``start_in != last_start_q`` inverted as the condition of the version's load at the arming (tile 4, seed 3):
+  unobservable with the interface's clocks. The version then loads at an arrival before the arming whose start flag
+  has not changed, and not at the arming, where the tile's version is 0 as after the clear. After a clear the first
+  arrival while the capture is enabled is always a start load: the copy's loads are acknowledged one at a time, so
+  at most one is in flight at a stop, and it arrives within four ``apb_clk`` edges of its load, while the running
+  flag, low for at least the 23 ``clk`` cycles of a restart, keeps the enable low until at least two edges after it
+  rises again. The branch that the mutant changes is taken by no run.
+
+The other survivors of these draws are those of release 1.7's RTL above: the clock of the window accumulators' gate
+inverted (tile 2, seed 2), a timing fault; ``!load_acknowledge`` inverted in the settings load and bit 3 of the row
+value stuck at 1 (tile 5, seed 3). With ``status_first_changeovers`` the draws catch 29 of 30 and 20 of 20 (seed 2)
+and 28 of 30 and 19 of 20 (seed 3).
+

@@ -134,21 +134,36 @@ Between the two runs
 - The specification, the interface and the integration notes give the start delay after ``rst_n`` alone, where the
   running report and the copy's start load are two ``clk`` cycles apart (3265f21).
 
+The second release run, at 382cb25
+----------------------------------
+
+A release run at 382cb25, from a fresh clone with an empty ``build/``, alone on the machine, passed in full: ``make``
+123 s, ``make signoff SIGNOFF_JOBS=7 SIGNOFF_ARGS=--release`` 3,445 s with exit 0, the hand-off equal to
+``runs/handoff-1.8.tsv``, and CI 12 passed, 0 failed in 11 min 35 s from a fresh clone with an empty ``HOME``.
+
+After it, the further draws of the top's mutants (``--seed 2``, ``--seed 3``) ran on release 1.8's RTL. The seed 2
+draw left ``restart_q`` stuck at 0 in its own load condition (tile 5), which delays a tile's first changeover after a
+power-up; ``status_first_changeovers`` (part of ``rst_main``, ac55a9b) watches that changeover for every tile and
+catches it. The specification's "Mutants" gives both draws' outcomes. A part that stopped the tiles with ``rst_n``
+pulses at 16 points around a changeover, to reach the capture's branch for an arrival before the arming, did not
+reach it and was not kept. Since the testbench changed, the release was run again at ac55a9b.
+
 The release run
 ---------------
 
-The release run was made at the released commit, 382cb25, from a fresh clone with an empty ``build/`` (a link to an
+The release run was made at the released commit, ac55a9b, from a fresh clone with an empty ``build/`` (a link to an
 empty folder), on the machine's 15 cores, alone on the machine:
 
 .. code-block:: text
 
-   make THREADS=8                                          123 s
-   make signoff SIGNOFF_JOBS=7 SIGNOFF_ARGS=--release      3,445 s, exit 0
-   make handoff                                            33 s
+   make THREADS=8                                          167 s
+   make signoff SIGNOFF_JOBS=7 SIGNOFF_ARGS=--release      3,691 s, exit 0
+   make handoff                                            36 s
    make handoff-compare                                    9 s, exit 0
-   make handoff-compare HANDOFF_BASE=runs/handoff-1.7.tsv  9 s, exit 2 (the cluster's views differ)
+   make handoff-compare HANDOFF_BASE=runs/handoff-1.7.tsv  8 s, exit 2 (the cluster's views differ)
 
-The top's DEF and netlist equal those of the layout above and of the first release run byte for byte.
+The top's DEF and netlist equal those of the layout above and of the earlier release runs byte for byte. Every
+figure below equals the run of 382cb25's.
 
 What came out
 -------------
@@ -203,17 +218,17 @@ run and wrote ``doc/integration_figures.rst``.
 CI
 --
 
-``bash .ci/run`` from a fresh clone of 382cb25 with an empty ``HOME``, after the release run, beside ``make
-integration-figures`` for its first six minutes: 12 passed, 0 failed, in 11 min 35 s. At cd3a0bb it had passed 12
-of 12 in 20 min 57 s beside that release run.
+``bash .ci/run`` from a fresh clone of ac55a9b with an empty ``HOME``, after the release run, beside ``make
+integration-figures``: 12 passed, 0 failed, in 11 min 0 s. At 382cb25 it had passed 12 of 12 in 11 min 35 s, and at cd3a0bb in 20 min 57 s
+beside that release run.
 
 What was not run
 ----------------
 
-After the release run, on its build: ``make lowpower-power LOWPOWER_SAMPLES=toggling`` put the low-power state with
+After the release run of 382cb25, on its build (the same layout): ``make lowpower-power LOWPOWER_SAMPLES=toggling`` put the low-power state with
 the equalizer still sending at 1.946 mW at 106.25 GBd and 2.071 mW at 113.4375 GBd (release 1.7: 1.903 / 2.026 mW).
 
 Not run on release 1.8's layout: DRC windows beyond sign-off's default seed, ``make sample-aim`` and
-``path-compare``. The capture's two
-branches that no run takes (an arrival before the arming whose start flag has not changed, and an arrival of another
-start while armed) have no part aimed at them.
+``path-compare``. The capture's two branches that no run takes (an arrival before the arming whose start flag has
+not changed, and an arrival of another start while armed) are argued unreachable with the interface's clocks in the
+specification's "Mutants"; no kept part reaches them.

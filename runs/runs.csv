@@ -127,9 +127,10 @@ trial-1.8-first,2026-12-23,81eab81,sdm_cluster,signoff --only,71.7,0.0,5.1,,,325
 trial-1.8-gated,2026-12-23,8fb21ec,sdm_cluster,layout,7.1,,4.7,,,,26677,"gated acknowledge synchronizers, release 1.7's flow; the clock stage inserted 1,681 hold buffers, 1,286 left on the return registers' inputs; slack is the final stage's; not timed at sign-off"
 release-1.8-candidate,2026-12-23,cd3a0bb,sdm_cluster,signoff --only,69.3,0.0,4.1,,,,25037,"layout of the release build (byte-equal DEF); 106.25 GBd (+9.6 ps at 113.4375 GBd); 147.19 / 156.97 mW with the tiles, 14.54 / 15.44 mW own; release run unfinished, sdm_tile failed mutants"
 release-1.8-first-run,2026-12-23,cd3a0bb,both,signoff --release,69.3,0.0,4.1,,0,3264.9,25029,"clean clone; sdm_tile failed mutants (24 of 30), the top failed the record (excepted endpoints 20,116 against 20,114); not counted"
-release-1.8-tile,2026-12-23,382cb25,sdm_tile,signoff --release,61.5,0.0,10.0,,0,4994.9,36592,"clean clone; 106.25 GBd; SIGNOFF PASS, 28 checks with the record; 16.58 mW; mutants 26 of 30, 18 of 20; release 1.4's layout"
-release-1.8-tile-113gbd,2026-12-23,382cb25,sdm_tile,signoff --release,22.2,0.0,10.0,,0,4994.9,36592,"clean clone; 113.4375 GBd; SIGNOFF PASS, 28 checks with the record; 17.69 mW"
-release-1.8-top,2026-12-23,382cb25,sdm_cluster,signoff --release,69.3,0.0,4.1,,0,3264.9,25029,"clean clone; 106.25 GBd; SIGNOFF PASS, 30 checks with levels and the record; 147.20 mW with the tiles, 14.54 mW own; low-power state 0.400 mW"
-release-1.8-top-113gbd,2026-12-23,382cb25,sdm_cluster,signoff --release,9.6,0.0,4.1,,0,3264.9,25029,"clean clone; 113.4375 GBd; SIGNOFF PASS, 30 checks with levels and the record; 156.97 mW with the tiles, 15.44 mW own; low-power state 0.422 mW"
-release-1.8-flat-106gbd,2026-12-23,382cb25,both,flat timing,69.2,0.0,4.1,,,,,"func and shift at 106.25 GBd: setup +69.2 ps SS, hold +4.1 ps FF"
-release-1.8-flat-113gbd,2026-12-23,382cb25,both,flat timing,9.6,0.0,4.1,,,,,"func and shift at 113.4375 GBd: setup +9.6 ps SS, hold +4.1 ps FF"
+release-1.8-tile,2026-12-23,ac55a9b,sdm_tile,signoff --release,61.5,0.0,10.0,,0,4994.9,36592,"clean clone; 106.25 GBd; SIGNOFF PASS, 28 checks with the record; 16.58 mW; mutants 26 of 30, 18 of 20; release 1.4's layout"
+release-1.8-tile-113gbd,2026-12-23,ac55a9b,sdm_tile,signoff --release,22.2,0.0,10.0,,0,4994.9,36592,"clean clone; 113.4375 GBd; SIGNOFF PASS, 28 checks with the record; 17.69 mW"
+release-1.8-top,2026-12-23,ac55a9b,sdm_cluster,signoff --release,69.3,0.0,4.1,,0,3264.9,25029,"clean clone; 106.25 GBd; SIGNOFF PASS, 30 checks with levels and the record; 147.20 mW with the tiles, 14.54 mW own; low-power state 0.400 mW"
+release-1.8-top-113gbd,2026-12-23,ac55a9b,sdm_cluster,signoff --release,9.6,0.0,4.1,,0,3264.9,25029,"clean clone; 113.4375 GBd; SIGNOFF PASS, 30 checks with levels and the record; 156.97 mW with the tiles, 15.44 mW own; low-power state 0.422 mW"
+release-1.8-flat-106gbd,2026-12-23,ac55a9b,both,flat timing,69.2,0.0,4.1,,,,,"func and shift at 106.25 GBd: setup +69.2 ps SS, hold +4.1 ps FF"
+release-1.8-flat-113gbd,2026-12-23,ac55a9b,both,flat timing,9.6,0.0,4.1,,,,,"func and shift at 113.4375 GBd: setup +9.6 ps SS, hold +4.1 ps FF"
+release-1.8-second-run,2026-12-23,382cb25,both,signoff --release,69.3,0.0,4.1,,0,3264.9,25029,"clean clone; all four configurations SIGNOFF PASS and every own check; run again at ac55a9b after a testbench part was added for a survivor of a further mutant draw"
